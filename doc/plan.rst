@@ -1,0 +1,250 @@
+Pavlodar-PFS implementation plan
+================================
+
+Pavlodar-PFS is the page-fault replay sequencer of one shader engine of a shared-virtual-memory compute accelerator.
+It is a flat ASAP7 block clocked at 1.0 GHz, with about 50,000 standard cells, 17 single-port 256x128 memories and six
+32x46 register files. What is seen at its ports and registers is specified in the Pavlodar-PFS interface document.
+This plan gives the units, their pipeline, clocking, floorplan and the sizes and margins derived from them.
+
+Units
+-----
+
+Every unit is one module in ``rtl/``. Every register has a synchronous reset from its domain's reset synchroniser, or
+none where it holds only data.
+
+========================  ===========================================================================================
+Module                    Function
+========================  ===========================================================================================
+``pfs``                   top level, unit wiring
+``pfs_fault_intake``      fault-in handshake, two staging buffers, entry allocation, beat framing after reset
+``pfs_page_extractor``    takes the lanes of L/2 memories a cycle (one lane at L = 1), presents them to the page
+                          table, builds the lane rows and the header row
+``pfs_page_table``        32 slots, lookup and allocation in one cycle, references, seen vector, response handling
+``pfs_page_request``      round-robin request issue, response register, in-flight vector
+``pfs_waiter_tracker``    six register files of waiter rows, the waiter write queue and its search, entry counters
+``pfs_replay_buffer``     17 memories, read and write arbitration, write skid
+``pfs_replay_engine``     entry states, ready pick, replay read, status select, replay beats, notify, release
+``pfs_control_regs``      AXI4-Lite slave on ``aclk``, registers in the core domain
+``pfs_return_bus``        two pipeline stages of the 576-bit return bus
+``pfs_sram_256x128``      wrapper of ``fakeram_256x128``
+``pfs_regfile_32x46``     wrapper of ``fakeregfile_32x46``, both ports on ``clk``
+``pfs_clock_gate``        wrapper of ``ICGx1_ASAP7_75t_R``, test enable on ``scan_en``
+``pfs_reset_sync``        two-flop reset synchroniser, active-high synchronous reset out
+========================  ===========================================================================================
+
+Unit contract
+-------------
+
+The signal names are those of ``rtl/pfs.sv``. L is ``LOOKUP_LANES`` and ROWS is L/2, or 1 at L = 1. A pulse is high for
+one cycle. "Registered" means driven straight from a flip-flop.
+
+Intake
+~~~~~~
+
+``fault_in_ready`` is registered. A first beat is taken only into a free staging buffer and only when the next free
+entry is known, and it allocates that entry in the same cycle (``alloc_valid``, ``alloc_entry``). The next free entry
+is the lowest set bit of ``free_entries`` among entries not just allocated, kept in a register. The beat after a first
+beat is its second beat and is always taken. After a core reset, beats with ``fault_in_last`` set are taken and
+discarded until a first beat arrives. ``ENABLE`` gates only first beats.
+
+The oldest staging buffer that holds both beats is presented as ``op_*`` with ``op_valid``. The extractor pulses
+``op_done`` in the cycle in which it takes the operation's last lanes, and the buffer is free from the next cycle, when
+the other buffer, if full, is presented. The staging buffers are loaded through clock gates, one for each buffer,
+beat and memory slice.
+
+Extractor
+~~~~~~~~~
+
+The extractor has a select stage and a lookup stage. The select stage takes the next ROWS memories that hold a
+faulted lane of the presented operation (at L = 1 the next faulted lane), in memory order, and loads the lookup stage.
+A lane is faulted when its active and faulted bits are both set. The lookup stage drives ``lookup_valid``,
+``lookup_key``, ``lookup_entry`` and ``lookup_first`` (high in the first lookup cycle of an operation). An operation
+with no faulted lane takes one lookup cycle with no lane valid, which writes only its header.
+
+``lookup_fire`` is high when the lookup stage is loaded, ``lookup_stall`` is low, ``waiter_ready`` is high, and the
+write stage is empty or ``write_accept`` is high. On fire the write stage is loaded with the completed lane rows (lane
+addresses with the slots from ``lookup_slot``), the header row in the operation's first cycle, the entry, and
+``write_last`` in its last cycle. The select stage moves from one operation's last memory to the next operation's
+first memory without an idle cycle.
+
+A lane row for memory k holds lane k (address in bits 47:0, slot in 52:48) and lane k+16 (address in 100:53, slot
+in 105:101), and zeros above. The slot of a lane that is not faulted is written as zero. The header row holds the
+active mask (31:0), the faulted lanes (63:32), tag (79:64), VMID (87:80), access (90:88), privilege (91) and
+descriptor (127:92). A memory with no faulted lane is not written.
+
+Page table
+~~~~~~~~~~
+
+A slot is free, queued, requested or answered, and holds a key, a 3-bit status and a reference count. The lookup is
+combinational on the lookup stage and is committed at the clock edge only when ``lookup_fire`` is high.
+
+- Lane j matches slot s when s is not free, the keys are equal, and s is not answered or is in the operation's seen
+  vector. The seen vector is cleared for a lookup with ``lookup_first`` high.
+- A lane whose key equals that of an earlier valid lane of the same cycle takes that lane's slot and adds nothing.
+- Any other unmatched lane takes the lowest free slot whose in-flight bit is clear, the next such lane the next one,
+  and so on. If there are too few, ``lookup_stall`` is high and nothing is committed.
+- Each slot used by the cycle that is not yet in the seen vector gains one reference and is added to the seen vector.
+  If it is queued, requested or newly taken, one waiter write is pushed for the entry, marked whole for a newly taken
+  slot. Pushes are in lane order.
+
+A pick from the request unit moves a slot from queued to requested. A registered response (stage 0) is accepted in
+stage 1 when the slot's in-flight bit is set, the slot is requested, and the VMID equals the slot's. The slot is then
+answered with the response status, and ``waiter_read_valid`` and ``waiter_read_slot`` are registered for stage 2. A
+response that is not accepted pulses ``response_dropped``. ``in_flight_clear_valid`` is high in stage 1 for an
+accepted response and for one whose in-flight bit is set on a slot that is not requested. ``release_slots`` takes one
+reference from each slot named. An answered slot with no reference becomes free in the next cycle.
+
+Request unit
+~~~~~~~~~~~~
+
+``page_req_valid`` and ``page_req_data`` are registered. When the output is empty or its request is taken this cycle,
+and ``ENABLE`` is set, the unit picks a queued slot round-robin, pulses ``request_pick_valid`` and loads the output.
+The in-flight bit of a slot is set when its request is taken and cleared by ``in_flight_clear_valid``, by the
+``IN_FLIGHT`` register, or by both resets together. A core reset alone keeps it. ``page_rsp_*`` is registered
+(stage 0) into ``response_*``.
+
+Waiter tracker
+~~~~~~~~~~~~~~
+
+Entry e has its waiter bits in register file e/46 at bit e mod 46. The row of a file is the slot. The waiter write
+queue is a ring of 64(L-1)/L^2 places, at least two, in push order. ``waiter_ready`` is high when, after this cycle's
+oldest place leaves, at least L places are free. The oldest place leaves every cycle: it is written if valid, and it
+is dropped when the search below removes it. A whole write writes the slot's row in all six files with one bit set,
+and any other write sets one bit under the write mask.
+
+In stage 2 the row of ``waiter_read_slot`` is read from all six files, and every queued write to that slot is removed
+and its entry marked for a decrement. If a removed write was whole, the memory's row is ignored. In stage 3 each
+entry marked by the row or by the search loses one from its open-page count. The count of an entry rises by the
+number of its pushes in a cycle and is cleared at allocation. ``count_zero`` is registered or taken straight from the
+counters. No row is ever read and written in the same cycle, so the register files' behaviour in that case does not
+matter.
+
+Replay buffer
+~~~~~~~~~~~~~
+
+A replay read uses all 17 memories in the cycle of ``read_valid``, and ``read_data`` is the memories' output in the
+next cycle. In a cycle without a read, each memory is written from the skid if it holds a row for it, else from the
+write stage. In a cycle with a read, the write stage is accepted into the skid, which is empty then because reads are
+at least two cycles apart. ``write_accept`` is low only when a row or header of the write stage is for a memory that
+the skid holds. ``written_valid`` pulses, with the entry, once the write that carries ``write_last`` is in the memory.
+
+Replay engine
+~~~~~~~~~~~~~
+
+An entry is free, extracting (from allocation), waiting (from ``written_valid``) or replaying (from its pick). It is
+ready when waiting with ``count_zero`` set. A round-robin pick over ready entries loads the pick register and moves
+the entry to replaying and the pointer past it. The read is issued when the pick register is loaded, no read is in
+flight, and the read register is empty or is emptied in this cycle. The read register loads ``read_data`` in the
+cycle after the read.
+
+The read register is emptied when ``ENABLE`` is set and the beat register is empty or holds a second beat taken in
+this cycle. The lane statuses, replay mask and abort mask are formed in that cycle. An operation with an empty abort
+mask loads beat 0 into the beat register and beat 1 into the hold register, and beat 1 moves to the beat register when
+beat 0 is taken. An aborted operation loads the notify stage instead, and the notify word is registered one cycle
+later. The entry is freed and ``release_slots`` names every slot of its faulted lanes, at most one cycle later. The
+read register, beat register and hold register are loaded through clock gates, one for each memory slice.
+
+Control registers
+~~~~~~~~~~~~~~~~~
+
+The AXI4-Lite slave runs on ``aclk``. A register access crosses to the core domain by a toggle that the core domain
+compares with its own copy, which is safe because the clocks are synchronous and each ``aclk`` cycle is two ``clk``
+cycles. Read data is captured on ``aclk`` from core-domain registers. The slave holds its ready outputs low during
+either reset, and ends an accepted access with SLVERR if the core reset is asserted before it completes.
+
+Pipeline from response to replay
+--------------------------------
+
+=====  ==============================================
+Stage  Action
+=====  ==============================================
+0      ``page_rsp_*`` registered
+1      response accepted, slot answered
+2      waiter row read, queue searched
+3      entry counters decremented
+4      ready pick registered
+5      replay read issued
+6      read register loaded (2,176 bits)
+7      lane status, masks, beat register loaded
+8      beat 0 valid on ``replay_out``
+=====  ==============================================
+
+Stage 7 loads the beat register at the end of the cycle, so beat 0 is valid in the eighth cycle after the response,
+against the specification's limit of ten.
+
+Sizes and margins
+-----------------
+
+==================================  ===================================================================
+Quantity                            Derivation
+==================================  ===================================================================
+memory area                         17 x 16.72 x 84.0 + 6 x 6.08 x 16.8 = 24,490 um2
+registers                           staging 2 x 1,664, read register 2,176, beat and hold registers
+                                    1,664, return bus 1,152, page table about 1,900, entry counters
+                                    1,536, entry states 768, queue, vectors and control about 1,500,
+                                    in all about 14,000 flip-flops
+standard-cell area                  about 14,000 x 0.36 um2 for scan flip-flops plus about 36,000
+                                    gates at 0.08 um2, about 8,000 um2 (estimate before synthesis)
+core at 54% utilization             (24,490 + 8,000) / 0.54 = 60,200 um2, 347 x 173 um at 2:1
+logic band above the memory row     173 - 84 = 89 um
+north pins                          fault in 835, replay out 835, notify 65: 1,735 on 347 um, a pitch
+                                    of 0.2 um over the vertical layers M5 and M7
+south pins                          page request 58, page response 17, AXI4-Lite 106, scan 49, clocks
+                                    and resets 4: 234
+west and east pins                  576 each on 173 um, a pitch of 0.3 um over M4 and M6
+==================================  ===================================================================
+
+The outline is derived again from the synthesised area at RTL freeze.
+
+Rates
+-----
+
+The extractor takes the lanes of L/2 memories a cycle, so an operation with all 32 lanes faulted takes 32/L cycles,
+which is the check-point rate. A cycle pushes at most L waiter writes and one leaves the queue a cycle. An operation
+can have at most 32/L new or pending pages within the rate, and two operations back to back can bunch up to
+2 x 32/L pushes into 32/L cycles, which leaves a backlog of up to 32(2L-1)/L^2 - 32/L = 32(L-1)/L^2 for each
+operation, so the queue holds 64(L-1)/L^2 places (16 at L = 2). The stall rule counts the place that leaves in the
+same cycle, so a full operation pair never stalls.
+
+Replay takes two beats an operation. Reads are at least two cycles apart, and the read register is emptied in the
+cycle that loads the beat register, so a read every two cycles keeps the port busy.
+
+Latency and timing budget
+-------------------------
+
+The response reaches the first replay beat in eight cycles (stage table above), which leaves two of the ten cycles
+that the specification allows. The paths that set the clock are these.
+
+=========================================  =====================================================================
+Path                                       Plan
+=========================================  =====================================================================
+lane key to slot compare and allocation    one cycle from the lookup stage flip-flops to the page table, L lanes
+                                           compared with 32 slots and with each other, then a priority pick of
+                                           free slots
+waiter row to 256 counters                 the row is read in stage 2 and decrements in stage 3; ready is formed
+                                           from the counters in stage 4
+read register to beat register             per-lane slot decode, 32-way status select, masks and the 832-bit
+                                           beat load in one cycle
+``replay_out_ready`` to register enables   450 ps budget, then one clock-gate enable for each memory slice
+return bus across 347 um                   two stages at the west and east ends, repeaters in the band
+=========================================  =====================================================================
+
+Clocking and resets
+-------------------
+
+``clk`` drives all but the AXI4-Lite slave, which is on ``aclk``. The two clocks come from the chip's clock
+controller with aligned rising edges, so every path between them is timed as a synchronous path and no synchroniser
+is needed between them. Each domain has a two-flop reset synchroniser. Reset assertion and release are both
+synchronous, because no ASAP7 scan flip-flop has an asynchronous reset. The in-flight vector is reset only when both
+synchronised resets are high.
+
+Memory clocks hang on the register tree after it is built and arrive ahead of the registers that write them, to save
+hold buffers on some 3,000 memory inputs.
+
+Scan
+----
+
+Every flip-flop becomes an ``SDFHx1`` after floorplanning. The chains are stitched by location after placement: 23
+chains on ``clk`` and one on ``aclk``, each under 800 flip-flops. ``SDFHx1`` has only an inverted output, so each
+chain inverts at every stage. No chain ends on a reset synchroniser's first stage. Clock gates take ``scan_en`` on
+their test enable.
