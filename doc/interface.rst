@@ -229,7 +229,8 @@ core reset alone           every operation, entry, slot and queued request is di
                            ``replay_out_valid`` and ``notify_valid`` are low from the reset until ``ENABLE`` is set.
                            The in-flight vector is kept, so a slot is not reused until its old request is answered.
                            AXI4-Lite ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` are low during the
-                           core reset, and an access already accepted ends with SLVERR. After the reset the intake
+                           core reset (from at most one ``clk`` cycle after it acts), and an access accepted then or
+                           before it and not yet completed ends with SLVERR. After the reset the intake
                            discards beats with ``fault_in_last`` set until it sees a first beat.
 AXI reset alone            the slave returns to idle, its ready outputs are low during the reset, and any response
                            not yet given is lost. The core and the registers are unaffected.
@@ -259,7 +260,7 @@ Offset   Name          Access  Fields
 0x000    CTRL          RW      bit 0 ``ENABLE`` (reset 0), bits 6:4 ``ENGINE`` (reset 0), other bits read 0
 0x004    STATUS        RO      bits 8:0 entries in use (0 to 256), bits 21:16 slots in use (0 to 32)
 0x008    IN_FLIGHT     W1C     bit s is set while slot s has a request that the IOMMU took and has not answered
-0x00C    DROPPED       RC      dropped responses, 32 bits, wraps; any write clears it
+0x00C    DROPPED       RO      dropped responses, 32 bits, wraps; any write clears it
 0x010    REPLAYED      RO      operations replayed since reset, 32 bits, wraps
 0x014    ABORTED       RO      operations aborted since reset, 32 bits, wraps
 0x018    CONFIG        RO      bits 2:0 ``LOOKUP_LANES``

@@ -1,0 +1,18 @@
+module pfs_reset_sync (
+  input  logic clk,
+  input  logic reset_n_in,
+  output logic reset
+);
+
+  // assertion is synchronous as well, because no ASAP7 scan flop has an asynchronous reset
+  logic first_stage;
+  logic second_stage;
+
+  always_ff @(posedge clk) begin
+    first_stage <= !reset_n_in;
+    second_stage <= first_stage;
+  end
+
+  assign reset = second_stage;
+
+endmodule
