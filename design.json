@@ -19,25 +19,75 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 1.0, "target_ns": 1.0},
-    {"port": "aclk", "period_ns": 2.0, "target_ns": 2.0}
+    {
+      "port": "clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "aclk",
+      "period_ns": 2.0,
+      "target_ns": 2.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "aresetn", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "aresetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "pfs_tb",
-    "files": ["tb/pfs_tb.sv"],
-    "inc": ["tb"],
-    "data": ["tests/cases"],
+    "files": [
+      "tb/pfs_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload +seed=1"]
+    "plusargs": [
+      "+test=workload +seed=1",
+      "+test=burst +seed=2",
+      "+test=latency +seed=3",
+      "+test=backpressure +seed=4",
+      "+test=errors +seed=5",
+      "+test=stale +seed=6",
+      "+test=full +seed=7",
+      "+test=joins +seed=8",
+      "+test=core_reset +seed=9",
+      "+test=axi_reset +seed=10",
+      "+test=registers +seed=11"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "model/pfs_model.py",
-  "macros": ["fakeram_256x128", "fakeregfile_32x46"],
+  "macros": [
+    "fakeram_256x128",
+    "fakeregfile_32x46"
+  ],
   "platform": "asap7",
-  "flow": {"config": "Makefile", "sdc": ["constraints/pfs_func.sdc"]},
-  "goal": {"figure": "checkpoint_lane_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/pfs_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "checkpoint_lane_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

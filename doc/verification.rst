@@ -1,0 +1,198 @@
+Pavlodar-PFS verification
+=========================
+
+The block is verified at its ports by one self-checking testbench, ``pfs_tb`` in ``tb/pfs_tb.sv``, which instantiates
+``pfs`` once as ``dut`` with its default parameters. The testbench is written from the Pavlodar-PFS interface
+document and does not look inside the design. Its inputs and expected results come from a transaction-level
+reference model of the block, ``model/pfs_model.py``, through the vector generator ``model/gen_cases.py``.
+
+Testbench
+---------
+
+The testbench drives ``clk`` with the period given by ``+period_ns`` (1.0 ns by default) and ``aclk`` at twice that
+period, with every rising edge of ``aclk`` on a rising edge of ``clk``. Both resets are asserted from time zero for
+twenty cycles, and every input is driven from time zero. Inputs are driven at the clock edge, and the script's own
+signals (resets and AXI4-Lite) a quarter period after it.
+
+Each run reads four files from ``tests/cases/``, named after the run's ``+test`` value:
+
+===================  =================================================================================
+File                 Contents
+===================  =================================================================================
+``NAME_ops.hex``     one operation a line, both beats (1,664 bits)
+``NAME_keys.hex``    one page key a line, with the IOMMU's answer time and a status for each request
+``NAME_expect.hex``  the model's outcome for each operation: replay mask, or notify word, or lost
+``NAME_script.hex``  the run's commands: sends, waits, releases, register accesses, resets, injections
+===================  =================================================================================
+
+The testbench has these parts:
+
+==================  ================================================================================================
+Part                Function
+==================  ================================================================================================
+fault source        sends the operations that the script queues, with the gaps of the run, holds valid and data
+                    until the transfer, and drives random data while idle
+replay sink         drives ``replay_out_ready`` (always, random, or random with stalls of 50 to 400 cycles), and
+                    checks the beats and ``notify_data`` against the model
+IOMMU               takes page requests with its own ready pattern, and answers each after the key's fixed time,
+                    after a random time, or on the script's release; one answer a cycle, out of order
+AXI4-Lite master    one access at a time, with the address and data channels offered apart when the script asks
+return bus          random data on ``return_bus_in`` in every cycle
+script              the run's commands in order, with a time limit on every wait
+==================  ================================================================================================
+
+The IOMMU answers a request with the status that the key file gives for that key and request number. Keys that are
+answered at an arbitrary time have one status for every request, so the outcome of an operation does not depend on
+whether its lanes joined a pending request or caused a new one. Where an outcome does depend on the order of
+requests and answers, the keys are held and released by the script at points where that order is fixed.
+
+Reference model
+---------------
+
+``model/pfs_model.py`` holds the operation buffer, the page table and the registers at transaction level. A faulted
+lane joins a queued or requested slot on its key, or a slot that its own operation already refers to, and otherwise
+takes a free slot whose request is not in flight. A slot is free when it is answered, no operation refers to it and
+its request is not in flight, and a core reset alone keeps the in-flight bits. An operation is complete when all of
+its slots are answered, and it is replayed with the replay mask or aborted with the notify word of its lowest
+aborting lane. The model answers a key that is not held as soon as it is requested, which gives the same outcome as
+any later answer because such a key has one status.
+
+The generator builds every run through the model and stops with an error if a run would leave an operation open or
+release a key that has no request outstanding. The files are regenerated with:
+
+.. code-block:: sh
+
+   python3 model/gen_cases.py
+
+Checks in every run
+-------------------
+
+- Every operation is replayed or aborted exactly once, or is lost to a core reset where the model allows it.
+  Operations may complete in any order.
+- Both replay beats follow each other with no other beat between them, and match the model bit for bit: lanes in the
+  replay mask carry their address, other lanes read zero, and the active mask and beat 1 header are unchanged.
+- Every notify word matches the model bit for bit.
+- No operation completes before every one of its pages has been answered after the operation was taken. The check
+  allows three cycles, because a lookup can still join a slot in the cycles after its answer arrives.
+- Every page request carries the key of a faulted lane of an operation that was taken and has not completed, and
+  ``CTRL.ENGINE``. No key has two requests outstanding, and no request uses a slot whose earlier request is still in
+  flight.
+- ``replay_out`` and ``page_req`` hold valid and data until the transfer, except during a core reset.
+- From a core reset until ``ENABLE`` is set, ``fault_in_ready``, ``page_req_valid``, ``replay_out_valid`` and
+  ``notify_valid`` are low. While ``ENABLE`` is cleared by software, no page request, first replay beat or notify word
+  is started, and ``fault_in_ready`` is high only for the second beat of an operation.
+- ``return_bus_out`` equals ``return_bus_in`` of two cycles before, in every cycle from the third.
+- The AXI4-Lite address and data of a write are accepted in the same cycle, responses are held until taken, and the
+  ready outputs are low during either reset.
+- The last read of ``STATUS`` shows no entry and no slot in use, and ``REPLAYED``, ``ABORTED`` and ``IN_FLIGHT``
+  match.
+
+A run ends with ``BENCH PASS`` only when every check passed and every expected operation completed. Otherwise it
+prints the first twelve errors and ``BENCH FAIL``. Every run has a cycle limit, and every wait in the script a time
+limit, so a hang also ends in ``BENCH FAIL``.
+
+Runs
+----
+
+Every run is started with ``+test=NAME +seed=N``, and ``+trace`` adds a line for each request, answer and completion.
+
+===============================  ==========================================================  ==============================  ===========================
+Run                              Checks                                                      Covers                          Figures
+===============================  ==========================================================  ==============================  ===========================
+``+test=workload +seed=1``       alternating order (B with 15 new pages in memories 0 to 7   check-point rate, alternating   ``checkpoint_cycles``,
+                                 and page 0 in memories 8 to 15, A with page 0 in memories   page order, DR-1 (two new       ``lookup_lanes``
+                                 0 to 7 and the pending pages of the B before it in          pages a cycle into one
+                                 memories 8 to 15), 80 operations with every lane faulted    register file), DR-2
+                                 at one operation per 32/L cycles; the same order with 16
+                                 new pages in B, reported only; 360 random operations of at
+                                 most 16 pages
+``+test=burst +seed=2``          128 operations waiting on one page, replayed back to back   replay rate, DR-3               ``replay_cycles``
+                                 at one every two cycles; sparse operations on memory 0,
+                                 memory 1, memories 0 and 1, and memories 15 and 0, sent
+                                 while a burst of 80 is replayed
+``+test=latency +seed=3``        response to first beat for twelve operations whose page is  response latency                ``response_latency_cycles``
+                                 answered with nothing else in the block, limit 8 cycles
+``+test=backpressure +seed=4``   random ``page_req_ready``, random ``replay_out_ready``      DR-4, ``ENABLE`` under traffic
+                                 with stalls of up to 400 cycles, answers after 1 to 150
+                                 cycles out of order, operations of up to 32 pages, lanes
+                                 faulted but not active, access types 0 to 7; ``ENABLE``
+                                 cleared four times under traffic, with ``STATUS`` read in
+                                 range
+``+test=errors +seed=5``         invalid-request, failure and unknown statuses, with the     DR-8, new faults on an
+                                 status and lane of the lowest aborting lane; one page       answered page still in use
+                                 under two privileges and four access types, with six
+                                 requests; a page answered with success and still used by
+                                 an older operation, faulted again by two newer ones whose
+                                 new request is answered with failure
+``+test=stale +seed=6``          stale answers with and without traffic, a wrong VMID on an  stale and duplicate answers
+                                 outstanding request, duplicate answers; ``DROPPED`` counts
+                                 and clears
+``+test=full +seed=7``           256 entries in use with 262 operations sent and             full buffer, full slot table
+                                 ``fault_in_ready`` low; 40 pending pages in 20 operations,
+                                 and a 32-page operation with a nearly full table, where
+                                 lookup stalls and nothing is lost
+``+test=joins +seed=8``          a join sent 0 to 29 cycles after the operation that took    DR-1 (join before and at the
+                                 its slot, behind 0, 3 or 7 queued joins; 16 and 32 new      response read, slot reuse), an
+                                 pages in one operation; slot and entry reuse; a reused      answer ahead of the first
+                                 slot answered while its first waiter write is queued        waiter write of a reused slot
+                                 behind 31 joins, with the entry of its earlier waiter
+                                 reused and waiting on another page
+``+test=core_reset +seed=9``     core reset alone in mid-traffic with four requests          DR-5, DR-6, DR-7 (enable
+                                 outstanding and random ``replay_out_ready``, the same       sequence), CTRL write during a
+                                 pages requested again, the old answers dropped and          core reset
+                                 counted, an ``IN_FLIGHT`` write with one byte strobe, the
+                                 freed slot number taken by a new page; a core reset
+                                 between two beats with beat 1 held valid; both resets
+                                 together, once quiet and once in mid-traffic with the old
+                                 answers taken before ``ENABLE`` is set, clearing
+                                 ``IN_FLIGHT``; a ``CTRL`` write offered during a reset and
+                                 accepted only after it, then fault traffic; a ``CONFIG``
+                                 read offered as the first reset starts, which must end
+                                 with SLVERR if it is answered after the reset acts
+``+test=axi_reset +seed=10``     two AXI resets alone in mid-traffic, during which requests  DR-7
+                                 and replays continue with the engine number unchanged, and
+                                 a ``CTRL`` read offered from the cycle ``aresetn`` rises,
+                                 so that it stands in the first ``aclk`` cycle after each
+                                 reset ends
+``+test=registers +seed=11``     reset values of every register, SLVERR and zero data on     registers, ``ENABLE``
+                                 unmapped addresses, strobes, address bits 1:0, read-only
+                                 registers, write channels offered apart, a write and a
+                                 read offered together, ``IN_FLIGHT`` and ``STATUS`` with
+                                 work held, ``DROPPED`` cleared, ``ENABLE`` cleared with
+                                 work held while answers are taken
+===============================  ==========================================================  ==============================  ===========================
+
+DR-2, the exactly-once rule, is checked in every run.
+
+Figures
+-------
+
+=============================  ==============================================================================================
+Figure                         Measurement
+=============================  ==============================================================================================
+``checkpoint_cycles``          cycles between first beats taken, over the alternating operations after the first four,
+                               rounded; the run fails above 32/L
+``lookup_lanes``               ``CONFIG.LOOKUP_LANES`` as read in the run
+``replay_cycles``              cycles between first replay beats over the burst of 128, rounded; the run fails above 2
+``response_latency_cycles``    the largest count from the cycle with ``page_rsp_valid`` high to the cycle with beat 0
+                               valid; the run fails above 8
+=============================  ==============================================================================================
+
+Run time
+--------
+
+The eleven runs take about 3 s together with Verilator 5.046 on one thread, between 1,100 and 16,300 cycles each,
+after a build of about 90 s with three threads. They pass from zero and all-ones initial states and at clock periods
+of 0.8 and 2.0 ns.
+
+Known limits
+------------
+
+Which operation joins which request is not seen at the ports, so the testbench does not check slot numbers or the
+number of requests, except in the directed parts of the ``errors`` and ``core_reset`` runs. The entry and slot that
+a new operation takes are not specified, and the answer ahead of the first waiter write of a reused slot reaches
+its hazard only when both are allocated lowest first. While lookup stalls on a full slot table, one operation more
+than the two staging buffers hold may be taken, because the interface does not say where the stalled operation's
+last lanes wait. A read that the AXI4-Lite slave accepts just before a core reset acts must end with SLVERR only
+when it is answered more than two cycles after the reset acted. ``DROPPED`` is read at most once between two
+writes to it. The scan ports are held at zero.
