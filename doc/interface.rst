@@ -136,7 +136,9 @@ Bits        Field       Meaning
 A response is accepted when its slot has a request that the IOMMU took and has not answered (its bit is set in the
 in-flight vector), the slot still holds that request, and the VMID matches. Every other response is dropped and
 counted in ``DROPPED``. A dropped response for a slot whose in-flight bit is set but whose request was lost to a core
-reset clears that bit. A dropped response with a wrong VMID changes nothing else.
+reset clears that bit. A dropped response with a wrong VMID changes nothing else. The response register and the
+in-flight vector are outside the core reset, so a response that arrives during a core reset alone still clears its
+slot's in-flight bit, without being counted.
 
 Notify word
 -----------
@@ -218,7 +220,8 @@ Both resets are asserted asynchronously at the pins and are synchronised inside,
 clock after the pin falls and ends two cycles after it rises. The clocks run during reset.
 
 ``CTRL.ENABLE`` gates ``fault_in_ready``, ``page_req_valid``, ``replay_out_valid`` and ``notify_valid``. With it
-clear, operations that are held stay held, page responses are still taken, and nothing leaves. An operation whose
+clear, no operation, page request, replay or notify starts, operations that are held stay held, and page responses
+are still taken. A page request or replay already offered stays offered until it is taken, and an operation whose
 first beat was accepted always has its second beat accepted.
 
 =========================  =========================================================================================

@@ -1,0 +1,394 @@
+module pfs_page_table
+  import pfs_pkg::*;
+#(
+  parameter int LOOKUP_LANES = 2
+) (
+  input  logic                                  clk,
+  input  logic                                  reset,
+
+  input  logic [LOOKUP_LANES-1:0]               lookup_valid,
+  input  logic [LOOKUP_LANES-1:0][KEY_BITS-1:0] lookup_key,
+  input  logic                                  lookup_first,
+  input  logic [7:0]                            lookup_entry,
+  input  logic                                  lookup_fire,
+  output logic [LOOKUP_LANES-1:0][4:0]          lookup_slot,
+  output logic                                  lookup_stall,
+
+  output logic [LOOKUP_LANES-1:0]               waiter_push_valid,
+  output logic [LOOKUP_LANES-1:0][4:0]          waiter_push_slot,
+  output logic [LOOKUP_LANES-1:0]               waiter_push_whole,
+  output logic [7:0]                            waiter_push_entry,
+
+  output logic [SLOTS-1:0]                      queued,
+  output logic [SLOTS-1:0][KEY_BITS-1:0]        slot_keys,
+  input  logic                                  request_pick_valid,
+  input  logic [4:0]                            request_pick_slot,
+  input  logic [SLOTS-1:0]                      in_flight,
+
+  input  logic                                  response_valid,
+  input  logic [4:0]                            response_slot,
+  input  logic [2:0]                            response_status,
+  input  logic [7:0]                            response_vmid,
+  output logic                                  in_flight_clear_valid,
+  output logic [4:0]                            in_flight_clear_slot,
+  output logic                                  response_dropped,
+  output logic                                  waiter_read_valid,
+  output logic [4:0]                            waiter_read_slot,
+
+  output logic [SLOTS-1:0][2:0]                 slot_status,
+  input  logic                                  release_valid,
+  input  logic [SLOTS-1:0]                      release_slots,
+  output logic [5:0]                            slots_used
+);
+
+  localparam int L = LOOKUP_LANES;
+  localparam int REF_BITS = 9;
+  localparam int PREFIX_LEVELS = 5;
+
+  typedef enum logic [1:0] {
+    SLOT_FREE,
+    SLOT_QUEUED,
+    SLOT_REQUESTED,
+    SLOT_ANSWERED
+  } slot_state_t;
+
+  slot_state_t [SLOTS-1:0]         state;
+  logic [SLOTS-1:0][KEY_BITS-1:0] key;
+  logic [SLOTS-1:0][2:0]          status;
+  logic [SLOTS-1:0][REF_BITS-1:0] refs;
+  logic [SLOTS-1:0]               seen;
+
+  // adds two counts kept as thermometers saturating at L
+  function automatic logic [L-1:0] count_sum(logic [L-1:0] upper, logic [L-1:0] lower);
+    logic [L-1:0] sum;
+    for (int k = 0; k < L; k++) begin
+      sum[k] = upper[k] | lower[k];
+      for (int a = 0; a < k; a++) begin
+        sum[k] = sum[k] | (upper[a] & lower[k-1-a]);
+      end
+    end
+    return sum;
+  endfunction
+
+  function automatic logic [4:0] slot_index(logic [SLOTS-1:0] onehot);
+    logic [4:0] index;
+    index = '0;
+    for (int s = 0; s < SLOTS; s++) begin
+      index = index | ({5{onehot[s]}} & 5'(s));
+    end
+    return index;
+  endfunction
+
+  // slot classes
+  logic [SLOTS-1:0] seen_now;
+  logic [SLOTS-1:0] usable;
+  logic [SLOTS-1:0] waitable;
+  logic [SLOTS-1:0] allocatable;
+
+  always_comb begin
+    for (int s = 0; s < SLOTS; s++) begin
+      seen_now[s] = seen[s] & ~lookup_first;
+      usable[s] = (state[s] == SLOT_QUEUED) | (state[s] == SLOT_REQUESTED) | ((state[s] == SLOT_ANSWERED) & seen_now[s]);
+      waitable[s] = ((state[s] == SLOT_QUEUED) | (state[s] == SLOT_REQUESTED)) & ~seen_now[s];
+      allocatable[s] = (state[s] == SLOT_FREE) & ~in_flight[s];
+    end
+  end
+
+  // free slot ranks
+  // the k-th free slot comes from a log-depth prefix of saturating counts, so
+  // that this side stays shorter than the key compare beside it
+  logic [SLOTS-1:0][L-1:0]                  free_below;
+  logic [L-1:0][SLOTS-1:0]                  rank_free;
+  logic [L-1:0][4:0]                        rank_free_slot;
+  logic [L-1:0]                             free_enough;
+
+  for (genvar level = 0; level <= PREFIX_LEVELS; level++) begin : g_prefix
+    logic [SLOTS-1:0][L-1:0] count;
+    for (genvar s = 0; s < SLOTS; s++) begin : g_slot
+      if (level == 0) begin : g_leaf
+        assign count[s] = L'(allocatable[s]);
+      end else if (s >= (1 << (level - 1))) begin : g_sum
+        assign count[s] = count_sum(g_prefix[level-1].count[s], g_prefix[level-1].count[s-(1<<(level-1))]);
+      end else begin : g_copy
+        assign count[s] = g_prefix[level-1].count[s];
+      end
+    end
+  end
+
+  always_comb begin
+    free_below[0] = '0;
+    for (int s = 1; s < SLOTS; s++) begin
+      free_below[s] = g_prefix[PREFIX_LEVELS].count[s-1];
+    end
+
+    for (int k = 0; k < L; k++) begin
+      for (int s = 0; s < SLOTS; s++) begin
+        if (k == 0) begin
+          rank_free[k][s] = allocatable[s] & ~free_below[s][0];
+        end else begin
+          rank_free[k][s] = allocatable[s] & free_below[s][k-1] & ~free_below[s][k];
+        end
+      end
+      rank_free_slot[k] = slot_index(rank_free[k]);
+    end
+
+    free_enough = g_prefix[PREFIX_LEVELS].count[SLOTS-1];
+  end
+
+  // key compare
+  logic [L-1:0][SLOTS-1:0] hit;
+  logic [L-1:0]            hit_any;
+  logic [L-1:0]            hit_waits;
+  logic [L-1:0][4:0]       hit_slot;
+
+  always_comb begin
+    for (int j = 0; j < L; j++) begin
+      for (int s = 0; s < SLOTS; s++) begin
+        hit[j][s] = (lookup_key[j] == key[s]) & usable[s];
+      end
+      hit_any[j] = |hit[j];
+      hit_waits[j] = |(hit[j] & waitable);
+      hit_slot[j] = slot_index(hit[j]);
+    end
+  end
+
+  // lanes of the same cycle
+  logic [L-1:0][L-1:0] copy_from;
+  logic [L-1:0]        copy;
+
+  always_comb begin
+    copy_from = '0;
+    copy = '0;
+    for (int j = 1; j < L; j++) begin
+      for (int i = 0; i < j; i++) begin
+        if (lookup_valid[i] && lookup_key[i] == lookup_key[j] && !copy[j]) begin
+          copy_from[j][i] = 1'b1;
+          copy[j] = 1'b1;
+        end
+      end
+    end
+  end
+
+  // allocation
+  logic [L-1:0]                own;
+  logic [L-1:0]                fresh;
+  logic [L-1:0][2:0]           fresh_rank;
+  logic [L-1:0]                fresh_count;
+  logic [L-1:0][4:0]           own_slot;
+  logic [L-1:0][KEY_BITS-1:0]  rank_key;
+  logic [SLOTS-1:0]            taken;
+  logic [SLOTS-1:0]            used;
+  logic [SLOTS-1:0]            gained;
+  logic [SLOTS-1:0]            key_load;
+
+  always_comb begin
+    fresh_count = '0;
+    for (int j = 0; j < L; j++) begin
+      own[j] = lookup_valid[j] & ~copy[j];
+      fresh[j] = own[j] & ~hit_any[j];
+      fresh_rank[j] = '0;
+      for (int i = 0; i < j; i++) begin
+        fresh_rank[j] = fresh_rank[j] + 3'(fresh[i]);
+      end
+      fresh_count = count_sum(fresh_count, L'(fresh[j]));
+    end
+
+    for (int j = 0; j < L; j++) begin
+      own_slot[j] = hit_slot[j];
+      if (!hit_any[j]) begin
+        for (int k = 0; k < L; k++) begin
+          if (fresh_rank[j] == 3'(k)) begin
+            own_slot[j] = rank_free_slot[k];
+          end
+        end
+      end
+    end
+
+    for (int k = 0; k < L; k++) begin
+      rank_key[k] = lookup_key[L-1];
+      for (int j = 0; j < L; j++) begin
+        if (fresh[j] && fresh_rank[j] == 3'(k)) begin
+          rank_key[k] = lookup_key[j];
+        end
+      end
+    end
+
+    taken = '0;
+    key_load = '0;
+    for (int k = 0; k < L; k++) begin
+      taken = taken | (rank_free[k] & {SLOTS{fresh_count[k]}});
+      key_load = key_load | (rank_free[k] & {SLOTS{|lookup_valid}});
+    end
+
+    used = taken;
+    for (int j = 0; j < L; j++) begin
+      used = used | (hit[j] & {SLOTS{own[j]}});
+    end
+    gained = used & ~seen_now;
+  end
+
+  assign lookup_stall = |(fresh_count & ~free_enough);
+
+  // slot per lane and waiter pushes
+  always_comb begin
+    for (int j = 0; j < L; j++) begin
+      lookup_slot[j] = own_slot[j];
+      for (int i = 0; i < j; i++) begin
+        if (copy_from[j][i]) begin
+          lookup_slot[j] = own_slot[i];
+        end
+      end
+      waiter_push_valid[j] = lookup_fire & (fresh[j] | (own[j] & hit_waits[j]));
+      waiter_push_slot[j] = own_slot[j];
+      waiter_push_whole[j] = fresh[j];
+    end
+  end
+
+  assign waiter_push_entry = lookup_entry;
+
+  // response, stage 1
+  logic rsp_in_flight;
+  logic rsp_requested;
+  logic rsp_vmid_match;
+  logic rsp_accept;
+
+  assign rsp_in_flight = in_flight[response_slot];
+  assign rsp_requested = state[response_slot] == SLOT_REQUESTED;
+  assign rsp_vmid_match = key[response_slot][KEY_VMID_LSB +: 8] == response_vmid;
+  assign rsp_accept = response_valid & rsp_in_flight & rsp_requested & rsp_vmid_match;
+
+  assign in_flight_clear_valid = response_valid & rsp_in_flight & (rsp_accept | ~rsp_requested);
+  assign in_flight_clear_slot = response_slot;
+  assign response_dropped = response_valid & ~rsp_accept;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      waiter_read_valid <= 1'b0;
+    end else begin
+      waiter_read_valid <= rsp_accept;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    waiter_read_slot <= response_slot;
+  end
+
+  // slot state
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      state <= {SLOTS{SLOT_FREE}};
+      seen <= '0;
+    end else begin
+      for (int s = 0; s < SLOTS; s++) begin
+        case (state[s])
+          SLOT_FREE: begin
+            if (lookup_fire && taken[s]) begin
+              state[s] <= SLOT_QUEUED;
+            end
+          end
+          SLOT_QUEUED: begin
+            if (request_pick_valid && request_pick_slot == 5'(s)) begin
+              state[s] <= SLOT_REQUESTED;
+            end
+          end
+          SLOT_REQUESTED: begin
+            if (rsp_accept && response_slot == 5'(s)) begin
+              state[s] <= SLOT_ANSWERED;
+            end
+          end
+          default: begin
+            if (refs[s] == '0) begin
+              state[s] <= SLOT_FREE;
+            end
+          end
+        endcase
+      end
+      if (lookup_fire) begin
+        seen <= seen_now | used;
+      end
+    end
+  end
+
+  // references
+  // a gain is added one cycle late so that the late lookup terms reach one
+  // flop a slot instead of the counter, which is safe because a gain never
+  // lands on an answered slot and only answered slots are freed
+  logic [SLOTS-1:0] refs_gain;
+  logic [SLOTS-1:0] refs_release;
+
+  assign refs_release = release_valid ? release_slots : '0;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      refs_gain <= '0;
+      refs <= '0;
+    end else begin
+      refs_gain <= lookup_fire ? gained : '0;
+      for (int s = 0; s < SLOTS; s++) begin
+        if (refs_gain[s] && !refs_release[s]) begin
+          refs[s] <= refs[s] + 1'b1;
+        end else if (!refs_gain[s] && refs_release[s]) begin
+          refs[s] <= refs[s] - 1'b1;
+        end
+      end
+    end
+  end
+
+  // keys and status
+  // a free slot's key is never compared, so the key is loaded whether or not
+  // the lookup fires, which keeps the late fire off these flops
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < SLOTS; s++) begin
+      for (int k = 0; k < L; k++) begin
+        if (key_load[s] && rank_free[k][s]) begin
+          key[s] <= rank_key[k];
+        end
+      end
+      if (rsp_accept && response_slot == 5'(s)) begin
+        status[s] <= response_status;
+      end
+    end
+  end
+
+  // outputs
+  always_comb begin
+    for (int s = 0; s < SLOTS; s++) begin
+      queued[s] = state[s] == SLOT_QUEUED;
+    end
+  end
+
+  assign slot_keys = key;
+  assign slot_status = status;
+
+  logic [SLOTS-1:0] busy;
+
+  always_comb begin
+    for (int s = 0; s < SLOTS; s++) begin
+      busy[s] = state[s] != SLOT_FREE;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      slots_used <= '0;
+    end else begin
+      slots_used <= 6'($countones(busy));
+    end
+  end
+
+  // checks
+  for (genvar j = 0; j < L; j++) begin : g_lane_check
+    a_one_hit: assert property (@(posedge clk) disable iff (reset) !(lookup_valid[j]) || ($countones(hit[j]) <= 1));
+  end
+
+  for (genvar s = 0; s < SLOTS; s++) begin : g_slot_check
+    a_free_unreferenced: assert property (@(posedge clk) disable iff (reset) !(state[s] == SLOT_FREE) || (refs[s] == '0 && !refs_gain[s]));
+    a_release_referenced: assert property (@(posedge clk) disable iff (reset) !(release_valid && release_slots[s]) || (refs[s] != '0));
+    a_answered_gain_settled: assert property (@(posedge clk) disable iff (reset) !(state[s] == SLOT_ANSWERED && refs[s] == '0) || (!refs_gain[s]));
+    a_answered_no_gain: assert property (@(posedge clk) disable iff (reset) !(lookup_fire && state[s] == SLOT_ANSWERED) || (!gained[s]));
+  end
+
+  a_fire_unstalled: assert property (@(posedge clk) disable iff (reset) !(lookup_fire) || (!lookup_stall));
+  a_pick_queued: assert property (@(posedge clk) disable iff (reset) !(request_pick_valid) || (state[request_pick_slot] == SLOT_QUEUED));
+
+endmodule
