@@ -136,7 +136,9 @@ Bits        Field       Meaning
 A response is accepted when its slot has a request that the IOMMU took and has not answered (its bit is set in the
 in-flight vector), the slot still holds that request, and the VMID matches. Every other response is dropped and
 counted in ``DROPPED``. A dropped response for a slot whose in-flight bit is set but whose request was lost to a core
-reset clears that bit. A dropped response with a wrong VMID changes nothing else. The response register and the
+reset clears that bit when its VMID matches the lost request's. A dropped response with a wrong VMID changes nothing
+else. The IOMMU must answer each request exactly once, because a repeated answer that arrives after the slot has
+been reused and requested again cannot be told from the new answer. The response register and the
 in-flight vector are outside the core reset, so a response that arrives during a core reset alone still clears its
 slot's in-flight bit, without being counted.
 

@@ -90,8 +90,9 @@ combinational on the lookup stage and is committed at the clock edge only when `
 A pick from the request unit moves a slot from queued to requested. A registered response (stage 0) is accepted in
 stage 1 when the slot's in-flight bit is set, the slot is requested, and the VMID equals the slot's. The slot is then
 answered with the response status, and ``waiter_read_valid`` and ``waiter_read_slot`` are registered for stage 2. A
-response that is not accepted pulses ``response_dropped``. ``in_flight_clear_valid`` is high in stage 1 for an
-accepted response and for one whose in-flight bit is set on a slot that is not requested. ``release_slots`` takes one
+response that is not accepted pulses ``response_dropped``. ``in_flight_clear_valid`` is high in stage 1 for a
+response whose slot's in-flight bit is set and whose VMID equals the slot's, which covers an accepted response and
+the answer to a request orphaned by a core reset alone. Slot keys have no reset, so an orphan keeps its VMID. ``release_slots`` takes one
 reference from each slot named. An answered slot with no reference becomes free in the next cycle.
 
 Request unit

@@ -257,7 +257,9 @@ module pfs_page_table
   assign rsp_vmid_match = key[response_slot][KEY_VMID_LSB +: 8] == response_vmid;
   assign rsp_accept = response_valid & rsp_in_flight & rsp_requested & rsp_vmid_match;
 
-  assign in_flight_clear_valid = response_valid & rsp_in_flight & (rsp_accept | ~rsp_requested);
+  // an orphan left by a core reset is cleared only by the answer that carries its vmid, so a stray answer cannot
+  // free the slot while the real one is still on its way
+  assign in_flight_clear_valid = response_valid & rsp_in_flight & rsp_vmid_match;
   assign in_flight_clear_slot = response_slot;
   assign response_dropped = response_valid & ~rsp_accept;
 

@@ -1,0 +1,293 @@
+Pavlodar-PFS protocol models
+============================
+
+The ordering and replay rules of Pavlodar-PFS are checked in two Murphi models before the RTL is written. The
+message model follows one operation's lanes, slots, page requests and answers as atomic steps, including core
+resets and stale answers. The pipeline model follows the same rules cycle by cycle through the page table, the
+waiter tracker, the replay buffer and the replay engine, with the stages, stalls and bypasses of the unit contract
+in the Pavlodar-PFS implementation plan and nothing more. Both are explicit-state models checked with rumur at the
+smallest size at which requests collide.
+
+Running the models
+------------------
+
+``make model`` runs ``model/murphi/run.sh``, which is not part of CI. For each model the script generates the
+checker with ``rumur --threads 4 --deadlock-detection off``, compiles it with ``cc -O2 -mcx16`` and runs it for at
+most 300 s. Output goes to ``build/model/``, with one log for each model. A model fails when rumur or the compiler
+fails, when the checker reports an error or a cover that was not hit, when its log has no state count, or when it
+runs out of time. A run with ``MODEL_TIME_LIMIT=5`` fails with ``no result within 5 s``.
+
+The pipeline model is checked twice. ``pfs_pipeline`` is the file as committed. ``pfs_pipeline_collide`` is the
+same file with ``ENTRIES`` set to 3 and ``COLLIDE`` set, written by the script into the build folder.
+
+Message model
+-------------
+
+``model/murphi/pfs_messages.m`` has two entries, two lanes an operation, two slots, two page keys and the three
+response statuses. An operation arrives in a free entry, a single extractor looks its faulted lanes up one at a
+time, and the entry replays or aborts once it has no open page. Keys and entries are scalarsets. Each slot carries
+a generation, a ghost number that names the request it holds, and the IOMMU keeps the generation of every request
+that it has taken and of every answer that it has given.
+
+The environment can do the following at any time:
+
+- answer a request that it holds, with any status, and keep a copy of the answer to send again later
+- send the copy again
+- send an answer with a wrong VMID for any slot
+- assert a core reset alone, which clears entries, slots and the request register and keeps the in-flight vector
+- set ``ENABLE``
+- stop all new traffic (used only by the liveness property)
+
+The model checks these properties:
+
+=====================  ===================================================================================
+Property               Check
+=====================  ===================================================================================
+ownership              a slot is never taken while referenced or while its request is in flight or held by
+                       the IOMMU, an accepted answer always carries the generation of the slot's request, a
+                       slot's reference count equals the number of entries that use it
+data                   at replay, every faulted lane's slot still holds the lane's generation, the IOMMU's
+                       answer for that generation exists, and the replay and abort decision and the notify
+                       status equal those that the IOMMU's answers give
+seen rule              a lane takes a new reference only on a queued or requested slot, and at most one slot
+                       matches a lane
+order                  an entry replays only when every slot it uses is answered, and its open-page count
+                       equals its number of waiter bits
+deadlock               from every reachable state, once new traffic stops and no reset follows, a state with
+                       every entry and slot free and no in-flight bit can be reached
+=====================  ===================================================================================
+
+Covers check that the model reaches a lane that uses its own operation's earlier answer, an answered slot beside a
+pending slot on the same key, an orphaned in-flight bit after a reset, a repeated answer outstanding while its slot
+is requested again, and an abort.
+
+The model leaves out:
+
+- responses during a core reset, which is one atomic step
+- a reset of both domains together, and ``IN_FLIGHT`` writes by software
+- ``ENABLE`` cleared in mid-traffic, intake framing, the AXI4-Lite slave and the late change
+- the order of requests and the choice of slot, where any usable slot may be taken (a superset of lowest first)
+
+Pipeline model
+--------------
+
+``model/murphi/pfs_pipeline.m`` has one rule for the clock, whose parameters are the inputs of the cycle: an IOMMU
+answer (none, or a slot it holds and a status), ``replay_out_ready``, and the ready entry that the pick takes. An
+operation is presented to the select stage between clocks. The model holds every table of the unit contract:
+
+- the slot table with state, key, status and reference count, the seen vector, the in-flight vector and the
+  request register with its round-robin pointer
+- the response register (stage 0), the waiter read register (stage 2) and the decrement register (stage 3)
+- the waiter rows, the waiter write queue with whole and masked writes and holes left by the search, and the
+  open-page counters
+- the select and lookup stages, the write stage, the skid and the contents of the lane and header memories
+- the entry states, the pick register, the read in flight, the read register, the beat and hold registers and the
+  release register
+
+The sizes are as follows:
+
+================================  ==================  =====================
+Quantity                          ``pfs_pipeline``    ``pfs_pipeline_collide``
+================================  ==================  =====================
+entries                           2                   3
+slots                             2                   2
+lane memories and header          2 and 1             2 and 1
+lanes looked up a cycle (L)       2, one memory       2, one memory
+faulted lanes                     0, 1 and 2          0 and 1
+waiter queue places               3                   3
+page keys                         2                   2
+answer status                     success, failure    success
+``replay_out_ready``              any                 high
+``page_req_ready``                high                high
+liveness                          checked             not checked
+================================  ==================  =====================
+
+Lane 3 is never faulted, and lane 2 is faulted only together with lane 0, because its row is the same as that of
+lane 0 in every respect that the model tracks. The queue has three places, because a cycle pushes at most two writes
+and the plan's lower bound of two would let no write wait behind another.
+
+The model checks these properties:
+
+===========================  ===============================================================================
+Property                     Check
+===========================  ===============================================================================
+rows                         each lane row and header row is written exactly once for its entry, only while
+                             the entry is extracting, and all of them are in memory at the replay read
+waiter bits                  at every response read, the entries marked by the row and by the search equal
+                             the entries waiting on that slot, no entry is marked twice, and no stale row bit
+                             is read
+counts                       an entry's count equals its waiting slots plus a pending decrement, without
+                             underflow or overflow
+order                        an entry is never ready while a slot it uses is unanswered, a row is unwritten,
+                             a waiter write is queued or a decrement is pending
+exactly once                 the pick, the read and the read register only ever hold a replaying entry, and the
+                             entry is freed when its read register empties
+beats                        the read register, beat register and hold register are never loaded while full,
+                             and the skid is empty at every read
+memory ports                 no memory is written twice in a cycle, and at most one operation finishes its
+                             writes in a cycle
+ownership                    reference counts equal the entries that use the slot plus a pending release, and
+                             a slot is freed only with no waiter and nothing in flight
+deadlock                     from every reachable state, a state with all entries and slots free and the
+                             pipeline empty can be reached (``pfs_pipeline`` only)
+===========================  ===============================================================================
+
+Stale waiter bits are undefined values in the model, and any read that depends on one fails, which covers every
+value that an earlier use can leave. Covers check that the model reaches a queued write removed by a response, a
+join in the cycle of the response to its slot, a lane that uses its own operation's answer, two slots taken in one
+cycle, a lookup waiting for queue space, the read register waiting for the port, the write stage waiting for the
+skid (``pfs_pipeline_collide``), an abort and an operation without faulted lanes.
+
+The model leaves out:
+
+- resets, ``ENABLE`` and back-pressure on ``page_req_ready``
+- the notify registers, which have no back-pressure and feed nothing else
+- addresses and header fields, since a lane row carries only its slots and the header only its presence
+- the six register files as separate memories, because every write reaches them through one queue place a cycle
+- round-robin order of the ready pick, where any ready entry may be taken
+- a whole waiter write removed by the search, with the row ignored, which no run reaches (see below)
+
+The ignored-row path is not reached at these sizes. A response reads a slot's row no earlier than five cycles after
+the push of its whole write (request picked, taken, answered, registered, accepted), while a write in a
+three-place queue leaves within three cycles. To reach the path, at least four older places must be in use when the
+whole write is pushed, which with two slots takes four live entries. While the model was written, a version with
+three entries and every lane pattern had more than 41 million states after 15 minutes, and neither a later version
+(7.7 million states in five minutes) nor a depth bound of 30 steps finished in time. Three entries are therefore
+checked only in the collide configuration.
+
+Rules decided while modelling
+-----------------------------
+
+The unit contract of the implementation plan leaves the following open, and the models fix them as listed. The RTL
+must follow them.
+
+1. ``count_zero`` is taken straight from the counters, not registered.
+2. The pick register loads when it is empty or when its read is issued in the same cycle.
+3. ``written_valid`` is registered. It pulses in the cycle after the write that carries ``write_last``, and the
+   entry is waiting from the end of that cycle.
+4. An entry is freed at the edge at which its read register empties, and ``release_slots`` takes effect one cycle
+   later.
+5. A place removed by the search stays in the ring as a hole until it is the oldest, and ``waiter_ready`` counts it
+   as used.
+6. The search covers the oldest place as well. A matching oldest place is dropped, not written, so no row is read
+   and written in one cycle.
+7. An aborted operation also waits until the beat register is empty or its second beat is taken, like a replay.
+8. At most one slot can match a lane, so the lookup needs no priority between slots. Both models check this.
+9. ``write_accept`` is also low when the skid holds a write with ``write_last`` and the write stage holds another
+   write with ``write_last`` (finding 3).
+10. In stage 1, an in-flight bit of a slot that is not requested is cleared only when the response's VMID equals the
+    slot's. The slot key registers are not reset by a core reset alone, so a slot with its bit set keeps the VMID of
+    its old request (finding 1).
+11. The IOMMU answers each request once. A repeated answer is dropped and counted only while its slot has nothing in
+    flight (finding 2).
+12. The response register and the in-flight clear keep working while the core reset alone is asserted, so an answer
+    that arrives during the reset still clears its bit. The message model assumes this, since its reset is one step.
+
+Findings
+--------
+
+Finding 1, a wrong-VMID answer frees an orphaned slot. The implementation plan (Page table) clears the in-flight
+bit of a slot that is not requested on any response, while the Pavlodar-PFS interface (Page response) requires that
+a response with a wrong VMID changes nothing else. The message model with the plan's rule fails the invariant that
+the IOMMU holds only in-flight requests:
+
+#. Operation A faults on page P with VMID 5. Slot 0 is taken, its request leaves, and the IOMMU takes it
+   (``IN_FLIGHT`` bit 0 set).
+#. A core reset alone frees slot 0 and keeps bit 0.
+#. A response for slot 0 with VMID 6 arrives. Slot 0 is not requested and bit 0 is set, so the bit is cleared.
+#. Software sets ``ENABLE``. Operation B faults on page Q with VMID 5 and takes slot 0, and its request is taken.
+#. The IOMMU's answer to A's request (slot 0, VMID 5) arrives and is taken as the answer for page Q.
+
+With rule 10, step 3 is dropped and counted, bit 0 stays set, and slot 0 is not taken in step 4. The answer in
+step 5 is then dropped and clears the bit.
+
+Finding 2, a repeated answer after reuse. If the IOMMU repeats an answer after the block has freed the slot, taken
+it for another page and had that request taken, the repeat is taken as the new answer. The message model fails
+with "answer applied to another request":
+
+#. Operation A takes slot 0. The request is taken and answered with success, and the IOMMU keeps a copy.
+#. A replays, slot 0 is freed, operation B takes slot 0 for another page, and that request is taken.
+#. The copy arrives with slot 0 and the same VMID and is accepted as B's answer.
+
+The block cannot tell the two answers apart, so the interface must require rule 11 of the IOMMU.
+
+Finding 3, two operations finish their writes in one cycle. ``written_valid`` carries one entry, but the skid and
+the write stage can each complete an operation in the cycle after a replay read. The pipeline model without rule 9
+fails with "two operations finish their writes in one cycle" in the collide configuration:
+
+=====  =======================================================================================================
+Cycle  Event
+=====  =======================================================================================================
+n-2    Entry 0 (an operation without faulted lanes) is waiting with a zero count. Operation A in entry 1 has
+       faulted lanes in memories 0 and 1, and its first lookup (memory 0 and header) fires.
+n-1    A's second lookup (memory 1, ``write_last``) fires. Entry 0 is picked. Operation B in entry 2, with no
+       faulted lane, is presented.
+n      The read of entry 0 is issued. A's memory 1 row moves from the write stage to the skid. B's only lookup
+       fires and loads its header write, with ``write_last``, into the write stage.
+n+1    No read. The skid writes A's row to memory 1, and since the skid holds no header, ``write_accept`` is high
+       and B's header is written to memory 16. Both A and B have their last write in memory.
+n+2    ``written_valid`` can name only one of entries 1 and 2. The other stays extracting, is never replayed and
+       keeps its slots, so the block deadlocks once the slots run out.
+=====  =======================================================================================================
+
+B may also be an operation with faulted lanes in memory 0 only. With rule 9, B's write waits one cycle in the write
+stage and is written in cycle n+2.
+
+Testbench cases
+---------------
+
+Each counterexample and each seeded fault below is a directed case for the testbench:
+
+====  ==========================================================================================================
+Case  Stimulus and expected result
+====  ==========================================================================================================
+1     Finding 1: a request taken, a core reset alone, a response for that slot with a wrong VMID, then a new
+      operation. ``IN_FLIGHT`` keeps the bit, ``DROPPED`` counts the response, the new operation does not use
+      the slot, and the real answer is dropped later and clears the bit.
+2     Finding 2, allowed form: a repeated answer while its slot has nothing in flight is dropped and counted.
+3     Finding 3: the last write of a two-memory operation meets a replay read, and an operation with no faulted
+      lane or with lanes in memory 0 only follows at once. Both operations are replayed.
+4     A single-page operation. It is replayed exactly once and its slot loses exactly one reference.
+5     A lane joins a slot in the cycle of the response to that slot, and in the cycle before. The operation is
+      replayed.
+6     ``replay_out_ready`` low for many cycles while other entries are ready. Every beat matches its operation.
+7     Back-to-back single-memory operations on the same memory, and two with headers, under replay reads. No row
+      is lost.
+====  ==========================================================================================================
+
+Seeded faults
+-------------
+
+Each model was run once with a known fault, in a copy outside the repository, to show that it is caught:
+
+=====================================================  ========  ==================================================
+Fault                                                  Model     Reported
+=====================================================  ========  ==================================================
+repeat allowed after the slot's next request           message   assertion "answer applied to another request"
+orphan bit cleared by any answer, the plan's rule      message   invariant "iommu holds only in-flight requests"
+answered slot matched without the seen rule            message   assertion "join on an answered slot"
+pick leaves the entry waiting (DR-2)                   pipeline  invariant "one replay at a time"
+no queue search at the response read (DR-1)            pipeline  assertion "waiter bit lost or stale"
+read issued while the read register is full (DR-4)     pipeline  assertion "read register overwritten while full"
+skid accepts a row for a memory that it holds (DR-3)   collide   assertion "two writes to one memory in a cycle"
+write stage ignores the skid's last write (rule 9)     collide   assertion "two operations finish their writes
+                                                                 in one cycle"
+=====================================================  ========  ==================================================
+
+A response read that uses the memory row while the slot's whole write is still queued was not seeded, since no
+configuration reaches that path.
+
+Results
+-------
+
+The figures are from one run of ``model/murphi/run.sh`` with four threads, which took 5 min 7 s in all with
+generation and compilation. In the two configurations with a liveness property, the liveness proof takes most of
+the checker's time.
+
+==========================  ==========  ============  ==========
+Model                       States      Rules fired   Time (s)
+==========================  ==========  ============  ==========
+``pfs_messages``            520,020     3,454,004     41
+``pfs_pipeline``            917,386     4,963,576     191
+``pfs_pipeline_collide``    859,010     3,692,042     32
+==========================  ==========  ============  ==========

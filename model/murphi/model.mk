@@ -1,0 +1,4 @@
+model:
+	model/murphi/run.sh
+
+.PHONY: model

@@ -1,0 +1,572 @@
+const
+  ENTRIES: 2;
+  LANES: 2;
+  SLOTS: 2;
+  GENERATIONS: 3;
+
+  -- a repeated answer may arrive only until the iommu takes the slot's next request
+  DUPLICATE_BEFORE_REUSE: true;
+
+  -- an orphaned in-flight bit is cleared only by an answer whose vmid matches the slot's
+  ORPHAN_CLEAR_CHECKS_VMID: true;
+
+type
+  entry_t: scalarset(ENTRIES);
+  lane_t: 0..LANES-1;
+  slot_t: scalarset(SLOTS);
+  key_t: scalarset(2);
+  generation_t: 0..GENERATIONS-1;
+  open_t: 0..SLOTS;
+  refs_t: 0..ENTRIES;
+
+  status_t: enum { SUCCESS, INVALID, FAILURE };
+  slot_state_t: enum { SLOT_FREE, QUEUED, REQUESTED, ANSWERED };
+  entry_state_t: enum { ENTRY_FREE, STAGED, EXTRACTING, WAITING };
+
+  lane_rec: record
+    faulted: boolean;
+    key: key_t;
+    looked_up: boolean;
+    slot: slot_t;
+    generation: generation_t;
+  end;
+
+  entry_rec: record
+    state: entry_state_t;
+    lane: array[lane_t] of lane_rec;
+    open: open_t;
+    uses: array[slot_t] of boolean;
+  end;
+
+  slot_rec: record
+    state: slot_state_t;
+    key: key_t;
+    status: status_t;
+    refs: refs_t;
+    generation: generation_t;
+    waiter: array[entry_t] of boolean;
+  end;
+
+  held_rec: record
+    valid: boolean;
+    generation: generation_t;
+  end;
+
+  repeat_rec: record
+    valid: boolean;
+    slot: slot_t;
+    generation: generation_t;
+  end;
+
+  truth_rec: record
+    valid: boolean;
+    generation: generation_t;
+    status: status_t;
+  end;
+
+var
+  entry: array[entry_t] of entry_rec;
+  slot: array[slot_t] of slot_rec;
+  in_flight: array[slot_t] of boolean;
+  enable: boolean;
+
+  request_valid: boolean;
+  request_slot: slot_t;
+  request_generation: generation_t;
+
+  replay_pending: boolean;
+
+  -- iommu side
+  held: array[slot_t] of held_rec;
+  repeat: repeat_rec;
+  truth: array[slot_t] of truth_rec;
+
+  quiesce: boolean;
+
+procedure clear_entry(e: entry_t);
+begin
+  entry[e].state := ENTRY_FREE;
+  undefine entry[e].lane;
+  undefine entry[e].open;
+  for s: slot_t do
+    entry[e].uses[s] := false;
+  end;
+end;
+
+procedure clear_slot(s: slot_t);
+begin
+  slot[s].state := SLOT_FREE;
+  undefine slot[s].key;
+  undefine slot[s].status;
+  slot[s].refs := 0;
+  undefine slot[s].generation;
+  for e: entry_t do
+    slot[s].waiter[e] := false;
+  end;
+end;
+
+procedure clear_truth(s: slot_t);
+begin
+  truth[s].valid := false;
+  undefine truth[s].generation;
+  undefine truth[s].status;
+end;
+
+-- smallest generation that no message or ghost for the slot still carries
+function fresh_generation(s: slot_t): generation_t;
+var
+  taken: array[generation_t] of boolean;
+begin
+  for g: generation_t do
+    taken[g] := false;
+  end;
+  if held[s].valid then
+    taken[held[s].generation] := true;
+  end;
+  if repeat.valid & repeat.slot = s then
+    taken[repeat.generation] := true;
+  end;
+  for g: generation_t do
+    if !taken[g] then
+      return g;
+    end;
+  end;
+  error "no generation left for a slot";
+  return 0;
+end;
+
+function all_looked_up(e: entry_t): boolean;
+begin
+  return forall j: lane_t do !entry[e].lane[j].faulted | entry[e].lane[j].looked_up end;
+end;
+
+function slot_matches(e: entry_t; s: slot_t; key: key_t): boolean;
+begin
+  return slot[s].state != SLOT_FREE & slot[s].key = key & (slot[s].state != ANSWERED | entry[e].uses[s]);
+end;
+
+function matching_slot(e: entry_t; key: key_t): boolean;
+begin
+  return exists s: slot_t do slot_matches(e, s, key) end;
+end;
+
+function users(s: slot_t): refs_t;
+var
+  n: refs_t;
+begin
+  n := 0;
+  for e: entry_t do
+    if entry[e].uses[s] then
+      n := n + 1;
+    end;
+  end;
+  return n;
+end;
+
+function waits(e: entry_t): open_t;
+var
+  n: open_t;
+begin
+  n := 0;
+  for s: slot_t do
+    if slot[s].waiter[e] then
+      n := n + 1;
+    end;
+  end;
+  return n;
+end;
+
+-- stage 1 of the block, one answer at a time
+procedure take_answer(s: slot_t; status: status_t; vmid_match: boolean; generation: generation_t);
+begin
+  if in_flight[s] & slot[s].state = REQUESTED & vmid_match then
+    assert generation = slot[s].generation "answer applied to another request";
+    slot[s].state := ANSWERED;
+    slot[s].status := status;
+    in_flight[s] := false;
+    for e: entry_t do
+      if slot[s].waiter[e] then
+        assert entry[e].state = EXTRACTING | entry[e].state = WAITING "waiter bit of an idle entry";
+        assert entry[e].open > 0 "open-page count underflow";
+        entry[e].open := entry[e].open - 1;
+        slot[s].waiter[e] := false;
+      end;
+    end;
+  elsif in_flight[s] & slot[s].state != REQUESTED & (vmid_match | !ORPHAN_CLEAR_CHECKS_VMID) then
+    in_flight[s] := false;
+  end;
+end;
+
+startstate "idle"
+begin
+  for e: entry_t do
+    clear_entry(e);
+  end;
+  for s: slot_t do
+    clear_slot(s);
+    in_flight[s] := false;
+    held[s].valid := false;
+    undefine held[s].generation;
+    clear_truth(s);
+  end;
+  enable := true;
+  request_valid := false;
+  undefine request_slot;
+  undefine request_generation;
+  replay_pending := false;
+  repeat.valid := false;
+  undefine repeat.slot;
+  undefine repeat.generation;
+  quiesce := false;
+end;
+
+-- operation intake
+ruleset e: entry_t; faulted0: boolean; faulted1: boolean; key0: key_t; key1: key_t do
+  rule "operation arrives"
+    enable & !quiesce & entry[e].state = ENTRY_FREE
+  ==>
+  begin
+    entry[e].state := STAGED;
+    entry[e].open := 0;
+    entry[e].lane[0].faulted := faulted0;
+    entry[e].lane[1].faulted := faulted1;
+    if faulted0 then
+      entry[e].lane[0].key := key0;
+      entry[e].lane[0].looked_up := false;
+    end;
+    if faulted1 then
+      entry[e].lane[1].key := key1;
+      entry[e].lane[1].looked_up := false;
+    end;
+  end;
+end;
+
+ruleset e: entry_t do
+  rule "extractor takes operation"
+    entry[e].state = STAGED & forall i: entry_t do entry[i].state != EXTRACTING end
+  ==>
+  begin
+    entry[e].state := EXTRACTING;
+  end;
+end;
+
+-- lookup, one lane a step in lane order
+function next_lane(e: entry_t; j: lane_t): boolean;
+begin
+  return entry[e].state = EXTRACTING
+    & entry[e].lane[j].faulted & !entry[e].lane[j].looked_up
+    & forall i: lane_t do i >= j | !entry[e].lane[i].faulted | entry[e].lane[i].looked_up end;
+end;
+
+procedure lane_done(e: entry_t; j: lane_t; s: slot_t);
+begin
+  undefine entry[e].lane[j].key;
+  entry[e].lane[j].looked_up := true;
+  entry[e].lane[j].slot := s;
+  entry[e].lane[j].generation := slot[s].generation;
+end;
+
+ruleset e: entry_t; j: lane_t; s: slot_t do
+  rule "lookup matches"
+    next_lane(e, j) & slot_matches(e, s, entry[e].lane[j].key)
+  ==>
+  begin
+    assert forall t: slot_t do t = s | !slot_matches(e, t, entry[e].lane[j].key) end "two slots match one lane";
+    if !entry[e].uses[s] then
+      assert slot[s].state = QUEUED | slot[s].state = REQUESTED "join on an answered slot";
+      entry[e].uses[s] := true;
+      slot[s].refs := slot[s].refs + 1;
+      slot[s].waiter[e] := true;
+      entry[e].open := entry[e].open + 1;
+    end;
+    lane_done(e, j, s);
+  end;
+
+  -- any usable slot may be taken, which includes the lowest one
+  rule "lookup allocates"
+    next_lane(e, j) & slot[s].state = SLOT_FREE & !in_flight[s]
+    & !matching_slot(e, entry[e].lane[j].key)
+  ==>
+  begin
+    assert slot[s].refs = 0 "free slot with references";
+    assert !held[s].valid "slot reused while its request is at the iommu";
+    slot[s].state := QUEUED;
+    slot[s].key := entry[e].lane[j].key;
+    slot[s].refs := 1;
+    slot[s].generation := fresh_generation(s);
+    for i: entry_t do
+      slot[s].waiter[i] := false;
+    end;
+    slot[s].waiter[e] := true;
+    clear_truth(s);
+    entry[e].uses[s] := true;
+    entry[e].open := entry[e].open + 1;
+    lane_done(e, j, s);
+  end;
+end;
+
+ruleset e: entry_t do
+  rule "extraction done"
+    entry[e].state = EXTRACTING & all_looked_up(e)
+  ==>
+  begin
+    entry[e].state := WAITING;
+  end;
+end;
+
+-- page requests
+ruleset s: slot_t do
+  rule "request picked"
+    enable & !request_valid & slot[s].state = QUEUED
+  ==>
+  begin
+    slot[s].state := REQUESTED;
+    request_valid := true;
+    request_slot := s;
+    request_generation := slot[s].generation;
+  end;
+end;
+
+rule "iommu takes request"
+  request_valid
+==>
+var
+  s: slot_t;
+begin
+  s := request_slot;
+  assert !held[s].valid "request for a slot that the iommu still holds";
+  assert !in_flight[s] "request for a slot already in flight";
+  held[s].valid := true;
+  held[s].generation := request_generation;
+  in_flight[s] := true;
+  if repeat.valid & repeat.slot = s & DUPLICATE_BEFORE_REUSE then
+    repeat.valid := false;
+    undefine repeat.slot;
+    undefine repeat.generation;
+  end;
+  request_valid := false;
+  undefine request_slot;
+  undefine request_generation;
+end;
+
+-- page responses
+ruleset s: slot_t; status: status_t; keep_copy: boolean do
+  rule "iommu answers"
+    held[s].valid & (!keep_copy | !repeat.valid)
+  ==>
+  var
+    generation: generation_t;
+  begin
+    generation := held[s].generation;
+    held[s].valid := false;
+    undefine held[s].generation;
+    truth[s].valid := true;
+    truth[s].generation := generation;
+    truth[s].status := status;
+    if keep_copy then
+      repeat.valid := true;
+      repeat.slot := s;
+      repeat.generation := generation;
+    end;
+    take_answer(s, status, true, generation);
+    if slot[s].state = SLOT_FREE then
+      clear_truth(s);
+    end;
+  end;
+end;
+
+rule "iommu repeats an answer"
+  repeat.valid
+==>
+begin
+  -- the repeat's status only matters if it is taken, which is already an error
+  take_answer(repeat.slot, FAILURE, true, repeat.generation);
+  repeat.valid := false;
+  undefine repeat.slot;
+  undefine repeat.generation;
+end;
+
+ruleset s: slot_t do
+  rule "answer with a wrong vmid"
+    !quiesce
+  ==>
+  begin
+    take_answer(s, FAILURE, false, 0);
+  end;
+end;
+
+-- replay or abort
+ruleset e: entry_t do
+  rule "replay or abort"
+    enable & !replay_pending & entry[e].state = WAITING & entry[e].open = 0
+  ==>
+  var
+    s: slot_t;
+    abort: boolean;
+    expected_abort: boolean;
+    first_abort_found: boolean;
+    first_status: status_t;
+    expected_first_status: status_t;
+  begin
+    abort := false;
+    expected_abort := false;
+    first_abort_found := false;
+    for j: lane_t do
+      if entry[e].lane[j].faulted then
+        s := entry[e].lane[j].slot;
+        assert entry[e].lane[j].looked_up "replay before extraction";
+        assert slot[s].state = ANSWERED "replay before the page is answered";
+        assert entry[e].uses[s] "lane slot not referenced";
+        assert slot[s].generation = entry[e].lane[j].generation "slot reused while referenced";
+        assert truth[s].valid & truth[s].generation = entry[e].lane[j].generation "lane status from another request";
+
+        -- mask bit against the iommu's answer to this operation's request
+        assert (slot[s].status = SUCCESS) = (truth[s].status = SUCCESS) "wrong replay mask bit";
+        if slot[s].status != SUCCESS then
+          abort := true;
+          if !first_abort_found then
+            first_abort_found := true;
+            first_status := slot[s].status;
+            expected_first_status := truth[s].status;
+          end;
+        end;
+        if truth[s].status != SUCCESS then
+          expected_abort := true;
+        end;
+      end;
+    end;
+
+    assert abort = expected_abort "replay and abort decision";
+    if abort then
+      assert first_status = expected_first_status "notify status";
+    else
+      replay_pending := true;
+    end;
+
+    for i: slot_t do
+      if entry[e].uses[i] then
+        assert slot[i].refs > 0 "release of an unreferenced slot";
+        slot[i].refs := slot[i].refs - 1;
+      end;
+    end;
+    clear_entry(e);
+  end;
+end;
+
+rule "compute unit takes replay"
+  replay_pending
+==>
+begin
+  replay_pending := false;
+end;
+
+ruleset s: slot_t do
+  rule "slot released"
+    slot[s].state = ANSWERED & slot[s].refs = 0
+  ==>
+  begin
+    assert !in_flight[s] "answered slot still in flight";
+    clear_slot(s);
+    clear_truth(s);
+  end;
+end;
+
+-- resets and software
+rule "core reset alone"
+  !quiesce
+==>
+begin
+  for e: entry_t do
+    clear_entry(e);
+  end;
+  for s: slot_t do
+    clear_slot(s);
+    clear_truth(s);
+  end;
+  request_valid := false;
+  undefine request_slot;
+  undefine request_generation;
+  replay_pending := false;
+  enable := false;
+end;
+
+rule "software sets enable"
+  !enable
+==>
+begin
+  enable := true;
+end;
+
+rule "no more traffic"
+  !quiesce
+==>
+begin
+  quiesce := true;
+end;
+
+-- ownership
+invariant "references match operations"
+  forall s: slot_t do
+    slot[s].refs = users(s)
+  end;
+
+invariant "free slot unused"
+  forall s: slot_t do
+    slot[s].state != SLOT_FREE | (slot[s].refs = 0 & forall e: entry_t do !slot[s].waiter[e] end)
+  end;
+
+invariant "iommu holds only in-flight requests"
+  forall s: slot_t do !held[s].valid | in_flight[s] end;
+
+invariant "one pending slot per key"
+  forall s: slot_t do forall t: slot_t do
+    s = t | slot[s].state = SLOT_FREE | slot[t].state = SLOT_FREE
+    | slot[s].state = ANSWERED | slot[t].state = ANSWERED | slot[s].key != slot[t].key
+  end end;
+
+-- waiters and counts
+invariant "waiter implies reference"
+  forall s: slot_t do forall e: entry_t do
+    !slot[s].waiter[e] | (entry[e].uses[s] & slot[s].state != ANSWERED & slot[s].state != SLOT_FREE)
+  end end;
+
+invariant "open count equals waiters"
+  forall e: entry_t do
+    entry[e].state = ENTRY_FREE | entry[e].state = STAGED
+    | entry[e].open = waits(e)
+  end;
+
+-- order
+invariant "ready only when answered"
+  forall e: entry_t do
+    entry[e].state != WAITING | entry[e].open != 0
+    | forall s: slot_t do !entry[e].uses[s] | slot[s].state = ANSWERED end
+  end;
+
+-- the checker must reach these cases
+cover "answered slot used by its own operation"
+  exists e: entry_t do
+    entry[e].state = EXTRACTING & exists j: lane_t do entry[e].lane[j].faulted & !entry[e].lane[j].looked_up
+      & exists s: slot_t do entry[e].uses[s] & slot[s].state = ANSWERED & slot[s].key = entry[e].lane[j].key end end
+  end;
+
+cover "answered slot and a new slot on one key"
+  exists s: slot_t do exists t: slot_t do
+    s != t & slot[s].state = ANSWERED & slot[t].state != SLOT_FREE & slot[t].state != ANSWERED & slot[s].key = slot[t].key
+  end end;
+
+cover "orphaned in-flight bit"
+  exists s: slot_t do in_flight[s] & slot[s].state = SLOT_FREE end;
+
+cover "repeated answer outstanding while the slot is requested again"
+  repeat.valid & slot[repeat.slot].state = REQUESTED;
+
+cover "abort"
+  exists e: entry_t do entry[e].state = WAITING & entry[e].open = 0
+    & exists s: slot_t do entry[e].uses[s] & slot[s].state = ANSWERED & slot[s].status != SUCCESS end end;
+
+-- deadlock freedom, given answers and replay acceptance
+liveness "drains without a reset"
+  quiesce & !request_valid & !replay_pending
+  & forall e: entry_t do entry[e].state = ENTRY_FREE end
+  & forall s: slot_t do slot[s].state = SLOT_FREE & !in_flight[s] end;
