@@ -1,0 +1,313 @@
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+proc microns {value} {
+  return [expr {double($value) / $::dbu}]
+}
+
+proc snap {value step} {
+  return [expr {round($value / $step) * $step}]
+}
+
+proc instances_of {master_name} {
+  set found {}
+  foreach inst [$::block getInsts] {
+    if {[[$inst getMaster] getName] eq $master_name} {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+
+proc generate_index {inst pattern} {
+  if {![regexp [string cat $pattern {\\?\[(\d+)\\?\]}] [$inst getName] -> index]} {
+    utl::error FLW 10 "[$inst getName] has no $pattern index"
+  }
+  return $index
+}
+
+# memories
+set lane_memories [dict create]
+set header_memory {}
+set memories [instances_of fakeram_256x128]
+set header_index [tcl::mathfunc::max {*}[lmap inst $memories {generate_index $inst g_macro}]]
+foreach inst $memories {
+  set index [generate_index $inst g_macro]
+  if {$index == $header_index} {
+    set header_memory $inst
+  } else {
+    dict set lane_memories $index $inst
+  }
+}
+set lane_count [dict size $lane_memories]
+if {$lane_count != 16 || $header_memory eq ""} {
+  utl::error FLW 11 "expected 16 lane memories and a header memory, found $lane_count lanes"
+}
+set regfiles [lsort -command {apply {{a b} {
+  expr {[generate_index $a g_file] - [generate_index $b g_file]}
+}}} [instances_of fakeregfile_32x46]]
+if {[llength $regfiles] != 6} {
+  utl::error FLW 12 "expected 6 register files, found [llength $regfiles]"
+}
+
+set memory_master [$header_memory getMaster]
+set memory_width [microns [$memory_master getWidth]]
+set memory_height [microns [$memory_master getHeight]]
+
+# core from the synthesised area
+foreach library [[ord::get_db] getLibs] {
+  set row_site [$library findSite $site]
+  if {$row_site ne "NULL"} {
+    break
+  }
+}
+set site_width [microns [$row_site getWidth]]
+set row_height [microns [$row_site getHeight]]
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
+set core_width [expr {sqrt($core_area / $aspect_ratio)}]
+
+# The memory row must fit across the core: 17 memories, eight pair channels
+# and the central channel at its narrowest.
+set row_width [expr {17 * ($memory_width + $site_width) + 8 * $pair_channel + $central_channel_min}]
+if {$core_width < $row_width} {
+  puts "core widened from [format %.1f $core_width] um to the memory row, $row_width um"
+  set core_width $row_width
+}
+set core_width [expr {ceil($core_width / $site_width) * $site_width}]
+set core_height [expr {ceil($core_width * $aspect_ratio / $row_height) * $row_height}]
+set die_width [expr {$core_width + 2 * $core_margin}]
+set die_height [expr {$core_height + 2 * $core_margin}]
+initialize_floorplan -site $site \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $core_margin $core_margin [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]]
+source $platform_dir/openRoad/make_tracks.tcl
+
+set core_left $core_margin
+set core_bottom $core_margin
+set core_right [expr {$core_margin + $core_width}]
+set core_top [expr {$core_margin + $core_height}]
+
+# memory row
+# West to east: lanes 0 to 7, the header, the central channel, lanes 8 to 15.
+# Pins are on the west edge in R0, so the western memory of each pair is
+# mirrored and the two face a shared channel.
+set spare [expr {$core_width - 17 * ($memory_width + $site_width) - 8 * $pair_channel}]
+set central_channel [expr {min($spare, $central_channel_max)}]
+set back_gap [expr {($spare - $central_channel) / 7.0}]
+set row {}
+for {set lane 0} {$lane < 8} {incr lane} {
+  lappend row [dict get $lane_memories $lane]
+}
+lappend row $header_memory
+for {set lane 8} {$lane < 16} {incr lane} {
+  lappend row [dict get $lane_memories $lane]
+}
+set orientations {MY R0 MY R0 MY R0 MY R0 MY MY R0 MY R0 MY R0 MY R0}
+set gaps [list $pair_channel $back_gap $pair_channel $back_gap $pair_channel $back_gap $pair_channel \
+  $back_gap $central_channel $pair_channel $back_gap $pair_channel $back_gap $pair_channel $back_gap $pair_channel]
+
+set x $core_left
+foreach inst $row orientation $orientations gap [concat $gaps 0] {
+  place_macro -macro_name [$inst getName] -location [list $x $core_bottom] -orientation $orientation
+  set east [microns [[$inst getBBox] xMax]]
+  set x [expr {ceil(($east + $gap) / $site_width - 1e-6) * $site_width}]
+}
+
+# register files
+# Two stacks of three in the middle of the logic band, back to back, with
+# their pins facing out to the waiter logic on either side.
+set regfile_master [[lindex $regfiles 0] getMaster]
+set regfile_width [microns [$regfile_master getWidth]]
+set regfile_height [microns [$regfile_master getHeight]]
+set band_bottom [expr {$core_bottom + $memory_height + $macro_row_halo}]
+set stack_bottom [expr {($band_bottom + $core_top - 3 * $regfile_height) / 2}]
+set stack_bottom [expr {ceil($stack_bottom / $row_height) * $row_height}]
+set centre [snap [expr {($core_left + $core_right) / 2}] $site_width]
+set west_column [expr {floor(($centre - $regfile_width) / $site_width) * $site_width}]
+foreach inst $regfiles position {0 1 2 3 4 5} {
+  set level [expr {$position % 3}]
+  set y [expr {$stack_bottom + $level * $regfile_height}]
+  if {$position < 3} {
+    set x $west_column
+    set orientation R0
+  } else {
+    set x $centre
+    set orientation MY
+  }
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
+}
+
+# macro legality
+set grid [expr {round([[ord::get_db_tech] getManufacturingGrid])}]
+set macros [concat $row $regfiles]
+foreach inst $macros {
+  $inst setPlacementStatus FIRM
+  set box [$inst getBBox]
+  set name [$inst getName]
+  foreach value [list [$box xMin] [$box yMin]] {
+    if {$value % $grid != 0} {
+      utl::error FLW 13 "$name is off the manufacturing grid"
+    }
+  }
+  if {[microns [$box xMin]] < $core_left - 1e-6 || [microns [$box xMax]] > $core_right + 1e-6 ||
+      [microns [$box yMin]] < $core_bottom - 1e-6 || [microns [$box yMax]] > $core_top + 1e-6} {
+    utl::error FLW 14 "$name lies outside the core"
+  }
+  if {[$inst getOrient] ni {R0 MY}} {
+    utl::error FLW 15 "$name has orientation [$inst getOrient], which puts its pins off the M4 tracks"
+  }
+}
+foreach first $macros {
+  foreach second $macros {
+    if {$first eq $second} {
+      continue
+    }
+    set a [$first getBBox]
+    set b [$second getBBox]
+    if {[$a xMin] < [$b xMax] && [$b xMin] < [$a xMax] && [$a yMin] < [$b yMax] && [$b yMin] < [$a yMax]} {
+      utl::error FLW 16 "[$first getName] overlaps [$second getName]"
+    }
+  }
+}
+
+# channels
+# Every gap in the memory row narrower than a tapped row is kept free of
+# cells. Its rows are removed as well, so that no tap lands there.
+cut_rows -halo_width_x $macro_row_halo -halo_width_y $macro_row_halo
+set memory_top [expr {$core_bottom + $memory_height}]
+set channels {}
+set edges [list $core_left]
+foreach inst $row {
+  set box [$inst getBBox]
+  lappend edges [microns [$box xMin]] [microns [$box xMax]]
+}
+lappend edges $core_right
+foreach {left right} $edges {
+  if {$right - $left > 1e-6 && $right - $left < $cell_channel_min} {
+    lappend channels [list $left $core_bottom $right [expr {$memory_top + $macro_row_halo}]]
+  }
+}
+foreach channel $channels {
+  create_blockage -region $channel
+  lassign $channel left bottom right top
+  foreach placement_row [$block getRows] {
+    set box [$placement_row getBBox]
+    if {[microns [$box xMin]] >= $left - $macro_row_halo - 1e-6 && [microns [$box xMax]] <= $right + $macro_row_halo + 1e-6 &&
+        [microns [$box yMin]] < $top} {
+      odb::dbRow_destroy $placement_row
+    }
+  }
+}
+
+# pins
+# Pins are spread evenly over a span and put on the routing tracks of their
+# layer, in the order given.
+proc spread_pins {names side from to} {
+  global block dbu die_width die_height pin_layer_vertical pin_layer_horizontal
+  if {$side in {north south}} {
+    set layer [[ord::get_db_tech] findLayer $pin_layer_vertical]
+  } else {
+    set layer [[ord::get_db_tech] findLayer $pin_layer_horizontal]
+  }
+  set pitch [microns [$layer getPitch]]
+  set offset [microns [$layer getOffset]]
+  set width [microns [$layer getWidth]]
+  set depth [expr {4 * $width}]
+  set count [llength $names]
+  set step [expr {($to - $from) / $count}]
+  if {$step < $pitch} {
+    utl::error FLW 17 "$count pins do not fit on $side between $from and $to um"
+  }
+  set position [expr {$from + $step / 2}]
+  foreach name $names {
+    set track [expr {$offset + round(($position - $offset) / $pitch) * $pitch}]
+    switch $side {
+      north {set location [list $track $die_height]; set size [list $width $depth]}
+      south {set location [list $track 0]; set size [list $width $depth]}
+      west {set location [list 0 $track]; set size [list $depth $width]}
+      east {set location [list $die_width $track]; set size [list $depth $width]}
+    }
+    place_pin -pin_name $name -layer [$layer getName] -location $location -pin_size $size -placed_status
+    set position [expr {$position + $step}]
+  }
+}
+
+proc bus_bits {name high low} {
+  set bits {}
+  for {set bit $low} {$bit <= $high} {incr bit} {
+    lappend bits "$name\[$bit\]"
+  }
+  return $bits
+}
+
+proc port_names {pattern} {
+  set names {}
+  foreach bterm [$::block getBTerms] {
+    if {[string match $pattern [$bterm getName]]} {
+      lappend names [$bterm getName]
+    }
+  }
+  return [lsort -dictionary $names]
+}
+
+# north: one lane group above each lane memory, header group in the middle
+dict for {lane inst} $lane_memories {
+  set box [$inst getBBox]
+  set low [expr {48 * $lane}]
+  set high [expr {$low + 47}]
+  spread_pins [concat [bus_bits fault_in_data $high $low] [bus_bits replay_out_data $high $low]] \
+    north [microns [$box xMin]] [microns [$box xMax]]
+}
+set header_box [$header_memory getBBox]
+set header_pins [concat \
+  [bus_bits fault_in_data 831 768] {fault_in_valid fault_in_ready fault_in_last} \
+  [port_names notify_*] \
+  {replay_out_valid replay_out_ready replay_out_last} [bus_bits replay_out_data 831 768]]
+spread_pins $header_pins north [microns [$header_box xMin]] [expr {[microns [$header_box xMax]] + $central_channel}]
+
+# south: ports, clocks and resets in the central channel
+set south_pins [concat [port_names page_*] {rst_n clk aclk aresetn scan_en} [port_names s_axi_*] \
+  [port_names scan_in*] [port_names scan_out*]]
+set channel_left [microns [$header_box xMax]]
+set channel_right [expr {$channel_left + $central_channel}]
+set south_needed [expr {[llength $south_pins] * 2 * [microns [[[ord::get_db_tech] findLayer $pin_layer_vertical] getPitch]]}]
+set south_extra [expr {max(0.0, ($south_needed - $central_channel) / 2)}]
+spread_pins $south_pins south [expr {$channel_left - $south_extra}] [expr {$channel_right + $south_extra}]
+
+# west and east: the return bus at the middle of the logic band
+set bus_width [llength [port_names return_bus_in*]]
+set bus_span [expr {$bus_width * 2 * [microns [[[ord::get_db_tech] findLayer $pin_layer_horizontal] getPitch]]}]
+set band_middle [expr {($band_bottom + $core_top) / 2}]
+set bus_from [expr {$band_middle - $bus_span / 2}]
+set bus_to [expr {$band_middle + $bus_span / 2}]
+spread_pins [bus_bits return_bus_in [expr {$bus_width - 1}] 0] west $bus_from $bus_to
+spread_pins [bus_bits return_bus_out [expr {$bus_width - 1}] 0] east $bus_from $bus_to
+
+set unplaced {}
+foreach bterm [$block getBTerms] {
+  if {[llength [$bterm getBPins]] == 0} {
+    lappend unplaced [$bterm getName]
+  }
+}
+if {[llength $unplaced] > 0} {
+  utl::error FLW 18 "[llength $unplaced] ports have no pin: [lrange $unplaced 0 9]"
+}
+
+# pin keep-outs
+# Half density in front of the dense pin groups leaves the tracks free for
+# pin access.
+set keep_out_depth [expr {4 * $row_height}]
+create_blockage -max_density 50 -region [list $core_left [expr {$core_top - $keep_out_depth}] $core_right $core_top]
+create_blockage -max_density 50 -region [list $core_left $bus_from [expr {$core_left + $keep_out_depth}] $bus_to]
+create_blockage -max_density 50 -region [list [expr {$core_right - $keep_out_depth}] $bus_from $core_right $bus_to]

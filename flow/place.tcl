@@ -1,0 +1,52 @@
+source flow/common.tcl
+source flow/pfs/setup.tcl
+set_thread_count $thread_count
+
+read_db $build_dir/2_floorplan.odb
+read_timing_views $place_corners $place_vts
+read_constraints $sdc_file
+set_parasitic_rc
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# SLVT and RVT stay out until timing repair after the clock tree
+set_dont_use [concat $dont_use_cells *_ASAP7_75t_SL *_ASAP7_75t_R]
+
+# ABC's fanout buffers form long chains of BUFx2 on the wide selects, such as
+# the staging-buffer select into 1,664 multiplexers, which no later step
+# undoes, so they are removed and repair_design builds trees on placed loads.
+remove_buffers
+buffer_ports -inputs -outputs
+
+# Timing-driven placement spent over 25 minutes rebuffering the 13,876-pin
+# scan enable and the reset cones at this size, so placement is wirelength
+# driven and timing is repaired once the chains are stitched.
+global_placement -density $place_density -pad_left 1 -pad_right 1
+
+hook flow/pfs/scan_stitch.tcl
+
+# The half-density keep-outs in front of the pins served global placement.
+# The legalizer counts the taps and end caps under them as outside their
+# rows, so they go before legalization.
+foreach blockage [[ord::get_db_block] getBlockages] {
+  if {[$blockage getMaxDensity] > 0 && [$blockage getMaxDensity] < 100} {
+    odb::dbBlockage_destroy $blockage
+  }
+}
+
+estimate_parasitics -placement
+repair_design -buffer_gain 4
+
+detailed_placement
+optimize_mirroring
+set violations [check_placement -verbose]
+if {$violations > 0} {
+  utl::error FLW 20 "$violations placement violations"
+}
+
+estimate_parasitics -placement
+check_constraints $report_dir/place_check_setup.txt
+source flow/report.tcl
+report_stage place
+
+write_db $build_dir/3_place.odb
+write_def $build_dir/3_place.def

@@ -1,0 +1,93 @@
+source flow/common.tcl
+source flow/pfs/setup.tcl
+yosys -import
+
+# views
+set logic_liberty [cell_liberty $synth_corner $logic_vt]
+foreach file $logic_liberty {
+  read_liberty -lib -overwrite $file
+}
+read_liberty -lib -overwrite [seq_liberty $synth_corner $clock_gate_vt]
+foreach file [macro_liberty] {
+  read_liberty -lib -overwrite $file
+}
+
+# elaborate
+read_slang -D SYNTHESIS --ignore-assertions --top $design -G LOOKUP_LANES=$lookup_lanes {*}$rtl_files
+hierarchy -check -top $design
+chformal -remove
+delete t:\$print
+
+# generic synthesis
+# The full-adder map is left out and ABC maps the carry chains itself, since
+# the kit's FAx1 and HAxp5 chains were too slow for 1 GHz.
+synth -top $design -flatten -noabc -extra-map +/choices/kogge-stone.v
+opt -purge
+
+# flop names
+# Each flop takes the name of the register bit that it drives, as
+# register_reg[bit], before mapping moves its output behind an inverter.
+splitnets
+yosys rename -wire -suffix _reg t:\$_*DFF*
+set flops [tee -q -s result.string select -list t:\$_*DFF*]
+yosys cd $design
+foreach line [split $flops \n] {
+  if {[regexp {^[^/]+/(.*)\[(\d+)\]_reg$} [string trim $line] -> register bit]} {
+    yosys rename "\\$register\[$bit\]_reg" "\\${register}_reg\[$bit\]"
+  }
+}
+yosys cd ..
+
+# flops
+set dont_use_args {}
+foreach pattern $dont_use_flops {
+  lappend dont_use_args -dont_use $pattern
+}
+dfflibmap -liberty [seq_liberty $synth_corner $logic_vt] {*}$dont_use_args
+opt
+
+# logic
+setundef -zero
+set constraint_file $build_dir/abc.constr
+set file [open $constraint_file w]
+puts $file "set_driving_cell $abc_driver"
+puts $file "set_load $abc_load"
+close $file
+set liberty_args {}
+foreach file $logic_liberty {
+  lappend liberty_args -liberty $file
+}
+set dont_use_args {}
+foreach pattern $dont_use_cells {
+  lappend dont_use_args -dont_use $pattern
+}
+abc -D $clock_period -constr $constraint_file {*}$liberty_args {*}$dont_use_args
+opt_clean -purge
+
+# ties and pass-through wires
+hilomap -singleton -hicell {*}$tie_high -locell {*}$tie_low
+insbuf -buf {*}$pass_buffer
+check -assert -mapped
+
+# report
+set area_args {}
+foreach file [concat $logic_liberty [list [seq_liberty $synth_corner $clock_gate_vt]] [macro_liberty]] {
+  lappend area_args -liberty $file
+}
+tee -q -o $report_dir/synth_stat.txt stat {*}$area_args
+set stat [tee -q -s result.string stat {*}$area_args]
+regexp -line {^\s*(\d+)\s+\S+\s+cells$} $stat -> cell_count
+regexp {Chip area for (?:top )?module[^:]*:\s*([0-9.]+)} $stat -> area
+set flop_count [tee -q -s result.string select -count t:$flop_cell]
+regexp {(\d+)} $flop_count -> flop_count
+set macro_count [tee -q -s result.string select -count t:fakeram* t:fakeregfile*]
+regexp {(\d+)} $macro_count -> macro_count
+set file [open $report_dir/synth_stat.txt a]
+puts $file "\nLOOKUP_LANES $lookup_lanes"
+puts $file "cells $cell_count"
+puts $file "flops $flop_count"
+puts $file "macros $macro_count"
+puts $file "area_um2 $area"
+close $file
+
+write_verilog -noattr -noexpr -nohex -nodec $build_dir/1_synth.v
