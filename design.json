@@ -66,7 +66,8 @@
       "+test=joins +seed=8",
       "+test=core_reset +seed=9",
       "+test=axi_reset +seed=10",
-      "+test=registers +seed=11"
+      "+test=registers +seed=11",
+      "+test=entries +seed=12"
     ]
   },
   "spec": "doc/interface.rst",

@@ -185,6 +185,22 @@ response to first replay beat          8 cycles without contention, from the cyc
 page requests                          one a cycle
 =====================================  ==============================================================
 
+Entries and completion order
+----------------------------
+
+An accepted operation holds one of the 256 entries, numbered 0 to 255, from its first beat until it completes.
+Entries are taken lowest first. The entry for a first beat is chosen in the cycle in which the first beat before it
+is taken, as the lowest-numbered entry that is free in that cycle other than the one then taken. After a core reset,
+or when no entry is free in that cycle, it is the lowest entry free in the first cycle that has one. An entry is free
+again from the cycle after its first replay beat is first valid, or from the cycle of its notify word.
+
+An operation is ready once its lanes are stored in the operation buffer, which is a few cycles after its lookup
+ends, and every one of its pages has been answered. Operations that are stored and wait only on one page become
+ready in the same cycle when it is answered. Ready operations are picked one at a time, round-robin by entry. The
+next one picked is the ready operation with the lowest entry above the entry picked last, or, if there is none, the
+ready operation with the lowest entry, and after a core reset the search starts at entry 0. Operations complete, by
+a first replay beat or a notify word, in the order in which they are picked.
+
 Where requests meet
 -------------------
 
@@ -205,12 +221,14 @@ no free slot                                      lookup stalls until a slot is 
 no free entry, or both staging buffers full       ``fault_in_ready`` is low
 response for a slot with nothing in flight        dropped and counted (stale or duplicate answer)
 response with a wrong VMID                        dropped and counted, the request stays outstanding
-replay order between operations                   free; each operation's two beats are consecutive on ``replay_out``
-notify and replay of different operations         free
+replay order between operations                   round-robin by entry, see `Entries and completion order`_; each
+                                                  operation's two beats are consecutive on ``replay_out``
+notify and replay of different operations         in the same order as replays
 read and write of one memory in one cycle         not visible at the ports
 ================================================  ==============================================================================
 
-The compute unit keeps same-address order between operations itself, since replay order between operations is free.
+The compute unit keeps same-address order between operations itself, since operations complete in round-robin order
+of entry, not in the order in which they were taken.
 The translation unit must accept ``replay_out`` within a bounded time even while ``fault_in_ready`` is low, for
 example by reserving buffering for replayed operations. The block frees entries only by replay or abort, so an
 operation source that waits for ``fault_in_ready`` before it takes replays can deadlock with it.

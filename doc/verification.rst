@@ -21,7 +21,8 @@ File                 Contents
 ===================  =================================================================================
 ``NAME_ops.hex``     one operation a line, both beats (1,664 bits)
 ``NAME_keys.hex``    one page key a line, with the IOMMU's answer time and a status for each request
-``NAME_expect.hex``  the model's outcome for each operation: replay mask, or notify word, or lost
+``NAME_expect.hex``  the model's outcome for each operation: replay mask, or notify word, or lost, and in
+                     the ``entries`` run its place in the completion order
 ``NAME_script.hex``  the run's commands: sends, waits, releases, register accesses, resets, injections
 ===================  =================================================================================
 
@@ -57,6 +58,11 @@ its slots are answered, and it is replayed with the replay mask or aborted with 
 aborting lane. The model answers a key that is not held as soon as it is requested, which gives the same outcome as
 any later answer because such a key has one status.
 
+The model takes entries lowest first and picks ready operations round-robin by entry, as given in the interface
+document under Entries and completion order. Its entry numbers and completion order are exact only where every
+answer is released by the script after the block has gone quiet, which the ``entries`` run keeps to throughout. The
+generator checks there that every operation takes the entry it was built for.
+
 The generator builds every run through the model and stops with an error if a run would leave an operation open or
 release a key that has no request outstanding. The files are regenerated with:
 
@@ -68,7 +74,8 @@ Checks in every run
 -------------------
 
 - Every operation is replayed or aborted exactly once, or is lost to a core reset where the model allows it.
-  Operations may complete in any order.
+  Operations may complete in any order, except in the ``entries`` run, where they must complete in exactly the
+  model's order.
 - Both replay beats follow each other with no other beat between them, and match the model bit for bit: lanes in the
   replay mask carry their address, other lanes read zero, and the active mask and beat 1 header are unchanged.
 - Every notify word matches the model bit for bit.
@@ -160,6 +167,20 @@ Run                              Checks                                         
                                  read offered together, ``IN_FLIGHT`` and ``STATUS`` with
                                  work held, ``DROPPED`` cleared, ``ENABLE`` cleared with
                                  work held while answers are taken
+``+test=entries +seed=12``       completion order against the model throughout; every entry  entry counters through every
+                                 waiting on the same 32 pages, which are answered one at a   count, an entry taken beside a
+                                 time, so that all 256 become ready at once; the buffer      waiting one, round-robin pick
+                                 filled with operations on three memories each, waiting on   and its wrap
+                                 one of 16 pages chosen by entry bits 3:0 and then 7:4, and
+                                 for each of those bits the pages of the entries with the
+                                 bit clear answered in turn and those entries taken again
+                                 while the others wait; even and then odd entries made
+                                 ready, so that each pick skips one entry; 84 pairs of
+                                 entries made ready just after the entry between them was
+                                 picked, the lower from 250 down in steps of three; 31
+                                 single entries answered from the highest down, so that
+                                 each pick wraps below the entry picked before; ``STATUS``
+                                 with every entry and slot in use
 ===============================  ==========================================================  ==============================  ===========================
 
 DR-2, the exactly-once rule, is checked in every run.
@@ -181,18 +202,25 @@ Figure                         Measurement
 Run time
 --------
 
-The eleven runs take about 3 s together with Verilator 5.046 on one thread, between 1,100 and 16,300 cycles each,
-after a build of about 90 s with three threads. They pass from zero and all-ones initial states and at clock periods
-of 0.8 and 2.0 ns.
+The twelve runs take about 4 s together with Verilator 5.046 on one thread, between 1,100 and 31,700 cycles each,
+after a build of about 70 s with three threads. The ``entries`` run takes about 1.2 s of that. They pass from zero
+and all-ones initial states and at clock periods of 0.8 and 2.0 ns.
 
 Known limits
 ------------
 
 Which operation joins which request is not seen at the ports, so the testbench does not check slot numbers or the
-number of requests, except in the directed parts of the ``errors`` and ``core_reset`` runs. The entry and slot that
-a new operation takes are not specified, and the answer ahead of the first waiter write of a reused slot reaches
-its hazard only when both are allocated lowest first. While lookup stalls on a full slot table, one operation more
-than the two staging buffers hold may be taken, because the interface does not say where the stalled operation's
-last lanes wait. A read that the AXI4-Lite slave accepts just before a core reset acts must end with SLVERR only
-when it is answered more than two cycles after the reset acted. ``DROPPED`` is read at most once between two
-writes to it. The scan ports are held at zero.
+number of requests, except in the directed parts of the ``errors`` and ``core_reset`` runs. The slot that a new page
+takes is not specified, so the answer ahead of the first waiter write of a reused slot reaches its hazard only when
+slots are allocated lowest first. The completion order is checked only in the ``entries`` run, because elsewhere
+answers arrive at random times and the model does not follow the cycle in which an operation becomes ready. While
+lookup stalls on a full slot table, one operation more than the two staging buffers hold may be taken, because the
+interface does not say where the stalled operation's last lanes wait. A read that the AXI4-Lite slave accepts just
+before a core reset acts must end with SLVERR only when it is answered more than two cycles after the reset acted.
+``DROPPED`` is read at most once between two writes to it. The scan ports are held at zero.
+
+Two changes to the design cannot be seen at the ports, so no run catches them. Taking every slot in the seen
+vector as usable, whatever its state, changes nothing, because such a slot holds a reference of the operation under
+lookup and is therefore never free. Leaving an entry's open-page count as it is at allocation changes nothing
+either, because an entry is freed only after its count has reached zero, and nothing adds to or takes from the
+count of a free entry.

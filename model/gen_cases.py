@@ -10,7 +10,7 @@ import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from pfs_model import (LANES, MACROS, REG_ABORTED, REG_CONFIG, REG_CTRL, REG_DROPPED,  # noqa: E402
+from pfs_model import (ENTRIES, LANES, MACROS, REG_ABORTED, REG_CONFIG, REG_CTRL, REG_DROPPED,  # noqa: E402
                        REG_IN_FLIGHT, REG_REPLAYED, REG_STATUS, Iommu, Operation, Pfs, key_word)
 
 HOLD = 0xFFFF
@@ -92,6 +92,7 @@ class Run:
         self.may_be_lost = set()
         self.tags = set()
         self.vpns = set()
+        self.ordered = False
         self.command(INFO)
 
     # script
@@ -153,6 +154,19 @@ class Run:
                        privilege, self.rng.getrandbits(36))
         assert op.lanes() == faulted
         return op
+
+    def upcoming_entries(self):
+        """Entries that the next operations take while nothing completes, in order."""
+        model = self.model
+        free = [e for e in range(ENTRIES) if model.entries[e].state == model.entries[e].FREE]
+        assert model.next_entry in free
+        return [model.next_entry] + [e for e in free if e != model.next_entry]
+
+    def entry_of(self, op):
+        for number, entry in enumerate(self.model.entries):
+            if entry.op is op:
+                return number
+        return None
 
     def send(self, ops, gap=0, beat_gap=0):
         if not ops:
@@ -266,6 +280,7 @@ class Run:
 
     def expectations(self):
         outcomes = {o.tag: o for o in self.model.outcomes}
+        rank = {o.tag: n + 1 for n, o in enumerate(self.model.outcomes)}
         lines = []
         for op in self.ops:
             flags = 0
@@ -283,7 +298,11 @@ class Run:
                     notify = outcome.notify
                 if id(op) in self.may_be_lost:
                     flags |= EXPECT_MAY_BE_LOST
-            lines.append("%01x%08x%016x" % (flags, mask, notify))
+            line = "%01x%08x%016x" % (flags, mask, notify)
+            if self.ordered:
+                # completion order, checked by the testbench when not zero
+                line = "%08x" % rank[op.tag] + line
+            lines.append(line)
         return lines
 
     def write_files(self, folder):
@@ -747,6 +766,106 @@ def run_joins():
     return run
 
 
+def fill_entries(run, attributes, key_of_entry):
+    """One operation for every free entry, waiting on the key of the entry it takes."""
+    entries = run.upcoming_entries()
+    ops = []
+    for entry in entries:
+        key = key_of_entry(entry)
+        lanes = []
+        for memory in run.rng.sample(range(MACROS), 3):
+            lanes += run.rng.choice(([memory], [memory + 16], [memory, memory + 16]))
+        ops.append(run.operation(attributes, {lane: key[0] for lane in lanes}))
+    run.send(ops)
+    assert [run.entry_of(op) for op in ops] == entries, "entries taken out of order"
+    run.wait_sent()
+    run.wait(32)
+
+
+def run_entries():
+    run = Run("entries", 12, 4, 80000)
+    run.ordered = True
+    common_start(run)
+    attributes = (0x73, 1, 0)
+
+    # every entry waiting on the same 32 pages, answered one at a time
+    keys = [run.key(run.vpn(), attributes, (0,), HOLD) for _ in range(32)]
+    ops = []
+    for _ in range(ENTRIES):
+        turn = run.rng.randrange(32)
+        ops.append(run.operation(attributes, {lane: keys[(lane + turn) % 32][0] for lane in range(32)}, 0, 0))
+    run.send(ops)
+    run.wait_sent()
+    run.wait(64)
+    run.read(REG_STATUS)
+    for key in run.rng.sample(keys, 32):
+        run.release(key)
+        run.wait(16)
+    run.wait_done()
+
+    # entries taken beside waiting ones that differ in one bit of the entry number
+    def statuses():
+        return run.rng.choice(((0,), (0,), (0,), (0, 2, 0, 1), (2, 0, 0, 0)))
+
+    for field in (lambda e: e & 15, lambda e: e >> 4):
+        group = [run.key(run.vpn(), attributes, statuses(), HOLD) for _ in range(16)]
+        fill_entries(run, attributes, lambda e: group[field(e)])
+        for bit in range(4):
+            released = [n for n in range(16) if not n >> bit & 1]
+            for n in run.rng.sample(released, len(released)):
+                run.release(group[n])
+                run.wait(64)
+            fill_entries(run, attributes, lambda e: group[field(e)])
+        for n in run.rng.sample(range(16), 16):
+            run.release(group[n])
+            run.wait(64)
+        run.wait_done()
+
+    # every other entry, so that each pick skips one entry
+    halves = [run.key(run.vpn(), attributes, (0,), HOLD) for _ in range(2)]
+    fill_entries(run, attributes, lambda e: halves[e & 1])
+    for key in halves:
+        run.release(key)
+        run.wait(600)
+    run.wait_done()
+
+    # pairs made ready just after the entry between them was picked, from entry 253 down in steps of three
+    chain = list(range(253, 0, -3))
+    for start in range(0, len(chain), 30):
+        pair_keys = {}
+        for position in range(max(start, 1), min(start + 30, len(chain))):
+            key = run.key(run.vpn(), attributes, (0,), HOLD)
+            pair_keys[chain[position]] = key
+            pair_keys[chain[position - 1] + 1] = key
+        if start == 0:
+            pair_keys[chain[0]] = run.key(run.vpn(), attributes, (0,), HOLD)
+        else:
+            pair_keys[chain[start - 1]] = run.key(run.vpn(), attributes, (0,), HOLD)
+        rest = run.key(run.vpn(), attributes, (0,), HOLD)
+        fill_entries(run, attributes, lambda e: pair_keys.get(e, rest))
+        first = chain[0] if start == 0 else chain[start - 1]
+        run.release(pair_keys[first])
+        run.wait(32)
+        for position in range(max(start, 1), min(start + 30, len(chain))):
+            run.release(pair_keys[chain[position]])
+            run.wait(32)
+        run.release(rest)
+        run.wait_done()
+
+    # single ready entries below the last entry picked, so that the pick wraps to each of them
+    singles = sorted([16 * g + 15 for g in range(15)] + [16 * g for g in range(16)], reverse=True)
+    single_keys = {entry: run.key(run.vpn(), attributes, (0,), HOLD) for entry in singles}
+    rest = run.key(run.vpn(), attributes, (0,), HOLD)
+    fill_entries(run, attributes, lambda e: single_keys.get(e, rest))
+    for entry in singles:
+        run.release(single_keys[entry])
+        run.wait(32)
+    run.release(rest)
+    run.wait_done()
+    run.final_checks()
+    return run
+
+
 def run_core_reset():
     run = Run("core_reset", 9, 3, 40000)
     common_start(run, replay=ready_mode(RANDOM, 70), request=ready_mode(RANDOM, 80), latency=(4, 24))
@@ -925,7 +1044,7 @@ def run_registers():
 
 
 RUNS = [run_workload, run_burst, run_latency, run_backpressure, run_errors, run_stale, run_full,
-        run_joins, run_core_reset, run_axi_reset, run_registers]
+        run_joins, run_core_reset, run_axi_reset, run_registers, run_entries]
 
 
 def main():

@@ -190,6 +190,8 @@ class Pfs:
         self.cursor = 0
         self.seen = set()
         self.staging = 0
+        self.next_entry = 0
+        self.pointer = 0
 
     def reset(self, axi=False):
         """Core reset, alone or with the AXI reset.
@@ -287,16 +289,15 @@ class Pfs:
 
     def accept(self):
         progress = False
-        while self.enable and self.intake and self.staging < 2:
-            free = [e for e in range(ENTRIES) if self.entries[e].state == Entry.FREE]
-            if not free:
-                break
-            number = free[0]
+        while self.enable and self.intake and self.staging < 2 and self.next_entry is not None:
+            number = self.next_entry
             op = self.intake.pop(0)
             entry = Entry()
             entry.state = Entry.EXTRACTING
             entry.op = op
             self.entries[number] = entry
+            free = [e for e in range(ENTRIES) if self.entries[e].state == Entry.FREE]
+            self.next_entry = free[0] if free else None
             self.extraction.append(number)
             self.staging += 1
             self.accepted += 1
@@ -365,7 +366,10 @@ class Pfs:
         progress = False
         if not self.enable:
             return progress
-        for number, entry in enumerate(self.entries):
+        start = self.pointer
+        for step in range(ENTRIES):
+            number = (start + step) % ENTRIES
+            entry = self.entries[number]
             if entry.state == Entry.WAITING and entry.open_pages == 0:
                 statuses = {lane: self.slots[slot].status for lane, slot in entry.lane_slot.items()}
                 outcome = Outcome(entry.op, statuses)
@@ -377,6 +381,9 @@ class Pfs:
                 for slot in entry.slots:
                     self.slots[slot].references -= 1
                 self.entries[number] = Entry()
+                self.pointer = (number + 1) % ENTRIES
+                if self.next_entry is None:
+                    self.next_entry = number
                 progress = True
         return progress
 

@@ -3,7 +3,7 @@
 module pfs_tb;
   import pfs_pkg::*;
 
-  localparam int MAX_OPS = 1024;
+  localparam int MAX_OPS = 4096;
   localparam int MAX_KEYS = 4096;
   localparam int MAX_COMMANDS = 1024;
   localparam int HOLD = 16'hFFFF;
@@ -142,7 +142,7 @@ module pfs_tb;
 
   // vectors
   logic [2*BEAT_BITS-1:0] ops [MAX_OPS];
-  logic [99:0]            expectations [MAX_OPS];
+  logic [131:0]           expectations [MAX_OPS];
   logic [79:0]            key_table [MAX_KEYS];
   logic [127:0]           script [MAX_COMMANDS];
   int op_count = 0;
@@ -157,6 +157,7 @@ module pfs_tb;
   int     tag_to_op [logic [15:0]];
   int     ops_open = 0;
   int     accepted_count = 0;
+  int     next_rank = 1;
 
   // keys
   int                key_of [logic [47:0]];
@@ -283,6 +284,15 @@ module pfs_tb;
       return;
     end
     if (flags & EXPECT_LOST) fail($sformatf("tag %04h completed, expected lost", tag));
+
+    // completion order, where the vectors give one
+    if (expectations[index][131:100] != 0) begin
+      if (int'(expectations[index][131:100]) != next_rank)
+        fail($sformatf("tag %04h completed as number %0d, expected as number %0d", tag, next_rank,
+                       expectations[index][131:100]));
+      next_rank = int'(expectations[index][131:100]) + 1;
+    end
+
     if (replayed) begin
       if (!(flags & EXPECT_REPLAY)) begin
         fail($sformatf("tag %04h replayed, expected abort %016h", tag, expectations[index][63:0]));
