@@ -1,7 +1,7 @@
 module pfs
   import pfs_pkg::*;
 #(
-  parameter int LOOKUP_LANES = 2
+  parameter int LOOKUP_LANES = 1
 ) (
   input  logic                       clk,
   input  logic                       aclk,
