@@ -5,6 +5,7 @@ SDC_FILE ?= constraints/$(DESIGN)_func.sdc
 RTL_FILES ?= rtl/pfs_pkg.sv $(filter-out rtl/pfs_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 
 export FLOW_HOME ?= /opt/orfs/flow
+PYTHON_EXE ?= /opt/eda/bin/python3
 export TMPDIR := /tmp
 export BUILD_DIR LOOKUP_LANES SDC_FILE RTL_FILES
 
@@ -44,9 +45,10 @@ FLOORPLAN_INPUTS := $(BUILD_DIR)/1_synth.v $(SDC_FILE) flow/floorplan.tcl \
   $(wildcard flow/$(DESIGN)/scan_swap.tcl scripts/check_floorplan.*)
 PLACE_INPUTS := $(BUILD_DIR)/2_floorplan.odb $(SDC_FILE) flow/place.tcl flow/report.tcl $(LIBRARY) \
   $(wildcard flow/$(DESIGN)/scan_stitch.tcl)
-CTS_INPUTS := $(BUILD_DIR)/3_place.odb $(SDC_FILE) flow/cts.tcl flow/$(DESIGN)/clock.tcl $(LIBRARY)
+CTS_INPUTS := $(BUILD_DIR)/3_place.odb $(SDC_FILE) flow/cts.tcl flow/$(DESIGN)/clock.tcl flow/report.tcl \
+  scripts/clock_arrival.tcl $(LIBRARY)
 ROUTE_INPUTS := $(BUILD_DIR)/4_cts.odb $(SDC_FILE) flow/route.tcl $(LIBRARY)
-FINAL_INPUTS := $(BUILD_DIR)/5_route.odb $(SDC_FILE) flow/final.tcl $(LIBRARY)
+FINAL_INPUTS := $(BUILD_DIR)/5_route.odb flow/final.tcl $(LIBRARY)
 
 $(BUILD_DIR)/synth.inputs.sha: FORCE | $(BUILD_DIR)
 	@$(STAMP) $@ "LOOKUP_LANES=$(LOOKUP_LANES) $(YOSYS_VERSION)" $(SYNTH_INPUTS)
@@ -85,17 +87,26 @@ $(BUILD_DIR)/3_place.odb: $(BUILD_DIR)/place.inputs.sha | $(LOGS) $(REPORTS)
 	@$(call RUN,place,$(OPENROAD) flow/place.tcl)
 	@cat $(REPORTS)/place.txt
 
-$(REPORTS)/place.png: $(BUILD_DIR)/3_place.odb flow/image.tcl
-	@$(call RUN,image,env QT_QPA_PLATFORM=offscreen openroad -threads 4 -no_init -no_splash -gui flow/image.tcl)
+$(REPORTS)/place.png: $(BUILD_DIR)/3_place.odb flow/image.py
+	@$(call RUN,image,$(PYTHON_EXE) flow/image.py $(BUILD_DIR)/3_place.def $@)
 
 $(BUILD_DIR)/4_cts.odb: $(BUILD_DIR)/cts.inputs.sha | $(LOGS) $(REPORTS)
+	@echo "cts"
 	@$(call RUN,cts,$(OPENROAD) flow/cts.tcl)
+	@head -n 4 $(REPORTS)/cts.txt
+	@status=0; scripts/clock_arrival.tcl $@ > $(LOGS)/clock_arrival.log 2>&1 || status=$$?; \
+	  grep '^clock_arrival' $(LOGS)/clock_arrival.log | tee $(REPORTS)/clock_arrival.txt; \
+	  if [ $$status -gt 1 ]; then tail -n 20 $(LOGS)/clock_arrival.log; exit 1; fi
 
 $(BUILD_DIR)/5_route.odb: $(BUILD_DIR)/route.inputs.sha | $(LOGS) $(REPORTS)
+	@echo "route"
 	@$(call RUN,route,$(OPENROAD) flow/route.tcl)
+	@cat $(REPORTS)/route.txt
 
 $(BUILD_DIR)/6_final.gds: $(BUILD_DIR)/final.inputs.sha | $(LOGS) $(REPORTS)
+	@echo "final"
 	@$(call RUN,final,$(OPENROAD) flow/final.tcl)
+	@cat $(REPORTS)/final.txt
 
 clean:
 	rm -rf $(BUILD_DIR)

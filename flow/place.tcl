@@ -34,9 +34,12 @@ foreach blockage [[ord::get_db_block] getBlockages] {
 }
 
 estimate_parasitics -placement
-repair_design -buffer_gain 4
+# A fanout bound makes repair_design build trees for the wide selects and
+# enables, which slew repair alone strings into long chains of repeaters.
+set_max_fanout 16 [current_design]
+repair_design
 
-detailed_placement
+detailed_placement -max_displacement {2000 700}
 optimize_mirroring
 set violations [check_placement -verbose]
 if {$violations > 0} {

@@ -38,6 +38,13 @@ foreach line [split $flops \n] {
 }
 yosys cd ..
 
+# clock gates
+# Every register group with a common enable gets its own gate, so that late
+# enables such as the lookup fire reach a gate pin rather than a multiplexer
+# in front of each flop. SE is tied low here and taken to scan_en with the
+# scan swap.
+clockgate -pos ICGx1_ASAP7_75t_R ENA:CLK:GCLK -tie_lo SE -min_net_size 4
+
 # flops
 set dont_use_args {}
 foreach pattern $dont_use_flops {

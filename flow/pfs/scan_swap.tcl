@@ -30,6 +30,15 @@ proc scan::net_of {inst pin} {
   return [$iterm getNet]
 }
 
+# a net driven only by a tie-low cell
+proc scan::tied_low {net} {
+  if {$net eq "NULL"} { return 0 }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [regexp {^TIELO} [[[$iterm getInst] getMaster] getName]]} { return 1 }
+  }
+  return 0
+}
+
 # the steps run in a lambda, so that their variables stay out of the flow's global scope
 apply {{} {
   set block [ord::get_db_block]
@@ -73,7 +82,14 @@ apply {{} {
         lappend plain [list $inst $vt]
       }
     } elseif {[regexp {^ICG} $master]} {
-      if {[net_of $inst SE] ne $scan_enable_net} {
+      # gates that synthesis added for shared enables come with SE tied low
+      set test_net [net_of $inst SE]
+      if {$test_net ne $scan_enable_net && [tied_low $test_net]} {
+        [$inst findITerm SE] disconnect
+        [$inst findITerm SE] connect $scan_enable_net
+        set test_net $scan_enable_net
+      }
+      if {$test_net ne $scan_enable_net} {
         lappend unexpected "[$inst getName] ($master, SE not on scan_en)"
       }
       incr gates
