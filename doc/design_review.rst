@@ -8,37 +8,87 @@ model property or flow report that covers the finding. Bench runs are listed in 
 Findings of the first review
 ----------------------------
 
-=====  ==========================================================  ========  ===========================================================  =====================================
-Id     Failing case                                                Severity  Fix or reason for none                                       Covered by
-=====  ==========================================================  ========  ===========================================================  =====================================
-DR-1   At L = 2 an operation with 16 new pages sends two waiter    critical  Waiter write queue of 64(L-1)/L^2 places drained one a       RUNS_DR1
-       writes a cycle to one register file with one write port;              cycle, extractor stall when full, whole-row write for a
-       a write issued just before the response read is missed,               newly taken slot, queue search at the response read with
-       and a reused slot's row still holds its earlier waiters.              direct decrements.
-DR-2   A picked entry is still ready two cycles later, so it is   critical  Entry state, a pick moves the entry to replaying and the     every run (exactly-once scoreboard);
-       read and replayed twice and its slots lose two                        round-robin pointer past it.                                 pipeline model
-       references.
-DR-3   Two lane rows from one lookup, or rows of two operations   high      The extractor works by memory, the skid holds L/2 lane rows  RUNS_DR3
-       for one memory in consecutive cycles, meet in a one-row               and the header, and a row for a memory that the skid holds
-       skid.                                                                 stalls the extractor.
-DR-4   The next replay read overwrites lanes 16 to 31 while beat   high      A read is issued only when the read register is empty or    RUNS_DR4
-       0 waits for ``replay_out_ready``.                                     emptied in that cycle.
-DR-5   After a core reset alone an old answer resolves a new page  high      In-flight vector kept through a core reset alone, slots     RUNS_DR5
-       in a reused slot.                                                     with a request in flight are not taken, stale answers are
-                                                                             dropped and counted.
-DR-6   A core reset between the two beats makes every later       high      ``*_last`` marks the second beat, and after a reset the      RUNS_DR6
-       operation straddle two transfers.                                     intake discards second beats until a first beat.
-DR-7   An AXI reset alone changes the engine number under live    high      Registers held in the core domain, an AXI reset alone       RUNS_DR7
-       traffic.                                                              resets only the slave.
-DR-8   A user and a supervisor access to one page share a slot     high      Privilege and access type are part of the slot key and are   RUNS_DR8
-       and one answer.                                                       stored in the slot.
-DR-9   The late change leaves a slot answered-invalid for a cycle  medium    The first invalid answer moves the slot straight back to     late change bench (not built yet)
-       in which a join aborts a lane.                                        queued.
-DR-10  Round-robin replay is not age order.                        medium    Replay order between operations is free, stated in the      scoreboard accepts any order
-                                                                             interface.
-DR-11  Hold on some 3,000 memory inputs at five buffers a pin.     medium    Memories clocked ahead of their writing registers, delay     hold-cell count in runs/ (not run yet)
-                                                                             cells for the rest, aim at 3,000 hold cells.
-DR-12  The flop estimate left out skids and vectors.               low       Estimates corrected, outline derived at RTL freeze.         first synthesis counts in runs/
-DR-13  The size bar admits 1.5 times 100,000 cells.                medium    No change: the bar is a ceiling, the planned size is        first synthesis counts in runs/
-                                                                             tracked against 50,000.
-=====  ==========================================================  ========  ===========================================================  =====================================
+======  ============================================  =========  ==============================================  ==============================
+Id      Failing case                                  Severity   Fix or reason for none                          Covered by
+======  ============================================  =========  ==============================================  ==============================
+DR-1    At L = 2 an operation with 16 new pages       critical   Waiter write queue of 64(L-1)/L^2 places        workload and joins runs;
+        sends two waiter writes a cycle to one                   drained one a cycle, extractor stall when       pipeline model
+        register file with one write port; a write               full, whole-row write for a newly taken slot,
+        issued just before the response read is                  queue search at the response read with direct
+        missed, and a reused slot's row still holds              decrements.
+        its earlier waiters.
+DR-2    A picked entry is still ready two cycles      critical   Entry state; a pick moves the entry to          exactly-once check in every
+        later, so it is read and replayed twice and              replaying and the round-robin pointer past it.  run; pipeline model
+        its slots lose two references.
+DR-3    Two lane rows from one lookup, or rows of     high       The extractor works by memory, the skid holds   burst run; collide model
+        two operations for one memory in consecutive             L/2 lane rows and the header, and a row for a
+        cycles, meet in a one-row skid.                          memory that the skid holds stalls the
+                                                                 extractor.
+DR-4    The next replay read overwrites lanes 16 to   high       A read is issued only when the read register    backpressure run; pipeline
+        31 while beat 0 waits for replay_out_ready.              is empty or emptied in that cycle.              model
+DR-5    After a core reset alone an old answer        high       In-flight vector kept through a core reset      core_reset and stale runs
+        resolves a new page in a reused slot.                    alone, slots with a request in flight are not
+                                                                 taken, stale answers are dropped and counted.
+DR-6    A core reset between the two beats makes      high       The last flag marks the second beat, and after  core_reset run
+        every later operation straddle two                       a reset the intake discards second beats until
+        transfers.                                               a first beat.
+DR-7    An AXI reset alone changes the engine number  high       Registers held in the core domain; an AXI       axi_reset and core_reset runs
+        under live traffic.                                      reset alone resets only the slave.
+DR-8    A user and a supervisor access to one page    high       Privilege and access type are part of the slot  errors run
+        share a slot and one answer.                             key and are stored in the slot.
+DR-9    The late change leaves a slot answered-       medium     The first invalid answer moves the slot         late change bench, not built
+        invalid for a cycle in which a join aborts a             straight back to queued.                        yet
+        lane.
+DR-10   Round-robin replay is not age order.          medium     Replay order between operations is stated as    entries run checks the stated
+                                                                 round-robin by entry, not by age; the compute   order
+                                                                 unit keeps same-address order.
+DR-11   Hold on some 3,000 memory inputs at five      medium     Memories clocked ahead of their writing         hold-cell count in runs/, not
+        buffers a pin.                                           registers, delay cells for the rest, aim at     run yet
+                                                                 3,000 hold cells.
+DR-12   The flop estimate left out skids and          low        Estimates corrected, outline derived at RTL     first synthesis counts, run
+        vectors.                                                 freeze.                                         001
+DR-13   The size bar admits 1.5 times 100,000 cells.  medium     No change: the bar is a ceiling; the planned    first synthesis counts, run
+                                                                 size is tracked against 50,000.                 001
+======  ============================================  =========  ==============================================  ==============================
+
+Cases of the second review
+--------------------------
+
+A second reading of the plan, and the protocol models, gave these cases. Cases R2-1, R2-2, R2-4 and R2-6 were
+already handled by the plan as built; the others changed the interface or the design.
+
+======  ============================================  =========  ==============================================  ==============================
+Id      Failing case                                  Severity   Fix or reason for none                          Covered by
+======  ============================================  =========  ==============================================  ==============================
+R2-1    A response read overtakes a reused slot's     critical   Held in the plan: a removed whole write makes   joins run (at L = 2 before the
+        whole-row write, and the old row releases an             the response read ignore the memory row. At L   change of width)
+        entry of the slot's earlier use.                         = 1 the two-place queue always drains before
+                                                                 the earliest response read, so the case cannot
+                                                                 arise at the chosen width.
+R2-2    New faults match an answered slot and reuse   high       Held in the plan: an answered slot matches      errors run
+        its old answer, which can livelock.                      only lanes of an operation that already refers
+                                                                 to it; others take a new slot and send a new
+                                                                 request.
+R2-3    After both resets the cleared in-flight       high       The interface requires software to set ENABLE   interface rule; not testable
+        vector lets an old IOMMU answer be taken for             after both resets only when the IOMMU has       at the ports
+        a new page.                                              answered or cancelled every earlier request.
+R2-4    AXI4-Lite accepts writes while the core       high       Held in the plan: the slave's readies are low   core_reset run
+        registers are in reset and loses them.                   during a core reset and an accepted access
+                                                                 ends with SLVERR.
+R2-5    Fault-in and replay-out back-pressure         high       The interface requires the translation unit to  interface rule; not testable
+        deadlock with the translation unit.                      accept replays within a bounded time even       at the ports
+                                                                 while fault_in_ready is low.
+R2-6    The waiter queue of 32(L-1)/L^2 places is     medium     Queue doubled to 64(L-1)/L^2 places; at L = 1   workload run with the
+        too short for two operations in alternating              the queue is not needed for the rate.           alternating order
+        page order.
+R2-7    A wrong-VMID answer frees a slot orphaned by  high       The in-flight bit of an orphan is cleared only  message model; bench case not
+        a core reset, after which the real old                   by an answer with the request's VMID.           written yet
+        answer is taken for a new page (found by the
+        message model).
+R2-8    A repeated answer after the slot has been     medium     The interface requires the IOMMU to answer      stale run (repeat while
+        reused is taken as the new answer (message               each request once.                              nothing in flight)
+        model).
+R2-9    Two operations finish their writes in one     high       The write stage holds a last write for one      collide model; bench case not
+        cycle and one entry never becomes waiting                cycle while the skid holds another.             written yet
+        (pipeline model).
+======  ============================================  =========  ==============================================  ==============================

@@ -1,0 +1,70 @@
+# Pavlodar-PFS
+
+Pavlodar-PFS is the page-fault replay sequencer of one shader engine of a shared-virtual-memory compute accelerator.
+It takes a vector memory operation whose address translation missed, keeps its lane addresses in a 256-entry replay
+buffer, asks the IOMMU once for each distinct missing page, and then resends the faulted lanes or reports a precise
+abort. The block is flat in ASAP7 at 1.0 GHz, with 17 single-port 256x128 memories, six 32x46 register files and
+about 70,000 standard cells.
+
+![Placed design of run 002e: memories grey, flip-flops coloured by unit, other cells light grey](runs/place.png)
+
+The ports and registers are specified in [doc/interface.rst](doc/interface.rst), the units, pipeline, floorplan and
+derived sizes in [doc/plan.rst](doc/plan.rst), the testbench in [doc/verification.rst](doc/verification.rst), the
+protocol models in [doc/models.rst](doc/models.rst) and the review findings in
+[doc/design_review.rst](doc/design_review.rst).
+
+## Targets and results
+
+Figures are from commit `FIGURES_COMMIT` unless the run says otherwise. "Sign-off function run" is
+`signoff run signoff/pfs.toml --only lock,design,bench,coverage,mutants` on that commit.
+
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| core clock, setup at SS with OCV | 1.0 GHz | placed WNS -1,054 ps, no timing repair yet | 002e |
+| check-point rate | cycles x lanes at most 32 | 32 x 1 = 32 | sign-off function run |
+| replay rate | one operation in 2 cycles | 2 | sign-off function run |
+| page response to first replay beat | at most 10 cycles | 8 | sign-off function run |
+| size | about 50,000 cells, at most 150,000 synthesised | 69,752 synthesised, 73,341 placed | 002e |
+| lookup lanes | 1, 2 or 4, nearest to 50,000 cells | 1 | 001 |
+| SLVT share | at most 28% of cells | 0% | 002e |
+| starting utilization | 54% | 54.0% at floorplan, 57.4% placed | 002e |
+| outline | rectangle, 2:1, long edge north | die 358.8 x 181.7 um | 002e |
+| scan chains | under 800 flip-flops each | 23 of 590 on `clk`, 88 on `aclk` | 002e |
+| line and branch coverage | at least 90% | 100%, 99.6% | sign-off function run |
+| mutants, all and control | at least 85% and 70% | 86.7%, 95% | sign-off function run |
+| hold, both corners | no violation, at most 3,000 hold cells | not run | |
+| static IR drop | at most 3% per rail | not run | |
+| routing, DRC, LVS | clean | not run | |
+
+Run records are in [runs/](runs/runs.rst).
+
+## Tools
+
+The project needs these installed tools: `signoff` (the sign-off command; only SIGNOFF PASS is signed off), OpenROAD
+with the ASAP7 platform in `$FLOW_HOME`, Yosys with `read_slang`, Verilator, KLayout with its Python module in
+`$PYTHON_EXE`, Python 3, and rumur for `make model`.
+
+## Use
+
+| Command | What it does |
+|---|---|
+| `make ci` | the test command that CI runs: lock, design, bench and mutants of the sign-off command beside the flow to placement, then the floorplan check (and its failure on two damaged copies), the SLVT share and `signoff run --early` on the placed database |
+| `make synth`, `make floorplan`, `make place` | flow stages into `build/pfs/`; a stage reruns when the content of its inputs changes |
+| `make model` | the two Murphi models (outside CI) |
+| `signoff run signoff/pfs.toml` | the whole sign-off |
+
+`build/` may be a link to a folder elsewhere; nothing in it is committed.
+
+## Status
+
+Closed at commit `FIGURES_COMMIT`:
+- specification, plan, review table, reference model, Murphi models, full RTL at `LOOKUP_LANES` = 1, testbench with
+  twelve runs, constraints for `func` and `shift`, the flow to placement with scan chains, CI.
+
+Open:
+- timing: the placed design misses 1.0 GHz by 1,054 ps at the slow corner; the flow has no timing repair after
+  placement, and the worst paths are logic depth in the lookup select, the replay pick and the AXI read data
+  (run 002e).
+- clock tree, routing, GDS, power, IR drop, hold and the whole sign-off run: not built yet.
+- the late change (ECO) and the hand-off views: not started.
+- signoff/pending lists no row yet, because no whole sign-off run has been made.
