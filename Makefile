@@ -110,3 +110,5 @@ $(BUILD_DIR)/6_final.gds: $(BUILD_DIR)/final.inputs.sha | $(LOGS) $(REPORTS)
 
 clean:
 	rm -rf $(BUILD_DIR)
+
+include model/murphi/model.mk
