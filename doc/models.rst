@@ -238,22 +238,24 @@ Testbench cases
 
 Each counterexample and each seeded fault below is a directed case for the testbench:
 
-====  ==========================================================================================================
-Case  Stimulus and expected result
-====  ==========================================================================================================
-1     Finding 1: a request taken, a core reset alone, a response for that slot with a wrong VMID, then a new
-      operation. ``IN_FLIGHT`` keeps the bit, ``DROPPED`` counts the response, the new operation does not use
-      the slot, and the real answer is dropped later and clears the bit.
-2     Finding 2, allowed form: a repeated answer while its slot has nothing in flight is dropped and counted.
-3     Finding 3: the last write of a two-memory operation meets a replay read, and an operation with no faulted
-      lane or with lanes in memory 0 only follows at once. Both operations are replayed.
-4     A single-page operation. It is replayed exactly once and its slot loses exactly one reference.
-5     A lane joins a slot in the cycle of the response to that slot, and in the cycle before. The operation is
-      replayed.
-6     ``replay_out_ready`` low for many cycles while other entries are ready. Every beat matches its operation.
-7     Back-to-back single-memory operations on the same memory, and two with headers, under replay reads. No row
-      is lost.
-====  ==========================================================================================================
+====  ==============================================================================================  ================
+Case  Stimulus and expected result                                                                    Run
+====  ==============================================================================================  ================
+1     Finding 1: a request taken, a core reset alone, a response for that slot with a wrong VMID,     ``core_reset``
+      then a new operation. ``IN_FLIGHT`` keeps the bit, ``DROPPED`` counts the response, the new
+      operation does not use the slot, and the real answer is dropped later and clears the bit.
+2     Finding 2, allowed form: a repeated answer while its slot has nothing in flight is dropped and  ``stale``
+      counted.
+3     Finding 3: the last write of a two-memory operation meets a replay read, and an operation with  ``burst``
+      no faulted lane or with lanes in memory 0 only follows at once. Both operations are replayed.
+4     A single-page operation. It is replayed exactly once and its slot loses exactly one reference.  ``latency``
+5     A lane joins a slot in the cycle of the response to that slot, and in the cycle before. The     ``joins``
+      operation is replayed.
+6     ``replay_out_ready`` low for many cycles while other entries are ready. Every beat matches its  ``backpressure``
+      operation.
+7     Back-to-back single-memory operations on the same memory, and two with headers, under replay    ``burst``
+      reads. No row is lost.
+====  ==============================================================================================  ================
 
 Seeded faults
 -------------

@@ -53,7 +53,8 @@ Reference model
 ``model/pfs_model.py`` holds the operation buffer, the page table and the registers at transaction level. A faulted
 lane joins a queued or requested slot on its key, or a slot that its own operation already refers to, and otherwise
 takes a free slot whose request is not in flight. A slot is free when it is answered, no operation refers to it and
-its request is not in flight, and a core reset alone keeps the in-flight bits. An operation is complete when all of
+its request is not in flight, and a core reset alone keeps the in-flight bits. A dropped answer clears the bit of a
+slot lost to a core reset only when it carries the VMID of the lost request. An operation is complete when all of
 its slots are answered, and it is replayed with the replay mask or aborted with the notify word of its lowest
 aborting lane. The model answers a key that is not held as soon as it is requested, which gives the same outcome as
 any later answer because such a key has one status.
@@ -113,10 +114,14 @@ Run                              Checks                                         
                                  at one operation per 32/L cycles; the same order with 16
                                  new pages in B, reported only; 360 random operations of at
                                  most 16 pages
-``+test=burst +seed=2``          128 operations waiting on one page, replayed back to back   replay rate, DR-3               ``replay_cycles``
-                                 at one every two cycles; sparse operations on memory 0,
-                                 memory 1, memories 0 and 1, and memories 15 and 0, sent
-                                 while a burst of 80 is replayed
+``+test=burst +seed=2``          128 operations waiting on one page, replayed back to back   replay rate, DR-3, two          ``replay_cycles``
+                                 at one every two cycles; sparse operations on memory 0,     operations that finish their
+                                 memory 1, memories 0 and 1, and memories 15 and 0, sent     writes in consecutive cycles
+                                 while a burst of 80 is replayed; four bursts of 60, each    (protocol models, finding 3)
+                                 replayed while 44 pairs are offered back to back, an
+                                 operation on two memories followed by one with no faulted
+                                 lane or with only lane 0 or lane 16 faulted, with 0 to 3
+                                 idle cycles before each pair
 ``+test=latency +seed=3``        response to first beat for twelve operations whose page is  response latency                ``response_latency_cycles``
                                  answered with nothing else in the block, limit 8 cycles
 ``+test=backpressure +seed=4``   random ``page_req_ready``, random ``replay_out_ready``      DR-4, ``ENABLE`` under traffic
@@ -146,16 +151,21 @@ Run                              Checks                                         
                                  reused and waiting on another page
 ``+test=core_reset +seed=9``     core reset alone in mid-traffic with four requests          DR-5, DR-6, DR-7 (enable
                                  outstanding and random ``replay_out_ready``, the same       sequence), CTRL write during a
-                                 pages requested again, the old answers dropped and          core reset
-                                 counted, an ``IN_FLIGHT`` write with one byte strobe, the
-                                 freed slot number taken by a new page; a core reset
+                                 pages requested again, the old answers dropped and          core reset, a wrong-VMID
+                                 counted, an ``IN_FLIGHT`` write with one byte strobe, the   answer to an orphaned slot
+                                 freed slot number taken by a new page; a core reset         (protocol models, finding 1)
                                  between two beats with beat 1 held valid; both resets
                                  together, once quiet and once in mid-traffic with the old
                                  answers taken before ``ENABLE`` is set, clearing
                                  ``IN_FLIGHT``; a ``CTRL`` write offered during a reset and
                                  accepted only after it, then fault traffic; a ``CONFIG``
                                  read offered as the first reset starts, which must end
-                                 with SLVERR if it is answered after the reset acts
+                                 with SLVERR if it is answered after the reset acts; a
+                                 request lost to a core reset alone and answered with a
+                                 wrong VMID, which is dropped and counted and leaves the
+                                 ``IN_FLIGHT`` bit, then a new page, whose request must not
+                                 use that slot, then the real answer, which is dropped and
+                                 counted and clears the bit
 ``+test=axi_reset +seed=10``     two AXI resets alone in mid-traffic, during which requests  DR-7
                                  and replays continue with the engine number unchanged, and
                                  a ``CTRL`` read offered from the cycle ``aresetn`` rises,
@@ -185,6 +195,33 @@ Run                              Checks                                         
 
 DR-2, the exactly-once rule, is checked in every run.
 
+The write skid of the replay buffer is not visible at the ports, so the case from finding 3 of the protocol models
+in the ``burst`` run is reached by timing alone. While a burst is replayed, a replay read takes the memories every
+second cycle. At L = 1 an operation with no faulted lane, or with lane 0 or lane 16 as its only faulted lane, has
+one lookup and writes its header and row in one last write. Each such operation is offered right behind an operation
+on two memories, and the pairs come back to back with 0 to 3 idle cycles and one or two lanes in each memory, so
+that in many of them the wide operation's last write meets a read and the short one's last write follows it at once.
+Both directed cases were run on copies of the RTL outside the repository:
+
+=====================================================  ============================================================
+Copy of the RTL                                        Result
+=====================================================  ============================================================
+counter on the ``write_accept`` term for two last      89 cycles in the ``burst`` run in which that term alone holds
+writes, RTL otherwise unchanged                        a write (none in the run without the new pairs)
+that term removed                                      the replay buffer's assertion on one last write a cycle fails
+                                                       in ``burst``, ``workload``, ``backpressure``, ``stale`` and
+                                                       ``axi_reset``
+that term and the assertion removed                    ``burst`` fails with 19 operations left open, and the other
+                                                       four runs with one each
+any answer to a slot that is not requested clears its  ``core_reset`` fails at the ``IN_FLIGHT`` read after the
+in-flight bit, whatever its VMID                       wrong-VMID answer, at the request that takes the orphaned
+                                                       slot, and at ``DROPPED``, because the real answer is taken as
+                                                       the new page's; every other run passes
+=====================================================  ============================================================
+
+With the vectors from before these cases were added, the last copy passes every run, and ``burst`` passes on the
+second and third.
+
 Figures
 -------
 
@@ -202,8 +239,8 @@ Figure                         Measurement
 Run time
 --------
 
-The twelve runs take about 4 s together with Verilator 5.046 on one thread, between 1,100 and 31,700 cycles each,
-after a build of about 70 s with three threads. The ``entries`` run takes about 1.2 s of that. They pass from zero
+The twelve runs take about 5 s together with Verilator 5.046 on one thread, between 1,100 and 34,500 cycles each,
+after a build of about 70 s with three threads. The ``entries`` run takes about 1.3 s of that. They pass from zero
 and all-ones initial states and at clock periods of 0.8 and 2.0 ns.
 
 Known limits
@@ -212,12 +249,14 @@ Known limits
 Which operation joins which request is not seen at the ports, so the testbench does not check slot numbers or the
 number of requests, except in the directed parts of the ``errors`` and ``core_reset`` runs. The slot that a new page
 takes is not specified, so the answer ahead of the first waiter write of a reused slot reaches its hazard only when
-slots are allocated lowest first. The completion order is checked only in the ``entries`` run, because elsewhere
-answers arrive at random times and the model does not follow the cycle in which an operation becomes ready. While
-lookup stalls on a full slot table, one operation more than the two staging buffers hold may be taken, because the
-interface does not say where the stalled operation's last lanes wait. A read that the AXI4-Lite slave accepts just
-before a core reset acts must end with SLVERR only when it is answered more than two cycles after the reset acted.
-``DROPPED`` is read at most once between two writes to it. The scan ports are held at zero.
+slots are allocated lowest first, and so does the new page after a wrong-VMID answer to an orphaned slot in the
+``core_reset`` run, whose ``IN_FLIGHT`` read does not depend on it. The completion order is checked only in the
+``entries`` run, because elsewhere answers arrive at random times and the model does not follow the cycle in which
+an operation becomes ready. While lookup stalls on a full slot table, one operation more than the two staging
+buffers hold may be taken, because the interface does not say where the stalled operation's last lanes wait. A read
+that the AXI4-Lite slave accepts just before a core reset acts must end with SLVERR only when it is answered more
+than two cycles after the reset acted. ``DROPPED`` is read at most once between two writes to it. The scan ports are
+held at zero.
 
 Two changes to the design cannot be seen at the ports, so no run catches them. Taking every slot in the seen
 vector as usable, whatever its state, changes nothing, because such a slot holds a reference of the operation under

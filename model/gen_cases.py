@@ -42,6 +42,7 @@ CHECK_REQUESTS = 0x17
 W1C_OLD = 0x18
 WRITE_READ = 0x19
 WAIT_QUIET = 0x1A
+WRONG_VMID_OLD = 0x1B
 
 # expected-result flags
 EXPECT_REPLAY = 1
@@ -263,6 +264,12 @@ class Run:
         self.command(WRONG_VMID, self.key_index[key])
         self.model.dropped += 1
 
+    def wrong_vmid_old(self):
+        flip = self.rng.randint(1, 255)
+        self.command(WRONG_VMID_OLD, 0, flip)
+        for slot, (key, number) in sorted(self.model.lost_requests.items()):
+            self.model.answer(slot, self.iommu.status(key, number), key[1] ^ flip)
+
     def release_old(self):
         self.command(RELEASE_OLD)
         self.model.release_lost()
@@ -460,6 +467,31 @@ def run_burst():
             sparse.append(run.operation((0x52, 2, 0),
                                         {lane: run.rng.choice(pool) for lane in lanes}))
         run.send(sparse)
+        run.release(hold)
+        run.wait_done()
+
+    # two operations finishing their writes in consecutive cycles while a burst is replayed
+    for _ in range(4):
+        hold = run.key(run.vpn(), attributes, (0,), HOLD)
+        ops = []
+        for _ in range(60):
+            lanes = run.rng.sample(range(LANES), run.rng.randint(1, 4))
+            ops.append(run.operation(attributes, {lane: hold[0] for lane in lanes}))
+        run.send(ops)
+        run.wait_sent()
+        run.wait(48)
+        pool = [run.key(run.vpn(), (0x52, 2, 0), (0,), 0)[0] for _ in range(6)]
+        for _ in range(44):
+            high = run.rng.randrange(1, MACROS)
+            low = run.rng.randrange(high)
+            lanes = []
+            for memory in (low, high):
+                lanes += run.rng.choice(([memory], [memory + 16], [memory, memory + 16]))
+            wide = run.operation((0x52, 2, 0), {lane: run.rng.choice(pool) for lane in lanes})
+            single = run.rng.choice(({}, {0: run.rng.choice(pool)}, {16: run.rng.choice(pool)}))
+            follower = run.operation((0x52, 2, 0), single)
+            run.send([wide], gap=run.rng.choice((0, 0, 1, 2, 3)))
+            run.send([follower])
         run.release(hold)
         run.wait_done()
     run.final_checks()
@@ -936,6 +968,31 @@ def run_core_reset():
     run.read(REG_DROPPED, source=FROM_DROPPED)
     run.read(REG_IN_FLIGHT, source=FROM_IN_FLIGHT)
     run.enable()
+    run.wait_done()
+
+    # a wrong-vmid answer to a request lost to a core reset alone
+    orphan = run.key(run.vpn(), attributes, (0,), HOLD)
+    run.send([run.operation(attributes, {6: orphan[0]})])
+    run.wait_requests(1)
+    run.wait_quiet()
+    run.core_reset(RESET_WRITE_CTRL, 12)
+    run.wrong_vmid_old()
+    run.wait(32)
+    run.read(REG_IN_FLIGHT, source=FROM_IN_FLIGHT)
+    run.read(REG_DROPPED)
+    run.write(REG_DROPPED, 0)
+
+    # the orphaned slot must not be taken, and the real answer clears its bit
+    successor = run.key(run.vpn(), attributes, (0,), HOLD)
+    run.send([run.operation(attributes, {6: successor[0], 22: successor[0]})])
+    run.wait_requests(1)
+    run.wait_quiet()
+    run.read(REG_IN_FLIGHT, source=FROM_IN_FLIGHT)
+    run.release_old()
+    run.wait(32)
+    run.read(REG_DROPPED)
+    run.read(REG_IN_FLIGHT, source=FROM_IN_FLIGHT)
+    run.release(successor)
     run.wait_done()
     run.final_checks(exact_counts=False)
     return run

@@ -338,7 +338,9 @@ class Pfs:
             state.waiters = set()
             return True
         self.dropped = self.dropped + 1 & MASK32
-        if self.in_flight >> slot & 1 and state.state != Slot.REQUESTED:
+        lost = self.slot_request.get(slot)
+        if (self.in_flight >> slot & 1 and state.state != Slot.REQUESTED
+                and lost is not None and lost[0][1] == vmid):
             self.in_flight &= ~(1 << slot)
             self.lost_requests.pop(slot, None)
             self.slot_request.pop(slot, None)

@@ -43,6 +43,7 @@ module pfs_tb;
   localparam int W1C_OLD = 8'h18;
   localparam int WRITE_READ = 8'h19;
   localparam int WAIT_QUIET = 8'h1A;
+  localparam int WRONG_VMID_OLD = 8'h1B;
 
   // expected-result flags
   localparam int EXPECT_REPLAY = 1;
@@ -637,7 +638,8 @@ module pfs_tb;
     return key_statuses[key][4*n +: 3];
   endfunction
 
-  // a response is accepted when its slot has a live request in flight and the VMID matches
+  // a response is accepted when its slot has a live request in flight and the VMID matches, and an orphan bit
+  // left by a core reset is cleared only by an answer with the VMID of the lost request
   logic [15:0] response_word = '0;
 
   function automatic bit send_response(int slot, logic [2:0] status, logic [7:0] vmid);
@@ -655,7 +657,7 @@ module pfs_tb;
       key_answered[slot_key[slot]] = cycle + 4;
     end else begin
       dropped_count++;
-      if (in_flight_shadow[slot] && !slot_live[slot]) in_flight_shadow[slot] = 1'b0;
+      if (in_flight_shadow[slot] && !slot_live[slot] && slot_vmid[slot] == vmid) in_flight_shadow[slot] = 1'b0;
     end
     return accepted;
   endfunction
@@ -1306,6 +1308,18 @@ module pfs_tb;
             injection.slot = slot;
             injection.status = 3'($urandom);
             injection.vmid = slot_vmid[slot] ^ 8'(random_range(1, 255));
+            injections.push_back(injection);
+          end
+          while (injections.size() > 0) @(posedge clk);
+        end
+        WRONG_VMID_OLD: begin
+          if (old_requests.size() == 0) fail("no request left in flight by the reset");
+          foreach (old_requests[n]) begin
+            injection_t injection;
+            injection.kind = INJECT_WRONG_VMID;
+            injection.slot = old_requests[n].slot;
+            injection.status = key_status(old_requests[n].key, old_requests[n].number);
+            injection.vmid = old_requests[n].vmid ^ b[7:0];
             injections.push_back(injection);
           end
           while (injections.size() > 0) @(posedge clk);
