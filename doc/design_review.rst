@@ -81,14 +81,14 @@ R2-5    Fault-in and replay-out back-pressure         high       The interface r
 R2-6    The waiter queue of 32(L-1)/L^2 places is     medium     Queue doubled to 64(L-1)/L^2 places; at L = 1   workload run with the
         too short for two operations in alternating              the queue is not needed for the rate.           alternating order
         page order.
-R2-7    A wrong-VMID answer frees a slot orphaned by  high       The in-flight bit of an orphan is cleared only  message model; bench case not
-        a core reset, after which the real old                   by an answer with the request's VMID.           written yet
+R2-7    A wrong-VMID answer frees a slot orphaned by  high       The in-flight bit of an orphan is cleared only  message model; core_reset run
+        a core reset, after which the real old                   by an answer with the request's VMID.
         answer is taken for a new page (found by the
         message model).
 R2-8    A repeated answer after the slot has been     medium     The interface requires the IOMMU to answer      stale run (repeat while
         reused is taken as the new answer (message               each request once.                              nothing in flight)
         model).
-R2-9    Two operations finish their writes in one     high       The write stage holds a last write for one      collide model; bench case not
-        cycle and one entry never becomes waiting                cycle while the skid holds another.             written yet
+R2-9    Two operations finish their writes in one     high       The write stage holds a last write for one      collide model; burst run
+        cycle and one entry never becomes waiting                cycle while the skid holds another.
         (pipeline model).
 ======  ============================================  =========  ==============================================  ==============================
