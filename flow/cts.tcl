@@ -1,0 +1,71 @@
+source flow/common.tcl
+source flow/pfs/setup.tcl
+source flow/report.tcl
+set_thread_count $thread_count
+set start [clock seconds]
+
+read_db $build_dir/3_place.odb
+read_timing_views {SS FF} $place_vts
+# scan_en stays free here so that hold repair also sees the shift paths
+set ::flow_scan_free 1
+read_constraints $sdc_file
+set_parasitic_rc
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# every Vt from here on, and the HB delay cells for hold
+set_dont_use $dont_use_cells
+unset_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_L HB*xp67_ASAP7_75t_R}]
+
+source flow/pfs/clock.tcl
+set tree_minutes [expr {([clock seconds] - $start) / 60.0}]
+
+detailed_placement
+estimate_parasitics -placement
+
+# port budgets are measured from the built tree, so the constraints are read again
+set ::clock_tree_built 1
+read_constraints $sdc_file
+
+# timing repair at both corners
+set hold_margin 10
+repair_design
+# Setup is repaired in functional mode, since scan_en toggles only at the
+# shift rate, and hold with the shift paths included.
+set_case_analysis 0 [get_ports scan_en]
+repair_timing -setup -repair_tns 20 -max_passes 10
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5
+set hold_cells [llength [lsearch -all -glob [lmap inst [$block getInsts] {$inst getName}] hold*]]
+
+detailed_placement
+set violations [check_placement -verbose]
+if {$violations > 0} {
+  utl::error FLW 33 "$violations placement violations"
+}
+
+estimate_parasitics -placement
+check_constraints $report_dir/cts_check_setup.txt
+set_case_analysis 0 [get_ports scan_en]
+report_stage cts
+set file [open $report_dir/cts.txt a]
+puts $file "\nby corner, parasitics from placement"
+set setup_figures [lmap corner {ss ff} {
+  list [sta::worst_slack -max -corner $corner] [sta::total_negative_slack -max -corner $corner]
+}]
+unset_case_analysis [get_ports scan_en]
+foreach corner {ss ff} setup $setup_figures {
+  puts $file [format "%s setup WNS %.1f ps, TNS %.1f ps (scan_en low); hold WNS %.1f ps, TNS %.1f ps" \
+    $corner {*}$setup [sta::worst_slack -min -corner $corner] [sta::total_negative_slack -min -corner $corner]]
+}
+puts $file "hold cells $hold_cells, margin $hold_margin ps"
+foreach entry $balanced {
+  puts $file [format "%s trunk: %d delay cells, mean arrival %.1f ps behind clk before, %.1f after, at ss" {*}$entry]
+}
+puts $file "\nmemories, fed from"
+foreach entry $hung {
+  puts $file [format "  %-48s %-28s nearest leaf %.1f um away" {*}$entry]
+}
+puts $file [format "\ntree built in %.1f min, stage %.1f min" $tree_minutes [expr {([clock seconds] - $start) / 60.0}]]
+close $file
+
+write_db $build_dir/4_cts.odb

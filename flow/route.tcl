@@ -1,0 +1,103 @@
+source flow/common.tcl
+source flow/pfs/setup.tcl
+set_thread_count $thread_count
+set start [clock seconds]
+
+read_db $build_dir/4_cts.odb
+read_timing_views {SS FF} $place_vts
+set ::flow_scan_free 1
+set ::clock_tree_built 1
+read_constraints $sdc_file
+set_parasitic_rc
+set_dont_use $dont_use_cells
+unset_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_L HB*xp67_ASAP7_75t_R}]
+set block [ord::get_db_block]
+
+# global route
+# M8 and M9 carry only the supply straps, so signals stop at M7.
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_global_routing_layer_adjustment M2-M7 0.25
+set_global_routing_layer_adjustment M2 0.4
+global_route -guide_file $build_dir/route.guide -congestion_iterations 50 \
+  -congestion_report_file $report_dir/route_congestion.rpt -verbose
+set global_minutes [expr {([clock seconds] - $start) / 60.0}]
+
+# repair on global-route parasitics
+set hold_margin 10
+estimate_parasitics -global_routing
+set_case_analysis 0 [get_ports scan_en]
+set global_setup [lmap corner {ss ff} {sta::worst_slack -max -corner $corner}]
+unset_case_analysis [get_ports scan_en]
+set global_hold [lmap corner {ss ff} {sta::worst_slack -min -corner $corner}]
+global_route -start_incremental
+repair_design
+# Setup is repaired in functional mode, since scan_en toggles only at the
+# shift rate, and hold with the shift paths included.
+set_case_analysis 0 [get_ports scan_en]
+repair_timing -setup -repair_tns 20 -max_passes 10
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5
+detailed_placement
+set violations [check_placement -verbose]
+if {$violations > 0} {
+  utl::error FLW 40 "$violations placement violations"
+}
+global_route -end_incremental -congestion_report_file $report_dir/route_congestion_repair.rpt
+estimate_parasitics -global_routing
+
+# antennas
+# The technology LEF has no antenna rules and the kit no diode, so the
+# repair runs only if the check ever finds something.
+set antenna_nets [check_antennas -report_file $report_dir/route_antenna_global.txt]
+if {$antenna_nets ne "" && $antenna_nets > 0} {
+  repair_antennas -iterations 5 -ratio_margin 20
+}
+set repair_minutes [expr {([clock seconds] - $start) / 60.0 - $global_minutes}]
+
+# detailed route
+detailed_route -output_drc $report_dir/route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 \
+  -save_guide_updates -verbose 1
+set detail_minutes [expr {([clock seconds] - $start) / 60.0 - $global_minutes - $repair_minutes}]
+set drc_count 0
+if {[file exists $report_dir/route_drc.rpt]} {
+  set drc_count [regexp -all -line {^\s*violation type} [read [open $report_dir/route_drc.rpt]]]
+}
+check_antennas -report_file $report_dir/route_antenna.txt
+global_connect
+write_db $build_dir/5_route.odb
+write_def $build_dir/5_route.def
+
+# timing on extracted parasitics
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/5_route.spef
+foreach corner {ss ff} {
+  read_spef -corner $corner $build_dir/5_route.spef
+}
+
+# report
+set hold_cells [llength [lsearch -all -glob [lmap inst [$block getInsts] {$inst getName}] hold*]]
+set file [open $report_dir/route.txt w]
+puts $file [format "global route %.1f min, repair %.1f min, detailed route %.1f min" \
+  $global_minutes $repair_minutes $detail_minutes]
+puts $file "detailed route violations $drc_count"
+puts $file "hold cells in the design $hold_cells, margin $hold_margin ps"
+puts $file "\nworst slack at global route, before repair, ps"
+foreach corner {ss ff} setup $global_setup hold $global_hold {
+  puts $file [format "%s setup %.1f (scan_en low), hold %.1f" $corner $setup $hold]
+}
+puts $file "\nafter detailed route, parasitics extracted with the platform's rules"
+set_case_analysis 0 [get_ports scan_en]
+set setup_figures [lmap corner {ss ff} {
+  list [sta::worst_slack -max -corner $corner] [sta::total_negative_slack -max -corner $corner]
+}]
+unset_case_analysis [get_ports scan_en]
+foreach corner {ss ff} setup $setup_figures {
+  puts $file [format "%s setup WNS %.1f ps, TNS %.1f ps (scan_en low); hold WNS %.1f ps, TNS %.1f ps" \
+    $corner {*}$setup [sta::worst_slack -min -corner $corner] [sta::total_negative_slack -min -corner $corner]]
+}
+close $file
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded \
+  -fields {slew cap input_pins fanout} -digits 1 > $report_dir/route_paths.txt
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded \
+  -fields {slew cap input_pins fanout} -digits 1 >> $report_dir/route_paths.txt
