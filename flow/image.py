@@ -44,6 +44,8 @@ for name, master, x, y in placed:
     else:
         match = re.match(r"\\?(u_[a-z_]+)", name)
         unit = match.group(1) if match and match.group(1) in colours else "other"
+        if name.startswith("return_bus_out_reg"):
+            unit = "u_return_bus"
     left, bottom = float(x) / units, float(y) / units
     canvas.shapes(layers[unit]).insert(db.DBox(left, bottom, left + width, bottom + height))
 outline = picture.layer(100, 0)

@@ -22,6 +22,7 @@ buffer_ports -inputs -outputs
 # driven and timing is repaired once the chains are stitched.
 global_placement -density $place_density -pad_left 1 -pad_right 1
 
+source flow/pfs/return_bus.tcl
 hook flow/pfs/scan_stitch.tcl
 
 # The half-density keep-outs in front of the pins served global placement.

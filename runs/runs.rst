@@ -13,4 +13,5 @@ Run    Stage reached        WNS (ps)    TNS (ns)   Hold (ps)   Over  DRC       C
 002c   placement            -2,006.6    -2,840                                                     002_placement.rst
 002d   placement            -2,158.8    -3,138                                                     002_placement.rst
 002e   placement            -1,054.4    -963                                        73,341 35,795       002_placement.rst
+003    placement            -1,055.0    -1,003                                      78,453 36,692       003_return_bus.rst
 =====  ===================  ==========  =========  ==========  ====  ========  =====  ===========  ==============================

@@ -6,7 +6,7 @@ buffer, asks the IOMMU once for each distinct missing page, and then resends the
 abort. The block is flat in ASAP7 at 1.0 GHz, with 17 single-port 256x128 memories, six 32x46 register files and
 about 70,000 standard cells.
 
-![Placed design of run 002e: memories grey, flip-flops coloured by unit, other cells light grey](runs/place.png)
+![Placed design of run 003: memories grey, flip-flops coloured by unit, other cells light grey](runs/place.png)
 
 The ports and registers are specified in [doc/interface.rst](doc/interface.rst), the units, pipeline, floorplan and
 derived sizes in [doc/plan.rst](doc/plan.rst), the testbench in [doc/verification.rst](doc/verification.rst), the
