@@ -20,16 +20,16 @@ Figures are from commit `FIGURES_COMMIT` unless the run says otherwise. "Sign-of
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core clock, setup at SS with OCV | 1.0 GHz | placed WNS -1,054 ps, no timing repair yet | 002e |
+| core clock, setup at SS with OCV | 1.0 GHz | placed WNS -1,055 ps, TNS -1,003 ns, no timing repair yet | 003 |
 | check-point rate | cycles x lanes at most 32 | 32 x 1 = 32 | sign-off function run |
 | replay rate | one operation in 2 cycles | 2 | sign-off function run |
 | page response to first replay beat | at most 10 cycles | 8 | sign-off function run |
-| size | about 50,000 cells, at most 150,000 synthesised | 69,752 synthesised, 73,341 placed | 002e |
+| size | about 50,000 cells, at most 150,000 synthesised | 69,752 synthesised, 78,453 placed | 003 |
 | lookup lanes | 1, 2 or 4, nearest to 50,000 cells | 1 | 001 |
-| SLVT share | at most 28% of cells | 0% | 002e |
-| starting utilization | 54% | 54.0% at floorplan, 57.4% placed | 002e |
-| outline | rectangle, 2:1, long edge north | die 358.8 x 181.7 um | 002e |
-| scan chains | under 800 flip-flops each | 23 of 590 on `clk`, 88 on `aclk` | 002e |
+| SLVT share | at most 28% of cells | 0% | 003 |
+| starting utilization | 54% | 54.0% at floorplan, 58.3% placed | 003 |
+| outline | rectangle, 2:1, long edge north | die 358.8 x 181.7 um, core 354.5 x 177.4 um | 003 |
+| scan chains | under 800 flip-flops each | 23 of 589 to 590 on `clk`, 88 on `aclk` | 003 |
 | line and branch coverage | at least 90% | 100%, 99.6% | sign-off function run |
 | mutants, all and control | at least 85% and 70% | 86.7%, 95% | sign-off function run |
 | hold, both corners | no violation, at most 3,000 hold cells | not run | |
@@ -62,9 +62,9 @@ Closed at commit `FIGURES_COMMIT`:
   twelve runs, constraints for `func` and `shift`, the flow to placement with scan chains, CI.
 
 Open:
-- timing: the placed design misses 1.0 GHz by 1,054 ps at the slow corner; the flow has no timing repair after
+- timing: the placed design misses 1.0 GHz by 1,055 ps at the slow corner; the flow has no timing repair after
   placement, and the worst paths are logic depth in the lookup select, the replay pick and the AXI read data
-  (run 002e).
+  (runs 002e and 003).
 - clock tree, routing, GDS, power, IR drop, hold and the whole sign-off run: not built yet.
 - the late change (ECO) and the hand-off views: not started.
 - signoff/pending lists no row yet, because no whole sign-off run has been made.
