@@ -15,23 +15,24 @@ protocol models in [doc/models.rst](doc/models.rst) and the review findings in
 
 ## Targets and results
 
-Figures are from commit `FIGURES_COMMIT` unless the run says otherwise. "Sign-off function run" is
-`signoff run signoff/pfs.toml --only lock,design,bench,coverage,mutants` on that commit.
+Figures are from commit `78a7b3b`, whose RTL, bench, constraints and flow to placement are unchanged at the commit
+of this README: placement from run 003, and bench and mutant figures from `make ci` on commit `32a7aa7`. Coverage is
+from `signoff run signoff/pfs.toml --only coverage` on commit `0a5648c`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | core clock, setup at SS with OCV | 1.0 GHz | placed WNS -1,055 ps, TNS -1,003 ns, no timing repair yet | 003 |
-| check-point rate | cycles x lanes at most 32 | 32 x 1 = 32 | sign-off function run |
-| replay rate | one operation in 2 cycles | 2 | sign-off function run |
-| page response to first replay beat | at most 10 cycles | 8 | sign-off function run |
+| check-point rate | cycles x lanes at most 32 | 32 x 1 = 32 | `make ci` |
+| replay rate | one operation in 2 cycles | 2 | `make ci` |
+| page response to first replay beat | at most 10 cycles | 8 | `make ci` |
 | size | about 50,000 cells, at most 150,000 synthesised | 69,752 synthesised, 78,453 placed | 003 |
 | lookup lanes | 1, 2 or 4, nearest to 50,000 cells | 1 | 001 |
 | SLVT share | at most 28% of cells | 0% | 003 |
 | starting utilization | 54% | 54.0% at floorplan, 58.3% placed | 003 |
 | outline | rectangle, 2:1, long edge north | die 358.8 x 181.7 um, core 354.5 x 177.4 um | 003 |
 | scan chains | under 800 flip-flops each | 23 of 589 to 590 on `clk`, 88 on `aclk` | 003 |
-| line and branch coverage | at least 90% | 100%, 99.6% | sign-off function run |
-| mutants, all and control | at least 85% and 70% | 86.7%, 95% | sign-off function run |
+| line and branch coverage | at least 90% | 100%, 99.6% | coverage on `0a5648c` |
+| mutants, all and control | at least 85% and 70% | 26 of 30, 19 of 20 | `make ci` |
 | hold, both corners | no violation, at most 3,000 hold cells | not run | |
 | static IR drop | at most 3% per rail | not run | |
 | routing, DRC, LVS | clean | not run | |
@@ -57,7 +58,7 @@ with the ASAP7 platform in `$FLOW_HOME`, Yosys with `read_slang`, Verilator, KLa
 
 ## Status
 
-Closed at commit `FIGURES_COMMIT`:
+Closed (commit `78a7b3b` and later):
 - specification, plan, review table, reference model, Murphi models, full RTL at `LOOKUP_LANES` = 1, testbench with
   twelve runs, constraints for `func` and `shift`, the flow to placement with scan chains, CI.
 
