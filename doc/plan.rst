@@ -189,10 +189,10 @@ standard-cell area                  about 14,000 x 0.36 um2 for scan flip-flops 
 core at 54% utilization             (24,490 + 8,000) / 0.54 = 60,200 um2, 347 x 173 um at 2:1
 logic band above the memory row     173 - 84 = 89 um
 north pins                          fault in 835, replay out 835, notify 65: 1,735 on 347 um, a pitch
-                                    of 0.2 um over the vertical layers M5 and M7
+                                    of 0.2 um, on M5
 south pins                          page request 58, page response 17, AXI4-Lite 106, scan 49, clocks
                                     and resets 4: 234
-west and east pins                  576 each on 173 um, a pitch of 0.3 um over M4 and M6
+west and east pins                  576 each, every second M4 track over 55 um at mid-height
 ==================================  ===================================================================
 
 The outline is derived again from the synthesised area at RTL freeze.
@@ -249,3 +249,47 @@ Every flip-flop becomes an ``SDFHx1`` after floorplanning. The chains are stitch
 chains on ``clk`` and one on ``aclk``, each under 800 flip-flops. ``SDFHx1`` has only an inverted output, so each
 chain inverts at every stage. No chain ends on a reset synchroniser's first stage. Clock gates take ``scan_en`` on
 their test enable.
+
+Floorplan
+---------
+
+The core is sized from the synthesised cell area and the memories at 54% utilization, at 2:1 with the long edge
+north. The flow derives it at every synthesis; for the RTL at L = 1 it is 354.5 x 177.4 um inside a die of
+358.8 x 181.7 um (run 003).
+
+The 17 memories stand in one row on the south edge, lanes 0 to 7, the header memory, then lanes 8 to 15, west to
+east. Each pair of lane memories is mirrored so that their pin edges face a 5 um channel, and pairs stand back to
+back. The gaps in the row narrower than 14 um have neither rows nor cells, since a row there would get no tap. The
+20 um channel east of the header memory keeps its rows and carries the south pins, the clock entry and the reset
+logic up into the band. The six register files stand in two stacks of three, back to back, in the middle of the
+logic band, with their pins facing the waiter logic on either side.
+
+=====================  ==================================================================================
+Pins                   Placement
+=====================  ==================================================================================
+north                  bit group k of ``fault_in_data`` and ``replay_out_data`` above lane memory k; header
+                       bits, handshakes and notify above the header memory and the central channel
+south                  page request and response, AXI4-Lite, scan, clocks and resets across the central
+                       channel
+west, east             ``return_bus_in`` and ``return_bus_out`` at mid-height
+=====================  ==================================================================================
+
+The two return-bus stages are placed beside their own pins after global placement, the first at the west edge and
+the second at the east edge, so that the run across the block is one register-to-register path. The dense pin
+groups have half-density keep-outs in front of them during global placement.
+
+Power grid
+----------
+
+Rails on M1 and M2 follow the rows and reach vertical M9 straps (1.6 um wide, 6.4 um pitch) through via stacks
+two cuts wide. Narrow horizontal M8 straps lie midway between rails, because the grid generator cannot stack a
+rail's vias through an M8 strap above it. The memories' M4 supply pins are joined by stacks from the M9 straps
+that cross them.
+
+The specification takes 5 mW for each 256x128 memory and 1 mW for each register file at full activity, 91 mW in
+all, and the logic is estimated at 40 to 60 mW, so the block draws about 150 mW, about 210 mA at 0.7 V, or
+2.3 W/mm2 over the die. With micro-bumps on a 40 um grid, VDD and VSS in alternate rows, each rail has about 20
+bumps. Scaling a measured ASAP7 grid (2.7% drop at 1.6 W/mm2 with bumps 50 um apart and one source point a bump, and
+1.3% with points along the straps under the bump) gives an estimate of 2.5% for single points and about 1.2% for
+points along the straps, against the specification's 3%. The sign-off sources are therefore given as points on the
+M9 straps under each bump. These figures are estimates; no drop analysis has been run.
