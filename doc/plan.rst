@@ -289,7 +289,8 @@ that cross them.
 The specification takes 5 mW for each 256x128 memory and 1 mW for each register file at full activity, 91 mW in
 all, and the logic is estimated at 40 to 60 mW, so the block draws about 150 mW, about 210 mA at 0.7 V, or
 2.3 W/mm2 over the die. With micro-bumps on a 40 um grid, VDD and VSS in alternate rows, each rail has about 20
-bumps. Scaling a measured ASAP7 grid (2.7% drop at 1.6 W/mm2 with bumps 50 um apart and one source point a bump, and
-1.3% with points along the straps under the bump) gives an estimate of 2.5% for single points and about 1.2% for
-points along the straps, against the specification's 3%. The sign-off sources are therefore given as points on the
+bumps. The sign-off command's closing notes (section on ASAP7 at 20,000 cells and more) give 2.7% of drop at
+1.6 W/mm2 with each rail's bumps 50 um apart and one source point a bump, and 1.3% with points on the straps under a
+16 um pad. Scaled by power density and by the square of the bump pitch, that gives an estimate of 2.5% for single
+points and about 1.2% for points on the straps, against the specification's 3%. The sign-off sources are therefore given as points on the
 M9 straps under each bump. These figures are estimates; no drop analysis has been run.
