@@ -112,3 +112,15 @@ clean:
 	rm -rf $(BUILD_DIR)
 
 include model/murphi/model.mk
+
+# four-state reset check, on the RTL or on NETLIST
+NETLIST ?=
+reset-xcheck:
+	scripts/reset_xcheck $(NETLIST)
+
+# scan shift through every chain of a placed or final database
+SCAN_DATABASE ?= $(BUILD_DIR)/3_place.odb
+scan-flush:
+	scripts/scan_flush $(SCAN_DATABASE)
+
+.PHONY: reset-xcheck scan-flush

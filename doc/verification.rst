@@ -263,3 +263,128 @@ vector as usable, whatever its state, changes nothing, because such a slot holds
 lookup and is therefore never free. Leaving an entry's open-page count as it is at allocation changes nothing
 either, because an entry is freed only after its count has reached zero, and nothing adds to or takes from the
 count of a free entry.
+
+Reset and scan checks
+---------------------
+
+Two short scripts cover what neither the testbench nor the sign-off command checks. Each exits with 0 when its
+check passes, 1 when it fails, and 2 when it cannot run (a missing tool, file or report line, a compile error, a
+crash or a time-out). Their work files go to ``$(BUILD_DIR)/reset_xcheck`` and to ``scan_flush`` beside the
+database, or to ``WORK_DIR`` when that is set.
+
+Four-state reset check
+~~~~~~~~~~~~~~~~~~~~~~
+
+``scripts/reset_xcheck`` simulates ``pfs`` in Icarus Verilog with four-state values, from the testbench
+``tests/cases/reset_xcheck_tb.sv``. ``clk`` runs at 1.0 ns and ``aclk`` at 2.0 ns, with every rising edge of
+``aclk`` on a rising edge of ``clk``. Every valid and ready input is held low, ``scan_en`` is low, and the data
+inputs and ``scan_in`` take new known random values at every falling edge of ``clk``. The memories are not
+initialised by the testbench, and their models in ``rtl/sim`` start with random contents. Holding the readies low
+means that a valid register without its reset stays unknown instead of being cleared by a transfer.
+
+=====================================================  ==========================
+Step                                                   Cycles of ``clk``
+=====================================================  ==========================
+``rst_n`` and ``aresetn`` asserted from time zero      16
+both released                                          200
+``rst_n`` asserted alone                               7
+released                                               200
+``aresetn`` asserted alone                             8 (four of ``aclk``)
+released                                               200
+=====================================================  ==========================
+
+The reset synchronisers take two edges of their own clock, so both resets have acted by cycle 6. From cycle 10
+to the end, every falling edge of ``clk`` checks that none of these 34 outputs is X or Z: ``fault_in_ready``,
+``replay_out_valid``, ``replay_out_last``, ``notify_valid``, ``page_req_valid``, ``s_axi_awready``,
+``s_axi_wready``, ``s_axi_bvalid``, ``s_axi_arready``, ``s_axi_rvalid`` and the 24 bits of ``scan_out``.
+
+Icarus 13 cannot elaborate the RTL's indexed multi-dimensional packed arrays, so in RTL mode the script first
+elaborates the files listed in ``design.json`` with Yosys (``read_slang``, ``proc``) into one Verilog module, with
+the memories and the clock gate as black boxes. That form is simulated with the memory models and with
+``tests/cases/ICGx1_ASAP7_75t_R.sv``, a behavioural model of the clock gate that latches ``ENA`` or ``SE`` while
+``CLK`` is low. Its multiplexers pass an unknown select on as X, which is slightly more pessimistic than the
+source's ``if`` statements.
+
+Given a netlist, the script simulates it with the platform's cell models instead. It writes run-time copies of
+them into its work folder, renamed for each threshold voltage that the netlist uses. Flop and latch outputs get
+10 ps in the copies, because with zero-delay models a flop whose clock passes more gates (a clock gate or a clock
+tree) can sample its neighbour's new value in the same time step.
+
+.. code-block:: sh
+
+   make reset-xcheck
+   make reset-xcheck NETLIST=build/pfs/1_synth.v
+   scripts/reset_xcheck --root COPY     # design.json and rtl/ of a copy of the RTL
+
+=============================================  =====================================================  ========
+Input                                          Result                                                 Time
+=============================================  =====================================================  ========
+RTL                                            pass, 34 outputs known in 621 cycles                   10 s
+synthesised netlist of the committed RTL       pass, 34 outputs known in 621 cycles                   30 s
+copy of the RTL without the reset of           fail, ``s_axi_bvalid`` unknown in 620 of 621 cycles    12 s
+``s_axi_bvalid``
+=============================================  =====================================================  ========
+
+No transfer is made, so an output that becomes unknown only after traffic, for instance from a memory read, is
+not seen. Data outputs (``replay_out_data``, ``notify_data``, ``page_req_data``, ``s_axi_rdata``, the AXI
+responses and ``return_bus_out``) are not checked. The resets are applied only while the block is idle. The
+simulation has no delays, and only the ``LOOKUP_LANES`` of the Makefile is run. The placed and final netlists
+have not been run through this check.
+
+Scan flush
+~~~~~~~~~~
+
+``scripts/scan_flush`` reads a placed or final database in OpenROAD and compares the chain report
+(``reports/scan_chains.txt`` beside the database) with the netlist. It then writes the netlist without tap, filler
+and decap cells and shifts every chain in Icarus, with the same run-time copies of the platform's cell models
+(whose clock gate model is used as it is) and the memory models of ``rtl/sim``. The testbench
+``tests/cases/scan_flush_tb.sv`` holds ``scan_en`` high and both resets released, with every other input at zero,
+and runs the clocks as in the reset check. Chains 0 to 22 shift once a ``clk`` cycle and chain 23 once an ``aclk``
+cycle.
+
+Each chain is fed 64 repetitions of ``1100``, then zeros with a single one at shift 257 + 3 × chain, so that a
+chain that is one stage long or short, or that takes another chain's input, cannot match. Each chain shifts for
+its length plus 336 cycles.
+
+=============================  ====================================================================================
+Check                          Condition for a pass
+=============================  ====================================================================================
+chain report                   a header and 24 lines, chains 0 to 23, ``inverting`` equal to the parity of the length
+chain ends                     the first flop's ``SI`` is driven from its ``scan_in`` bit, and the last flop's ``QN``
+                               reaches its ``scan_out`` bit, through buffers only
+net names                      no net carries the name of a port bit without being that bit's net, because
+                               ``write_verilog`` writes such a net as the port bit and joins the two
+shift                          from shift n = length on, ``scan_out`` equals ``scan_in`` of shift n - length,
+                               inverted when the length is odd, and is never X or Z
+=============================  ====================================================================================
+
+.. code-block:: sh
+
+   make scan-flush                                   # $(BUILD_DIR)/3_place.odb
+   make scan-flush SCAN_DATABASE=build/pfs/6_final.odb
+   scripts/scan_flush DATABASE tests/cases/scan_flush_skip_flop.tcl
+
+A damage script from ``tests/cases`` changes the database in memory after it is read, and the check must then
+fail. In that mode the script exits with 0 when it fails as expected and with 1 when it passes.
+``scan_flush_skip_flop.tcl`` takes the 300th flop of chain 7 out of the chain while the report keeps its length.
+
+======================================================  ===================================================  ========
+Database                                                Result                                               Time
+======================================================  ===================================================  ========
+placed database of the committed RTL                    fail: chains 1 to 23 pass (13,059 flops), chain 0    1.8 min
+                                                        fails in 129 of 336 bits, and the net check reports
+                                                        ``scan_out[0]``
+the same, with ``scan_flush_skip_flop.tcl``             fail as expected: chain 7 in 207 of 336 bits, and    3.6 min
+                                                        chain 0 as above
+======================================================  ===================================================  ========
+
+The second run shared the machine with another simulation. The placed database keeps a tie-low net named
+``scan_out[0]``, which still feeds the constant bit 0 of ``s_axi_bresp`` and ``s_axi_rresp`` and some memory
+inputs after the scan stitch has moved the port to chain 0. In the written netlist that net becomes the port bit,
+so ``scan_out[0]`` has two drivers and chain 0 reads X wherever the chain shifts a one. With that net renamed in
+memory, all 24 chains pass, and with the skipped flop as well only chain 7 fails. The placed database is checked,
+and the final database has not been run.
+
+The simulation has no delays, so it proves connection and order but not shift timing, which sign-off checks at
+the corners. Capture is not simulated, and the order of flops inside a chain is compared with nothing but its
+length and its two ends.
