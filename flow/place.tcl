@@ -41,6 +41,13 @@ set_max_fanout 16 [current_design]
 repair_design
 
 detailed_placement -max_displacement {2000 700}
+
+# Sizing and pin swaps only: with buffering moves, repair_timing made no
+# progress on the lookup path in 300 iterations and once stopped on an
+# internal assertion.
+estimate_parasitics -placement
+repair_timing -setup -sequence "sizeup,swap" -max_passes 2 -skip_last_gasp
+detailed_placement -max_displacement {2000 700}
 optimize_mirroring
 set violations [check_placement -verbose]
 if {$violations > 0} {

@@ -161,8 +161,15 @@ apply {{} {
       $input connect $net
     } else {
       if {[$scan_out getNet] ne "NULL"} {
-        lappend stale_nets [$scan_out getNet]
+        set old [$scan_out getNet]
+        lappend stale_nets $old
         $scan_out disconnect
+        # The tie net that held scan_out low can be shared with other
+        # constant outputs and keep the port's name, which a netlist written
+        # later would alias to the port, driving scan_out twice.
+        if {[string map {\\ {}} [$old getName]] eq [$scan_out getName]} {
+          $old rename "[string map {\\ {} [ _ ] {}} [$old getName]]_shared"
+        }
       }
       $scan_out connect $net
     }
