@@ -17,13 +17,18 @@ LOGS := $(BUILD_DIR)/logs
 REPORTS := $(BUILD_DIR)/reports
 TIMED = /usr/bin/time -f '$(1) %e s, %M kB' -o $(REPORTS)/$(1)_time.txt
 RUN = $(call TIMED,$(1)) $(2) > $(LOGS)/$(1).log 2>&1 || { tail -n 40 $(LOGS)/$(1).log; exit 1; }
+# back-end stages may run wider; the count is part of their stamps, since
+# results repeat only at a fixed thread count
+THREADS ?= 4
+export THREADS
 OPENROAD := openroad -threads 4 -no_init -no_splash -exit
+OPENROAD_WIDE := openroad -threads $(THREADS) -no_init -no_splash -exit
 STAMP := flow/stamp.sh
 LIBRARY := flow/common.tcl flow/$(DESIGN)/setup.tcl
 YOSYS_VERSION := $(shell yosys -V)
 OPENROAD_VERSION := $(shell openroad -version 2>/dev/null)
 
-.PHONY: all synth floorplan place cts route final ci clean FORCE
+.PHONY: all synth floorplan place cts route final signoff ci clean FORCE
 all: place
 ci:
 	scripts/ci.sh
@@ -31,9 +36,9 @@ ci:
 synth: $(BUILD_DIR)/1_synth.v
 floorplan: $(BUILD_DIR)/2_floorplan.odb
 place: $(BUILD_DIR)/3_place.odb $(REPORTS)/place.png
-cts: $(BUILD_DIR)/4_cts.odb
+cts: $(BUILD_DIR)/4_cts.odb $(REPORTS)/clock_arrival.txt
 route: $(BUILD_DIR)/5_route.odb
-final: $(BUILD_DIR)/6_final.gds
+final: $(BUILD_DIR)/6_final.gds $(REPORTS)/final.png
 
 $(BUILD_DIR) $(LOGS) $(REPORTS):
 	mkdir -p $@
@@ -46,7 +51,7 @@ FLOORPLAN_INPUTS := $(BUILD_DIR)/1_synth.v $(SDC_FILE) flow/floorplan.tcl \
 PLACE_INPUTS := $(BUILD_DIR)/2_floorplan.odb $(SDC_FILE) flow/place.tcl flow/pfs/return_bus.tcl flow/report.tcl $(LIBRARY) \
   $(wildcard flow/$(DESIGN)/scan_stitch.tcl)
 CTS_INPUTS := $(BUILD_DIR)/3_place.odb $(SDC_FILE) flow/cts.tcl flow/$(DESIGN)/clock.tcl flow/report.tcl \
-  scripts/clock_arrival.tcl $(LIBRARY)
+  $(LIBRARY)
 ROUTE_INPUTS := $(BUILD_DIR)/4_cts.odb $(SDC_FILE) flow/route.tcl $(LIBRARY)
 FINAL_INPUTS := $(BUILD_DIR)/5_route.odb flow/final.tcl $(LIBRARY)
 
@@ -60,13 +65,13 @@ $(BUILD_DIR)/place.inputs.sha: $(BUILD_DIR)/2_floorplan.odb FORCE
 	@$(STAMP) $@ "$(OPENROAD_VERSION)" $(PLACE_INPUTS)
 
 $(BUILD_DIR)/cts.inputs.sha: $(BUILD_DIR)/3_place.odb FORCE
-	@$(STAMP) $@ "$(OPENROAD_VERSION)" $(CTS_INPUTS)
+	@$(STAMP) $@ "$(OPENROAD_VERSION) threads $(THREADS)" $(CTS_INPUTS)
 
 $(BUILD_DIR)/route.inputs.sha: $(BUILD_DIR)/4_cts.odb FORCE
-	@$(STAMP) $@ "$(OPENROAD_VERSION)" $(ROUTE_INPUTS)
+	@$(STAMP) $@ "$(OPENROAD_VERSION) threads $(THREADS)" $(ROUTE_INPUTS)
 
 $(BUILD_DIR)/final.inputs.sha: $(BUILD_DIR)/5_route.odb FORCE
-	@$(STAMP) $@ "$(OPENROAD_VERSION)" $(FINAL_INPUTS)
+	@$(STAMP) $@ "$(OPENROAD_VERSION) threads $(THREADS)" $(FINAL_INPUTS)
 
 # stages
 $(BUILD_DIR)/1_synth.v: $(BUILD_DIR)/synth.inputs.sha | $(LOGS) $(REPORTS)
@@ -90,23 +95,40 @@ $(BUILD_DIR)/3_place.odb: $(BUILD_DIR)/place.inputs.sha | $(LOGS) $(REPORTS)
 $(REPORTS)/place.png: $(BUILD_DIR)/3_place.odb flow/image.py
 	@$(call RUN,image,$(PYTHON_EXE) flow/image.py $(BUILD_DIR)/3_place.def $@)
 
+$(REPORTS)/final.png: $(BUILD_DIR)/6_final.gds flow/route_image.py
+	@$(call RUN,final_image,$(PYTHON_EXE) flow/route_image.py $< $@)
+
 $(BUILD_DIR)/4_cts.odb: $(BUILD_DIR)/cts.inputs.sha | $(LOGS) $(REPORTS)
 	@echo "cts"
-	@$(call RUN,cts,$(OPENROAD) flow/cts.tcl)
+	@$(call RUN,cts,$(OPENROAD_WIDE) flow/cts.tcl)
 	@head -n 4 $(REPORTS)/cts.txt
-	@status=0; scripts/clock_arrival.tcl $@ > $(LOGS)/clock_arrival.log 2>&1 || status=$$?; \
-	  grep '^clock_arrival' $(LOGS)/clock_arrival.log | tee $(REPORTS)/clock_arrival.txt; \
-	  if [ $$status -gt 1 ]; then tail -n 20 $(LOGS)/clock_arrival.log; exit 1; fi
+
+# register and memory clock arrivals after the tree; a miss is reported, not fatal
+$(REPORTS)/clock_arrival.txt: $(BUILD_DIR)/4_cts.odb scripts/clock_arrival.tcl
+	@status=0; scripts/clock_arrival.tcl $< > $(LOGS)/clock_arrival.log 2>&1 || status=$$?; \
+	  grep '^clock_arrival' $(LOGS)/clock_arrival.log | tee $@; \
+	  if [ $$status -gt 1 ]; then tail -n 20 $(LOGS)/clock_arrival.log; rm -f $@; exit 1; fi
 
 $(BUILD_DIR)/5_route.odb: $(BUILD_DIR)/route.inputs.sha | $(LOGS) $(REPORTS)
 	@echo "route"
-	@$(call RUN,route,$(OPENROAD) flow/route.tcl)
+	@$(call RUN,route,$(OPENROAD_WIDE) flow/route.tcl)
 	@cat $(REPORTS)/route.txt
 
 $(BUILD_DIR)/6_final.gds: $(BUILD_DIR)/final.inputs.sha | $(LOGS) $(REPORTS)
 	@echo "final"
-	@$(call RUN,final,$(OPENROAD) flow/final.tcl)
+	@$(call RUN,final,$(OPENROAD_WIDE) flow/final.tcl)
 	@cat $(REPORTS)/final.txt
+
+# full sign-off: every stage to GDS, the sign-off command in both modes at every
+# corner, then the project's own checks on the final database
+SIGNOFF_OUT := build/signoff/pfs
+signoff: $(BUILD_DIR)/6_final.gds $(REPORTS)/clock_arrival.txt
+	@echo "signoff run, log in build/signoff/pfs.log"
+	@mkdir -p build/signoff
+	@status=0; signoff run signoff/pfs.toml -j $(THREADS) --out $(SIGNOFF_OUT) > build/signoff/pfs.log 2>&1 || status=$$?; \
+	  tail -n 60 build/signoff/pfs.log; \
+	  scripts/own_checks.sh $(BUILD_DIR) || status=1; \
+	  exit $$status
 
 clean:
 	rm -rf $(BUILD_DIR)
@@ -124,3 +146,13 @@ scan-flush:
 	scripts/scan_flush $(SCAN_DATABASE)
 
 .PHONY: reset-xcheck scan-flush
+
+# feed points of the static drop analysis, written into signoff/pfs.toml
+power-sources: $(BUILD_DIR)/2_floorplan.odb
+	scripts/power_sources.tcl $< > $(BUILD_DIR)/power_sources.toml
+	awk -v file=$(BUILD_DIR)/power_sources.toml \
+	  '/^# generated power sources/ {print; while ((getline line < file) > 0) print line; skip = 1; next} \
+	   /^# end of generated power sources/ {skip = 0} !skip' signoff/pfs.toml > $(BUILD_DIR)/pfs.toml
+	mv $(BUILD_DIR)/pfs.toml signoff/pfs.toml
+
+.PHONY: power-sources

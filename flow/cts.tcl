@@ -1,6 +1,7 @@
 source flow/common.tcl
 source flow/pfs/setup.tcl
 source flow/report.tcl
+set thread_count $::env(THREADS)
 set_thread_count $thread_count
 set start [clock seconds]
 
@@ -32,9 +33,11 @@ repair_design
 # Setup is repaired in functional mode, since scan_en toggles only at the
 # shift rate, and hold with the shift paths included.
 set_case_analysis 0 [get_ports scan_en]
-repair_timing -setup -repair_tns 20 -max_passes 10
+# Sizing and pin swaps only, two passes, as at placement: with buffering
+# moves and ten passes the first tree run made no progress in 25 minutes.
+repair_timing -setup -sequence "sizeup,swap" -max_passes 2 -skip_last_gasp
 unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10
 set hold_cells [llength [lsearch -all -glob [lmap inst [$block getInsts] {$inst getName}] hold*]]
 
 detailed_placement

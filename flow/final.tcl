@@ -1,9 +1,11 @@
 source flow/common.tcl
 source flow/pfs/setup.tcl
+set thread_count $::env(THREADS)
 set_thread_count $thread_count
 set start [clock seconds]
 
 read_db $build_dir/5_route.odb
+read_timing_views {SS} $place_vts
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -30,6 +32,11 @@ write_db $build_dir/6_final.odb
 write_def $build_dir/6_final.def
 write_verilog -remove_cells [concat $fillers $tap_cell] $build_dir/6_final.v
 
+# parasitics for the hand-off and the project's own clock checks
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/6_final.spef
+
 # stream
 # The platform's layer file finds its LEFs from the DEF's folder, so a copy
 # under the build folder gets absolute paths to the views that the layout uses.
@@ -52,27 +59,6 @@ exec klayout -zz -rd design_name=$design -rd in_def=$build_dir/6_final.def \
   -rd in_files=[join $layouts " "] -rd seal_file= -rd layer_map= \
   -rd out_file=$build_dir/6_final.gds -rd tech_file=$build_dir/klayout.lyt \
   -r $::env(FLOW_HOME)/util/def2stream.py >@ stdout 2>@ stderr
-
-# picture
-# Saving an image needs the GUI, so a second session opens the final database
-# offscreen with a script written under the build folder.
-set file [open $build_dir/final_image.tcl w]
-puts $file [join [list \
-  "read_db $build_dir/6_final.odb" \
-  {gui::set_display_controls "*" visible false} \
-  {gui::set_display_controls "Layers/*" visible true} \
-  {gui::set_display_controls "Instances/*" visible true} \
-  {gui::set_display_controls "Instances/Physical/*" visible false} \
-  {gui::set_display_controls "Nets/*" visible true} \
-  {gui::set_display_controls "Nets/Power" visible false} \
-  {gui::set_display_controls "Nets/Ground" visible false} \
-  {gui::set_display_controls "Misc/Scale bar" visible true} \
-  gui::fit \
-  "save_image -resolution [expr {[[$block getDieArea] dx] / 900.0 / $dbu}] $report_dir/final.png" \
-  exit] \n]
-close $file
-exec env QT_QPA_PLATFORM=offscreen openroad -threads $thread_count -no_init -no_splash -gui $build_dir/final_image.tcl \
-  >@ stdout 2>@ stderr
 
 set file [open $report_dir/final.txt w]
 puts $file [format "fill, checks, views and stream %.1f min" [expr {([clock seconds] - $start) / 60.0}]]

@@ -44,7 +44,16 @@ foreach port {clk aclk} {
 
 read_timing_views {SS FF} $place_vts
 set_parasitic_rc
-estimate_parasitics -placement
+# extracted parasitics when ARRIVAL_SPEF names them, else the placement estimate
+set spef [expr {[info exists ::env(ARRIVAL_SPEF)] ? $::env(ARRIVAL_SPEF) : ""}]
+if {$spef ne ""} {
+  if {![file readable $spef]} { cannot "no readable parasitics '$spef'" }
+  foreach corner {ss ff} {
+    if {[catch {read_spef -corner $corner $spef} message]} { cannot "read_spef $spef: $message" }
+  }
+} else {
+  estimate_parasitics -placement
+}
 set ::clock_tree_built 1
 read_sdc constraints/pfs_func.sdc
 
@@ -107,5 +116,9 @@ foreach clock {clk aclk} {
     if {$worst > $port_window} { set failed 1 }
   }
 }
-puts "clock_arrival: parasitics estimated from placement, not extracted"
+if {$spef ne ""} {
+  puts "clock_arrival: parasitics extracted, from $spef"
+} else {
+  puts "clock_arrival: parasitics estimated from placement, not extracted"
+}
 exit $failed
