@@ -48,6 +48,25 @@ proc is_buffer {master} {
 }
 
 # input pins of the given names reached from a net through buffers and inverters
+# the scan_out gate: an AND whose A comes from the chain and B from scan_en
+proc is_scan_out_gate {iterm} {
+  set inst [$iterm getInst]
+  if {![regexp {^AND2} [[$inst getMaster] getName]] || [[$iterm getMTerm] getName] ne "A"} { return 0 }
+  set net [[$inst findITerm B] getNet]
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      return [expr {[plain [$bterm getName]] eq "scan_en"}]
+    }
+    set driver "NULL"
+    foreach pin [$net getITerms] {
+      if {[$pin getIoType] eq "OUTPUT"} { set driver [$pin getInst] }
+    }
+    if {$driver eq "NULL" || ![is_buffer [$driver getMaster]]} { return 0 }
+    set net [[$driver getFirstInput] getNet]
+  }
+  return 0
+}
+
 proc pins_from {net names} {
   set found {}
   set nets [list $net]
@@ -59,7 +78,7 @@ proc pins_from {net names} {
     foreach iterm [$current getITerms] {
       if {[$iterm getIoType] ne "INPUT"} continue
       set inst [$iterm getInst]
-      if {[is_buffer [$inst getMaster]]} {
+      if {[is_buffer [$inst getMaster]] || [is_scan_out_gate $iterm]} {
         set output [$inst getFirstOutput]
         if {$output ne "NULL" && [$output getNet] ne "NULL"} { lappend nets [$output getNet] }
       } elseif {[[$iterm getMTerm] getName] in $names} {

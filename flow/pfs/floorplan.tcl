@@ -212,7 +212,8 @@ foreach channel $channels {
 
 # pins
 # Pins are spread evenly over a span and put on the routing tracks of their
-# layer, in the order given.
+# layer, in the order given. place_pin centres a pin on its location, so the
+# location lies half a pin depth inside the die edge.
 proc spread_pins {names side from to} {
   global block dbu die_width die_height pin_layer_vertical pin_layer_horizontal
   if {$side in {north south}} {
@@ -233,10 +234,10 @@ proc spread_pins {names side from to} {
   foreach name $names {
     set track [expr {$offset + round(($position - $offset) / $pitch) * $pitch}]
     switch $side {
-      north {set location [list $track $die_height]; set size [list $width $depth]}
-      south {set location [list $track 0]; set size [list $width $depth]}
-      west {set location [list 0 $track]; set size [list $depth $width]}
-      east {set location [list $die_width $track]; set size [list $depth $width]}
+      north {set location [list $track [expr {$die_height - $depth / 2}]]; set size [list $width $depth]}
+      south {set location [list $track [expr {$depth / 2}]]; set size [list $width $depth]}
+      west {set location [list [expr {$depth / 2}] $track]; set size [list $depth $width]}
+      east {set location [list [expr {$die_width - $depth / 2}] $track]; set size [list $depth $width]}
     }
     place_pin -pin_name $name -layer [$layer getName] -location $location -pin_size $size -placed_status
     set position [expr {$position + $step}]

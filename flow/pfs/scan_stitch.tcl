@@ -98,6 +98,7 @@ apply {{} {
   # chains 0 to 22: equal shares in strips west to east
   set core_chains 23
   set max_length 799
+  set scan_out_gate AND2x2_ASAP7_75t_L
   set total [llength $clk_flops]
   set by_x [lsort -real -index 1 $clk_flops]
   set strips {}
@@ -151,6 +152,18 @@ apply {{} {
       set net [[[lindex $entry 0] findITerm QN] getNet]
     }
 
+    # The last flop of a chain holds unreset data in functional mode, so an
+    # AND with scan_en keeps scan_out low there, as the RTL ties it.
+    set last_flop [lindex $flops end 0]
+    set gate [odb::dbInst_create $block [[ord::get_db] findMaster $scan_out_gate] "scan_out_gate_$index"]
+    lassign [$last_flop getLocation] x y
+    $gate setLocation $x $y
+    $gate setPlacementStatus PLACED
+    [$gate findITerm A] connect $net
+    [$gate findITerm B] connect [[$last_flop findITerm SE] getNet]
+    set net [odb::dbNet_create $block "scan_out_gated_$index"]
+    [$gate findITerm Y] connect $net
+
     # the tie that held scan_out low goes, and a port buffer stays
     set scan_out [port $block scan_out $index]
     set buffer [expr {[$scan_out getNet] eq "NULL" ? "" : [port_buffer [$scan_out getNet] OUTPUT]}]
@@ -202,6 +215,8 @@ apply {{} {
     }
     if {![llength [$net getITerms]]} { odb::dbNet_destroy $net }
   }
+
+  global_connect
 
   file mkdir [file dirname $chain_report]
   set report [open $chain_report w]
