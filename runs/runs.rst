@@ -11,4 +11,6 @@ Run   Stage reached          WNS (ps)  TNS (ns)  Hold (ps)  Overflow  DRC  Cells
 003   placement              -1,055.0  -1,003                              78,453  36,692      003_return_bus.rst
 004   placement              -902.3    -354                                78,453  36,736      004_sizing.rst
 005   clock tree, stopped    -1,199                                                            005_clock_tree_trial.rst
+006   clock tree; global     -823.9    -521      -55.8      50,137         88,988  38,211      006_first_tree_and_route.rst
+      route stopped
 ====  =====================  ========  ========  =========  ========  ===  ======  ==========  ========================

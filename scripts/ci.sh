@@ -30,7 +30,7 @@ verdict() {
 }
 
 # function checks run beside the flow
-signoff run signoff/pfs.toml --only lock,design,bench,mutants -j 6 --out "$out/ci-function" \
+signoff run signoff/pfs.toml --only lock,design,bench,coverage,mutants -j 6 --out "$out/ci-function" \
   > "$out/ci-function.log" 2>&1 &
 function_job=$!
 
@@ -46,7 +46,7 @@ step "early sign-off" bash -c "signoff run signoff/pfs.toml --early $build/3_pla
 
 wait "$function_job"
 function_status=$?
-step "lock, design, bench and mutants" bash -c "[ $function_status -eq 0 ] && { tail -n 40 $out/ci-function.log; grep -qE '^SIGNOFF (PARTIAL|OPEN|PASS)' $out/ci-function.log; } || { tail -n 60 $out/ci-function.log; exit 1; }"
+step "lock, design, bench, coverage and mutants" bash -c "[ $function_status -eq 0 ] && { tail -n 40 $out/ci-function.log; grep -qE '^SIGNOFF (PARTIAL|OPEN|PASS)' $out/ci-function.log; } || { tail -n 60 $out/ci-function.log; exit 1; }"
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

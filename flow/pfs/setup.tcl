@@ -38,6 +38,6 @@ set pin_layer_horizontal M4
 # placement
 set place_vts {LVT RVT SLVT}
 set place_corners {SS}
-set place_density 0.70
+set place_density 0.50
 set signal_layers M2-M7
 set clock_layers M4-M7

@@ -55,7 +55,9 @@ with the ASAP7 platform in `$FLOW_HOME`, Yosys with `read_slang`, Verilator, KLa
 | `make synth`, `make floorplan`, `make place` | flow stages into `build/pfs/`; a stage reruns when the content of its inputs changes |
 | `make model` | the two Murphi models (outside CI) |
 | `make reset-xcheck`, `make scan-flush` | the four-state reset check (RTL, or `NETLIST=`) and the shift through every chain of a placed database |
-| `signoff run signoff/pfs.toml` | the whole sign-off |
+| `make cts`, `make route`, `make final` | clock tree, routing, and fill with the GDS, the final netlist and its SPEF; `THREADS` (default 4) sets their thread count |
+| `make signoff` | every stage to GDS, then `signoff run signoff/pfs.toml` in both modes at every corner, then the project's own checks on the final database (`scripts/own_checks.sh`: scan flush, four-state reset on the final netlist, SLVT share, floorplan and scan targets, clock arrival on extracted parasitics) |
+| `make power-sources` | rewrites the drop analysis's feed points in `signoff/pfs.toml`, one on each M9 strap under each micro-bump of the 40 um grid |
 
 `build/` may be a link to a folder elsewhere; nothing in it is committed.
 
