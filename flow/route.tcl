@@ -17,10 +17,21 @@ set block [ord::get_db_block]
 # global route
 # M8 and M9 carry only the supply straps, so signals stop at M7.
 set_routing_layers -signal $signal_layers -clock $clock_layers
+# The overflow left at placement is horizontal, on M2, M4 and M6, in the
+# middle of the die (run 006), so those layers are derated less.
 set_global_routing_layer_adjustment M2-M7 0.25
-set_global_routing_layer_adjustment M2 0.4
-global_route -guide_file $build_dir/route.guide -congestion_iterations 50 \
+set_global_routing_layer_adjustment M2 0.3
+set_global_routing_layer_adjustment M4 0.15
+set_global_routing_layer_adjustment M6 0.15
+# Each congestion iteration takes about two minutes at this size, so the
+# router stops after twenty with whatever overflow is left, which detailed
+# routing then clears or reports as violations.
+global_route -guide_file $build_dir/route.guide -congestion_iterations 20 -allow_congestion \
   -congestion_report_file $report_dir/route_congestion.rpt -verbose
+set overflow_places 0
+if {[file exists $report_dir/route_congestion.rpt]} {
+  set overflow_places [regexp -all -line {^violation type} [read [open $report_dir/route_congestion.rpt]]]
+}
 set global_minutes [expr {([clock seconds] - $start) / 60.0}]
 
 # repair on global-route parasitics
@@ -34,11 +45,9 @@ global_route -start_incremental
 repair_design
 # Setup is repaired in functional mode, since scan_en toggles only at the
 # shift rate, and hold with the shift paths included.
-set_case_analysis 0 [get_ports scan_en]
-# Sizing and pin swaps only, two passes, as at placement: with buffering
-# moves and ten passes the first tree run made no progress in 25 minutes.
-repair_timing -setup -sequence "sizeup,swap" -max_passes 2 -skip_last_gasp
-unset_case_analysis [get_ports scan_en]
+# Setup is left to the RTL: sizing after the tree recovered about 10% of a
+# miss of more than 800 ps, at a cost of 15 minutes. Hold is repaired with
+# the shift paths included.
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10
 detailed_placement
 set violations [check_placement -verbose]
@@ -83,6 +92,7 @@ set hold_cells [llength [lsearch -all -glob [lmap inst [$block getInsts] {$inst 
 set file [open $report_dir/route.txt w]
 puts $file [format "global route %.1f min, repair %.1f min, detailed route %.1f min" \
   $global_minutes $repair_minutes $detail_minutes]
+puts $file "global route overflow places $overflow_places (congestion report entries)"
 puts $file "detailed route violations $drc_count"
 puts $file "hold cells in the design $hold_cells, margin $hold_margin ps"
 puts $file "\nworst slack at global route, before repair, ps"
