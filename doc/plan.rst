@@ -195,7 +195,14 @@ south pins                          page request 58, page response 17, AXI4-Lite
 west and east pins                  576 each, every second M4 track over 55 um at mid-height
 ==================================  ===================================================================
 
-The outline is derived again from the synthesised area at RTL freeze.
+RTL freeze
+~~~~~~~~~~
+
+The RTL was frozen at commit ``9d0a57a``, whose RTL and flow run 007 takes through every stage to GDS and sign-off.
+Its netlist has 9,441 um2 of synthesised cells beside 24,489 um2 of memories, so 54% utilization at 2:1 gives a core
+of 354.510 x 177.390 um in whole sites and rows, and a die of 358.830 x 181.710 um with the 2.16 um margin. The
+outline is fixed at that size from then on (``core_size`` in ``flow/pfs/setup.tcl``). A later RTL change needs a
+reason from a report, a review finding or a failing test, and is recorded in runs/.
 
 Rates
 -----

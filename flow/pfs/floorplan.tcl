@@ -74,18 +74,20 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
+# The outline was fixed at RTL freeze from the area of that netlist at 54%
+# utilization; the size the current netlist would give is only reported.
 set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
-set core_width [expr {sqrt($core_area / $aspect_ratio)}]
+puts [format "core for this netlist at %.0f%%: %.1f x %.1f um, fixed outline %.3f x %.3f um" \
+  [expr {100 * $core_utilization}] [expr {sqrt($core_area / $aspect_ratio)}] \
+  [expr {sqrt($core_area / $aspect_ratio) * $aspect_ratio}] {*}$core_size]
+lassign $core_size core_width core_height
 
 # The memory row must fit across the core: 17 memories, eight pair channels
 # and the central channel at its narrowest.
 set row_width [expr {17 * ($memory_width + $site_width) + 8 * $pair_channel + $central_channel_min}]
 if {$core_width < $row_width} {
-  puts "core widened from [format %.1f $core_width] um to the memory row, $row_width um"
-  set core_width $row_width
+  utl::error FLW 18 "the memory row of $row_width um does not fit the core width of $core_width um"
 }
-set core_width [expr {ceil($core_width / $site_width) * $site_width}]
-set core_height [expr {ceil($core_width * $aspect_ratio / $row_height) * $row_height}]
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 initialize_floorplan -site $site \

@@ -23,6 +23,10 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFHQNx2* DFFHQN
 # floorplan
 set core_utilization 0.54
 set aspect_ratio 0.5
+# core outline fixed at RTL freeze (commit 9d0a57a): 54% utilization of
+# 9,441 um2 of synthesised cells and 24,489 um2 of memories, 2:1, in whole
+# sites and rows
+set core_size {354.510 177.390}
 set core_margin 2.16
 set site asap7sc7p5t
 set macro_row_halo 2.16
