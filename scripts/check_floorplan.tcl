@@ -188,8 +188,16 @@ close $file
 if {![regexp {synthesised cells ([0-9.]+) um2, macros ([0-9.]+) um2} $text -> synthesised macro_area]} {
   cannot "$floorplan_report has no line of synthesised cell and macro area"
 }
+# The outline is fixed at RTL freeze, where it gave 54%; later RTL may move the
+# start by two points at most before the outline is reopened.
 set start [expr {($synthesised + $macro_area) / $core_area}]
-if {abs($start - 0.54) > 0.01} { lappend problems [format "starting utilization %.1f%%, planned 54%%" [expr {100 * $start}]] }
+if {abs($start - 0.54) > 0.02} { lappend problems [format "starting utilization %.1f%%, planned 54%%" [expr {100 * $start}]] }
+lassign [setting core_size] frozen_width frozen_height
+set core [$block getCoreArea]
+if {abs([microns [$core dx]] - $frozen_width) > 0.001 || abs([microns [$core dy]] - $frozen_height) > 0.001} {
+  lappend problems [format "core %.3f x %.3f um, the outline fixed at RTL freeze is %.3f x %.3f um" \
+    [microns [$core dx]] [microns [$core dy]] $frozen_width $frozen_height]
+}
 set area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
