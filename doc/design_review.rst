@@ -92,3 +92,41 @@ R2-9    Two operations finish their writes in one     high       The write stage
         cycle and one entry never becomes waiting                cycle while the skid holds another.
         (pipeline model).
 ======  ============================================  =========  ==============================================  ==============================
+
+Findings of the third review
+----------------------------
+
+After RTL freeze the intake, extractor, page table, request unit, waiter tracker, replay engine and control
+registers were restructured for placed timing, and the changed plan was reviewed in the same way, from the
+requirements and the plan alone. Findings that the design already held were checked against the RTL with directed
+simulations of the failing case.
+
+======  ============================================  =========  ==============================================  ==============================
+Id      Failing case                                  Severity   Fix or reason for none                          Covered by
+======  ============================================  =========  ==============================================  ==============================
+R3-1    The registered ready vector still holds the   high       Held in the design: the ready register leaves   burst run; pipeline model
+        entry picked a cycle earlier, so a lone                  out the entry just picked and the pick          (ready bit only on a waiting
+        ready entry is picked and replayed twice.                register loads only when empty. The plan now    entry)
+                                                                 says so.
+R3-2    With 255 entries in use, the two-cycle free-  high       Held in the design: the entry just taken stays  full run
+        entry search offers the entry just taken a               masked through its allocation cycle, and is no
+        second time.                                             longer free in the next.
+R3-3    After an abort under replay_out_ready back-   high       Fixed: the read register is not emptied in the  entries run (order check in
+        pressure, the notify word and the next                   cycle after an abort. Completions stay in       every run); assertion
+        operation's beat 0 are first valid in one                strict pick order.                              a_notify_before_beat
+        cycle.
+R3-4    A re-read is overtaken by a newer pick and    medium     Held in the design: a pending re-read takes     backpressure and entries runs
+        completes out of order.                                  the read port first.
+R3-5    The waiter queue of 64(L-1)/L^2 + L places    medium     None at the chosen width: at L = 1 the queue    not covered at L = 2 or 4
+        is exactly full at L = 2 and two places                  holds at most one write. The sizes at L = 2
+        short at L = 4 for an adverse pair of                    and 4 are not verified.
+        operations.
+R3-6    The interface still gave 8 cycles from        medium     Fixed: the interface states 9 cycles, the       latency run (fails above 10)
+        response to first beat and did not state the             counters' event delays and the notify spacing.
+        counters' new event delays.
+R3-7    Two last writes land in one cycle through     medium     Held in the design (R2-9): the replay buffer    collide model; burst run;
+        the new write skid and one written_valid is              holds a last write while its overflow register  assertion a_one_written
+        lost.                                                    holds another.
+R3-8    The sizes table misses about 1,200 new        low        Fixed: the synthesised netlist has 15,187       plan, sizes and margins
+        flip-flops.                                              flip-flops.
+======  ============================================  =========  ==============================================  ==============================

@@ -12,7 +12,7 @@ Parameters
 =================  =========  ==================================================================
 Name               Value      Meaning
 =================  =========  ==================================================================
-``LOOKUP_LANES``   2          lanes looked up per cycle (L); 1, 2 or 4
+``LOOKUP_LANES``   1          lanes looked up per cycle (L); 1, 2 or 4
 =================  =========  ==================================================================
 
 The value is fixed for the design. The operation buffer holds 256 operations (entries), the page table holds 32
@@ -68,6 +68,7 @@ Handshakes
 and ready are both high. Once valid is raised, the sender holds valid and data unchanged until the transfer. The
 block never lowers ``replay_out_valid`` or ``page_req_valid`` before the transfer, except during a core reset. The
 block's ``fault_in_ready`` and ``page_req_valid`` do not depend combinationally on the other side's valid or ready.
+``replay_out_data`` can change while ``replay_out_valid`` is low and has no meaning then.
 
 ``notify_valid`` and ``page_rsp_valid`` are high for one cycle for each word, and there is no ready.
 
@@ -163,7 +164,9 @@ After reset software writes ``CTRL`` with ``ENABLE`` set and the engine number. 
 An operation is accepted into one of two staging buffers and takes a free entry. Its faulted lanes are looked up in
 the page table, L lanes a cycle. A lane whose key matches no usable slot takes a free slot in the same cycle, and
 the slot's page request is queued. A later lane on the same key, in the same cycle or later, uses that slot. Page
-requests leave one a cycle, round-robin over the queued slots.
+requests leave one a cycle, round-robin over the queued slots, and the order of requests for pages that wait together
+is free. With nothing else in the block, the request for a page of an operation's first lookup cycle is valid in the
+sixth cycle after the operation's first beat is taken.
 
 When every page of an operation has been answered, the operation is replayed or aborted, exactly once:
 
@@ -181,7 +184,7 @@ Quantity                               Value
 =====================================  ==============================================================
 check-point rate                       one operation every 32/L cycles, for operations of at most 32/L distinct new or pending pages
 replay rate                            one operation every 2 cycles while ``replay_out_ready`` is high
-response to first replay beat          8 cycles without contention, from the cycle of ``page_rsp_valid`` to the cycle in which beat 0 is valid
+response to first replay beat          9 cycles without contention, from the cycle of ``page_rsp_valid`` to the cycle in which beat 0 is valid
 page requests                          one a cycle
 =====================================  ==============================================================
 
@@ -191,15 +194,21 @@ Entries and completion order
 An accepted operation holds one of the 256 entries, numbered 0 to 255, from its first beat until it completes.
 Entries are taken lowest first. The entry for a first beat is chosen in the cycle in which the first beat before it
 is taken, as the lowest-numbered entry that is free in that cycle other than the one then taken. After a core reset,
-or when no entry is free in that cycle, it is the lowest entry free in the first cycle that has one. An entry is free
-again from the cycle after its first replay beat is first valid, or from the cycle of its notify word.
+or when no entry is free in that cycle, it is the lowest entry free in the first cycle that has one, and it is offered
+from the second cycle after that one. Once every entry is in use, ``fault_in_ready`` therefore rises, with ``ENABLE``
+set and a staging buffer free, in the second cycle after an entry becomes free. An entry is free again from the cycle
+after its first replay beat is first valid, or from the cycle of its notify word.
 
 An operation is ready once its lanes are stored in the operation buffer, which is a few cycles after its lookup
 ends, and every one of its pages has been answered. Operations that are stored and wait only on one page become
 ready in the same cycle when it is answered. Ready operations are picked one at a time, round-robin by entry. The
 next one picked is the ready operation with the lowest entry above the entry picked last, or, if there is none, the
 ready operation with the lowest entry, and after a core reset the search starts at entry 0. Operations complete, by
-a first replay beat or a notify word, in the order in which they are picked.
+a first replay beat or a notify word, in the order in which they are picked, and never two in one cycle. A replay
+completes in the first cycle in which its beat 0 is valid. ``notify_valid`` is never high in the first valid cycle
+of another operation's beat 0, and two notify words are at least two cycles apart. After an abort, the operation
+picked next therefore completes at the earliest by a first beat in the cycle after the notify word, or by its own
+notify word in the second cycle after it.
 
 Where requests meet
 -------------------
@@ -223,8 +232,9 @@ response for a slot with nothing in flight        dropped and counted (stale or 
 response with a wrong VMID                        dropped and counted, the request stays outstanding
 replay order between operations                   round-robin by entry, see `Entries and completion order`_; each
                                                   operation's two beats are consecutive on ``replay_out``
-notify and replay of different operations         in the same order as replays
-read and write of one memory in one cycle         not visible at the ports
+notify and replay of different operations         in pick order, one completion a cycle, see `Entries and completion order`_
+read and write of one memory in one cycle         the read goes first and the write waits, while the next lookup can go ahead,
+                                                  and only timing is seen at the ports
 ================================================  ==============================================================================
 
 The compute unit keeps same-address order between operations itself, since operations complete in round-robin order
@@ -289,8 +299,21 @@ Offset   Name          Access  Fields
 0x018    CONFIG        RO      bits 2:0 ``LOOKUP_LANES``
 =======  ============  ======  =============================================================================
 
-Clearing an in-flight bit while the IOMMU still holds that request leaves the slot waiting for an answer that will
-be dropped.
+The counts follow the events at the ports by a fixed number of ``clk`` cycles:
+
+=================================  =========================================  ==============================
+Count                              Event                                      Held in the register from
+=================================  =========================================  ==============================
+``STATUS`` entries in use, up      first beat taken                           the third cycle after
+``STATUS`` entries in use, down    entry free again                           the same cycle
+``DROPPED``                        ``page_rsp_valid`` of a dropped response   the third cycle after
+``REPLAYED``                       first replay beat first valid              the second cycle after
+``ABORTED``                        ``notify_valid``                           the second cycle after
+=================================  =========================================  ==============================
+
+A drop that is counted in the cycle in which a write to ``DROPPED`` takes effect is kept, so the count restarts at
+one. Clearing an in-flight bit while the IOMMU still holds that request leaves the slot waiting for an answer that
+will be dropped.
 
 Return bus
 ----------

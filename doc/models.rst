@@ -71,24 +71,37 @@ The model leaves out:
 Pipeline model
 --------------
 
-``model/murphi/pfs_pipeline.m`` has one rule for the clock, whose parameters are the inputs of the cycle: an IOMMU
-answer (none, or a slot it holds and a status), ``replay_out_ready``, and the ready entry that the pick takes. An
-operation is presented to the select stage between clocks. The model holds every table of the unit contract:
+``model/murphi/pfs_pipeline.m`` has one procedure for the clock edge, whose parameters are the inputs of the cycle:
+an IOMMU answer (none, or a slot it holds and a status), ``replay_out_ready``, and the ready entry that the pick
+takes when the pick register is empty. Two rulesets call it, one with a ready pick and one without, so that a cycle
+without a pick is not explored once for every entry. ``replay_out_ready`` is varied only while a beat shows, since
+it has no effect otherwise. An operation is presented to the select stage between clocks. The model holds every
+table and register of the unit contract that the protocol passes through:
 
-- the slot table with state, key, status and reference count, the seen vector, the in-flight vector and the
-  request register with its round-robin pointer
+- the slot table with state, key, status and reference count, the seen vector, the registered lookup outcome that
+  is committed in the next cycle (``fired``, taken and used slots, ``lookup_first``), the in-flight vector, and the
+  request unit's pick register, round-robin pointer and request register
 - the response register (stage 0), the waiter read register (stage 2) and the decrement register (stage 3)
-- the waiter rows, the waiter write queue with whole and masked writes and holes left by the search, and the
-  open-page counters
-- the select and lookup stages, the write stage, the skid and the contents of the lane and header memories
-- the entry states, the pick register, the read in flight, the read register, the beat and hold registers and the
-  release register
+- the waiter rows, the incoming register of a lookup's waiter writes, the waiter write queue with whole and masked
+  writes and holes left by the search, the registered ``waiter_ready`` and the open-page counters
+- the select and lookup stages, the write skid, the write stage, the replay buffer's skid and the contents of the
+  lane and header memories
+- the entry states, the registered ready vector, the pick register with ``pick_fresh``, the read issue and load
+  terms registered a cycle ahead, the read in flight and the re-read, the read register with its registered lane
+  statuses, the beat and hold registers and the release register
+
+Slot states and the seen vector are read through the registered commit exactly as in the RTL, and a reference gain
+is added one cycle after the commit. The search in stage 2 covers the queue and the incoming register. A hit in the
+incoming register is dropped before it reaches the queue and its entry is marked, and a whole write found in either
+place makes the row read ignored. The read of the replay buffer follows the rule of the unit contract: a read goes
+out when the read register is empty or may be emptied in this or the next cycle, and a read whose data finds the
+register still full is issued again for the same entry.
 
 The sizes are as follows:
 
-================================  ==================  =====================
+================================  ==================  ========================
 Quantity                          ``pfs_pipeline``    ``pfs_pipeline_collide``
-================================  ==================  =====================
+================================  ==================  ========================
 entries                           2                   3
 slots                             2                   2
 lane memories and header          2 and 1             2 and 1
@@ -97,14 +110,15 @@ faulted lanes                     0, 1 and 2          0 and 1
 waiter queue places               3                   3
 page keys                         2                   2
 answer status                     success, failure    success
-``replay_out_ready``              any                 high
+``replay_out_ready``              any                 any
 ``page_req_ready``                high                high
 liveness                          checked             not checked
-================================  ==================  =====================
+================================  ==================  ========================
 
 Lane 3 is never faulted, and lane 2 is faulted only together with lane 0, because its row is the same as that of
-lane 0 in every respect that the model tracks. The queue has three places, because a cycle pushes at most two writes
-and the plan's lower bound of two would let no write wait behind another.
+lane 0 in every respect that the model tracks. The queue has the RTL's size rule with one place for the queue proper
+and L places for the incoming writes, which gives three places. With the registered ``waiter_ready``, a lookup can
+then fire only while at most one place is in use, and a write can still wait behind another.
 
 The model checks these properties:
 
@@ -112,48 +126,74 @@ The model checks these properties:
 Property                     Check
 ===========================  ===============================================================================
 rows                         each lane row and header row is written exactly once for its entry, only while
-                             the entry is extracting, and all of them are in memory at the replay read
-waiter bits                  at every response read, the entries marked by the row and by the search equal
-                             the entries waiting on that slot, no entry is marked twice, and no stale row bit
-                             is read
-counts                       an entry's count equals its waiting slots plus a pending decrement, without
-                             underflow or overflow
-order                        an entry is never ready while a slot it uses is unanswered, a row is unwritten,
-                             a waiter write is queued or a decrement is pending
-exactly once                 the pick, the read and the read register only ever hold a replaying entry, and the
-                             entry is freed when its read register empties
-beats                        the read register, beat register and hold register are never loaded while full,
-                             and the skid is empty at every read
+                             the entry is extracting, all of them are in memory when ``written_valid`` moves
+                             the entry to waiting, and no write is lost between the lookup and the memory
+write skid                   a lookup never fires into a full skid, and the skid holds a write only behind
+                             the write stage
+commit                       no lane matches two slots and no slot is taken twice when states are read
+                             through the registered commit, and no slot falls free while a reference gain is
+                             pending
+requests                     the request pick names a queued slot, and no request is issued for a slot in
+                             flight
+waiter bits                  at every response read, the entries marked by the row, the queue and the
+                             incoming register equal the entries waiting on that slot, no entry is marked
+                             twice, and no stale row bit is read
+counts                       an entry's count plus its incoming writes equals its waiting slots plus a pending
+                             decrement, without underflow or overflow
+order                        a ready bit or a pick is held only for a waiting entry with a zero count, all
+                             rows written, no waiter write queued or incoming, no decrement pending and every
+                             slot it uses answered
+reads                        the registered read and load terms equal the read rule, a read lands only in an
+                             empty read register or one emptied in that cycle, the lane statuses registered
+                             at the load are those of answered slots and are unchanged at the transfer
+exactly once                 an entry between its pick and its release is in exactly one of the pick
+                             register, the read in flight or the re-read, the read register and the release
+                             register, and it is released once
+beats                        the beat and hold registers are never loaded while full, and the replay buffer's
+                             skid is empty at every read
 memory ports                 no memory is written twice in a cycle, and at most one operation finishes its
                              writes in a cycle
-ownership                    reference counts equal the entries that use the slot plus a pending release, and
-                             a slot is freed only with no waiter and nothing in flight
+ownership                    reference counts plus a pending gain equal the entries that use the slot, and a
+                             slot is freed only with no waiter and nothing in flight
 deadlock                     from every reachable state, a state with all entries and slots free and the
                              pipeline empty can be reached (``pfs_pipeline`` only)
 ===========================  ===============================================================================
 
 Stale waiter bits are undefined values in the model, and any read that depends on one fails, which covers every
-value that an earlier use can leave. Covers check that the model reaches a queued write removed by a response, a
-join in the cycle of the response to its slot, a lane that uses its own operation's answer, two slots taken in one
-cycle, a lookup waiting for queue space, the read register waiting for the port, the write stage waiting for the
-skid (``pfs_pipeline_collide``), an abort and an operation without faulted lanes.
+value that an earlier use can leave. A row is also undefined once it has been read, because the next use of its slot
+starts with a whole write. Covers check that the model reaches a queued write and an incoming write removed by a
+response, a join in the cycle of the response to its slot, an answered slot with a reference gain pending, a lane
+that uses a slot taken by the lookup before it, a lane that uses its own operation's answer, two slots taken in one
+cycle, a lookup waiting for queue space, the read register waiting for the port, a read that is issued again, a read
+that lands as the register empties, the write stage waiting for the replay buffer's skid and a lookup firing in that cycle
+(``pfs_pipeline_collide``), an abort and an operation without faulted lanes.
 
 The model leaves out:
 
 - resets, ``ENABLE`` and back-pressure on ``page_req_ready``
+- the intake's staging buffers and the extractor's pick registers, since an operation can be presented in any cycle
+  once the previous one has left the select stage, which covers every delay they add
 - the notify registers, which have no back-pressure and feed nothing else
 - addresses and header fields, since a lane row carries only its slots and the header only its presence
+- key loads into free slots by a lookup that does not fire, because a free slot's key is never compared
+- seen bits left after an operation's last lookup, which are cleared at once because the next lookup is a first
+  lookup and masks them
 - the six register files as separate memories, because every write reaches them through one queue place a cycle
-- round-robin order of the ready pick, where any ready entry may be taken
+- the pointer mask of the ready pick, where any ready entry may be taken, a superset of the round-robin order
 - a whole waiter write removed by the search, with the row ignored, which no run reaches (see below)
+- a lookup that fires while the write skid is full, which takes a fourth entry (see below)
 
-The ignored-row path is not reached at these sizes. A response reads a slot's row no earlier than five cycles after
-the push of its whole write (request picked, taken, answered, registered, accepted), while a write in a
-three-place queue leaves within three cycles. To reach the path, at least four older places must be in use when the
-whole write is pushed, which with two slots takes four live entries. While the model was written, a version with
-three entries and every lane pattern had more than 41 million states after 15 minutes, and neither a later version
-(7.7 million states in five minutes) nor a depth bound of 30 steps finished in time. Three entries are therefore
-checked only in the collide configuration.
+The ignored-row path is not reached at these sizes. A slot taken by a lookup that fires in cycle t is requested
+from t+3 and its row is read no earlier than t+6, while its whole write is in the incoming register at t+1 and
+leaves a three-place queue by t+4. A whole write is therefore never in the incoming register at its response, and
+to be still queued it needs four older places in use at t+2. While the model was written, a version with three entries and every lane pattern had
+more than 41 million states after 15 minutes, and neither a later version (7.7 million states in five minutes) nor
+a depth bound of 30 steps finished in time. Three entries are therefore checked only in the collide configuration.
+
+The write stage waits only in the cycle after a replay read, while the replay buffer's skid drains, so a lookup
+fires into the write skid in that cycle and the skid moves on in the next. A lookup that would fire while the skid
+is full needs three operations extracting besides the one being read, which takes four entries. The check that
+the skid is never overwritten is in the model, but no configuration reaches it.
 
 Rules decided while modelling
 -----------------------------
@@ -161,20 +201,21 @@ Rules decided while modelling
 The unit contract of the implementation plan leaves the following open, and the models fix them as listed. The RTL
 must follow them.
 
-1. ``count_zero`` is taken straight from the counters, not registered.
-2. The pick register loads when it is empty or when its read is issued in the same cycle.
+1. ``count_zero`` is taken straight from the counters. The ready vector formed from it is registered and leaves out
+   the entry whose pick was loaded in the cycle before, which is still waiting.
+2. The pick register loads only when it is empty, and it is emptied when its entry's first read is issued.
 3. ``written_valid`` is registered. It pulses in the cycle after the write that carries ``write_last``, and the
    entry is waiting from the end of that cycle.
-4. An entry is freed at the edge at which its read register empties, and ``release_slots`` takes effect one cycle
-   later.
+4. An entry is freed one cycle after its read register empties, at the same edge at which ``release_slots`` takes
+   effect.
 5. A place removed by the search stays in the ring as a hole until it is the oldest, and ``waiter_ready`` counts it
    as used.
-6. The search covers the oldest place as well. A matching oldest place is dropped, not written, so no row is read
-   and written in one cycle.
+6. The search covers the oldest place and the incoming register as well. A matching oldest place is dropped, not
+   written, so no row is read and written in one cycle, and a matching incoming write does not enter the queue.
 7. An aborted operation also waits until the beat register is empty or its second beat is taken, like a replay.
 8. At most one slot can match a lane, so the lookup needs no priority between slots. Both models check this.
-9. ``write_accept`` is also low when the skid holds a write with ``write_last`` and the write stage holds another
-   write with ``write_last`` (finding 3).
+9. ``write_accept`` is also low when the replay buffer's skid holds a write with ``write_last`` and the write stage
+   holds another write with ``write_last`` (finding 3).
 10. In stage 1, an in-flight bit of a slot that is not requested is cleared only when the response's VMID equals the
     slot's. The slot key registers are not reset by a core reset alone, so a slot with its bit set keeps the VMID of
     its old request (finding 1).
@@ -182,6 +223,16 @@ must follow them.
     flight (finding 2).
 12. The response register and the in-flight clear keep working while the core reset alone is asserted, so an answer
     that arrives during the reset still clears its bit. The message model assumes this, since its reset is one step.
+13. A reference gain is added in the cycle after its commit. This is safe because a gain lands only on a queued or
+    requested slot and only answered slots fall free, and the pipeline model checks that no slot falls free with a
+    gain pending.
+14. ``waiter_ready`` assumes that the lookup of the current cycle fires with L writes, because those writes reach
+    the queue one cycle later through the incoming register.
+15. A lookup fires only while the write skid is empty, so the skid holds at most one write and never needs
+    ``write_accept`` in the fire.
+16. The lane statuses are registered with the read register, not at the transfer. A ready operation's slots are
+    answered and keep their status until its release, and the pipeline model checks that they are unchanged at the
+    transfer.
 
 Findings
 --------
@@ -211,7 +262,7 @@ with "answer applied to another request":
 
 The block cannot tell the two answers apart, so the interface must require rule 11 of the IOMMU.
 
-Finding 3, two operations finish their writes in one cycle. ``written_valid`` carries one entry, but the skid and
+Finding 3, two operations finish their writes in one cycle. ``written_valid`` carries one entry, but the replay buffer's skid and
 the write stage can each complete an operation in the cycle after a replay read. The pipeline model without rule 9
 fails with "two operations finish their writes in one cycle" in the collide configuration:
 
@@ -222,7 +273,7 @@ n-2    Entry 0 (an operation without faulted lanes) is waiting with a zero count
        faulted lanes in memories 0 and 1, and its first lookup (memory 0 and header) fires.
 n-1    A's second lookup (memory 1, ``write_last``) fires. Entry 0 is picked. Operation B in entry 2, with no
        faulted lane, is presented.
-n      The read of entry 0 is issued. A's memory 1 row moves from the write stage to the skid. B's only lookup
+n      The read of entry 0 is issued. A's memory 1 row moves from the write stage to the replay buffer's skid. B's only lookup
        fires and loads its header write, with ``write_last``, into the write stage.
 n+1    No read. The skid writes A's row to memory 1, and since the skid holds no header, ``write_accept`` is high
        and B's header is written to memory 16. Both A and B have their last write in memory.
@@ -260,36 +311,62 @@ Case  Stimulus and expected result                                              
 Seeded faults
 -------------
 
-Each model was run once with a known fault, in a copy outside the repository, to show that it is caught:
+Each model was run with a known fault, in a copy outside the repository, to show that it is caught. The message
+model faults were run when that model was written, and the model has not changed since. The pipeline faults were run
+on the current pipeline model, in the configuration named:
 
-=====================================================  ========  ==================================================
-Fault                                                  Model     Reported
-=====================================================  ========  ==================================================
-repeat allowed after the slot's next request           message   assertion "answer applied to another request"
-orphan bit cleared by any answer, the plan's rule      message   invariant "iommu holds only in-flight requests"
-answered slot matched without the seen rule            message   assertion "join on an answered slot"
-pick leaves the entry waiting (DR-2)                   pipeline  invariant "one replay at a time"
-no queue search at the response read (DR-1)            pipeline  assertion "waiter bit lost or stale"
-read issued while the read register is full (DR-4)     pipeline  assertion "read register overwritten while full"
-skid accepts a row for a memory that it holds (DR-3)   collide   assertion "two writes to one memory in a cycle"
-write stage ignores the skid's last write (rule 9)     collide   assertion "two operations finish their writes
-                                                                 in one cycle"
-=====================================================  ========  ==================================================
+==========================================================  ========  ============================================
+Fault                                                       Model     Reported
+==========================================================  ========  ============================================
+repeat allowed after the slot's next request                message   assertion "answer applied to another
+                                                                      request"
+orphan bit cleared by any answer, the plan's rule           message   invariant "iommu holds only in-flight
+                                                                      requests"
+answered slot matched without the seen rule                 message   assertion "join on an answered slot"
+pick leaves the entry waiting (DR-2)                        pipeline  invariant "one replay at a time"
+no queue search at the response read (DR-1)                 pipeline  assertion "waiter bit lost or stale"
+read issued while the read register stays full (DR-4)       pipeline  assertion "read issued against the read
+                                                                      rule"
+write stage ignores the skid's last write (rule 9)          collide   assertion "two operations finish their
+                                                                      writes in one cycle"
+incoming register left out of the search                    pipeline  assertion "waiter bit lost or stale"
+allocation reads the slot state without the commit          pipeline  assertion "allocated a used slot"
+lookup reads the seen vector without the commit             pipeline  invariant "count equals open waiters"
+next request pick keeps the slot just loaded                pipeline  invariant "request pick only on a queued
+                                                                      slot"
+ready vector keeps the entry picked in the cycle before     pipeline  invariant "ready bit only on a waiting
+                                                                      entry"
+read lands while beat 1 shows and is not taken              pipeline  assertion "read lands against the load
+                                                                      rule"
+read that finds the register full is not issued again       pipeline  invariant "one replay at a time"
+write skid dropped when the write stage frees               collide   invariant "no write lost after the last
+                                                                      lookup"
+==========================================================  ========  ============================================
 
-A response read that uses the memory row while the slot's whole write is still queued was not seeded, since no
-configuration reaches that path.
+Three seeded faults are not caught at these sizes. A lookup that fires while the write skid is full is not reached
+(see above). ``write_accept`` without the memory term of DR-3 passes, because with two lane memories two writes to
+one memory in consecutive lookups always carry ``write_last`` both, and rule 9 holds the second back. With rule 9
+also removed the collide configuration fails with "two operations finish their writes in one cycle".
+``waiter_ready`` computed without the incoming writes, as before the restructure, reaches no queue overflow and
+fails only on the cover "lookup waits for queue space". A response read that uses the memory row while the slot's
+whole write is still queued was not seeded, since no configuration reaches that path.
 
 Results
 -------
 
-The figures are from one run of ``model/murphi/run.sh`` with four threads, which took 5 min 7 s in all with
-generation and compilation. In the two configurations with a liveness property, the liveness proof takes most of
-the checker's time.
+The figures are from one run of ``make model`` with four threads, which took 3 min 34 s in all with generation and
+compilation. The pipeline model was rewritten for the restructured RTL, and the figures of the earlier version are
+given for comparison. In ``pfs_pipeline`` the liveness proof takes most of the checker's time.
 
-==========================  ==========  ============  ==========
-Model                       States      Rules fired   Time (s)
-==========================  ==========  ============  ==========
-``pfs_messages``            520,020     3,454,004     41
-``pfs_pipeline``            917,386     4,963,576     191
-``pfs_pipeline_collide``    859,010     3,692,042     32
-==========================  ==========  ============  ==========
+==========================  ==========  ============  ==========  =====================  ===========
+Model                       States      Rules fired   Time (s)    States, earlier        Time (s),
+                                                                  version                earlier
+==========================  ==========  ============  ==========  =====================  ===========
+``pfs_messages``            520,020     3,454,004     38          520,020                41
+``pfs_pipeline``            527,021     1,360,470     100         917,386                191
+``pfs_pipeline_collide``    716,732     1,978,332     28          859,010                32
+==========================  ==========  ============  ==========  =====================  ===========
+
+The pipeline model has fewer states than its earlier version although it holds more registers, because a waiter row
+is undefined once read. Without that, the model had 1,009,871 states. The collide configuration
+now also varies ``replay_out_ready``. Every model passed with no error and every cover hit.

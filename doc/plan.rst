@@ -18,7 +18,7 @@ Module                    Function
 ``pfs``                   top level, unit wiring
 ``pfs_fault_intake``      fault-in handshake, two staging buffers, entry allocation, beat framing after reset
 ``pfs_page_extractor``    takes the lanes of L/2 memories a cycle (one lane at L = 1), presents them to the page
-                          table, builds the lane rows and the header row
+                          table, builds the lane rows and the header row, write stage and its skid
 ``pfs_page_table``        32 slots, lookup and allocation in one cycle, references, seen vector, response handling
 ``pfs_page_request``      round-robin request issue, response register, in-flight vector
 ``pfs_waiter_tracker``    six register files of waiter rows, the waiter write queue and its search, entry counters
@@ -42,30 +42,37 @@ Intake
 ~~~~~~
 
 ``fault_in_ready`` is registered. A first beat is taken only into a free staging buffer and only when the next free
-entry is known, and it allocates that entry in the same cycle (``alloc_valid``, ``alloc_entry``). The next free entry
-is the lowest set bit of ``free_entries`` among entries not just allocated, kept in a register. The beat after a first
-beat is its second beat and is always taken. After a core reset, beats with ``fault_in_last`` set are taken and
-discarded until a first beat arrives. ``ENABLE`` gates only first beats.
+entry is known. The entry is reported in the next cycle from registers (``alloc_valid``, ``alloc_entry``), before the
+operation's first lookup. The next free entry is the lowest set bit of ``free_entries`` in the cycle of the first beat,
+other than the entry then taken. The search takes two cycles. The lowest free entry of each group of 16 is
+registered, with the entry on offer left out, and the group is picked in the following cycle. When no entry is free,
+the first one to become free is offered two cycles later. The beat after a first beat is its second beat and is
+always taken. After a core reset, beats with ``fault_in_last`` set are taken and discarded until a first beat arrives.
+``ENABLE`` gates only first beats.
 
-The oldest staging buffer that holds both beats is presented as ``op_*`` with ``op_valid``. The extractor pulses
-``op_done`` in the cycle in which it takes the operation's last lanes, and the buffer is free from the next cycle, when
-the other buffer, if full, is presented. The staging buffers are loaded through clock gates, one for each buffer,
-beat and memory slice.
+Both staging buffers are presented to the extractor (``buffer_lanes``, ``buffer_faulted``), and ``buffer_loaded``
+pulses in the cycle after a first beat is taken into a buffer. The oldest buffer that holds both beats drives
+``op_valid`` and the header fields ``op_*``. The extractor pulses ``op_done`` in the cycle in which it takes the
+operation's last lanes, and the buffer is free from the next cycle, when the other buffer, if full, is presented. The
+staging buffers are loaded through clock gates, one for each buffer, beat and memory slice.
 
 Extractor
 ~~~~~~~~~
 
-The extractor has a select stage and a lookup stage. The select stage takes the next ROWS memories that hold a
-faulted lane of the presented operation (at L = 1 the next faulted lane), in memory order, and loads the lookup stage.
-A lane is faulted when its active and faulted bits are both set. The lookup stage drives ``lookup_valid``,
-``lookup_key``, ``lookup_entry`` and ``lookup_first`` (high in the first lookup cycle of an operation). An operation
-with no faulted lane takes one lookup cycle with no lane valid, which writes only its header.
+The extractor has a select stage and a lookup stage. For each staging buffer it keeps in registers the next ROWS
+memories that hold a faulted lane (at L = 1 the next faulted lane), in memory order. They are found from the buffer's
+header in the cycle of ``buffer_loaded`` and from its remaining lanes at each take. A one-hot copy of the present
+buffer's pick, over the positions of both buffers, drives the lane multiplexer into the lookup stage. A lane is
+faulted when its active and faulted bits are both set. The lookup stage drives ``lookup_valid``, ``lookup_key``,
+``lookup_entry`` and ``lookup_first`` (high in the first lookup cycle of an operation). An operation with no faulted
+lane takes one lookup cycle with no lane valid, which writes only its header.
 
-``lookup_fire`` is high when the lookup stage is loaded, ``lookup_stall`` is low, ``waiter_ready`` is high, and the
-write stage is empty or ``write_accept`` is high. On fire the write stage is loaded with the completed lane rows (lane
-addresses with the slots from ``lookup_slot``), the header row in the operation's first cycle, the entry, and
-``write_last`` in its last cycle. The select stage moves from one operation's last memory to the next operation's
-first memory without an idle cycle.
+``lookup_fire`` is high when the lookup stage is loaded, ``lookup_stall`` is low, ``waiter_ready`` is high and the
+write skid is empty. On fire the completed lane rows (lane addresses with the slots from ``lookup_slot``), the header
+row in the operation's first cycle, the entry, and ``write_last`` in its last cycle go to the write stage, or to the
+skid when the write stage holds a write that is not accepted. The skid moves into the write stage when that write is
+accepted, so one lookup can go ahead while the replay buffer holds off a write. The select stage moves from one
+operation's last memory to the next operation's first memory without an idle cycle.
 
 A lane row for memory k holds lane k (address in bits 47:0, slot in 52:48) and lane k+16 (address in 100:53, slot
 in 105:101), and zeros above. The slot of a lane that is not faulted is written as zero. The header row holds the
@@ -76,7 +83,10 @@ Page table
 ~~~~~~~~~~
 
 A slot is free, queued, requested or answered, and holds a key, a 3-bit status and a reference count. The lookup is
-combinational on the lookup stage and is committed at the clock edge only when ``lookup_fire`` is high.
+combinational on the lookup stage. Its outcome (the slots taken and used, and ``lookup_first``) is registered in every
+cycle together with ``lookup_fire``, and is committed in the next cycle only if the fire was high. Slot states and
+the seen vector are read through that register, so the next lookup already sees a slot taken by this one. The
+reference counts take the gain at the same edge as the held slot states.
 
 - Lane j matches slot s when s is not free, the keys are equal, and s is not answered or is in the operation's seen
   vector. The seen vector is cleared for a lookup with ``lookup_first`` high.
@@ -84,11 +94,12 @@ combinational on the lookup stage and is committed at the clock edge only when `
 - Any other unmatched lane takes the lowest free slot whose in-flight bit is clear, the next such lane the next one,
   and so on. If there are too few, ``lookup_stall`` is high and nothing is committed.
 - Each slot used by the cycle that is not yet in the seen vector gains one reference and is added to the seen vector.
-  If it is queued, requested or newly taken, one waiter write is pushed for the entry, marked whole for a newly taken
-  slot. Pushes are in lane order.
+  If it is queued, requested or newly taken, one waiter write is offered on ``waiter_push_valid``, marked whole for a
+  newly taken slot, and is pushed when ``lookup_fire`` is high. Pushes are in lane order.
 
 A pick from the request unit moves a slot from queued to requested. A registered response (stage 0) is accepted in
-stage 1 when the slot's in-flight bit is set, the slot is requested, and the VMID equals the slot's. The slot is then
+stage 1 when the slot's in-flight bit is set, the slot is requested, and the VMID equals the slot's. Every slot makes
+these checks itself and the results are combined, so the response slot selects no more than one bit. The slot is then
 answered with the response status, and ``waiter_read_valid`` and ``waiter_read_slot`` are registered for stage 2. A
 response that is not accepted pulses ``response_dropped``. ``in_flight_clear_valid`` is high in stage 1 for a
 response whose slot's in-flight bit is set and whose VMID equals the slot's, which covers an accepted response and
@@ -98,27 +109,32 @@ reference from each slot named. An answered slot with no reference becomes free 
 Request unit
 ~~~~~~~~~~~~
 
-``page_req_valid`` and ``page_req_data`` are registered. When the output is empty or its request is taken this cycle,
-and ``ENABLE`` is set, the unit picks a queued slot round-robin, pulses ``request_pick_valid`` and loads the output.
-The in-flight bit of a slot is set when its request is taken and cleared by ``in_flight_clear_valid``, by the
-``IN_FLIGHT`` register, or by both resets together. A core reset alone keeps it. ``page_rsp_*`` is registered
-(stage 0) into ``response_*``.
+``page_req_valid`` and ``page_req_data`` are registered. The unit registers its next round-robin pick a cycle ahead,
+one-hot, in two forms: one for a cycle in which the output is loaded (the current pick left out and the pointer past
+it) and one for a cycle in which it is not. The output handshake selects between them. When the output is empty or
+its request is taken this cycle, a pick is held and ``ENABLE`` is set, the unit loads the output from the pick and
+names the slot in the one-hot ``request_pick``, which moves it to requested. A slot queued in one cycle can be loaded
+from the next cycle on. The in-flight bit of a slot is set when its request is taken and cleared by
+``in_flight_clear_valid``, by the ``IN_FLIGHT`` register, or by both resets together. A core reset alone keeps it.
+``page_rsp_*`` is registered (stage 0) into ``response_*``.
 
 Waiter tracker
 ~~~~~~~~~~~~~~
 
-Entry e has its waiter bits in register file e/46 at bit e mod 46. The row of a file is the slot. The waiter write
-queue is a ring of 64(L-1)/L^2 places, at least two, in push order. ``waiter_ready`` is high when, after this cycle's
-oldest place leaves, at least L places are free. The oldest place leaves every cycle: it is written if valid, and it
-is dropped when the search below removes it. A whole write writes the slot's row in all six files with one bit set,
-and any other write sets one bit under the write mask.
+Entry e has its waiter bits in register file e/46 at bit e mod 46. The row of a file is the slot. A lookup's waiter
+writes are registered in every cycle, valid only if ``lookup_fire`` was high, and enter the queue in the next cycle.
+The queue is a ring of 64(L-1)/L^2 + L places, at least two, in push order. ``waiter_ready`` is registered, so it
+cannot see the current lookup and counts it as L writes. It is high when the queue can then take L more in the next
+cycle after that cycle's oldest place leaves, and at L = 1 it is always high. The oldest place leaves every cycle: it
+is written if valid, and it is dropped when the search below removes it. A whole write writes the slot's row in all
+six files with one bit set, and any other write sets one bit under the write mask.
 
-In stage 2 the row of ``waiter_read_slot`` is read from all six files, and every queued write to that slot is removed
-and its entry marked for a decrement. If a removed write was whole, the memory's row is ignored. In stage 3 each
-entry marked by the row or by the search loses one from its open-page count. The count of an entry rises by the
-number of its pushes in a cycle and is cleared at allocation. ``count_zero`` is registered or taken straight from the
-counters. No row is ever read and written in the same cycle, so the register files' behaviour in that case does not
-matter.
+In stage 2 the row of ``waiter_read_slot`` is read from all six files, and every queued or incoming write to that slot
+is removed and its entry marked for a decrement. A removed incoming write does not enter the queue. If a removed
+write was whole, the memory's row is ignored. In stage 3 each entry marked by the row or by the search loses one from
+its open-page count. The count of an entry rises by the number of its incoming writes and is cleared at allocation.
+``count_zero`` is registered or taken straight from the counters. No row is ever read and written in the same cycle,
+so the register files' behaviour in that case does not matter.
 
 Replay buffer
 ~~~~~~~~~~~~~
@@ -132,18 +148,29 @@ the skid holds. ``written_valid`` pulses, with the entry, once the write that ca
 Replay engine
 ~~~~~~~~~~~~~
 
-An entry is free, extracting (from allocation), waiting (from ``written_valid``) or replaying (from its pick). It is
-ready when waiting with ``count_zero`` set. A round-robin pick over ready entries loads the pick register and moves
-the entry to replaying and the pointer past it. The read is issued when the pick register is loaded, no read is in
-flight, and the read register is empty or is emptied in this cycle. The read register loads ``read_data`` in the
-cycle after the read.
+An entry is free, extracting (from allocation), waiting (from ``written_valid``) or replaying (from its pick). The
+ready vector, waiting with ``count_zero`` set, is registered. A round-robin pick over it loads the pick register. In
+the next cycle the picked entry moves to replaying and is left out of the ready vector, and the mask of the entries
+above the last pick is loaded from the pick register. The next pick comes two cycles later at the earliest, so it
+never sees the entry or the mask a cycle early. The count of entries in use takes an allocation one cycle after
+``alloc_valid``.
+
+A read is issued when an operation is in the pick register or waits to be read again, no read is in flight, and the
+read register is empty or may be emptied in this or the next cycle. In the cycle after the read, the read register
+loads ``read_data``, and the status of each lane's slot is selected from the memory output into it, but only if the
+register is empty or emptied in that cycle. Otherwise the entry is read again. The read and load conditions are
+registered a cycle ahead.
 
 The read register is emptied when ``ENABLE`` is set and the beat register is empty or holds a second beat taken in
-this cycle. The lane statuses, replay mask and abort mask are formed in that cycle. An operation with an empty abort
-mask loads beat 0 into the beat register and beat 1 into the hold register, and beat 1 moves to the beat register when
-beat 0 is taken. An aborted operation loads the notify stage instead, and the notify word is registered one cycle
-later. The entry is freed and ``release_slots`` names every slot of its faulted lanes, at most one cycle later. The
-read register, beat register and hold register are loaded through clock gates, one for each memory slice.
+this cycle, but never in the cycle after an abort, so that the notify word keeps its place ahead of the next
+operation's beat 0. The replay and abort masks are formed in that cycle from the registered lane statuses. An operation with
+an empty abort mask loads beat 0 into the beat register and beat 1 into the hold register, and beat 1 moves to the
+beat register when beat 0 is taken. The beat register loads whenever it is empty or its beat is taken, and the hold
+register whenever the read register is full and beat 0 is not showing. An aborted operation loads the notify stage
+instead, and the notify word is registered one cycle later. In the cycle after the read register is emptied,
+``release_slots`` names every slot of the operation's faulted lanes, and the entry is free from the cycle after that.
+The read, beat and hold registers are loaded through clock gates, one for each memory slice, and each slice keeps
+its own copy of the beat register's select.
 
 Control registers
 ~~~~~~~~~~~~~~~~~
@@ -152,6 +179,10 @@ The AXI4-Lite slave runs on ``aclk``. A register access crosses to the core doma
 compares with its own copy, which is safe because the clocks are synchronous and each ``aclk`` cycle is two ``clk``
 cycles. Read data is captured on ``aclk`` from core-domain registers. The slave holds its ready outputs low during
 either reset, and ends an accepted access with SLVERR if the core reset is asserted before it completes.
+
+The dropped, replayed and aborted events are registered beside the counters, the aborted event in two stages. The
+counters are cleared from a local copy of the core reset one cycle late, which nothing can read because the slave
+answers SLVERR during the reset.
 
 Pipeline from response to replay
 --------------------------------
@@ -163,14 +194,15 @@ Stage  Action
 1      response accepted, slot answered
 2      waiter row read, queue searched
 3      entry counters decremented
-4      ready pick registered
-5      replay read issued
-6      read register loaded (2,176 bits)
-7      lane status, masks, beat register loaded
-8      beat 0 valid on ``replay_out``
+4      ready vector registered
+5      ready pick registered
+6      replay read issued
+7      read register and lane statuses loaded
+8      masks formed, beat register loaded
+9      beat 0 valid on ``replay_out``
 =====  ==============================================
 
-Stage 7 loads the beat register at the end of the cycle, so beat 0 is valid in the eighth cycle after the response,
+Stage 8 loads the beat register at the end of the cycle, so beat 0 is valid in the ninth cycle after the response,
 against the specification's limit of ten.
 
 Sizes and margins
@@ -183,7 +215,8 @@ memory area                         17 x 16.72 x 84.0 + 6 x 6.08 x 16.8 = 24,490
 registers                           staging 2 x 1,664, read register 2,176, beat and hold registers
                                     1,664, return bus 1,152, page table about 1,900, entry counters
                                     1,536, entry states 768, queue, vectors and control about 1,500,
-                                    in all about 14,000 flip-flops
+                                    in all about 14,000 flip-flops; synthesis gave 13,651 at RTL
+                                    freeze and 15,187 after the timing restructure
 standard-cell area                  about 14,000 x 0.36 um2 for scan flip-flops plus about 36,000
                                     gates at 0.08 um2, about 8,000 um2 (estimate before synthesis)
 core at 54% utilization             (24,490 + 8,000) / 0.54 = 60,200 um2, 347 x 173 um at 2:1
@@ -211,8 +244,9 @@ The extractor takes the lanes of L/2 memories a cycle, so an operation with all 
 which is the check-point rate. A cycle pushes at most L waiter writes and one leaves the queue a cycle. An operation
 can have at most 32/L new or pending pages within the rate, and two operations back to back can bunch up to
 2 x 32/L pushes into 32/L cycles, which leaves a backlog of up to 32(2L-1)/L^2 - 32/L = 32(L-1)/L^2 for each
-operation, so the queue holds 64(L-1)/L^2 places (16 at L = 2). The stall rule counts the place that leaves in the
-same cycle, so a full operation pair never stalls.
+operation, or 64(L-1)/L^2 places for the pair. ``waiter_ready`` is registered and counts the lookup under way as L
+writes, so the queue has L places more, 64(L-1)/L^2 + L in all (18 at L = 2, and the minimum of two at L = 1). The
+stall rule counts the place that leaves in each cycle, so a full operation pair never stalls.
 
 Replay takes two beats an operation. Reads are at least two cycles apart, and the read register is emptied in the
 cycle that loads the beat register, so a read every two cycles keeps the port busy.
@@ -220,7 +254,7 @@ cycle that loads the beat register, so a read every two cycles keeps the port bu
 Latency and timing budget
 -------------------------
 
-The response reaches the first replay beat in eight cycles (stage table above), which leaves two of the ten cycles
+The response reaches the first replay beat in nine cycles (stage table above), which leaves one of the ten cycles
 that the specification allows. The paths that set the clock are these.
 
 =========================================  =====================================================================
@@ -229,11 +263,14 @@ Path                                       Plan
 lane key to slot compare and allocation    one cycle from the lookup stage flip-flops to the page table, L lanes
                                            compared with 32 slots and with each other, then a priority pick of
                                            free slots
-waiter row to 256 counters                 the row is read in stage 2 and decrements in stage 3; ready is formed
-                                           from the counters in stage 4
-read register to beat register             per-lane slot decode, 32-way status select, masks and the 832-bit
-                                           beat load in one cycle
-``replay_out_ready`` to register enables   450 ps budget, then one clock-gate enable for each memory slice
+waiter row to 256 counters                 the row is read in stage 2 and decrements in stage 3, and the ready
+                                           vector is registered from the counters in stage 4
+memory output to read register             per-lane slot decode and 32-way status select beside the 2,176-bit
+                                           load
+read register to beat register             masks from the registered lane statuses and the 832-bit beat load in
+                                           one cycle
+``replay_out_ready`` to register enables   450 ps budget, then one gate before the clock-gate enables of the
+                                           beat and read registers and a few control flip-flops
 return bus across 347 um                   two stages at the west and east ends, repeaters in the band
 =========================================  =====================================================================
 

@@ -75,8 +75,11 @@ Checks in every run
 -------------------
 
 - Every operation is replayed or aborted exactly once, or is lost to a core reset where the model allows it.
-  Operations may complete in any order, except in the ``entries`` run, where they must complete in exactly the
-  model's order.
+- An operation completes in the first valid cycle of its beat 0, or with its notify word, and no two complete in
+  one cycle. ``notify_valid`` is never high in the first valid cycle of a beat 0, nor in two consecutive cycles.
+  In the ``entries`` run the completions must come in exactly the model's order, and elsewhere in any order. A
+  replay takes its place in that order from its beat 0 and is named by its beat 1, so a notify word that comes
+  between them is checked after it.
 - Both replay beats follow each other with no other beat between them, and match the model bit for bit: lanes in the
   replay mask carry their address, other lanes read zero, and the active mask and beat 1 header are unchanged.
 - Every notify word matches the model bit for bit.
@@ -117,13 +120,16 @@ Run                              Checks                                         
 ``+test=burst +seed=2``          128 operations waiting on one page, replayed back to back   replay rate, DR-3, two          ``replay_cycles``
                                  at one every two cycles; sparse operations on memory 0,     operations that finish their
                                  memory 1, memories 0 and 1, and memories 15 and 0, sent     writes in consecutive cycles
-                                 while a burst of 80 is replayed; four bursts of 60, each    (protocol models, finding 3)
-                                 replayed while 44 pairs are offered back to back, an
-                                 operation on two memories followed by one with no faulted
+                                 while a burst of 80 is replayed; four bursts of 60, each    (protocol models, finding 3),
+                                 replayed while 44 pairs are offered back to back, an        replay under back-pressure on
+                                 operation on two memories followed by one with no faulted   either beat
                                  lane or with only lane 0 or lane 16 faulted, with 0 to 3
-                                 idle cycles before each pair
+                                 idle cycles before each pair; three bursts of 48 ready
+                                 operations on one held page, taken with
+                                 ``replay_out_ready`` random at 25, 50 and 75%
 ``+test=latency +seed=3``        response to first beat for twelve operations whose page is  response latency                ``response_latency_cycles``
-                                 answered with nothing else in the block, limit 8 cycles
+                                 answered with nothing else in the block, 9 cycles in each,
+                                 limit 10
 ``+test=backpressure +seed=4``   random ``page_req_ready``, random ``replay_out_ready``      DR-4, ``ENABLE`` under traffic
                                  with stalls of up to 400 cycles, answers after 1 to 150
                                  cycles out of order, operations of up to 32 pages, lanes
@@ -146,9 +152,12 @@ Run                              Checks                                         
 ``+test=joins +seed=8``          a join sent 0 to 29 cycles after the operation that took    DR-1 (join before and at the
                                  its slot, behind 0, 3 or 7 queued joins; 16 and 32 new      response read, slot reuse), an
                                  pages in one operation; slot and entry reuse; a reused      answer ahead of the first
-                                 slot answered while its first waiter write is queued        waiter write of a reused slot
-                                 behind 31 joins, with the entry of its earlier waiter
-                                 reused and waiting on another page
+                                 slot answered while its first waiter write is queued        waiter write of a reused slot,
+                                 behind 31 joins, with the entry of its earlier waiter       a waiter counted against
+                                 reused and waiting on another page; a join 0 to 29 cycles   another bit of its register
+                                 after the operation that took its slot, on entries 23, 69,  file
+                                 115, 161, 207 and 253 (bit 23 of each waiter register
+                                 file), while every lower entry waits on one held page
 ``+test=core_reset +seed=9``     core reset alone in mid-traffic with four requests          DR-5, DR-6, DR-7 (enable
                                  outstanding and random ``replay_out_ready``, the same       sequence), CTRL write during a
                                  pages requested again, the old answers dropped and          core reset, a wrong-VMID
@@ -180,9 +189,9 @@ Run                              Checks                                         
 ``+test=entries +seed=12``       completion order against the model throughout; every entry  entry counters through every
                                  waiting on the same 32 pages, which are answered one at a   count, an entry taken beside a
                                  time, so that all 256 become ready at once; the buffer      waiting one, round-robin pick
-                                 filled with operations on three memories each, waiting on   and its wrap
-                                 one of 16 pages chosen by entry bits 3:0 and then 7:4, and
-                                 for each of those bits the pages of the entries with the
+                                 filled with operations on three memories each, waiting on   and its wrap, completion order
+                                 one of 16 pages chosen by entry bits 3:0 and then 7:4, and  after an abort under
+                                 for each of those bits the pages of the entries with the    back-pressure
                                  bit clear answered in turn and those entries taken again
                                  while the others wait; even and then odd entries made
                                  ready, so that each pick skips one entry; 84 pairs of
@@ -190,7 +199,11 @@ Run                              Checks                                         
                                  picked, the lower from 250 down in steps of three; 31
                                  single entries answered from the highest down, so that
                                  each pick wraps below the entry picked before; ``STATUS``
-                                 with every entry and slot in use
+                                 with every entry and slot in use; twelve groups of 16
+                                 operations on one held page, half of them also on a page
+                                 answered with failure, all made ready in one cycle and
+                                 taken with ``replay_out_ready`` random at 30, 50, 70 and
+                                 85%
 ===============================  ==========================================================  ==============================  ===========================
 
 DR-2, the exactly-once rule, is checked in every run.
@@ -222,6 +235,23 @@ in-flight bit, whatever its VMID                       wrong-VMID answer, at the
 With the vectors from before these cases were added, the last copy passes every run, and ``burst`` passes on the
 second and third.
 
+The groups at the end of the ``entries`` run make every operation of a group ready in one cycle, so that they are
+picked back to back while ``replay_out_ready`` is random. An abort that follows a replay whose beat 1 is held by
+back-pressure then leaves the next operation's read ready in the cycle after the abort. On a copy of the RTL in
+which the read register may be emptied in that cycle (the notify stage term removed from ``transfer_sure``), the
+``entries`` run fails and every other run passes:
+
+.. code-block:: text
+
+   ERROR cycle 34514: notify_valid in two consecutive cycles
+   ERROR cycle 34708: notify_valid in the first valid cycle of another operation's beat 0
+   ...
+   run test=entries seed=12: 11 errors
+
+Six of the errors are a notify word in the first valid cycle of the next beat 0 and five are two notify words in
+consecutive cycles. No operation completed out of order, twice or not at all. With the vectors from before the
+groups were added, every run passes on that copy.
+
 Figures
 -------
 
@@ -233,15 +263,16 @@ Figure                         Measurement
 ``lookup_lanes``               ``CONFIG.LOOKUP_LANES`` as read in the run
 ``replay_cycles``              cycles between first replay beats over the burst of 128, rounded; the run fails above 2
 ``response_latency_cycles``    the largest count from the cycle with ``page_rsp_valid`` high to the cycle with beat 0
-                               valid; the run fails above 8
+                               first valid, 9 in every sample; the run fails above the specification's limit of 10
 =============================  ==============================================================================================
 
 Run time
 --------
 
-The twelve runs take about 5 s together with Verilator 5.046 on one thread, between 1,100 and 34,500 cycles each,
-after a build of about 70 s with three threads. The ``entries`` run takes about 1.3 s of that. They pass from zero
-and all-ones initial states and at clock periods of 0.8 and 2.0 ns.
+The twelve runs take about 6 to 7 s together with Verilator 5.046 on one thread (7.1 s in the last sign-off run, on
+a shared machine), between 1,150 and 36,600 cycles each, after a build of about 55 s with four threads. The
+``entries`` run takes about 2 s of that. They pass from zero and all-ones initial states and at clock periods of
+0.8 and 2.0 ns.
 
 Known limits
 ------------
@@ -250,19 +281,41 @@ Which operation joins which request is not seen at the ports, so the testbench d
 number of requests, except in the directed parts of the ``errors`` and ``core_reset`` runs. The slot that a new page
 takes is not specified, so the answer ahead of the first waiter write of a reused slot reaches its hazard only when
 slots are allocated lowest first, and so does the new page after a wrong-VMID answer to an orphaned slot in the
-``core_reset`` run, whose ``IN_FLIGHT`` read does not depend on it. The completion order is checked only in the
-``entries`` run, because elsewhere answers arrive at random times and the model does not follow the cycle in which
-an operation becomes ready. While lookup stalls on a full slot table, one operation more than the two staging
-buffers hold may be taken, because the interface does not say where the stalled operation's last lanes wait. A read
-that the AXI4-Lite slave accepts just before a core reset acts must end with SLVERR only when it is answered more
-than two cycles after the reset acted. ``DROPPED`` is read at most once between two writes to it. The scan ports are
-held at zero.
+``core_reset`` run, whose ``IN_FLIGHT`` read does not depend on it. The completion order against the model is
+checked only in the ``entries`` run, because elsewhere answers arrive at random times and the model does not follow
+the cycle in which an operation becomes ready. The rule of one completion a cycle is checked in every run. While
+lookup stalls on a full slot table, one operation more than the two staging buffers hold may be taken, because the
+interface does not say where the stalled operation's last lanes wait. A read that the AXI4-Lite slave accepts just
+before a core reset acts must end with SLVERR only when it is answered more than two cycles after the reset acted.
+``DROPPED`` is read at most once between two writes to it. The scan ports are held at zero.
 
-Two changes to the design cannot be seen at the ports, so no run catches them. Taking every slot in the seen
-vector as usable, whatever its state, changes nothing, because such a slot holds a reference of the operation under
-lookup and is therefore never free. Leaving an entry's open-page count as it is at allocation changes nothing
-either, because an entry is freed only after its count has reached zero, and nothing adds to or takes from the
-count of a free entry.
+The following changes to the design cannot be seen at the ports, so no run catches them. The first three are the
+survivors of the sign-off command's mutant draw, in which the runs catch 28 of 30 mutants over all modules and 19
+of 20 in control logic.
+
+- Taking every slot in the seen vector as usable, whatever its state (the page table's ``usable`` term), changes
+  nothing. A seen slot holds a reference of the operation under lookup, so a slot that is seen and free never
+  occurs.
+- At L = 1 the waiter queue holds at most one write, and that write is always at the head. A search therefore
+  never hits a place other than the head, and a wrong entry bit in the decrement marked for place 0 is never used.
+- At L = 1, taking lane 7 as faulted whenever lane 23 completes the row of memory 7 (the extractor's
+  ``select_partner``) leaves a stale lane instead of zeros in the low half of that row when lane 7 is not
+  faulted. That half is masked by the replay and fault masks, so it gets no slot release, no status and no address
+  in the replay beat, and the row is written whole before it is used again.
+- Leaving an entry's open-page count as it is at allocation changes nothing, because an entry is freed only after
+  its count has reached zero, and nothing adds to or takes from the count of a free entry.
+- At L = 1, never ignoring the row of a slot whose whole waiter write is removed by the search changes nothing. The
+  queue writes every waiter write within two cycles of its lookup, and the first answer to a newly taken slot
+  reaches the search later than that.
+
+Two other changes can be seen at the ports, but no run reaches a case that tells them apart. Landing a read in
+flight only in an empty or surely emptied read register, and never in the cycle in which beat 1 is taken, turns
+such a read into a second read of the same entry. That delays the next operation only when beat 1 is taken in the
+cycle in which the read returns, after back-pressure on beat 1, and no run measures replay timing under
+back-pressure. Changing one bit of the entry that the queue search marks for a decrement is caught only for the
+entries whose searches the runs reach. At L = 1 a search finds a write only for a join in the few cycles around its
+slot's answer, and a decrement given to a free entry is lost at its next allocation, so a wrong bit is seen only
+when the entry that it names is in use. The ``joins`` run arranges that for bit 23 of each register file.
 
 Reset and scan checks
 ---------------------

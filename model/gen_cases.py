@@ -494,6 +494,20 @@ def run_burst():
             run.send([follower])
         run.release(hold)
         run.wait_done()
+
+    # bursts replayed while replay_out_ready is low for some cycles of either beat
+    for percent in (25, 50, 75):
+        run.modes(replay=ready_mode(RANDOM, percent), latency=(4, 12))
+        hold = run.key(run.vpn(), attributes, (0,), HOLD)
+        ops = []
+        for _ in range(48):
+            lanes = run.rng.sample(range(LANES), run.rng.randint(1, 4))
+            ops.append(run.operation(attributes, {lane: hold[0] for lane in lanes}))
+        run.send(ops)
+        run.wait_sent()
+        run.wait(48)
+        run.release(hold)
+        run.wait_done()
     run.final_checks()
     return run
 
@@ -794,6 +808,25 @@ def run_joins():
         for key in held:
             run.release(key)
         run.wait_done()
+
+    # joins around the response read with every lower entry waiting on one held page
+    # the joining entry is bit 23 of each of the six waiter register files, so that a waiter counted against
+    # the wrong bit of its file releases a waiting operation early
+    holder_page = run.key(run.vpn(), attributes, (0,), HOLD)
+    for target in range(23, ENTRIES, 46):
+        below = [entry for entry in run.upcoming_entries() if entry < target - 1]
+        run.send([run.operation(attributes, {run.rng.randrange(LANES): holder_page[0]}, 0, 0)
+                  for _ in below])
+        run.wait_sent()
+        run.wait(32)
+        for gap in range(30):
+            page = run.key(run.vpn(), attributes, (0,), 12)
+            assert run.upcoming_entries()[:2] == [target - 1, target]
+            run.send([run.operation(attributes, {3: page[0]}, 0, 0)])
+            run.send([run.operation(attributes, {12: page[0]}, 0, 0)], gap=gap)
+            run.wait(60)
+    run.release(holder_page)
+    run.wait_done()
     run.final_checks()
     return run
 
@@ -894,6 +927,30 @@ def run_entries():
         run.wait(32)
     run.release(rest)
     run.wait_done()
+
+    # aborts and replays made ready in one cycle, taken under random back-pressure
+    # a notify word must not share a cycle with the next operation's beat 0
+    for percent in (30, 50, 70, 85) * 3:
+        run.modes(replay=ready_mode(RANDOM, percent))
+        shared = run.key(run.vpn(), attributes, (0,), HOLD)
+        failing = run.key(run.vpn(), attributes, (2,), HOLD)
+        aborting = set(run.rng.sample(range(16), 8))
+        ops = []
+        for number in range(16):
+            lanes = {2: shared[0]}
+            if number in aborting:
+                lanes[20] = failing[0]
+            ops.append(run.operation(attributes, lanes, 0xFFFFFFFF, 0))
+        entries = run.upcoming_entries()[:16]
+        run.send(ops)
+        assert [run.entry_of(op) for op in ops] == entries, "entries taken out of order"
+        run.wait_sent()
+        run.wait(32)
+        run.release(failing)
+        run.wait(40)
+        run.release(shared)
+        run.wait_done()
+    run.modes()
     run.final_checks()
     return run
 

@@ -85,17 +85,19 @@ module pfs
   logic        op_aborted;
 
   // intake to extractor
-  logic                     op_valid;
-  logic                     op_done;
-  logic [LANES*VA_BITS-1:0] op_lanes;
-  logic [LANES-1:0]         op_active;
-  logic [LANES-1:0]         op_faulted;
-  logic [15:0]              op_tag;
-  logic [7:0]               op_vmid;
-  logic [2:0]               op_access;
-  logic                     op_priv;
-  logic [35:0]              op_desc;
-  logic [7:0]               op_entry;
+  logic                          op_valid;
+  logic                          op_done;
+  logic [1:0][LANES*VA_BITS-1:0] buffer_lanes;
+  logic [1:0][LANES-1:0]         buffer_faulted;
+  logic [1:0]                    buffer_loaded;
+  logic [LANES-1:0]              op_active;
+  logic [LANES-1:0]              op_faulted;
+  logic [15:0]                   op_tag;
+  logic [7:0]                    op_vmid;
+  logic [2:0]                    op_access;
+  logic                          op_priv;
+  logic [35:0]                   op_desc;
+  logic [7:0]                    op_entry;
 
   // entry allocation
   logic [ENTRIES-1:0] free_entries;
@@ -142,8 +144,7 @@ module pfs
   // page table and requests
   logic [SLOTS-1:0]                queued;
   logic [SLOTS-1:0][KEY_BITS-1:0]  slot_keys;
-  logic                            request_pick_valid;
-  logic [4:0]                      request_pick_slot;
+  logic [SLOTS-1:0]                request_pick;
   logic                            response_valid;
   logic [4:0]                      response_slot;
   logic [2:0]                      response_status;
@@ -168,7 +169,9 @@ module pfs
     .alloc_entry    (alloc_entry),
     .op_valid       (op_valid),
     .op_done        (op_done),
-    .op_lanes       (op_lanes),
+    .buffer_lanes   (buffer_lanes),
+    .buffer_faulted (buffer_faulted),
+    .buffer_loaded  (buffer_loaded),
     .op_active      (op_active),
     .op_faulted     (op_faulted),
     .op_tag         (op_tag),
@@ -186,7 +189,9 @@ module pfs
     .reset              (core_reset),
     .op_valid           (op_valid),
     .op_done            (op_done),
-    .op_lanes           (op_lanes),
+    .buffer_lanes       (buffer_lanes),
+    .buffer_faulted     (buffer_faulted),
+    .buffer_loaded      (buffer_loaded),
     .op_active          (op_active),
     .op_faulted         (op_faulted),
     .op_tag             (op_tag),
@@ -232,8 +237,7 @@ module pfs
     .waiter_push_entry     (waiter_push_entry),
     .queued                (queued),
     .slot_keys             (slot_keys),
-    .request_pick_valid    (request_pick_valid),
-    .request_pick_slot     (request_pick_slot),
+    .request_pick          (request_pick),
     .in_flight             (in_flight),
     .response_valid        (response_valid),
     .response_slot         (response_slot),
@@ -258,8 +262,7 @@ module pfs
     .engine                (engine),
     .queued                (queued),
     .slot_keys             (slot_keys),
-    .request_pick_valid    (request_pick_valid),
-    .request_pick_slot     (request_pick_slot),
+    .request_pick          (request_pick),
     .page_req_valid        (page_req_valid),
     .page_req_ready        (page_req_ready),
     .page_req_data         (page_req_data),
@@ -284,6 +287,7 @@ module pfs
     .waiter_push_slot  (waiter_push_slot),
     .waiter_push_whole (waiter_push_whole),
     .waiter_push_entry (waiter_push_entry),
+    .waiter_push_fire  (lookup_fire),
     .waiter_ready      (waiter_ready),
     .waiter_read_valid (waiter_read_valid),
     .waiter_read_slot  (waiter_read_slot),

@@ -71,6 +71,11 @@ module pfs_control_regs #(
   logic [31:0] dropped;
   logic [31:0] replayed;
   logic [31:0] aborted;
+  logic        dropped_event;
+  logic        replayed_event;
+  logic        aborted_event;
+  logic        aborted_relay;
+  logic        counter_reset;
 
   assign unused_byte_offset = ^{s_axi_awaddr[1:0], s_axi_araddr[1:0]};
 
@@ -204,20 +209,43 @@ module pfs_control_regs #(
   end
 
   // event counters
-  // a drop in the cycle of the clearing write is kept, so the count restarts at one
+  // the events are registered here first, because they come from units across the die and each drives 32 counter
+  // bits. a drop registered in the cycle of the clearing write is kept, so the count restarts at one.
+  // the abort event takes two stages, because its first equals the notify valid flop and is merged with it in
+  // synthesis, far from the counter.
   always_ff @(posedge clk) begin
     if (reset) begin
+      dropped_event <= 1'b0;
+      replayed_event <= 1'b0;
+      aborted_relay <= 1'b0;
+      aborted_event <= 1'b0;
+    end else begin
+      dropped_event <= response_dropped;
+      replayed_event <= op_replayed;
+      aborted_relay <= op_aborted;
+      aborted_event <= aborted_relay;
+    end
+  end
+
+  // the counters clear from a local copy of the core reset, a cycle late, because the reset tree reaches them last
+  // and the clear of DROPPED shares their select. nothing reads them in that cycle, since core_ok is still low.
+  always_ff @(posedge clk) begin
+    counter_reset <= reset;
+  end
+
+  always_ff @(posedge clk) begin
+    if (counter_reset) begin
       dropped <= 32'd0;
       replayed <= 32'd0;
       aborted <= 32'd0;
     end else begin
       if (write_act && request_address == ADDR_DROPPED) begin
-        dropped <= 32'(response_dropped);
+        dropped <= 32'(dropped_event);
       end else begin
-        dropped <= dropped + 32'(response_dropped);
+        dropped <= dropped + 32'(dropped_event);
       end
-      replayed <= replayed + 32'(op_replayed);
-      aborted <= aborted + 32'(op_aborted);
+      replayed <= replayed + 32'(replayed_event);
+      aborted <= aborted + 32'(aborted_event);
     end
   end
 

@@ -17,7 +17,9 @@ module pfs_fault_intake
 
   output logic                     op_valid,
   input  logic                     op_done,
-  output logic [LANES*VA_BITS-1:0] op_lanes,
+  output logic [1:0][LANES*VA_BITS-1:0] buffer_lanes,
+  output logic [1:0][LANES-1:0]    buffer_faulted,
+  output logic [1:0]               buffer_loaded,
   output logic [LANES-1:0]         op_active,
   output logic [LANES-1:0]         op_faulted,
   output logic [15:0]              op_tag,
@@ -31,31 +33,8 @@ module pfs_fault_intake
   localparam int HEADER_LSB = MACROS * VA_BITS;
   localparam int HEADER_BITS = BEAT_BITS - HEADER_LSB;
 
-  // lowest set bit, 16 groups of 16
-  function automatic logic [8:0] lowest_entry(input logic [ENTRIES-1:0] bits);
-    logic [15:0]      group_any;
-    logic [15:0][3:0] group_low;
-    logic [3:0]       group;
-    group_any = '0;
-    group_low = '0;
-    group = '0;
-    for (int g = 0; g < 16; g++) begin
-      group_any[g] = |bits[16*g +: 16];
-      for (int i = 15; i >= 0; i--) begin
-        if (bits[16*g + i]) begin
-          group_low[g] = 4'(i);
-        end
-      end
-    end
-    for (int g = 15; g >= 0; g--) begin
-      if (group_any[g]) begin
-        group = 4'(g);
-      end
-    end
-    return {|group_any, group, group_low[group]};
-  endfunction
-
   logic       ready_q;
+  logic       first_armed;
   logic       second_beat;
   logic       fill_buffer;
   logic       present_buffer;
@@ -64,96 +43,120 @@ module pfs_fault_intake
   logic [1:0] arm_first;
   logic [1:0] arm_second;
   logic       op_valid_q;
-  logic [7:0] next_entry;
-  logic       next_entry_valid;
 
-  logic       beat_taken;
   logic       take_first;
   logic       take_second;
   logic       second_beat_next;
   logic       fill_buffer_next;
   logic       present_buffer_next;
+  logic [1:0] busy_kept;
+  logic [1:0] full_kept;
   logic [1:0] busy_next;
   logic [1:0] full_next;
   logic       ready_next;
-  logic       next_entry_valid_next;
-
-  logic [ENTRIES-1:0] candidates;
-  logic [8:0]         candidate;
+  logic [1:0] busy_done;
+  logic       ready_done;
+  logic       ready_stay;
 
   // beat framing
   // a beat with fault_in_last set is taken and dropped while a first beat is expected, which after a core reset
   // discards the second half of an operation cut by the reset
-  assign beat_taken = fault_in_valid & ready_q;
-  assign take_first = beat_taken & ~second_beat & ~fault_in_last;
-  assign take_second = beat_taken & second_beat;
+  assign take_first = fault_in_valid & ~fault_in_last & first_armed;
+  assign take_second = fault_in_valid & second_beat;
 
-  assign alloc_valid = take_first;
-  assign alloc_entry = next_entry;
-
-  // staging buffer ring
   always_comb begin
-    busy_next = busy;
-    full_next = full;
-    fill_buffer_next = fill_buffer;
-    present_buffer_next = present_buffer;
-
-    if (op_done) begin
-      busy_next[present_buffer] = 1'b0;
-      full_next[present_buffer] = 1'b0;
-      present_buffer_next = ~present_buffer;
-    end
-
-    if (take_first) begin
-      busy_next[fill_buffer] = 1'b1;
-    end
-
-    if (take_second) begin
-      full_next[fill_buffer] = 1'b1;
-      fill_buffer_next = ~fill_buffer;
-    end
+    second_beat_next = second_beat ? ~fault_in_valid : take_first;
+    fill_buffer_next = fill_buffer ^ take_second;
   end
 
+  // staging buffer ring
+  // op_done comes from the lookup fire late in the cycle, so it is the last gate of each next state
   always_comb begin
-    second_beat_next = second_beat;
-    if (take_first) begin
-      second_beat_next = 1'b1;
-    end else if (take_second) begin
-      second_beat_next = 1'b0;
+    busy_kept = busy;
+    full_kept = full;
+    busy_kept[fill_buffer] = busy[fill_buffer] | take_first;
+    full_kept[fill_buffer] = full[fill_buffer] | take_second;
+    for (int b = 0; b < 2; b++) begin
+      busy_done[b] = busy_kept[b] & (present_buffer != 1'(b));
+      busy_next[b] = op_done ? busy_done[b] : busy_kept[b];
+      full_next[b] = full_kept[b] & ~(op_done & (present_buffer == 1'(b)));
     end
+    present_buffer_next = present_buffer ^ op_done;
   end
 
   // next free entry
-  // the entry is held until it is allocated, so fault_in_valid only picks between the held entry and the search
-  // result and never feeds the 256-bit search
+  // the search is split over two cycles. The first finds the lowest free entry of each group of 16, leaving out the
+  // entry on offer, and the second picks the group. This gives the same entry as a search in the cycle of the first
+  // beat, because a first beat is always followed by its second beat.
+  logic [7:0]       next_entry;
+  logic             next_entry_valid;
+  logic             next_entry_taken;
+  logic [15:0]      offer_group;
+  logic [15:0]      offer_bit;
+  logic [15:0]      group_any;
+  logic [15:0][3:0] group_low;
+  logic [8:0]       candidate;
+  logic             refresh;
+  logic             entry_known;
+
+  logic [15:0][4:0] group_pick;
+
   always_comb begin
-    candidates = free_entries;
-    if (next_entry_valid) begin
-      candidates[next_entry] = 1'b0;
+    for (int g = 0; g < 16; g++) begin
+      group_pick[g] = lowest_in_group(free_entries[16*g +: 16] & ~({16{offer_group[g]}} & offer_bit));
     end
-    candidate = lowest_entry(candidates);
   end
 
-  assign next_entry_valid_next = (take_first | ~next_entry_valid) ? candidate[8] : 1'b1;
+  always_ff @(posedge clk) begin
+    for (int g = 0; g < 16; g++) begin
+      if (reset) begin
+        group_any[g] <= 1'b0;
+      end else begin
+        group_any[g] <= group_pick[g][4];
+      end
+      group_low[g] <= group_pick[g][3:0];
+    end
+  end
+
+  assign candidate = lowest_of_groups(group_any, group_low);
+  assign refresh = next_entry_taken | ~next_entry_valid;
+  assign entry_known = refresh ? candidate[8] : next_entry_valid;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       next_entry_valid <= 1'b0;
-      next_entry <= '0;
+      next_entry_taken <= 1'b0;
+      offer_group <= '0;
     end else begin
-      next_entry_valid <= next_entry_valid_next;
-      if (take_first || !next_entry_valid) begin
-        next_entry <= candidate[7:0];
+      next_entry_valid <= entry_known & ~take_first;
+      next_entry_taken <= take_first;
+      if (refresh) begin
+        offer_group <= candidate[8] ? 16'(1) << candidate[7:4] : '0;
       end
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (refresh) begin
+      next_entry <= candidate[7:0];
+      offer_bit <= 16'(1) << candidate[3:0];
+    end
+  end
+
+  // the allocation is reported from registers a cycle after the first beat, which keeps fault_in_valid off the 256
+  // entry states and counters. The entry stays on offer through that cycle, and the search still leaves it out.
+  assign alloc_valid = next_entry_taken;
+  assign alloc_entry = next_entry;
+
   // ready and load arming
-  assign ready_next = second_beat_next | (enable & ~busy_next[fill_buffer_next] & next_entry_valid_next);
+  assign ready_done = second_beat_next | (enable & ~busy_done[fill_buffer_next] & entry_known);
+  assign ready_stay = second_beat_next | (enable & ~busy_kept[fill_buffer_next] & entry_known);
+  assign ready_next = op_done ? ready_done : ready_stay;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       ready_q <= 1'b0;
+      first_armed <= 1'b0;
       second_beat <= 1'b0;
       fill_buffer <= 1'b0;
       present_buffer <= 1'b0;
@@ -162,8 +165,10 @@ module pfs_fault_intake
       arm_first <= '0;
       arm_second <= '0;
       op_valid_q <= 1'b0;
+      buffer_loaded <= '0;
     end else begin
       ready_q <= ready_next;
+      first_armed <= ready_next & ~second_beat_next;
       second_beat <= second_beat_next;
       fill_buffer <= fill_buffer_next;
       present_buffer <= present_buffer_next;
@@ -173,7 +178,8 @@ module pfs_fault_intake
       arm_first[1] <= ready_next & ~second_beat_next & fill_buffer_next;
       arm_second[0] <= second_beat_next & ~fill_buffer_next;
       arm_second[1] <= second_beat_next & fill_buffer_next;
-      op_valid_q <= full_next[present_buffer_next];
+      op_valid_q <= op_done ? full_kept[~present_buffer] : full_kept[present_buffer];
+      buffer_loaded <= {fault_in_valid & arm_first[1], fault_in_valid & arm_first[0]};
     end
   end
 
@@ -236,11 +242,17 @@ module pfs_fault_intake
     end
   end
 
-  // oldest full buffer
+  // buffers to the extractor
+  // the extractor selects lanes with its own registered pick, so only the header fields follow the present buffer
   logic [HEADER_BITS-1:0] first_header;
   logic [HEADER_BITS-1:0] second_header;
 
-  assign op_lanes = stage_lanes[present_buffer];
+  for (genvar b = 0; b < 2; b++) begin : g_extractor_view
+    assign buffer_lanes[b] = stage_lanes[b];
+    assign buffer_faulted[b] = stage_header[b][0][BEAT_ACTIVE_LSB-HEADER_LSB +: LANES]
+                             & stage_header[b][0][BEAT_FAULTED_LSB-HEADER_LSB +: LANES];
+  end
+
   assign first_header = stage_header[present_buffer][0];
   assign second_header = stage_header[present_buffer][1];
   assign op_active = first_header[BEAT_ACTIVE_LSB-HEADER_LSB +: LANES];
@@ -257,9 +269,21 @@ module pfs_fault_intake
     !op_done || op_valid);
 
   a_alloc_free: assert property (@(posedge clk) disable iff (reset)
-    !alloc_valid || (next_entry_valid && free_entries[next_entry]));
+    !take_first || (next_entry_valid && free_entries[next_entry]));
+
+  a_alloc_still_free: assert property (@(posedge clk) disable iff (reset)
+    !alloc_valid || free_entries[alloc_entry]);
 
   a_fill_free: assert property (@(posedge clk) disable iff (reset)
     !take_first || !busy[fill_buffer]);
+
+  a_first_armed: assert property (@(posedge clk) disable iff (reset)
+    !first_armed || (ready_q && !second_beat));
+
+  a_second_ready: assert property (@(posedge clk) disable iff (reset)
+    !second_beat || ready_q);
+
+  a_offer_mask: assert property (@(posedge clk) disable iff (reset)
+    !next_entry_valid || (offer_group == 16'(1) << next_entry[7:4] && offer_bit == 16'(1) << next_entry[3:0]));
 
 endmodule

@@ -9,7 +9,9 @@ module pfs_page_extractor
 
   input  logic                                  op_valid,
   output logic                                  op_done,
-  input  logic [LANES*VA_BITS-1:0]              op_lanes,
+  input  logic [1:0][LANES*VA_BITS-1:0]         buffer_lanes,
+  input  logic [1:0][LANES-1:0]                 buffer_faulted,
+  input  logic [1:0]                            buffer_loaded,
   input  logic [LANES-1:0]                      op_active,
   input  logic [LANES-1:0]                      op_faulted,
   input  logic [15:0]                           op_tag,
@@ -46,68 +48,151 @@ module pfs_page_extractor
   // select positions are macros, or single lanes at L = 1 (lane k, then k+16)
   localparam int POSITIONS = (L == 1) ? LANES : MACROS;
 
+  // both searches are written as trees of depth log2(POSITIONS) so that synthesis does not map them as chains
   function automatic logic [POSITIONS-1:0] lowest_set(logic [POSITIONS-1:0] vector);
     logic [POSITIONS-1:0] below;
-    for (int p = 0; p < POSITIONS; p++) begin
-      below[p] = |(vector & ((POSITIONS'(1) << p) - 1'b1));
+    below = vector << 1;
+    for (int span = 1; span < POSITIONS; span = span * 2) begin
+      below = below | (below << span);
     end
     return vector & ~below;
   endfunction
 
-  logic [LANES-1:0]               faulted;
-  logic [POSITIONS-1:0]           position_faulted;
-  logic [POSITIONS-1:0]           position_taken;
-  logic [POSITIONS-1:0]           pending;
-  logic [ROWS-1:0][POSITIONS-1:0] pick;
-  logic [POSITIONS-1:0]           picked;
-  logic                           started;
-  logic                           select_last;
-  logic                           take;
+  function automatic logic at_most_one(logic [POSITIONS-1:0] vector);
+    logic [POSITIONS-1:0] any;
+    logic [POSITIONS-1:0] many;
+    any = vector;
+    many = '0;
+    for (int width = POSITIONS; width > 1; width = width / 2) begin
+      for (int i = 0; i < width / 2; i++) begin
+        many[i] = many[2*i] | many[2*i+1] | (any[2*i] & any[2*i+1]);
+        any[i] = any[2*i] | any[2*i+1];
+      end
+    end
+    return ~many[0];
+  endfunction
 
-  logic [L-1:0]                   select_valid;
-  logic [L-1:0][VA_BITS-1:0]      select_address;
-  logic [ROWS-1:0][3:0]           select_macro;
+  function automatic int position_lane(int p);
+    return (L == 1) ? (p % 2) * MACROS + p / 2 : p;
+  endfunction
 
-  logic                           stage_loaded;
-  logic [L-1:0]                   stage_valid;
-  logic [L-1:0][KEY_BITS-1:0]     stage_key;
-  logic [L-1:0][OFFSET_BITS-1:0]  stage_offset;
-  logic [ROWS-1:0][3:0]           stage_macro;
-  logic                           stage_first;
-  logic                           stage_last;
-  logic [7:0]                     stage_entry;
-  logic [ROW_BITS-1:0]            stage_header;
+  logic [1:0][POSITIONS-1:0]           position_faulted;
+  logic [1:0]                          present;
+  logic [1:0][ROWS-1:0][POSITIONS-1:0] pick;
+  logic [1:0][POSITIONS-1:0]           remaining;
+  logic [1:0]                          final_pick;
+  logic [1:0]                          advance;
+  logic [1:0][ROWS-1:0][POSITIONS-1:0] pick_next;
+  logic [1:0][POSITIONS-1:0]           remaining_next;
+  logic [1:0]                          final_next;
+  logic                                started;
+  logic                                select_last;
+  logic                                take;
 
-  logic [L-1:0][LANE_BITS-1:0]    lane_field;
-  logic [ROWS-1:0]                row_valid;
-  logic [ROWS-1:0][ROW_BITS-1:0]  row_data;
+  logic [L-1:0]                        select_valid;
+  logic [L-1:0][VA_BITS-1:0]           select_address;
+  logic [ROWS-1:0][3:0]                select_macro;
 
-  // next positions of the operation
-  assign faulted = op_active & op_faulted;
+  logic                                stage_loaded;
+  logic [L-1:0]                        stage_valid;
+  logic [L-1:0][KEY_BITS-1:0]          stage_key;
+  logic [L-1:0][OFFSET_BITS-1:0]       stage_offset;
+  logic [ROWS-1:0][3:0]                stage_macro;
+  logic                                stage_first;
+  logic                                stage_last;
+  logic [7:0]                          stage_entry;
+  logic [ROW_BITS-1:0]                 stage_header;
+
+  logic [L-1:0][LANE_BITS-1:0]         lane_field;
+  logic [ROWS-1:0]                     row_valid;
+  logic [ROWS-1:0][ROW_BITS-1:0]       row_data;
+
+  logic                                skid_valid;
+
+  // pick per staging buffer
+  // each buffer keeps its next positions in registers, found a cycle ahead from its remaining faulted lanes, so the
+  // lane multiplexer needs neither the present buffer's header nor a priority search in the lookup cycle
+  logic [1:0][POSITIONS-1:0] pick_source;
+  logic [1:0][POSITIONS-1:0] picked;
 
   always_comb begin
-    pending = position_faulted & ~position_taken;
-    picked = '0;
-    for (int r = 0; r < ROWS; r++) begin
-      pick[r] = lowest_set(pending & ~picked);
-      picked = picked | pick[r];
+    for (int b = 0; b < 2; b++) begin
+      pick_source[b] = buffer_loaded[b] ? position_faulted[b] : remaining[b];
+      picked[b] = '0;
+      for (int r = 0; r < ROWS; r++) begin
+        pick_next[b][r] = lowest_set(pick_source[b] & ~picked[b]);
+        picked[b] = picked[b] | pick_next[b][r];
+      end
+      remaining_next[b] = pick_source[b] & ~picked[b];
+      final_next[b] = (ROWS == 1) ? at_most_one(pick_source[b]) : ~|remaining_next[b];
+      advance[b] = buffer_loaded[b] | (take & present[b]);
     end
-    select_last = ~|(pending & ~picked);
   end
 
-  assign take = op_valid & (~stage_loaded | lookup_fire);
-  assign op_done = take & select_last;
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < 2; b++) begin
+      if (advance[b]) begin
+        pick[b] <= pick_next[b];
+        remaining[b] <= remaining_next[b];
+        final_pick[b] <= final_next[b];
+      end
+    end
+  end
 
+  // pick of the present buffer, one-hot over both buffers
+  // hit is pick masked by present, held in its own registers so that the lane multiplexer starts from flops; its
+  // next state is formed from registers alone, and take only enables it
+  logic [1:0][ROWS-1:0][POSITIONS-1:0] hit;
+  logic [1:0][ROWS-1:0][POSITIONS-1:0] hit_next;
+  logic [1:0]                          hit_load;
+
+  always_comb begin
+    for (int b = 0; b < 2; b++) begin
+      hit_load[b] = (take & (present[b] | select_last)) | (buffer_loaded[b] & present[b]);
+      for (int r = 0; r < ROWS; r++) begin
+        if (present[b]) begin
+          hit_next[b][r] = {POSITIONS{~select_last | buffer_loaded[b]}} & pick_next[b][r];
+        end else begin
+          hit_next[b][r] = buffer_loaded[b] ? pick_next[b][r] : pick[b][r];
+        end
+      end
+    end
+  end
+
+  // the reset is folded into the data so that take stays an enable, which synthesis turns into a clock gate
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < 2; b++) begin
+      if (hit_load[b] || reset) begin
+        hit[b] <= reset ? '0 : hit_next[b];
+      end
+    end
+  end
+
+  // take and op_done are formed from registers with lookup_stall as the last input, since the stall is the latest
+  // signal of the cycle and op_done reaches the intake's ring
+  logic take_empty;
+  logic take_fire;
+
+  assign select_last = |(present & final_pick);
+  assign take_empty = op_valid & ~stage_loaded;
+  assign take_fire = op_valid & waiter_ready & ~skid_valid;
+  assign take = take_empty | (take_fire & ~lookup_stall);
+  assign op_done = (take_empty & select_last) | (take_fire & select_last & ~lookup_stall);
+
+  // present buffer, one-hot, follows the intake's ring
   always_ff @(posedge clk) begin
     if (reset) begin
-      position_taken <= '0;
+      present <= 2'b01;
       started <= 1'b0;
-    end else if (op_done) begin
-      position_taken <= '0;
-      started <= 1'b0;
-    end else if (take) begin
-      position_taken <= position_taken | picked;
-      started <= 1'b1;
+    end else begin
+      if (op_done) begin
+        present <= {present[0], present[1]};
+      end
+      if (op_done) begin
+        started <= 1'b0;
+      end else if (take) begin
+        started <= 1'b1;
+      end
     end
   end
 
@@ -128,24 +213,28 @@ module pfs_page_extractor
     logic                 stage_partner;
     logic [LANE_BITS-1:0] partial;
 
-    for (genvar k = 0; k < MACROS; k++) begin : g_macro
-      assign position_faulted[2*k] = faulted[k];
-      assign position_faulted[2*k+1] = faulted[k+MACROS];
+    for (genvar b = 0; b < 2; b++) begin : g_buffer
+      for (genvar k = 0; k < MACROS; k++) begin : g_macro
+        assign position_faulted[b][2*k] = buffer_faulted[b][k];
+        assign position_faulted[b][2*k+1] = buffer_faulted[b][k+MACROS];
+      end
     end
 
-    // lane mux
+    // lane mux, one-hot over both buffers
     always_comb begin
       select_valid = '0;
       select_address = '0;
       select_macro = '0;
       select_high = 1'b0;
       select_partner = 1'b0;
-      for (int p = 0; p < POSITIONS; p++) begin
-        select_valid[0] = select_valid[0] | pick[0][p];
-        select_address[0] = select_address[0] | ({VA_BITS{pick[0][p]}} & op_lanes[((p % 2) * MACROS + p / 2) * VA_BITS +: VA_BITS]);
-        select_macro[0] = select_macro[0] | ({4{pick[0][p]}} & 4'(p / 2));
-        select_high = select_high | (pick[0][p] & (p % 2 == 1));
-        select_partner = select_partner | (pick[0][p] & faulted[((p + 1) % 2) * MACROS + p / 2]);
+      for (int b = 0; b < 2; b++) begin
+        for (int p = 0; p < POSITIONS; p++) begin
+          select_valid[0] = select_valid[0] | hit[b][0][p];
+          select_address[0] = select_address[0] | ({VA_BITS{hit[b][0][p]}} & buffer_lanes[b][position_lane(p) * VA_BITS +: VA_BITS]);
+          select_macro[0] = select_macro[0] | ({4{hit[b][0][p]}} & 4'(p / 2));
+          select_high = select_high | (hit[b][0][p] & (p % 2 == 1));
+          select_partner = select_partner | (hit[b][0][p] & buffer_faulted[b][((p + 1) % 2) * MACROS + p / 2]);
+        end
       end
     end
 
@@ -180,22 +269,27 @@ module pfs_page_extractor
     logic [ROWS-1:0] select_row;
     logic [ROWS-1:0] stage_row;
 
-    assign position_faulted = faulted[MACROS-1:0] | faulted[LANES-1:MACROS];
+    for (genvar b = 0; b < 2; b++) begin : g_buffer
+      assign position_faulted[b] = buffer_faulted[b][MACROS-1:0] | buffer_faulted[b][LANES-1:MACROS];
+    end
 
-    // lane mux
+    // lane mux, one-hot over both buffers
     always_comb begin
       select_valid = '0;
       select_address = '0;
       select_macro = '0;
-      for (int r = 0; r < ROWS; r++) begin
-        for (int k = 0; k < MACROS; k++) begin
-          select_valid[2*r] = select_valid[2*r] | (pick[r][k] & faulted[k]);
-          select_valid[2*r+1] = select_valid[2*r+1] | (pick[r][k] & faulted[k+MACROS]);
-          select_address[2*r] = select_address[2*r] | ({VA_BITS{pick[r][k]}} & op_lanes[k*VA_BITS +: VA_BITS]);
-          select_address[2*r+1] = select_address[2*r+1] | ({VA_BITS{pick[r][k]}} & op_lanes[(k+MACROS)*VA_BITS +: VA_BITS]);
-          select_macro[r] = select_macro[r] | ({4{pick[r][k]}} & 4'(k));
+      select_row = '0;
+      for (int b = 0; b < 2; b++) begin
+        for (int r = 0; r < ROWS; r++) begin
+          for (int k = 0; k < MACROS; k++) begin
+            select_valid[2*r] = select_valid[2*r] | (hit[b][r][k] & buffer_faulted[b][k]);
+            select_valid[2*r+1] = select_valid[2*r+1] | (hit[b][r][k] & buffer_faulted[b][k+MACROS]);
+            select_address[2*r] = select_address[2*r] | ({VA_BITS{hit[b][r][k]}} & buffer_lanes[b][k*VA_BITS +: VA_BITS]);
+            select_address[2*r+1] = select_address[2*r+1] | ({VA_BITS{hit[b][r][k]}} & buffer_lanes[b][(k+MACROS)*VA_BITS +: VA_BITS]);
+            select_macro[r] = select_macro[r] | ({4{hit[b][r][k]}} & 4'(k));
+            select_row[r] = select_row[r] | hit[b][r][k];
+          end
         end
-        select_row[r] = |pick[r];
       end
     end
 
@@ -248,7 +342,7 @@ module pfs_page_extractor
   always_ff @(posedge clk) begin
     if (take && !started) begin
       stage_header[HDR_ACTIVE_LSB +: 32] <= op_active;
-      stage_header[HDR_FAULTED_LSB +: 32] <= faulted;
+      stage_header[HDR_FAULTED_LSB +: 32] <= op_active & op_faulted;
       stage_header[HDR_TAG_LSB +: 16] <= op_tag;
       stage_header[HDR_VMID_LSB +: 8] <= op_vmid;
       stage_header[HDR_ACCESS_LSB +: 3] <= op_access;
@@ -261,12 +355,24 @@ module pfs_page_extractor
   assign lookup_key = stage_key;
   assign lookup_first = stage_first;
   assign lookup_entry = stage_entry;
-  assign lookup_fire = stage_loaded & ~lookup_stall & waiter_ready & (~write_valid | write_accept);
 
-  // write stage
-  logic write_free;
+  // the skid below holds a fired lookup while the write stage waits, so the fire sees only registers here and
+  // never write_accept
+  assign lookup_fire = stage_loaded & ~lookup_stall & waiter_ready & ~skid_valid;
+
+  // write stage and skid
+  logic                          write_free;
+  logic                          write_new;
+  logic [ROWS-1:0]               skid_row_valid;
+  logic [ROWS-1:0][3:0]          skid_row_macro;
+  logic [ROWS-1:0][ROW_BITS-1:0] skid_row_data;
+  logic                          skid_header_valid;
+  logic [ROW_BITS-1:0]           skid_header_data;
+  logic [7:0]                    skid_entry;
+  logic                          skid_last;
 
   assign write_free = ~write_valid | write_accept;
+  assign write_new = lookup_fire & ((|row_valid) | stage_first);
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -274,32 +380,59 @@ module pfs_page_extractor
       write_row_valid <= '0;
       write_header_valid <= 1'b0;
       write_last <= 1'b0;
-    end else if (write_free) begin
-      write_valid <= lookup_fire & ((|row_valid) | stage_first);
-      write_row_valid <= row_valid;
-      write_header_valid <= stage_first;
-      write_last <= stage_last;
+      skid_valid <= 1'b0;
+    end else begin
+      if (write_free) begin
+        write_valid <= skid_valid | write_new;
+        write_row_valid <= skid_valid ? skid_row_valid : row_valid;
+        write_header_valid <= skid_valid ? skid_header_valid : stage_first;
+        write_last <= skid_valid ? skid_last : stage_last;
+      end
+      skid_valid <= skid_valid ? ~write_free : write_new & ~write_free;
     end
   end
 
-  // data is loaded whenever the write stage is free, fire or not, which keeps
-  // the late fire off some 400 flops, and write_valid qualifies it
+  // data is loaded whenever its register can take it, fire or not, which keeps
+  // the late fire off some 600 flops, and the valid bits qualify it
   always_ff @(posedge clk) begin
-    if (write_free && stage_loaded) begin
-      write_row_macro <= stage_macro;
-      write_row_data <= row_data;
-      write_entry <= stage_entry;
+    if (!skid_valid && stage_loaded) begin
+      skid_row_valid <= row_valid;
+      skid_row_macro <= stage_macro;
+      skid_row_data <= row_data;
+      skid_header_valid <= stage_first;
+      skid_entry <= stage_entry;
+      skid_last <= stage_last;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (write_free && stage_loaded && stage_first) begin
-      write_header_data <= stage_header;
+    if (!skid_valid && stage_loaded && stage_first) begin
+      skid_header_data <= stage_header;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (write_free && (skid_valid || stage_loaded)) begin
+      write_row_macro <= skid_valid ? skid_row_macro : stage_macro;
+      write_row_data <= skid_valid ? skid_row_data : row_data;
+      write_entry <= skid_valid ? skid_entry : stage_entry;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (write_free && (skid_valid || (stage_loaded && stage_first))) begin
+      write_header_data <= skid_valid ? skid_header_data : stage_header;
     end
   end
 
   // checks
-  a_write_not_lost: assert property (@(posedge clk) disable iff (reset) !(lookup_fire) || (!write_valid || write_accept));
+  a_fire_with_room: assert property (@(posedge clk) disable iff (reset) !(lookup_fire) || (!skid_valid));
+  a_skid_behind_write: assert property (@(posedge clk) disable iff (reset) !(skid_valid) || (write_valid));
+  a_take_form: assert property (@(posedge clk) disable iff (reset) take == (op_valid && (!stage_loaded || lookup_fire)));
   a_done_with_op: assert property (@(posedge clk) disable iff (reset) !(op_done) || (op_valid));
+  a_present_one_hot: assert property (@(posedge clk) disable iff (reset) !(op_valid) || ($onehot(present)));
+  a_load_not_taken: assert property (@(posedge clk) disable iff (reset) !(|(buffer_loaded & present) && take));
+  a_hit_present: assert property (@(posedge clk) disable iff (reset) !(op_valid) || (hit[0] == (present[0] ? pick[0] : '0) && hit[1] == (present[1] ? pick[1] : '0)));
+  a_pick_one_hot: assert property (@(posedge clk) disable iff (reset) !(op_valid) || ($onehot0(pick[0][0]) && $onehot0(pick[1][0])));
 
 endmodule

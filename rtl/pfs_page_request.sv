@@ -9,8 +9,7 @@ module pfs_page_request
 
   input  logic [SLOTS-1:0]               queued,
   input  logic [SLOTS-1:0][KEY_BITS-1:0] slot_keys,
-  output logic                           request_pick_valid,
-  output logic [4:0]                     request_pick_slot,
+  output logic [SLOTS-1:0]               request_pick,
 
   output logic                           page_req_valid,
   input  logic                           page_req_ready,
@@ -29,42 +28,69 @@ module pfs_page_request
   output logic [SLOTS-1:0]               in_flight
 );
 
-  // round-robin pick
-  logic [SLOTS-1:0]    after_last;
-  logic [SLOTS-1:0]    candidates;
-  logic [SLOTS-1:0]    pick;
-  logic [SLOTS-1:0]    before_pick;
-  logic [SLOTS-1:0]    after_pick;
-  logic [KEY_BITS-1:0] pick_key;
-
-  assign candidates = (|(queued & after_last)) ? (queued & after_last) : queued;
-
-  always_comb begin
-    for (int s = 0; s < SLOTS; s++) begin
-      before_pick[s] = |(candidates & ((SLOTS'(1) << s) - 1'b1));
+  // bit s is set when any bit below s is set, in log depth
+  function automatic logic [SLOTS-1:0] any_below(logic [SLOTS-1:0] vector);
+    logic [SLOTS-1:0] below;
+    below = vector << 1;
+    for (int span = 1; span < SLOTS; span = span * 2) begin
+      below = below | (below << span);
     end
-    pick = candidates & ~before_pick;
-    for (int s = 0; s < SLOTS; s++) begin
-      after_pick[s] = |(pick & ((SLOTS'(1) << s) - 1'b1));
+    return below;
+  endfunction
+
+  // packs the slots below the pick over the one-hot pick
+  function automatic logic [2*SLOTS-1:0] round_robin(logic [SLOTS-1:0] candidates, logic [SLOTS-1:0] after);
+    logic [SLOTS-1:0] upper;
+    logic [SLOTS-1:0] below_upper;
+    logic [SLOTS-1:0] below_all;
+    upper = candidates & after;
+    below_upper = any_below(upper);
+    below_all = any_below(candidates);
+    return (|upper) ? {below_upper, upper & ~below_upper} : {below_all, candidates & ~below_all};
+  endfunction
+
+  // round-robin pick
+  // the pick is made a cycle ahead from the registered slot states, one-hot,
+  // for both outcomes of the output handshake, which selects it last
+  logic                 pick_valid;
+  logic [SLOTS-1:0]     pick;
+  logic [SLOTS-1:0]     after_pick;
+  logic [SLOTS-1:0]     after_last;
+  logic                 pick_load;
+  logic [2*SLOTS-1:0]   next_held;
+  logic [2*SLOTS-1:0]   next_loaded;
+  logic [KEY_BITS-1:0]  pick_key;
+  logic [4:0]           pick_slot;
+
+  assign pick_load = enable & ~reset & pick_valid & (~page_req_valid | page_req_ready);
+  assign request_pick = pick_load ? pick : '0;
+  assign next_held = round_robin(queued, after_last);
+  assign next_loaded = round_robin(queued & ~pick, after_pick);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      pick_valid <= 1'b0;
+      pick <= '0;
+      after_pick <= '0;
+      after_last <= '1;
+    end else if (pick_load) begin
+      pick_valid <= |(queued & ~pick);
+      pick <= next_loaded[SLOTS-1:0];
+      after_pick <= next_loaded[2*SLOTS-1:SLOTS];
+      after_last <= after_pick;
+    end else begin
+      pick_valid <= |queued;
+      pick <= next_held[SLOTS-1:0];
+      after_pick <= next_held[2*SLOTS-1:SLOTS];
     end
   end
 
   always_comb begin
     pick_key = '0;
-    request_pick_slot = '0;
+    pick_slot = '0;
     for (int s = 0; s < SLOTS; s++) begin
       pick_key = pick_key | ({KEY_BITS{pick[s]}} & slot_keys[s]);
-      request_pick_slot = request_pick_slot | ({5{pick[s]}} & 5'(s));
-    end
-  end
-
-  assign request_pick_valid = enable & ~reset & (|queued) & (~page_req_valid | page_req_ready);
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      after_last <= '1;
-    end else if (request_pick_valid) begin
-      after_last <= after_pick;
+      pick_slot = pick_slot | ({5{pick[s]}} & 5'(s));
     end
   end
 
@@ -72,7 +98,7 @@ module pfs_page_request
   always_ff @(posedge clk) begin
     if (reset) begin
       page_req_valid <= 1'b0;
-    end else if (request_pick_valid) begin
+    end else if (pick_load) begin
       page_req_valid <= 1'b1;
     end else if (page_req_ready) begin
       page_req_valid <= 1'b0;
@@ -80,10 +106,10 @@ module pfs_page_request
   end
 
   always_ff @(posedge clk) begin
-    if (request_pick_valid) begin
+    if (pick_load) begin
       page_req_data[35:0] <= pick_key[KEY_VPN_LSB +: VPN_BITS];
       page_req_data[43:36] <= pick_key[KEY_VMID_LSB +: 8];
-      page_req_data[48:44] <= request_pick_slot;
+      page_req_data[48:44] <= pick_slot;
       page_req_data[51:49] <= pick_key[KEY_ACCESS_LSB +: 3];
       page_req_data[52] <= pick_key[KEY_PRIV_BIT];
       page_req_data[55:53] <= engine;
@@ -133,7 +159,9 @@ module pfs_page_request
   end
 
   // checks
-  a_pick_output_free: assert property (@(posedge clk) disable iff (reset) !(request_pick_valid) || (!page_req_valid || page_req_ready));
+  a_pick_output_free: assert property (@(posedge clk) disable iff (reset) !(pick_load) || (!page_req_valid || page_req_ready));
+  a_pick_one_hot: assert property (@(posedge clk) disable iff (reset) pick_valid ? $onehot(pick) : (pick == '0));
+  a_pick_queued: assert property (@(posedge clk) disable iff (reset) (pick & ~queued) == '0);
   a_single_flight: assert property (@(posedge clk) disable iff (reset) !(page_req_valid && page_req_ready) || (!in_flight[page_req_data[48:44]]));
 
 endmodule

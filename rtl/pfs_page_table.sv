@@ -21,8 +21,7 @@ module pfs_page_table
 
   output logic [SLOTS-1:0]                      queued,
   output logic [SLOTS-1:0][KEY_BITS-1:0]        slot_keys,
-  input  logic                                  request_pick_valid,
-  input  logic [4:0]                            request_pick_slot,
+  input  logic [SLOTS-1:0]                      request_pick,
   input  logic [SLOTS-1:0]                      in_flight,
 
   input  logic                                  response_valid,
@@ -53,10 +52,32 @@ module pfs_page_table
   } slot_state_t;
 
   slot_state_t [SLOTS-1:0]         state;
+  slot_state_t [SLOTS-1:0]         state_held;
   logic [SLOTS-1:0][KEY_BITS-1:0] key;
   logic [SLOTS-1:0][2:0]          status;
   logic [SLOTS-1:0][REF_BITS-1:0] refs;
   logic [SLOTS-1:0]               seen;
+  logic [SLOTS-1:0]               seen_held;
+
+  // last lookup
+  // a lookup is committed in the cycle after it fires, and state and seen are
+  // read through it, so that the late fire reaches one flop here and the
+  // next lane still sees the slot that this one took
+  logic                           fired;
+  logic                           fired_first;
+  logic [SLOTS-1:0]               fired_taken;
+  logic [SLOTS-1:0]               fired_used;
+  logic [SLOTS-1:0]               fired_seen;
+  logic [SLOTS-1:0]               gain;
+
+  always_comb begin
+    for (int s = 0; s < SLOTS; s++) begin
+      state[s] = (fired && fired_taken[s]) ? SLOT_QUEUED : state_held[s];
+    end
+    fired_seen = seen_held & ~{SLOTS{fired_first}};
+    seen = fired ? (fired_seen | fired_used) : seen_held;
+    gain = fired ? (fired_used & ~fired_seen) : '0;
+  end
 
   // adds two counts kept as thermometers saturating at L
   function automatic logic [L-1:0] count_sum(logic [L-1:0] upper, logic [L-1:0] lower);
@@ -238,7 +259,7 @@ module pfs_page_table
           lookup_slot[j] = own_slot[i];
         end
       end
-      waiter_push_valid[j] = lookup_fire & (fresh[j] | (own[j] & hit_waits[j]));
+      waiter_push_valid[j] = fresh[j] | (own[j] & hit_waits[j]);
       waiter_push_slot[j] = own_slot[j];
       waiter_push_whole[j] = fresh[j];
     end
@@ -247,19 +268,26 @@ module pfs_page_table
   assign waiter_push_entry = lookup_entry;
 
   // response, stage 1
-  logic rsp_in_flight;
-  logic rsp_requested;
-  logic rsp_vmid_match;
-  logic rsp_accept;
+  // the slot terms are compared in every slot and then reduced, so that the
+  // slot number selects nothing wider than one bit
+  logic [SLOTS-1:0] rsp_slot;
+  logic [SLOTS-1:0] rsp_clear;
+  logic [SLOTS-1:0] rsp_answer;
+  logic             rsp_accept;
 
-  assign rsp_in_flight = in_flight[response_slot];
-  assign rsp_requested = state[response_slot] == SLOT_REQUESTED;
-  assign rsp_vmid_match = key[response_slot][KEY_VMID_LSB +: 8] == response_vmid;
-  assign rsp_accept = response_valid & rsp_in_flight & rsp_requested & rsp_vmid_match;
+  always_comb begin
+    for (int s = 0; s < SLOTS; s++) begin
+      rsp_slot[s] = response_valid & (response_slot == 5'(s));
+      rsp_clear[s] = rsp_slot[s] & in_flight[s] & (key[s][KEY_VMID_LSB +: 8] == response_vmid);
+      rsp_answer[s] = rsp_clear[s] & (state[s] == SLOT_REQUESTED);
+    end
+  end
+
+  assign rsp_accept = |rsp_answer;
 
   // an orphan left by a core reset is cleared only by the answer that carries its vmid, so a stray answer cannot
   // free the slot while the real one is still on its way
-  assign in_flight_clear_valid = response_valid & rsp_in_flight & rsp_vmid_match;
+  assign in_flight_clear_valid = |rsp_clear;
   assign in_flight_clear_slot = response_slot;
   assign response_dropped = response_valid & ~rsp_accept;
 
@@ -276,60 +304,57 @@ module pfs_page_table
   end
 
   // slot state
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      state <= {SLOTS{SLOT_FREE}};
-      seen <= '0;
-    end else begin
-      for (int s = 0; s < SLOTS; s++) begin
-        case (state[s])
-          SLOT_FREE: begin
-            if (lookup_fire && taken[s]) begin
-              state[s] <= SLOT_QUEUED;
-            end
-          end
-          SLOT_QUEUED: begin
-            if (request_pick_valid && request_pick_slot == 5'(s)) begin
-              state[s] <= SLOT_REQUESTED;
-            end
-          end
-          SLOT_REQUESTED: begin
-            if (rsp_accept && response_slot == 5'(s)) begin
-              state[s] <= SLOT_ANSWERED;
-            end
-          end
-          default: begin
-            if (refs[s] == '0) begin
-              state[s] <= SLOT_FREE;
-            end
-          end
-        endcase
+  slot_state_t [SLOTS-1:0] state_next;
+
+  always_comb begin
+    for (int s = 0; s < SLOTS; s++) begin
+      state_next[s] = state[s];
+      if (state[s] == SLOT_QUEUED && request_pick[s]) begin
+        state_next[s] = SLOT_REQUESTED;
       end
-      if (lookup_fire) begin
-        seen <= seen_now | used;
+      if (rsp_answer[s]) begin
+        state_next[s] = SLOT_ANSWERED;
+      end
+      if (state[s] == SLOT_ANSWERED && refs[s] == '0) begin
+        state_next[s] = SLOT_FREE;
       end
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      state_held <= {SLOTS{SLOT_FREE}};
+      seen_held <= '0;
+      fired <= 1'b0;
+    end else begin
+      state_held <= state_next;
+      seen_held <= seen;
+      fired <= lookup_fire;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    fired_first <= lookup_first;
+    fired_taken <= taken;
+    fired_used <= used;
+  end
+
   // references
-  // a gain is added one cycle late so that the late lookup terms reach one
-  // flop a slot instead of the counter, which is safe because a gain never
-  // lands on an answered slot and only answered slots are freed
-  logic [SLOTS-1:0] refs_gain;
+  // a gain is added in the cycle after its lookup is committed, which is safe
+  // because a gain never lands on an answered slot and only answered slots
+  // are freed
   logic [SLOTS-1:0] refs_release;
 
   assign refs_release = release_valid ? release_slots : '0;
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      refs_gain <= '0;
       refs <= '0;
     end else begin
-      refs_gain <= lookup_fire ? gained : '0;
       for (int s = 0; s < SLOTS; s++) begin
-        if (refs_gain[s] && !refs_release[s]) begin
+        if (gain[s] && !refs_release[s]) begin
           refs[s] <= refs[s] + 1'b1;
-        end else if (!refs_gain[s] && refs_release[s]) begin
+        end else if (!gain[s] && refs_release[s]) begin
           refs[s] <= refs[s] - 1'b1;
         end
       end
@@ -346,7 +371,7 @@ module pfs_page_table
           key[s] <= rank_key[k];
         end
       end
-      if (rsp_accept && response_slot == 5'(s)) begin
+      if (rsp_answer[s]) begin
         status[s] <= response_status;
       end
     end
@@ -384,13 +409,19 @@ module pfs_page_table
   end
 
   for (genvar s = 0; s < SLOTS; s++) begin : g_slot_check
-    a_free_unreferenced: assert property (@(posedge clk) disable iff (reset) !(state[s] == SLOT_FREE) || (refs[s] == '0 && !refs_gain[s]));
+    a_free_unreferenced: assert property (@(posedge clk) disable iff (reset) !(state[s] == SLOT_FREE) || (refs[s] == '0 && !gain[s]));
     a_release_referenced: assert property (@(posedge clk) disable iff (reset) !(release_valid && release_slots[s]) || (refs[s] != '0));
-    a_answered_gain_settled: assert property (@(posedge clk) disable iff (reset) !(state[s] == SLOT_ANSWERED && refs[s] == '0) || (!refs_gain[s]));
+    a_answered_gain_settled: assert property (@(posedge clk) disable iff (reset) !(state[s] == SLOT_ANSWERED && refs[s] == '0) || (!gain[s]));
     a_answered_no_gain: assert property (@(posedge clk) disable iff (reset) !(lookup_fire && state[s] == SLOT_ANSWERED) || (!gained[s]));
   end
 
   a_fire_unstalled: assert property (@(posedge clk) disable iff (reset) !(lookup_fire) || (!lookup_stall));
-  a_pick_queued: assert property (@(posedge clk) disable iff (reset) !(request_pick_valid) || (state[request_pick_slot] == SLOT_QUEUED));
+  a_taken_free: assert property (@(posedge clk) disable iff (reset) (taken & ~allocatable) == '0);
+
+  for (genvar s = 0; s < SLOTS; s++) begin : g_pick_check
+    a_pick_queued: assert property (@(posedge clk) disable iff (reset) !(request_pick[s]) || (state[s] == SLOT_QUEUED));
+  end
+
+  a_pick_one: assert property (@(posedge clk) disable iff (reset) $countones(request_pick) <= 1);
 
 endmodule

@@ -49,4 +49,38 @@ package pfs_pkg;
   localparam logic [2:0] STATUS_INVALID = 3'd1;
   localparam logic [2:0] STATUS_FAILURE = 3'd2;
 
+  // lowest set bit of a 16-bit group, as {any, index}
+  function automatic logic [4:0] lowest_in_group(input logic [15:0] bits);
+    logic [3:0] index;
+    index = '0;
+    for (int i = 15; i >= 0; i--) begin
+      if (bits[i]) begin
+        index = 4'(i);
+      end
+    end
+    return {|bits, index};
+  endfunction
+
+  // lowest entry from the 16 group results, as {any, entry}
+  function automatic logic [8:0] lowest_of_groups(input logic [15:0] group_any, input logic [15:0][3:0] group_low);
+    logic [3:0] group;
+    group = '0;
+    for (int g = 15; g >= 0; g--) begin
+      if (group_any[g]) begin
+        group = 4'(g);
+      end
+    end
+    return {|group_any, group, group_low[group]};
+  endfunction
+
+  // lowest set bit of 256 in 16 groups of 16, as {any, entry}
+  function automatic logic [8:0] lowest_entry(input logic [ENTRIES-1:0] bits);
+    logic [15:0]      group_any;
+    logic [15:0][3:0] group_low;
+    for (int g = 0; g < 16; g++) begin
+      {group_any[g], group_low[g]} = lowest_in_group(bits[16*g +: 16]);
+    end
+    return lowest_of_groups(group_any, group_low);
+  endfunction
+
 endpackage

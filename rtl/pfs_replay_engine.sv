@@ -45,86 +45,195 @@ module pfs_replay_engine
     ENTRY_REPLAYING
   } entry_state_t;
 
-  // lowest set bit, 16 groups of 16
-  function automatic logic [8:0] lowest_entry(input logic [ENTRIES-1:0] bits);
+  function automatic logic [1:0] first_of_4(input logic [3:0] bits);
+    return bits[0] ? 2'd0 : bits[1] ? 2'd1 : bits[2] ? 2'd2 : 2'd3;
+  endfunction
+
+  // lowest set bit as {found, entry}, by a tree of 4-way nodes
+  function automatic logic [8:0] lowest_entry_tree(input logic [ENTRIES-1:0] bits);
+    logic [63:0]      quad_any;
+    logic [63:0][1:0] quad_index;
     logic [15:0]      group_any;
-    logic [15:0][3:0] group_low;
-    logic [3:0]       group;
-    group_any = '0;
-    group_low = '0;
-    group = '0;
+    logic [15:0][3:0] group_index;
+    logic [3:0]       block_any;
+    logic [3:0][5:0]  block_index;
+    logic [1:0]       first;
+    for (int q = 0; q < 64; q++) begin
+      quad_any[q] = |bits[4*q +: 4];
+      quad_index[q] = first_of_4(bits[4*q +: 4]);
+    end
     for (int g = 0; g < 16; g++) begin
-      group_any[g] = |bits[16*g +: 16];
-      for (int i = 15; i >= 0; i--) begin
-        if (bits[16*g + i]) begin
-          group_low[g] = 4'(i);
-        end
-      end
+      group_any[g] = |quad_any[4*g +: 4];
+      first = first_of_4(quad_any[4*g +: 4]);
+      group_index[g] = {first, quad_index[4*g + 32'(first)]};
     end
-    for (int g = 15; g >= 0; g--) begin
-      if (group_any[g]) begin
-        group = 4'(g);
-      end
+    for (int k = 0; k < 4; k++) begin
+      block_any[k] = |group_any[4*k +: 4];
+      first = first_of_4(group_any[4*k +: 4]);
+      block_index[k] = {first, group_index[4*k + 32'(first)]};
     end
-    return {|group_any, group, group_low[group]};
+    first = first_of_4(block_any);
+    return {|block_any, first, block_index[first]};
+  endfunction
+
+  function automatic logic [15:0] decode_16(input logic [3:0] index);
+    return 16'(1) << index;
+  endfunction
+
+  // entry select from an 8-bit entry number, decoded as 16 groups by 16 members
+  function automatic logic [ENTRIES-1:0] entry_hit(input logic valid, input logic [7:0] entry);
+    logic [15:0] group;
+    logic [15:0] member;
+    logic [ENTRIES-1:0] hit;
+    group = decode_16(entry[7:4]) & {16{valid}};
+    member = decode_16(entry[3:0]);
+    for (int e = 0; e < ENTRIES; e++) begin
+      hit[e] = group[e / 16] & member[e % 16];
+    end
+    return hit;
   endfunction
 
   entry_state_t [ENTRIES-1:0] entry_state;
   entry_state_t [ENTRIES-1:0] entry_state_next;
+  logic [ENTRIES-1:0]         alloc_hit;
+  logic [ENTRIES-1:0]         written_hit;
+  logic [ENTRIES-1:0]         picked_hit;
+  logic [ENTRIES-1:0]         release_hit;
 
   logic [ENTRIES-1:0] ready;
-  logic [ENTRIES-1:0] ready_upper;
+  logic [ENTRIES-1:0] pointer_mask;
   logic [8:0]         upper_pick;
   logic [8:0]         any_pick;
+  logic               pick_fresh;
+  logic               pick_valid;
+  logic               pick_valid_next;
+  logic [7:0]         pick_entry;
   logic               pick_load;
   logic [7:0]         pick_next;
-  logic [7:0]         pointer;
-  logic               pick_valid;
-  logic [7:0]         pick_entry;
 
   logic               read_in_flight;
+  logic               read_retry;
+  logic               read_retry_next;
   logic               read_full;
+  logic               read_full_next;
+  logic               read_land;
+  logic               read_certain;
+  logic               read_speculative;
+  logic               land_empty;
+  logic               land_free;
+  logic               land_second;
+  logic               read_wanted_next;
+  logic               beat0_next;
+  logic               beat1_next;
   logic [7:0]         read_op_entry;
+  logic [7:0]         row_entry;
   logic               transfer;
+  logic               transfer_sure;
+  logic               transfer_taken;
   logic               beat_full;
   logic               beat_second;
+  logic               beat_from_hold;
+  logic               abort;
+  logic               replay_load;
+  logic               abort_load;
+  logic               notify_stage_valid;
 
   logic [7:0]         release_entry;
 
   // ready pick
-  always_comb begin
-    for (int e = 0; e < ENTRIES; e++) begin
-      ready[e] = entry_state[e] == ENTRY_WAITING && count_zero[e];
-      ready_upper[e] = ready[e] && 8'(e) >= pointer;
+  // the entry state and the pointer mask follow the pick register a cycle after the pick, which the next pick, two
+  // cycles on at the earliest, never sees. a waiting entry's count only falls, so a registered ready bit is never
+  // early.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      ready <= '0;
+    end else begin
+      for (int e = 0; e < ENTRIES; e++) begin
+        ready[e] <= count_zero[e] && entry_state[e] == ENTRY_WAITING && !picked_hit[e];
+      end
     end
-    upper_pick = lowest_entry(ready_upper);
-    any_pick = lowest_entry(ready);
   end
+
+  always_comb begin
+    upper_pick = lowest_entry_tree(ready & pointer_mask);
+    any_pick = lowest_entry_tree(ready);
+  end
+
+  assign pick_next = upper_pick[8] ? upper_pick[7:0] : any_pick[7:0];
 
   // the pick register loads only when empty, which keeps replay_out_ready out of the entry states
   assign pick_load = ~pick_valid & any_pick[8];
-  assign pick_next = upper_pick[8] ? upper_pick[7:0] : any_pick[7:0];
+
+  // pointer mask, the entries above the last pick
+  logic [15:0] groups_above;
+  logic [15:0] group_picked;
+  logic [15:0] members_above;
+
+  always_comb begin
+    for (int i = 0; i < 16; i++) begin
+      groups_above[i] = 4'(i) > pick_entry[7:4];
+      members_above[i] = 4'(i) > pick_entry[3:0];
+    end
+    group_picked = decode_16(pick_entry[7:4]);
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      pick_fresh <= 1'b0;
+      pointer_mask <= '1;
+    end else begin
+      pick_fresh <= pick_load;
+      if (pick_fresh) begin
+        for (int e = 0; e < ENTRIES; e++) begin
+          pointer_mask[e] <= groups_above[e / 16] | (group_picked[e / 16] & members_above[e % 16]);
+        end
+      end
+    end
+  end
 
   // read issue
-  // the memories drop their output after one cycle, so a read goes out only when the read register is empty or
-  // hands its operation on in this cycle
-  assign transfer = read_full & enable & (~beat_full | (beat_second & replay_out_ready));
-  assign read_valid = pick_valid & ~read_in_flight & (~read_full | transfer);
-  assign read_entry = pick_entry;
+  // the memories drop their output after one cycle. a read goes out when the read register is empty or may be
+  // emptied in this or the next cycle, and a read that finds it still full is issued again, which keeps
+  // replay_out_ready off the memory pins. the read and load terms are registered a cycle ahead.
+  // the read register is not emptied in the cycle after an abort, because the next beat 0 would then share a cycle
+  // with the abort's notify word. the beat register is always empty in that cycle, so only the sure term needs it.
+  assign transfer_sure = read_full & enable & ~beat_full & ~notify_stage_valid;
+  assign transfer_taken = read_full & enable & beat_second;
+  assign transfer = transfer_sure | (transfer_taken & replay_out_ready);
+  assign read_valid = read_certain | (read_speculative & enable);
+  assign read_entry = read_retry ? read_op_entry : pick_entry;
+  assign read_land = land_empty | (enable & land_free) | (enable & land_second & replay_out_ready);
+
+  assign pick_valid_next = pick_load | (pick_valid & ~(read_valid & ~read_retry));
+  assign read_retry_next = (read_retry & ~read_valid) | (read_in_flight & ~read_land);
+  assign read_full_next = read_land | (read_full & ~transfer);
+  assign read_wanted_next = (pick_valid_next | read_retry_next) & ~read_valid;
+
+  // beat register in the next cycle
+  assign beat0_next = replay_load | (beat_from_hold & ~replay_out_ready);
+  assign beat1_next = beat_full & (beat_second ^ replay_out_ready);
 
   always_ff @(posedge clk) begin
     if (reset) begin
       pick_valid <= 1'b0;
-      pointer <= '0;
       read_in_flight <= 1'b0;
+      read_retry <= 1'b0;
       read_full <= 1'b0;
+      read_certain <= 1'b0;
+      read_speculative <= 1'b0;
+      land_empty <= 1'b0;
+      land_free <= 1'b0;
+      land_second <= 1'b0;
     end else begin
-      pick_valid <= pick_load | (pick_valid & ~read_valid);
-      if (pick_load) begin
-        pointer <= pick_next + 8'd1;
-      end
+      pick_valid <= pick_valid_next;
       read_in_flight <= read_valid;
-      read_full <= read_in_flight | (read_full & ~transfer);
+      read_retry <= read_retry_next;
+      read_full <= read_full_next;
+      read_certain <= read_wanted_next & ~read_full_next;
+      read_speculative <= read_wanted_next & read_full_next & ~beat0_next;
+      land_empty <= read_valid & ~read_full_next;
+      land_free <= read_valid & read_full_next & ~beat0_next & ~beat1_next;
+      land_second <= read_valid & read_full_next & beat1_next;
     end
   end
 
@@ -132,28 +241,35 @@ module pfs_replay_engine
     if (pick_load) begin
       pick_entry <= pick_next;
     end
-    if (read_valid) begin
+    if (read_valid && !read_retry) begin
       read_op_entry <= pick_entry;
     end
-    release_entry <= read_op_entry;
+    if (read_land) begin
+      row_entry <= read_op_entry;
+    end
+    release_entry <= row_entry;
   end
 
   // entry states
   // an entry is freed by the registered release a cycle after its transfer, which keeps replay_out_ready out
   // of the 256 states
   always_comb begin
+    alloc_hit = entry_hit(alloc_valid, alloc_entry);
+    written_hit = entry_hit(written_valid, written_entry);
+    picked_hit = entry_hit(pick_fresh, pick_entry);
+    release_hit = entry_hit(release_valid, release_entry);
     entry_state_next = entry_state;
     for (int e = 0; e < ENTRIES; e++) begin
-      if (alloc_valid && alloc_entry == 8'(e)) begin
+      if (alloc_hit[e]) begin
         entry_state_next[e] = ENTRY_EXTRACTING;
       end
-      if (written_valid && written_entry == 8'(e)) begin
+      if (written_hit[e]) begin
         entry_state_next[e] = ENTRY_WAITING;
       end
-      if (pick_load && pick_next == 8'(e)) begin
+      if (picked_hit[e]) begin
         entry_state_next[e] = ENTRY_REPLAYING;
       end
-      if (release_valid && release_entry == 8'(e)) begin
+      if (release_hit[e]) begin
         entry_state_next[e] = ENTRY_FREE;
       end
     end
@@ -173,18 +289,33 @@ module pfs_replay_engine
     end
   end
 
+  // entries in use
+  // the count takes an allocation a cycle late, because alloc_valid comes from the fault_in port
+  logic alloc_seen;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      alloc_seen <= 1'b0;
+    end else begin
+      alloc_seen <= alloc_valid;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (reset) begin
       entries_used <= '0;
-    end else if (alloc_valid && !release_valid) begin
+    end else if (alloc_seen && !release_valid) begin
       entries_used <= entries_used + 9'd1;
-    end else if (release_valid && !alloc_valid) begin
+    end else if (release_valid && !alloc_seen) begin
       entries_used <= entries_used - 9'd1;
     end
   end
 
   // read register
+  // the lane statuses are selected from the memory output as the row is loaded. a ready operation's slots are
+  // answered and keep their status until it is released, so the select needs no second look.
   logic [MACROS-1:0][LANE_ROW_BITS-1:0] read_rows;
+  logic [MACROS-1:0][1:0][2:0]          read_status;
   logic [ROW_BITS-1:0]                  read_header;
 
   for (genvar k = 0; k <= MACROS; k++) begin : g_read_slice
@@ -192,19 +323,23 @@ module pfs_replay_engine
 
     pfs_clock_gate u_clock_gate (
       .clk         (clk),
-      .enable      (read_in_flight),
+      .enable      (read_land),
       .test_enable (test_enable),
       .gated_clk   (slice_clk)
     );
 
     if (k < MACROS) begin : g_lane
       logic [LANE_ROW_BITS-1:0] row_q;
+      logic [1:0][2:0]          status_q;
 
       always_ff @(posedge slice_clk) begin
         row_q <= read_data[k][LANE_ROW_BITS-1:0];
+        status_q[0] <= slot_status[read_data[k][ROW_LOW_SLOT_LSB +: 5]];
+        status_q[1] <= slot_status[read_data[k][ROW_HIGH_SLOT_LSB +: 5]];
       end
 
       assign read_rows[k] = row_q;
+      assign read_status[k] = status_q;
     end else begin : g_header
       logic [ROW_BITS-1:0] header_q;
 
@@ -219,6 +354,7 @@ module pfs_replay_engine
   // lane fields
   logic [LANES-1:0][VA_BITS-1:0] lane_address;
   logic [LANES-1:0][4:0]         lane_slot;
+  logic [LANES-1:0][2:0]         lane_status;
   logic [LANES-1:0]              active;
   logic [LANES-1:0]              faulted;
 
@@ -226,28 +362,25 @@ module pfs_replay_engine
     for (int k = 0; k < MACROS; k++) begin
       lane_address[k] = read_rows[k][ROW_LOW_VA_LSB +: VA_BITS];
       lane_slot[k] = read_rows[k][ROW_LOW_SLOT_LSB +: 5];
+      lane_status[k] = read_status[k][0];
       lane_address[k + MACROS] = read_rows[k][ROW_HIGH_VA_LSB +: VA_BITS];
       lane_slot[k + MACROS] = read_rows[k][ROW_HIGH_SLOT_LSB +: 5];
+      lane_status[k + MACROS] = read_status[k][1];
     end
   end
 
   assign active = read_header[HDR_ACTIVE_LSB +: LANES];
   assign faulted = read_header[HDR_FAULTED_LSB +: LANES] & active;
 
-  // lane status select
-  logic [LANES-1:0][SLOTS-1:0] lane_slot_hit;
-  logic [LANES-1:0][2:0]       lane_status;
-  logic [SLOTS-1:0]            used_slots;
+  // slots to release
+  logic [SLOTS-1:0] used_slots;
 
   always_comb begin
     used_slots = '0;
     for (int i = 0; i < LANES; i++) begin
-      lane_status[i] = '0;
       for (int s = 0; s < SLOTS; s++) begin
-        lane_slot_hit[i][s] = lane_slot[i] == 5'(s);
-        lane_status[i] = lane_status[i] | ({3{lane_slot_hit[i][s]}} & slot_status[s]);
+        used_slots[s] = used_slots[s] | (faulted[i] & lane_slot[i] == 5'(s));
       end
-      used_slots = used_slots | ({SLOTS{faulted[i]}} & lane_slot_hit[i]);
     end
   end
 
@@ -255,7 +388,6 @@ module pfs_replay_engine
   logic [LANES-1:0] success;
   logic [LANES-1:0] replay_mask;
   logic [LANES-1:0] abort_mask;
-  logic             abort;
 
   always_comb begin
     for (int i = 0; i < LANES; i++) begin
@@ -284,17 +416,15 @@ module pfs_replay_engine
   assign second_header = read_header[HDR_TAG_LSB +: HEADER_BITS];
 
   // beat and hold registers
-  logic replay_load;
-  logic abort_load;
-  logic beat_advance;
-  logic beat_load;
-  logic beat_from_hold;
+  // the enables leave out the abort. the beat register loads whenever it shows nothing or its beat is taken, and
+  // the hold register whenever beat 0 is not showing. what they load without a replay is never shown.
+  logic beat_enable;
+  logic hold_enable;
 
   assign replay_load = transfer & ~abort;
   assign abort_load = transfer & abort;
-  assign beat_advance = beat_full & ~beat_second & replay_out_ready;
-  assign beat_load = replay_load | beat_advance;
-  assign beat_from_hold = beat_full & ~beat_second;
+  assign beat_enable = ~beat_full | replay_out_ready;
+  assign hold_enable = read_full & ~beat_from_hold;
 
   logic [MACROS-1:0][VA_BITS-1:0] beat_lanes;
   logic [HEADER_BITS-1:0]         beat_header;
@@ -305,17 +435,29 @@ module pfs_replay_engine
 
     pfs_clock_gate u_hold_clock_gate (
       .clk         (clk),
-      .enable      (replay_load),
+      .enable      (hold_enable),
       .test_enable (test_enable),
       .gated_clk   (hold_clk)
     );
 
     pfs_clock_gate u_beat_clock_gate (
       .clk         (clk),
-      .enable      (beat_load),
+      .enable      (beat_enable),
       .test_enable (test_enable),
       .gated_clk   (beat_clk)
     );
+
+    // the slice's own copy of beat_from_hold sits on the slice clock, which keeps synthesis from merging the
+    // copies. the beat state only moves in cycles that open this clock.
+    logic from_hold;
+
+    always_ff @(posedge beat_clk) begin
+      if (reset) begin
+        from_hold <= 1'b0;
+      end else begin
+        from_hold <= beat0_next;
+      end
+    end
 
     if (k < MACROS) begin : g_lane
       logic [VA_BITS-1:0] hold_q;
@@ -326,7 +468,7 @@ module pfs_replay_engine
       end
 
       always_ff @(posedge beat_clk) begin
-        beat_q <= beat_from_hold ? hold_q : first_lanes[k];
+        beat_q <= from_hold ? hold_q : first_lanes[k];
       end
 
       assign beat_lanes[k] = beat_q;
@@ -339,10 +481,19 @@ module pfs_replay_engine
       end
 
       always_ff @(posedge beat_clk) begin
-        beat_q <= beat_from_hold ? hold_q : first_header;
+        beat_q <= from_hold ? hold_q : first_header;
       end
 
       assign beat_header = beat_q;
+    end
+  end
+
+  // beat 0 showing
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      beat_from_hold <= 1'b0;
+    end else begin
+      beat_from_hold <= beat0_next;
     end
   end
 
@@ -353,7 +504,7 @@ module pfs_replay_engine
     end else if (replay_load) begin
       beat_full <= 1'b1;
       beat_second <= 1'b0;
-    end else if (beat_advance) begin
+    end else if (beat_full && !beat_second && replay_out_ready) begin
       beat_second <= 1'b1;
     end else if (beat_full && beat_second && replay_out_ready) begin
       beat_full <= 1'b0;
@@ -366,12 +517,14 @@ module pfs_replay_engine
   assign replay_out_data = {beat_header, beat_lanes};
 
   // notify stage
-  logic                  notify_stage_valid;
   logic [LANES-1:0]      notify_stage_mask;
   logic [LANES-1:0][2:0] notify_stage_status;
   logic [15:0]           notify_stage_tag;
   logic [7:0]            notify_stage_vmid;
+  logic [LANES-1:0]      notify_below;
+  logic [LANES-1:0]      notify_first;
   logic [4:0]            notify_lane;
+  logic [2:0]            notify_status;
 
   // the stage data loads whenever the read register is full and is used only after an abort, which keeps the
   // transfer term off these enables
@@ -384,12 +537,18 @@ module pfs_replay_engine
     end
   end
 
+  // lowest aborting lane, one-hot
   always_comb begin
+    notify_below[0] = 1'b0;
+    for (int i = 1; i < LANES; i++) begin
+      notify_below[i] = notify_below[i - 1] | notify_stage_mask[i - 1];
+    end
+    notify_first = notify_stage_mask & ~notify_below;
     notify_lane = '0;
-    for (int i = LANES - 1; i >= 0; i--) begin
-      if (notify_stage_mask[i]) begin
-        notify_lane = 5'(i);
-      end
+    notify_status = '0;
+    for (int i = 0; i < LANES; i++) begin
+      notify_lane = notify_lane | ({5{notify_first[i]}} & 5'(i));
+      notify_status = notify_status | ({3{notify_first[i]}} & notify_stage_status[i]);
     end
   end
 
@@ -405,32 +564,70 @@ module pfs_replay_engine
 
   always_ff @(posedge clk) begin
     if (notify_stage_valid) begin
-      notify_data <= {notify_stage_vmid, notify_lane, notify_stage_status[notify_lane], notify_stage_mask,
-                      notify_stage_tag};
+      notify_data <= {notify_stage_vmid, notify_lane, notify_status, notify_stage_mask, notify_stage_tag};
     end
   end
 
   // release
+  // the slot vector loads with the read register's operation and is qualified by the registered transfer, which
+  // keeps replay_out_ready off its 32 flip-flops
+  logic [SLOTS-1:0] release_used;
+
+  always_ff @(posedge clk) begin
+    if (read_full) begin
+      release_used <= used_slots;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (reset) begin
       release_valid <= 1'b0;
-      release_slots <= '0;
       op_replayed <= 1'b0;
       op_aborted <= 1'b0;
     end else begin
       release_valid <= transfer;
-      release_slots <= transfer ? used_slots : '0;
       op_replayed <= replay_load;
       op_aborted <= abort_load;
     end
   end
 
+  assign release_slots = release_used & {SLOTS{release_valid}};
+
   // invariants
-  a_read_register_free: assert property (@(posedge clk) disable iff (reset)
-    !read_in_flight || !read_full);
+  a_beat_from_hold: assert property (@(posedge clk) disable iff (reset)
+    beat_from_hold == (beat_full && !beat_second));
+
+  for (genvar k = 0; k <= MACROS; k++) begin : g_from_hold_check
+    a_from_hold_copy: assert property (@(posedge clk) disable iff (reset)
+      !beat_enable || g_beat_slice[k].from_hold == beat_from_hold);
+  end
 
   a_read_spacing: assert property (@(posedge clk) disable iff (reset)
     !read_valid || !read_in_flight);
+
+  a_retry_after_flight: assert property (@(posedge clk) disable iff (reset)
+    !read_retry || !read_in_flight);
+
+  a_pick_spacing: assert property (@(posedge clk) disable iff (reset)
+    !pick_load || !pick_fresh);
+
+  a_picked_ready: assert property (@(posedge clk) disable iff (reset)
+    !pick_fresh || count_zero[pick_entry]);
+
+  a_read_issue: assert property (@(posedge clk) disable iff (reset)
+    read_valid == ((pick_valid || read_retry) && !read_in_flight && (!read_full || (enable && !beat_from_hold))));
+
+  a_empty_after_abort: assert property (@(posedge clk) disable iff (reset)
+    !notify_stage_valid || !beat_full);
+
+  a_notify_before_beat: assert property (@(posedge clk) disable iff (reset)
+    !notify_valid || !$past(replay_load));
+
+  a_read_land: assert property (@(posedge clk) disable iff (reset)
+    read_land == (read_in_flight && (!read_full || transfer)));
+
+  a_pointer_thermometer: assert property (@(posedge clk) disable iff (reset)
+    (pointer_mask[ENTRIES-2:0] & ~pointer_mask[ENTRIES-1:1]) == '0);
 
   a_alloc_from_free: assert property (@(posedge clk) disable iff (reset)
     !alloc_valid || entry_state[alloc_entry] == ENTRY_FREE);
@@ -441,8 +638,11 @@ module pfs_replay_engine
   a_pick_from_waiting: assert property (@(posedge clk) disable iff (reset)
     !pick_load || entry_state[pick_next] == ENTRY_WAITING);
 
+  a_picked_still_waiting: assert property (@(posedge clk) disable iff (reset)
+    !pick_fresh || entry_state[pick_entry] == ENTRY_WAITING);
+
   a_transfer_from_replaying: assert property (@(posedge clk) disable iff (reset)
-    !transfer || entry_state[read_op_entry] == ENTRY_REPLAYING);
+    !transfer || entry_state[row_entry] == ENTRY_REPLAYING);
 
   a_release_once: assert property (@(posedge clk) disable iff (reset)
     !release_valid || entry_state[release_entry] == ENTRY_REPLAYING);

@@ -10,6 +10,7 @@ module pfs_waiter_tracker
   input  logic [LOOKUP_LANES-1:0][4:0] waiter_push_slot,
   input  logic [LOOKUP_LANES-1:0]      waiter_push_whole,
   input  logic [7:0]                   waiter_push_entry,
+  input  logic                         waiter_push_fire,
   output logic                         waiter_ready,
 
   input  logic                         waiter_read_valid,
@@ -24,7 +25,7 @@ module pfs_waiter_tracker
   localparam int FILES = 6;
   localparam int FILE_BITS = 46;
   localparam int QUEUE_SIZE = 64 * (L - 1) / (L * L);
-  localparam int DEPTH = (QUEUE_SIZE > 2) ? QUEUE_SIZE : 2;
+  localparam int DEPTH = (QUEUE_SIZE + L > 2) ? QUEUE_SIZE + L : 2;
   localparam int INDEX_BITS = $clog2(DEPTH);
   localparam int FILL_BITS = $clog2(DEPTH + 1);
   localparam int COUNT_BITS = 6;
@@ -52,6 +53,42 @@ module pfs_waiter_tracker
     push_bit = 6'(waiter_push_entry - 8'(push_file) * 8'(FILE_BITS));
   end
 
+  // incoming pushes
+  // a lookup's pushes are registered whether or not it fires, and only their
+  // valid bits see the fire, so that the queue works from flops alone
+  logic [L-1:0]                      incoming_valid;
+  logic [L-1:0][4:0]                 incoming_slot;
+  logic [L-1:0]                      incoming_whole;
+  logic [2:0]                        incoming_file;
+  logic [5:0]                        incoming_bit;
+  logic [ENTRIES-1:0]                incoming_entry;
+  logic [2:0]                        incoming_count;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      incoming_valid <= '0;
+    end else begin
+      incoming_valid <= waiter_push_fire ? waiter_push_valid : '0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    incoming_slot <= waiter_push_slot;
+    incoming_whole <= waiter_push_whole;
+    incoming_file <= push_file;
+    incoming_bit <= push_bit;
+    for (int e = 0; e < ENTRIES; e++) begin
+      incoming_entry[e] <= waiter_push_entry == 8'(e);
+    end
+  end
+
+  always_comb begin
+    incoming_count = '0;
+    for (int j = 0; j < L; j++) begin
+      incoming_count = incoming_count + 3'(incoming_valid[j]);
+    end
+  end
+
   // write queue
   logic [DEPTH-1:0]                  place_valid;
   logic [DEPTH-1:0][4:0]             place_slot;
@@ -62,7 +99,10 @@ module pfs_waiter_tracker
   logic [INDEX_BITS-1:0]             tail;
   logic [FILL_BITS-1:0]              fill;
   logic [FILL_BITS-1:0]              fill_next;
+  logic [31:0]                       fill_bound;
 
+  logic [L-1:0]                      incoming_hit;
+  logic [L-1:0]                      enqueue;
   logic [L-1:0][INDEX_BITS-1:0]      push_place;
   logic [2:0]                        push_count;
   logic [DEPTH-1:0]                  search_hit;
@@ -70,18 +110,24 @@ module pfs_waiter_tracker
   logic                              head_hit;
   logic                              head_write;
 
+  // search, stage 2
+  // incoming pushes are searched as well, and a hit one is dropped before it
+  // reaches the queue
+  always_comb begin
+    for (int p = 0; p < DEPTH; p++) begin
+      search_hit[p] = waiter_read_valid & place_valid[p] & (place_slot[p] == waiter_read_slot);
+    end
+    for (int j = 0; j < L; j++) begin
+      incoming_hit[j] = waiter_read_valid & incoming_valid[j] & (incoming_slot[j] == waiter_read_slot);
+      enqueue[j] = incoming_valid[j] & ~incoming_hit[j];
+    end
+  end
+
   always_comb begin
     push_count = '0;
     for (int j = 0; j < L; j++) begin
       push_place[j] = ring_add(tail, push_count);
-      push_count = push_count + 3'(waiter_push_valid[j]);
-    end
-  end
-
-  // search, stage 2
-  always_comb begin
-    for (int p = 0; p < DEPTH; p++) begin
-      search_hit[p] = waiter_read_valid & place_valid[p] & (place_slot[p] == waiter_read_slot);
+      push_count = push_count + 3'(enqueue[j]);
     end
   end
 
@@ -91,6 +137,10 @@ module pfs_waiter_tracker
   assign head_hit = search_hit[head];
   assign head_write = leave & place_valid[head] & ~head_hit;
   assign fill_next = fill - FILL_BITS'(leave) + FILL_BITS'(push_count);
+
+  // ready assumes that this cycle's lookup fires with L pushes, which keeps the
+  // key compare and the fire off this flop, and at L = 1 it is never low
+  assign fill_bound = 32'(fill_next) - 32'(fill_next != '0) + 32'(L);
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -106,24 +156,24 @@ module pfs_waiter_tracker
         end
       end
       for (int j = 0; j < L; j++) begin
-        if (waiter_push_valid[j]) begin
+        if (enqueue[j]) begin
           place_valid[push_place[j]] <= 1'b1;
         end
       end
       head <= ring_add(head, 3'(leave));
       tail <= ring_add(tail, push_count);
       fill <= fill_next;
-      waiter_ready <= (fill_next - FILL_BITS'(fill_next != '0)) <= FILL_BITS'(DEPTH - L);
+      waiter_ready <= fill_bound - 32'(fill_bound != '0) <= 32'(DEPTH - L);
     end
   end
 
   always_ff @(posedge clk) begin
     for (int j = 0; j < L; j++) begin
-      if (waiter_push_valid[j]) begin
-        place_slot[push_place[j]] <= waiter_push_slot[j];
-        place_whole[push_place[j]] <= waiter_push_whole[j];
-        place_file[push_place[j]] <= push_file;
-        place_bit[push_place[j]] <= push_bit;
+      if (enqueue[j]) begin
+        place_slot[push_place[j]] <= incoming_slot[j];
+        place_whole[push_place[j]] <= incoming_whole[j];
+        place_file[push_place[j]] <= incoming_file;
+        place_bit[push_place[j]] <= incoming_bit;
       end
     end
   end
@@ -169,6 +219,9 @@ module pfs_waiter_tracker
   logic                   head_hit_held;
   logic [2:0]             head_file_held;
   logic [5:0]             head_bit_held;
+  logic                   incoming_hit_held;
+  logic [2:0]             incoming_file_held;
+  logic [5:0]             incoming_bit_held;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -179,13 +232,16 @@ module pfs_waiter_tracker
   end
 
   always_ff @(posedge clk) begin
-    row_ignore <= |(search_hit & place_whole);
+    row_ignore <= |(search_hit & place_whole) | |(incoming_hit & incoming_whole);
     for (int p = 0; p < DEPTH; p++) begin
       queue_hit[p] <= search_hit[p] & (head != INDEX_BITS'(p));
     end
     head_hit_held <= head_hit;
     head_file_held <= place_file[head];
     head_bit_held <= place_bit[head];
+    incoming_hit_held <= |incoming_hit;
+    incoming_file_held <= incoming_file;
+    incoming_bit_held <= incoming_bit;
   end
 
   // decrements, stage 3
@@ -202,6 +258,7 @@ module pfs_waiter_tracker
 
   always_comb begin
     search_mark = entry_select(head_hit_held, head_file_held, head_bit_held);
+    search_mark = search_mark | entry_select(incoming_hit_held, incoming_file_held, incoming_bit_held);
     for (int p = 0; p < DEPTH; p++) begin
       search_mark = search_mark | entry_select(queue_hit[p], place_file[p], place_bit[p]);
     end
@@ -211,24 +268,7 @@ module pfs_waiter_tracker
   end
 
   // open-page counters
-  // pushes are counted one cycle late so that the late fire reaches only a
-  // small register, which is safe because an entry is not waiting before its
-  // last write is in the replay buffer
-  logic [7:0]                          added_entry;
-  logic [2:0]                          added_count;
   logic [ENTRIES-1:0][COUNT_BITS-1:0]  open_pages;
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      added_count <= '0;
-    end else begin
-      added_count <= push_count;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    added_entry <= waiter_push_entry;
-  end
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -237,8 +277,8 @@ module pfs_waiter_tracker
       for (int e = 0; e < ENTRIES; e++) begin
         if (alloc_valid && alloc_entry == 8'(e)) begin
           open_pages[e] <= '0;
-        end else if (added_entry == 8'(e)) begin
-          open_pages[e] <= open_pages[e] + COUNT_BITS'(added_count) - COUNT_BITS'(decrement[e]);
+        end else if (incoming_entry[e]) begin
+          open_pages[e] <= open_pages[e] + COUNT_BITS'(incoming_count) - COUNT_BITS'(decrement[e]);
         end else if (decrement[e]) begin
           open_pages[e] <= open_pages[e] - 1'b1;
         end
@@ -254,12 +294,12 @@ module pfs_waiter_tracker
 
   // checks
   a_no_overflow: assert property (@(posedge clk) disable iff (reset) 32'(fill) - 32'(leave) + 32'(push_count) <= DEPTH);
-  a_push_ready: assert property (@(posedge clk) disable iff (reset) !(|waiter_push_valid) || (waiter_ready));
+  a_push_ready: assert property (@(posedge clk) disable iff (reset) !(waiter_push_fire && |waiter_push_valid) || (waiter_ready));
   a_row_read_or_write: assert property (@(posedge clk) disable iff (reset) !(waiter_read_valid && head_write && place_slot[head] == waiter_read_slot));
-  a_alloc_idle_entry: assert property (@(posedge clk) disable iff (reset) !(alloc_valid && added_count != '0) || (alloc_entry != added_entry));
+  a_alloc_idle_entry: assert property (@(posedge clk) disable iff (reset) !(alloc_valid && incoming_count != '0) || (!incoming_entry[alloc_entry]));
 
   for (genvar e = 0; e < ENTRIES; e++) begin : g_entry_check
-    a_no_underflow: assert property (@(posedge clk) disable iff (reset) !(decrement[e]) || (open_pages[e] != '0 || (added_entry == 8'(e) && added_count != '0)));
+    a_no_underflow: assert property (@(posedge clk) disable iff (reset) !(decrement[e]) || (open_pages[e] != '0 || (incoming_entry[e] && incoming_count != '0)));
     a_no_wrap: assert property (@(posedge clk) disable iff (reset) open_pages[e] <= COUNT_BITS'(SLOTS));
   end
 

@@ -259,40 +259,32 @@ module pfs_tb;
                      op_tag(index), why));
   endfunction
 
-  function automatic void complete_op(logic [15:0] tag, bit replayed, logic [BEAT_BITS-1:0] beat0,
-                                      logic [BEAT_BITS-1:0] beat1, logic [63:0] notify);
+  function automatic int complete_op(logic [15:0] tag, bit replayed, logic [BEAT_BITS-1:0] beat0,
+                                     logic [BEAT_BITS-1:0] beat1, logic [63:0] notify);
     int index;
     int flags;
     logic [BEAT_BITS-1:0] want0;
     logic [BEAT_BITS-1:0] want1;
     if (!tag_to_op.exists(tag)) begin
       fail($sformatf("%0s with unknown tag %04h", replayed ? "replay" : "notify", tag));
-      return;
+      return -1;
     end
     index = tag_to_op[tag];
     flags = int'(expectations[index][99:96]);
     if (trace) $display("%0d: %0s tag %04h operation %0d", cycle, replayed ? "replay" : "abort", tag, index);
     if (op_state[index] == OP_DONE) begin
       fail($sformatf("tag %04h completed a second time", tag));
-      return;
+      return -1;
     end
     if (op_state[index] == OP_LOST) begin
       fail($sformatf("tag %04h completed after it was lost to a reset", tag));
-      return;
+      return -1;
     end
     if (op_state[index] != OP_ACCEPTED) begin
       fail($sformatf("tag %04h completed before it was accepted", tag));
-      return;
+      return -1;
     end
     if (flags & EXPECT_LOST) fail($sformatf("tag %04h completed, expected lost", tag));
-
-    // completion order, where the vectors give one
-    if (expectations[index][131:100] != 0) begin
-      if (int'(expectations[index][131:100]) != next_rank)
-        fail($sformatf("tag %04h completed as number %0d, expected as number %0d", tag, next_rank,
-                       expectations[index][131:100]));
-      next_rank = int'(expectations[index][131:100]) + 1;
-    end
 
     if (replayed) begin
       if (!(flags & EXPECT_REPLAY)) begin
@@ -328,6 +320,37 @@ module pfs_tb;
     ops_open--;
     if (replayed) replayed_count++;
     else aborted_count++;
+    return index;
+  endfunction
+
+  // completion order, where the vectors give one
+  // a replay counts from the first valid cycle of its beat 0, and its place is held until beat 1 names it
+  localparam int ORDER_DUE = -1;
+  localparam int ORDER_NONE = -2;
+
+  int completion_order [$];
+
+  function automatic void check_rank(int index);
+    int rank;
+    rank = int'(expectations[index][131:100]);
+    if (rank == 0) return;
+    if (rank != next_rank)
+      fail($sformatf("tag %04h completed as number %0d, expected as number %0d", op_tag(index), next_rank,
+                     rank));
+    next_rank = rank + 1;
+  endfunction
+
+  function automatic void settle_order();
+    while (completion_order.size() > 0 && completion_order[0] != ORDER_DUE) begin
+      if (completion_order[0] >= 0) check_rank(completion_order[0]);
+      void'(completion_order.pop_front());
+    end
+  endfunction
+
+  function automatic void name_replay(int index);
+    foreach (completion_order[n])
+      if (completion_order[n] == ORDER_DUE) completion_order[n] = index >= 0 ? index : ORDER_NONE;
+    settle_order();
   endfunction
 
   // return bus
@@ -512,10 +535,14 @@ module pfs_tb;
     return random_range(1, 100) <= mode[15:8];
   endfunction
 
+  bit notify_prev = 1'b0;
+
   always @(posedge clk) begin
     bit new_beat;
+    bit first_beat;
     bit allowed_low;
     new_beat = replay_out_valid && (!replay_prev_valid || replay_prev_ready);
+    first_beat = new_beat && !replay_out_last;
     allowed_low = in_core_reset && cycle >= core_reset_edge - 1;
 
     if (checking) begin
@@ -535,7 +562,21 @@ module pfs_tb;
         if (notify_valid) fail("notify_valid high while ENABLE is clear");
       end
 
+      // one completion a cycle
+      if (notify_valid && first_beat) fail("notify_valid in the first valid cycle of another operation's beat 0");
+      if (notify_valid && notify_prev) fail("notify_valid in two consecutive cycles");
+
+      // notify
+      if (notify_valid) begin
+        int index;
+        index = complete_op(notify_data[15:0], 1'b0, '0, '0, notify_data);
+        completion_order.push_back(index >= 0 ? index : ORDER_NONE);
+        settle_order();
+        if (in_axi_reset) window_completions++;
+      end
+
       // beats
+      if (first_beat) completion_order.push_back(ORDER_DUE);
       if (replay_out_valid && replay_out_ready) begin
         if (!replay_out_last) begin
           if (have_beat0) fail("replay first beat while another operation's second beat is due");
@@ -548,26 +589,28 @@ module pfs_tb;
           end
         end else begin
           if (!have_beat0) fail("replay second beat without a first beat");
-          else complete_op(replay_out_data[BEAT_TAG_LSB +: 16], 1'b1, held_beat0, replay_out_data, '0);
+          else name_replay(complete_op(replay_out_data[BEAT_TAG_LSB +: 16], 1'b1, held_beat0, replay_out_data,
+                                       '0));
           have_beat0 = 1'b0;
           if (in_axi_reset) window_completions++;
         end
       end
-      if (latency_probe && probe_response_cycle >= 0 && new_beat && !replay_out_last) begin
+      if (latency_probe && probe_response_cycle >= 0 && first_beat) begin
         latency_samples++;
         if (cycle - probe_response_cycle > latency_worst) latency_worst = cycle - probe_response_cycle;
         $display("latency sample %0d: %0d cycles", latency_samples, cycle - probe_response_cycle);
+        if (cycle - probe_response_cycle > 10)
+          fail($sformatf("response to first beat %0d cycles, limit 10", cycle - probe_response_cycle));
         probe_response_cycle = -1;
-      end
-
-      // notify
-      if (notify_valid) begin
-        complete_op(notify_data[15:0], 1'b0, '0, '0, notify_data);
-        if (in_axi_reset) window_completions++;
       end
     end
 
-    if (core_reset_active()) have_beat0 = 1'b0;
+    // a replay cut off by a core reset never names its operation
+    if (core_reset_active()) begin
+      have_beat0 = 1'b0;
+      name_replay(ORDER_NONE);
+    end
+    notify_prev = notify_valid;
     if (page_req_valid || replay_out_valid || notify_valid || page_rsp_valid) quiet_cycles = 0;
     else quiet_cycles++;
 

@@ -5,11 +5,11 @@ const
   PLACES: 3;
   LOOKUP_LANES: 2;
 
-  -- the write stage waits while the skid holds another operation's last write
+  -- the write stage waits while the replay buffer's skid holds another operation's last write
   ONE_WRITTEN_PER_CYCLE: true;
 
-  -- run.sh also checks a collide configuration: three entries, one lane per memory,
-  -- every answer a success and no stall on replay_out_ready
+  -- run.sh also checks a collide configuration: three entries, one lane per memory
+  -- and every answer a success
   COLLIDE: false;
 
 type
@@ -24,6 +24,7 @@ type
   count_t: 0..SLOTS;
   refs_t: 0..ENTRIES;
   answer_t: 0..SLOTS;
+  places_t: 0..4;
   key_t: scalarset(2);
 
   slot_state_t: enum { SLOT_FREE, QUEUED, REQUESTED, ANSWERED };
@@ -70,6 +71,20 @@ type
     last: boolean;
   end;
 
+  commit_rec: record
+    valid: boolean;
+    first: boolean;
+    last: boolean;
+    taken: array[slot_t] of boolean;
+    used: array[slot_t] of boolean;
+  end;
+
+  push_rec: record
+    valid: boolean;
+    slot: slot_t;
+    whole: boolean;
+  end;
+
   place_rec: record
     used: boolean;
     valid: boolean;
@@ -92,45 +107,63 @@ var
   op_first: boolean;
   op_remaining: array[memory_t] of boolean;
   lookup: lookup_rec;
+  write_skid: write_rec;
   write_stage: write_rec;
-  skid: write_rec;
-  written_valid: boolean;
-  written_entry: entry_t;
 
   -- page table and requests
   slot: array[slot_t] of slot_rec;
   seen: array[slot_t] of boolean;
+  commit: commit_rec;
   in_flight: array[slot_t] of boolean;
   held: array[slot_t] of boolean;
+  request_pick_valid: boolean;
+  request_pick_slot: slot_t;
+  request_pointer: slot_t;
   request_valid: boolean;
   request_slot: slot_t;
-  request_pointer: slot_t;
   response_valid: boolean;
   response_slot: slot_t;
   response_success: boolean;
 
   -- waiter tracker
   waiter_row: array[slot_t] of array[entry_t] of boolean;
+  incoming: array[half_t] of push_rec;
+  incoming_entry: entry_t;
   queue: array[place_t] of place_rec;
+  waiter_ready: boolean;
   waiter_read_valid: boolean;
   waiter_read_slot: slot_t;
   decrement_valid: boolean;
   decrement: array[entry_t] of boolean;
 
-  -- replay buffer contents
+  -- replay buffer
   buffer: array[row_t] of array[entry_t] of memory_row_rec;
+  buffer_skid: write_rec;
+  written_valid: boolean;
+  written_entry: entry_t;
 
   -- replay engine
+  ready_vector: array[entry_t] of boolean;
   pick_valid: boolean;
+  pick_fresh: boolean;
   pick_entry: entry_t;
-  read_valid: boolean;
-  read_entry: entry_t;
-  read_register_valid: boolean;
-  read_register_entry: entry_t;
-  beat_valid: boolean;
+  read_certain: boolean;
+  read_speculative: boolean;
+  read_in_flight: boolean;
+  read_retry: boolean;
+  read_op_entry: entry_t;
+  land_empty: boolean;
+  land_free: boolean;
+  land_second: boolean;
+  read_full: boolean;
+  row_entry: entry_t;
+  row_abort: boolean;
+  beat_full: boolean;
   beat_second: boolean;
+  beat_from_hold: boolean;
   hold_valid: boolean;
   release_valid: boolean;
+  release_entry: entry_t;
   release: array[slot_t] of boolean;
 
 procedure clear_lookup();
@@ -155,6 +188,24 @@ begin
   undefine stage.slot;
   stage.header := false;
   stage.last := false;
+end;
+
+procedure clear_commit();
+begin
+  commit.valid := false;
+  undefine commit.first;
+  undefine commit.last;
+  for t: slot_t do
+    commit.taken[t] := false;
+    commit.used[t] := false;
+  end;
+end;
+
+procedure clear_push(var push: push_rec);
+begin
+  push.valid := false;
+  undefine push.slot;
+  undefine push.whole;
 end;
 
 procedure clear_place(var place: place_rec);
@@ -205,6 +256,28 @@ begin
   end;
 end;
 
+-- slot state and seen vector read through the pending commit
+function state_now(t: slot_t): slot_state_t;
+begin
+  if commit.valid & commit.taken[t] then
+    return QUEUED;
+  end;
+  return slot[t].state;
+end;
+
+function seen_through(t: slot_t): boolean;
+begin
+  if commit.valid then
+    return (seen[t] & !commit.first) | commit.used[t];
+  end;
+  return seen[t];
+end;
+
+function gain(t: slot_t): boolean;
+begin
+  return commit.valid & commit.used[t] & !(seen[t] & !commit.first);
+end;
+
 function memory_faulted(e: entry_t; m: memory_t): boolean;
 begin
   return entry[e].faulted[m] | entry[e].faulted[m + MEMORIES];
@@ -212,7 +285,21 @@ end;
 
 function queued_for(e: entry_t): boolean;
 begin
-  return exists p: place_t do queue[p].used & queue[p].valid & queue[p].entry = e end;
+  return (exists p: place_t do queue[p].used & queue[p].valid & queue[p].entry = e end)
+    | (exists h: half_t do incoming[h].valid & incoming_entry = e end);
+end;
+
+function incoming_for(e: entry_t): count_t;
+var
+  n: count_t;
+begin
+  n := 0;
+  for h: half_t do
+    if incoming[h].valid & incoming_entry = e then
+      n := n + 1;
+    end;
+  end;
+  return n;
 end;
 
 function rows_written(e: entry_t): boolean;
@@ -255,9 +342,47 @@ begin
   return waiter_row[s][e];
 end;
 
-function ready(e: entry_t): boolean;
+-- places of an entry between the ready pick and its release
+function replay_places(e: entry_t): places_t;
+var
+  n: places_t;
 begin
-  return entry[e].state = WAITING & entry[e].count = 0;
+  n := 0;
+  if pick_valid & pick_entry = e then n := n + 1; end;
+  if (read_in_flight | read_retry) & read_op_entry = e then n := n + 1; end;
+  if read_full & row_entry = e then n := n + 1; end;
+  if release_valid & release_entry = e then n := n + 1; end;
+  return n;
+end;
+
+function write_held(e: entry_t; m: row_t; last: boolean): boolean;
+begin
+  return (write_skid.valid & write_skid.entry = e
+          & ((last & write_skid.last) | (!last & m = MEMORIES & write_skid.header)
+             | (!last & m != MEMORIES & write_skid.row_valid & write_skid.memory = m)))
+    | (write_stage.valid & write_stage.entry = e
+       & ((last & write_stage.last) | (!last & m = MEMORIES & write_stage.header)
+          | (!last & m != MEMORIES & write_stage.row_valid & write_stage.memory = m)))
+    | (buffer_skid.valid & buffer_skid.entry = e
+       & ((last & buffer_skid.last) | (!last & m = MEMORIES & buffer_skid.header)
+          | (!last & m != MEMORIES & buffer_skid.row_valid & buffer_skid.memory = m)));
+end;
+
+function lanes_abort(e: entry_t): boolean;
+var
+  abort: boolean;
+begin
+  abort := false;
+  for m: memory_t do
+    for h: half_t do
+      if entry[e].faulted[m + MEMORIES * h] then
+        if !slot[buffer[m][e].slot[h]].success then
+          abort := true;
+        end;
+      end;
+    end;
+  end;
+  return abort;
 end;
 
 -- stale waiter bits are undefined, so any read that depends on one fails
@@ -267,16 +392,16 @@ startstate "reset"
 
     for e: entry_t do
       clear_entry(e);
+      decrement[e] := false;
+      ready_vector[e] := false;
     end;
     op_valid := false;
     undefine op_entry;
     undefine op_first;
     undefine op_remaining;
     clear_lookup();
+    clear_write(write_skid);
     clear_write(write_stage);
-    clear_write(skid);
-    written_valid := false;
-    undefine written_entry;
 
     for s: slot_t do
       clear_slot(s);
@@ -285,33 +410,52 @@ startstate "reset"
       held[s] := false;
       release[s] := false;
     end;
+    clear_commit();
+    request_pick_valid := false;
+    undefine request_pick_slot;
+    request_pointer := 0;
     request_valid := false;
     undefine request_slot;
-    request_pointer := 0;
     response_valid := false;
     undefine response_slot;
     undefine response_success;
 
+    for h: half_t do
+      clear_push(incoming[h]);
+    end;
+    undefine incoming_entry;
     for p: place_t do
       clear_place(queue[p]);
     end;
+    waiter_ready := true;
     waiter_read_valid := false;
     undefine waiter_read_slot;
     decrement_valid := false;
-    for e: entry_t do
-      decrement[e] := false;
-    end;
+
+    clear_write(buffer_skid);
+    written_valid := false;
+    undefine written_entry;
 
     pick_valid := false;
+    pick_fresh := false;
     undefine pick_entry;
-    read_valid := false;
-    undefine read_entry;
-    read_register_valid := false;
-    undefine read_register_entry;
-    beat_valid := false;
+    read_certain := false;
+    read_speculative := false;
+    read_in_flight := false;
+    read_retry := false;
+    undefine read_op_entry;
+    land_empty := false;
+    land_free := false;
+    land_second := false;
+    read_full := false;
+    undefine row_entry;
+    undefine row_abort;
+    beat_full := false;
     beat_second := false;
+    beat_from_hold := false;
     hold_valid := false;
     release_valid := false;
+    undefine release_entry;
   end;
 
 -- intake presents an operation in a free entry; lane 3 is never faulted, and lane 2 only beside lane 0
@@ -323,10 +467,10 @@ ruleset e: entry_t; faulted0: boolean; faulted1: boolean; faulted2: boolean; key
   ==>
   begin
     assert !queued_for(e) & !(decrement_valid & decrement[e]) "new entry with queued waiter work";
-    assert !(write_stage.valid & write_stage.entry = e) & !(skid.valid & skid.entry = e)
-      & !(written_valid & written_entry = e) "new entry with a row in flight";
-    assert !(pick_valid & pick_entry = e) & !(read_valid & read_entry = e)
-      & !(read_register_valid & read_register_entry = e) "new entry still in the replay path";
+    assert !(write_skid.valid & write_skid.entry = e) & !(write_stage.valid & write_stage.entry = e)
+      & !(buffer_skid.valid & buffer_skid.entry = e) & !(written_valid & written_entry = e)
+      "new entry with a row in flight";
+    assert replay_places(e) = 0 & !ready_vector[e] "new entry still in the replay path";
 
     entry[e].state := EXTRACTING;
     entry[e].count := 0;
@@ -347,588 +491,767 @@ ruleset e: entry_t; faulted0: boolean; faulted1: boolean; faulted2: boolean; key
   end;
 end;
 
--- page_req_ready is held high, and the ready pick may take any ready entry
-ruleset answer: answer_t; answer_success: boolean; replay_ready: boolean; pick_choice: entry_t do
-  rule "clock"
-    ((answer = SLOTS & !answer_success) | (answer != SLOTS & held[answer]))
-    & (ready(pick_choice) | forall i: entry_t do !ready(i) end)
-    & !(COLLIDE & ((answer != SLOTS & !answer_success) | !replay_ready))
-  ==>
-  var
-    accept: boolean;
-    accepted_slot: slot_t;
-    orphan: boolean;
-    mark: array[entry_t] of boolean;
-    removed: array[place_t] of boolean;
-    whole_removed: boolean;
-    row_marks: array[entry_t] of boolean;
+-- one clock edge, with page_req_ready and ENABLE held high
+procedure clock(answer: answer_t; answer_success: boolean; replay_ready: boolean; var pick_choice: entry_t);
+var
+  accept: boolean;
+  accepted_slot: slot_t;
+  mark: array[entry_t] of boolean;
+  removed: array[place_t] of boolean;
+  incoming_removed: array[half_t] of boolean;
+  whole_removed: boolean;
 
-    empties: boolean;
-    abort: boolean;
-    read_now: boolean;
-    write_accept: boolean;
+  transfer: boolean;
+  read_now: boolean;
+  read_entry: entry_t;
+  read_land: boolean;
+  pick_load: boolean;
+  pick_valid_next: boolean;
+  read_retry_next: boolean;
+  read_full_next: boolean;
+  read_wanted_next: boolean;
+  replay_load: boolean;
+  beat0_next: boolean;
+  beat1_next: boolean;
+  row_abort_next: boolean;
+  ready_next: array[entry_t] of boolean;
 
-    fill: fill_t;
-    leave: boolean;
-    waiter_ready: boolean;
+  write_accept: boolean;
+  write_free: boolean;
+  write_new: boolean;
+  port_clash: boolean;
+  new_write: write_rec;
 
-    seen_now: array[slot_t] of boolean;
-    lane_slot: array[half_t] of slot_t;
-    lane_found: boolean;
-    taken: array[slot_t] of boolean;
-    used: array[slot_t] of boolean;
-    counted: array[slot_t] of boolean;
-    stall: boolean;
-    push_count: 0..LOOKUP_LANES;
-    push_slot: array[half_t] of slot_t;
-    push_whole: array[half_t] of boolean;
-    fire: boolean;
-    load: boolean;
-    first_memory: memory_t;
-    any_memory: boolean;
+  fill: fill_t;
+  fill_next: fill_t;
+  fill_bound: fill_t;
+  leave: boolean;
+  push_total: fill_t;
 
-    request_taken: boolean;
-    request_pick: boolean;
-    request_choice: slot_t;
-    free_next: array[slot_t] of boolean;
+  seen_now: array[slot_t] of boolean;
+  lane_slot: array[half_t] of slot_t;
+  lane_found: boolean;
+  taken: array[slot_t] of boolean;
+  used: array[slot_t] of boolean;
+  counted: array[slot_t] of boolean;
+  stall: boolean;
+  push_count: 0..LOOKUP_LANES;
+  push_slot: array[half_t] of slot_t;
+  push_whole: array[half_t] of boolean;
+  fire: boolean;
+  load: boolean;
+  first_memory: memory_t;
+  any_memory: boolean;
 
-    entry_pick: boolean;
-    entry_choice: entry_t;
-    written_count: 0..2;
-    port_clash: boolean;
-    written_next: entry_t;
+  request_load: boolean;
+  request_next_valid: boolean;
+  request_next_slot: slot_t;
+  pointer: slot_t;
 
-    e: entry_t;
-    s: slot_t;
-    k: key_t;
-    n: fill_t;
-    lane: lane_t;
-  begin
-    -- stage 1, response accepted
-    accept := response_valid & in_flight[response_slot] & slot[response_slot].state = REQUESTED;
-    orphan := response_valid & in_flight[response_slot] & slot[response_slot].state != REQUESTED;
-    assert !orphan "in-flight bit on a slot that is not requested";
-    undefine accepted_slot;
-    if accept then
-      accepted_slot := response_slot;
-    end;
+  state_next: array[slot_t] of slot_state_t;
+  seen_next: array[slot_t] of boolean;
+  gain_now: array[slot_t] of boolean;
+  free_next: array[slot_t] of boolean;
 
-    -- stage 2, waiter row read and queue search
-    whole_removed := false;
-    for i: entry_t do
-      mark[i] := false;
-      row_marks[i] := false;
-    end;
+  written_count: 0..2;
+  written_next: entry_t;
+
+  e: entry_t;
+  s: slot_t;
+  k: key_t;
+  n: fill_t;
+  lane: lane_t;
+begin
+  -- stage 1, response accepted
+  accept := response_valid & in_flight[response_slot] & state_now(response_slot) = REQUESTED;
+  assert !(response_valid & in_flight[response_slot] & state_now(response_slot) != REQUESTED)
+    "in-flight bit on a slot that is not requested";
+  undefine accepted_slot;
+  if accept then
+    accepted_slot := response_slot;
+  end;
+
+  -- stage 2, waiter row read, queue and incoming search
+  whole_removed := false;
+  for i: entry_t do
+    mark[i] := false;
+  end;
+  for p: place_t do
+    removed[p] := false;
+  end;
+  for h: half_t do
+    incoming_removed[h] := false;
+  end;
+  if waiter_read_valid then
     for p: place_t do
-      removed[p] := false;
+      if queue[p].used & queue[p].valid & queue[p].slot = waiter_read_slot then
+        removed[p] := true;
+        assert !mark[queue[p].entry] "waiter counted twice";
+        mark[queue[p].entry] := true;
+        if queue[p].whole then
+          whole_removed := true;
+        end;
+      end;
     end;
-    if waiter_read_valid then
-      for p: place_t do
-        if queue[p].used & queue[p].valid & queue[p].slot = waiter_read_slot then
-          removed[p] := true;
-          mark[queue[p].entry] := true;
-          if queue[p].whole then
-            whole_removed := true;
-          end;
+    for h: half_t do
+      if incoming[h].valid & incoming[h].slot = waiter_read_slot then
+        incoming_removed[h] := true;
+        assert !mark[incoming_entry] "waiter counted twice";
+        mark[incoming_entry] := true;
+        if incoming[h].whole then
+          whole_removed := true;
         end;
       end;
-      if !whole_removed then
-        for i: entry_t do
-          assert !isundefined(waiter_row[waiter_read_slot][i]) "response read uses a stale waiter bit";
-          if waiter_row[waiter_read_slot][i] then
-            assert !mark[i] "waiter counted by both row and queue";
-            row_marks[i] := true;
-            mark[i] := true;
-          end;
-        end;
-      end;
-      cover "queued write removed by the response" exists p: place_t do removed[p] end;
+    end;
+    if !whole_removed then
       for i: entry_t do
-        assert mark[i] = entry[i].pending[waiter_read_slot] "waiter bit lost or stale";
+        assert !isundefined(waiter_row[waiter_read_slot][i]) "response read uses a stale waiter bit";
+        if waiter_row[waiter_read_slot][i] then
+          assert !mark[i] "waiter counted by both row and queue";
+          mark[i] := true;
+        end;
       end;
     end;
+    cover "queued write removed by the response" exists p: place_t do removed[p] end;
+    cover "incoming write removed by the response" exists h: half_t do incoming_removed[h] end;
+    for i: entry_t do
+      assert mark[i] = entry[i].pending[waiter_read_slot] "waiter bit lost or stale";
+    end;
+  end;
 
-    -- replay read and read register
-    empties := read_register_valid & (!beat_valid | (beat_second & replay_ready));
-    read_now := pick_valid & !read_valid & (!read_register_valid | empties);
-    cover "read register waits for the port" COLLIDE | (read_register_valid & !empties & pick_valid);
-
-    -- replay buffer arbitration
-    if read_now then
-      assert !skid.valid "read while the skid holds a row";
-      write_accept := true;
+  -- replay engine, from its registers
+  assert beat_from_hold = (beat_full & !beat_second) "beat 0 flag out of step";
+  assert !(read_retry & read_in_flight) "read retry with a read in flight";
+  transfer := read_full & (!beat_full | (beat_second & replay_ready));
+  read_now := read_certain | read_speculative;
+  assert read_now = ((pick_valid | read_retry) & !read_in_flight & (!read_full | !beat_from_hold))
+    "read issued against the read rule";
+  undefine read_entry;
+  if read_now then
+    if read_retry then
+      read_entry := read_op_entry;
     else
-      write_accept := !(write_stage.valid & skid.valid
-        & ((write_stage.row_valid & skid.row_valid & write_stage.memory = skid.memory)
-           | (write_stage.header & skid.header)
-           | (ONE_WRITTEN_PER_CYCLE & write_stage.last & skid.last)));
+      read_entry := pick_entry;
     end;
-    cover "write stage waits for the skid" !COLLIDE | (write_stage.valid & !write_accept);
+    assert entry[read_entry].state = REPLAYING
+      | (pick_fresh & !read_retry & entry[read_entry].state = WAITING) "read of an entry that is not replaying";
+    assert rows_written(read_entry) "replay read before all rows were written";
+  end;
+  read_land := land_empty | land_free | (land_second & replay_ready);
+  assert read_land = (read_in_flight & (!read_full | transfer)) "read lands against the load rule";
+  cover "read register waits for the port" read_full & !transfer & (pick_valid | read_retry);
+  cover "speculative read is read again" read_in_flight & !read_land;
+  cover "read lands as the register empties" read_land & read_full;
 
-    -- waiter queue space
-    fill := 0;
-    for p: place_t do
-      if queue[p].used then
-        fill := fill + 1;
-      end;
-    end;
-    leave := fill > 0;
-    if leave then
-      waiter_ready := PLACES - (fill - 1) >= LOOKUP_LANES;
-    else
-      waiter_ready := PLACES >= LOOKUP_LANES;
-    end;
-
-    -- lookup and allocation
-    stall := false;
-    push_count := 0;
-    undefine push_slot;
-    undefine push_whole;
-    undefine lane_slot;
-    for t: slot_t do
-      if lookup.valid then
-        seen_now[t] := !lookup.first & seen[t];
-      else
-        seen_now[t] := false;
-      end;
-      taken[t] := false;
-      used[t] := false;
-      counted[t] := false;
-    end;
-    if lookup.valid then
+  -- read register load, lane statuses registered
+  undefine row_abort_next;
+  if read_land then
+    e := read_op_entry;
+    assert !read_full | transfer "read register overwritten while full";
+    row_abort_next := false;
+    for m: memory_t do
       for h: half_t do
-        if lookup.lane[h].valid & !stall then
-          k := lookup.lane[h].key;
-          lane_found := false;
-          if h = 1 & lookup.lane[0].valid then
-            if lookup.lane[0].key = k then
-              lane_slot[1] := lane_slot[0];
-              lane_found := true;
-            end;
+        lane := m + MEMORIES * h;
+        if entry[e].faulted[lane] then
+          s := buffer[m][e].slot[h];
+          assert s = entry[e].lane_slot[lane] "lane row holds another lane's slot";
+          assert entry[e].uses[s] "lane slot not referenced by the operation";
+          assert state_now(s) = ANSWERED "status registered before the page is answered";
+          if !slot[s].success then
+            row_abort_next := true;
           end;
-          if !lane_found then
-            for t: slot_t do
-              if slot[t].state != SLOT_FREE & (slot[t].state != ANSWERED | seen_now[t]) then
-                if slot[t].key = k then
-                  assert !lane_found "two slots match one lane";
-                  lane_found := true;
-                  lane_slot[h] := t;
-                end;
-              end;
-            end;
-            if lane_found then
-              if slot[lane_slot[h]].state = ANSWERED then
-                cover "lane uses its own operation's answer" true;
-              end;
-            end;
+        end;
+      end;
+    end;
+  end;
+
+  -- transfer from the read register
+  if transfer then
+    e := row_entry;
+    assert entry[e].state = REPLAYING "transfer of an entry that is not replaying";
+    assert rows_written(e) "transfer of an entry with a row missing";
+    assert forall m: memory_t do forall h: half_t do
+        !entry[e].faulted[m + MEMORIES * h] | state_now(buffer[m][e].slot[h]) = ANSWERED
+      end end
+      & lanes_abort(e) = row_abort "lane status changed after it was registered";
+  end;
+
+  pick_load := !pick_valid & exists i: entry_t do ready_vector[i] end;
+  pick_valid_next := pick_load | (pick_valid & !(read_now & !read_retry));
+  read_retry_next := (read_retry & !read_now) | (read_in_flight & !read_land);
+  read_full_next := read_land | (read_full & !transfer);
+  read_wanted_next := (pick_valid_next | read_retry_next) & !read_now;
+  replay_load := transfer & !row_abort;
+  beat0_next := replay_load | (beat_from_hold & !replay_ready);
+  beat1_next := beat_full & (beat_second != replay_ready);
+
+  -- ready vector, from the entry states and counters of this cycle
+  for i: entry_t do
+    ready_next[i] := entry[i].count = 0 & entry[i].state = WAITING & !(pick_fresh & pick_entry = i);
+  end;
+  if pick_load then
+    assert entry[pick_choice].state = WAITING & entry[pick_choice].count = 0 "ready pick of an entry that is not ready";
+  end;
+  if pick_fresh then
+    assert entry[pick_entry].state = WAITING & entry[pick_entry].count = 0 "picked entry left the waiting state";
+  end;
+
+  -- replay buffer arbitration
+  port_clash := write_stage.valid & buffer_skid.valid
+    & ((write_stage.row_valid & buffer_skid.row_valid & write_stage.memory = buffer_skid.memory)
+       | (write_stage.header & buffer_skid.header));
+  if read_now then
+    assert !buffer_skid.valid "read while the skid holds a row";
+    write_accept := true;
+  else
+    write_accept := !(write_stage.valid & buffer_skid.valid
+      & ((write_stage.row_valid & buffer_skid.row_valid & write_stage.memory = buffer_skid.memory)
+         | (write_stage.header & buffer_skid.header)
+         | (ONE_WRITTEN_PER_CYCLE & write_stage.last & buffer_skid.last)));
+  end;
+  write_free := !write_stage.valid | write_accept;
+  cover "write stage waits for the skid" !COLLIDE | (write_stage.valid & !write_accept);
+
+  -- waiter queue space
+  fill := 0;
+  for p: place_t do
+    if queue[p].used then
+      fill := fill + 1;
+    end;
+  end;
+  leave := fill > 0;
+  push_total := 0;
+  for h: half_t do
+    if incoming[h].valid & !incoming_removed[h] then
+      push_total := push_total + 1;
+    end;
+  end;
+  assert fill - (leave ? 1 : 0) + push_total <= PLACES "waiter queue overflow";
+  fill_next := fill - (leave ? 1 : 0) + push_total;
+  fill_bound := fill_next - (fill_next != 0 ? 1 : 0) + LOOKUP_LANES;
+
+  -- lookup and allocation
+  stall := false;
+  push_count := 0;
+  undefine push_slot;
+  undefine push_whole;
+  undefine lane_slot;
+  for t: slot_t do
+    seen_now[t] := lookup.valid & !lookup.first & seen_through(t);
+    taken[t] := false;
+    used[t] := false;
+    counted[t] := false;
+  end;
+  if lookup.valid then
+    for h: half_t do
+      if lookup.lane[h].valid & !stall then
+        k := lookup.lane[h].key;
+        lane_found := false;
+        if h = 1 & lookup.lane[0].valid then
+          if lookup.lane[0].key = k then
+            lane_slot[1] := lane_slot[0];
+            lane_found := true;
           end;
-          if !lane_found then
-            for t: slot_t do
-              if !lane_found & slot[t].state = SLOT_FREE & !in_flight[t] & !taken[t] then
+        end;
+        if !lane_found then
+          for t: slot_t do
+            if state_now(t) != SLOT_FREE & (state_now(t) != ANSWERED | seen_now[t]) then
+              if slot[t].key = k then
+                assert !lane_found "two slots match one lane";
                 lane_found := true;
                 lane_slot[h] := t;
-                taken[t] := true;
               end;
             end;
           end;
           if lane_found then
-            used[lane_slot[h]] := true;
-          else
-            stall := true;
-          end;
-        end;
-      end;
-
-      if !stall then
-        for h: half_t do
-          if lookup.lane[h].valid then
-            s := lane_slot[h];
-            if !seen_now[s] & !counted[s] then
-              counted[s] := true;
-              assert !taken[s] | slot[s].state = SLOT_FREE "allocated a used slot";
-              if taken[s] | slot[s].state = QUEUED | slot[s].state = REQUESTED then
-                push_slot[push_count] := s;
-                push_whole[push_count] := taken[s];
-                push_count := push_count + 1;
-              else
-                error "new reference on an answered slot";
-              end;
+            if state_now(lane_slot[h]) = ANSWERED then
+              cover "lane uses its own operation's answer" true;
+            end;
+            if commit.valid & commit.taken[lane_slot[h]] then
+              cover "lane uses a slot taken by the lookup before" true;
             end;
           end;
         end;
-      end;
-    end;
-    cover "two slots taken in one cycle" COLLIDE | forall t: slot_t do taken[t] end;
-    cover "join in the cycle of the response"
-      accept & exists t: slot_t do used[t] & t = accepted_slot & !seen_now[t] end;
-
-    fire := lookup.valid & !stall & waiter_ready & (!write_stage.valid | write_accept);
-    cover "lookup waits for queue space" COLLIDE | (lookup.valid & !stall & !waiter_ready);
-    load := op_valid & (!lookup.valid | fire);
-
-    -- request unit
-    request_taken := request_valid;
-    request_pick := false;
-    undefine request_choice;
-    if !request_valid | request_taken then
-      for i: slot_t do
-        s := (request_pointer + i) % SLOTS;
-        if !request_pick & slot[s].state = QUEUED then
-          request_pick := true;
-          request_choice := s;
-        end;
-      end;
-    end;
-
-    -- slots that fall free at this edge
-    for t: slot_t do
-      free_next[t] := slot[t].state = ANSWERED & slot[t].refs = 0;
-    end;
-
-    -- ready pick
-    entry_pick := false;
-    undefine entry_choice;
-    if !pick_valid | read_now then
-      if ready(pick_choice) then
-        entry_pick := true;
-        entry_choice := pick_choice;
-      end;
-    end;
-
-    -- state update: page table
-    if accept then
-      assert !held[accepted_slot] "answer before the iommu let go";
-      slot[accepted_slot].state := ANSWERED;
-      slot[accepted_slot].success := response_success;
-      in_flight[accepted_slot] := false;
-    end;
-    if request_taken then
-      assert !in_flight[request_slot] & !held[request_slot] "request for a slot already in flight";
-      in_flight[request_slot] := true;
-      held[request_slot] := true;
-    end;
-    if request_pick then
-      slot[request_choice].state := REQUESTED;
-      request_valid := true;
-      request_slot := request_choice;
-      request_pointer := (request_choice + 1) % SLOTS;
-    elsif request_taken then
-      request_valid := false;
-      undefine request_slot;
-    end;
-    if release_valid then
-      for t: slot_t do
-        if release[t] then
-          assert slot[t].refs > 0 "release of an unreferenced slot";
-          slot[t].refs := slot[t].refs - 1;
-        end;
-      end;
-    end;
-    for t: slot_t do
-      if free_next[t] then
-        assert !in_flight[t] & !held[t] "slot freed while in flight";
-        assert forall i: entry_t do !entry[i].pending[t] end "slot freed with waiters";
-        clear_slot(t);
-        undefine waiter_row[t];
-      end;
-    end;
-
-    -- state update: iommu answer, registered at stage 0
-    if answer != SLOTS then
-      held[answer] := false;
-      response_valid := true;
-      response_slot := answer;
-      response_success := answer_success;
-    else
-      response_valid := false;
-      undefine response_slot;
-      undefine response_success;
-    end;
-
-    -- state update: stages 2 and 3
-    if decrement_valid then
-      for i: entry_t do
-        if decrement[i] then
-          assert entry[i].count > 0 "open-page count underflow";
-          entry[i].count := entry[i].count - 1;
-        end;
-      end;
-    end;
-    decrement_valid := waiter_read_valid;
-    for i: entry_t do
-      decrement[i] := mark[i];
-      if mark[i] then
-        entry[i].pending[waiter_read_slot] := false;
-      end;
-    end;
-    if accept then
-      waiter_read_valid := true;
-      waiter_read_slot := accepted_slot;
-    else
-      waiter_read_valid := false;
-      undefine waiter_read_slot;
-    end;
-
-    -- state update: waiter queue drains its oldest place
-    if leave & !removed[0] & queue[0].valid then
-      assert entry[queue[0].entry].pending[queue[0].slot] "waiter write for a slot that no longer waits";
-      if queue[0].whole then
-        for i: entry_t do
-          waiter_row[queue[0].slot][i] := false;
-        end;
-      end;
-      waiter_row[queue[0].slot][queue[0].entry] := true;
-    end;
-    for p: place_t do
-      if removed[p] then
-        queue[p].valid := false;
-        undefine queue[p].slot;
-        undefine queue[p].entry;
-        undefine queue[p].whole;
-      end;
-    end;
-    if leave then
-      for p: place_t do
-        if p < PLACES - 1 then
-          queue[p] := queue[p + 1];
-        else
-          clear_place(queue[p]);
-        end;
-      end;
-      n := fill - 1;
-    else
-      n := 0;
-    end;
-
-    -- state update: lookup commits
-    if fire then
-      e := lookup.entry;
-      for i: 0..LOOKUP_LANES-1 do
-        if i < push_count then
-          assert n < PLACES "waiter queue overflow";
-          queue[n].used := true;
-          queue[n].valid := true;
-          queue[n].slot := push_slot[i];
-          queue[n].entry := e;
-          queue[n].whole := push_whole[i];
-          entry[e].pending[push_slot[i]] := true;
-          assert entry[e].count < SLOTS "open-page count overflow";
-          entry[e].count := entry[e].count + 1;
-          n := n + 1;
-        end;
-      end;
-      for t: slot_t do
-        if taken[t] then
-          slot[t].state := QUEUED;
-          for h: half_t do
-            if lookup.lane[h].valid & lane_slot[h] = t then
-              slot[t].key := lookup.lane[h].key;
+        if !lane_found then
+          for t: slot_t do
+            if !lane_found & state_now(t) = SLOT_FREE & !in_flight[t] & !taken[t] then
+              lane_found := true;
+              lane_slot[h] := t;
+              taken[t] := true;
             end;
           end;
         end;
-        if used[t] & !seen_now[t] then
-          slot[t].refs := slot[t].refs + 1;
-          entry[e].uses[t] := true;
-        end;
-        if lookup.last then
-          seen[t] := false;
+        if lane_found then
+          used[lane_slot[h]] := true;
         else
-          seen[t] := seen_now[t] | used[t];
+          stall := true;
         end;
       end;
     end;
 
-    -- an answered slot's key matters only to the operation that has seen it
-    for t: slot_t do
-      if slot[t].state = ANSWERED & !seen[t] then
-        undefine slot[t].key;
-      end;
-    end;
-    if fire then
+    if !stall then
       for h: half_t do
         if lookup.lane[h].valid then
-          entry[e].lane_slot[lookup.memory + MEMORIES * h] := lane_slot[h];
-        end;
-      end;
-    end;
-
-    -- state update: replay buffer writes and skid
-    written_count := 0;
-    undefine written_next;
-    port_clash := write_stage.valid & skid.valid
-      & ((write_stage.row_valid & skid.row_valid & write_stage.memory = skid.memory)
-         | (write_stage.header & skid.header));
-    if read_now then
-      if write_stage.valid then
-        skid := write_stage;
-        clear_write(write_stage);
-      end;
-    else
-      if skid.valid then
-        write_row(skid);
-        if skid.last then
-          written_count := written_count + 1;
-          written_next := skid.entry;
-        end;
-        clear_write(skid);
-      end;
-      if write_stage.valid & write_accept then
-        assert !port_clash "two writes to one memory in a cycle";
-        write_row(write_stage);
-        if write_stage.last then
-          written_count := written_count + 1;
-          written_next := write_stage.entry;
-        end;
-        clear_write(write_stage);
-      end;
-    end;
-    assert written_count <= 1 "two operations finish their writes in one cycle";
-    if written_valid then
-      assert entry[written_entry].state = EXTRACTING "written pulse for an entry that is not extracting";
-      entry[written_entry].state := WAITING;
-    end;
-    if written_count = 1 then
-      written_valid := true;
-      written_entry := written_next;
-    else
-      written_valid := false;
-      undefine written_entry;
-    end;
-
-    if fire then
-      assert !write_stage.valid "write stage overwritten";
-      write_stage.valid := true;
-      write_stage.entry := lookup.entry;
-      write_stage.row_valid := lookup.lane[0].valid | lookup.lane[1].valid;
-      if write_stage.row_valid then
-        write_stage.memory := lookup.memory;
-        for h: half_t do
-          if lookup.lane[h].valid then
-            write_stage.slot[h] := lane_slot[h];
-          end;
-        end;
-      end;
-      write_stage.header := lookup.first;
-      write_stage.last := lookup.last;
-    end;
-
-    -- state update: select stage loads the lookup stage
-    if load then
-      e := op_entry;
-      any_memory := false;
-      for m: memory_t do
-        if !any_memory & op_remaining[m] then
-          any_memory := true;
-          first_memory := m;
-        end;
-      end;
-      clear_lookup();
-      lookup.valid := true;
-      lookup.entry := e;
-      lookup.first := op_first;
-      if any_memory then
-        lookup.memory := first_memory;
-        for h: half_t do
-          lane := first_memory + MEMORIES * h;
-          if entry[e].faulted[lane] then
-            lookup.lane[h].valid := true;
-            lookup.lane[h].key := entry[e].key[lane];
-            undefine entry[e].key[lane];
-          end;
-        end;
-        op_remaining[first_memory] := false;
-      end;
-      lookup.last := forall m: memory_t do !op_remaining[m] end;
-      op_first := false;
-      if lookup.last then
-        op_valid := false;
-        undefine op_entry;
-        undefine op_first;
-        undefine op_remaining;
-      end;
-    elsif fire then
-      clear_lookup();
-    end;
-
-    -- state update: replay engine
-    if empties then
-      e := read_register_entry;
-      assert entry[e].state = REPLAYING "read register holds an entry that is not replaying";
-      assert rows_written(e) "replay read before all rows were written";
-      abort := false;
-      for t: slot_t do
-        release[t] := false;
-      end;
-      for m: memory_t do
-        for h: half_t do
-          lane := m + MEMORIES * h;
-          if entry[e].faulted[lane] then
-            s := buffer[m][e].slot[h];
-            assert s = entry[e].lane_slot[lane] "lane row holds another lane's slot";
-            assert entry[e].uses[s] "lane slot not referenced by the operation";
-            assert slot[s].state = ANSWERED "replay before the page is answered";
-            if !slot[s].success then
-              abort := true;
+          s := lane_slot[h];
+          if !seen_now[s] & !counted[s] then
+            counted[s] := true;
+            assert !taken[s] | state_now(s) = SLOT_FREE "allocated a used slot";
+            if taken[s] | state_now(s) = QUEUED | state_now(s) = REQUESTED then
+              push_slot[push_count] := s;
+              push_whole[push_count] := taken[s];
+              push_count := push_count + 1;
+            else
+              error "new reference on an answered slot";
             end;
-            release[s] := true;
           end;
         end;
       end;
-      release_valid := true;
-      if !abort then
-        assert !beat_valid | (beat_second & replay_ready) "beat register overwritten";
-        assert !hold_valid "hold register overwritten";
-        beat_valid := true;
-        beat_second := false;
-        hold_valid := true;
-      elsif beat_valid & replay_ready then
-        assert beat_second "first beat taken without a second";
-        beat_valid := false;
-        beat_second := false;
-      end;
-      clear_entry(e);
-    else
-      release_valid := false;
-      for t: slot_t do
-        release[t] := false;
-      end;
-      if beat_valid & replay_ready then
-        if beat_second then
-          beat_valid := false;
-          beat_second := false;
-        else
-          assert hold_valid "second beat missing";
-          beat_second := true;
-          hold_valid := false;
+    end;
+  end;
+  cover "two slots taken in one cycle" COLLIDE | forall t: slot_t do taken[t] end;
+  cover "join in the cycle of the response"
+    accept & exists t: slot_t do used[t] & t = accepted_slot & !seen_now[t] end;
+
+  fire := lookup.valid & !stall & waiter_ready & !write_skid.valid;
+  cover "lookup waits for queue space" COLLIDE | (lookup.valid & !stall & !waiter_ready);
+  cover "lookup fires while the write stage waits" !COLLIDE | (fire & !write_free);
+  load := op_valid & (!lookup.valid | fire);
+  write_new := fire & (lookup.lane[0].valid | lookup.lane[1].valid | lookup.first);
+  assert !fire | write_new "lookup without a write";
+
+  clear_write(new_write);
+  if write_new then
+    new_write.valid := true;
+    new_write.entry := lookup.entry;
+    new_write.row_valid := lookup.lane[0].valid | lookup.lane[1].valid;
+    if new_write.row_valid then
+      new_write.memory := lookup.memory;
+      for h: half_t do
+        if lookup.lane[h].valid then
+          new_write.slot[h] := lane_slot[h];
         end;
       end;
     end;
+    new_write.header := lookup.first;
+    new_write.last := lookup.last;
+  end;
 
-    if read_valid then
-      assert !read_register_valid | empties "read register overwritten while full";
-      read_register_valid := true;
-      read_register_entry := read_entry;
-    elsif empties then
-      read_register_valid := false;
-      undefine read_register_entry;
+  -- request unit, pick registered a cycle ahead
+  request_load := request_pick_valid;
+  if request_load then
+    assert state_now(request_pick_slot) = QUEUED "request pick names a slot that is not queued";
+    pointer := (request_pick_slot + 1) % SLOTS;
+  else
+    pointer := request_pointer;
+  end;
+  request_next_valid := false;
+  undefine request_next_slot;
+  for i: slot_t do
+    s := (pointer + i) % SLOTS;
+    if !request_next_valid & state_now(s) = QUEUED & !(request_load & s = request_pick_slot) then
+      request_next_valid := true;
+      request_next_slot := s;
     end;
+  end;
 
-    if read_now then
-      assert entry[pick_entry].state = REPLAYING "read of an entry that is not replaying";
-      read_valid := true;
-      read_entry := pick_entry;
+  -- page table next state
+  for t: slot_t do
+    gain_now[t] := gain(t);
+    -- the seen vector is cleared after an operation's last commit, which the RTL leaves to the next first
+    -- lookup, so that stale bits do not multiply the states
+    seen_next[t] := seen_through(t) & !(commit.valid & commit.last);
+    state_next[t] := state_now(t);
+    if state_now(t) = QUEUED & request_load & request_pick_slot = t then
+      state_next[t] := REQUESTED;
+    end;
+    if accept & accepted_slot = t then
+      state_next[t] := ANSWERED;
+    end;
+    free_next[t] := state_now(t) = ANSWERED & slot[t].refs = 0;
+    if free_next[t] then
+      assert !gain_now[t] "slot falls free with a reference gain pending";
+      state_next[t] := SLOT_FREE;
+    end;
+    if gain_now[t] & state_now(t) = ANSWERED then
+      cover "answered slot with a reference gain pending" true;
+    end;
+  end;
+
+  -- state update: page table
+  for t: slot_t do
+    slot[t].state := state_next[t];
+    seen[t] := seen_next[t];
+    if release_valid & release[t] then
+      assert slot[t].refs > 0 "release of an unreferenced slot";
+    end;
+    slot[t].refs := slot[t].refs + (gain_now[t] ? 1 : 0) - (release_valid & release[t] ? 1 : 0);
+  end;
+  if accept then
+    assert !held[accepted_slot] "answer before the iommu let go";
+    slot[accepted_slot].success := response_success;
+    in_flight[accepted_slot] := false;
+  end;
+  if request_valid then
+    assert !in_flight[request_slot] & !held[request_slot] "request for a slot already in flight";
+    in_flight[request_slot] := true;
+    held[request_slot] := true;
+  end;
+  if request_load then
+    request_valid := true;
+    request_slot := request_pick_slot;
+    request_pointer := pointer;
+  else
+    request_valid := false;
+    undefine request_slot;
+  end;
+  request_pick_valid := request_next_valid;
+  if request_next_valid then
+    request_pick_slot := request_next_slot;
+  else
+    undefine request_pick_slot;
+  end;
+  for t: slot_t do
+    if free_next[t] then
+      assert !in_flight[t] & !held[t] "slot freed while in flight";
+      assert forall i: entry_t do !entry[i].pending[t] end "slot freed with waiters";
+      clear_slot(t);
+      undefine waiter_row[t];
+    end;
+  end;
+
+  -- state update: iommu answer, registered at stage 0
+  if answer != SLOTS then
+    held[answer] := false;
+    response_valid := true;
+    response_slot := answer;
+    response_success := answer_success;
+  else
+    response_valid := false;
+    undefine response_slot;
+    undefine response_success;
+  end;
+
+  -- state update: open-page counters
+  for i: entry_t do
+    if decrement_valid & decrement[i] then
+      assert entry[i].count + incoming_for(i) > 0 "open-page count underflow";
+    end;
+    assert entry[i].count + incoming_for(i) <= SLOTS + (decrement_valid & decrement[i] ? 1 : 0)
+      "open-page count overflow";
+    entry[i].count := entry[i].count + incoming_for(i) - (decrement_valid & decrement[i] ? 1 : 0);
+  end;
+
+  -- state update: stages 2 and 3
+  -- a row is read once for each use of its slot, and the next use starts with a whole write, so the row is
+  -- undefined once read
+  if waiter_read_valid then
+    undefine waiter_row[waiter_read_slot];
+  end;
+  decrement_valid := waiter_read_valid;
+  for i: entry_t do
+    decrement[i] := mark[i];
+    if mark[i] then
+      entry[i].pending[waiter_read_slot] := false;
+    end;
+  end;
+  if accept then
+    waiter_read_valid := true;
+    waiter_read_slot := accepted_slot;
+  else
+    waiter_read_valid := false;
+    undefine waiter_read_slot;
+  end;
+
+  -- state update: waiter queue drains its oldest place
+  if leave & !removed[0] & queue[0].valid then
+    assert entry[queue[0].entry].pending[queue[0].slot] "waiter write for a slot that no longer waits";
+    if queue[0].whole then
+      for i: entry_t do
+        waiter_row[queue[0].slot][i] := false;
+      end;
+    end;
+    waiter_row[queue[0].slot][queue[0].entry] := true;
+  end;
+  for p: place_t do
+    if removed[p] then
+      queue[p].valid := false;
+      undefine queue[p].slot;
+      undefine queue[p].entry;
+      undefine queue[p].whole;
+    end;
+  end;
+  if leave then
+    for p: place_t do
+      if p < PLACES - 1 then
+        queue[p] := queue[p + 1];
+      else
+        clear_place(queue[p]);
+      end;
+    end;
+    n := fill - 1;
+  else
+    n := fill;
+  end;
+
+  -- state update: incoming writes enter the queue, a removed one is dropped
+  for h: half_t do
+    if incoming[h].valid & !incoming_removed[h] then
+      queue[n].used := true;
+      queue[n].valid := true;
+      queue[n].slot := incoming[h].slot;
+      queue[n].entry := incoming_entry;
+      queue[n].whole := incoming[h].whole;
+      n := n + 1;
+    end;
+  end;
+  waiter_ready := fill_bound - (fill_bound != 0 ? 1 : 0) <= PLACES - LOOKUP_LANES;
+
+  -- state update: lookup registered for the commit and the waiter tracker
+  for h: half_t do
+    clear_push(incoming[h]);
+  end;
+  undefine incoming_entry;
+  clear_commit();
+  if fire then
+    e := lookup.entry;
+    commit.valid := true;
+    commit.first := lookup.first;
+    commit.last := lookup.last;
+    for i: 0..LOOKUP_LANES-1 do
+      if i < push_count then
+        incoming[i].valid := true;
+        incoming[i].slot := push_slot[i];
+        incoming[i].whole := push_whole[i];
+        incoming_entry := e;
+        entry[e].pending[push_slot[i]] := true;
+      end;
+    end;
+    for t: slot_t do
+      commit.taken[t] := taken[t];
+      commit.used[t] := used[t];
+      if taken[t] then
+        for h: half_t do
+          if lookup.lane[h].valid & lane_slot[h] = t then
+            slot[t].key := lookup.lane[h].key;
+          end;
+        end;
+      end;
+      if used[t] & !seen_now[t] then
+        entry[e].uses[t] := true;
+      end;
+    end;
+    for h: half_t do
+      if lookup.lane[h].valid then
+        entry[e].lane_slot[lookup.memory + MEMORIES * h] := lane_slot[h];
+      end;
+    end;
+  end;
+
+  -- an answered slot's key matters only to the operation that has seen it
+  for t: slot_t do
+    if state_now(t) = ANSWERED & !seen_through(t) then
+      undefine slot[t].key;
+    end;
+  end;
+
+  -- state update: replay buffer writes and skid
+  written_count := 0;
+  undefine written_next;
+  if read_now then
+    if write_stage.valid then
+      buffer_skid := write_stage;
+    end;
+  else
+    if buffer_skid.valid then
+      write_row(buffer_skid);
+      if buffer_skid.last then
+        written_count := written_count + 1;
+        written_next := buffer_skid.entry;
+      end;
+      clear_write(buffer_skid);
+    end;
+    if write_stage.valid & write_accept then
+      assert !port_clash "two writes to one memory in a cycle";
+      write_row(write_stage);
+      if write_stage.last then
+        written_count := written_count + 1;
+        written_next := write_stage.entry;
+      end;
+    end;
+  end;
+  assert written_count <= 1 "two operations finish their writes in one cycle";
+  if written_valid then
+    assert entry[written_entry].state = EXTRACTING "written pulse for an entry that is not extracting";
+    assert rows_written(written_entry) "entry waits before all its rows are written";
+    entry[written_entry].state := WAITING;
+  end;
+  if written_count = 1 then
+    written_valid := true;
+    written_entry := written_next;
+  else
+    written_valid := false;
+    undefine written_entry;
+  end;
+
+  -- state update: write stage and write skid
+  if write_new then
+    assert !write_skid.valid "lookup fired into a full skid";
+  end;
+  if write_free then
+    if write_skid.valid then
+      write_stage := write_skid;
+      clear_write(write_skid);
     else
-      read_valid := false;
-      undefine read_entry;
+      write_stage := new_write;
     end;
+  elsif write_new then
+    write_skid := new_write;
+  end;
+  assert !write_skid.valid | write_stage.valid "skid holds a write with the write stage empty";
 
-    if entry_pick then
-      entry[entry_choice].state := REPLAYING;
-      pick_valid := true;
-      pick_entry := entry_choice;
-    elsif read_now then
-      pick_valid := false;
-      undefine pick_entry;
+  -- state update: select stage loads the lookup stage
+  if load then
+    e := op_entry;
+    any_memory := false;
+    for m: memory_t do
+      if !any_memory & op_remaining[m] then
+        any_memory := true;
+        first_memory := m;
+      end;
+    end;
+    clear_lookup();
+    lookup.valid := true;
+    lookup.entry := e;
+    lookup.first := op_first;
+    if any_memory then
+      lookup.memory := first_memory;
+      for h: half_t do
+        lane := first_memory + MEMORIES * h;
+        if entry[e].faulted[lane] then
+          lookup.lane[h].valid := true;
+          lookup.lane[h].key := entry[e].key[lane];
+          undefine entry[e].key[lane];
+        end;
+      end;
+      op_remaining[first_memory] := false;
+    end;
+    lookup.last := forall m: memory_t do !op_remaining[m] end;
+    op_first := false;
+    if lookup.last then
+      op_valid := false;
+      undefine op_entry;
+      undefine op_first;
+      undefine op_remaining;
+    end;
+  elsif fire then
+    clear_lookup();
+  end;
+
+  -- state update: replay engine entry states
+  if pick_fresh then
+    entry[pick_entry].state := REPLAYING;
+  end;
+  if release_valid then
+    assert entry[release_entry].state = REPLAYING "release of an entry that is not replaying";
+    clear_entry(release_entry);
+  end;
+
+  -- state update: beat and hold registers
+  if replay_load then
+    assert !beat_full | (beat_second & replay_ready) "beat register overwritten";
+    assert !hold_valid "hold register overwritten";
+    beat_full := true;
+    beat_second := false;
+    hold_valid := true;
+  elsif beat_full & replay_ready then
+    if beat_second then
+      beat_full := false;
+      beat_second := false;
+    else
+      assert hold_valid "second beat missing";
+      beat_second := true;
+      hold_valid := false;
+    end;
+  end;
+  beat_from_hold := beat0_next;
+
+  -- state update: release one cycle after the transfer
+  for t: slot_t do
+    release[t] := false;
+  end;
+  undefine release_entry;
+  release_valid := transfer;
+  if transfer then
+    release_entry := row_entry;
+    for m: memory_t do
+      for h: half_t do
+        if entry[row_entry].faulted[m + MEMORIES * h] then
+          release[buffer[m][row_entry].slot[h]] := true;
+        end;
+      end;
+    end;
+  end;
+
+  -- state update: read path registers
+  if read_land then
+    row_entry := read_op_entry;
+    row_abort := row_abort_next;
+  elsif !read_full_next then
+    undefine row_entry;
+    undefine row_abort;
+  end;
+  read_full := read_full_next;
+  if read_now & !read_retry then
+    read_op_entry := pick_entry;
+  end;
+  if !read_now & !read_retry_next then
+    undefine read_op_entry;
+  end;
+  read_in_flight := read_now;
+  read_retry := read_retry_next;
+  read_certain := read_wanted_next & !read_full_next;
+  read_speculative := read_wanted_next & read_full_next & !beat0_next;
+  land_empty := read_now & !read_full_next;
+  land_free := read_now & read_full_next & !beat0_next & !beat1_next;
+  land_second := read_now & read_full_next & beat1_next;
+
+  -- state update: ready vector and pick register
+  if pick_load then
+    pick_entry := pick_choice;
+  elsif !pick_valid_next then
+    undefine pick_entry;
+  end;
+  pick_valid := pick_valid_next;
+  pick_fresh := pick_load;
+  for i: entry_t do
+    ready_vector[i] := ready_next[i];
+  end;
+end;
+
+-- the ready pick may take any ready entry, and replay_out_ready matters only while a beat shows
+ruleset answer: answer_t; answer_success: boolean; replay_ready: boolean do
+  rule "clock"
+    ((answer = SLOTS & !answer_success) | (answer != SLOTS & held[answer]))
+    & (beat_full | replay_ready)
+    & !(COLLIDE & answer != SLOTS & !answer_success)
+    & (pick_valid | forall i: entry_t do !ready_vector[i] end)
+  ==>
+  var
+    none: entry_t;
+  begin
+    undefine none;
+    clock(answer, answer_success, replay_ready, none);
+  end;
+
+  ruleset pick_choice: entry_t do
+    rule "clock with a ready pick"
+      ((answer = SLOTS & !answer_success) | (answer != SLOTS & held[answer]))
+      & (beat_full | replay_ready)
+      & !(COLLIDE & answer != SLOTS & !answer_success)
+      & !pick_valid & ready_vector[pick_choice]
+    ==>
+    begin
+      clock(answer, answer_success, replay_ready, pick_choice);
     end;
   end;
 end;
@@ -936,51 +1259,71 @@ end;
 -- order
 invariant "ready only when answered and written"
   forall e: entry_t do
-    !ready(e)
-    | (rows_written(e) & !queued_for(e) & !(decrement_valid & decrement[e])
-       & forall s: slot_t do !entry[e].uses[s] | slot[s].state = ANSWERED end)
+    !(ready_vector[e] | (pick_valid & pick_entry = e))
+    | (rows_written(e) & !queued_for(e) & !(decrement_valid & decrement[e]) & entry[e].count = 0
+       & forall s: slot_t do !entry[e].uses[s] | state_now(s) = ANSWERED end)
+  end;
+
+invariant "ready bit only on a waiting entry"
+  forall e: entry_t do !ready_vector[e] | entry[e].state = WAITING end;
+
+invariant "no write lost after the last lookup"
+  forall e: entry_t do
+    entry[e].state != EXTRACTING | (op_valid & op_entry = e) | (lookup.valid & lookup.entry = e)
+    | ((forall m: memory_t do !memory_faulted(e, m) | buffer[m][e].present | write_held(e, m, false) end)
+       & (buffer[MEMORIES][e].present | write_held(e, MEMORIES, false))
+       & (write_held(e, 0, true) | (written_valid & written_entry = e)))
   end;
 
 -- waiters
 invariant "count equals open waiters"
   forall e: entry_t do
     entry[e].state = ENTRY_FREE
-    | entry[e].count = pending_count(e) + (decrement_valid & decrement[e] ? 1 : 0)
+    | entry[e].count + incoming_for(e) = pending_count(e) + (decrement_valid & decrement[e] ? 1 : 0)
   end;
 
 invariant "pending waiter has a queued write or a row bit"
   forall e: entry_t do forall s: slot_t do
     !entry[e].pending[s] | entry[e].state = ENTRY_FREE
     | row_bit(s, e)
-    | exists p: place_t do queue[p].used & queue[p].valid & queue[p].slot = s & queue[p].entry = e end
+    | (exists p: place_t do queue[p].used & queue[p].valid & queue[p].slot = s & queue[p].entry = e end)
+    | (exists h: half_t do incoming[h].valid & incoming[h].slot = s & incoming_entry = e end)
   end end;
 
 invariant "pending waiter only on an unanswered slot or its read"
   forall e: entry_t do forall s: slot_t do
     !entry[e].pending[s]
-    | slot[s].state = QUEUED | slot[s].state = REQUESTED
-    | (slot[s].state = ANSWERED & waiter_read_valid & waiter_read_slot = s)
+    | state_now(s) = QUEUED | state_now(s) = REQUESTED
+    | (state_now(s) = ANSWERED & waiter_read_valid & waiter_read_slot = s)
   end end;
 
 -- ownership
 invariant "references match operations"
   forall s: slot_t do
-    slot[s].refs = users(s) + (release_valid & release[s] ? 1 : 0)
+    slot[s].refs + (gain(s) ? 1 : 0) = users(s)
   end;
 
 invariant "free slot has no users"
-  forall s: slot_t do slot[s].state != SLOT_FREE | (slot[s].refs = 0 & !in_flight[s]) end;
+  forall s: slot_t do state_now(s) != SLOT_FREE | (slot[s].refs = 0 & !gain(s) & !in_flight[s]) end;
 
+invariant "request pick only on a queued slot"
+  !request_pick_valid | state_now(request_pick_slot) = QUEUED;
+
+-- exactly once
 invariant "one replay at a time"
-  (read_valid -> entry[read_entry].state = REPLAYING)
-  & (pick_valid -> entry[pick_entry].state = REPLAYING);
+  forall e: entry_t do
+    (entry[e].state = REPLAYING & replay_places(e) = 1)
+    | (entry[e].state = WAITING & pick_fresh & pick_entry = e & replay_places(e) = 1)
+    | (replay_places(e) = 0 & !(entry[e].state = REPLAYING))
+  end;
 
 -- deadlock freedom, given answers and replay acceptance
 liveness "drains"
   COLLIDE
-  | !op_valid & !lookup.valid & !write_stage.valid & !skid.valid & !beat_valid & !release_valid
+  | !op_valid & !lookup.valid & !write_skid.valid & !write_stage.valid & !buffer_skid.valid & !beat_full
+  & !release_valid & !commit.valid
   & forall e: entry_t do entry[e].state = ENTRY_FREE end
   & forall s: slot_t do slot[s].state = SLOT_FREE end;
 
-cover "abort" COLLIDE | exists e: entry_t do ready(e) & exists s: slot_t do entry[e].uses[s] & !slot[s].success end end;
+cover "abort" COLLIDE | (read_full & row_abort);
 cover "operation without faulted lanes" lookup.valid & lookup.first & lookup.last & !lookup.lane[0].valid & !lookup.lane[1].valid;
