@@ -13,4 +13,6 @@ Run   Stage reached          WNS (ps)  TNS (ns)  Hold (ps)  Overflow  DRC  Cells
 005   clock tree, stopped    -1,199                                                            005_clock_tree_trial.rst
 006   clock tree; global     -823.9    -521      -55.8      50,137         88,988  38,211      006_first_tree_and_route.rst
       route stopped
+007   see record           -1,504.0  -742                                74,188  35,984      007_first_full_pass.rst
+008   placement              -366.2    -22                                 77,788  36,658      008_timing_restructure.rst
 ====  =====================  ========  ========  =========  ========  ===  ======  ==========  ========================

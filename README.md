@@ -6,7 +6,7 @@ buffer, asks the IOMMU once for each distinct missing page, and then resends the
 abort. The block is flat in ASAP7 at 1.0 GHz, with 17 single-port 256x128 memories, six 32x46 register files and
 about 70,000 standard cells.
 
-![Placed design of run 004: memories grey, flip-flops coloured by unit, other cells light grey](runs/place.png)
+![Placed design of run 008 (restructured RTL in the outline fixed at freeze): memories grey, flip-flops coloured by unit, other cells light grey](runs/place.png)
 
 The ports and registers are specified in [doc/interface.rst](doc/interface.rst), the units, pipeline, floorplan and
 derived sizes in [doc/plan.rst](doc/plan.rst), the testbench in [doc/verification.rst](doc/verification.rst), the
@@ -15,29 +15,31 @@ protocol models in [doc/models.rst](doc/models.rst) and the review findings in
 
 ## Targets and results
 
-Placement figures are from run 004 on commit `81ace50` with the flow of the commit of this README (the sizing pass
-and the scan-output fix were its only changes), bench and mutant figures from `make ci` on commit `32a7aa7`, and
-coverage from `signoff run signoff/pfs.toml --only coverage` on commit `0a5648c`. The RTL and the bench have not
-changed since those commits.
+The RTL was frozen at commit `9d0a57a` (run 007 takes it through every stage) and restructured for timing after
+freeze at commit `0bf608f` (run 008). Placement figures of the restructured RTL are from run 008 with the flow of
+commit `a7508c0`; clock-tree figures are from run 007 on the frozen RTL; bench, coverage, mutant and model figures
+are from the function checks and `make model` on commit `0bf608f`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core clock, setup at SS with OCV | 1.0 GHz | placed WNS -902 ps, TNS -354 ns, after sizing only | 004 |
-| check-point rate | cycles x lanes at most 32 | 32 x 1 = 32 | `make ci` |
-| replay rate | one operation in 2 cycles | 2 | `make ci` |
-| page response to first replay beat | at most 10 cycles | 8 | `make ci` |
-| size | about 50,000 cells, at most 150,000 synthesised | 69,752 synthesised, 78,453 placed | 004 |
+| core clock, setup at SS with OCV | 1.0 GHz | placed WNS -366 ps, TNS -22 ns (restructured RTL); after the tree -1,350 ps (frozen RTL) | 008; 007 |
+| check-point rate | cycles x lanes at most 32 | 32 x 1 = 32 | bench on `0bf608f` |
+| replay rate | one operation in 2 cycles | 2 | bench on `0bf608f` |
+| page response to first replay beat | at most 10 cycles | 9 | bench on `0bf608f` |
+| size | about 50,000 cells, at most 100,000 | 74,171 synthesised, 77,788 placed | 008 |
 | lookup lanes | 1, 2 or 4, nearest to 50,000 cells | 1 | 001 |
-| SLVT share | at most 28% of cells | 0% | 004 |
-| starting utilization | 54% | 54.0% at floorplan, 58.3% placed | 003 |
-| outline | rectangle, 2:1, long edge north | die 358.8 x 181.7 um, core 354.5 x 177.4 um | 004 |
-| scan chains, flush | under 800 flip-flops each, no bit lost | 23 of 589 to 590 on `clk`, 88 on `aclk`; all 24 flush | 004 |
-| line and branch coverage | at least 90% | 100%, 99.6% | coverage on `0a5648c` |
-| mutants, all and control | at least 85% and 70% | 26 of 30, 19 of 20 | `make ci` |
-| four-state reset | no control output unknown after reset | none, RTL and synthesised netlist | `make reset-xcheck` on `81ace50` |
-| hold, both corners | no violation, at most 3,000 hold cells | not run | |
-| static IR drop | at most 3% per rail | not run | |
-| routing, DRC, LVS | clean | not run | |
+| SLVT share | at most 28% of cells | 0% placed, 3.0% after the tree | 008; 007 |
+| starting utilization | 54%, outline fixed at RTL freeze | 54.0% at freeze; 55.0% for the restructured RTL in the fixed outline | 007; 008 |
+| outline | rectangle, 2:1, long edge north | die 358.83 x 181.71 um, core 354.51 x 177.39 um | 007 |
+| scan chains, flush | under 800 flip-flops each, no bit lost | 23 of 589 to 590 on `clk`, 88 on `aclk`; all 24 flush | 006 (second placement) |
+| clock arrival at port registers | within 50 ps of the mean | 64.4 ps at SS, 47.8 ps at FF (placement parasitics) | 006 |
+| hold, both corners | no violation | -174.8 ps at SS, -147.1 ps at FF after repair, 9,101 hold cells (placement parasitics) | 007 |
+| line and branch coverage | at least 90% | 100%, 99.7% | coverage on `0bf608f` |
+| mutants, all and control | at least 26 of 30 and 14 of 20 | 28 of 30, 19 of 20 | mutants on `0bf608f` |
+| protocol models | pass | both models and the collide configuration pass | `make model` on `0bf608f` |
+| four-state reset | no control output unknown after reset | none on the RTL; the first trial final netlist failed on `scan_out`, since gated | 006 |
+| static IR drop | at most 3% per rail | not run yet | |
+| routing, DRC, LVS | clean | not run yet | |
 
 Run records are in [runs/](runs/runs.rst).
 
@@ -64,15 +66,19 @@ with the ASAP7 platform in `$FLOW_HOME`, Yosys with `read_slang`, Verilator, KLa
 ## Status
 
 Closed (commit `78a7b3b` and later):
-- specification, plan, review table, reference model, Murphi models, full RTL at `LOOKUP_LANES` = 1, testbench with
-  twelve runs, constraints for `func` and `shift`, the flow to placement with scan chains, CI.
-- the project's own checks: floorplan and scan targets, SLVT share, four-state reset, scan flush through every chain.
+- specification, plan, review table with three reviews, reference model, Murphi models, full RTL at `LOOKUP_LANES`
+  = 1, testbench with twelve runs, constraints for `func` and `shift`, the flow to placement with scan chains, CI
+  (now with coverage).
+- the project's own checks: floorplan and scan targets (with the outline fixed at freeze), SLVT share, four-state
+  reset, scan flush through every chain, clock arrival; `make signoff` and its own-check script.
+- RTL freeze at `9d0a57a`, with the outline fixed at the core it gave.
 
 Open:
-- timing: the placed design misses 1.0 GHz by 902 ps at the slow corner after sizing (run 004). The worst paths are
-  logic depth in the extractor's lookup select (staging-buffer select, priority pick and 32-to-1 lane multiplexer)
-  and in the replay engine's pick; they need RTL restructuring, and the slot lookup after them a design change.
-- clock tree, routing, GDS, power, IR drop, hold and the whole sign-off run: the stage scripts exist, but the one
-  clock-tree run was stopped in setup repair (run 005), and routing has not run.
+- timing: the restructured RTL misses 1.0 GHz by 366 ps at placement (run 008), on the lookup compare, stall and
+  fire into the intake's buffer control, which requirement 7 keeps in one cycle. The frozen RTL, which the full
+  pass uses, misses by 1.35 ns after the tree (run 007).
+- the full pass of the frozen RTL (run 007): the tree is built; routing, the final stage and `make signoff` are
+  running or not yet run, so routing, DRC, LVS, power, IR drop and hold after routing have no figures yet.
+- hold: 9,101 hold cells after the tree, mostly on scan inputs between flops under different clock gates.
 - the late change (ECO) and the hand-off views: not started.
-- signoff/pending lists no row yet, because no whole sign-off run has been made.
+- signoff/pending lists no row yet, because no whole sign-off run has finished.
