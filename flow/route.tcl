@@ -14,6 +14,17 @@ set_dont_use $dont_use_cells
 unset_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_L HB*xp67_ASAP7_75t_R}]
 set block [ord::get_db_block]
 
+# clock rules
+# The tree builder gives its upper nets a double-spacing rule. Under
+# congestion the global router drops that rule from one net at a time and
+# starts its iterations over each time (run 007 started again after twenty),
+# so the rule is taken off every net before routing.
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+  }
+}
+
 # global route
 # M8 and M9 carry only the supply straps, so signals stop at M7.
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -24,9 +35,9 @@ set_global_routing_layer_adjustment M2 0.3
 set_global_routing_layer_adjustment M4 0.15
 set_global_routing_layer_adjustment M6 0.15
 # Each congestion iteration takes about two minutes at this size, so the
-# router stops after twenty with whatever overflow is left, which detailed
+# router stops after ten with whatever overflow is left, which detailed
 # routing then clears or reports as violations.
-global_route -guide_file $build_dir/route.guide -congestion_iterations 20 -allow_congestion \
+global_route -guide_file $build_dir/route.guide -congestion_iterations 10 -allow_congestion \
   -congestion_report_file $report_dir/route_congestion.rpt -verbose
 set overflow_places 0
 if {[file exists $report_dir/route_congestion.rpt]} {
