@@ -45,28 +45,15 @@ if {[file exists $report_dir/route_congestion.rpt]} {
 }
 set global_minutes [expr {([clock seconds] - $start) / 60.0}]
 
-# repair on global-route parasitics
-set hold_margin 10
+# timing on global-route parasitics
+# No repair at this stage: repair_design alone ran for over 15 minutes on the
+# congested routing without finishing (run 007), and slew and hold were
+# repaired after the tree.
 estimate_parasitics -global_routing
 set_case_analysis 0 [get_ports scan_en]
 set global_setup [lmap corner {ss ff} {sta::worst_slack -max -corner $corner}]
 unset_case_analysis [get_ports scan_en]
 set global_hold [lmap corner {ss ff} {sta::worst_slack -min -corner $corner}]
-global_route -start_incremental
-repair_design
-# Setup is repaired in functional mode, since scan_en toggles only at the
-# shift rate, and hold with the shift paths included.
-# Setup is left to the RTL: sizing after the tree recovered about 10% of a
-# miss of more than 800 ps, at a cost of 15 minutes. Hold is repaired with
-# the shift paths included.
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10
-detailed_placement
-set violations [check_placement -verbose]
-if {$violations > 0} {
-  utl::error FLW 40 "$violations placement violations"
-}
-global_route -end_incremental -congestion_report_file $report_dir/route_congestion_repair.rpt
-estimate_parasitics -global_routing
 
 # antennas
 # The technology LEF has no antenna rules and the kit no diode, so the
@@ -78,8 +65,10 @@ if {$antenna_nets ne "" && $antenna_nets > 0} {
 set repair_minutes [expr {([clock seconds] - $start) / 60.0 - $global_minutes}]
 
 # detailed route
+# The overflow left by global routing makes the later passes slow, so the
+# router stops after twenty and the violations left are counted.
 detailed_route -output_drc $report_dir/route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 \
-  -save_guide_updates -verbose 1
+  -droute_end_iter 20 -save_guide_updates -verbose 1
 set detail_minutes [expr {([clock seconds] - $start) / 60.0 - $global_minutes - $repair_minutes}]
 set drc_count 0
 if {[file exists $report_dir/route_drc.rpt]} {
@@ -101,12 +90,12 @@ foreach corner {ss ff} {
 # report
 set hold_cells [llength [lsearch -all -glob [lmap inst [$block getInsts] {$inst getName}] hold*]]
 set file [open $report_dir/route.txt w]
-puts $file [format "global route %.1f min, repair %.1f min, detailed route %.1f min" \
+puts $file [format "global route %.1f min, antenna check %.1f min, detailed route %.1f min" \
   $global_minutes $repair_minutes $detail_minutes]
 puts $file "global route overflow places $overflow_places (congestion report entries)"
 puts $file "detailed route violations $drc_count"
-puts $file "hold cells in the design $hold_cells, margin $hold_margin ps"
-puts $file "\nworst slack at global route, before repair, ps"
+puts $file "hold cells in the design $hold_cells"
+puts $file "\nworst slack at global route, ps"
 foreach corner {ss ff} setup $global_setup hold $global_hold {
   puts $file [format "%s setup %.1f (scan_en low), hold %.1f" $corner $setup $hold]
 }
