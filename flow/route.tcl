@@ -67,7 +67,7 @@ set repair_minutes [expr {([clock seconds] - $start) / 60.0 - $global_minutes}]
 # detailed route
 # The overflow left by global routing makes the later passes slow, so the
 # router stops after twenty and the violations left are counted.
-detailed_route -output_drc $report_dir/route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 \
+detailed_route -output_drc $report_dir/route_drc.rpt \
   -droute_end_iter 20 -save_guide_updates -verbose 1
 set detail_minutes [expr {([clock seconds] - $start) / 60.0 - $global_minutes - $repair_minutes}]
 set drc_count 0
