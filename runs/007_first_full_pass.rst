@@ -36,8 +36,36 @@ holds constant in both modes.
 Routing
 -------
 
-The first global route of this placement spent about two minutes a congestion iteration and had not cleared the
-overflow after five, so it was stopped, and the route stage was changed (commit ``9d0a57a``): M2 is derated by 0.3
-and M4 and M6 by 0.15 in place of 0.4 and 0.25, the router stops after twenty iterations with the overflow left,
-and setup repair at this stage is left out. The routing, final and sign-off figures follow below once those stages
-have run.
+The first global route of this placement spent about two minutes a congestion iteration. After twenty iterations
+with overflow it dropped the tree's double-spacing rule from one clock net and started all twenty again, as it had
+done for hundreds of nets in run 006:
+
+::
+
+  [INFO GRT-0102] Start extra iteration 19/20
+  [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clknet_0_u_fault_intake.g_buffer\[1\]...
+  [INFO GRT-0102] Start extra iteration 1/20
+
+The route stage now takes the rule off the 383 clock nets that carry it, derates M2 by 0.3 and M4 and M6 by 0.15
+in place of 0.4 and 0.25, and stops global routing after ten iterations with the overflow left. Global routing then
+took 19 minutes and left 8,318 of overflow, down from 13,778 at two iterations with the earlier derating:
+
+::
+
+  Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+  M2              981077        610170           62.19%             6 /  0 / 969
+  M4             1201382        816514           67.96%             6 /  0 / 3938
+  M6             1332037        587453           44.10%             8 /  0 / 2960
+  Total          7144261       3724379           52.13%            22 / 15 / 8318
+
+``repair_design`` on that routing ran for 15 minutes without finishing its first pass and was stopped, so the
+stage no longer repairs after global routing. The next attempt stopped at the first detailed-routing command:
+``[ERROR DRT-0509] -bottom_routing_layer is deprecated``. With that fixed (commit ``e7a29b0``), global routing ran
+again in 22 minutes with the same overflow, and detailed routing had reached pin access when the run was stopped
+at the end of the session.
+
+The run used the RTL and flow of commit ``9d0a57a`` with ``flow/route.tcl`` of commit ``e7a29b0``.
+
+Not reached: detailed routing, the final stage, the GDS, the power and drop analysis and ``make signoff``. The
+overflow is the first thing to fix: it lies in the middle of the die, where the restructured RTL (run 008) also
+places its densest logic.

@@ -11,8 +11,7 @@ Run   Stage reached          WNS (ps)  TNS (ns)  Hold (ps)  Overflow  DRC  Cells
 003   placement              -1,055.0  -1,003                              78,453  36,692      003_return_bus.rst
 004   placement              -902.3    -354                                78,453  36,736      004_sizing.rst
 005   clock tree, stopped    -1,199                                                            005_clock_tree_trial.rst
-006   clock tree; global     -823.9    -521      -55.8      50,137         88,988  38,211      006_first_tree_and_route.rst
-      route stopped
-007   see record           -1,504.0  -742                                74,188  35,984      007_first_full_pass.rst
+006   tree; route stopped    -823.9    -521      -55.8      50,137         88,988  38,211      006_first_tree_and_route.rst
+007   global route           -1,350.3  -758      -147.1     8,318          86,603  37,774      007_first_full_pass.rst
 008   placement              -366.2    -22                                 77,788  36,658      008_timing_restructure.rst
 ====  =====================  ========  ========  =========  ========  ===  ======  ==========  ========================

@@ -17,7 +17,8 @@ protocol models in [doc/models.rst](doc/models.rst) and the review findings in
 
 The RTL was frozen at commit `9d0a57a` (run 007 takes it through every stage) and restructured for timing after
 freeze at commit `0bf608f` (run 008). Placement figures of the restructured RTL are from run 008 with the flow of
-commit `a7508c0`; clock-tree figures are from run 007 on the frozen RTL; bench, coverage, mutant and model figures
+commit `a7508c0`; clock-tree and global-route figures are from run 007 on the frozen RTL (flow of `9d0a57a`,
+route stage of `e7a29b0`); bench, coverage, mutant and model figures
 are from the function checks and `make model` on commit `0bf608f`.
 
 | Target | Specification | Measured | Run |
@@ -39,6 +40,7 @@ are from the function checks and `make model` on commit `0bf608f`.
 | protocol models | pass | both models and the collide configuration pass | `make model` on `0bf608f` |
 | four-state reset | no control output unknown after reset | none on the RTL; the first trial final netlist failed on `scan_out`, since gated | 006 |
 | static IR drop | at most 3% per rail | not run yet | |
+| global route overflow | none | 8,318 after ten iterations (frozen RTL) | 007 |
 | routing, DRC, LVS | clean | not run yet | |
 
 Run records are in [runs/](runs/runs.rst).
@@ -77,8 +79,9 @@ Open:
 - timing: the restructured RTL misses 1.0 GHz by 366 ps at placement (run 008), on the lookup compare, stall and
   fire into the intake's buffer control, which requirement 7 keeps in one cycle. The frozen RTL, which the full
   pass uses, misses by 1.35 ns after the tree (run 007).
-- the full pass of the frozen RTL (run 007): the tree is built; routing, the final stage and `make signoff` are
-  running or not yet run, so routing, DRC, LVS, power, IR drop and hold after routing have no figures yet.
+- the full pass of the frozen RTL (run 007): the tree is built and global routing finishes in about 20 minutes
+  with 8,318 of overflow in the middle of the die; detailed routing, the final stage, the GDS and `make signoff`
+  have not yet run to the end, so routing, DRC, LVS, power, IR drop and hold after routing have no figures yet.
 - hold: 9,101 hold cells after the tree, mostly on scan inputs between flops under different clock gates.
 - the late change (ECO) and the hand-off views: not started.
 - signoff/pending lists no row yet, because no whole sign-off run has finished.
