@@ -305,8 +305,11 @@ The 17 memories stand in one row on the south edge, lanes 0 to 7, the header mem
 east. Each pair of lane memories is mirrored so that their pin edges face a 5 um channel, and pairs stand back to
 back. The gaps in the row narrower than 14 um have neither rows nor cells, since a row there would get no tap. The
 20 um channel east of the header memory keeps its rows and carries the south pins, the clock entry and the reset
-logic up into the band. The six register files stand in two stacks of three, back to back, in the middle of the
-logic band, with their pins facing the waiter logic on either side.
+logic up into the band. The six register files stand in one row on the bottom of the logic band, ending above the
+header memory's pin edge so that the central channel's mouth stays open; like the memories, each pair faces a
+shared 5 um pin channel and pairs stand back to back. They block M1 to M4, so the row is kept low: two stacks of
+three across the middle of the band pushed about a thousand east-west routes around them and left all the global
+routing overflow in a 16 um column over the stacks (run 009).
 
 =====================  ==================================================================================
 Pins                   Placement

@@ -127,27 +127,30 @@ foreach inst $row orientation $orientations gap [concat $gaps 0] {
 }
 
 # register files
-# Two stacks of three in the middle of the logic band, back to back, with
-# their pins facing out to the waiter logic on either side.
+# One row of six on the bottom of the logic band, ending above the header
+# memory's pin edge, so that the central channel's mouth stays open. Each
+# pair is mirrored so that the two pin edges face a shared channel, and pairs
+# stand back to back, as in the memory row. The files block M1 to M4, and two
+# stacks of three across the middle of the band (run 008) pushed about a
+# thousand east-west routes around them: the global routing overflowed by
+# 6,446, all in a 16 um column over the stacks. A row 16.8 um high blocks a
+# third of that height.
 set regfile_master [[lindex $regfiles 0] getMaster]
 set regfile_width [microns [$regfile_master getWidth]]
 set regfile_height [microns [$regfile_master getHeight]]
 set band_bottom [expr {$core_bottom + $memory_height + $macro_row_halo}]
-set stack_bottom [expr {($band_bottom + $core_top - 3 * $regfile_height) / 2}]
-set stack_bottom [expr {ceil($stack_bottom / $row_height) * $row_height}]
-set centre [snap [expr {($core_left + $core_right) / 2}] $site_width]
-set west_column [expr {floor(($centre - $regfile_width) / $site_width) * $site_width}]
-foreach inst $regfiles position {0 1 2 3 4 5} {
-  set level [expr {$position % 3}]
-  set y [expr {$stack_bottom + $level * $regfile_height}]
-  if {$position < 3} {
-    set x $west_column
-    set orientation R0
-  } else {
-    set x $centre
-    set orientation MY
+set regfile_bottom [expr {ceil($band_bottom / $row_height) * $row_height}]
+set regfile_row_width [expr {6 * $regfile_width + 3 * $pair_channel}]
+set regfile_east [microns [[$header_memory getBBox] xMax]]
+set x [expr {floor(($regfile_east - $regfile_row_width) / $site_width) * $site_width}]
+set regfile_channels {}
+foreach inst $regfiles orientation {MY R0 MY R0 MY R0} gap [list $pair_channel 0 $pair_channel 0 $pair_channel 0] {
+  place_macro -macro_name [$inst getName] -location [list $x $regfile_bottom] -orientation $orientation
+  set east [microns [[$inst getBBox] xMax]]
+  if {$gap > 0} {
+    lappend regfile_channels [list $east [expr {$east + $gap}]]
   }
-  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
+  set x [expr {ceil(($east + $gap) / $site_width - 1e-6) * $site_width}]
 }
 
 # macro legality
@@ -198,6 +201,21 @@ lappend edges $core_right
 foreach {left right} $edges {
   if {$right - $left > 1e-6 && $right - $left < $cell_channel_min} {
     lappend channels [list $left $core_bottom $right [expr {$memory_top + $macro_row_halo}]]
+  }
+}
+# The pin channels between facing register files are kept free of cells in
+# the same way.
+set regfile_top [expr {$regfile_bottom + $regfile_height}]
+foreach pair $regfile_channels {
+  lassign $pair left right
+  set channel [list $left [expr {$regfile_bottom - $macro_row_halo}] $right [expr {$regfile_top + $macro_row_halo}]]
+  create_blockage -region $channel
+  foreach placement_row [$block getRows] {
+    set box [$placement_row getBBox]
+    if {[microns [$box xMin]] >= $left - $macro_row_halo - 1e-6 && [microns [$box xMax]] <= $right + $macro_row_halo + 1e-6 &&
+        [microns [$box yMax]] > [lindex $channel 1] + 1e-6 && [microns [$box yMin]] < [lindex $channel 3] - 1e-6} {
+      odb::dbRow_destroy $placement_row
+    }
   }
 }
 foreach channel $channels {
