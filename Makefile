@@ -28,7 +28,7 @@ LIBRARY := flow/common.tcl flow/$(DESIGN)/setup.tcl
 YOSYS_VERSION := $(shell yosys -V)
 OPENROAD_VERSION := $(shell openroad -version 2>/dev/null)
 
-.PHONY: all synth floorplan place cts route final signoff ci clean FORCE
+.PHONY: all synth floorplan place cts grt route final signoff ci clean FORCE
 all: place
 ci:
 	scripts/ci.sh
@@ -37,6 +37,7 @@ synth: $(BUILD_DIR)/1_synth.v
 floorplan: $(BUILD_DIR)/2_floorplan.odb
 place: $(BUILD_DIR)/3_place.odb $(REPORTS)/place.png
 cts: $(BUILD_DIR)/4_cts.odb $(REPORTS)/clock_arrival.txt
+grt: $(BUILD_DIR)/5_1_grt.odb
 route: $(BUILD_DIR)/5_route.odb
 final: $(BUILD_DIR)/6_final.gds $(REPORTS)/final.png
 
@@ -52,7 +53,8 @@ PLACE_INPUTS := $(BUILD_DIR)/2_floorplan.odb $(SDC_FILE) flow/place.tcl flow/pfs
   $(wildcard flow/$(DESIGN)/scan_stitch.tcl)
 CTS_INPUTS := $(BUILD_DIR)/3_place.odb $(SDC_FILE) flow/cts.tcl flow/$(DESIGN)/clock.tcl flow/report.tcl \
   $(LIBRARY)
-ROUTE_INPUTS := $(BUILD_DIR)/4_cts.odb $(SDC_FILE) flow/route.tcl $(LIBRARY)
+GRT_INPUTS := $(BUILD_DIR)/4_cts.odb $(SDC_FILE) flow/grt.tcl $(LIBRARY)
+ROUTE_INPUTS := $(BUILD_DIR)/5_1_grt.odb $(SDC_FILE) flow/route.tcl $(LIBRARY)
 FINAL_INPUTS := $(BUILD_DIR)/5_route.odb flow/final.tcl $(LIBRARY)
 
 $(BUILD_DIR)/synth.inputs.sha: FORCE | $(BUILD_DIR)
@@ -67,7 +69,10 @@ $(BUILD_DIR)/place.inputs.sha: $(BUILD_DIR)/2_floorplan.odb FORCE
 $(BUILD_DIR)/cts.inputs.sha: $(BUILD_DIR)/3_place.odb FORCE
 	@$(STAMP) $@ "$(OPENROAD_VERSION) threads $(THREADS)" $(CTS_INPUTS)
 
-$(BUILD_DIR)/route.inputs.sha: $(BUILD_DIR)/4_cts.odb FORCE
+$(BUILD_DIR)/grt.inputs.sha: $(BUILD_DIR)/4_cts.odb FORCE
+	@$(STAMP) $@ "$(OPENROAD_VERSION) threads $(THREADS)" $(GRT_INPUTS)
+
+$(BUILD_DIR)/route.inputs.sha: $(BUILD_DIR)/5_1_grt.odb FORCE
 	@$(STAMP) $@ "$(OPENROAD_VERSION) threads $(THREADS)" $(ROUTE_INPUTS)
 
 $(BUILD_DIR)/final.inputs.sha: $(BUILD_DIR)/5_route.odb FORCE
@@ -108,6 +113,11 @@ $(REPORTS)/clock_arrival.txt: $(BUILD_DIR)/4_cts.odb scripts/clock_arrival.tcl
 	@status=0; scripts/clock_arrival.tcl $< > $(LOGS)/clock_arrival.log 2>&1 || status=$$?; \
 	  grep '^clock_arrival' $(LOGS)/clock_arrival.log | tee $@; \
 	  if [ $$status -gt 1 ]; then tail -n 20 $(LOGS)/clock_arrival.log; rm -f $@; exit 1; fi
+
+$(BUILD_DIR)/5_1_grt.odb: $(BUILD_DIR)/grt.inputs.sha | $(LOGS) $(REPORTS)
+	@echo "global route"
+	@$(call RUN,grt,$(OPENROAD_WIDE) flow/grt.tcl)
+	@cat $(REPORTS)/grt.txt
 
 $(BUILD_DIR)/5_route.odb: $(BUILD_DIR)/route.inputs.sha | $(LOGS) $(REPORTS)
 	@echo "route"
