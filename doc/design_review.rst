@@ -130,3 +130,32 @@ R3-7    Two last writes land in one cycle through     medium     Held in the des
 R3-8    The sizes table misses about 1,200 new        low        Fixed: the synthesised netlist has 15,187       plan, sizes and margins
         flip-flops.                                              flip-flops.
 ======  ============================================  =========  ==============================================  ==============================
+
+Findings of the fourth review
+-----------------------------
+
+The extractor then gained a key stage, a lookup tried again from retry registers after a stall, a registered key
+compare in the page table at L = 1 and a buffer release a cycle after ``op_done``, so that the lookup's stall and
+fire no longer steer the intake and the extractor's control. The change was reviewed from the requirements, the
+plan and the RTL, with directed simulations of the retry cases (two lanes of one operation on one new page with the
+first lane stalled in the cycle of a move, a slot freed one to nine cycles later, the next operation waiting on the
+same page, a core reset during a retry) and two deliberately broken copies of the compare, without the key-write
+forwarding and without the retry mask, each of which failed several bench runs.
+
+======  ============================================  =========  ==============================================  ==============================
+Id      Failing case                                  Severity   Fix or reason for none                          Covered by
+======  ============================================  =========  ==============================================  ==============================
+R4-1    The pipeline model compares keys in the       medium     None yet: the registered compare is checked by  assertions a_match_in_step
+        lookup cycle, so the registered compare and              the RTL's assertions and the bench only. The    and a_retry_fresh in every
+        its forwarding of key writes are not model-              model document says so. Open.                   bench run; not in the model
+        checked.
+R4-2    Operations with two faulted lanes are taken   low        Held: the contract's rates assume 32 faulted    burst run (rates unchanged);
+        at 2.5 cycles each instead of 2, because a               lanes and are unchanged. The plan states the    not measured by the bench
+        buffer is released a cycle after op_done.                turnaround.
+R4-3    While a lookup waits for a free slot, two     low        Fixed in the interface: the block can accept    full run at L = 1; at L = 2
+        more operations can stand behind it, so the              two operations more than its buffers then.      the full run's count fails
+        block accepts more than the full run allows              The full run at L = 1 passes.                   (not the configured width)
+        at L = 2.
+R4-4    A new comment in the request unit broke the   low        Fixed.                                          none needed
+        team's style.
+======  ============================================  =========  ==============================================  ==============================

@@ -166,7 +166,11 @@ the page table, L lanes a cycle. A lane whose key matches no usable slot takes a
 the slot's page request is queued. A later lane on the same key, in the same cycle or later, uses that slot. Page
 requests leave one a cycle, round-robin over the queued slots, and the order of requests for pages that wait together
 is free. With nothing else in the block, the request for a page of an operation's first lookup cycle is valid in the
-sixth cycle after the operation's first beat is taken.
+seventh cycle after the operation's first beat is taken.
+
+A buffer is released in the cycle after its operation's last lanes move on to the lookup. While a lookup waits for
+a free slot, up to two more operations can stand behind it in the extractor, so the block can accept up to two
+operations more than its two buffers before ``fault_in_ready`` falls.
 
 When every page of an operation has been answered, the operation is replayed or aborted, exactly once:
 

@@ -84,8 +84,8 @@ table and register of the unit contract that the protocol passes through:
 - the response register (stage 0), the waiter read register (stage 2) and the decrement register (stage 3)
 - the waiter rows, the incoming register of a lookup's waiter writes, the waiter write queue with whole and masked
   writes and holes left by the search, the registered ``waiter_ready`` and the open-page counters
-- the select and lookup stages, the write skid, the write stage, the replay buffer's skid and the contents of the
-  lane and header memories
+- the select, key and lookup stages, the lanes held behind a lookup that is tried again after a stall, the write
+  skid, the write stage, the replay buffer's skid and the contents of the lane and header memories
 - the entry states, the registered ready vector, the pick register with ``pick_fresh``, the read issue and load
   terms registered a cycle ahead, the read in flight and the re-read, the read register with its registered lane
   statuses, the beat and hold registers and the release register
@@ -176,6 +176,9 @@ The model leaves out:
 - the notify registers, which have no back-pressure and feed nothing else
 - addresses and header fields, since a lane row carries only its slots and the header only its presence
 - key loads into free slots by a lookup that does not fire, because a free slot's key is never compared
+- the registered key compare of the page table at L = 1: the model compares keys in the lookup cycle, so the
+  rule that keeps the registered compare in step with key writes, and its mask while a lookup is tried again, are
+  checked only by the RTL's assertions and the bench
 - seen bits left after an operation's last lookup, which are cleared at once because the next lookup is a first
   lookup and masks them
 - the six register files as separate memories, because every write reaches them through one queue place a cycle
@@ -355,7 +358,9 @@ Results
 -------
 
 The figures are from one run of ``make model`` with four threads, which took 3 min 34 s in all with generation and
-compilation. The pipeline model was rewritten for the restructured RTL, and the figures of the earlier version are
+compilation. The key stage and the lanes held behind a lookup tried again were added later; with them, at three
+threads, ``pfs_pipeline`` has 642,758 states (135 s) and ``pfs_pipeline_collide`` 1,075,922 (56 s), with ``pfs_messages``
+unchanged, and every cover, including a move of lanes behind a stalled lookup, is hit. The pipeline model was rewritten for the restructured RTL, and the figures of the earlier version are
 given for comparison. In ``pfs_pipeline`` the liveness proof takes most of the checker's time.
 
 ==========================  ==========  ============  ==========  =====================  ===========

@@ -53,26 +53,40 @@ always taken. After a core reset, beats with ``fault_in_last`` set are taken and
 Both staging buffers are presented to the extractor (``buffer_lanes``, ``buffer_faulted``), and ``buffer_loaded``
 pulses in the cycle after a first beat is taken into a buffer. The oldest buffer that holds both beats drives
 ``op_valid`` and the header fields ``op_*``. The extractor pulses ``op_done`` in the cycle in which it takes the
-operation's last lanes, and the buffer is free from the next cycle, when the other buffer, if full, is presented. The
-staging buffers are loaded through clock gates, one for each buffer, beat and memory slice.
+operation's last lanes, and the other buffer, if full, is presented from the next cycle. The finished buffer is
+released from registers in the cycle after ``op_done``, so it is free from the second cycle after ``op_done``. The
+release keeps ``op_done`` off the buffer state, at the cost of one cycle of turnaround: a run of operations with two
+faulted lanes each is taken at 2.5 cycles an operation instead of 2, while the contract's rates, which assume all 32
+lanes faulted, are unchanged. The staging buffers are loaded through clock gates, one for each buffer, beat and
+memory slice.
 
 Extractor
 ~~~~~~~~~
 
-The extractor has a select stage and a lookup stage. For each staging buffer it keeps in registers the next ROWS
-memories that hold a faulted lane (at L = 1 the next faulted lane), in memory order. They are found from the buffer's
-header in the cycle of ``buffer_loaded`` and from its remaining lanes at each take. A one-hot copy of the present
-buffer's pick, over the positions of both buffers, drives the lane multiplexer into the lookup stage. A lane is
+The extractor has a select stage, a key stage and a lookup stage. For each staging buffer it keeps in registers the
+next ROWS memories that hold a faulted lane (at L = 1 the next faulted lane), in memory order. They are found from the
+buffer's header in the cycle of ``buffer_loaded`` and from its remaining lanes at each take. A one-hot copy of the
+present buffer's pick, over the positions of both buffers, drives the lane multiplexer into the key stage. A lane is
 faulted when its active and faulted bits are both set. The lookup stage drives ``lookup_valid``, ``lookup_key``,
 ``lookup_entry`` and ``lookup_first`` (high in the first lookup cycle of an operation). An operation with no faulted
 lane takes one lookup cycle with no lane valid, which writes only its header.
 
-``lookup_fire`` is high when the lookup stage is loaded, ``lookup_stall`` is low, ``waiter_ready`` is high and the
-write skid is empty. On fire the completed lane rows (lane addresses with the slots from ``lookup_slot``), the header
-row in the operation's first cycle, the entry, and ``write_last`` in its last cycle go to the write stage, or to the
-skid when the write stage holds a write that is not accepted. The skid moves into the write stage when that write is
-accepted, so one lookup can go ahead while the replay buffer holds off a write. The select stage moves from one
-operation's last memory to the next operation's first memory without an idle cycle.
+The key stage holds the lanes for one cycle, so that the page table can compare their keys with every slot before they
+are looked up. The select stage loads it (``take``) when it is empty or moves on, and it moves on to the lookup stage
+when the lookup stage is empty or its own lookup can fire but for the stall (``waiter_ready`` high and the write skid
+empty), and never while a retry is held. ``take``, the move and ``op_done`` come from registers alone. A stage lookup
+that stalls in the cycle of a move is copied into the retry registers, which drive the lookup outputs from the next
+cycle (``lookup_retry`` high) until that lookup fires, while the stage holds the lanes moved behind it. Every lookup
+therefore comes in the same cycle as it would behind stages that wait for the stall, and the select stage and
+``op_done`` can come one cycle earlier. The stall reaches the fire and a few flip-flops beside the page table, and
+never the select stage or the intake.
+
+``lookup_fire`` is high when the lookup stage or the retry registers are loaded, ``lookup_stall`` is low,
+``waiter_ready`` is high and the write skid is empty. On fire the completed lane rows (lane addresses with the slots
+from ``lookup_slot``), the header row in the operation's first cycle, the entry, and ``write_last`` in its last cycle
+go to the write stage, or to the skid when the write stage holds a write that is not accepted. The skid moves into the
+write stage when that write is accepted, so one lookup can go ahead while the replay buffer holds off a write. The
+select stage moves from one operation's last memory to the next operation's first memory without an idle cycle.
 
 A lane row for memory k holds lane k (address in bits 47:0, slot in 52:48) and lane k+16 (address in 100:53, slot
 in 105:101), and zeros above. The slot of a lane that is not faulted is written as zero. The header row holds the
@@ -83,13 +97,22 @@ Page table
 ~~~~~~~~~~
 
 A slot is free, queued, requested or answered, and holds a key, a 3-bit status and a reference count. The lookup is
-combinational on the lookup stage. Its outcome (the slots taken and used, and ``lookup_first``) is registered in every
-cycle together with ``lookup_fire``, and is committed in the next cycle only if the fire was high. Slot states and
-the seen vector are read through that register, so the next lookup already sees a slot taken by this one. The
-reference counts take the gain at the same edge as the held slot states.
+combinational on the lookup stage, apart from the key compare at L = 1. Its outcome is registered in every cycle
+together with ``lookup_fire``, and is committed in the next cycle only if the fire was high. It is held as the
+free-slot ranks, the count of lanes that take a new slot, the slots joined and ``lookup_first``, and the slots taken
+are formed from these after the register, so that the lanes that take a new slot drive a few flip-flops rather than a
+gate in every slot. Slot states and the seen vector are read through that register, so the next lookup already sees a
+slot taken by this one. The reference counts take the gain at the same edge as the held slot states.
 
 - Lane j matches slot s when s is not free, the keys are equal, and s is not answered or is in the operation's seen
   vector. The seen vector is cleared for a lookup with ``lookup_first`` high.
+- At L = 1 the compare is registered a cycle ahead. When the key stage moves (``lookup_move``), the match of every
+  slot with its key (``lookup_next_key``) is registered. A slot whose key the lookup writes in that cycle takes
+  instead the compare of ``lookup_next_key`` with the lookup's own key, which is then the stage's. In a cycle without
+  a move such a slot matches the stage if the lookup is the stage's own, or if ``lookup_retry_key`` equals
+  ``lookup_stage_key``. The registered match is masked while ``lookup_retry`` is high. A retried lane stalled for want
+  of a free slot and no lookup has been committed since, so it cannot match a usable slot. At L = 2 and 4 the compare
+  reads ``lookup_key`` in the lookup cycle.
 - A lane whose key equals that of an earlier valid lane of the same cycle takes that lane's slot and adds nothing.
 - Any other unmatched lane takes the lowest free slot whose in-flight bit is clear, the next such lane the next one,
   and so on. If there are too few, ``lookup_stall`` is high and nothing is committed.
@@ -111,12 +134,15 @@ Request unit
 
 ``page_req_valid`` and ``page_req_data`` are registered. The unit registers its next round-robin pick a cycle ahead,
 one-hot, in two forms: one for a cycle in which the output is loaded (the current pick left out and the pointer past
-it) and one for a cycle in which it is not. The output handshake selects between them. When the output is empty or
-its request is taken this cycle, a pick is held and ``ENABLE`` is set, the unit loads the output from the pick and
-names the slot in the one-hot ``request_pick``, which moves it to requested. A slot queued in one cycle can be loaded
-from the next cycle on. The in-flight bit of a slot is set when its request is taken and cleared by
-``in_flight_clear_valid``, by the ``IN_FLIGHT`` register, or by both resets together. A core reset alone keeps it.
-``page_rsp_*`` is registered (stage 0) into ``response_*``.
+it) and one for a cycle in which it is not. The output handshake selects between them. The queued slots are those held
+queued (``queued_held``) and the slot taken by the last lookup (``queued_fresh``) while ``queued_fresh_valid`` is set.
+That flag is the request unit's own copy of the fire, set when the lookup fired and took a slot, so that the fire
+reaches the pick through one gate and not through the slot states. When the output is empty or its request is taken
+this cycle, a pick is held and ``ENABLE`` is set, the unit loads the output from the pick and names the slot in the
+one-hot ``request_pick``, which moves it to requested. A slot queued in one cycle can be loaded from the next cycle
+on. The in-flight bit of a slot is set when its request is taken and cleared by ``in_flight_clear_valid``, by the
+``IN_FLIGHT`` register, or by both resets together. A core reset alone keeps it. ``page_rsp_*`` is registered
+(stage 0) into ``response_*``.
 
 Waiter tracker
 ~~~~~~~~~~~~~~
@@ -216,7 +242,8 @@ registers                           staging 2 x 1,664, read register 2,176, beat
                                     1,664, return bus 1,152, page table about 1,900, entry counters
                                     1,536, entry states 768, queue, vectors and control about 1,500,
                                     in all about 14,000 flip-flops; synthesis gave 13,651 at RTL
-                                    freeze and 15,187 after the timing restructure
+                                    freeze, 15,187 after the timing restructure
+                                    and 15,635 with the key stage and retry registers
 standard-cell area                  about 14,000 x 0.36 um2 for scan flip-flops plus about 36,000
                                     gates at 0.08 um2, about 8,000 um2 (estimate before synthesis)
 core at 54% utilization             (24,490 + 8,000) / 0.54 = 60,200 um2, 347 x 173 um at 2:1
@@ -262,7 +289,8 @@ Path                                       Plan
 =========================================  =====================================================================
 lane key to slot compare and allocation    one cycle from the lookup stage flip-flops to the page table, L lanes
                                            compared with 32 slots and with each other, then a priority pick of
-                                           free slots
+                                           free slots. At L = 1 the compare with the slots is registered from the
+                                           key stage, and the lookup cycle starts from the registered match
 waiter row to 256 counters                 the row is read in stage 2 and decrements in stage 3, and the ready
                                            vector is registered from the counters in stage 4
 memory output to read register             per-lane slot decode and 32-way status select beside the 2,176-bit

@@ -284,8 +284,8 @@ slots are allocated lowest first, and so does the new page after a wrong-VMID an
 ``core_reset`` run, whose ``IN_FLIGHT`` read does not depend on it. The completion order against the model is
 checked only in the ``entries`` run, because elsewhere answers arrive at random times and the model does not follow
 the cycle in which an operation becomes ready. The rule of one completion a cycle is checked in every run. While
-lookup stalls on a full slot table, one operation more than the two staging buffers hold may be taken, because the
-interface does not say where the stalled operation's last lanes wait. A read that the AXI4-Lite slave accepts just
+lookup stalls on a full slot table, the ``full`` run allows one operation more than the two staging buffers hold.
+The interface allows two more, which the run does not reach at L = 1; at L = 2 it fails on that count. A read that the AXI4-Lite slave accepts just
 before a core reset acts must end with SLVERR only when it is answered more than two cycles after the reset acted.
 ``DROPPED`` is read at most once between two writes to it. The scan ports are held at zero.
 

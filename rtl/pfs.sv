@@ -107,6 +107,11 @@ module pfs
   // lookup
   logic [L-1:0]               lookup_valid;
   logic [L-1:0][KEY_BITS-1:0] lookup_key;
+  logic [L-1:0][KEY_BITS-1:0] lookup_stage_key;
+  logic [L-1:0][KEY_BITS-1:0] lookup_next_key;
+  logic [L-1:0][KEY_BITS-1:0] lookup_retry_key;
+  logic                       lookup_move;
+  logic                       lookup_retry;
   logic                       lookup_first;
   logic [7:0]                 lookup_entry;
   logic                       lookup_fire;
@@ -142,7 +147,9 @@ module pfs
   logic [MACROS:0][ROW_BITS-1:0]       read_data;
 
   // page table and requests
-  logic [SLOTS-1:0]                queued;
+  logic [SLOTS-1:0]                queued_held;
+  logic [SLOTS-1:0]                queued_fresh;
+  logic                            queued_fresh_valid;
   logic [SLOTS-1:0][KEY_BITS-1:0]  slot_keys;
   logic [SLOTS-1:0]                request_pick;
   logic                            response_valid;
@@ -202,6 +209,11 @@ module pfs
     .op_entry           (op_entry),
     .lookup_valid       (lookup_valid),
     .lookup_key         (lookup_key),
+    .lookup_stage_key   (lookup_stage_key),
+    .lookup_next_key    (lookup_next_key),
+    .lookup_retry_key   (lookup_retry_key),
+    .lookup_move        (lookup_move),
+    .lookup_retry       (lookup_retry),
     .lookup_first       (lookup_first),
     .lookup_entry       (lookup_entry),
     .lookup_fire        (lookup_fire),
@@ -226,6 +238,11 @@ module pfs
     .reset                 (core_reset),
     .lookup_valid          (lookup_valid),
     .lookup_key            (lookup_key),
+    .lookup_stage_key      (lookup_stage_key),
+    .lookup_next_key       (lookup_next_key),
+    .lookup_retry_key      (lookup_retry_key),
+    .lookup_move           (lookup_move),
+    .lookup_retry          (lookup_retry),
     .lookup_first          (lookup_first),
     .lookup_entry          (lookup_entry),
     .lookup_fire           (lookup_fire),
@@ -235,7 +252,9 @@ module pfs
     .waiter_push_slot      (waiter_push_slot),
     .waiter_push_whole     (waiter_push_whole),
     .waiter_push_entry     (waiter_push_entry),
-    .queued                (queued),
+    .queued_held           (queued_held),
+    .queued_fresh          (queued_fresh),
+    .queued_fresh_valid    (queued_fresh_valid),
     .slot_keys             (slot_keys),
     .request_pick          (request_pick),
     .in_flight             (in_flight),
@@ -260,7 +279,9 @@ module pfs
     .axi_reset             (axi_reset),
     .enable                (enable),
     .engine                (engine),
-    .queued                (queued),
+    .queued_held           (queued_held),
+    .queued_fresh          (queued_fresh),
+    .queued_fresh_valid    (queued_fresh_valid),
     .slot_keys             (slot_keys),
     .request_pick          (request_pick),
     .page_req_valid        (page_req_valid),

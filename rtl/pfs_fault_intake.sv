@@ -51,12 +51,9 @@ module pfs_fault_intake
   logic       present_buffer_next;
   logic [1:0] busy_kept;
   logic [1:0] full_kept;
-  logic [1:0] busy_next;
-  logic [1:0] full_next;
   logic       ready_next;
-  logic [1:0] busy_done;
-  logic       ready_done;
-  logic       ready_stay;
+  logic       release_valid;
+  logic       release_buffer;
 
   // beat framing
   // a beat with fault_in_last set is taken and dropped while a first beat is expected, which after a core reset
@@ -70,17 +67,27 @@ module pfs_fault_intake
   end
 
   // staging buffer ring
-  // op_done comes from the lookup fire late in the cycle, so it is the last gate of each next state
-  always_comb begin
-    busy_kept = busy;
-    full_kept = full;
-    busy_kept[fill_buffer] = busy[fill_buffer] | take_first;
-    full_kept[fill_buffer] = full[fill_buffer] | take_second;
-    for (int b = 0; b < 2; b++) begin
-      busy_done[b] = busy_kept[b] & (present_buffer != 1'(b));
-      busy_next[b] = op_done ? busy_done[b] : busy_kept[b];
-      full_next[b] = full_kept[b] & ~(op_done & (present_buffer == 1'(b)));
+  // a buffer is released in the cycle after op_done, from registers, which keeps op_done to the two flops that
+  // follow the present buffer
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      release_valid <= 1'b0;
+    end else begin
+      release_valid <= op_done;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    release_buffer <= present_buffer;
+  end
+
+  always_comb begin
+    for (int b = 0; b < 2; b++) begin
+      busy_kept[b] = busy[b] & ~(release_valid & (release_buffer == 1'(b)));
+      full_kept[b] = full[b] & ~(release_valid & (release_buffer == 1'(b)));
+    end
+    busy_kept[fill_buffer] = busy_kept[fill_buffer] | take_first;
+    full_kept[fill_buffer] = full_kept[fill_buffer] | take_second;
     present_buffer_next = present_buffer ^ op_done;
   end
 
@@ -149,9 +156,7 @@ module pfs_fault_intake
   assign alloc_entry = next_entry;
 
   // ready and load arming
-  assign ready_done = second_beat_next | (enable & ~busy_done[fill_buffer_next] & entry_known);
-  assign ready_stay = second_beat_next | (enable & ~busy_kept[fill_buffer_next] & entry_known);
-  assign ready_next = op_done ? ready_done : ready_stay;
+  assign ready_next = second_beat_next | (enable & ~busy_kept[fill_buffer_next] & entry_known);
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -172,8 +177,8 @@ module pfs_fault_intake
       second_beat <= second_beat_next;
       fill_buffer <= fill_buffer_next;
       present_buffer <= present_buffer_next;
-      busy <= busy_next;
-      full <= full_next;
+      busy <= busy_kept;
+      full <= full_kept;
       arm_first[0] <= ready_next & ~second_beat_next & ~fill_buffer_next;
       arm_first[1] <= ready_next & ~second_beat_next & fill_buffer_next;
       arm_second[0] <= second_beat_next & ~fill_buffer_next;
@@ -276,6 +281,9 @@ module pfs_fault_intake
 
   a_fill_free: assert property (@(posedge clk) disable iff (reset)
     !take_first || !busy[fill_buffer]);
+
+  a_release_done: assert property (@(posedge clk) disable iff (reset)
+    !release_valid || (busy[release_buffer] && full[release_buffer] && release_buffer != present_buffer));
 
   a_first_armed: assert property (@(posedge clk) disable iff (reset)
     !first_armed || (ready_q && !second_beat));

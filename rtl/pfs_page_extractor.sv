@@ -23,6 +23,11 @@ module pfs_page_extractor
 
   output logic [LOOKUP_LANES-1:0]               lookup_valid,
   output logic [LOOKUP_LANES-1:0][KEY_BITS-1:0] lookup_key,
+  output logic [LOOKUP_LANES-1:0][KEY_BITS-1:0] lookup_stage_key,
+  output logic [LOOKUP_LANES-1:0][KEY_BITS-1:0] lookup_next_key,
+  output logic [LOOKUP_LANES-1:0][KEY_BITS-1:0] lookup_retry_key,
+  output logic                                  lookup_move,
+  output logic                                  lookup_retry,
   output logic                                  lookup_first,
   output logic [7:0]                            lookup_entry,
   output logic                                  lookup_fire,
@@ -95,6 +100,18 @@ module pfs_page_extractor
 
   logic                                stage_loaded;
   logic [L-1:0]                        stage_valid;
+  logic                                move;
+  logic                                early_loaded;
+  logic [L-1:0]                        early_valid;
+  logic [L-1:0][KEY_BITS-1:0]          early_key;
+  logic [L-1:0][OFFSET_BITS-1:0]       early_offset;
+  logic [ROWS-1:0][3:0]                early_macro;
+  logic                                early_first;
+  logic                                early_last;
+  logic [7:0]                          early_entry;
+  logic [ROW_BITS-1:0]                 early_header;
+
+  logic [L-1:0][KEY_BITS-1:0]          select_key;
   logic [L-1:0][KEY_BITS-1:0]          stage_key;
   logic [L-1:0][OFFSET_BITS-1:0]       stage_offset;
   logic [ROWS-1:0][3:0]                stage_macro;
@@ -102,6 +119,28 @@ module pfs_page_extractor
   logic                                stage_last;
   logic [7:0]                          stage_entry;
   logic [ROW_BITS-1:0]                 stage_header;
+
+  logic                                retry;
+  logic                                retry_control;
+  logic                                hand_over;
+  logic [L-1:0]                        retry_valid;
+  logic [L-1:0][KEY_BITS-1:0]          retry_key;
+  logic [L-1:0][OFFSET_BITS-1:0]       retry_offset;
+  logic [ROWS-1:0][3:0]                retry_macro;
+  logic                                retry_first;
+  logic                                retry_last;
+  logic [7:0]                          retry_entry;
+  logic [ROW_BITS-1:0]                 retry_header;
+
+  logic                                current_loaded;
+  logic [L-1:0]                        current_valid;
+  logic [L-1:0][KEY_BITS-1:0]          current_key;
+  logic [L-1:0][OFFSET_BITS-1:0]       current_offset;
+  logic [ROWS-1:0][3:0]                current_macro;
+  logic                                current_first;
+  logic                                current_last;
+  logic [7:0]                          current_entry;
+  logic [ROW_BITS-1:0]                 current_header;
 
   logic [L-1:0][LANE_BITS-1:0]         lane_field;
   logic [ROWS-1:0]                     row_valid;
@@ -168,16 +207,14 @@ module pfs_page_extractor
     end
   end
 
-  // take and op_done are formed from registers with lookup_stall as the last input, since the stall is the latest
-  // signal of the cycle and op_done reaches the intake's ring
-  logic take_empty;
-  logic take_fire;
-
+  // take, move and op_done come from registers alone. the key stage moves on whenever the lookup stage could fire,
+  // and a lookup that then stalls goes to the retry registers, so that the stall never reaches the select stage or
+  // the intake's ring
   assign select_last = |(present & final_pick);
-  assign take_empty = op_valid & ~stage_loaded;
-  assign take_fire = op_valid & waiter_ready & ~skid_valid;
-  assign take = take_empty | (take_fire & ~lookup_stall);
-  assign op_done = (take_empty & select_last) | (take_fire & select_last & ~lookup_stall);
+  assign move = early_loaded & ~retry & (~stage_loaded | (waiter_ready & ~skid_valid));
+  assign take = op_valid & (~early_loaded | move);
+  assign op_done = take & select_last;
+  assign hand_over = move & stage_loaded;
 
   // present buffer, one-hot, follows the intake's ring
   always_ff @(posedge clk) begin
@@ -200,8 +237,8 @@ module pfs_page_extractor
   always_comb begin
     for (int j = 0; j < L; j++) begin
       lane_field[j] = '0;
-      if (stage_valid[j]) begin
-        lane_field[j] = {lookup_slot[j], stage_key[j][KEY_VPN_LSB +: VPN_BITS], stage_offset[j]};
+      if (current_valid[j]) begin
+        lane_field[j] = {lookup_slot[j], current_key[j][KEY_VPN_LSB +: VPN_BITS], current_offset[j]};
       end
     end
   end
@@ -209,8 +246,14 @@ module pfs_page_extractor
   if (L == 1) begin : g_single_lane
     logic                 select_high;
     logic                 select_partner;
+    logic                 early_high;
+    logic                 early_partner;
     logic                 stage_high;
     logic                 stage_partner;
+    logic                 retry_high;
+    logic                 retry_partner;
+    logic                 current_high;
+    logic                 current_partner;
     logic [LANE_BITS-1:0] partial;
 
     for (genvar b = 0; b < 2; b++) begin : g_buffer
@@ -240,25 +283,44 @@ module pfs_page_extractor
 
     always_ff @(posedge clk) begin
       if (take) begin
-        stage_high <= select_high;
-        stage_partner <= select_partner;
+        early_high <= select_high;
+        early_partner <= select_partner;
       end
     end
 
-    // a row holds two lanes but only one is looked up a cycle, so the low lane
-    // waits here until the high lane completes the row
     always_ff @(posedge clk) begin
-      if (lookup_fire && !stage_high) begin
+      if (move) begin
+        stage_high <= early_high;
+        stage_partner <= early_partner;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (hand_over) begin
+        retry_high <= stage_high;
+        retry_partner <= stage_partner;
+      end
+    end
+
+    assign current_high = retry ? retry_high : stage_high;
+    assign current_partner = retry ? retry_partner : stage_partner;
+
+    // a row holds two lanes but only one is looked up a cycle, so the low lane
+    // waits here until the high lane completes the row. it is loaded at every
+    // look at the low lane, fired or not, and the last look before the high
+    // lane is the one that fired.
+    always_ff @(posedge clk) begin
+      if (current_loaded && !current_high) begin
         partial <= lane_field[0];
       end
     end
 
     always_comb begin
-      row_valid[0] = stage_valid[0] & (stage_high | ~stage_partner);
+      row_valid[0] = current_valid[0] & (current_high | ~current_partner);
       row_data[0] = '0;
-      if (stage_high) begin
+      if (current_high) begin
         row_data[0][ROW_HIGH_VA_LSB +: LANE_BITS] = lane_field[0];
-        if (stage_partner) begin
+        if (current_partner) begin
           row_data[0][ROW_LOW_VA_LSB +: LANE_BITS] = partial;
         end
       end else begin
@@ -267,7 +329,9 @@ module pfs_page_extractor
     end
   end else begin : g_macro_pairs
     logic [ROWS-1:0] select_row;
+    logic [ROWS-1:0] early_row;
     logic [ROWS-1:0] stage_row;
+    logic [ROWS-1:0] retry_row;
 
     for (genvar b = 0; b < 2; b++) begin : g_buffer
       assign position_faulted[b] = buffer_faulted[b][MACROS-1:0] | buffer_faulted[b][LANES-1:MACROS];
@@ -295,13 +359,25 @@ module pfs_page_extractor
 
     always_ff @(posedge clk) begin
       if (take) begin
-        stage_row <= select_row;
+        early_row <= select_row;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (move) begin
+        stage_row <= early_row;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (hand_over) begin
+        retry_row <= stage_row;
       end
     end
 
     always_comb begin
       for (int r = 0; r < ROWS; r++) begin
-        row_valid[r] = stage_row[r];
+        row_valid[r] = retry ? retry_row[r] : stage_row[r];
         row_data[r] = '0;
         row_data[r][ROW_LOW_VA_LSB +: LANE_BITS] = lane_field[2*r];
         row_data[r][ROW_HIGH_VA_LSB +: LANE_BITS] = lane_field[2*r+1];
@@ -309,56 +385,147 @@ module pfs_page_extractor
     end
   end
 
-  // lookup stage
+  // key stage
+  // the lanes wait here for a cycle, so that the page table can compare their key with every slot before they are
+  // looked up
   always_ff @(posedge clk) begin
     if (reset) begin
-      stage_loaded <= 1'b0;
-      stage_valid <= '0;
+      early_loaded <= 1'b0;
     end else if (take) begin
-      stage_loaded <= 1'b1;
-      stage_valid <= select_valid;
-    end else if (lookup_fire) begin
-      stage_loaded <= 1'b0;
-      stage_valid <= '0;
+      early_loaded <= 1'b1;
+    end else if (move) begin
+      early_loaded <= 1'b0;
+    end
+  end
+
+  always_comb begin
+    for (int j = 0; j < L; j++) begin
+      select_key[j][KEY_VPN_LSB +: VPN_BITS] = select_address[j][VA_BITS-1:OFFSET_BITS];
+      select_key[j][KEY_VMID_LSB +: 8] = op_vmid;
+      select_key[j][KEY_ACCESS_LSB +: 3] = op_access;
+      select_key[j][KEY_PRIV_BIT] = op_priv;
     end
   end
 
   always_ff @(posedge clk) begin
     if (take) begin
+      early_valid <= select_valid;
+      early_key <= select_key;
       for (int j = 0; j < L; j++) begin
-        stage_key[j][KEY_VPN_LSB +: VPN_BITS] <= select_address[j][VA_BITS-1:OFFSET_BITS];
-        stage_key[j][KEY_VMID_LSB +: 8] <= op_vmid;
-        stage_key[j][KEY_ACCESS_LSB +: 3] <= op_access;
-        stage_key[j][KEY_PRIV_BIT] <= op_priv;
-        stage_offset[j] <= select_address[j][OFFSET_BITS-1:0];
+        early_offset[j] <= select_address[j][OFFSET_BITS-1:0];
       end
-      stage_macro <= select_macro;
-      stage_first <= ~started;
-      stage_last <= select_last;
-      stage_entry <= op_entry;
+      early_macro <= select_macro;
+      early_first <= ~started;
+      early_last <= select_last;
+      early_entry <= op_entry;
     end
   end
 
   always_ff @(posedge clk) begin
     if (take && !started) begin
-      stage_header[HDR_ACTIVE_LSB +: 32] <= op_active;
-      stage_header[HDR_FAULTED_LSB +: 32] <= op_active & op_faulted;
-      stage_header[HDR_TAG_LSB +: 16] <= op_tag;
-      stage_header[HDR_VMID_LSB +: 8] <= op_vmid;
-      stage_header[HDR_ACCESS_LSB +: 3] <= op_access;
-      stage_header[HDR_PRIV_BIT] <= op_priv;
-      stage_header[HDR_DESC_LSB +: 36] <= op_desc;
+      early_header[HDR_ACTIVE_LSB +: 32] <= op_active;
+      early_header[HDR_FAULTED_LSB +: 32] <= op_active & op_faulted;
+      early_header[HDR_TAG_LSB +: 16] <= op_tag;
+      early_header[HDR_VMID_LSB +: 8] <= op_vmid;
+      early_header[HDR_ACCESS_LSB +: 3] <= op_access;
+      early_header[HDR_PRIV_BIT] <= op_priv;
+      early_header[HDR_DESC_LSB +: 36] <= op_desc;
     end
   end
 
-  assign lookup_valid = stage_valid;
-  assign lookup_key = stage_key;
-  assign lookup_first = stage_first;
-  assign lookup_entry = stage_entry;
+  // lookup stage
+  // only the flops below and the write stage's valid bits see the stall. a stage lookup that stalls in the cycle of
+  // a move is kept in the retry registers and looked up again from there, while the stage already holds the next
+  // lanes. without a move the stage keeps its lanes.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      stage_loaded <= 1'b0;
+    end else if (move) begin
+      stage_loaded <= 1'b1;
+    end else if (lookup_fire && !retry) begin
+      stage_loaded <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      retry <= 1'b0;
+    end else begin
+      retry <= ~lookup_fire & (retry | hand_over);
+    end
+  end
+
+  // the valid and first bits to the page table follow their own copy of retry, which keeps the wide multiplexers
+  // below off the stall path. the copy holds itself rather than retry, so synthesis keeps both.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      retry_control <= 1'b0;
+    end else begin
+      retry_control <= ~lookup_fire & (retry_control | hand_over);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (move) begin
+      stage_valid <= early_valid;
+      stage_key <= early_key;
+      stage_offset <= early_offset;
+      stage_macro <= early_macro;
+      stage_first <= early_first;
+      stage_last <= early_last;
+      stage_entry <= early_entry;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (move && early_first) begin
+      stage_header <= early_header;
+    end
+  end
+
+  // retry registers
+  always_ff @(posedge clk) begin
+    if (hand_over) begin
+      retry_valid <= stage_valid;
+      retry_key <= stage_key;
+      retry_offset <= stage_offset;
+      retry_macro <= stage_macro;
+      retry_first <= stage_first;
+      retry_last <= stage_last;
+      retry_entry <= stage_entry;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (hand_over && stage_first) begin
+      retry_header <= stage_header;
+    end
+  end
+
+  // lanes looked up
+  assign current_loaded = retry | stage_loaded;
+  assign current_valid = retry_control ? retry_valid : (stage_loaded ? stage_valid : '0);
+  assign current_key = retry ? retry_key : stage_key;
+  assign current_offset = retry ? retry_offset : stage_offset;
+  assign current_macro = retry ? retry_macro : stage_macro;
+  assign current_first = retry_control ? retry_first : stage_first;
+  assign current_last = retry ? retry_last : stage_last;
+  assign current_entry = retry ? retry_entry : stage_entry;
+  assign current_header = retry ? retry_header : stage_header;
+
+  assign lookup_valid = current_valid;
+  assign lookup_key = current_key;
+  assign lookup_stage_key = stage_key;
+  assign lookup_next_key = early_key;
+  assign lookup_retry_key = retry_key;
+  assign lookup_move = move;
+  assign lookup_retry = retry;
+  assign lookup_first = current_first;
+  assign lookup_entry = current_entry;
 
   // the skid below holds a fired lookup while the write stage waits, so the fire sees only registers here and
   // never write_accept
-  assign lookup_fire = stage_loaded & ~lookup_stall & waiter_ready & ~skid_valid;
+  assign lookup_fire = current_loaded & ~lookup_stall & waiter_ready & ~skid_valid;
 
   // write stage and skid
   logic                          write_free;
@@ -372,7 +539,7 @@ module pfs_page_extractor
   logic                          skid_last;
 
   assign write_free = ~write_valid | write_accept;
-  assign write_new = lookup_fire & ((|row_valid) | stage_first);
+  assign write_new = lookup_fire & ((|row_valid) | current_first);
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -385,8 +552,8 @@ module pfs_page_extractor
       if (write_free) begin
         write_valid <= skid_valid | write_new;
         write_row_valid <= skid_valid ? skid_row_valid : row_valid;
-        write_header_valid <= skid_valid ? skid_header_valid : stage_first;
-        write_last <= skid_valid ? skid_last : stage_last;
+        write_header_valid <= skid_valid ? skid_header_valid : current_first;
+        write_last <= skid_valid ? skid_last : current_last;
       end
       skid_valid <= skid_valid ? ~write_free : write_new & ~write_free;
     end
@@ -395,40 +562,43 @@ module pfs_page_extractor
   // data is loaded whenever its register can take it, fire or not, which keeps
   // the late fire off some 600 flops, and the valid bits qualify it
   always_ff @(posedge clk) begin
-    if (!skid_valid && stage_loaded) begin
+    if (!skid_valid && current_loaded) begin
       skid_row_valid <= row_valid;
-      skid_row_macro <= stage_macro;
+      skid_row_macro <= current_macro;
       skid_row_data <= row_data;
-      skid_header_valid <= stage_first;
-      skid_entry <= stage_entry;
-      skid_last <= stage_last;
+      skid_header_valid <= current_first;
+      skid_entry <= current_entry;
+      skid_last <= current_last;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!skid_valid && stage_loaded && stage_first) begin
-      skid_header_data <= stage_header;
+    if (!skid_valid && current_loaded && current_first) begin
+      skid_header_data <= current_header;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (write_free && (skid_valid || stage_loaded)) begin
-      write_row_macro <= skid_valid ? skid_row_macro : stage_macro;
+    if (write_free && (skid_valid || current_loaded)) begin
+      write_row_macro <= skid_valid ? skid_row_macro : current_macro;
       write_row_data <= skid_valid ? skid_row_data : row_data;
-      write_entry <= skid_valid ? skid_entry : stage_entry;
+      write_entry <= skid_valid ? skid_entry : current_entry;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (write_free && (skid_valid || (stage_loaded && stage_first))) begin
-      write_header_data <= skid_valid ? skid_header_data : stage_header;
+    if (write_free && (skid_valid || (current_loaded && current_first))) begin
+      write_header_data <= skid_valid ? skid_header_data : current_header;
     end
   end
 
   // checks
   a_fire_with_room: assert property (@(posedge clk) disable iff (reset) !(lookup_fire) || (!skid_valid));
   a_skid_behind_write: assert property (@(posedge clk) disable iff (reset) !(skid_valid) || (write_valid));
-  a_take_form: assert property (@(posedge clk) disable iff (reset) take == (op_valid && (!stage_loaded || lookup_fire)));
+  a_move_form: assert property (@(posedge clk) disable iff (reset) !(move) || (early_loaded && !retry && (!stage_loaded || (waiter_ready && !skid_valid))));
+  a_retry_copy: assert property (@(posedge clk) disable iff (reset) retry_control == retry);
+  a_retry_behind_stage: assert property (@(posedge clk) disable iff (reset) !(retry) || (stage_loaded));
+  a_retry_after_stall: assert property (@(posedge clk) disable iff (reset) !(hand_over && !lookup_fire) || (lookup_stall));
   a_done_with_op: assert property (@(posedge clk) disable iff (reset) !(op_done) || (op_valid));
   a_present_one_hot: assert property (@(posedge clk) disable iff (reset) !(op_valid) || ($onehot(present)));
   a_load_not_taken: assert property (@(posedge clk) disable iff (reset) !(|(buffer_loaded & present) && take));

@@ -7,7 +7,9 @@ module pfs_page_request
   input  logic                           enable,
   input  logic [2:0]                     engine,
 
-  input  logic [SLOTS-1:0]               queued,
+  input  logic [SLOTS-1:0]               queued_held,
+  input  logic [SLOTS-1:0]               queued_fresh,
+  input  logic                           queued_fresh_valid,
   input  logic [SLOTS-1:0][KEY_BITS-1:0] slot_keys,
   output logic [SLOTS-1:0]               request_pick,
 
@@ -51,7 +53,10 @@ module pfs_page_request
 
   // round-robin pick
   // the pick is made a cycle ahead from the registered slot states, one-hot,
-  // for both outcomes of the output handshake, which selects it last
+  // for both outcomes of the output handshake, which selects it last. the slot
+  // taken by the last lookup comes from its own registers, so that the fire
+  // reaches the pick through one gate.
+  logic [SLOTS-1:0]     queued;
   logic                 pick_valid;
   logic [SLOTS-1:0]     pick;
   logic [SLOTS-1:0]     after_pick;
@@ -62,6 +67,7 @@ module pfs_page_request
   logic [KEY_BITS-1:0]  pick_key;
   logic [4:0]           pick_slot;
 
+  assign queued = queued_held | (queued_fresh & {SLOTS{queued_fresh_valid}});
   assign pick_load = enable & ~reset & pick_valid & (~page_req_valid | page_req_ready);
   assign request_pick = pick_load ? pick : '0;
   assign next_held = round_robin(queued, after_last);

@@ -8,6 +8,11 @@ module pfs_page_table
 
   input  logic [LOOKUP_LANES-1:0]               lookup_valid,
   input  logic [LOOKUP_LANES-1:0][KEY_BITS-1:0] lookup_key,
+  input  logic [LOOKUP_LANES-1:0][KEY_BITS-1:0] lookup_stage_key,
+  input  logic [LOOKUP_LANES-1:0][KEY_BITS-1:0] lookup_next_key,
+  input  logic [LOOKUP_LANES-1:0][KEY_BITS-1:0] lookup_retry_key,
+  input  logic                                  lookup_move,
+  input  logic                                  lookup_retry,
   input  logic                                  lookup_first,
   input  logic [7:0]                            lookup_entry,
   input  logic                                  lookup_fire,
@@ -19,7 +24,9 @@ module pfs_page_table
   output logic [LOOKUP_LANES-1:0]               waiter_push_whole,
   output logic [7:0]                            waiter_push_entry,
 
-  output logic [SLOTS-1:0]                      queued,
+  output logic [SLOTS-1:0]                      queued_held,
+  output logic [SLOTS-1:0]                      queued_fresh,
+  output logic                                  queued_fresh_valid,
   output logic [SLOTS-1:0][KEY_BITS-1:0]        slot_keys,
   input  logic [SLOTS-1:0]                      request_pick,
   input  logic [SLOTS-1:0]                      in_flight,
@@ -62,15 +69,26 @@ module pfs_page_table
   // last lookup
   // a lookup is committed in the cycle after it fires, and state and seen are
   // read through it, so that the late fire reaches one flop here and the
-  // next lane still sees the slot that this one took
+  // next lane still sees the slot that this one took. the free-slot ranks and
+  // the fresh lane count are held rather than the slots taken, so that the
+  // fresh lanes drive a few flops and not a gate in every slot.
   logic                           fired;
+  logic                           fired_queued;
   logic                           fired_first;
+  logic [L-1:0][SLOTS-1:0]        fired_rank;
+  logic [L-1:0]                   fired_fresh;
+  logic [SLOTS-1:0]               fired_joined;
   logic [SLOTS-1:0]               fired_taken;
   logic [SLOTS-1:0]               fired_used;
   logic [SLOTS-1:0]               fired_seen;
   logic [SLOTS-1:0]               gain;
 
   always_comb begin
+    fired_taken = '0;
+    for (int k = 0; k < L; k++) begin
+      fired_taken = fired_taken | (fired_rank[k] & {SLOTS{fired_fresh[k]}});
+    end
+    fired_used = fired_taken | fired_joined;
     for (int s = 0; s < SLOTS; s++) begin
       state[s] = (fired && fired_taken[s]) ? SLOT_QUEUED : state_held[s];
     end
@@ -161,15 +179,61 @@ module pfs_page_table
   logic [L-1:0]            hit_any;
   logic [L-1:0]            hit_waits;
   logic [L-1:0][4:0]       hit_slot;
+  logic [L-1:0][SLOTS-1:0] key_match;
 
   always_comb begin
     for (int j = 0; j < L; j++) begin
       for (int s = 0; s < SLOTS; s++) begin
-        hit[j][s] = (lookup_key[j] == key[s]) & usable[s];
+        hit[j][s] = key_match[j][s] & usable[s];
       end
       hit_any[j] = |hit[j];
       hit_waits[j] = |(hit[j] & waitable);
       hit_slot[j] = slot_index(hit[j]);
+    end
+  end
+
+  // at L = 1 the compare with every slot is registered a cycle ahead from the
+  // key stage and kept in step with the slot keys that the lookup writes. a
+  // retried lane stalled for want of a free slot and nothing has been
+  // committed since, so it matches no usable slot, and the register, which
+  // follows the stage, is masked in a retry.
+  logic [SLOTS-1:0] key_write;
+
+  always_comb begin
+    key_write = '0;
+    for (int k = 0; k < L; k++) begin
+      key_write = key_write | (rank_free[k] & {SLOTS{|lookup_valid}});
+    end
+  end
+
+  // a slot written in this cycle takes the lookup's key, which is the stage's
+  // key on a move (no retry then) and otherwise the retried or the stage's own
+  if (L == 1) begin : g_registered_match
+    logic [SLOTS-1:0] match;
+    logic             next_matches_stage;
+    logic             stage_matches_retry;
+
+    assign next_matches_stage = lookup_next_key[0] == lookup_stage_key[0];
+    assign stage_matches_retry = lookup_stage_key[0] == lookup_retry_key[0];
+
+    always_ff @(posedge clk) begin
+      for (int s = 0; s < SLOTS; s++) begin
+        if (lookup_move) begin
+          match[s] <= key_write[s] ? next_matches_stage : (lookup_next_key[0] == key[s]);
+        end else if (key_write[s]) begin
+          match[s] <= ~lookup_retry | stage_matches_retry;
+        end
+      end
+    end
+
+    assign key_match[0] = lookup_retry ? '0 : match;
+  end else begin : g_direct_match
+    always_comb begin
+      for (int j = 0; j < L; j++) begin
+        for (int s = 0; s < SLOTS; s++) begin
+          key_match[j][s] = lookup_key[j] == key[s];
+        end
+      end
     end
   end
 
@@ -198,9 +262,9 @@ module pfs_page_table
   logic [L-1:0][4:0]           own_slot;
   logic [L-1:0][KEY_BITS-1:0]  rank_key;
   logic [SLOTS-1:0]            taken;
+  logic [SLOTS-1:0]            joined;
   logic [SLOTS-1:0]            used;
   logic [SLOTS-1:0]            gained;
-  logic [SLOTS-1:0]            key_load;
 
   always_comb begin
     fresh_count = '0;
@@ -235,16 +299,15 @@ module pfs_page_table
     end
 
     taken = '0;
-    key_load = '0;
     for (int k = 0; k < L; k++) begin
       taken = taken | (rank_free[k] & {SLOTS{fresh_count[k]}});
-      key_load = key_load | (rank_free[k] & {SLOTS{|lookup_valid}});
     end
 
-    used = taken;
+    joined = '0;
     for (int j = 0; j < L; j++) begin
-      used = used | (hit[j] & {SLOTS{own[j]}});
+      joined = joined | (hit[j] & {SLOTS{own[j]}});
     end
+    used = taken | joined;
     gained = used & ~seen_now;
   end
 
@@ -321,22 +384,27 @@ module pfs_page_table
     end
   end
 
+  // fired_queued is a copy of the fire for the request unit, set only when the
+  // fire queues a slot, which also keeps synthesis from merging the two
   always_ff @(posedge clk) begin
     if (reset) begin
       state_held <= {SLOTS{SLOT_FREE}};
       seen_held <= '0;
       fired <= 1'b0;
+      fired_queued <= 1'b0;
     end else begin
       state_held <= state_next;
       seen_held <= seen;
       fired <= lookup_fire;
+      fired_queued <= lookup_fire & fresh_count[0];
     end
   end
 
   always_ff @(posedge clk) begin
     fired_first <= lookup_first;
-    fired_taken <= taken;
-    fired_used <= used;
+    fired_rank <= rank_free;
+    fired_fresh <= fresh_count;
+    fired_joined <= joined;
   end
 
   // references
@@ -367,7 +435,7 @@ module pfs_page_table
   always_ff @(posedge clk) begin
     for (int s = 0; s < SLOTS; s++) begin
       for (int k = 0; k < L; k++) begin
-        if (key_load[s] && rank_free[k][s]) begin
+        if (key_write[s] && rank_free[k][s]) begin
           key[s] <= rank_key[k];
         end
       end
@@ -378,11 +446,15 @@ module pfs_page_table
   end
 
   // outputs
+  // a queued slot is one held queued or one taken by the last lookup if it fired
   always_comb begin
     for (int s = 0; s < SLOTS; s++) begin
-      queued[s] = state[s] == SLOT_QUEUED;
+      queued_held[s] = state_held[s] == SLOT_QUEUED;
     end
   end
+
+  assign queued_fresh = fired_taken;
+  assign queued_fresh_valid = fired_queued;
 
   assign slot_keys = key;
   assign slot_status = status;
@@ -415,11 +487,19 @@ module pfs_page_table
     a_answered_no_gain: assert property (@(posedge clk) disable iff (reset) !(lookup_fire && state[s] == SLOT_ANSWERED) || (!gained[s]));
   end
 
+  for (genvar s = 0; s < SLOTS; s++) begin : g_retry_check
+    a_retry_fresh: assert property (@(posedge clk) disable iff (reset) !(L == 1 && lookup_retry && lookup_valid[0] && usable[s]) || (lookup_key[0] != key[s]));
+    a_match_in_step: assert property (@(posedge clk) disable iff (reset) !(L == 1 && lookup_valid[0] && !lookup_retry) || (key_match[0][s] == (lookup_key[0] == key[s])));
+  end
+
+  a_move_unretried: assert property (@(posedge clk) disable iff (reset) !(lookup_move) || (!lookup_retry));
   a_fire_unstalled: assert property (@(posedge clk) disable iff (reset) !(lookup_fire) || (!lookup_stall));
+  a_fired_queued: assert property (@(posedge clk) disable iff (reset) fired_queued == (fired && fired_taken != '0));
   a_taken_free: assert property (@(posedge clk) disable iff (reset) (taken & ~allocatable) == '0);
 
   for (genvar s = 0; s < SLOTS; s++) begin : g_pick_check
     a_pick_queued: assert property (@(posedge clk) disable iff (reset) !(request_pick[s]) || (state[s] == SLOT_QUEUED));
+    a_queued_split: assert property (@(posedge clk) disable iff (reset) (state[s] == SLOT_QUEUED) == (queued_held[s] || (queued_fresh_valid && queued_fresh[s])));
   end
 
   a_pick_one: assert property (@(posedge clk) disable iff (reset) $countones(request_pick) <= 1);

@@ -106,7 +106,9 @@ var
   op_entry: entry_t;
   op_first: boolean;
   op_remaining: array[memory_t] of boolean;
+  early: lookup_rec;
   lookup: lookup_rec;
+  ahead: lookup_rec;
   write_skid: write_rec;
   write_stage: write_rec;
 
@@ -166,16 +168,16 @@ var
   release_entry: entry_t;
   release: array[slot_t] of boolean;
 
-procedure clear_lookup();
+procedure clear_lookup(var stage: lookup_rec);
 begin
-  lookup.valid := false;
-  undefine lookup.entry;
-  undefine lookup.memory;
-  undefine lookup.first;
-  undefine lookup.last;
+  stage.valid := false;
+  undefine stage.entry;
+  undefine stage.memory;
+  undefine stage.first;
+  undefine stage.last;
   for h: half_t do
-    lookup.lane[h].valid := false;
-    undefine lookup.lane[h].key;
+    stage.lane[h].valid := false;
+    undefine stage.lane[h].key;
   end;
 end;
 
@@ -399,7 +401,9 @@ startstate "reset"
     undefine op_entry;
     undefine op_first;
     undefine op_remaining;
-    clear_lookup();
+    clear_lookup(early);
+    clear_lookup(lookup);
+    clear_lookup(ahead);
     clear_write(write_skid);
     clear_write(write_stage);
 
@@ -539,7 +543,9 @@ var
   push_slot: array[half_t] of slot_t;
   push_whole: array[half_t] of boolean;
   fire: boolean;
+  move: boolean;
   load: boolean;
+  new_lookup: lookup_rec;
   first_memory: memory_t;
   any_memory: boolean;
 
@@ -815,7 +821,9 @@ begin
   fire := lookup.valid & !stall & waiter_ready & !write_skid.valid;
   cover "lookup waits for queue space" COLLIDE | (lookup.valid & !stall & !waiter_ready);
   cover "lookup fires while the write stage waits" !COLLIDE | (fire & !write_free);
-  load := op_valid & (!lookup.valid | fire);
+  move := early.valid & !ahead.valid & (!lookup.valid | (waiter_ready & !write_skid.valid));
+  load := op_valid & (!early.valid | move);
+  cover "lanes moved behind a stalled lookup" COLLIDE | (move & lookup.valid & !fire);
   write_new := fire & (lookup.lane[0].valid | lookup.lane[1].valid | lookup.first);
   assert !fire | write_new "lookup without a write";
 
@@ -1109,7 +1117,25 @@ begin
   end;
   assert !write_skid.valid | write_stage.valid "skid holds a write with the write stage empty";
 
-  -- state update: select stage loads the lookup stage
+  -- state update: key stage moves to the lookup stage
+  -- the key stage moves whenever the lookup could fire, and a lookup that
+  -- stalls then is looked up again ahead of the lanes moved behind it
+  if move then
+    if lookup.valid & !fire then
+      ahead := early;
+    else
+      lookup := early;
+    end;
+  elsif fire then
+    if ahead.valid then
+      lookup := ahead;
+      clear_lookup(ahead);
+    else
+      clear_lookup(lookup);
+    end;
+  end;
+
+  -- state update: select stage loads the key stage
   if load then
     e := op_entry;
     any_memory := false;
@@ -1119,32 +1145,33 @@ begin
         first_memory := m;
       end;
     end;
-    clear_lookup();
-    lookup.valid := true;
-    lookup.entry := e;
-    lookup.first := op_first;
+    clear_lookup(new_lookup);
+    new_lookup.valid := true;
+    new_lookup.entry := e;
+    new_lookup.first := op_first;
     if any_memory then
-      lookup.memory := first_memory;
+      new_lookup.memory := first_memory;
       for h: half_t do
         lane := first_memory + MEMORIES * h;
         if entry[e].faulted[lane] then
-          lookup.lane[h].valid := true;
-          lookup.lane[h].key := entry[e].key[lane];
+          new_lookup.lane[h].valid := true;
+          new_lookup.lane[h].key := entry[e].key[lane];
           undefine entry[e].key[lane];
         end;
       end;
       op_remaining[first_memory] := false;
     end;
-    lookup.last := forall m: memory_t do !op_remaining[m] end;
+    new_lookup.last := forall m: memory_t do !op_remaining[m] end;
     op_first := false;
-    if lookup.last then
+    if new_lookup.last then
       op_valid := false;
       undefine op_entry;
       undefine op_first;
       undefine op_remaining;
     end;
-  elsif fire then
-    clear_lookup();
+    early := new_lookup;
+  elsif move then
+    clear_lookup(early);
   end;
 
   -- state update: replay engine entry states
@@ -1270,6 +1297,7 @@ invariant "ready bit only on a waiting entry"
 invariant "no write lost after the last lookup"
   forall e: entry_t do
     entry[e].state != EXTRACTING | (op_valid & op_entry = e) | (lookup.valid & lookup.entry = e)
+    | (early.valid & early.entry = e) | (ahead.valid & ahead.entry = e)
     | ((forall m: memory_t do !memory_faulted(e, m) | buffer[m][e].present | write_held(e, m, false) end)
        & (buffer[MEMORIES][e].present | write_held(e, MEMORIES, false))
        & (write_held(e, 0, true) | (written_valid & written_entry = e)))
@@ -1320,10 +1348,13 @@ invariant "one replay at a time"
 -- deadlock freedom, given answers and replay acceptance
 liveness "drains"
   COLLIDE
-  | !op_valid & !lookup.valid & !write_skid.valid & !write_stage.valid & !buffer_skid.valid & !beat_full
+  | !op_valid & !early.valid & !lookup.valid & !ahead.valid & !write_skid.valid & !write_stage.valid & !buffer_skid.valid & !beat_full
   & !release_valid & !commit.valid
   & forall e: entry_t do entry[e].state = ENTRY_FREE end
   & forall s: slot_t do slot[s].state = SLOT_FREE end;
 
 cover "abort" COLLIDE | (read_full & row_abort);
+invariant "lanes ahead only behind a stalled lookup"
+  !ahead.valid | lookup.valid;
+
 cover "operation without faulted lanes" lookup.valid & lookup.first & lookup.last & !lookup.lane[0].valid & !lookup.lane[1].valid;
