@@ -132,13 +132,42 @@ $(BUILD_DIR)/6_final.gds: $(BUILD_DIR)/final.inputs.sha | $(LOGS) $(REPORTS)
 # full sign-off: every stage to GDS, the sign-off command in both modes at every
 # corner, then the project's own checks on the final database
 SIGNOFF_OUT := build/signoff/pfs
+# --record writes the run's figures to runs/signoff.csv
+SIGNOFF_ARGS ?=
 signoff: $(BUILD_DIR)/6_final.gds $(REPORTS)/clock_arrival.txt
 	@echo "signoff run, log in build/signoff/pfs.log"
 	@mkdir -p build/signoff
-	@status=0; signoff run signoff/pfs.toml -j $(THREADS) --out $(SIGNOFF_OUT) > build/signoff/pfs.log 2>&1 || status=$$?; \
+	@status=0; signoff run signoff/pfs.toml -j $(THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) > build/signoff/pfs.log 2>&1 || status=$$?; \
 	  tail -n 60 build/signoff/pfs.log; \
 	  scripts/own_checks.sh $(BUILD_DIR) || status=1; \
 	  exit $$status
+
+# hand-off views of the final database; each timing model is written in a
+# session of its own
+VIEW_DIR := $(BUILD_DIR)/views
+VIEW_CORNERS := ss tt ff
+VIEWS := $(VIEW_DIR)/$(DESIGN).lef $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(DESIGN)_$(corner).lib) \
+  $(VIEW_DIR)/$(DESIGN).gds $(VIEW_DIR)/$(DESIGN).v $(VIEW_DIR)/$(DESIGN).spef \
+  $(VIEW_DIR)/$(DESIGN)_func.sdc $(VIEW_DIR)/$(DESIGN)_shift.sdc
+views: $(VIEWS)
+
+$(VIEW_DIR)/$(DESIGN).lef: $(BUILD_DIR)/6_final.gds flow/views.tcl | $(LOGS)
+	@mkdir -p $(VIEW_DIR)
+	@$(call RUN,views_lef,env VIEW=lef $(OPENROAD) flow/views.tcl)
+
+$(VIEW_DIR)/$(DESIGN)_%.lib: $(BUILD_DIR)/6_final.gds flow/views.tcl $(SDC_FILE) | $(LOGS)
+	@mkdir -p $(VIEW_DIR)
+	@$(call RUN,views_$*,env VIEW=$(shell echo $* | tr a-z A-Z) $(OPENROAD) flow/views.tcl)
+
+$(VIEW_DIR)/$(DESIGN).gds $(VIEW_DIR)/$(DESIGN).v $(VIEW_DIR)/$(DESIGN).spef: $(VIEW_DIR)/$(DESIGN).%: $(BUILD_DIR)/6_final.gds
+	@mkdir -p $(VIEW_DIR)
+	cp $(BUILD_DIR)/6_final.$* $@
+
+$(VIEW_DIR)/$(DESIGN)_%.sdc: constraints/$(DESIGN)_%.sdc
+	@mkdir -p $(VIEW_DIR)
+	cp $< $@
+
+.PHONY: views
 
 clean:
 	rm -rf $(BUILD_DIR)
