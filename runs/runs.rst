@@ -1,17 +1,19 @@
 Runs
-====  =====================  ========  ========  =========  ========  ===  ======  ==========  ========================
-Run   Stage reached          WNS (ps)  TNS (ns)  Hold (ps)  Overflow  DRC  Cells   Area (um2)  Record
-====  =====================  ========  ========  =========  ========  ===  ======  ==========  ========================
-001   synthesis L = 1, 2, 4                                                73,333  33,645      001_first_synthesis.rst
-002a  global placement       stopped                                                           002_placement.rst
-002b  placement              -1,451.5                                                          002_placement.rst
-002c  placement              -2,006.6  -2,840                                                  002_placement.rst
-002d  placement              -2,158.8  -3,138                                                  002_placement.rst
-002e  placement              -1,054.4  -963                                73,341  35,795      002_placement.rst
-003   placement              -1,055.0  -1,003                              78,453  36,692      003_return_bus.rst
-004   placement              -902.3    -354                                78,453  36,736      004_sizing.rst
-005   clock tree, stopped    -1,199                                                            005_clock_tree_trial.rst
-006   tree; route stopped    -823.9    -521      -55.8      50,137         88,988  38,211      006_first_tree_and_route.rst
-007   global route           -1,350.3  -758      -147.1     8,318          86,603  37,774      007_first_full_pass.rst
-008   placement              -366.2    -22                                 77,788  36,658      008_timing_restructure.rst
-====  =====================  ========  ========  =========  ========  ===  ======  ==========  ========================
+====  =======================  ========  ========  =========  ========  ======  ======  ==========  ============================
+Run   Stage reached            WNS (ps)  TNS (ns)  Hold (ps)  Overflow  DRC     Cells   Area (um2)  Record
+====  =======================  ========  ========  =========  ========  ======  ======  ==========  ============================
+001   synthesis L = 1, 2, 4                                                     73,333  33,645      001_first_synthesis.rst
+002a  global placement         stopped                                                              002_placement.rst
+002b  placement                -1,451.5                                                             002_placement.rst
+002c  placement                -2,006.6  -2,840                                                     002_placement.rst
+002d  placement                -2,158.8  -3,138                                                     002_placement.rst
+002e  placement                -1,054.4  -963                                   73,341  35,795      002_placement.rst
+003   placement                -1,055.0  -1,003                                 78,453  36,692      003_return_bus.rst
+004   placement                -902.3    -354                                   78,453  36,736      004_sizing.rst
+005   clock tree, stopped      -1,199                                                               005_clock_tree_trial.rst
+006   tree; route stopped      -823.9    -521      -55.8      50,137            88,988  38,211      006_first_tree_and_route.rst
+007   global route             -1,350.3  -758      -147.1     8,318             86,603  37,774      007_first_full_pass.rst
+008   placement                -366.2    -22                                    77,788  36,658      008_timing_restructure.rst
+009   detailed route, stopped  -365.9    -26       -81.9      247       86,385  91,154  38,525      009_first_signoff.rst
+010   placement                -376.9    -21                                    78,397  36,757      010_retry_stage.rst
+====  =======================  ========  ========  =========  ========  ======  ======  ==========  ============================

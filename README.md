@@ -6,7 +6,7 @@ buffer, asks the IOMMU once for each distinct missing page, and then resends the
 abort. The block is flat in ASAP7 at 1.0 GHz, with 17 single-port 256x128 memories, six 32x46 register files and
 about 70,000 standard cells.
 
-![Placed design of run 008 (restructured RTL in the outline fixed at freeze): memories grey, flip-flops coloured by unit, other cells light grey](runs/place.png)
+![Placed design of run 010 (current RTL): memories and register files grey, flip-flops coloured by unit, other cells light grey](runs/place.png)
 
 The ports and registers are specified in [doc/interface.rst](doc/interface.rst), the units, pipeline, floorplan and
 derived sizes in [doc/plan.rst](doc/plan.rst), the testbench in [doc/verification.rst](doc/verification.rst), the
@@ -15,33 +15,33 @@ protocol models in [doc/models.rst](doc/models.rst) and the review findings in
 
 ## Targets and results
 
-The RTL was frozen at commit `9d0a57a` (run 007 takes it through every stage) and restructured for timing after
-freeze at commit `0bf608f` (run 008). Placement figures of the restructured RTL are from run 008 with the flow of
-commit `a7508c0`; clock-tree and global-route figures are from run 007 on the frozen RTL (flow of `9d0a57a`,
-route stage of `e7a29b0`); bench, coverage, mutant and model figures
-are from the function checks and `make model` on commit `0bf608f`.
+The RTL was frozen at commit `9d0a57a` and changed after freeze for placed timing, each time with the reason from a
+placement report: at commit `0bf608f` (runs 008 and 009) and at commit `82cbf14` (run 010, the current RTL).
+Placement figures of the current RTL are from run 010; clock-tree, global-route and detailed-route figures are from
+run 009, which took the RTL of `0bf608f` with the flow of commit `520b882` to the first pass of detailed routing.
+Bench, coverage, mutant and model figures are from the function checks and `make model` on the RTL of `82cbf14`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core clock, setup at SS with OCV | 1.0 GHz | placed WNS -366 ps, TNS -22 ns (restructured RTL); after the tree -1,350 ps (frozen RTL) | 008; 007 |
-| check-point rate | cycles x lanes at most 32 | 32 x 1 = 32 | bench on `0bf608f` |
-| replay rate | one operation in 2 cycles | 2 | bench on `0bf608f` |
-| page response to first replay beat | at most 10 cycles | 9 | bench on `0bf608f` |
-| size | about 50,000 cells, at most 100,000 | 74,171 synthesised, 77,788 placed | 008 |
+| core clock, setup at SS with OCV | 1.0 GHz | placed WNS -377 ps, TNS -21 ns; after the tree -366 ps (RTL of `0bf608f`) | 010; 009 |
+| check-point rate | cycles x lanes at most 32 | 32 x 1 = 32 | bench on `82cbf14` |
+| replay rate | one operation in 2 cycles | 2 | bench on `82cbf14` |
+| page response to first replay beat | at most 10 cycles | 9 | bench on `82cbf14` |
+| size | about 50,000 cells, at most 100,000 | 75,799 synthesised, 78,397 placed; 91,154 after the tree | 010; 009 |
 | lookup lanes | 1, 2 or 4, nearest to 50,000 cells | 1 | 001 |
-| SLVT share | at most 28% of cells | 0% placed, 3.0% after the tree | 008; 007 |
-| starting utilization | 54%, outline fixed at RTL freeze | 54.0% at freeze; 55.0% for the restructured RTL in the fixed outline | 007; 008 |
+| SLVT share | at most 28% of cells | 0% placed, 0.8% after the tree | 010; 009 |
+| starting utilization | 54%, outline fixed at RTL freeze | 54.0% at freeze; 55.4% for the current RTL in the fixed outline | 007; 010 |
 | outline | rectangle, 2:1, long edge north | die 358.83 x 181.71 um, core 354.51 x 177.39 um | 007 |
 | scan chains, flush | under 800 flip-flops each, no bit lost | 23 of 589 to 590 on `clk`, 88 on `aclk`; all 24 flush | 006 (second placement) |
-| clock arrival at port registers | within 50 ps of the mean | 64.4 ps at SS, 47.8 ps at FF (placement parasitics) | 006 |
-| hold, both corners | no violation | -174.8 ps at SS, -147.1 ps at FF after repair, 9,101 hold cells (placement parasitics) | 007 |
-| line and branch coverage | at least 90% | 100%, 99.7% | coverage on `0bf608f` |
-| mutants, all and control | at least 26 of 30 and 14 of 20 | 28 of 30, 19 of 20 | mutants on `0bf608f` |
-| protocol models | pass | both models and the collide configuration pass | `make model` on `0bf608f` |
+| clock arrival at port registers | within 50 ps of the mean | 75.8 ps at SS, 72.5 ps at FF; register skew 230 ps at SS (placement parasitics) | 009 |
+| hold, both corners | no violation | -39.6 ps at SS, -81.9 ps at FF after repair, 9,708 hold cells (placement parasitics) | 009 |
+| line and branch coverage | at least 90% | 100%, 99.7% | coverage on `82cbf14` |
+| mutants, all and control | at least 26 of 30 and 14 of 20 | 28 of 30, 19 of 20 | mutants on `82cbf14` |
+| protocol models | pass | both models and the collide configuration pass | `make model` on `82cbf14` |
 | four-state reset | no control output unknown after reset | none on the RTL; the first trial final netlist failed on `scan_out`, since gated | 006 |
 | static IR drop | at most 3% per rail | not run yet | |
-| global route overflow | none | 8,318 after ten iterations (frozen RTL) | 007 |
-| routing, DRC, LVS | clean | not run yet | |
+| global route overflow | none | 247 after ten iterations | 009 |
+| routing, DRC, LVS | clean | 86,385 router violations after the first pass of detailed routing, which was stopped in its second | 009 |
 
 Run records are in [runs/](runs/runs.rst).
 
@@ -59,29 +59,36 @@ with the ASAP7 platform in `$FLOW_HOME`, Yosys with `read_slang`, Verilator, KLa
 | `make synth`, `make floorplan`, `make place` | flow stages into `build/pfs/`; a stage reruns when the content of its inputs changes |
 | `make model` | the two Murphi models (outside CI) |
 | `make reset-xcheck`, `make scan-flush` | the four-state reset check (RTL, or `NETLIST=`) and the shift through every chain of a placed database |
-| `make cts`, `make route`, `make final` | clock tree, routing, and fill with the GDS, the final netlist and its SPEF; `THREADS` (default 4) sets their thread count |
-| `make signoff` | every stage to GDS, then `signoff run signoff/pfs.toml` in both modes at every corner, then the project's own checks on the final database (`scripts/own_checks.sh`: scan flush, four-state reset on the final netlist, SLVT share, floorplan and scan targets, clock arrival on extracted parasitics) |
+| `make cts`, `make grt`, `make route`, `make final` | clock tree, global routing, detailed routing, and fill with the GDS, the final netlist and its SPEF; each stage saves its database, and `THREADS` (default 4, the same for every stage of a build) sets their thread count |
+| `make views` | hand-off views of the final database: abstract LEF, a timing model for each of SS, TT and FF (each written in a session of its own), GDS, netlist, SPEF and the SDCs, in `build/pfs/views/` (not yet run, since no run has reached the final stage) |
+| `make signoff` | every stage to GDS, then `signoff run signoff/pfs.toml` in both modes at every corner, then the project's own checks on the final database (`scripts/own_checks.sh`: scan flush, four-state reset on the final netlist, SLVT share, floorplan and scan targets, clock arrival on extracted parasitics); `SIGNOFF_ARGS=--record` records the run's figures in `runs/signoff.csv` |
 | `make power-sources` | rewrites the drop analysis's feed points in `signoff/pfs.toml`, one on each M9 strap under each micro-bump of the 40 um grid |
 
 `build/` may be a link to a folder elsewhere; nothing in it is committed.
 
 ## Status
 
-Closed (commit `78a7b3b` and later):
-- specification, plan, review table with three reviews, reference model, Murphi models, full RTL at `LOOKUP_LANES`
+Figures above name their runs and commits; the current RTL is that of commit `82cbf14`.
+
+Closed:
+- specification, plan, review table with four reviews, reference model, Murphi models, full RTL at `LOOKUP_LANES`
   = 1, testbench with twelve runs, constraints for `func` and `shift`, the flow to placement with scan chains, CI
-  (now with coverage).
+  with coverage.
 - the project's own checks: floorplan and scan targets (with the outline fixed at freeze), SLVT share, four-state
   reset, scan flush through every chain, clock arrival; `make signoff` and its own-check script.
 - RTL freeze at `9d0a57a`, with the outline fixed at the core it gave.
+- the floorplan's register files in one row on the bottom of the band, which took the global-route overflow from
+  8,318 (run 007) to 247 (run 009).
 
 Open:
-- timing: the restructured RTL misses 1.0 GHz by 366 ps at placement (run 008), on the lookup compare, stall and
-  fire into the intake's buffer control, which requirement 7 keeps in one cycle. The frozen RTL, which the full
-  pass uses, misses by 1.35 ns after the tree (run 007).
-- the full pass of the frozen RTL (run 007): the tree is built and global routing finishes in about 20 minutes
-  with 8,318 of overflow in the middle of the die; detailed routing, the final stage, the GDS and `make signoff`
-  have not yet run to the end, so routing, DRC, LVS, power, IR drop and hold after routing have no figures yet.
-- hold: 9,101 hold cells after the tree, mostly on scan inputs between flops under different clock gates.
-- the late change (ECO) and the hand-off views: not started.
-- signoff/pending lists no row yet, because no whole sign-off run has finished.
+- timing: the current RTL misses 1.0 GHz by 377 ps at placement (run 010). The worst paths are where the placer
+  put lane registers far from their memories and pins (lane 15's beat registers at the die's west end), then the
+  replay buffer's write arbitration into the memories' enables and `page_req_ready` into the request pick.
+- detailed routing: the first pass left 86,385 violations on every layer in 64 minutes and 43 GB, and the run was
+  stopped in the second pass (run 009). The supply grid's via stacks, a column every 3.2 um across the die, are the
+  first suspect. So the final stage, the GDS, the views, power, IR drop, hold after routing, LVS, DRC and
+  `make signoff` have no figures yet, and signoff/pending lists no row, because no whole sign-off run has finished.
+- clock: port registers arrive up to 76 ps from their mean, register skew 230 ps at SS (run 009); hold repair
+  added 9,708 cells after the tree.
+- the pipeline model does not check the page table's registered compare (fourth review, R4-1).
+- the late change (ECO): not started.
