@@ -40,6 +40,11 @@ estimate_parasitics -placement
 set_max_fanout 16 [current_design]
 repair_design
 
+# Legalization after the first repair moves cells up to 75 um, which left
+# wires with slews over 1.5 ns (run 010), so the repair runs once more.
+detailed_placement -max_displacement {2000 700}
+estimate_parasitics -placement
+repair_design
 detailed_placement -max_displacement {2000 700}
 
 # Sizing and pin swaps only: with buffering moves, repair_timing made no

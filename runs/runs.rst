@@ -16,4 +16,7 @@ Run   Stage reached            WNS (ps)  TNS (ns)  Hold (ps)  Overflow  DRC     
 008   placement                -366.2    -22                                    77,788  36,658      008_timing_restructure.rst
 009   detailed route, stopped  -365.9    -26       -81.9      247       86,385  91,154  38,525      009_first_signoff.rst
 010   placement                -376.9    -21                                    78,397  36,757      010_retry_stage.rst
+011a  placement                -838.3    -95                                    85,195  37,619      011_second_repair.rst
+011b  placement                -402.3    -41                                    82,984  37,698      011_second_repair.rst
+011c  placement                -268.6    -16                                    79,172  36,992      011_second_repair.rst
 ====  =======================  ========  ========  =========  ========  ======  ======  ==========  ============================

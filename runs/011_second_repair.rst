@@ -1,0 +1,37 @@
+Placement: lane registers held in place, and a second repair
+============================================================
+
+Run 010 still had its worst paths where the placer left lane registers far from their memory and pins: lane 15's
+beat registers, fed from its read register at the die's west end, missed by 377 ps. Three placements of the RTL of
+run 010 (commit ``82cbf14``) tried two remedies with the flow of commit ``d699c71``.
+
+==========================================================  ==========  ========  ======  =================
+Placement                                                   WNS (ps)    TNS (ns)  Cells   Worst family
+==========================================================  ==========  ========  ======  =================
+010: as before                                              -376.9      -21       78,397  replay_out_data
+011a: 6,880 lane registers held in their memories' columns  -838.3      -95       85,195  memory write data
+011b: read and beat registers held, repair run twice        -402.3      -41       82,984  (not analysed)
+011c: nothing held, repair run twice                        -268.6      -16       79,172  clock-gate enables
+==========================================================  ==========  ========  ======  =================
+
+Holding the registers (placed in rows before global placement, fixed while it ran, then legalised with the rest)
+made things worse. With the staging buffers held in the columns, repair added 13,234 buffers in place of 6,436 to
+carry their lanes to the extractor in the middle, and a memory's write data from the central skid register
+arrived 838 ps late through a wire with a slew of 1.6 ns, left by the legalization after repair, which moved cells
+by up to 52 um.
+
+That last point applies to every run. Legalization after the first ``repair_design`` moves cells by up to 75 um,
+and the wires it stretches are left with slews over 1.5 ns (1,756 ps on the path that gave run 009's worst slack).
+Placement now repairs again after that legalization, which moves cells by less than 6 um. Run 011c keeps that and
+holds nothing, and its lane outliers are gone from the misses:
+
+::
+
+  -268.6     2  (clock-gate enables)                               <- u_page_extractor.write_row_macro_reg[*]
+  -254.7     1  u_replay_buffer.written_valid_reg                  <- u_page_extractor.write_row_macro_reg[*]
+  -241.7     7  u_replay_buffer.g_macro[*].u_sram.u_macro/ce_in    <- u_page_extractor.write_row_macro_reg[*]
+  -177.7    31  u_page_request.after_pick_reg[*]                   <- page_req_ready
+  -100.4     2  u_control_regs.aborted_reg[*]                      <- u_control_regs.aborted_event_reg
+
+The worst family is now the write stage's choice of memory (``write_row_macro``) into the memories' enables and
+their slices' clock gates, 129 endpoints are below -50 ps. Run 011c goes on to the clock tree and global routing.

@@ -6,7 +6,7 @@ buffer, asks the IOMMU once for each distinct missing page, and then resends the
 abort. The block is flat in ASAP7 at 1.0 GHz, with 17 single-port 256x128 memories, six 32x46 register files and
 about 70,000 standard cells.
 
-![Placed design of run 010 (current RTL): memories and register files grey, flip-flops coloured by unit, other cells light grey](runs/place.png)
+![Placed design of run 011c (current RTL and flow): memories and register files grey, flip-flops coloured by unit, other cells light grey](runs/place.png)
 
 The ports and registers are specified in [doc/interface.rst](doc/interface.rst), the units, pipeline, floorplan and
 derived sizes in [doc/plan.rst](doc/plan.rst), the testbench in [doc/verification.rst](doc/verification.rst), the
@@ -17,19 +17,20 @@ protocol models in [doc/models.rst](doc/models.rst) and the review findings in
 
 The RTL was frozen at commit `9d0a57a` and changed after freeze for placed timing, each time with the reason from a
 placement report: at commit `0bf608f` (runs 008 and 009) and at commit `82cbf14` (run 010, the current RTL).
-Placement figures of the current RTL are from run 010; clock-tree, global-route and detailed-route figures are from
+Placement figures of the current RTL are from run 011c (flow of commit `d699c71` with the second repair of the
+commit after it); clock-tree, global-route and detailed-route figures are from
 run 009, which took the RTL of `0bf608f` with the flow of commit `520b882` to the first pass of detailed routing.
 Bench, coverage, mutant and model figures are from the function checks and `make model` on the RTL of `82cbf14`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core clock, setup at SS with OCV | 1.0 GHz | placed WNS -377 ps, TNS -21 ns; after the tree -366 ps (RTL of `0bf608f`) | 010; 009 |
+| core clock, setup at SS with OCV | 1.0 GHz | placed WNS -269 ps, TNS -16 ns; after the tree -366 ps (RTL of `0bf608f`) | 011c; 009 |
 | check-point rate | cycles x lanes at most 32 | 32 x 1 = 32 | bench on `82cbf14` |
 | replay rate | one operation in 2 cycles | 2 | bench on `82cbf14` |
 | page response to first replay beat | at most 10 cycles | 9 | bench on `82cbf14` |
-| size | about 50,000 cells, at most 100,000 | 75,799 synthesised, 78,397 placed; 91,154 after the tree | 010; 009 |
+| size | about 50,000 cells, at most 100,000 | 75,799 synthesised, 79,172 placed; 91,154 after the tree (RTL of `0bf608f`) | 011c; 009 |
 | lookup lanes | 1, 2 or 4, nearest to 50,000 cells | 1 | 001 |
-| SLVT share | at most 28% of cells | 0% placed, 0.8% after the tree | 010; 009 |
+| SLVT share | at most 28% of cells | 0% placed, 0.8% after the tree | 011c; 009 |
 | starting utilization | 54%, outline fixed at RTL freeze | 54.0% at freeze; 55.4% for the current RTL in the fixed outline | 007; 010 |
 | outline | rectangle, 2:1, long edge north | die 358.83 x 181.71 um, core 354.51 x 177.39 um | 007 |
 | scan chains, flush | under 800 flip-flops each, no bit lost | 23 of 589 to 590 on `clk`, 88 on `aclk`; all 24 flush | 006 (second placement) |
@@ -81,9 +82,9 @@ Closed:
   8,318 (run 007) to 247 (run 009).
 
 Open:
-- timing: the current RTL misses 1.0 GHz by 377 ps at placement (run 010). The worst paths are where the placer
-  put lane registers far from their memories and pins (lane 15's beat registers at the die's west end), then the
-  replay buffer's write arbitration into the memories' enables and `page_req_ready` into the request pick.
+- timing: the current RTL misses 1.0 GHz by 269 ps at placement (run 011c). The worst paths are the write stage's
+  choice of memory into the memories' enables and their clock gates, then `page_req_ready` into the request pick
+  and the control registers' event counters.
 - detailed routing: the first pass left 86,385 violations on every layer in 64 minutes and 43 GB, and the run was
   stopped in the second pass (run 009). The supply grid's via stacks, a column every 3.2 um across the die, are the
   first suspect. So the final stage, the GDS, the views, power, IR drop, hold after routing, LVS, DRC and
