@@ -34,4 +34,29 @@ holds nothing, and its lane outliers are gone from the misses:
   -100.4     2  u_control_regs.aborted_reg[*]                      <- u_control_regs.aborted_event_reg
 
 The worst family is now the write stage's choice of memory (``write_row_macro``) into the memories' enables and
-their slices' clock gates, 129 endpoints are below -50 ps. Run 011c goes on to the clock tree and global routing.
+their slices' clock gates; 129 endpoints are below -50 ps.
+
+The placed database has 23 chains of 675 or 676 flip-flops on ``clk`` and one of 88 on ``aclk``, and
+``make scan-flush`` passes every chain.
+
+Clock tree and global routing
+-----------------------------
+
+Run 011c went on through the tree (13 minutes) and global routing (15 minutes, overflow 28 after ten iterations,
+against 247 in run 009):
+
+::
+
+  ss setup WNS -373.0 ps, TNS -34630.0 ps (scan_en low); hold WNS -133.3 ps, TNS -1428.5 ps
+  ff setup WNS -102.3 ps, TNS -906.6 ps (scan_en low); hold WNS -109.5 ps, TNS -5851.1 ps
+  hold cells 10618, margin 10 ps
+
+  Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+  M4             1201248        731605           60.90%             1 /  0 / 2
+  M5             1224081        414704           33.88%             0 /  4 / 17
+  Total          7131661       3112605           43.64%             3 /  6 / 28
+
+After the tree the worst paths are clock-gate enables: the write stage's choice of memory (-373 ps) and
+``replay_out_ready`` into the read slices' clock gates (-342 ps). A clock gate is clocked at the root of its
+branch, well before the registers behind it, so an enable from an input port with a 450 ps budget loses that
+insertion delay. At global-route parasitics the worst setup is -485 ps at SS and -432 ps at FF.

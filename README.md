@@ -17,31 +17,31 @@ protocol models in [doc/models.rst](doc/models.rst) and the review findings in
 
 The RTL was frozen at commit `9d0a57a` and changed after freeze for placed timing, each time with the reason from a
 placement report: at commit `0bf608f` (runs 008 and 009) and at commit `82cbf14` (run 010, the current RTL).
-Placement figures of the current RTL are from run 011c (flow of commit `d699c71` with the second repair of the
-commit after it); clock-tree, global-route and detailed-route figures are from
-run 009, which took the RTL of `0bf608f` with the flow of commit `520b882` to the first pass of detailed routing.
+Placement, tree and global-route figures of the current RTL are from run 011c (flow of commit `7cc61ef`); the
+detailed-route figures and the clock arrivals are from run 009, which took the RTL of `0bf608f` with the flow of
+commit `520b882` to the first pass of detailed routing.
 Bench, coverage, mutant and model figures are from the function checks and `make model` on the RTL of `82cbf14`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core clock, setup at SS with OCV | 1.0 GHz | placed WNS -269 ps, TNS -16 ns; after the tree -366 ps (RTL of `0bf608f`) | 011c; 009 |
+| core clock, setup at SS with OCV | 1.0 GHz | placed WNS -269 ps, TNS -16 ns; after the tree -373 ps, TNS -35 ns; -485 ps at global route | 011c |
 | check-point rate | cycles x lanes at most 32 | 32 x 1 = 32 | bench on `82cbf14` |
 | replay rate | one operation in 2 cycles | 2 | bench on `82cbf14` |
 | page response to first replay beat | at most 10 cycles | 9 | bench on `82cbf14` |
-| size | about 50,000 cells, at most 100,000 | 75,799 synthesised, 79,172 placed; 91,154 after the tree (RTL of `0bf608f`) | 011c; 009 |
+| size | about 50,000 cells, at most 100,000 | 75,799 synthesised, 79,172 placed, 92,632 after the tree | 011c |
 | lookup lanes | 1, 2 or 4, nearest to 50,000 cells | 1 | 001 |
-| SLVT share | at most 28% of cells | 0% placed, 0.8% after the tree | 011c; 009 |
+| SLVT share | at most 28% of cells | 0% placed, 0.7% after the tree | 011c |
 | starting utilization | 54%, outline fixed at RTL freeze | 54.0% at freeze; 55.4% for the current RTL in the fixed outline | 007; 010 |
 | outline | rectangle, 2:1, long edge north | die 358.83 x 181.71 um, core 354.51 x 177.39 um | 007 |
-| scan chains, flush | under 800 flip-flops each, no bit lost | 23 of 589 to 590 on `clk`, 88 on `aclk`; all 24 flush | 006 (second placement) |
+| scan chains, flush | under 800 flip-flops each, no bit lost | 23 of 675 to 676 on `clk`, 88 on `aclk`; all 24 flush | 011c (placed database) |
 | clock arrival at port registers | within 50 ps of the mean | 75.8 ps at SS, 72.5 ps at FF; register skew 230 ps at SS (placement parasitics) | 009 |
-| hold, both corners | no violation | -39.6 ps at SS, -81.9 ps at FF after repair, 9,708 hold cells (placement parasitics) | 009 |
+| hold, both corners | no violation | -133 ps at SS, -110 ps at FF after repair, 10,618 hold cells (placement parasitics) | 011c |
 | line and branch coverage | at least 90% | 100%, 99.7% | coverage on `82cbf14` |
 | mutants, all and control | at least 26 of 30 and 14 of 20 | 28 of 30, 19 of 20 | mutants on `82cbf14` |
 | protocol models | pass | both models and the collide configuration pass | `make model` on `82cbf14` |
 | four-state reset | no control output unknown after reset | none on the RTL; the first trial final netlist failed on `scan_out`, since gated | 006 |
 | static IR drop | at most 3% per rail | not run yet | |
-| global route overflow | none | 247 after ten iterations | 009 |
+| global route overflow | none | 28 after ten iterations | 011c |
 | routing, DRC, LVS | clean | 86,385 router violations after the first pass of detailed routing, which was stopped in its second | 009 |
 
 Run records are in [runs/](runs/runs.rst).
@@ -79,7 +79,7 @@ Closed:
   reset, scan flush through every chain, clock arrival; `make signoff` and its own-check script.
 - RTL freeze at `9d0a57a`, with the outline fixed at the core it gave.
 - the floorplan's register files in one row on the bottom of the band, which took the global-route overflow from
-  8,318 (run 007) to 247 (run 009).
+  8,318 (run 007) to 247 (run 009), and 28 with the current RTL and flow (run 011c).
 
 Open:
 - timing: the current RTL misses 1.0 GHz by 269 ps at placement (run 011c). The worst paths are the write stage's
@@ -90,6 +90,7 @@ Open:
   first suspect. So the final stage, the GDS, the views, power, IR drop, hold after routing, LVS, DRC and
   `make signoff` have no figures yet, and signoff/pending lists no row, because no whole sign-off run has finished.
 - clock: port registers arrive up to 76 ps from their mean, register skew 230 ps at SS (run 009); hold repair
-  added 9,708 cells after the tree.
+  added 10,618 cells after the tree (run 011c). Clock-gate enables fed from input ports lose the gate's early
+  clock and are the worst paths after the tree.
 - the pipeline model does not check the page table's registered compare (fourth review, R4-1).
 - the late change (ECO): not started.
