@@ -60,3 +60,8 @@ After the tree the worst paths are clock-gate enables: the write stage's choice 
 ``replay_out_ready`` into the read slices' clock gates (-342 ps). A clock gate is clocked at the root of its
 branch, well before the registers behind it, so an enable from an input port with a 450 ps budget loses that
 insertion delay. At global-route parasitics the worst setup is -485 ps at SS and -432 ps at FF.
+
+Of the 10,618 hold cells, 7,520 drive a scan input directly and 261 drive another hold cell. The chains are stitched
+by location across the clock gates' branches, and the tree leaves 230 ps of skew between registers (run 009), so
+neighbours in a chain often sit on branches far apart in arrival. Stitching each chain within one gated branch would
+remove most of these cells.
