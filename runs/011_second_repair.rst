@@ -51,6 +51,10 @@ against 247 in run 009):
   ff setup WNS -102.3 ps, TNS -906.6 ps (scan_en low); hold WNS -109.5 ps, TNS -5851.1 ps
   hold cells 10618, margin 10 ps
 
+  clock_arrival: clk ss registers 15546 pins, 380.0 to 560.5 ps, mean 477.8 ps, skew 180.5 ps
+  clock_arrival: clk ss port registers 5713, furthest 76.0 ps from the mean (limit 50)
+  clock_arrival: clk ff port registers 5713, furthest 51.7 ps from the mean (limit 50)
+
   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
   M4             1201248        731605           60.90%             1 /  0 / 2
   M5             1224081        414704           33.88%             0 /  4 / 17
@@ -62,6 +66,6 @@ branch, well before the registers behind it, so an enable from an input port wit
 insertion delay. At global-route parasitics the worst setup is -485 ps at SS and -432 ps at FF.
 
 Of the 10,618 hold cells, 7,520 drive a scan input directly and 261 drive another hold cell. The chains are stitched
-by location across the clock gates' branches, and the tree leaves 230 ps of skew between registers (run 009), so
+by location across the clock gates' branches, and the tree leaves 180 ps of skew between registers at SS, so
 neighbours in a chain often sit on branches far apart in arrival. Stitching each chain within one gated branch would
 remove most of these cells.

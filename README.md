@@ -18,7 +18,7 @@ protocol models in [doc/models.rst](doc/models.rst) and the review findings in
 The RTL was frozen at commit `9d0a57a` and changed after freeze for placed timing, each time with the reason from a
 placement report: at commit `0bf608f` (runs 008 and 009) and at commit `82cbf14` (run 010, the current RTL).
 Placement, tree and global-route figures of the current RTL are from run 011c (flow of commit `7cc61ef`); the
-detailed-route figures and the clock arrivals are from run 009, which took the RTL of `0bf608f` with the flow of
+detailed-route figures are from run 009, which took the RTL of `0bf608f` with the flow of
 commit `520b882` to the first pass of detailed routing.
 Bench, coverage, mutant and model figures are from the function checks and `make model` on the RTL of `82cbf14`.
 
@@ -34,7 +34,7 @@ Bench, coverage, mutant and model figures are from the function checks and `make
 | starting utilization | 54%, outline fixed at RTL freeze | 54.0% at freeze; 55.4% for the current RTL in the fixed outline | 007; 010 |
 | outline | rectangle, 2:1, long edge north | die 358.83 x 181.71 um, core 354.51 x 177.39 um | 007 |
 | scan chains, flush | under 800 flip-flops each, no bit lost | 23 of 675 to 676 on `clk`, 88 on `aclk`; all 24 flush | 011c (placed database) |
-| clock arrival at port registers | within 50 ps of the mean | 75.8 ps at SS, 72.5 ps at FF; register skew 230 ps at SS (placement parasitics) | 009 |
+| clock arrival at port registers | within 50 ps of the mean | 76.0 ps at SS, 51.7 ps at FF; register skew 181 ps at SS (placement parasitics) | 011c |
 | hold, both corners | no violation | -133 ps at SS, -110 ps at FF after repair, 10,618 hold cells (placement parasitics) | 011c |
 | line and branch coverage | at least 90% | 100%, 99.7% | coverage on `82cbf14` |
 | mutants, all and control | at least 26 of 30 and 14 of 20 | 28 of 30, 19 of 20 | mutants on `82cbf14` |
@@ -89,8 +89,8 @@ Open:
   stopped in the second pass (run 009). The supply grid's via stacks, a column every 3.2 um across the die, are the
   first suspect. So the final stage, the GDS, the views, power, IR drop, hold after routing, LVS, DRC and
   `make signoff` have no figures yet, and signoff/pending lists no row, because no whole sign-off run has finished.
-- clock: port registers arrive up to 76 ps from their mean, register skew 230 ps at SS (run 009); hold repair
-  added 10,618 cells after the tree (run 011c). Clock-gate enables fed from input ports lose the gate's early
+- clock: port registers arrive up to 76 ps from their mean, register skew 181 ps at SS; hold repair added 10,618
+  cells after the tree, 7,520 of them on scan inputs between clock-gate branches (run 011c). Clock-gate enables fed from input ports lose the gate's early
   clock and are the worst paths after the tree.
 - the pipeline model does not check the page table's registered compare (fourth review, R4-1).
 - the late change (ECO): not started.
