@@ -90,7 +90,7 @@ Open:
   first suspect. So the final stage, the GDS, the views, power, IR drop, hold after routing, LVS, DRC and
   `make signoff` have no figures yet, and signoff/pending lists no row, because no whole sign-off run has finished.
 - clock: port registers arrive up to 76 ps from their mean, register skew 181 ps at SS; hold repair added 10,618
-  cells after the tree, 7,520 of them on scan inputs between clock-gate branches (run 011c). Clock-gate enables fed from input ports lose the gate's early
-  clock and are the worst paths after the tree.
+  cells after the tree, 7,520 of them on scan inputs between clock-gate branches (run 011c). Clock-gate enables
+  fed from input ports lose the gate's early clock and are the worst paths after the tree.
 - the pipeline model does not check the page table's registered compare (fourth review, R4-1).
 - the late change (ECO): not started.
