@@ -67,5 +67,22 @@ insertion delay. At global-route parasitics the worst setup is -485 ps at SS and
 
 Of the 10,618 hold cells, 7,520 drive a scan input directly and 261 drive another hold cell. The chains are stitched
 by location across the clock gates' branches, and the tree leaves 180 ps of skew between registers at SS, so
-neighbours in a chain often sit on branches far apart in arrival. Stitching each chain within one gated branch would
-remove most of these cells.
+neighbours in a chain often sit on branches far apart in arrival.
+
+Run 011d stitches each strip of a chain branch by branch: the flops behind one clock gate follow each other, in the
+same serpentine order as before, and the branches follow each other by their centres. Placement and the tree were
+run again with that stitch only:
+
+==============================  ==================  ==================
+Figure after the tree, SS       011c                011d
+==============================  ==================  ==================
+hold cells                      10,618              4,760
+hold cells on scan inputs       7,520               1,361
+cells                           92,632              86,836
+setup WNS / TNS                 -373.0 / -35 ns     -347.3 / -26 ns
+hold WNS / TNS at SS            -133.3 / -1.43 ns   -146.6 / -0.63 ns
+hold WNS / TNS at FF            -109.5 / -5.85 ns   -122.3 / -0.55 ns
+==============================  ==================  ==================
+
+The placed WNS was -264.2 ps, every chain of the placed database flushes and the floorplan check passes (chains of
+675 and 676 on ``clk`` and 88 on ``aclk``). Run 011d was not taken to global routing in this session.

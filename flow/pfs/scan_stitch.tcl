@@ -39,6 +39,33 @@ proc scan::serpentine {flops} {
   return [concat $up $down]
 }
 
+# The flops behind one clock gate follow each other, branch by branch in the
+# same serpentine order. Stitched by location alone, neighbours sat on
+# branches up to 180 ps apart in clock arrival, and 7,520 hold cells went on
+# scan inputs (run 011c).
+proc scan::by_branch {flops} {
+  set branches [dict create]
+  foreach entry $flops {
+    dict lappend branches [[[lindex $entry 0] findITerm CLK] getNet] $entry
+  }
+  set centres {}
+  dict for {net members} $branches {
+    set x 0.0
+    set y 0.0
+    foreach entry $members {
+      set x [expr {$x + [lindex $entry 1]}]
+      set y [expr {$y + [lindex $entry 2]}]
+    }
+    set count [llength $members]
+    lappend centres [list $net [expr {$x / $count}] [expr {$y / $count}]]
+  }
+  set order {}
+  foreach centre [serpentine $centres] {
+    lappend order {*}[serpentine [dict get $branches [lindex $centre 0]]]
+  }
+  return $order
+}
+
 # bus bits may be stored with escaped brackets
 proc scan::port {block bus index} {
   foreach name [list "$bus\[$index\]" "$bus\\\[$index\\\]"] {
@@ -105,7 +132,7 @@ apply {{} {
   set start 0
   for {set i 0} {$i < $core_chains} {incr i} {
     set size [expr {$total / $core_chains + ($i < $total % $core_chains ? 1 : 0)}]
-    lappend strips [serpentine [lrange $by_x $start [expr {$start + $size - 1}]]]
+    lappend strips [by_branch [lrange $by_x $start [expr {$start + $size - 1}]]]
     incr start $size
   }
 
@@ -125,7 +152,7 @@ apply {{} {
 
   set chains {}
   foreach index $indices strip $strips { dict set chains $index [list clk $strip] }
-  dict set chains $core_chains [list aclk [serpentine $aclk_flops]]
+  dict set chains $core_chains [list aclk [by_branch $aclk_flops]]
 
   # stitch
   set stale_nets {}

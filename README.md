@@ -35,7 +35,7 @@ Bench, coverage, mutant and model figures are from the function checks and `make
 | outline | rectangle, 2:1, long edge north | die 358.83 x 181.71 um, core 354.51 x 177.39 um | 007 |
 | scan chains, flush | under 800 flip-flops each, no bit lost | 23 of 675 to 676 on `clk`, 88 on `aclk`; all 24 flush | 011c (placed database) |
 | clock arrival at port registers | within 50 ps of the mean | 76.0 ps at SS, 51.7 ps at FF; register skew 181 ps at SS (placement parasitics) | 011c |
-| hold, both corners | no violation | -133 ps at SS, -110 ps at FF after repair, 10,618 hold cells (placement parasitics) | 011c |
+| hold, both corners | no violation | -147 ps at SS, -122 ps at FF after repair, 4,760 hold cells (placement parasitics) | 011d |
 | line and branch coverage | at least 90% | 100%, 99.7% | coverage on `82cbf14` |
 | mutants, all and control | at least 26 of 30 and 14 of 20 | 28 of 30, 19 of 20 | mutants on `82cbf14` |
 | protocol models | pass | both models and the collide configuration pass | `make model` on `82cbf14` |
@@ -89,8 +89,8 @@ Open:
   stopped in the second pass (run 009). The supply grid's via stacks, a column every 3.2 um across the die, are the
   first suspect. So the final stage, the GDS, the views, power, IR drop, hold after routing, LVS, DRC and
   `make signoff` have no figures yet, and signoff/pending lists no row, because no whole sign-off run has finished.
-- clock: port registers arrive up to 76 ps from their mean, register skew 181 ps at SS; hold repair added 10,618
-  cells after the tree, 7,520 of them on scan inputs between clock-gate branches (run 011c). Clock-gate enables
+- clock: port registers arrive up to 76 ps from their mean, register skew 181 ps at SS (run 011c); hold repair
+  added 4,760 cells after the tree once the chains were stitched branch by branch (10,618 before, run 011d). Clock-gate enables
   fed from input ports lose the gate's early clock and are the worst paths after the tree.
 - the pipeline model does not check the page table's registered compare (fourth review, R4-1).
 - the late change (ECO): not started.
