@@ -65,6 +65,18 @@ After the tree the worst paths are clock-gate enables: the write stage's choice 
 branch, well before the registers behind it, so an enable from an input port with a 450 ps budget loses that
 insertion delay. At global-route parasitics the worst setup is -485 ps at SS and -432 ps at FF.
 
+The first pass of detailed routing took 56 minutes and 43 GB at 8 threads and left 74,953 violations, against
+86,385 in run 009, with the same spread over the layers. The run was stopped there, at the end of the session:
+
+::
+
+  Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+  EOL                  0   3125      0    797      0    709      0    878      0    320      0     28
+  Metal Spacing      144   1325      0   1749      0   1820      0   1431      0   6893      0     84
+  Rect Only            0      0      0      0      0   1481      0   3280      0      0      0      0
+  Short                0   4888    216   2951     30   2143    392    319    839    478     27     63
+  eolKeepOut           0  14043      0   2567      0   4258      0   3927      0   1192      0    105
+
 Of the 10,618 hold cells, 7,520 drive a scan input directly and 261 drive another hold cell. The chains are stitched
 by location across the clock gates' branches, and the tree leaves 180 ps of skew between registers at SS, so
 neighbours in a chain often sit on branches far apart in arrival.

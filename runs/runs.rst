@@ -18,6 +18,6 @@ Run   Stage reached            WNS (ps)  TNS (ns)  Hold (ps)  Overflow  DRC     
 010   placement                -376.9    -21                                    78,397  36,757      010_retry_stage.rst
 011a  placement                -838.3    -95                                    85,195  37,619      011_second_repair.rst
 011b  placement                -402.3    -41                                    82,984  37,698      011_second_repair.rst
-011c  global route             -373.0    -35       -133.3     28                92,632  38,785      011_second_repair.rst
+011c  detailed route, stopped  -373.0    -35       -133.3     28        74,953  92,632  38,785      011_second_repair.rst
 011d  clock tree               -347.3    -26       -146.6                       86,836  38,203      011_second_repair.rst
 ====  =======================  ========  ========  =========  ========  ======  ======  ==========  ============================

@@ -17,9 +17,8 @@ protocol models in [doc/models.rst](doc/models.rst) and the review findings in
 
 The RTL was frozen at commit `9d0a57a` and changed after freeze for placed timing, each time with the reason from a
 placement report: at commit `0bf608f` (runs 008 and 009) and at commit `82cbf14` (run 010, the current RTL).
-Placement, tree and global-route figures of the current RTL are from run 011c (flow of commit `7cc61ef`); the
-detailed-route figures are from run 009, which took the RTL of `0bf608f` with the flow of
-commit `520b882` to the first pass of detailed routing.
+Placement, tree, global-route and detailed-route figures of the current RTL are from run 011c (flow of commit
+`7cc61ef`) and, for the scan stitch of commit `f54d451`, run 011d.
 Bench, coverage, mutant and model figures are from the function checks and `make model` on the RTL of `82cbf14`.
 
 | Target | Specification | Measured | Run |
@@ -42,7 +41,7 @@ Bench, coverage, mutant and model figures are from the function checks and `make
 | four-state reset | no control output unknown after reset | none on the RTL; the first trial final netlist failed on `scan_out`, since gated | 006 |
 | static IR drop | at most 3% per rail | not run yet | |
 | global route overflow | none | 28 after ten iterations | 011c |
-| routing, DRC, LVS | clean | 86,385 router violations after the first pass of detailed routing, which was stopped in its second | 009 |
+| routing, DRC, LVS | clean | 74,953 router violations after the first pass of detailed routing, which was stopped there | 011c |
 
 Run records are in [runs/](runs/runs.rst).
 
@@ -85,8 +84,8 @@ Open:
 - timing: the current RTL misses 1.0 GHz by 269 ps at placement (run 011c). The worst paths are the write stage's
   choice of memory into the memories' enables and their clock gates, then `page_req_ready` into the request pick
   and the control registers' event counters.
-- detailed routing: the first pass left 86,385 violations on every layer in 64 minutes and 43 GB, and the run was
-  stopped in the second pass (run 009). The supply grid's via stacks, a column every 3.2 um across the die, are the
+- detailed routing: the first pass left 74,953 violations on every layer in 56 minutes and 43 GB (run 011c; 86,385
+  in run 009, which was stopped in its second pass). The supply grid's via stacks, a column every 3.2 um across the die, are the
   first suspect. So the final stage, the GDS, the views, power, IR drop, hold after routing, LVS, DRC and
   `make signoff` have no figures yet, and signoff/pending lists no row, because no whole sign-off run has finished.
 - clock: port registers arrive up to 76 ps from their mean, register skew 181 ps at SS (run 011c); hold repair
