@@ -21,6 +21,10 @@ RUN = $(call TIMED,$(1)) $(2) > $(LOGS)/$(1).log 2>&1 || { tail -n 40 $(LOGS)/$(
 # results repeat only at a fixed thread count
 THREADS ?= 4
 export THREADS
+# passes of the detailed router; a smaller count gives a routed database with
+# the violations left after it, for a first look at sign-off
+ROUTE_PASSES ?= 21
+export ROUTE_PASSES
 OPENROAD := openroad -threads 4 -no_init -no_splash -exit
 OPENROAD_WIDE := openroad -threads $(THREADS) -no_init -no_splash -exit
 STAMP := flow/stamp.sh
@@ -73,7 +77,7 @@ $(BUILD_DIR)/grt.inputs.sha: $(BUILD_DIR)/4_cts.odb FORCE
 	@$(STAMP) $@ "$(OPENROAD_VERSION) threads $(THREADS)" $(GRT_INPUTS)
 
 $(BUILD_DIR)/route.inputs.sha: $(BUILD_DIR)/5_1_grt.odb FORCE
-	@$(STAMP) $@ "$(OPENROAD_VERSION) threads $(THREADS)" $(ROUTE_INPUTS)
+	@$(STAMP) $@ "$(OPENROAD_VERSION) threads $(THREADS) passes $(ROUTE_PASSES)" $(ROUTE_INPUTS)
 
 $(BUILD_DIR)/final.inputs.sha: $(BUILD_DIR)/5_route.odb FORCE
 	@$(STAMP) $@ "$(OPENROAD_VERSION) threads $(THREADS)" $(FINAL_INPUTS)

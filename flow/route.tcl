@@ -19,10 +19,10 @@ set block [ord::get_db_block]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # detailed route
-# The overflow left by global routing makes the later passes slow, so the
-# router stops after twenty and the violations left are counted.
+# The router stops after ROUTE_PASSES passes (21 unless make is told
+# otherwise), and the violations left are counted.
 detailed_route -output_drc $report_dir/route_drc.rpt \
-  -droute_end_iter 20 -save_guide_updates -verbose 1
+  -droute_end_iter [expr {$::env(ROUTE_PASSES) - 1}] -save_guide_updates -verbose 1
 set detail_minutes [expr {([clock seconds] - $start) / 60.0}]
 set drc_count 0
 if {[file exists $report_dir/route_drc.rpt]} {
@@ -44,7 +44,7 @@ foreach corner {ss ff} {
 # report
 set hold_cells [llength [lsearch -all -glob [lmap inst [$block getInsts] {$inst getName}] hold*]]
 set file [open $report_dir/route.txt w]
-puts $file [format "detailed route %.1f min" $detail_minutes]
+puts $file [format "detailed route %.1f min, %d passes" $detail_minutes $::env(ROUTE_PASSES)]
 puts $file "detailed route violations $drc_count"
 puts $file "hold cells in the design $hold_cells"
 puts $file "\nafter detailed route, parasitics extracted with the platform's rules"
