@@ -179,6 +179,12 @@ The model leaves out:
 - the registered key compare of the page table at L = 1: the model compares keys in the lookup cycle, so the
   rule that keeps the registered compare in step with key writes, and its mask while a lookup is tried again, are
   checked only by the RTL's assertions and the bench
+- the request unit's registered pick versions: in the model a slot moves to requested in the cycle in which its
+  request is loaded, while the RTL names it in ``request_pick`` one cycle later and keeps it out of its own queued
+  set in that cycle, which only the RTL's assertions and the bench check
+- the replay buffer's write acceptance registered a cycle ahead (``write_overlap``): the model forms it in the cycle
+  of the write, which gives the same acceptance, and the RTL's assertion ``a_conflict_exact`` checks that equality
+  in every bench run
 - seen bits left after an operation's last lookup, which are cleared at once because the next lookup is a first
   lookup and masks them
 - the six register files as separate memories, because every write reaches them through one queue place a cycle

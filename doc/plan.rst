@@ -86,7 +86,10 @@ never the select stage or the intake.
 from ``lookup_slot``), the header row in the operation's first cycle, the entry, and ``write_last`` in its last cycle
 go to the write stage, or to the skid when the write stage holds a write that is not accepted. The skid moves into the
 write stage when that write is accepted, so one lookup can go ahead while the replay buffer holds off a write. The
-select stage moves from one operation's last memory to the next operation's first memory without an idle cycle.
+select stage moves from one operation's last memory to the next operation's first memory without an idle cycle. The
+extractor also drives ``write_overlap``, which is high when the write stage is valid and the write that it would load
+next (from the skid if that is full, otherwise from the lookup) has a row or header for a memory of the present
+write, or carries ``write_last`` as the present write does.
 
 A lane row for memory k holds lane k (address in bits 47:0, slot in 52:48) and lane k+16 (address in 100:53, slot
 in 105:101), and zeros above. The slot of a lane that is not faulted is written as zero. The header row holds the
@@ -120,11 +123,13 @@ slot taken by this one. The reference counts take the gain at the same edge as t
   If it is queued, requested or newly taken, one waiter write is offered on ``waiter_push_valid``, marked whole for a
   newly taken slot, and is pushed when ``lookup_fire`` is high. Pushes are in lane order.
 
-A pick from the request unit moves a slot from queued to requested. A registered response (stage 0) is accepted in
+The request unit names a slot in ``request_pick`` in the cycle after it loaded the slot's request, and the slot
+moves from queued to requested then. A registered response (stage 0) is accepted in
 stage 1 when the slot's in-flight bit is set, the slot is requested, and the VMID equals the slot's. Every slot makes
 these checks itself and the results are combined, so the response slot selects no more than one bit. The slot is then
 answered with the response status, and ``waiter_read_valid`` and ``waiter_read_slot`` are registered for stage 2. A
-response that is not accepted pulses ``response_dropped``. ``in_flight_clear_valid`` is high in stage 1 for a
+response that is not accepted is registered as ``response_dropped`` beside the compare, and ``DROPPED`` counts from
+that register. ``in_flight_clear_valid`` is high in stage 1 for a
 response whose slot's in-flight bit is set and whose VMID equals the slot's, which covers an accepted response and
 the answer to a request orphaned by a core reset alone. Slot keys have no reset, so an orphan keeps its VMID. ``release_slots`` takes one
 reference from each slot named. An answered slot with no reference becomes free in the next cycle.
@@ -132,17 +137,29 @@ reference from each slot named. An answered slot with no reference becomes free 
 Request unit
 ~~~~~~~~~~~~
 
-``page_req_valid`` and ``page_req_data`` are registered. The unit registers its next round-robin pick a cycle ahead,
-one-hot, in two forms: one for a cycle in which the output is loaded (the current pick left out and the pointer past
-it) and one for a cycle in which it is not. The output handshake selects between them. The queued slots are those held
-queued (``queued_held``) and the slot taken by the last lookup (``queued_fresh``) while ``queued_fresh_valid`` is set.
-That flag is the request unit's own copy of the fire, set when the lookup fired and took a slot, so that the fire
-reaches the pick through one gate and not through the slot states. When the output is empty or its request is taken
-this cycle, a pick is held and ``ENABLE`` is set, the unit loads the output from the pick and names the slot in the
-one-hot ``request_pick``, which moves it to requested. A slot queued in one cycle can be loaded from the next cycle
-on. The in-flight bit of a slot is set when its request is taken and cleared by ``in_flight_clear_valid``, by the
-``IN_FLIGHT`` register, or by both resets together. A core reset alone keeps it. ``page_rsp_*`` is registered
-(stage 0) into ``response_*``.
+``page_req_valid`` and ``page_req_data`` are registered. The unit keeps its own copy of the queued slots in
+round-robin order from a pointer just past the slot loaded last: the next pick, the slot after it (the second), and
+the rest. These are registered with the pick's request word in two versions, one for a cycle in which the output is
+loaded and one for a cycle in which it is not. The output handshake is registered in four copies, each selecting
+its own group of fields, and chooses the version in the next cycle. ``page_req_ready`` therefore reaches only these
+copies, ``page_req_valid``, the in-flight bits and a 2:1 select in front of each ``page_req_data`` flip-flop.
+
+The queued slots are those held queued (``queued_held``) and not yet named in ``request_pick``, and the slot taken
+by the last lookup (``queued_fresh``) while ``queued_fresh_valid`` is set. That flag is the request unit's own copy
+of the fire, set when the lookup fired and took a slot. At L = 1 the slot's key comes registered with it on
+``queued_fresh_key``. The next pick is the pick, the second or the fresh slot. The fresh slot goes first when it
+lies between the pointer and the pick, or, after a load, between the pick and the second. Only when the second is
+loaded does the unit search the rest, from the slot after the second, for the next second, and each version makes
+that search from its own registers in two levels over groups of eight slots. At L = 2 and 4 the first fresh slot is
+found by a search from each pointer.
+
+When the output is empty or its request is taken this cycle, a pick is held and ``ENABLE`` is set, the unit loads
+the output from the pick's word. In the next cycle it names the slot in the one-hot ``request_pick``, decoded from
+the slot field of ``page_req_data``, which moves it to requested. A slot queued in one cycle can be loaded from the
+next cycle on. The in-flight bit of a slot is set when its request is taken and cleared by
+``in_flight_clear_valid``, by the ``IN_FLIGHT`` register, or by both resets together. A core reset alone keeps it.
+``page_rsp_*`` is registered (stage 0) into ``response_*``. The response fields load in every cycle and are used only
+with ``response_valid``.
 
 Waiter tracker
 ~~~~~~~~~~~~~~
@@ -168,8 +185,11 @@ Replay buffer
 A replay read uses all 17 memories in the cycle of ``read_valid``, and ``read_data`` is the memories' output in the
 next cycle. In a cycle without a read, each memory is written from the skid if it holds a row for it, else from the
 write stage. In a cycle with a read, the write stage is accepted into the skid, which is empty then because reads are
-at least two cycles apart. ``write_accept`` is low only when a row or header of the write stage is for a memory that
-the skid holds. ``written_valid`` pulses, with the entry, once the write that carries ``write_last`` is in the memory.
+at least two cycles apart. In that cycle ``write_overlap`` is registered, and ``write_accept`` is its inverse in the
+next cycle, so that the write then in the write stage waits one cycle when it has a row or header for a memory that
+the skid holds, or when both carry ``write_last``. No compare across the memory row reaches the memory enables or the
+extractor in the cycle of the write. ``written_valid`` pulses, with the entry, once the write that carries
+``write_last`` is in the memory.
 
 Replay engine
 ~~~~~~~~~~~~~
@@ -206,9 +226,11 @@ compares with its own copy, which is safe because the clocks are synchronous and
 cycles. Read data is captured on ``aclk`` from core-domain registers. The slave holds its ready outputs low during
 either reset, and ends an accepted access with SLVERR if the core reset is asserted before it completes.
 
-The dropped, replayed and aborted events are registered beside the counters, the aborted event in two stages. The
-counters are cleared from a local copy of the core reset one cycle late, which nothing can read because the slave
-answers SLVERR during the reset.
+The replayed and aborted events are registered beside the counters, the aborted event in two stages, and the
+dropped event in the page table. Each counter is loaded through its own clock gate, which its event and the counter
+clear enable, and for ``DROPPED`` also the clearing write. A counter counts in two 16-bit halves, and the carry into
+the upper half is a register that is set while the lower half is all ones. The counters are cleared from a local
+copy of the core reset one cycle late, which nothing can read because the slave answers SLVERR during the reset.
 
 Pipeline from response to replay
 --------------------------------
@@ -243,7 +265,8 @@ registers                           staging 2 x 1,664, read register 2,176, beat
                                     1,536, entry states 768, queue, vectors and control about 1,500,
                                     in all about 14,000 flip-flops; synthesis gave 13,651 at RTL
                                     freeze, 15,187 after the timing restructure
-                                    and 15,635 with the key stage and retry registers
+                                    and 15,635 with the key stage and retry registers, 16,029 with the
+                                    registered request word and pick versions
 standard-cell area                  about 14,000 x 0.36 um2 for scan flip-flops plus about 36,000
                                     gates at 0.08 um2, about 8,000 um2 (estimate before synthesis)
 core at 54% utilization             (24,490 + 8,000) / 0.54 = 60,200 um2, 347 x 173 um at 2:1

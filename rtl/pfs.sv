@@ -137,6 +137,7 @@ module pfs
   logic [ROW_BITS-1:0]           write_header_data;
   logic [7:0]                    write_entry;
   logic                          write_last;
+  logic                          write_overlap;
   logic                          write_accept;
   logic                          written_valid;
   logic [7:0]                    written_entry;
@@ -150,6 +151,7 @@ module pfs
   logic [SLOTS-1:0]                queued_held;
   logic [SLOTS-1:0]                queued_fresh;
   logic                            queued_fresh_valid;
+  logic [KEY_BITS-1:0]             queued_fresh_key;
   logic [SLOTS-1:0][KEY_BITS-1:0]  slot_keys;
   logic [SLOTS-1:0]                request_pick;
   logic                            response_valid;
@@ -228,6 +230,7 @@ module pfs
     .write_header_data  (write_header_data),
     .write_entry        (write_entry),
     .write_last         (write_last),
+    .write_overlap      (write_overlap),
     .write_accept       (write_accept)
   );
 
@@ -255,6 +258,7 @@ module pfs
     .queued_held           (queued_held),
     .queued_fresh          (queued_fresh),
     .queued_fresh_valid    (queued_fresh_valid),
+    .queued_fresh_key      (queued_fresh_key),
     .slot_keys             (slot_keys),
     .request_pick          (request_pick),
     .in_flight             (in_flight),
@@ -273,7 +277,9 @@ module pfs
     .slots_used            (slots_used)
   );
 
-  pfs_page_request u_page_request (
+  pfs_page_request #(
+    .LOOKUP_LANES (LOOKUP_LANES)
+  ) u_page_request (
     .clk                   (clk),
     .reset                 (core_reset),
     .axi_reset             (axi_reset),
@@ -282,6 +288,7 @@ module pfs
     .queued_held           (queued_held),
     .queued_fresh          (queued_fresh),
     .queued_fresh_valid    (queued_fresh_valid),
+    .queued_fresh_key      (queued_fresh_key),
     .slot_keys             (slot_keys),
     .request_pick          (request_pick),
     .page_req_valid        (page_req_valid),
@@ -330,6 +337,7 @@ module pfs
     .write_header_data  (write_header_data),
     .write_entry        (write_entry),
     .write_last         (write_last),
+    .write_overlap      (write_overlap),
     .write_accept       (write_accept),
     .written_valid      (written_valid),
     .written_entry      (written_entry),
@@ -373,6 +381,7 @@ module pfs
     .reset                (core_reset),
     .aclk                 (aclk),
     .axi_reset            (axi_reset),
+    .test_enable          (scan_en),
     .s_axi_awaddr         (s_axi_awaddr),
     .s_axi_awvalid        (s_axi_awvalid),
     .s_axi_awready        (s_axi_awready),

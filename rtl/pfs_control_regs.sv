@@ -5,6 +5,7 @@ module pfs_control_regs #(
   input  logic        reset,
   input  logic        aclk,
   input  logic        axi_reset,
+  input  logic        test_enable,
 
   input  logic [11:0] s_axi_awaddr,
   input  logic        s_axi_awvalid,
@@ -209,18 +210,19 @@ module pfs_control_regs #(
   end
 
   // event counters
-  // the events are registered here first, because they come from units across the die and each drives 32 counter
-  // bits. a drop registered in the cycle of the clearing write is kept, so the count restarts at one.
+  // the replay events are registered here first, because they come from units across the die and each drives 32
+  // counter bits. the drop arrives registered from the page table, which keeps the response compare off this wire.
+  // a drop registered in the cycle of the clearing write is kept, so the count restarts at one.
   // the abort event takes two stages, because its first equals the notify valid flop and is merged with it in
   // synthesis, far from the counter.
+  assign dropped_event = response_dropped;
+
   always_ff @(posedge clk) begin
     if (reset) begin
-      dropped_event <= 1'b0;
       replayed_event <= 1'b0;
       aborted_relay <= 1'b0;
       aborted_event <= 1'b0;
     end else begin
-      dropped_event <= response_dropped;
       replayed_event <= op_replayed;
       aborted_relay <= op_aborted;
       aborted_event <= aborted_relay;
@@ -233,20 +235,80 @@ module pfs_control_regs #(
     counter_reset <= reset;
   end
 
-  always_ff @(posedge clk) begin
+  // each counter has its own clock gate, enabled by its registered event. an event that selected the increment in
+  // front of the flops was merged by synthesis into the increment as its carry in. each counter also counts in two
+  // halves, with the carry into the upper half registered as the lower half's all-ones flag, because synthesis maps
+  // an increment as a chain.
+  logic dropped_write;
+  logic dropped_clk;
+  logic replayed_clk;
+  logic aborted_clk;
+  logic dropped_carry;
+  logic replayed_carry;
+  logic aborted_carry;
+
+  assign dropped_write = write_act && request_address == ADDR_DROPPED;
+
+  pfs_clock_gate u_dropped_gate (
+    .clk         (clk),
+    .enable      (counter_reset | dropped_write | dropped_event),
+    .test_enable (test_enable),
+    .gated_clk   (dropped_clk)
+  );
+
+  pfs_clock_gate u_replayed_gate (
+    .clk         (clk),
+    .enable      (counter_reset | replayed_event),
+    .test_enable (test_enable),
+    .gated_clk   (replayed_clk)
+  );
+
+  pfs_clock_gate u_aborted_gate (
+    .clk         (clk),
+    .enable      (counter_reset | aborted_event),
+    .test_enable (test_enable),
+    .gated_clk   (aborted_clk)
+  );
+
+  always_ff @(posedge dropped_clk) begin
     if (counter_reset) begin
       dropped <= 32'd0;
-      replayed <= 32'd0;
-      aborted <= 32'd0;
+      dropped_carry <= 1'b0;
+    end else if (dropped_write) begin
+      dropped <= 32'(dropped_event);
+      dropped_carry <= 1'b0;
     end else begin
-      if (write_act && request_address == ADDR_DROPPED) begin
-        dropped <= 32'(dropped_event);
-      end else begin
-        dropped <= dropped + 32'(dropped_event);
-      end
-      replayed <= replayed + 32'(replayed_event);
-      aborted <= aborted + 32'(aborted_event);
+      dropped[15:0] <= dropped[15:0] + 16'd1;
+      dropped[31:16] <= dropped[31:16] + 16'(dropped_carry);
+      dropped_carry <= dropped[15:0] == 16'hfffe;
     end
   end
+
+  always_ff @(posedge replayed_clk) begin
+    if (counter_reset) begin
+      replayed <= 32'd0;
+      replayed_carry <= 1'b0;
+    end else begin
+      replayed[15:0] <= replayed[15:0] + 16'd1;
+      replayed[31:16] <= replayed[31:16] + 16'(replayed_carry);
+      replayed_carry <= replayed[15:0] == 16'hfffe;
+    end
+  end
+
+  always_ff @(posedge aborted_clk) begin
+    if (counter_reset) begin
+      aborted <= 32'd0;
+      aborted_carry <= 1'b0;
+    end else begin
+      aborted[15:0] <= aborted[15:0] + 16'd1;
+      aborted[31:16] <= aborted[31:16] + 16'(aborted_carry);
+      aborted_carry <= aborted[15:0] == 16'hfffe;
+    end
+  end
+
+  // checks
+  a_dropped_carry: assert property (@(posedge clk) disable iff (counter_reset) dropped_carry == (dropped[15:0] == 16'hffff));
+  a_replayed_carry: assert property (@(posedge clk) disable iff (counter_reset) replayed_carry == (replayed[15:0] == 16'hffff));
+  a_aborted_carry: assert property (@(posedge clk) disable iff (counter_reset) aborted_carry == (aborted[15:0] == 16'hffff));
 
 endmodule

@@ -43,6 +43,7 @@ module pfs_page_extractor
   output logic [ROW_BITS-1:0]                   write_header_data,
   output logic [7:0]                            write_entry,
   output logic                                  write_last,
+  output logic                                  write_overlap,
   input  logic                                  write_accept
 );
 
@@ -591,6 +592,30 @@ module pfs_page_extractor
       write_header_data <= skid_valid ? skid_header_data : current_header;
     end
   end
+
+  // overlap of the next write with the present one
+  // the replay buffer registers this in a read cycle, when the present write moves to its skid and the next one is
+  // loaded behind it, and then holds the next write for a cycle
+  logic [ROWS-1:0]      next_row_valid;
+  logic [ROWS-1:0][3:0] next_row_macro;
+  logic                 next_header_valid;
+  logic                 next_last;
+  logic                 row_overlap;
+
+  always_comb begin
+    next_row_valid = skid_valid ? skid_row_valid : row_valid;
+    next_row_macro = skid_valid ? skid_row_macro : current_macro;
+    next_header_valid = skid_valid ? skid_header_valid : current_first;
+    next_last = skid_valid ? skid_last : current_last;
+    row_overlap = 1'b0;
+    for (int r = 0; r < ROWS; r++) begin
+      for (int q = 0; q < ROWS; q++) begin
+        row_overlap = row_overlap | (next_row_valid[r] & write_row_valid[q] & (next_row_macro[r] == write_row_macro[q]));
+      end
+    end
+  end
+
+  assign write_overlap = write_valid & (row_overlap | (next_header_valid & write_header_valid) | (next_last & write_last));
 
   // checks
   a_fire_with_room: assert property (@(posedge clk) disable iff (reset) !(lookup_fire) || (!skid_valid));

@@ -27,6 +27,7 @@ module pfs_page_table
   output logic [SLOTS-1:0]                      queued_held,
   output logic [SLOTS-1:0]                      queued_fresh,
   output logic                                  queued_fresh_valid,
+  output logic [KEY_BITS-1:0]                   queued_fresh_key,
   output logic [SLOTS-1:0][KEY_BITS-1:0]        slot_keys,
   input  logic [SLOTS-1:0]                      request_pick,
   input  logic [SLOTS-1:0]                      in_flight,
@@ -76,6 +77,7 @@ module pfs_page_table
   logic                           fired_queued;
   logic                           fired_first;
   logic [L-1:0][SLOTS-1:0]        fired_rank;
+  logic [KEY_BITS-1:0]            fired_key;
   logic [L-1:0]                   fired_fresh;
   logic [SLOTS-1:0]               fired_joined;
   logic [SLOTS-1:0]               fired_taken;
@@ -352,13 +354,15 @@ module pfs_page_table
   // free the slot while the real one is still on its way
   assign in_flight_clear_valid = |rsp_clear;
   assign in_flight_clear_slot = response_slot;
-  assign response_dropped = response_valid & ~rsp_accept;
 
+  // the drop is registered here, beside its compare, and counted from this register
   always_ff @(posedge clk) begin
     if (reset) begin
       waiter_read_valid <= 1'b0;
+      response_dropped <= 1'b0;
     end else begin
       waiter_read_valid <= rsp_accept;
+      response_dropped <= response_valid & ~rsp_accept;
     end
   end
 
@@ -403,6 +407,7 @@ module pfs_page_table
   always_ff @(posedge clk) begin
     fired_first <= lookup_first;
     fired_rank <= rank_free;
+    fired_key <= rank_key[0];
     fired_fresh <= fresh_count;
     fired_joined <= joined;
   end
@@ -453,8 +458,11 @@ module pfs_page_table
     end
   end
 
-  assign queued_fresh = fired_taken;
+  // at L = 1 a fire that queues a slot takes the rank-0 slot, so the rank register alone names it, and the key
+  // registered beside it is the key that the slot was given
+  assign queued_fresh = (L == 1) ? fired_rank[0] : fired_taken;
   assign queued_fresh_valid = fired_queued;
+  assign queued_fresh_key = fired_key;
 
   assign slot_keys = key;
   assign slot_status = status;

@@ -15,6 +15,7 @@ module pfs_replay_buffer
   input  logic [ROW_BITS-1:0]           write_header_data,
   input  logic [7:0]                    write_entry,
   input  logic                          write_last,
+  input  logic                          write_overlap,
   output logic                          write_accept,
   output logic                          written_valid,
   output logic [7:0]                    written_entry,
@@ -94,9 +95,21 @@ module pfs_replay_buffer
   end
 
   // write acceptance
-  // a last write is held one cycle while the skid holds another last row, since written_valid reports one operation
-  // a cycle
-  assign write_accept = ~|(stage_hit & skid_hit) & ~(skid_last & write_valid & write_last);
+  // the skid is loaded only in a read cycle, which always accepts, so the write after it is the one that the
+  // extractor offers next. its overlap with the skid, by memory or by a second last row, is registered here, so that
+  // no compare over the memory row reaches the memory enables or the extractor in the same cycle. a last write waits
+  // for another last row because written_valid reports one operation a cycle.
+  logic conflict;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      conflict <= 1'b0;
+    end else begin
+      conflict <= skid_load & write_overlap;
+    end
+  end
+
+  assign write_accept = ~conflict;
 
   // memory ports
   logic [MACROS:0] direct_hit;
@@ -147,5 +160,11 @@ module pfs_replay_buffer
 
   a_one_written: assert property (@(posedge clk) disable iff (reset)
     !(direct_last && skid_last));
+
+  a_conflict_exact: assert property (@(posedge clk) disable iff (reset)
+    !write_valid || (conflict == (|(stage_hit & skid_hit) || (skid_last && write_last))));
+
+  a_conflict_after_read: assert property (@(posedge clk) disable iff (reset)
+    !conflict || !read_valid);
 
 endmodule
