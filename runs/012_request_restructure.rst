@@ -1,0 +1,52 @@
+Placement: write acceptance, page request and counters restructured
+===================================================================
+
+Run 011d missed 1.0 GHz by 264 ps at placement. Its worst families were the replay buffer's write acceptance (the
+choice of memory decoded, compared with the skid's and reduced over 17 memories, then sent back to every memory
+enable and to the extractor in the same cycle), ``page_req_ready`` into the request unit's pick, and the control
+registers' event counters. The RTL of commit ``decb40c`` changes all three, and its port traces equal those of
+commit ``82cbf14`` cycle for cycle in all twelve bench runs:
+
+- ``write_accept`` is the inverse of one register, loaded in a read cycle from ``write_overlap``, which the extractor
+  forms from its own registers. The assertion ``a_conflict_exact`` checks in every run that it equals the old term.
+- The request unit keeps the pick, the slot after it, the rest of its queued slots and the request word in two
+  registered versions, one for a cycle in which the output is loaded and one for a cycle without. The handshake is
+  registered in four copies that choose the version, so ``page_req_ready`` reaches only a 2:1 select in front of
+  each ``page_req_data`` flip-flop. The slot is named in ``request_pick`` a cycle after its request is loaded.
+- Each event counter has its own clock gate and counts in two 16-bit halves with a registered carry, since synthesis
+  mapped a 32-bit increment as a ripple chain (-311 ps in an intermediate placement).
+
+The placement ran with the flow of commit ``6875b12``, which is the same as that of run 011d up to placement.
+
+=======================  ==========  ==========  =========  ======  ===========  ===================
+Run                      WNS (ps)    TNS (ns)    Below -50  Cells   Flip-flops   Synthesised area
+=======================  ==========  ==========  =========  ======  ===========  ===================
+011d (``82cbf14``)       -264.2      -17         136        79,206  15,635       34,446 um2
+012 (``decb40c``)        -122.7      -8.8        72         81,884  16,029       34,538 um2
+=======================  ==========  ==========  =========  ======  ===========  ===================
+
+Endpoint families below -50 ps in run 012, with each family's worst start:
+
+::
+
+  -122.7    62  u_page_request.load_state_reg[*]                     <- queued_fresh_reg[*]
+   -82.0     2  u_replay_engine.g_read_slice[*].g_lane.row_q_reg[*]  <- u_replay_buffer...u_macro/rd_out[*]
+   -78.0     3  u_waiter_tracker.open_pages_reg[*]                   <- u_waiter_tracker.place_file_reg[*]
+   -71.8     2  u_page_request.hold_state_reg[*]                     <- queued_fresh_reg[*]
+   -63.2     1  u_waiter_tracker.incoming_bit_reg[*]                 <- lookup_retry_reg
+   -54.5     2  page_req_data_reg[*]                                 <- core_reset_reg
+
+The write stage's family (-264 ps) and the counters (-114 ps) have no endpoint left below -50 ps. The port path
+``page_req_ready`` to ``page_req_data`` is at -43 ps. The worst family is now the search over the request unit's
+remaining slots: synthesis builds it as a chain of 30 AND gates despite its two levels of eight, because without
+wires it has over 100 ps to spare.
+
+The bench passes (check-point 32 cycles, replay 2, response to first beat 9), and so does every run with the RTL's
+assertions turned on. Coverage is 100% of lines and 99.8% of branches, and the mutant draw is caught at 28 of 30 and
+19 of 20 with the three survivors described in the verification plan. Starting utilization in the fixed outline is
+55.9% against the floorplan check's bound of 56.0%. The clock tree, routing and gate-level simulation have not run on
+this RTL, and the L = 2 and 4 configurations of the new request unit have not been simulated.
+
+A version that also took ``replay_out_ready`` off every clock-gate enable of the replay engine, the worst family after
+the tree in run 011d, moved a port event under back-pressure and placed the port's path to ``replay_out_data`` at
+-151 ps, so it was not taken.
