@@ -159,3 +159,35 @@ R4-3    While a lookup waits for a free slot, two     low        Fixed in the in
 R4-4    A new comment in the request unit broke the   low        Fixed.                                          none needed
         team's style.
 ======  ============================================  =========  ==============================================  ==============================
+
+Findings of the fifth review
+----------------------------
+
+The replay buffer's write acceptance was then registered a cycle ahead, the request unit's pick and request word
+kept in registered versions chosen by a registered handshake, and the event counters split into clock-gated halves
+(commit ``decb40c``). The change was reviewed from the requirements, the interface and the plan, with random
+simulations that ran the design before and after the change side by side on the same inputs and compared every
+output in every cycle: operations of 1 to 64 pages, an IOMMU answering after 1 to 20 cycles with wrong-VMID and stray
+answers, random ready signals, ``ENABLE`` cleared and set, ``DROPPED`` and ``IN_FLIGHT`` written, and core, AXI and
+combined resets, at L = 1, 2 and 4 (about 20 runs of 100,000 to 400,000 cycles, no mismatch). The request unit and
+the control registers were also compared alone against their earlier versions, with the counters preset below
+0xFFFF and 0xFFFFFFFF. A copy of ``write_overlap`` without its header term and a copy of the request unit with a
+wrong fresh-slot range were each caught within 9,000 cycles.
+
+======  ============================================  =========  ==============================================  ==============================
+Id      Failing case                                  Severity   Fix or reason for none                          Covered by
+======  ============================================  =========  ==============================================  ==============================
+R5-1    The plan still named the slot in              low        Fixed: the plan's request unit and page table   plan, request unit
+        request_pick in the load cycle and described             describe the registered versions, the late
+        the pick in two forms.                                   request_pick and the registered drop.
+R5-2    The plan's replay buffer, control registers   low        Fixed.                                          plan, replay buffer, control
+        and sizes did not describe write_overlap,                                                                registers, sizes
+        the counters' clock gates and halves, or the
+        16,029 flip-flops.
+R5-3    After a core reset of exactly one cycle with  low        Fixed in the assertion, which now skips the     review simulation at L = 2,
+        beat 0 held, a slice's copy of from_hold                 first cycle after a reset. The design is        seed 91 (not in the bench)
+        behind its closed clock gate keeps 1 for one             unchanged: neither the beat nor the read
+        cycle, and a_from_hold_copy fails although               register can load in that cycle.
+        nothing can load the beat then (present
+        before the change).
+======  ============================================  =========  ==============================================  ==============================

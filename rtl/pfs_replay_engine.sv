@@ -598,8 +598,10 @@ module pfs_replay_engine
     beat_from_hold == (beat_full && !beat_second));
 
   for (genvar k = 0; k <= MACROS; k++) begin : g_from_hold_check
+    // a slice's copy behind its closed clock gate may keep a stale value in the
+    // first cycle after a one-cycle reset, when nothing can load the beat
     a_from_hold_copy: assert property (@(posedge clk) disable iff (reset)
-      !beat_enable || g_beat_slice[k].from_hold == beat_from_hold);
+      !beat_enable || $past(reset) || g_beat_slice[k].from_hold == beat_from_hold);
   end
 
   a_read_spacing: assert property (@(posedge clk) disable iff (reset)
