@@ -50,3 +50,28 @@ this RTL, and the L = 2 and 4 configurations of the new request unit have not be
 A version that also took ``replay_out_ready`` off every clock-gate enable of the replay engine, the worst family after
 the tree in run 011d, moved a port event under back-pressure and placed the port's path to ``replay_out_data`` at
 -151 ps, so it was not taken.
+
+Runs 012b and 012c: the remaining families
+------------------------------------------
+
+A further change kept the fresh slot out of the request unit's search over the rest and compared it afterwards,
+kept the searches' group flags as nets of their own through synthesis, dropped the reset term from the request
+word's select, and registered the waiter tracker's pushed entry as a number and each queue place's file decoded. Its
+port traces equal those of commit ``decb40c`` in all twelve runs, the bench and the assertion runs pass, and the
+mutant draw gives 28 of 30 and 19 of 20. Every family of the table above left the list below -50 ps, yet the
+placement (run 012b) came out at -361.9 ps:
+
+::
+
+  -361.9   34  return_bus_out[*]                      <- return_bus_out_reg[*]
+  -111.2    2  u_fault_intake.arm_first_reg[*]        <- core_reset_reg
+  -107.4   46  u_replay_engine.pointer_mask_reg[*]    <- core_reset_reg
+  -102.5    2  slots_used_reg[*]                      <- u_page_table.fired_reg
+
+Global placement had left the output buffers of 34 ``return_bus_out`` ports at the west edge, 340 um from their
+pins, and the flow's return-bus step moves only the second stage's flip-flops to the east edge, not the buffers
+behind them (+224 ps in run 012). The core reset's tree was built longer than in run 012. A second placement (run
+012c), whose netlist differed only by a five-bit copy of the request slot, gave -344.1 ps with other families at
+the top (-236 ps into ``write_row_data``). Two placements of nearly the same netlist thus differ by 100 to 200 ps
+in their worst families, so this change was not taken; it waits for the return-bus step to move the port buffers
+and for the core reset to be copied per unit, after which a placement can judge it.

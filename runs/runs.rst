@@ -21,4 +21,6 @@ Run   Stage reached            WNS (ps)  TNS (ns)  Hold (ps)  Overflow  DRC     
 011c  detailed route, stopped  -373.0    -35       -133.3     28        74,953  92,632  38,785      011_second_repair.rst
 011d  clock tree               -347.3    -26       -146.6                       86,836  38,203      011_second_repair.rst
 012   placement                -122.7    -9                                     81,884  37,359      012_request_restructure.rst
+012b  placement                -361.9    -18                                                        012_request_restructure.rst
+012c  placement                -344.1                                                                 012_request_restructure.rst
 ====  =======================  ========  ========  =========  ========  ======  ======  ==========  ============================
