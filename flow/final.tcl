@@ -20,6 +20,19 @@ foreach vt $place_vts {
 filler_placement $fillers
 global_connect
 
+# names
+# A net that shares an instance's name cannot stand in a Verilog netlist. The
+# clock trunk's delay cells were once inserted with such nets, which take a
+# suffix here.
+set renamed 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$block findInst $name] ne "NULL"} {
+    $net rename ${name}_net
+    incr renamed
+  }
+}
+
 # checks
 set violations [check_placement -verbose]
 if {$violations > 0} {
@@ -62,6 +75,7 @@ exec klayout -zz -rd design_name=$design -rd in_def=$build_dir/6_final.def \
 
 set file [open $report_dir/final.txt w]
 puts $file [format "fill, checks, views and stream %.1f min" [expr {([clock seconds] - $start) / 60.0}]]
+puts $file "nets renamed apart from instances $renamed"
 puts $file "fillers [llength [lsearch -all -glob [lmap inst [$block getInsts] {[$inst getMaster] getName}] FILLER*]]"
 puts $file "gds [file size $build_dir/6_final.gds] bytes"
 close $file

@@ -214,7 +214,7 @@ foreach entry $entry_buffers {
   set step 0
   while {$added < 20 && $gap > $step / 2} {
     insert_buffer -net [[$bterm getNet] getName] -buffer_cell $delay_cell -location $location \
-      -buffer_name ${clock}_delay -net_name ${clock}_delay
+      -buffer_name ${clock}_delay -net_name ${clock}_delayed
     incr added
     set previous $gap
     set gap [expr {[mean_clock_arrival clk ss] - [mean_clock_arrival $clock ss]}]
