@@ -11,6 +11,7 @@ apply {{} {
   set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 
   set moved 0
+  set followed 0
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[regexp {^u_return_bus\.west_stage_reg\\?\[(\d+)\\?\]$} $name -> bit]} {
@@ -36,9 +37,32 @@ apply {{} {
     $inst setLocation $x $y
     $inst setPlacementStatus PLACED
     incr moved
+
+    # The port's buffer and any inverter between it and the flop stay where
+    # global placement left them, up to 340 um away (run 012b), so they follow.
+    set net [$bterm getNet]
+    for {set step 0} {$step < 4} {incr step} {
+      set next {}
+      foreach iterm [$net getITerms] {
+        set other [$iterm getInst]
+        if {$other eq $inst} continue
+        if {$side eq "east" && [$iterm isOutputSignal]} { set next $other }
+        if {$side eq "west" && [$iterm isInputSignal] && [llength [$net getITerms]] == 1} { set next $other }
+      }
+      if {$next eq {}} break
+      $next setLocation $x $y
+      $next setPlacementStatus PLACED
+      set net {}
+      foreach iterm [$next getITerms] {
+        if {$side eq "east" && [$iterm isInputSignal]} { set net [$iterm getNet] }
+        if {$side eq "west" && [$iterm isOutputSignal]} { set net [$iterm getNet] }
+      }
+      if {$net eq {} || $net eq "NULL"} break
+      incr followed
+    }
   }
   if {$moved != 1152} {
     error "return_bus: placed $moved stage flops, expected 1152"
   }
-  puts "return_bus: 576 flops beside the west pins, 576 beside the east pins"
+  puts "return_bus: 576 flops beside the west pins, 576 beside the east pins, $followed buffers and inverters with them"
 }}
