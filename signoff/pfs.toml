@@ -36,6 +36,18 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "chains are stitched after placement, and functional mode holds scan_en low"
 
+# structure
+
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "the slave answers OKAY or SLVERR only, so the low bit of each response is always zero"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[1]"]
+reason = "the registers are 32-bit words, so the two low address bits select nothing"
+
 # resets
 
 [[crossing]]
