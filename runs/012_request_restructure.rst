@@ -75,3 +75,24 @@ behind them (+224 ps in run 012). The core reset's tree was built longer than in
 the top (-236 ps into ``write_row_data``). Two placements of nearly the same netlist thus differ by 100 to 200 ps
 in their worst families, so this change was not taken; it waits for the return-bus step to move the port buffers
 and for the core reset to be copied per unit, after which a placement can judge it.
+
+Run 012d: the return-bus buffers moved with their flip-flops
+------------------------------------------------------------
+
+The return-bus step of commit ``11e897a`` moves each port's buffer, and the inverter between it and the flip-flop,
+to the stage flip-flop beside the pin (1,728 cells). Placed with the uncommitted RTL of run 012b and the supply grid
+of commit ``89c6102``, the design came out at -111.3 ps, TNS -9.1 ns, with 63 endpoints below -50 ps and no
+return-bus path among them:
+
+::
+
+  -111.3     2  u_fault_intake.arm_first_reg[*]             <- core_reset_reg
+  -107.4    46  u_replay_engine.pointer_mask_reg[*]         <- core_reset_reg
+  -103.3     2  slots_used_reg[*]                           <- u_page_table.fired_reg
+  -100.1     1  u_fault_intake.first_armed_reg              <- core_reset_reg
+   -81.1     6  u_waiter_tracker.open_pages_reg[*]          <- core_reset_reg
+   -79.0     1  page_req_data[*]                            <- page_req_data_reg[*]
+   -76.7     1  fault_in_ready_reg                          <- core_reset_reg
+
+The core reset's tree from its one synchroniser now leads the misses. The step has not been placed with the RTL of
+commit ``decb40c`` alone, and the RTL of run 012b stays out of the repository until it has its own review.

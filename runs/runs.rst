@@ -23,4 +23,5 @@ Run   Stage reached            WNS (ps)  TNS (ns)  Hold (ps)  Overflow  DRC     
 012   placement                -122.7    -9                                     81,884  37,359      012_request_restructure.rst
 012b  placement                -361.9    -18                                                        012_request_restructure.rst
 012c  placement                -344.1                                                                 012_request_restructure.rst
+012d  placement                -111.3    -9                                     82,887  37,502      012_request_restructure.rst
 ====  =======================  ========  ========  =========  ========  ======  ======  ==========  ============================
