@@ -15,10 +15,11 @@ Window trial (run 013)                        Pass 0      Pass 1      Pass 3    
 guides of the full design (run 011c)          4,621       669         13          7.7 min
 guides of the window, the flow's adjustments  3,842       609                     7.6 min
 guides of the window, M2 0.65 and M3 0.5      3,015       400                     6.8 min
-no via stacks to M9 (rails only)              2,155 at 80% of pass 0 (4 threads), stopped
+no via stacks to M9 (rails only)              2,155                               stopped
 ============================================  ==========  ==========  ==========  ============
 
-The router converges in the window: 4,621 violations after the first pass, 669 after the second, 428 after the
+The trial without via stacks ran at 4 threads and was stopped at 80% of its first pass, where it had 2,155
+violations against 2,532 for the full design's guides at the same point. The router converges in the window: 4,621 violations after the first pass, 669 after the second, 428 after the
 third and 13 after the fourth, in 20 minutes. The 13 left are end-of-line keep-outs between neighbouring output pins
 of the register files on M4. Taking the via stacks out removed only about a sixth of the violations at the same point
 of the first pass, so the grid is not what keeps the full design from converging. Global routing with less of M2
@@ -82,3 +83,55 @@ Timing on the routed database, parasitics extracted with the platform's rules, s
 
 These figures rest on wires with shorts and detours left by one pass, and on the memories' typical-only model, so
 they are estimates of what a clean route would give.
+
+Sign-off of run 011d
+--------------------
+
+``make signoff THREADS=8 ROUTE_PASSES=1 SIGNOFF_ARGS=--record`` ran on branch ``run-011d`` (commit ``e43b0b7``: the
+RTL of ``82cbf14``, the flow of ``6875b12``, and the final stage's renaming of nets). A first attempt from commit
+``6875b12`` itself stopped every netlist check: the clock trunk's delay cells and their nets had been given the same
+names (``aclk_delay10325``), which no Verilog netlist can hold. The final stage now renames such nets (four here),
+and the trunk step names its nets apart from commit ``85f7010`` on.
+
+The final stage placed 661,581 fillers and streamed a GDS of 249 MB in 11.6 minutes. The sign-off command's results
+(both modes, every corner):
+
+==============  =======  ==============================================================================
+Check           Result   Figure or first miss
+==============  =======  ==============================================================================
+lock, design    PASS
+size            PASS
+bench           PASS     16 of 16
+coverage        PASS
+mutants         PASS     survivors 3, 29 and 94 as in the verification plan
+gatesim         PASS     24 of 24, synthesised and final netlists
+equiv, rtl      PASS     final netlist equal to the synthesised one and to the RTL (scan_en low)
+crossings       PASS
+structure       FAIL     constant outputs s_axi_bresp[0], s_axi_rresp[0], unread inputs s_axi_araddr[1:0]
+                         and s_axi_awaddr[1:0]; listed with their reasons from commit ``376121d`` on
+placement       PASS
+macros, grid    PASS
+power           PASS     figures in the run's report (estimate: memories from Liberty and the
+                         specification's 5 and 1 mW)
+ir              FAIL     12.1% on VDD, 12.9% on VSS, at the memories (limit 3%)
+lvs             FAIL     2,874 shorts, from the violations of one routing pass
+slack           FAIL     setup -789 ps at SS, -422 ps at TT, -231 ps at FF; hold -61 ps at SS, -64 ps
+                         at FF (940 endpoints)
+electrical      FAIL     slew up to 1.07 ns at input buffers (limit 0.32 ns), 2,922 pins at SS
+corners         PASS
+parasitics      PASS
+drc             FAIL     26 rules beyond those that stock blocks break, on 137 of the die's 684 windows,
+                         among them M4 to M6 bends and spacing (1,318 M4 bends) from the router's
+                         violations
+==============  =======  ==============================================================================
+
+The worst setup path is still the write stage's choice of memory into a clock-gate enable
+(``u_page_extractor.write_row_valid_reg`` to ``_128528_/ENA``), which commit ``decb40c`` has since taken out. The
+worst drop is at the west memory and at a register file. The old grid's floorplan stage had reported 110 memory
+crossings where the grid generator removed every via of a stack; the grid of commit ``89c6102`` removes none, and
+its drop has not been measured yet. Every miss stands in signoff/pending with its figure.
+
+The run was stopped at the end of the session, 47 minutes in, while the timing audits ran. Routing, clocks, sdc,
+constrained, exceptions, goals, faults, levels and record had not reported, so no verdict was given and
+``runs/signoff.csv`` was not written, and the project's own checks, which follow the command in ``make signoff``,
+did not run on this database.

@@ -19,9 +19,10 @@ Run   Stage reached            WNS (ps)  TNS (ns)  Hold (ps)  Overflow  DRC     
 011a  placement                -838.3    -95                                    85,195  37,619      011_second_repair.rst
 011b  placement                -402.3    -41                                    82,984  37,698      011_second_repair.rst
 011c  detailed route, stopped  -373.0    -35       -133.3     28        74,953  92,632  38,785      011_second_repair.rst
-011d  clock tree               -347.3    -26       -146.6                       86,836  38,203      011_second_repair.rst
+011d  sign-off, 1 route pass   -789.3    -294      -217.3     21        76,842  86,836  38,203      013_first_routed_signoff.rst
 012   placement                -122.7    -9                                     81,884  37,359      012_request_restructure.rst
 012b  placement                -361.9    -18                                                        012_request_restructure.rst
 012c  placement                -344.1                                                                 012_request_restructure.rst
 012d  placement                -111.3    -9                                     82,887  37,502      012_request_restructure.rst
+013   route trials (window)                                            4,621                       013_first_routed_signoff.rst
 ====  =======================  ========  ========  =========  ========  ======  ======  ==========  ============================
