@@ -81,8 +81,8 @@ Closed:
 - the project's own checks: floorplan and scan targets (with the outline fixed at freeze), SLVT share, four-state
   reset, scan flush through every chain, clock arrival; `make signoff` and its own-check script.
 - RTL freeze at `9d0a57a`, with the outline fixed at the core it gave.
-- a first `make signoff` end to end (run 011d): every stage to GDS with one pass of detailed routing, the sign-off
-  command in both modes, and the project's own checks.
+- the flow from RTL to GDS on a routed database (run 011d, one pass of detailed routing), with `make signoff`
+  started on it; its sign-off run was stopped at the end of the session (see Open).
 
 Open:
 - timing: the current RTL misses 1.0 GHz by 123 ps at placement (run 012). A further change (run 012d, not in the
