@@ -110,6 +110,19 @@ proc read_constraints {sdc_file} {
   run_without_warnings read_sdc $sdc_file
 }
 
+# database after the tree, with the constraints and cells of the routing stages
+proc read_routing_database {db_file} {
+  global place_vts sdc_file dont_use_cells
+  read_db $db_file
+  read_timing_views {SS FF} $place_vts
+  set ::flow_scan_free 1
+  set ::clock_tree_built 1
+  read_constraints $sdc_file
+  set_parasitic_rc
+  set_dont_use $dont_use_cells
+  unset_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_L HB*xp67_ASAP7_75t_R}]
+}
+
 proc check_constraints {report_file} {
   set file [open $report_file w]
   utl::teeStringBegin

@@ -4,14 +4,7 @@ set thread_count $::env(THREADS)
 set_thread_count $thread_count
 set start [clock seconds]
 
-read_db $build_dir/4_cts.odb
-read_timing_views {SS FF} $place_vts
-set ::flow_scan_free 1
-set ::clock_tree_built 1
-read_constraints $sdc_file
-set_parasitic_rc
-set_dont_use $dont_use_cells
-unset_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_L HB*xp67_ASAP7_75t_R}]
+read_routing_database $build_dir/4_cts.odb
 set block [ord::get_db_block]
 
 # clock rules

@@ -7,14 +7,7 @@ set start [clock seconds]
 # The global routing and its guides come from the database of the
 # global-route stage (flow/grt.tcl), so that detailed routing can be run
 # again without it.
-read_db $build_dir/5_1_grt.odb
-read_timing_views {SS FF} $place_vts
-set ::flow_scan_free 1
-set ::clock_tree_built 1
-read_constraints $sdc_file
-set_parasitic_rc
-set_dont_use $dont_use_cells
-unset_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_L HB*xp67_ASAP7_75t_R}]
+read_routing_database $build_dir/5_1_grt.odb
 set block [ord::get_db_block]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
