@@ -145,10 +145,12 @@ forwarding and without the retry mask, each of which failed several bench runs.
 ======  ============================================  =========  ==============================================  ==============================
 Id      Failing case                                  Severity   Fix or reason for none                          Covered by
 ======  ============================================  =========  ==============================================  ==============================
-R4-1    The pipeline model compares keys in the       medium     None yet: the registered compare is checked by  assertions a_match_in_step
-        lookup cycle, so the registered compare and              the RTL's assertions and the bench only. The    and a_retry_fresh in every
-        its forwarding of key writes are not model-              model document says so. Open.                   bench run; not in the model
-        checked.
+R4-1    The pipeline model compares keys in the       medium     Fixed: the pipeline model's configuration at    pfs_pipeline_single model;
+        lookup cycle, so the registered compare and              L = 1 holds the registered compare, its         assertions a_match_in_step
+        its forwarding of key writes are not model-              forwarding of key writes, its mask in a retry   and a_retry_fresh in every
+        checked.                                                 and the late request_pick. Copies without the   bench run
+                                                                 forwarding, the mask or the request unit's
+                                                                 exclusion of the named slot fail.
 R4-2    Operations with two faulted lanes are taken   low        Held: the contract's rates assume 32 faulted    burst run (rates unchanged);
         at 2.5 cycles each instead of 2, because a               lanes and are unchanged. The plan states the    not measured by the bench
         buffer is released a cycle after op_done.                turnaround.

@@ -17,8 +17,10 @@ most 300 s. Output goes to ``build/model/``, with one log for each model. A mode
 fails, when the checker reports an error or a cover that was not hit, when its log has no state count, or when it
 runs out of time. A run with ``MODEL_TIME_LIMIT=5`` fails with ``no result within 5 s``.
 
-The pipeline model is checked twice. ``pfs_pipeline`` is the file as committed. ``pfs_pipeline_collide`` is the
-same file with ``ENTRIES`` set to 3 and ``COLLIDE`` set, written by the script into the build folder.
+The pipeline model is checked three times. ``pfs_pipeline`` is the file as committed. ``pfs_pipeline_collide`` is
+the same file with ``ENTRIES`` set to 3 and ``COLLIDE`` set, and ``pfs_pipeline_single`` is the same file with
+``LOOKUP_LANES`` set to 1 and ``PLACES`` set to 2, the width at which the design is built. The script writes both
+into the build folder.
 
 Message model
 -------------
@@ -79,13 +81,15 @@ it has no effect otherwise. An operation is presented to the select stage betwee
 table and register of the unit contract that the protocol passes through:
 
 - the slot table with state, key, status and reference count, the seen vector, the registered lookup outcome that
-  is committed in the next cycle (``fired``, taken and used slots, ``lookup_first``), the in-flight vector, and the
-  request unit's pick register, round-robin pointer and request register
+  is committed in the next cycle (``fired``, taken and used slots, ``lookup_first``), the registered key compare of
+  L = 1, the in-flight vector, and the request unit's pick register, round-robin pointer and request register, whose
+  slot ``request_pick`` names in the next cycle
 - the response register (stage 0), the waiter read register (stage 2) and the decrement register (stage 3)
 - the waiter rows, the incoming register of a lookup's waiter writes, the waiter write queue with whole and masked
   writes and holes left by the search, the registered ``waiter_ready`` and the open-page counters
-- the select, key and lookup stages, the lanes held behind a lookup that is tried again after a stall, the write
-  skid, the write stage, the replay buffer's skid and the contents of the lane and header memories
+- the select, key and lookup stages, the lanes held behind a lookup that is tried again after a stall, the partial
+  register of L = 1, the write skid, the write stage, the replay buffer's skid and the contents of the lane and
+  header memories
 - the entry states, the registered ready vector, the pick register with ``pick_fresh``, the read issue and load
   terms registered a cycle ahead, the read in flight and the re-read, the read register with its registered lane
   statuses, the beat and hold registers and the release register
@@ -97,28 +101,44 @@ place makes the row read ignored. The read of the replay buffer follows the rule
 out when the read register is empty or may be emptied in this or the next cycle, and a read whose data finds the
 register still full is issued again for the same entry.
 
+At L = 1 the extractor looks up one lane a cycle, lane k before lane k+16, and a low lane whose high lane is faulted
+waits in the partial register until the lookup of the high lane writes their row. The lane is compared with the
+slots through the compare registered from the key stage, as in the Pavlodar-PFS implementation plan (Page table). On
+a move, the compare of the next lane with every slot is registered, and the slot whose key the lookup writes in that
+cycle (the lowest free slot with nothing in flight, whether or not the lookup fires) takes the compare of the next
+key with the lookup's own key instead. Without a move, the written slot's bit is set for a lookup of the stage's own
+lane, and for a lookup that is tried again it takes the compare of the retried key with the stage's key. While a
+lookup is tried again the compare is masked, so the retried lane takes a free slot or stalls again. At L = 2 the
+keys are compared in the lookup cycle, as in the RTL.
+
+The request register is loaded from the request unit's pick, and ``request_pick`` names its slot in the next cycle,
+which moves the slot to requested at the end of that cycle. In that cycle the slot is still queued in the page
+table, where a lane can join it, and the next pick leaves it out together with the slot being loaded.
+
 The sizes are as follows:
 
-================================  ==================  ========================
-Quantity                          ``pfs_pipeline``    ``pfs_pipeline_collide``
-================================  ==================  ========================
-entries                           2                   3
-slots                             2                   2
-lane memories and header          2 and 1             2 and 1
-lanes looked up a cycle (L)       2, one memory       2, one memory
-faulted lanes                     0, 1 and 2          0 and 1
-waiter queue places               3                   3
-page keys                         2                   2
-answer status                     success, failure    success
-``replay_out_ready``              any                 any
-``page_req_ready``                high                high
-liveness                          checked             not checked
-================================  ==================  ========================
+================================  ==================  ========================  =======================
+Quantity                          ``pfs_pipeline``    ``pfs_pipeline_collide``  ``pfs_pipeline_single``
+================================  ==================  ========================  =======================
+entries                           2                   3                         2
+slots                             2                   2                         2
+lane memories and header          2 and 1             2 and 1                   2 and 1
+lanes looked up a cycle (L)       2, one memory       2, one memory             1, one lane
+faulted lanes                     0, 1 and 2          0 and 1                   0, 1 and 2
+waiter queue places               3                   3                         2
+page keys                         2                   2                         2
+answer status                     success, failure    success                   success, failure
+``replay_out_ready``              any                 any                       any
+``page_req_ready``                high                high                      high
+liveness                          checked             not checked               checked
+================================  ==================  ========================  =======================
 
 Lane 3 is never faulted, and lane 2 is faulted only together with lane 0, because its row is the same as that of
-lane 0 in every respect that the model tracks. The queue has the RTL's size rule with one place for the queue proper
-and L places for the incoming writes, which gives three places. With the registered ``waiter_ready``, a lookup can
-then fire only while at most one place is in use, and a write can still wait behind another.
+lane 0 in every respect that the model tracks. At L = 1 lane 2 is the high lane of memory 0, for which lane 0 waits
+in the partial register. The queue has the RTL's size rule with one place for the queue proper and L places for the
+incoming writes, which gives three places. With the registered ``waiter_ready``, a lookup can then fire only while
+at most one place is in use, and a write can still wait behind another. At L = 1 the rule gives two places, and the
+model checks that ``waiter_ready`` stays high.
 
 The model checks these properties:
 
@@ -133,8 +153,11 @@ write skid                   a lookup never fires into a full skid, and the skid
 commit                       no lane matches two slots and no slot is taken twice when states are read
                              through the registered commit, and no slot falls free while a reference gain is
                              pending
-requests                     the request pick names a queued slot, and no request is issued for a slot in
-                             flight
+key compare                  a lane joins only a slot that holds its page and passes over no usable slot
+                             that holds it, and at L = 1 no lane uses a compare bit that was registered before
+                             its slot's key was written
+requests                     the request pick and ``request_pick`` name a queued slot, and no request is
+                             issued for a slot in flight
 waiter bits                  at every response read, the entries marked by the row, the queue and the
                              incoming register equal the entries waiting on that slot, no entry is marked
                              twice, and no stale row bit is read
@@ -156,17 +179,24 @@ memory ports                 no memory is written twice in a cycle, and at most 
 ownership                    reference counts plus a pending gain equal the entries that use the slot, and a
                              slot is freed only with no waiter and nothing in flight
 deadlock                     from every reachable state, a state with all entries and slots free and the
-                             pipeline empty can be reached (``pfs_pipeline`` only)
+                             pipeline empty can be reached (not in ``pfs_pipeline_collide``)
 ===========================  ===============================================================================
 
 Stale waiter bits are undefined values in the model, and any read that depends on one fails, which covers every
 value that an earlier use can leave. A row is also undefined once it has been read, because the next use of its slot
-starts with a whole write. Covers check that the model reaches a queued write and an incoming write removed by a
-response, a join in the cycle of the response to its slot, an answered slot with a reference gain pending, a lane
-that uses a slot taken by the lookup before it, a lane that uses its own operation's answer, two slots taken in one
-cycle, a lookup waiting for queue space, the read register waiting for the port, a read that is issued again, a read
-that lands as the register empties, the write stage waiting for the replay buffer's skid and a lookup firing in that cycle
-(``pfs_pipeline_collide``), an abort and an operation without faulted lanes.
+starts with a whole write. In the same way, the compare bit of a slot without a key (a free slot, or an answered
+slot that the operation has not seen) is undefined, and so is every bit while the stage holds no lane. A lookup that
+uses an undefined bit fails.
+
+Covers check that the model reaches a queued write and an incoming write removed by a response, a join in the cycle
+of the response to its slot, an answered slot with a reference gain pending, a lane that uses a slot taken by the
+lookup before it, a lane that uses its own operation's answer, a lane that joins a slot in the cycle in which
+``request_pick`` names it, the read register waiting for the port, a read that is issued again, a read that lands
+as the register empties, an abort and an operation without faulted lanes. At L = 2 they also check two slots taken
+in one cycle and a lookup waiting for queue space, and in ``pfs_pipeline_collide`` the write stage waiting for the
+replay buffer's skid and a lookup firing in that cycle. At L = 1 they check a key write forwarded on a move to a
+lane of the same page, a retried lane that takes a slot for the page of the lane behind it, and a retried lane
+whose stage holds the page of a usable slot, which is where the mask matters.
 
 The model leaves out:
 
@@ -175,13 +205,12 @@ The model leaves out:
   once the previous one has left the select stage, which covers every delay they add
 - the notify registers, which have no back-pressure and feed nothing else
 - addresses and header fields, since a lane row carries only its slots and the header only its presence
-- key loads into free slots by a lookup that does not fire, because a free slot's key is never compared
-- the registered key compare of the page table at L = 1: the model compares keys in the lookup cycle, so the
-  rule that keeps the registered compare in step with key writes, and its mask while a lookup is tried again, are
-  checked only by the RTL's assertions and the bench
-- the request unit's registered pick versions: in the model a slot moves to requested in the cycle in which its
-  request is loaded, while the RTL names it in ``request_pick`` one cycle later and keeps it out of its own queued
-  set in that cycle, which only the RTL's assertions and the bench check
+- the keys and compare bits of free slots, and with them the key loads of a lookup that takes no slot, because a
+  lookup that takes a slot writes both the key and the compare bit in that cycle
+- the two registered versions of the request unit's pick, since the model forms the round-robin pick itself, with
+  which the RTL's assertions ``a_pick_first`` and ``a_second_next`` compare them
+- the partial register's loads at every lookup of a low lane, of which the model keeps only the one that fires,
+  since that is the last before the high lane
 - the replay buffer's write acceptance registered a cycle ahead (``write_overlap``): the model forms it in the cycle
   of the write, which gives the same acceptance, and the RTL's assertion ``a_conflict_exact`` checks that equality
   in every bench run
@@ -192,12 +221,13 @@ The model leaves out:
 - a whole waiter write removed by the search, with the row ignored, which no run reaches (see below)
 - a lookup that fires while the write skid is full, which takes a fourth entry (see below)
 
-The ignored-row path is not reached at these sizes. A slot taken by a lookup that fires in cycle t is requested
-from t+3 and its row is read no earlier than t+6, while its whole write is in the incoming register at t+1 and
-leaves a three-place queue by t+4. A whole write is therefore never in the incoming register at its response, and
-to be still queued it needs four older places in use at t+2. While the model was written, a version with three entries and every lane pattern had
-more than 41 million states after 15 minutes, and neither a later version (7.7 million states in five minutes) nor
-a depth bound of 30 steps finished in time. Three entries are therefore checked only in the collide configuration.
+The ignored-row path is not reached at these sizes. A slot taken by a lookup that fires in cycle t is named in
+``request_pick`` at t+3 and its row is read no earlier than t+6, while its whole write is in the incoming register
+at t+1 and leaves a three-place queue by t+4. A whole write is therefore never in the incoming register at its
+response, and to be still queued it needs four older places in use at t+2. While the model was written, a version
+with three entries and every lane pattern had more than 41 million states after 15 minutes, and neither a later
+version (7.7 million states in five minutes) nor a depth bound of 30 steps finished in time. Three entries are
+therefore checked only in the collide configuration.
 
 The write stage waits only in the cycle after a replay read, while the replay buffer's skid drains, so a lookup
 fires into the write skid in that cycle and the skid moves on in the next. A lookup that would fire while the skid
@@ -322,7 +352,9 @@ Seeded faults
 
 Each model was run with a known fault, in a copy outside the repository, to show that it is caught. The message
 model faults were run when that model was written, and the model has not changed since. The pipeline faults were run
-on the current pipeline model, in the configuration named:
+in the configuration named, the last four on the present pipeline model and the others on the model before the
+registered compare and the late ``request_pick`` were added, whose L = 2 configurations reach the same number of
+states:
 
 ==========================================================  ========  ============================================
 Fault                                                       Model     Reported
@@ -350,6 +382,14 @@ read lands while beat 1 shows and is not taken              pipeline  assertion 
 read that finds the register full is not issued again       pipeline  invariant "one replay at a time"
 write skid dropped when the write stage frees               collide   invariant "no write lost after the last
                                                                       lookup"
+key write not forwarded to the registered compare           single    assertion "slot compared with a stale
+                                                                      key"
+the same, with the stale compare read as another page       single    assertion "lane missed the slot of its
+                                                                      page"
+registered compare not masked in a retried lookup           single    assertion "lane matched the slot of
+                                                                      another page"
+``request_pick`` slot kept in the unit's queued set         pipeline  invariant "request pick only on a queued
+                                                                      slot"
 ==========================================================  ========  ============================================
 
 Three seeded faults are not caught at these sizes. A lookup that fires while the write skid is full is not reached
@@ -360,24 +400,42 @@ also removed the collide configuration fails with "two operations finish their w
 fails only on the cover "lookup waits for queue space". A response read that uses the memory row while the slot's
 whole write is still queued was not seeded, since no configuration reaches that path.
 
+The faults of the registered compare and of ``request_pick`` fail within a few cycles. Without forwarding, an
+operation with lanes 0 and 2 on one page is enough. Lane 0 takes slot 0 in the cycle in which lane 2 moves to the
+lookup stage, and in the next cycle lane 2 reads a bit registered from the slot's old key. Without the mask, operation A
+with lanes 0 and 2 on page P takes slot 0, which is answered with a failure. Operation B then has lanes 0 and 1 on
+page Q and lane 2 on page P. Lane 0 takes slot 1, and lane 2 finds slot 0 answered but not seen and no slot free,
+so it stalls as lane 1 moves into the stage. The retried lane 2 then reads the bit registered for lane 1 and joins
+slot 1. With the unit's queued set unchanged, slot 0 is loaded into the request register, named in
+``request_pick`` in the next cycle and picked again in that same cycle, so the pick holds a requested slot one
+cycle later.
+
+Without the check that a joined slot holds the lane's page, the unmasked compare passes every other property,
+because the pipeline model follows each lane's slot but not the page to which the slot's answer belongs. Without
+the check for a passed-over slot, the fault without forwarding, with the stale compare read as another page, fails
+with "two slots match one lane".
+
 Results
 -------
 
-The figures are from one run of ``make model`` with four threads, which took 3 min 34 s in all with generation and
-compilation. The key stage and the lanes held behind a lookup tried again were added later; with them, at three
-threads, ``pfs_pipeline`` has 642,758 states (135 s) and ``pfs_pipeline_collide`` 1,075,922 (56 s), with ``pfs_messages``
-unchanged, and every cover, including a move of lanes behind a stalled lookup, is hit. The pipeline model was rewritten for the restructured RTL, and the figures of the earlier version are
-given for comparison. In ``pfs_pipeline`` the liveness proof takes most of the checker's time.
+The figures are from one run of ``make model`` with four threads, which took 8 min 24 s in all with generation and
+compilation. Every model passed with no error and every cover hit. In ``pfs_pipeline`` and ``pfs_pipeline_single``
+the liveness proof takes most of the checker's time.
 
-==========================  ==========  ============  ==========  =====================  ===========
-Model                       States      Rules fired   Time (s)    States, earlier        Time (s),
-                                                                  version                earlier
-==========================  ==========  ============  ==========  =====================  ===========
-``pfs_messages``            520,020     3,454,004     38          520,020                41
-``pfs_pipeline``            527,021     1,360,470     100         917,386                191
-``pfs_pipeline_collide``    716,732     1,978,332     28          859,010                32
-==========================  ==========  ============  ==========  =====================  ===========
+==========================  ==========  ============  ==========
+Model                       States      Rules fired   Time (s)
+==========================  ==========  ============  ==========
+``pfs_messages``            520,020     3,454,004     43
+``pfs_pipeline``            642,758     1,620,651     152
+``pfs_pipeline_collide``    1,075,922   2,858,356     47
+``pfs_pipeline_single``     745,635     1,857,056     172
+==========================  ==========  ============  ==========
 
-The pipeline model has fewer states than its earlier version although it holds more registers, because a waiter row
-is undefined once read. Without that, the model had 1,009,871 states. The collide configuration
-now also varies ``replay_out_ready``. Every model passed with no error and every cover hit.
+``pfs_pipeline`` and ``pfs_pipeline_collide`` reach the same states and fire the same rules as before the late
+``request_pick`` was modelled. In the cycle in which ``request_pick`` names a slot, the slot is queued where it was
+requested before, and no other part of the model tells the two apart then, because a lane joins either and no
+answer can arrive before the request is taken. The registered compare exists only at L = 1.
+
+When the pipeline model was rewritten for the restructured RTL, it had fewer states than its earlier version
+(527,021 against 917,386 in ``pfs_pipeline``) although it held more registers, because a waiter row is undefined
+once read. Without that, it had 1,009,871 states.

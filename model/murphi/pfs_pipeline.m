@@ -9,7 +9,8 @@ const
   ONE_WRITTEN_PER_CYCLE: true;
 
   -- run.sh also checks a collide configuration: three entries, one lane per memory
-  -- and every answer a success
+  -- and every answer a success. its single configuration looks up one lane a cycle
+  -- with two queue places
   COLLIDE: false;
 
 type
@@ -58,6 +59,7 @@ type
     memory: memory_t;
     first: boolean;
     last: boolean;
+    partner: boolean;
     lane: array[half_t] of lookup_lane_rec;
   end;
 
@@ -105,16 +107,18 @@ var
   op_valid: boolean;
   op_entry: entry_t;
   op_first: boolean;
-  op_remaining: array[memory_t] of boolean;
+  op_remaining: array[lane_t] of boolean;
   early: lookup_rec;
   lookup: lookup_rec;
   ahead: lookup_rec;
+  partial: slot_t;
   write_skid: write_rec;
   write_stage: write_rec;
 
   -- page table and requests
   slot: array[slot_t] of slot_rec;
   seen: array[slot_t] of boolean;
+  key_match: array[slot_t] of boolean;
   commit: commit_rec;
   in_flight: array[slot_t] of boolean;
   held: array[slot_t] of boolean;
@@ -175,6 +179,7 @@ begin
   undefine stage.memory;
   undefine stage.first;
   undefine stage.last;
+  undefine stage.partner;
   for h: half_t do
     stage.lane[h].valid := false;
     undefine stage.lane[h].key;
@@ -255,6 +260,21 @@ begin
   if stage.header then
     assert !buffer[MEMORIES][stage.entry].present "header row written twice";
     buffer[MEMORIES][stage.entry].present := true;
+  end;
+end;
+
+-- key of the lane that a stage holds at L = 1
+procedure lane_key(stage: lookup_rec; var valid: boolean; var key: key_t);
+begin
+  valid := false;
+  undefine key;
+  if stage.valid then
+    for h: half_t do
+      if stage.lane[h].valid then
+        valid := true;
+        key := stage.lane[h].key;
+      end;
+    end;
   end;
 end;
 
@@ -404,9 +424,11 @@ startstate "reset"
     clear_lookup(early);
     clear_lookup(lookup);
     clear_lookup(ahead);
+    undefine partial;
     clear_write(write_skid);
     clear_write(write_stage);
 
+    undefine key_match;
     for s: slot_t do
       clear_slot(s);
       seen[s] := false;
@@ -489,8 +511,8 @@ ruleset e: entry_t; faulted0: boolean; faulted1: boolean; faulted2: boolean; key
     op_valid := true;
     op_entry := e;
     op_first := true;
-    for m: memory_t do
-      op_remaining[m] := memory_faulted(e, m);
+    for l: lane_t do
+      op_remaining[l] := entry[e].faulted[l];
     end;
   end;
 end;
@@ -547,6 +569,24 @@ var
   load: boolean;
   new_lookup: lookup_rec;
   first_memory: memory_t;
+  first_half: half_t;
+
+  hit: boolean;
+  masked: boolean;
+  row_valid: boolean;
+  low_waits: boolean;
+  match_next: array[slot_t] of boolean;
+  current_valid: boolean;
+  current_key: key_t;
+  stage_valid: boolean;
+  stage_key: key_t;
+  next_valid: boolean;
+  next_key: key_t;
+  write_found: boolean;
+  write_slot: slot_t;
+  key_write: boolean;
+  forward_move: boolean;
+  forward_retry: boolean;
   any_memory: boolean;
 
   request_load: boolean;
@@ -738,6 +778,7 @@ begin
 
   -- lookup and allocation
   stall := false;
+  masked := false;
   push_count := 0;
   undefine push_slot;
   undefine push_whole;
@@ -762,10 +803,27 @@ begin
         if !lane_found then
           for t: slot_t do
             if state_now(t) != SLOT_FREE & (state_now(t) != ANSWERED | seen_now[t]) then
-              if slot[t].key = k then
+              -- at L = 1 the compare comes registered from the key stage, and a retried lane compares with nothing
+              if LOOKUP_LANES = 1 then
+                if ahead.valid then
+                  hit := false;
+                  if !isundefined(key_match[t]) then
+                    masked := masked | key_match[t];
+                  end;
+                else
+                  assert !isundefined(key_match[t]) "slot compared with a stale key";
+                  hit := key_match[t];
+                end;
+              else
+                hit := slot[t].key = k;
+              end;
+              if hit then
                 assert !lane_found "two slots match one lane";
+                assert slot[t].key = k "lane matched the slot of another page";
                 lane_found := true;
                 lane_slot[h] := t;
+              else
+                assert slot[t].key != k "lane missed the slot of its page";
               end;
             end;
           end;
@@ -814,24 +872,32 @@ begin
       end;
     end;
   end;
-  cover "two slots taken in one cycle" COLLIDE | forall t: slot_t do taken[t] end;
+  cover "two slots taken in one cycle" COLLIDE | LOOKUP_LANES = 1 | forall t: slot_t do taken[t] end;
+  cover "retried lane with its stage's page in a usable slot" LOOKUP_LANES > 1 | masked;
   cover "join in the cycle of the response"
     accept & exists t: slot_t do used[t] & t = accepted_slot & !seen_now[t] end;
 
   fire := lookup.valid & !stall & waiter_ready & !write_skid.valid;
-  cover "lookup waits for queue space" COLLIDE | (lookup.valid & !stall & !waiter_ready);
+  cover "lookup waits for queue space" COLLIDE | LOOKUP_LANES = 1 | (lookup.valid & !stall & !waiter_ready);
+  assert LOOKUP_LANES > 1 | waiter_ready "waiter_ready low at L = 1";
   cover "lookup fires while the write stage waits" !COLLIDE | (fire & !write_free);
   move := early.valid & !ahead.valid & (!lookup.valid | (waiter_ready & !write_skid.valid));
   load := op_valid & (!early.valid | move);
   cover "lanes moved behind a stalled lookup" COLLIDE | (move & lookup.valid & !fire);
-  write_new := fire & (lookup.lane[0].valid | lookup.lane[1].valid | lookup.first);
-  assert !fire | write_new "lookup without a write";
+  -- at L = 1 a low lane whose high lane is faulted waits in the partial register and is written with it
+  row_valid := lookup.lane[0].valid | lookup.lane[1].valid;
+  low_waits := false;
+  if LOOKUP_LANES = 1 & lookup.lane[0].valid then
+    low_waits := lookup.partner;
+  end;
+  write_new := fire & ((row_valid & !low_waits) | lookup.first);
+  assert !fire | write_new | low_waits "lookup without a write";
 
   clear_write(new_write);
   if write_new then
     new_write.valid := true;
     new_write.entry := lookup.entry;
-    new_write.row_valid := lookup.lane[0].valid | lookup.lane[1].valid;
+    new_write.row_valid := row_valid & !low_waits;
     if new_write.row_valid then
       new_write.memory := lookup.memory;
       for h: half_t do
@@ -839,12 +905,72 @@ begin
           new_write.slot[h] := lane_slot[h];
         end;
       end;
+      if LOOKUP_LANES = 1 & lookup.lane[1].valid then
+        if lookup.partner then
+          new_write.slot[0] := partial;
+        end;
+      end;
     end;
     new_write.header := lookup.first;
     new_write.last := lookup.last;
   end;
 
+  -- registered key compare at L = 1
+  -- on a move the compare of the next lanes with every slot is registered. a slot whose key the lookup writes, the
+  -- lowest free one, takes the compare with the lookup's own key instead, which on a move is the stage's and
+  -- otherwise the retried lane's or the stage's own
+  undefine match_next;
+  forward_move := false;
+  forward_retry := false;
+  if LOOKUP_LANES = 1 then
+    lane_key(lookup, current_valid, current_key);
+    if ahead.valid then
+      lane_key(ahead, stage_valid, stage_key);
+    else
+      lane_key(lookup, stage_valid, stage_key);
+    end;
+    lane_key(early, next_valid, next_key);
+    write_found := false;
+    undefine write_slot;
+    for t: slot_t do
+      if !write_found & current_valid & state_now(t) = SLOT_FREE & !in_flight[t] then
+        write_found := true;
+        write_slot := t;
+      end;
+    end;
+    for t: slot_t do
+      key_write := write_found & write_slot = t;
+      if move then
+        if key_write then
+          if next_valid then
+            match_next[t] := next_key = stage_key;
+            if next_key = stage_key then
+              forward_move := true;
+            end;
+          end;
+        elsif next_valid & !isundefined(slot[t].key) then
+          match_next[t] := next_key = slot[t].key;
+        end;
+      elsif key_write then
+        if !ahead.valid then
+          match_next[t] := true;
+        elsif stage_valid then
+          match_next[t] := stage_key = current_key;
+          if fire & stage_key = current_key then
+            forward_retry := true;
+          end;
+        end;
+      elsif !isundefined(key_match[t]) then
+        match_next[t] := key_match[t];
+      end;
+    end;
+  end;
+  cover "key write forwarded to the next lanes on a move" LOOKUP_LANES > 1 | (fire & forward_move);
+  cover "retried lane takes a slot for the stage's page" LOOKUP_LANES > 1 | forward_retry;
+
   -- request unit, pick registered a cycle ahead
+  -- request_pick names the slot of the request register in the cycle after the load, and the slot stays queued
+  -- until then, so the next pick leaves out both the slot loaded and the slot named
   request_load := request_pick_valid;
   if request_load then
     assert state_now(request_pick_slot) = QUEUED "request pick names a slot that is not queued";
@@ -852,11 +978,16 @@ begin
   else
     pointer := request_pointer;
   end;
+  if request_valid then
+    assert state_now(request_slot) = QUEUED "request_pick names a slot that is not queued";
+    cover "lane joins a slot in the cycle that names its request" fire & used[request_slot] & !seen_now[request_slot];
+  end;
   request_next_valid := false;
   undefine request_next_slot;
   for i: slot_t do
     s := (pointer + i) % SLOTS;
-    if !request_next_valid & state_now(s) = QUEUED & !(request_load & s = request_pick_slot) then
+    if !request_next_valid & state_now(s) = QUEUED & !(request_load & s = request_pick_slot)
+      & !(request_valid & s = request_slot) then
       request_next_valid := true;
       request_next_slot := s;
     end;
@@ -869,7 +1000,7 @@ begin
     -- lookup, so that stale bits do not multiply the states
     seen_next[t] := seen_through(t) & !(commit.valid & commit.last);
     state_next[t] := state_now(t);
-    if state_now(t) = QUEUED & request_load & request_pick_slot = t then
+    if state_now(t) = QUEUED & request_valid & request_slot = t then
       state_next[t] := REQUESTED;
     end;
     if accept & accepted_slot = t then
@@ -1053,12 +1184,25 @@ begin
         entry[e].lane_slot[lookup.memory + MEMORIES * h] := lane_slot[h];
       end;
     end;
+    if low_waits then
+      partial := lane_slot[0];
+    elsif row_valid then
+      undefine partial;
+    end;
   end;
 
   -- an answered slot's key matters only to the operation that has seen it
   for t: slot_t do
     if state_now(t) = ANSWERED & !seen_through(t) then
       undefine slot[t].key;
+    end;
+  end;
+
+  -- compare bits are kept only for slots with a key
+  key_match := match_next;
+  for t: slot_t do
+    if isundefined(slot[t].key) then
+      undefine key_match[t];
     end;
   end;
 
@@ -1136,13 +1280,17 @@ begin
   end;
 
   -- state update: select stage loads the key stage
+  -- one memory a lookup, or at L = 1 one lane, lane k before lane k + 16
   if load then
     e := op_entry;
     any_memory := false;
     for m: memory_t do
-      if !any_memory & op_remaining[m] then
-        any_memory := true;
-        first_memory := m;
+      for h: half_t do
+        if !any_memory & op_remaining[m + MEMORIES * h] then
+          any_memory := true;
+          first_memory := m;
+          first_half := h;
+        end;
       end;
     end;
     clear_lookup(new_lookup);
@@ -1153,15 +1301,16 @@ begin
       new_lookup.memory := first_memory;
       for h: half_t do
         lane := first_memory + MEMORIES * h;
-        if entry[e].faulted[lane] then
+        if op_remaining[lane] & (LOOKUP_LANES > 1 | h = first_half) then
           new_lookup.lane[h].valid := true;
           new_lookup.lane[h].key := entry[e].key[lane];
           undefine entry[e].key[lane];
+          op_remaining[lane] := false;
         end;
       end;
-      op_remaining[first_memory] := false;
+      new_lookup.partner := LOOKUP_LANES = 1 & entry[e].faulted[first_memory + MEMORIES * (1 - first_half)];
     end;
-    new_lookup.last := forall m: memory_t do !op_remaining[m] end;
+    new_lookup.last := forall l: lane_t do !op_remaining[l] end;
     op_first := false;
     if new_lookup.last then
       op_valid := false;
@@ -1172,6 +1321,16 @@ begin
     early := new_lookup;
   elsif move then
     clear_lookup(early);
+  end;
+
+  -- a stage without a lane compares nothing
+  if ahead.valid then
+    lane_key(ahead, stage_valid, stage_key);
+  else
+    lane_key(lookup, stage_valid, stage_key);
+  end;
+  if !stage_valid then
+    undefine key_match;
   end;
 
   -- state update: replay engine entry states

@@ -6,7 +6,7 @@ source_dir=${MODEL_DIR:-$root/model/murphi}
 out=${MODEL_OUT:-$root/build/model}
 threads=${MODEL_THREADS:-4}
 limit=${MODEL_TIME_LIMIT:-300}
-models=${*:-pfs_messages pfs_pipeline pfs_pipeline_collide}
+models=${*:-pfs_messages pfs_pipeline pfs_pipeline_collide pfs_pipeline_single}
 
 for tool in rumur cc timeout; do
   if ! command -v "$tool" > /dev/null 2>&1; then
@@ -28,6 +28,18 @@ for name in $models; do
     sed -e 's/^  ENTRIES: 2;$/  ENTRIES: 3;/' -e 's/^  COLLIDE: false;$/  COLLIDE: true;/' \
       "$source_dir/pfs_pipeline.m" > "$model"
     if [ "$(grep -c -e '^  ENTRIES: 3;$' -e '^  COLLIDE: true;$' "$model")" -ne 2 ]; then
+      echo "model: $name FAIL (configuration not applied)"
+      failed=1
+      continue
+    fi
+  fi
+
+  # the single configuration looks up one lane a cycle, with the two-place queue of L = 1
+  if [ "$name" = pfs_pipeline_single ]; then
+    model=$out/$name.m
+    sed -e 's/^  LOOKUP_LANES: 2;$/  LOOKUP_LANES: 1;/' -e 's/^  PLACES: 3;$/  PLACES: 2;/' \
+      "$source_dir/pfs_pipeline.m" > "$model"
+    if [ "$(grep -c -e '^  LOOKUP_LANES: 1;$' -e '^  PLACES: 2;$' "$model")" -ne 2 ]; then
       echo "model: $name FAIL (configuration not applied)"
       failed=1
       continue

@@ -38,7 +38,7 @@ mutant figures are for the current RTL.
 | hold, both corners | no violation | -217 ps at SS, -174 ps at FF after one routing pass, 4,760 hold cells | 011d |
 | line and branch coverage | at least 90% | 100%, 99.8% | coverage on `decb40c` |
 | mutants, all and control | at least 26 of 30 and 14 of 20 | 28 of 30, 19 of 20 | mutants on `decb40c` |
-| protocol models | pass | both models and the collide configuration pass | `make model` on `82cbf14` |
+| protocol models | pass | the message model and the pipeline model's three configurations (L = 2, collide, and L = 1 with the registered compare and the late `request_pick`) pass | `make model` on the commit that added the L = 1 configuration (see Status) |
 | four-state reset | no control output unknown after reset | none on the RTL; not reached on run 011d's final netlist, whose sign-off run was stopped before the project's own checks | 011d |
 | static IR drop | at most 3% per rail | 12.1% on VDD, 12.9% on VSS, at the memories (estimate: memory power from the specification) | 011d |
 | global route overflow | none | 21 after ten iterations | 011d |
@@ -59,7 +59,7 @@ with the ASAP7 platform in `$FLOW_HOME`, Yosys with `read_slang`, Verilator, KLa
 |---|---|
 | `make ci` | the test command that CI runs: lock, design, bench and mutants of the sign-off command beside the flow to placement, then the floorplan check (and its failure on two damaged copies), the SLVT share and `signoff run --early` on the placed database |
 | `make synth`, `make floorplan`, `make place` | flow stages into `build/pfs/`; a stage reruns when the content of its inputs changes |
-| `make model` | the two Murphi models (outside CI) |
+| `make model` | the two Murphi models, the pipeline model in three configurations (outside CI, about 8 minutes at 4 threads) |
 | `make reset-xcheck`, `make scan-flush` | the four-state reset check (RTL, or `NETLIST=`) and the shift through every chain of a placed database |
 | `make cts`, `make grt`, `make route`, `make final` | clock tree, global routing, detailed routing, and fill with the GDS, the final netlist and its SPEF; each stage saves its database, `THREADS` (default 4, the same for every stage of a build) sets their thread count, and `ROUTE_PASSES` (default 21) the detailed router's passes |
 | `make views` | hand-off views of the final database: abstract LEF, a timing model for each of SS, TT and FF (each written in a session of its own), GDS, netlist, SPEF and the SDCs, in `build/pfs/views/` (not yet run) |
@@ -98,7 +98,5 @@ Open:
   slack, electrical and DRC failed, each in signoff/pending with its figure. Routing, clocks, sdc, constrained,
   exceptions, goals, faults, record and the project's own checks had not reported when the run was stopped at the
   end of the session, so `runs/signoff.csv` was not written.
-- the pipeline model does not check the page table's registered compare (fourth review, R4-1) nor the request
-  unit's late `request_pick`.
 - hand-off views (`make views`) have not been written, since the routed database is not clean.
 - the late change (ECO): not started.
