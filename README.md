@@ -38,7 +38,7 @@ mutant figures are for the current RTL.
 | hold, both corners | no violation | -217 ps at SS, -174 ps at FF after one routing pass, 4,760 hold cells | 011d |
 | line and branch coverage | at least 90% | 100%, 99.8% | coverage on `decb40c` |
 | mutants, all and control | at least 26 of 30 and 14 of 20 | 28 of 30, 19 of 20 | mutants on `decb40c` |
-| protocol models | pass | the message model and the pipeline model's three configurations (L = 2, collide, and L = 1 with the registered compare and the late `request_pick`) pass | `make model` on the commit that added the L = 1 configuration (see Status) |
+| protocol models | pass | the message model and the pipeline model's three configurations (L = 2, collide, and L = 1 with the registered compare and the late `request_pick`) pass | `make model` on `f353524` |
 | four-state reset | no control output unknown after reset | none on the RTL; not reached on run 011d's final netlist, whose sign-off run was stopped before the project's own checks | 011d |
 | static IR drop | at most 3% per rail | 12.1% on VDD, 12.9% on VSS, at the memories (estimate: memory power from the specification) | 011d |
 | global route overflow | none | 21 after ten iterations | 011d |
