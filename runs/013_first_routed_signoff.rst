@@ -93,8 +93,11 @@ RTL of ``82cbf14``, the flow of ``6875b12``, and the final stage's renaming of n
 names (``aclk_delay10325``), which no Verilog netlist can hold. The final stage now renames such nets (four here),
 and the trunk step names its nets apart from commit ``85f7010`` on.
 
-The final stage placed 661,581 fillers and streamed a GDS of 249 MB in 11.6 minutes. The sign-off command's results
-(both modes, every corner):
+The final stage placed 661,581 fillers and streamed a GDS of 249 MB in 11.6 minutes. A first sign-off attempt was
+stopped at the end of a session, 47 minutes in, while the timing audits ran. A second attempt, with the same
+command on the same branch, ran to the end: ``SIGNOFF FAIL``, 20 checks passed, 9 failed, and frozen, antenna,
+rebuilt, levels, faults and record had nothing to judge or nothing to compare. ``--record`` wrote
+``runs/signoff.csv`` (18 figures of this run). The sign-off command's results (both modes, every corner):
 
 ==============  =======  ==============================================================================
 Check           Result   Figure or first miss
@@ -111,27 +114,38 @@ structure       FAIL     constant outputs s_axi_bresp[0], s_axi_rresp[0], unread
                          and s_axi_awaddr[1:0]; listed with their reasons from commit ``376121d`` on
 placement       PASS
 macros, grid    PASS
-power           PASS     figures in the run's report (estimate: memories from Liberty and the
-                         specification's 5 and 1 mW)
+routing         FAIL     4 of 47 rule groups: corner spacing on M2 to M6, cut shorts on V2 to V6 (724 on
+                         V5), cut spacing tables on V3 (676) and V4 (460)
+power           PASS     219.1 mW (estimate: memories from Liberty and the specification's 5 and 1 mW)
 ir              FAIL     12.1% on VDD, 12.9% on VSS, at the memories (limit 3%)
 lvs             FAIL     2,874 shorts, from the violations of one routing pass
-slack           FAIL     setup -789 ps at SS, -422 ps at TT, -231 ps at FF; hold -61 ps at SS, -64 ps
-                         at FF (940 endpoints)
-electrical      FAIL     slew up to 1.07 ns at input buffers (limit 0.32 ns), 2,922 pins at SS
+slack           FAIL     setup -789 ps at SS, -422 ps at TT, -231 ps at FF; page_req_data[6] output
+                         -23 ps at SS; hold -61 ps at SS, -60 ps at TT, -64 ps at FF (940 endpoints)
+clocks          FAIL     11 of 16 items: clk port registers 110.9 ps from the mean at SS, 96 at TT and
+                         87 at FF (limit 50) at page_req_valid_reg; clock slew 308.8 ps at TT (limit 60)
+                         at the replay engine's hold register, 1,991 pins
+electrical      FAIL     slew up to 1.07 ns at input buffers (limit 0.32 ns), 2,922 pins at SS; 29.4 fF
+                         of load at two pins
 corners         PASS
 parasitics      PASS
+sdc             PASS     23 of 23
+constrained     PASS     19 of 19
+goals           PASS
 drc             FAIL     26 rules beyond those that stock blocks break, on 137 of the die's 684 windows,
                          among them M4 to M6 bends and spacing (1,318 M4 bends) from the router's
                          violations
 ==============  =======  ==============================================================================
+
+The recorded figures include setup slack -0.789 ns and hold slack -0.064 ns, 75,776 synthesised cells, 71,300
+timed endpoints, 6 exceptions, 1.869 m of wire and 219.1 mW (runs/signoff.csv).
+
+The project's own checks that follow the command in ``make signoff`` ran on this database: scan flush PASS (24
+chains), four-state reset on the final netlist PASS (34 controls, 621 cycles), SLVT share 0.7% PASS, floorplan PASS
+(utilization 55.4% at the floorplan and 90.7% on the final database, as the check prints them), and clock arrival FAIL (clk
+port registers 110.9 ps from the mean at SS, limit 50), the same miss as the command's clocks check.
 
 The worst setup path is still the write stage's choice of memory into a clock-gate enable
 (``u_page_extractor.write_row_valid_reg`` to ``_128528_/ENA``), which commit ``decb40c`` has since taken out. The
 worst drop is at the west memory and at a register file. The old grid's floorplan stage had reported 110 memory
 crossings where the grid generator removed every via of a stack; the grid of commit ``89c6102`` removes none, and
 its drop has not been measured yet. Every miss stands in signoff/pending with its figure.
-
-The run was stopped at the end of the session, 47 minutes in, while the timing audits ran. Routing, clocks, sdc,
-constrained, exceptions, goals, faults, levels and record had not reported, so no verdict was given and
-``runs/signoff.csv`` was not written, and the project's own checks, which follow the command in ``make signoff``,
-did not run on this database.

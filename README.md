@@ -34,16 +34,16 @@ mutant figures are for the current RTL.
 | starting utilization | 54%, outline fixed at RTL freeze | 54.0% at freeze; 55.9% for the current RTL in the fixed outline | 007; 012 |
 | outline | rectangle, 2:1, long edge north | die 358.83 x 181.71 um, core 354.51 x 177.39 um | 007 |
 | scan chains, flush | under 800 flip-flops each, no bit lost | 23 of 675 to 676 on `clk`, 88 on `aclk`; all 24 flush | 011d (placed database) |
-| clock arrival at port registers | within 50 ps of the mean | SS 76.0 ps, FF 51.7 ps from the mean at placement parasitics (run 011c); the sign-off's clocks check had not reported when the run was stopped | 011d |
+| clock arrival at port registers | within 50 ps of the mean | 110.9 ps at SS, 96 at TT, 87 at FF from the mean after one routing pass (sign-off clocks check and the project's clock-arrival check) | 011d |
 | hold, both corners | no violation | -217 ps at SS, -174 ps at FF after one routing pass, 4,760 hold cells | 011d |
 | line and branch coverage | at least 90% | 100%, 99.8% | coverage on `decb40c` |
 | mutants, all and control | at least 26 of 30 and 14 of 20 | 28 of 30, 19 of 20 | mutants on `decb40c` |
 | protocol models | pass | the message model and the pipeline model's three configurations (L = 2, collide, and L = 1 with the registered compare and the late `request_pick`) pass | `make model` on `f353524` |
-| four-state reset | no control output unknown after reset | none on the RTL; not reached on run 011d's final netlist, whose sign-off run was stopped before the project's own checks | 011d |
+| four-state reset | no control output unknown after reset | none on the RTL; none on run 011d's final netlist (34 controls, 621 cycles) | 011d |
 | static IR drop | at most 3% per rail | 12.1% on VDD, 12.9% on VSS, at the memories (estimate: memory power from the specification) | 011d |
 | global route overflow | none | 21 after ten iterations | 011d |
 | routing, DRC, LVS | clean | 76,842 router violations after one pass of detailed routing; DRC: 26 rules beyond the stock blocks', on 137 of 684 windows; LVS: 2,874 shorts | 011d |
-| sign-off | SIGNOFF PASS | no verdict: the run was stopped at the end of the session with routing, clocks, sdc, constrained, exceptions and the record still running; 16 checks passed, and structure, ir, lvs, slack, electrical and drc failed | 011d |
+| sign-off | SIGNOFF PASS | SIGNOFF FAIL: 20 checks passed; structure, routing, ir, drc, lvs, slack, clocks and electrical failed, each in signoff/pending (structure's AXI bits are listed with reasons since `376121d`); figures in runs/signoff.csv | 011d |
 
 Run records are in [runs/](runs/runs.rst).
 
@@ -81,8 +81,9 @@ Closed:
 - the project's own checks: floorplan and scan targets (with the outline fixed at freeze), SLVT share, four-state
   reset, scan flush through every chain, clock arrival; `make signoff` and its own-check script.
 - RTL freeze at `9d0a57a`, with the outline fixed at the core it gave.
-- the flow from RTL to GDS on a routed database (run 011d, one pass of detailed routing), with `make signoff`
-  started on it; its sign-off run was stopped at the end of the session (see Open).
+- the flow from RTL to GDS on a routed database (run 011d, one pass of detailed routing), and `make signoff` run
+  on it end to end in both modes at every corner, with the project's own checks after it (SIGNOFF FAIL; every miss
+  is in signoff/pending, see Open).
 
 Open:
 - timing: the current RTL misses 1.0 GHz by 123 ps at placement (run 012). A further change (run 012d, not in the
@@ -94,9 +95,9 @@ Open:
   pass's violations by a fifth in the window and has not been tried on the full design.
 - the supply grid of run 011d breaks V6 and V8 spacing, M7 width and M8 spacing; the grid of commit `89c6102`
   clears them on a window and has not yet been routed.
-- sign-off of run 011d: structure (the AXI response and address bits, now listed with reasons), IR drop, LVS,
-  slack, electrical and DRC failed, each in signoff/pending with its figure. Routing, clocks, sdc, constrained,
-  exceptions, goals, faults, record and the project's own checks had not reported when the run was stopped at the
-  end of the session, so `runs/signoff.csv` was not written.
+- sign-off of run 011d: structure (the AXI response and address bits, now listed with reasons), routing, IR drop,
+  DRC, LVS, slack, clocks (port-register arrival 110.9 ps from the mean at SS, clock slew 309 ps at TT) and
+  electrical failed, each in signoff/pending with its figure; the project's clock-arrival check fails with the same
+  figure. The other own checks pass on its final database.
 - hand-off views (`make views`) have not been written, since the routed database is not clean.
 - the late change (ECO): not started.
