@@ -114,7 +114,7 @@ structure       FAIL     constant outputs s_axi_bresp[0], s_axi_rresp[0], unread
                          and s_axi_awaddr[1:0]; listed with their reasons from commit ``376121d`` on
 placement       PASS
 macros, grid    PASS
-routing         FAIL     4 of 47 rule groups: corner spacing on M2 to M6, cut shorts on V2 to V6 (724 on
+routing         FAIL     43 of 47 rule groups, among them corner spacing on M2 to M6, cut shorts (724 on
                          V5), cut spacing tables on V3 (676) and V4 (460)
 power           PASS     219.1 mW (estimate: memories from Liberty and the specification's 5 and 1 mW)
 ir              FAIL     12.1% on VDD, 12.9% on VSS, at the memories (limit 3%)

@@ -25,4 +25,6 @@ Run   Stage reached            WNS (ps)  TNS (ns)  Hold (ps)  Overflow  DRC     
 012c  placement                -344.1                                                                 012_request_restructure.rst
 012d  placement                -111.3    -9                                     82,887  37,502      012_request_restructure.rst
 013   route trials (window)                                            4,621                       013_first_routed_signoff.rst
+014   sign-off, 1 route pass   -313.0    -145      -67.9      41        53,237  90,508  38,677      014_new_grid_route.rst
+014a  placement, timed GPL    -94.0     -7                                      82,025  37,386      014_new_grid_route.rst
 ====  =======================  ========  ========  =========  ========  ======  ======  ==========  ============================
