@@ -40,10 +40,10 @@ mutant figures are for the current RTL.
 | mutants, all and control | at least 26 of 30 and 14 of 20 | 28 of 30, 19 of 20 | mutants on `decb40c` |
 | protocol models | pass | the message model and the pipeline model's three configurations (L = 2, collide, and L = 1 with the registered compare and the late `request_pick`) pass | `make model` on `f353524` |
 | four-state reset | no control output unknown after reset | none on the RTL; none on run 011d's final netlist (34 controls, 621 cycles) | 011d |
-| static IR drop | at most 3% per rail | 12.1% on VDD, 12.9% on VSS, at the memories (estimate: memory power from the specification) | 011d |
+| static IR drop | at most 3% per rail | 14.6% on VDD, 16.2% on VSS, at the waiter register files (estimate: memory power from the specification) | 014 |
 | global route overflow | none | 21 after ten iterations | 011d |
 | routing, DRC, LVS | clean | 76,842 router violations after one pass of detailed routing; DRC: 26 rules beyond the stock blocks', on 137 of 684 windows; LVS: 2,874 shorts | 011d |
-| sign-off | SIGNOFF PASS | SIGNOFF FAIL: 20 checks passed; structure, routing, ir, drc, lvs, slack, clocks and electrical failed, each in signoff/pending (structure's AXI bits are listed with reasons since `376121d`); figures in runs/signoff.csv | 011d |
+| sign-off | SIGNOFF PASS | SIGNOFF OPEN: 21 checks passed; routing, ir, drc, lvs, slack, clocks and electrical fail, each in signoff/pending; figures in runs/signoff.csv (run 011d before it: SIGNOFF FAIL, 20 passed) | 014 |
 
 Run records are in [runs/](runs/runs.rst).
 
@@ -69,6 +69,8 @@ with the ASAP7 platform in `$FLOW_HOME`, Yosys with `read_slang`, Verilator, KLa
 `build/` may be a link to a folder elsewhere; nothing in it is committed.
 
 ## Status
+
+Run 014 (RTL `decb40c`, flow and grid of `7fe2eeb`, records from commit `1439b94`) is the latest routed run: one pass of detailed routing left 53,237 violations in 27 minutes, setup -313 ps at SS, and its sign-off is SIGNOFF OPEN with every miss in signoff/pending ([runs/014_new_grid_route.rst](runs/014_new_grid_route.rst)). Timing-driven global placement placed the current RTL at -94 ps (run 014a) and is not yet in the flow.
 
 Figures above name their runs and commits. The current RTL is that of commit `decb40c` (with the review's
 assertion fix after it). Run 011d's sign-off is recorded in [runs/013_first_routed_signoff.rst](runs/013_first_routed_signoff.rst)
