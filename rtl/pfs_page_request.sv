@@ -107,15 +107,6 @@ module pfs_page_request
     return key;
   endfunction
 
-  function automatic logic [4:0] number_of(logic [SLOTS-1:0] select);
-    logic [4:0] number;
-    number = '0;
-    for (int s = 0; s < SLOTS; s++) begin
-      number = number | ({5{select[s]}} & 5'(s));
-    end
-    return number;
-  endfunction
-
   function automatic logic [52:0] word_of(logic [KEY_BITS-1:0] key, logic [4:0] slot);
     return {key[KEY_PRIV_BIT], key[KEY_ACCESS_LSB +: 3], slot, key[KEY_VMID_LSB +: 8], key[KEY_VPN_LSB +: VPN_BITS]};
   endfunction
@@ -233,21 +224,21 @@ module pfs_page_request
       load_fresh_first = {|(fresh & (current.from_pick << 1)), any_below(fresh) | fresh, fresh};
       hold_fresh_next = {current.valid & |(fresh & ~current.from_pick), current.from_pick, pick};
       load_fresh_next = {current.second_valid & |(fresh & ~current.from_second), current.from_second, current.second};
-      hold_fresh_word = word_of(queued_fresh_key, number_of(fresh));
+      hold_fresh_word = word_of(queued_fresh_key, slot_index(fresh));
       load_fresh_word = hold_fresh_word;
     end else begin
       hold_fresh_first = round_robin(fresh, current.pointer);
       load_fresh_first = round_robin(fresh, current.from_pick << 1);
       hold_fresh_next = round_robin(pick | (fresh & ~hold_fresh_first.slot), hold_fresh_first.from << 1);
       load_fresh_next = round_robin(current.second | (fresh & ~load_fresh_first.slot), load_fresh_first.from << 1);
-      hold_fresh_word = word_of(key_of(hold_fresh_first.slot, slot_keys), number_of(hold_fresh_first.slot));
-      load_fresh_word = word_of(key_of(load_fresh_first.slot, slot_keys), number_of(load_fresh_first.slot));
+      hold_fresh_word = word_of(key_of(hold_fresh_first.slot, slot_keys), slot_index(hold_fresh_first.slot));
+      load_fresh_word = word_of(key_of(load_fresh_first.slot, slot_keys), slot_index(load_fresh_first.slot));
     end
     load_state_third = round_robin_grouped(load_state.rest | fresh, load_state.from_second << 1);
     hold_state_third = round_robin_grouped(hold_state.rest | fresh, hold_state.from_second << 1);
     third = pick_loaded_search ? load_state_third : hold_state_third;
     third_valid = pick_loaded_search ? |(load_state.rest | fresh) : |(hold_state.rest | fresh);
-    second_word = word_of(key_of(current.second, slot_keys), number_of(current.second));
+    second_word = word_of(key_of(current.second, slot_keys), slot_index(current.second));
   end
 
   // next state if the output is not loaded
@@ -392,7 +383,7 @@ module pfs_page_request
   a_pick_valid: assert property (@(posedge clk) disable iff (reset) pick_valid == |queued);
   a_second_next: assert property (@(posedge clk) disable iff (reset) round_robin(queued & ~pick, current.from_pick << 1) == {current.second_upper, current.from_second, current.second});
   a_second_valid: assert property (@(posedge clk) disable iff (reset) current.second_valid == |(queued & ~pick));
-  a_pick_word: assert property (@(posedge clk) disable iff (reset) !pick_valid || (current.word == word_of(key_of(pick, slot_keys), number_of(pick))));
+  a_pick_word: assert property (@(posedge clk) disable iff (reset) !pick_valid || (current.word == word_of(key_of(pick, slot_keys), slot_index(pick))));
   a_fresh_key: assert property (@(posedge clk) disable iff (reset) !(L == 1 && queued_fresh_valid) || (queued_fresh_key == key_of(queued_fresh, slot_keys)));
   a_single_flight: assert property (@(posedge clk) disable iff (reset) !(page_req_valid && page_req_ready) || (!in_flight[page_req_data[48:44]]));
 

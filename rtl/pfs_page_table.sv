@@ -111,15 +111,6 @@ module pfs_page_table
     return sum;
   endfunction
 
-  function automatic logic [4:0] slot_index(logic [SLOTS-1:0] onehot);
-    logic [4:0] index;
-    index = '0;
-    for (int s = 0; s < SLOTS; s++) begin
-      index = index | ({5{onehot[s]}} & 5'(s));
-    end
-    return index;
-  endfunction
-
   // slot classes
   logic [SLOTS-1:0] seen_now;
   logic [SLOTS-1:0] usable;

@@ -83,4 +83,14 @@ package pfs_pkg;
     return lowest_of_groups(group_any, group_low);
   endfunction
 
+  // one-hot slot to its number
+  function automatic logic [4:0] slot_index(input logic [SLOTS-1:0] onehot);
+    logic [4:0] index;
+    index = '0;
+    for (int s = 0; s < SLOTS; s++) begin
+      index = index | ({5{onehot[s]}} & 5'(s));
+    end
+    return index;
+  endfunction
+
 endpackage
