@@ -7,17 +7,17 @@ LVT), with 5% derates on cells and nets, 10% on the memories, 30 ps of setup unc
 from placement. The flow has no timing repair after placement yet, so the figures show the synthesised logic as
 placed and buffered.
 
-==========  ================================================  ==========  ==================  ===========
-Run         Change                                            WNS (ps)    TNS (ns)            Place time
-==========  ================================================  ==========  ==================  ===========
-002a        timing-driven global placement (L = 2)            not reached stopped after 25 min
-002b        wirelength-driven, as synthesised                 -1,451.5    not recorded        3 min 42 s
-002c        ABC's buffers removed before placement            -2,006.6    -2,840              4 min
-002d        fanout bound of 16 for repair_design              -2,158.8    -3,138              4 min
-002e        shared enables turned into clock gates            -1,054.4    -963                6 min
-==========  ================================================  ==========  ==================  ===========
+==========  ================================================  ===========  ====================  ===========
+Run         Change                                            WNS (ps)     TNS (ns)              Place time
+==========  ================================================  ===========  ====================  ===========
+002a        timing-driven global placement (L = 2)            not reached  stopped after 25 min
+002b        wirelength-driven, as synthesised                 -1,451.5     not recorded          3 min 42 s
+002c        ABC's buffers removed before placement            -2,006.6     -2,840                4 min
+002d        fanout bound of 16 for repair_design              -2,158.8     -3,138                4 min
+002e        shared enables turned into clock gates            -1,054.4     -963                  6 min
+==========  ================================================  ===========  ====================  ===========
 
-Run 002a spent its time in the placer's virtual repair, which rebuffered the 13,876-pin scan enable and the wide
+Run 002a spent its time in the placer's virtual repair, which rebuffered the 13,876-pin scan enab  le and the wide
 selects at every timing-driven step, so placement is wirelength driven and the chains are stitched before repair.
 
 In run 002b the worst path ran from the staging-buffer select through a chain of 16 ABC buffers, each with a fanout

@@ -38,38 +38,38 @@ Sign-off of run 014
 pending list with its figure (signoff/pending). Structure passes now that the AXI response and address bits are
 listed with their reasons. ``--record`` wrote runs/signoff.csv.
 
-==============  =======  ==============================================================================
-Check           Result   Figure or first miss
-==============  =======  ==============================================================================
-lock, design    PASS
-size, structure PASS
-bench           PASS     16 of 16
-coverage        PASS
-mutants         PASS     survivors 3, 29 and 94 as in the verification plan
-gatesim         PASS     24 of 24
-equiv, rtl      PASS
-crossings       PASS
-placement       PASS
-macros, grid    PASS
-power           PASS     219.8 mW (estimate: memories from Liberty and the specification's figures)
-corners         PASS
-parasitics      PASS
-exceptions      PASS
-constrained     PASS     19 of 19
-sdc             PASS     23 of 23
-goals           PASS
-routing         FAIL     43 of 47 rule groups, from the wires of one routing pass (cut shorts on V4: 369)
-ir              FAIL     14.6% on VDD, 16.2% on VSS, at the waiter register files (limit 3%)
-drc             FAIL     24 of 27 rule groups beyond those that stock blocks break
-lvs             FAIL     2,889 shorts
-slack           FAIL     setup -313 ps at SS (replay_out_ready to a replay-engine read-slice clock-gate
-                         enable), -136 ps at TT, -40 ps at FF; output page_req_data[8] -65 ps at SS; hold
-                         -38 ps at SS, -44 ps at TT
-clocks          FAIL     clk port registers up to 104 ps from the mean (limit 50); clock slew 371 ps at
-                         TT (limit 60) at 2,096 clock pins
-electrical      FAIL     input-buffer slew up to 0.79 ns at SS (limit 0.32), 2,400 pins; 24.0 fF on one
-                         hold buffer (limit 23.0)
-==============  =======  ==============================================================================
+=================  =======  ==============================================================================
+Check              Result   Figure or first miss
+=================  =======  ==============================================================================
+lock, design       PASS
+size, structure    PASS
+bench              PASS     16 of 16
+coverage           PASS
+mutants            PASS     survivors 3, 29 and 94 as in the verification plan
+gatesim            PASS     24 of 24
+equiv, rtl         PASS
+crossings          PASS
+placement          PASS
+macros, grid       PASS
+power              PASS     219.8 mW (estimate: memories from Liberty and the specification's figures)
+corners            PASS
+parasitics         PASS
+exceptions         PASS
+constrained        PASS     19 of 19
+sdc                PASS     23 of 23
+goals              PASS
+routing            FAIL     43 of 47 rule groups, from the wires of one routing pass (cut shorts on V4: 369)
+ir                 FAIL     14.6% on VDD, 16.2% on VSS, at the waiter register files (limit 3%)
+drc                FAIL     24 of 27 rule groups beyond those that stock blocks break
+lvs                FAIL     2,889 shorts
+slack              FAIL     setup -313 ps at SS (replay_out_ready to a replay-engine read-slice clock-gate
+                            enable), -136 ps at TT, -40 ps at FF; output page_req_data[8] -65 ps at SS; hold
+                            -38 ps at SS, -44 ps at TT
+clocks             FAIL     clk port registers up to 104 ps from the mean (limit 50); clock slew 371 ps at
+                            TT (limit 60) at 2,096 clock pins
+electrical         FAIL     input-buffer slew up to 0.79 ns at SS (limit 0.32), 2,400 pins; 24.0 fF on one
+                            hold buffer (limit 23.0)
+=================  =======  ==============================================================================
 
 The project's own checks after it (scripts/own_checks.sh) on the final database: scan flush PASS, four-state reset
 on the final netlist PASS (34 control outputs known in all 621 cycles), SLVT share 0.7% PASS, floorplan and scan
