@@ -17,10 +17,15 @@ set_dont_use [concat $dont_use_cells *_ASAP7_75t_SL *_ASAP7_75t_R]
 remove_buffers
 buffer_ports -inputs -outputs
 
-# Timing-driven placement spent over 25 minutes rebuffering the 13,876-pin
-# scan enable and the reset cones at this size, so placement is wirelength
-# driven and timing is repaired once the chains are stitched.
-global_placement -density $place_density -pad_left 1 -pad_right 1
+# Timing-driven placement once spent over 25 minutes rebuffering the
+# 13,876-pin scan enable and the reset cones. With the scan enable held and
+# the placer's resizing kept virtual (real resizing broke the chain stitch),
+# it takes about two minutes and placed WNS went from -123 to -94 ps (run 014a).
+set_dont_touch [get_nets scan_en]
+global_placement -density $place_density -pad_left 1 -pad_right 1 \
+  -timing_driven -timing_driven_net_reweight_overflow {64 30} \
+  -keep_resize_below_overflow 0
+unset_dont_touch [get_nets scan_en]
 
 source flow/pfs/return_bus.tcl
 hook flow/pfs/scan_stitch.tcl
@@ -50,8 +55,14 @@ detailed_placement -max_displacement {2000 700}
 # Sizing and pin swaps only: with buffering moves, repair_timing made no
 # progress on the lookup path in 300 iterations and once stopped on an
 # internal assertion.
+# The scan flops may be sized here, since SDFHx1 to x4 share their pins and
+# an x1 drives 20 fF with 160 ps from its clock at SS (run 014a). Each resize
+# makes the estimator rebuild the scan enable's 16,000-pin tree, which stalled
+# repair_design for over 15 minutes, so only this step may resize them.
+unset_dont_use [get_lib_cells {SDFHx2_* SDFHx3_* SDFHx4_*}]
 estimate_parasitics -placement
 repair_timing -setup -sequence "sizeup,swap" -max_passes 2 -skip_last_gasp
+set_dont_use [get_lib_cells SDFH*]
 detailed_placement -max_displacement {2000 700}
 optimize_mirroring
 set violations [check_placement -verbose]
