@@ -8,7 +8,8 @@ read_constraints $sdc_file
 set_parasitic_rc
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-# SLVT and RVT stay out until timing repair after the clock tree
+# RVT stays out until repair after the clock tree, SLVT until the last setup
+# repair below
 set_dont_use [concat $dont_use_cells *_ASAP7_75t_SL *_ASAP7_75t_R]
 
 # ABC's fanout buffers form long chains of BUFx2 on the wide selects, such as
@@ -20,7 +21,7 @@ buffer_ports -inputs -outputs
 # Timing-driven placement once spent over 25 minutes rebuffering the
 # 13,876-pin scan enable and the reset cones. With the scan enable held and
 # the placer's resizing kept virtual (real resizing broke the chain stitch),
-# it takes about two minutes and placed WNS went from -123 to -94 ps (run 014a).
+# it takes about six minutes.
 set_dont_touch [get_nets scan_en]
 global_placement -density $place_density -pad_left 1 -pad_right 1 \
   -timing_driven -timing_driven_net_reweight_overflow {64 30} \
@@ -59,9 +60,13 @@ detailed_placement -max_displacement {2000 700}
 # an x1 drives 20 fF with 160 ps from its clock at SS (run 014a). Each resize
 # makes the estimator rebuild the scan enable's 16,000-pin tree, which stalled
 # repair_design for over 15 minutes, so only this step may resize them.
-unset_dont_use [get_lib_cells {SDFHx2_* SDFHx3_* SDFHx4_*}]
+# SLVT cells are allowed here too: the worst families were 50 to 80 ps short
+# with LVT alone (run 015) and met with 1.1% of the cells in SLVT (run 015a).
+unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
+set_dont_use $dont_use_cells
+unset_dont_use [get_lib_cells {SDFHx2_ASAP7_75t_L SDFHx3_ASAP7_75t_L SDFHx4_ASAP7_75t_L}]
 estimate_parasitics -placement
-repair_timing -setup -sequence "sizeup,swap" -max_passes 2 -skip_last_gasp
+repair_timing -setup -sequence "sizeup,vt_swap,swap" -max_passes 2 -skip_last_gasp
 set_dont_use [get_lib_cells SDFH*]
 detailed_placement -max_displacement {2000 700}
 optimize_mirroring
