@@ -386,9 +386,16 @@ that cross them.
 
 The specification takes 5 mW for each 256x128 memory and 1 mW for each register file at full activity, 91 mW in
 all, and the logic is estimated at 40 to 60 mW, so the block draws about 150 mW, about 210 mA at 0.7 V, or
-2.3 W/mm2 over the die. With micro-bumps on a 40 um grid, VDD and VSS in alternate rows, each rail has about 20
-bumps. The sign-off command's closing notes (section on ASAP7 at 20,000 cells and more) give 2.7% of drop at
+2.3 W/mm2 over the die. Micro-bumps 16 um wide on a 40 um grid centred on the die fit in 9 columns and 5 rows,
+VDD and VSS in alternate rows, so VDD has 27 bumps and VSS 18. The sign-off command's closing notes (section on ASAP7 at 20,000 cells and more) give 2.7% of drop at
 1.6 W/mm2 with each rail's bumps 50 um apart and one source point a bump, and 1.3% with points on the straps under a
 16 um pad. Scaled by power density and by the square of the bump pitch, that gives an estimate of 2.5% for single
 points and about 1.2% for points on the straps, against the specification's 3%. The sign-off sources are therefore given as points on the
-M9 straps under each bump. These figures are estimates; no drop analysis has been run.
+M9 straps under each bump. These figures are estimates.
+
+The estimate proved far too low. Sign-off measured 14.6% on VDD and 16.2% on VSS in run 014, and a drop
+analysis with OpenROAD's solver on the same grid (run 015) shows why. A bump feeds only the two or three M9 straps
+within 8 um of its centre, and each rail's bump rows are 80 um apart, so most of the current must spread east to
+west. The grid spreads it only through the 0.08 um M8 straps, an effective 32 ohm a square for each net, and through the
+rails. Over the memories and the register files there are neither rails nor M8 straps, so the memory row and the
+register-file band are fed from north to south alone.

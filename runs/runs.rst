@@ -1,30 +1,34 @@
 Runs
-====  =======================  ========  ========  =========  ========  ======  ======  ==========  ============================
-Run   Stage reached            WNS (ps)  TNS (ns)  Hold (ps)  Overflow  DRC     Cells   Area (um2)  Record
-====  =======================  ========  ========  =========  ========  ======  ======  ==========  ============================
-001   synthesis L = 1, 2, 4                                                     73,333  33,645      001_first_synthesis.rst
-002a  global placement         stopped                                                              002_placement.rst
-002b  placement                -1,451.5                                                             002_placement.rst
-002c  placement                -2,006.6  -2,840                                                     002_placement.rst
-002d  placement                -2,158.8  -3,138                                                     002_placement.rst
-002e  placement                -1,054.4  -963                                   73,341  35,795      002_placement.rst
-003   placement                -1,055.0  -1,003                                 78,453  36,692      003_return_bus.rst
-004   placement                -902.3    -354                                   78,453  36,736      004_sizing.rst
-005   clock tree, stopped      -1,199                                                               005_clock_tree_trial.rst
-006   tree; route stopped      -823.9    -521      -55.8      50,137            88,988  38,211      006_first_tree_and_route.rst
-007   global route             -1,350.3  -758      -147.1     8,318             86,603  37,774      007_first_full_pass.rst
-008   placement                -366.2    -22                                    77,788  36,658      008_timing_restructure.rst
-009   detailed route, stopped  -365.9    -26       -81.9      247       86,385  91,154  38,525      009_first_signoff.rst
-010   placement                -376.9    -21                                    78,397  36,757      010_retry_stage.rst
-011a  placement                -838.3    -95                                    85,195  37,619      011_second_repair.rst
-011b  placement                -402.3    -41                                    82,984  37,698      011_second_repair.rst
-011c  detailed route, stopped  -373.0    -35       -133.3     28        74,953  92,632  38,785      011_second_repair.rst
-011d  sign-off, 1 route pass   -789.3    -294      -217.3     21        76,842  86,836  38,203      013_first_routed_signoff.rst
-012   placement                -122.7    -9                                     81,884  37,359      012_request_restructure.rst
-012b  placement                -361.9    -18                                                        012_request_restructure.rst
-012c  placement                -344.1                                                                 012_request_restructure.rst
-012d  placement                -111.3    -9                                     82,887  37,502      012_request_restructure.rst
-013   route trials (window)                                            4,621                       013_first_routed_signoff.rst
-014   sign-off, 1 route pass   -313.0    -145      -67.9      41        53,237  90,508  38,677      014_new_grid_route.rst
-014a  placement, timed GPL    -94.0     -7                                      82,025  37,386      014_new_grid_route.rst
-====  =======================  ========  ========  =========  ========  ======  ======  ==========  ============================
+====
+
+====  =======================  ========  ========  =========  ==========  ========  ======  ======  ==========  ============================
+Run   Stage reached            WNS (ps)  TNS (ns)  Hold (ps)  Hold cells  Overflow  DRC     Cells   Area (um2)  Record
+====  =======================  ========  ========  =========  ==========  ========  ======  ======  ==========  ============================
+001   synthesis L = 1, 2, 4                                                                 73,333  33,645      001_first_synthesis.rst
+002a  global placement         stopped                                                                          002_placement.rst
+002b  placement                -1,451.5                                                                         002_placement.rst
+002c  placement                -2,006.6  -2,840                                                                 002_placement.rst
+002d  placement                -2,158.8  -3,138                                                                 002_placement.rst
+002e  placement                -1,054.4  -963                                               73,341  35,795      002_placement.rst
+003   placement                -1,055.0  -1,003                                             78,453  36,692      003_return_bus.rst
+004   placement                -902.3    -354                                               78,453  36,736      004_sizing.rst
+005   clock tree, stopped      -1,199                                                                           005_clock_tree_trial.rst
+006   tree; route stopped      -823.9    -521      -55.8      7,499       50,137            88,988  38,211      006_first_tree_and_route.rst
+007   global route             -1,350.3  -758      -147.1     9,101       8,318             86,603  37,774      007_first_full_pass.rst
+008   placement                -366.2    -22                                                77,788  36,658      008_timing_restructure.rst
+009   detailed route, stopped  -365.9    -26       -81.9      9,708       247       86,385  91,154  38,525      009_first_signoff.rst
+010   placement                -376.9    -21                                                78,397  36,757      010_retry_stage.rst
+011a  placement                -838.3    -95                                                85,195  37,619      011_second_repair.rst
+011b  placement                -402.3    -41                                                82,984  37,698      011_second_repair.rst
+011c  detailed route, stopped  -373.0    -35       -133.3     10,618      28        74,953  92,632  38,785      011_second_repair.rst
+011d  sign-off, 1 route pass   -789.3    -294      -217.3     4,760       21        76,842  86,836  38,203      013_first_routed_signoff.rst
+012   placement                -122.7    -9                                                 81,884  37,359      012_request_restructure.rst
+012b  placement                -361.9    -18                                                                    012_request_restructure.rst
+012c  placement                -344.1                                                                           012_request_restructure.rst
+012d  placement                -111.3    -9                                                 82,887  37,502      012_request_restructure.rst
+013   route trials (window)                                                         4,621                       013_first_routed_signoff.rst
+014   sign-off, 1 route pass   -313.0    -145      -67.9      5,632       41        53,237  90,508  38,677      014_new_grid_route.rst
+014a  placement, timed GPL     -94.0     -7                                                 82,025  37,386      014_new_grid_route.rst
+015   placement, timed GPL     -78.6     -5                                                 82,025  37,385      015_timing_driven_placement.rst
+015a  placement, SLVT repair   -1.1      -0.001                                             82,025  37,383      015_timing_driven_placement.rst
+====  =======================  ========  ========  =========  ==========  ========  ======  ======  ==========  ============================

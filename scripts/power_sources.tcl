@@ -46,8 +46,8 @@ foreach net_name {VDD VSS} {
 }
 
 # bumps
-set columns [expr {int($die_width / $bump_pitch)}]
-set rows [expr {int($die_height / $bump_pitch) + 1}]
+set columns [expr {int(($die_width - $bump_width) / $bump_pitch) + 1}]
+set rows [expr {int(($die_height - $bump_width) / $bump_pitch) + 1}]
 set x0 [expr {($die_width - ($columns - 1) * $bump_pitch) / 2.0}]
 set y0 [expr {($die_height - ($rows - 1) * $bump_pitch) / 2.0}]
 foreach net_name {VDD VSS} {

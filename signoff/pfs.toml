@@ -63,8 +63,8 @@ reason = "both resets are asynchronous at the pins and pass a two-flop synchroni
 [power]
 mode = "func"
 # generated power sources
-# VDD: 24 bumps, 60 points
-sources.VDD = [["M9", 45.360, 10.855], ["M9", 38.960, 10.855], ["M9", 32.560, 10.855], ["M9", 83.760, 10.855], ["M9", 77.360, 10.855], ["M9", 122.160, 10.855], ["M9", 115.760, 10.855], ["M9", 166.960, 10.855], ["M9", 160.560, 10.855], ["M9", 154.160, 10.855], ["M9", 205.360, 10.855], ["M9", 198.960, 10.855], ["M9", 192.560, 10.855], ["M9", 243.760, 10.855], ["M9", 237.360, 10.855], ["M9", 282.160, 10.855], ["M9", 275.760, 10.855], ["M9", 326.960, 10.855], ["M9", 320.560, 10.855], ["M9", 314.160, 10.855], ["M9", 45.360, 90.855], ["M9", 38.960, 90.855], ["M9", 32.560, 90.855], ["M9", 83.760, 90.855], ["M9", 77.360, 90.855], ["M9", 122.160, 90.855], ["M9", 115.760, 90.855], ["M9", 166.960, 90.855], ["M9", 160.560, 90.855], ["M9", 154.160, 90.855], ["M9", 205.360, 90.855], ["M9", 198.960, 90.855], ["M9", 192.560, 90.855], ["M9", 243.760, 90.855], ["M9", 237.360, 90.855], ["M9", 282.160, 90.855], ["M9", 275.760, 90.855], ["M9", 326.960, 90.855], ["M9", 320.560, 90.855], ["M9", 314.160, 90.855], ["M9", 45.360, 170.855], ["M9", 38.960, 170.855], ["M9", 32.560, 170.855], ["M9", 83.760, 170.855], ["M9", 77.360, 170.855], ["M9", 122.160, 170.855], ["M9", 115.760, 170.855], ["M9", 166.960, 170.855], ["M9", 160.560, 170.855], ["M9", 154.160, 170.855], ["M9", 205.360, 170.855], ["M9", 198.960, 170.855], ["M9", 192.560, 170.855], ["M9", 243.760, 170.855], ["M9", 237.360, 170.855], ["M9", 282.160, 170.855], ["M9", 275.760, 170.855], ["M9", 326.960, 170.855], ["M9", 320.560, 170.855], ["M9", 314.160, 170.855]]
-# VSS: 16 bumps, 40 points
-sources.VSS = [["M9", 42.160, 50.855], ["M9", 35.760, 50.855], ["M9", 86.960, 50.855], ["M9", 80.560, 50.855], ["M9", 74.160, 50.855], ["M9", 125.360, 50.855], ["M9", 118.960, 50.855], ["M9", 112.560, 50.855], ["M9", 163.760, 50.855], ["M9", 157.360, 50.855], ["M9", 202.160, 50.855], ["M9", 195.760, 50.855], ["M9", 246.960, 50.855], ["M9", 240.560, 50.855], ["M9", 234.160, 50.855], ["M9", 285.360, 50.855], ["M9", 278.960, 50.855], ["M9", 272.560, 50.855], ["M9", 323.760, 50.855], ["M9", 317.360, 50.855], ["M9", 42.160, 130.855], ["M9", 35.760, 130.855], ["M9", 86.960, 130.855], ["M9", 80.560, 130.855], ["M9", 74.160, 130.855], ["M9", 125.360, 130.855], ["M9", 118.960, 130.855], ["M9", 112.560, 130.855], ["M9", 163.760, 130.855], ["M9", 157.360, 130.855], ["M9", 202.160, 130.855], ["M9", 195.760, 130.855], ["M9", 246.960, 130.855], ["M9", 240.560, 130.855], ["M9", 234.160, 130.855], ["M9", 285.360, 130.855], ["M9", 278.960, 130.855], ["M9", 272.560, 130.855], ["M9", 323.760, 130.855], ["M9", 317.360, 130.855]]
+# VDD: 27 bumps, 69 points
+sources.VDD = [["M9", 26.160, 10.855], ["M9", 19.760, 10.855], ["M9", 13.360, 10.855], ["M9", 64.560, 10.855], ["M9", 58.160, 10.855], ["M9", 51.760, 10.855], ["M9", 102.960, 10.855], ["M9", 96.560, 10.855], ["M9", 141.360, 10.855], ["M9", 134.960, 10.855], ["M9", 186.160, 10.855], ["M9", 179.760, 10.855], ["M9", 173.360, 10.855], ["M9", 224.560, 10.855], ["M9", 218.160, 10.855], ["M9", 211.760, 10.855], ["M9", 262.960, 10.855], ["M9", 256.560, 10.855], ["M9", 301.360, 10.855], ["M9", 294.960, 10.855], ["M9", 346.160, 10.855], ["M9", 339.760, 10.855], ["M9", 333.360, 10.855], ["M9", 26.160, 90.855], ["M9", 19.760, 90.855], ["M9", 13.360, 90.855], ["M9", 64.560, 90.855], ["M9", 58.160, 90.855], ["M9", 51.760, 90.855], ["M9", 102.960, 90.855], ["M9", 96.560, 90.855], ["M9", 141.360, 90.855], ["M9", 134.960, 90.855], ["M9", 186.160, 90.855], ["M9", 179.760, 90.855], ["M9", 173.360, 90.855], ["M9", 224.560, 90.855], ["M9", 218.160, 90.855], ["M9", 211.760, 90.855], ["M9", 262.960, 90.855], ["M9", 256.560, 90.855], ["M9", 301.360, 90.855], ["M9", 294.960, 90.855], ["M9", 346.160, 90.855], ["M9", 339.760, 90.855], ["M9", 333.360, 90.855], ["M9", 26.160, 170.855], ["M9", 19.760, 170.855], ["M9", 13.360, 170.855], ["M9", 64.560, 170.855], ["M9", 58.160, 170.855], ["M9", 51.760, 170.855], ["M9", 102.960, 170.855], ["M9", 96.560, 170.855], ["M9", 141.360, 170.855], ["M9", 134.960, 170.855], ["M9", 186.160, 170.855], ["M9", 179.760, 170.855], ["M9", 173.360, 170.855], ["M9", 224.560, 170.855], ["M9", 218.160, 170.855], ["M9", 211.760, 170.855], ["M9", 262.960, 170.855], ["M9", 256.560, 170.855], ["M9", 301.360, 170.855], ["M9", 294.960, 170.855], ["M9", 346.160, 170.855], ["M9", 339.760, 170.855], ["M9", 333.360, 170.855]]
+# VSS: 18 bumps, 44 points
+sources.VSS = [["M9", 22.960, 50.855], ["M9", 16.560, 50.855], ["M9", 61.360, 50.855], ["M9", 54.960, 50.855], ["M9", 106.160, 50.855], ["M9", 99.760, 50.855], ["M9", 93.360, 50.855], ["M9", 144.560, 50.855], ["M9", 138.160, 50.855], ["M9", 131.760, 50.855], ["M9", 182.960, 50.855], ["M9", 176.560, 50.855], ["M9", 221.360, 50.855], ["M9", 214.960, 50.855], ["M9", 266.160, 50.855], ["M9", 259.760, 50.855], ["M9", 253.360, 50.855], ["M9", 304.560, 50.855], ["M9", 298.160, 50.855], ["M9", 291.760, 50.855], ["M9", 342.960, 50.855], ["M9", 336.560, 50.855], ["M9", 22.960, 130.855], ["M9", 16.560, 130.855], ["M9", 61.360, 130.855], ["M9", 54.960, 130.855], ["M9", 106.160, 130.855], ["M9", 99.760, 130.855], ["M9", 93.360, 130.855], ["M9", 144.560, 130.855], ["M9", 138.160, 130.855], ["M9", 131.760, 130.855], ["M9", 182.960, 130.855], ["M9", 176.560, 130.855], ["M9", 221.360, 130.855], ["M9", 214.960, 130.855], ["M9", 266.160, 130.855], ["M9", 259.760, 130.855], ["M9", 253.360, 130.855], ["M9", 304.560, 130.855], ["M9", 298.160, 130.855], ["M9", 291.760, 130.855], ["M9", 342.960, 130.855], ["M9", 336.560, 130.855]]
 # end of generated power sources
