@@ -77,3 +77,75 @@ current sideways. The denser M8 grid halves the drop but is not in the flow: it 
 through M3 to M7, it has not been routed or run through the rule deck, and it still misses 3%. Reaching 3% needs M8
 straps that cross the memory row and the register-file band without a break, which the grid generator does not
 build over macros, so they would have to be drawn by script, with stacks only between them.
+
+Clock tree
+----------
+
+After the tree, run 015 missed by 225.4 ps at SS (placement parasitics), and the 18 worst endpoints were the clock
+gates of the replay engine's read slices, whose enable takes ``replay_out_ready`` in the same cycle:
+
+::
+
+   -225.4  ports  u_replay_engine  u_replay_engine.g_read_slice[3].u_clock_gate.u_icg/ENA
+   -216.7  ports  u_replay_engine  u_replay_engine.g_read_slice[1].u_clock_gate.u_icg/ENA
+   -124.7  ports  top              _132857_/ENA
+    -52.0  u_replay_buffer  u_replay_engine  u_replay_engine.g_read_slice[3].g_lane.status_q_reg[2]/D
+
+The port's budget counts from the registers' mean clock arrival, 532 ps at SS, but the gate of slice 3 is clocked at
+218 ps. Its registers sit four buffer levels below it, at about 400 ps, and the mean is raised by deeper branches up
+to 595 ps. Of the 550 ps that the budget leaves, the gate therefore keeps 136 ps after its 69 ps setup and the
+30 ps uncertainty, while the path from the pin through the landing logic to 17 gates across the die takes 361 ps.
+
+Two trials on run 015a's placement, neither kept:
+
+- Run 015b put buffers ahead of every clock gate whose registers clocked early against the mean (55 buffers at 180
+  gates in three rounds). The worst slack after the tree was -198.0 ps. Port-register arrival moved from 91.5 to
+  74.7 ps from the mean at SS, but from 47.4 to 57.6 ps at FF, and the read-slice gates stayed ahead of their
+  registers by their own subtrees.
+- Run 015c gated the read slices with the registered landing terms alone and let ``replay_out_ready`` select the
+  data at the registers, which takes the port off every gate. Its port traces equal those of the current RTL cycle
+  for cycle in all twelve bench runs, and the bench and coverage pass. The selects added 4,614 cells and 406 um2,
+  and the starting utilization in the fixed outline rose to 56.5%, beyond the floorplan check's two points, so the
+  floorplan stage stopped.
+
+The gates' own depth is the common cause: with fewer levels below each gate, both its enable and the port registers
+would move toward the mean. The tree's settings for the gated nets are the next step.
+
+Routing and the final stage
+---------------------------
+
+The first attempt routed with six passes. Its first pass took 52 minutes at 8 threads beside other runs and left
+69,327 violations; the second pass had done a tenth of its work after five minutes, so the run was stopped and
+routed again with one pass. Because ``flow/place.tcl`` had moved on to ``4d08e08`` by then, the route and final
+stages were run with ``flow/route.tcl`` and ``flow/final.tcl`` directly (``ROUTE_PASSES=1``, 8 threads) rather than
+through make, which would have placed the design again.
+
+===========================  ===============================================================================
+Stage                        Result
+===========================  ===============================================================================
+synthesis                    78,276 cells, 16,029 flip-flops, 23 macros, 34,538 um2
+placement                    WNS -78.6 ps, TNS -5.0 ns at SS, 82,025 cells, 59%, 18 min at 4 threads
+clock tree                   WNS -225.4 ps at SS (placement parasitics), 90,748 cells, SLVT 0.9%, 5,693 hold
+                             cells; 15.7 min
+global routing               11 min; overflow 4 (M4 1, M6 3; 41 in run 014); SS setup -212.6 ps, hold
+                             -162.8 ps; FF setup +55.9 ps, hold -129.7 ps
+detailed routing, 1 pass     59 min at 8 threads (stage 66 min), peak 42 GB; 51,663 violations (53,237 in run 014)
+after routing (extracted)    SS setup -271.8 ps, TNS -48.8 ns, hold -176.4 ps; FF setup +29.9 ps, hold -124.7 ps
+final                        644,197 fillers, GDS of 241 MB, 9.5 min
+===========================  ===============================================================================
+
+The first pass's violations by layer:
+
+::
+
+  Viol/Layer          M1     V1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+  CutSpcTbl            0      0      0      0      0    566      0    357      0    443      0     10      0
+  EOL                  0      0   3077      0    747      0    673      0    904      0    221      0      8
+  Metal Spacing       72      0   1303      0   2246      0   1183      0   1455      0   4219      0    106
+  Recheck             14      0   4353      0   2984      0   1211      0    280      0    140      0      2
+  Rect Only            0      0      0      0      0      0   1428      0   2872      0      0      0      0
+  Short                0      1   4811    210   4009     25   1372    370    325    729    444     37     45
+
+Timing-driven placement left almost no global-route overflow, but the detailed router's first pass found as many
+violations as before. Setup after routing is 50 ps better than in run 014 and hold is worse (-176.4 against -65.0 ps
+at SS), on wires of one pass.

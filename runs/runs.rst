@@ -29,6 +29,8 @@ Run   Stage reached            WNS (ps)  TNS (ns)  Hold (ps)  Hold cells  Overfl
 013   route trials (window)                                                         4,621                       013_first_routed_signoff.rst
 014   sign-off, 1 route pass   -313.0    -145      -67.9      5,632       41        53,237  90,508  38,677      014_new_grid_route.rst
 014a  placement, timed GPL     -94.0     -7                                                 82,025  37,386      014_new_grid_route.rst
-015   placement, timed GPL     -78.6     -5                                                 82,025  37,385      015_timing_driven_placement.rst
+015   sign-off, 1 route pass   -316.8    -51       -139.3     5,693       4         51,663  90,748  38,714      015_timing_driven_placement.rst
 015a  placement, SLVT repair   -1.1      -0.001                                             82,025  37,383      015_timing_driven_placement.rst
+015b  tree, gates balanced     -198.0    -4                                                 90,648  38,704      015_timing_driven_placement.rst
+015c  floorplan, stopped                                                                    82,890  34,944      015_timing_driven_placement.rst
 ====  =======================  ========  ========  =========  ==========  ========  ======  ======  ==========  ============================
