@@ -149,3 +149,56 @@ The first pass's violations by layer:
 Timing-driven placement left almost no global-route overflow, but the detailed router's first pass found as many
 violations as before. Setup after routing is 50 ps better than in run 014 and hold is worse (-176.4 against -65.0 ps
 at SS), on wires of one pass.
+
+Sign-off of run 015
+-------------------
+
+The sign-off command ran on run 015's final database with the signoff target's recipe (``signoff run
+signoff/pfs.toml -j 8 --record``, then ``scripts/own_checks.sh``), started by hand for the same reason as the route
+stage. Each miss stands in signoff/pending with its figure.
+
+=================  =======  ==============================================================================
+Check              Result   Figure or first miss
+=================  =======  ==============================================================================
+lock, design       PASS
+size, structure    PASS
+bench              PASS     16 of 16
+coverage           PASS
+mutants            PASS     survivors 3, 29 and 95 as in the verification plan
+gatesim            PASS     24 of 24
+equiv, rtl         PASS
+crossings          PASS
+placement          PASS
+macros, grid       PASS
+power              PASS     estimate: memories from Liberty and the specification's figures
+corners            PASS
+parasitics         PASS
+exceptions         PASS
+constrained        PASS     19 of 19
+sdc                PASS     23 of 23
+ir                 OPEN     19.7% on VDD at register file 3, 14.4% on VSS at register file 2 (limit 3%)
+drc                OPEN     21 of 24 rule groups beyond those that stock blocks break (M4 may not bend: 779)
+lvs                OPEN     2,771 shorts
+slack              OPEN     setup -317 ps at SS (replay_out_ready to the read-slice 3 clock-gate enable), -103 ps
+                            at TT; output page_req_data[25] -71 ps at SS; hold -139 ps at SS, -104 ps at FF
+                            (scan_in[5] to the first flop of its chain)
+clocks             OPEN     clk port registers up to 118 ps from the mean (limit 50); clock slew 439 ps at
+                            TT (limit 60) at 2,294 clock pins
+electrical         OPEN     input-buffer slew up to 0.82 ns at SS (limit 0.32), 1,717 pins; 29 scan_in ports
+                            with no buffer before their first flop
+routing            running  the check had not reported when this record was written; the router left 51,663
+                            violations after one pass
+goals, faults      running  not reported when this record was written
+levels, record     running  not reported when this record was written
+=================  =======  ==============================================================================
+
+The project's own checks on the final database: scan flush PASS (24 chains), four-state reset on the final netlist
+PASS (34 control outputs known in all 621 cycles), SLVT share 0.9% PASS, floorplan and scan targets PASS, clock
+arrival FAIL (clk port registers 117.7 ps from the mean at SS on extracted parasitics), listed in signoff/pending.
+
+The drop on VDD rose from run 014's 14.6% because the feed points now follow nine bump columns. The VDD bump that
+stood inside the register-file band at x = 159 um moved 20 um away, while the edge memories gained bumps and the VSS
+drop fell. The new hold misses come from the scan inputs, which reach the first flop of each chain with no buffer:
+the chain stitch connects them after the placement's port buffers are inserted, and the electrical check's
+port-buffer item fails on the same ports. The timing figures rest on wires of one routing pass and on the memories'
+typical-only model, so they are estimates.
