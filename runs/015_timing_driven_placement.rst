@@ -72,6 +72,18 @@ M8 straps 0.1 um wide in every rail gap, M9 at 5.2 um       9.5%        9.9%    
 pitch, M8 straps over the memories (eight columns)
 ==========================================================  ==========  ==========  ===========================
 
+The denser grid of the third row changes these lines of ``flow/pfs/pdn.tcl`` (the register-file grid was built only
+in part by the grid generator):
+
+::
+
+  add_pdn_stripe -grid core -layer M8 -width 0.1 -spacing 0.17 -pitch 0.54 -offset 0.135
+  add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch 5.2 -offset 1.6
+  define_pdn_grid -name memories -macro -cells fakeram_256x128 -halo {0 0 0 0}
+  add_pdn_stripe -grid memories -layer M8 -width 0.2 -spacing 0.184 -pitch 0.768 -offset 0.24
+  add_pdn_connect -grid memories -layers {M4 M9} -max_columns 2 -cut_pitch {0.114 0.114}
+  add_pdn_connect -grid memories -layers {M8 M9} -cut_pitch 0.114
+
 Moving a bump column changes which register file sees the worst drop, which shows how little the grid spreads
 current sideways. The denser M8 grid halves the drop but is not in the flow: it adds about 23% more via stacks
 through M3 to M7, it has not been routed or run through the rule deck, and it still misses 3%. Reaching 3% needs M8
