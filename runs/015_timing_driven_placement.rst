@@ -165,7 +165,8 @@ at SS), on wires of one pass.
 Sign-off of run 015
 -------------------
 
-The sign-off command ran on run 015's final database with the signoff target's recipe (``signoff run
+``SIGNOFF OPEN``: 21 checks passed, and routing, ir, drc, lvs, slack, clocks and electrical are open. The sign-off
+command ran on run 015's final database with the signoff target's recipe (``signoff run
 signoff/pfs.toml -j 8 --record``, then ``scripts/own_checks.sh``), started by hand for the same reason as the route
 stage. Each miss stands in signoff/pending with its figure.
 
@@ -198,10 +199,10 @@ clocks             OPEN     clk port registers up to 118 ps from the mean (limit
                             TT (limit 60) at 2,294 clock pins
 electrical         OPEN     input-buffer slew up to 0.82 ns at SS (limit 0.32), 1,717 pins; 29 scan_in ports
                             with no buffer before their first flop
-routing            running  the check had not reported when this record was written; the router left 51,663
-                            violations after one pass
-goals, faults      running  not reported when this record was written
-levels, record     running  not reported when this record was written
+routing            OPEN     43 of 47 rule groups, from the wires of one routing pass (cut shorts on V5: 728)
+goals              PASS
+faults, levels     N/A      none listed, no hardened block
+record             N/A      18 figures written to runs/signoff.csv
 =================  =======  ==============================================================================
 
 The project's own checks on the final database: scan flush PASS (24 chains), four-state reset on the final netlist

@@ -42,8 +42,8 @@ Bench, coverage and mutant figures are for the current RTL.
 | four-state reset | no control output unknown after reset | none on the RTL; none on run 015's final netlist (34 controls, 621 cycles) | 015 |
 | static IR drop | at most 3% per rail | 19.7% on VDD, 14.4% on VSS, at the waiter register files, with bumps in nine columns (estimate: memory power from the specification) | 015 |
 | global route overflow | none | 4 after ten iterations (M4 1, M6 3) | 015 |
-| routing, DRC, LVS | clean | 51,663 router violations after one pass of detailed routing; DRC: 21 of 24 rule groups fail beyond the stock blocks'; LVS: 2,771 shorts | 015 |
-| sign-off | SIGNOFF PASS | not yet: 20 checks passed and lvs, ir, electrical, drc, slack and clocks are open, each in signoff/pending; routing, goals, faults, levels and record had not reported when these figures were written (run 014: SIGNOFF OPEN, 21 passed, whose figures runs/signoff.csv still holds) | 015 |
+| routing, DRC, LVS | clean | 51,663 router violations after one pass of detailed routing (43 of 47 rule groups in sign-off's routing check); DRC: 21 of 24 rule groups fail beyond the stock blocks'; LVS: 2,771 shorts | 015 |
+| sign-off | SIGNOFF PASS | SIGNOFF OPEN: 21 checks passed; routing, ir, drc, lvs, slack, clocks and electrical fail, each in signoff/pending; figures in runs/signoff.csv | 015 |
 
 Run records are in [runs/](runs/runs.rst).
 
@@ -71,8 +71,8 @@ with the ASAP7 platform in `$FLOW_HOME`, Yosys with `read_slang`, Verilator, KLa
 ## Status
 
 Run 015 (RTL `c06fdc7`, flow of `f897088`, records from commit `a8528b3` on) is the latest routed run. One pass of
-detailed routing left 51,663 violations in 59 minutes. Its sign-off had 20 checks passed and six open, each in
-[signoff/pending](signoff/pending), with five checks still running when these figures were written ([runs/015_timing_driven_placement.rst](runs/015_timing_driven_placement.rst)).
+detailed routing left 51,663 violations in 59 minutes, and its sign-off is SIGNOFF OPEN with 21 checks passed and
+every miss in [signoff/pending](signoff/pending) ([runs/015_timing_driven_placement.rst](runs/015_timing_driven_placement.rst)).
 The current flow (`4d08e08`) places the design at -1.1 ps (run 015a) and has not yet been routed. The design is not
 signed off.
 
