@@ -199,12 +199,15 @@ scan-flush:
 
 .PHONY: reset-xcheck scan-flush
 
-# feed points of the static drop analysis, written into signoff/pfs.toml
+# feed points of the static drop analysis, written into the sign-off
+# configurations of both levels (the ECO keeps the frozen grid)
 power-sources: $(BUILD_DIR)/2_floorplan.odb
 	scripts/power_sources.tcl $< > $(BUILD_DIR)/power_sources.toml
-	awk -v file=$(BUILD_DIR)/power_sources.toml \
-	  '/^# generated power sources/ {print; while ((getline line < file) > 0) print line; skip = 1; next} \
-	   /^# end of generated power sources/ {skip = 0} !skip' signoff/pfs.toml > $(BUILD_DIR)/pfs.toml
-	mv $(BUILD_DIR)/pfs.toml signoff/pfs.toml
+	for config in signoff/pfs.toml signoff/pfs_eco.toml; do \
+	  awk -v file=$(BUILD_DIR)/power_sources.toml \
+	    '/^# generated power sources/ {print; while ((getline line < file) > 0) print line; close(file); skip = 1; next} \
+	     /^# end of generated power sources/ {skip = 0} !skip' $$config > $(BUILD_DIR)/config.toml && \
+	  mv $(BUILD_DIR)/config.toml $$config || exit 1; \
+	done
 
 .PHONY: power-sources

@@ -5,7 +5,7 @@ ECO_SRC := $(ECO_DIR)/src
 ECO_PATCHES := eco/rtl.patch eco/tb.patch
 ECO_OUT ?= build/signoff/pfs_eco
 
-.PHONY: eco-src eco-cases eco-function
+.PHONY: eco-src eco-cases eco-function eco-synth eco-cones eco-route eco-final eco-signoff
 
 eco-src: $(ECO_SRC)/patched
 
@@ -30,3 +30,54 @@ eco-cases:
 eco-function: eco-src
 	mkdir -p $(dir $(ECO_OUT))
 	signoff run signoff/pfs_eco.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(ECO_OUT)
+
+# physical ECO on the frozen final database
+# 1. the patched RTL through flow/synth.tcl: the netlist that sign-off's equiv check compares (files.synth)
+# 2. the frozen and patched netlists of eco/eco_netlists.tcl, and the cones that change (eco/eco_cones.py)
+# 3. the cones copied into the frozen final database, placed and routed incrementally (eco/eco.tcl)
+# 4. fill, checks, GDS and parasitics by flow/final.tcl in the ECO's build folder
+ECO_START ?= $(BUILD_DIR)/6_final.odb
+ECO_START_NETLIST ?= $(ECO_START:.odb=.v)
+FROZEN_RTL := rtl/pfs_pkg.sv $(filter-out rtl/pfs_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+PATCHED_RTL = $(addprefix $(ECO_SRC)/,$(FROZEN_RTL))
+ECO_REPORTS := $(ECO_DIR)/reports
+ECO_LOGS := $(ECO_DIR)/logs
+ECO_RUN = $(call TIMED_IN,$(1),$(ECO_REPORTS)) $(2) > $(ECO_LOGS)/$(1).log 2>&1 || { tail -n 40 $(ECO_LOGS)/$(1).log; exit 1; }
+TIMED_IN = /usr/bin/time -f '$(1) %e s, %M kB' -o $(2)/$(1)_time.txt
+
+eco-synth: $(ECO_DIR)/1_synth.v
+eco-cones: $(ECO_DIR)/eco_cones.tcl
+eco-route: $(ECO_DIR)/5_route.odb
+eco-final: $(ECO_DIR)/6_final.gds
+
+$(ECO_DIR)/1_synth.v: $(ECO_SRC)/patched flow/synth.tcl $(LIBRARY)
+	@mkdir -p $(ECO_REPORTS) $(ECO_LOGS)
+	@echo "eco synth"
+	@$(call ECO_RUN,synth,env BUILD_DIR=$(ECO_DIR) RTL_FILES="$(PATCHED_RTL)" yosys -c flow/synth.tcl)
+	@tail -n 5 $(ECO_REPORTS)/synth_stat.txt
+
+$(ECO_DIR)/patched_mapped.json: $(ECO_DIR)/1_synth.v eco/eco_netlists.tcl $(LIBRARY)
+	@mkdir -p $(ECO_REPORTS) $(ECO_LOGS)
+	@echo "eco netlists"
+	@$(call ECO_RUN,eco_netlists,env ECO_DIR=$(ECO_DIR) FROZEN_RTL_FILES="$(FROZEN_RTL)" \
+	  PATCHED_RTL_FILES="$(PATCHED_RTL)" yosys -c eco/eco_netlists.tcl)
+	@test -s $@ || { echo "eco netlists: $@ not written"; exit 1; }
+
+$(ECO_DIR)/eco_cones.tcl: $(ECO_DIR)/patched_mapped.json eco/eco_cones.py $(ECO_START_NETLIST)
+	python3 eco/eco_cones.py $(ECO_DIR) $(ECO_START_NETLIST)
+	@head -n 3 $(ECO_DIR)/eco_cones.txt
+
+$(ECO_DIR)/5_route.odb: $(ECO_DIR)/eco_cones.tcl $(ECO_DIR)/1_synth.v eco/eco.tcl $(ECO_START) $(LIBRARY)
+	@echo "eco place and route on $(ECO_START)"
+	@$(call ECO_RUN,eco,env BUILD_DIR=$(ECO_DIR) ECO_DIR=$(ECO_DIR) ECO_START=$(ECO_START) $(OPENROAD_WIDE) eco/eco.tcl)
+	@cat $(ECO_REPORTS)/eco.txt
+
+$(ECO_DIR)/6_final.gds: $(ECO_DIR)/5_route.odb flow/final.tcl $(LIBRARY)
+	@echo "eco final"
+	@$(call ECO_RUN,final,env BUILD_DIR=$(ECO_DIR) $(OPENROAD_WIDE) flow/final.tcl)
+	@cat $(ECO_REPORTS)/final.txt
+
+eco-signoff: $(ECO_DIR)/6_final.gds
+	@mkdir -p $(dir $(ECO_OUT))
+	@status=0; signoff run signoff/pfs_eco.toml -j $(THREADS) --out $(ECO_OUT) $(SIGNOFF_ARGS) > $(ECO_OUT).log 2>&1 || status=$$?; \
+	  tail -n 40 $(ECO_OUT).log; exit $$status

@@ -66,14 +66,15 @@ modes = ["func"]
 reason = "both resets are asynchronous at the pins and pass a two-flop synchroniser in their own clock domain"
 
 # power
-# The feed points are a copy of those that `make power-sources` wrote into the frozen design's configuration at
-# commit 83e7347. They must equal the grid of the database that the physical ECO starts from.
+# The feed points are generated from the frozen floorplan database by `make power-sources`
+# (scripts/power_sources.tcl), which writes the same block here and into signoff/pfs.toml; the ECO keeps the
+# frozen grid. Do not edit them by hand.
 
 [power]
 mode = "func"
 # generated power sources
-# VDD: 27 bumps, 69 points
-sources.VDD = [["M9", 26.160, 10.855], ["M9", 19.760, 10.855], ["M9", 13.360, 10.855], ["M9", 64.560, 10.855], ["M9", 58.160, 10.855], ["M9", 51.760, 10.855], ["M9", 102.960, 10.855], ["M9", 96.560, 10.855], ["M9", 141.360, 10.855], ["M9", 134.960, 10.855], ["M9", 186.160, 10.855], ["M9", 179.760, 10.855], ["M9", 173.360, 10.855], ["M9", 224.560, 10.855], ["M9", 218.160, 10.855], ["M9", 211.760, 10.855], ["M9", 262.960, 10.855], ["M9", 256.560, 10.855], ["M9", 301.360, 10.855], ["M9", 294.960, 10.855], ["M9", 346.160, 10.855], ["M9", 339.760, 10.855], ["M9", 333.360, 10.855], ["M9", 26.160, 90.855], ["M9", 19.760, 90.855], ["M9", 13.360, 90.855], ["M9", 64.560, 90.855], ["M9", 58.160, 90.855], ["M9", 51.760, 90.855], ["M9", 102.960, 90.855], ["M9", 96.560, 90.855], ["M9", 141.360, 90.855], ["M9", 134.960, 90.855], ["M9", 186.160, 90.855], ["M9", 179.760, 90.855], ["M9", 173.360, 90.855], ["M9", 224.560, 90.855], ["M9", 218.160, 90.855], ["M9", 211.760, 90.855], ["M9", 262.960, 90.855], ["M9", 256.560, 90.855], ["M9", 301.360, 90.855], ["M9", 294.960, 90.855], ["M9", 346.160, 90.855], ["M9", 339.760, 90.855], ["M9", 333.360, 90.855], ["M9", 26.160, 170.855], ["M9", 19.760, 170.855], ["M9", 13.360, 170.855], ["M9", 64.560, 170.855], ["M9", 58.160, 170.855], ["M9", 51.760, 170.855], ["M9", 102.960, 170.855], ["M9", 96.560, 170.855], ["M9", 141.360, 170.855], ["M9", 134.960, 170.855], ["M9", 186.160, 170.855], ["M9", 179.760, 170.855], ["M9", 173.360, 170.855], ["M9", 224.560, 170.855], ["M9", 218.160, 170.855], ["M9", 211.760, 170.855], ["M9", 262.960, 170.855], ["M9", 256.560, 170.855], ["M9", 301.360, 170.855], ["M9", 294.960, 170.855], ["M9", 346.160, 170.855], ["M9", 339.760, 170.855], ["M9", 333.360, 170.855]]
-# VSS: 18 bumps, 44 points
-sources.VSS = [["M9", 22.960, 50.855], ["M9", 16.560, 50.855], ["M9", 61.360, 50.855], ["M9", 54.960, 50.855], ["M9", 106.160, 50.855], ["M9", 99.760, 50.855], ["M9", 93.360, 50.855], ["M9", 144.560, 50.855], ["M9", 138.160, 50.855], ["M9", 131.760, 50.855], ["M9", 182.960, 50.855], ["M9", 176.560, 50.855], ["M9", 221.360, 50.855], ["M9", 214.960, 50.855], ["M9", 266.160, 50.855], ["M9", 259.760, 50.855], ["M9", 253.360, 50.855], ["M9", 304.560, 50.855], ["M9", 298.160, 50.855], ["M9", 291.760, 50.855], ["M9", 342.960, 50.855], ["M9", 336.560, 50.855], ["M9", 22.960, 130.855], ["M9", 16.560, 130.855], ["M9", 61.360, 130.855], ["M9", 54.960, 130.855], ["M9", 106.160, 130.855], ["M9", 99.760, 130.855], ["M9", 93.360, 130.855], ["M9", 144.560, 130.855], ["M9", 138.160, 130.855], ["M9", 131.760, 130.855], ["M9", 182.960, 130.855], ["M9", 176.560, 130.855], ["M9", 221.360, 130.855], ["M9", 214.960, 130.855], ["M9", 266.160, 130.855], ["M9", 259.760, 130.855], ["M9", 253.360, 130.855], ["M9", 304.560, 130.855], ["M9", 298.160, 130.855], ["M9", 291.760, 130.855], ["M9", 342.960, 130.855], ["M9", 336.560, 130.855]]
+# VDD: 22 bumps, 59 points
+sources.VDD = [["M9", 66.660, 10.855], ["M9", 60.660, 10.855], ["M9", 54.660, 10.855], ["M9", 144.660, 10.855], ["M9", 138.660, 10.855], ["M9", 132.660, 10.855], ["M9", 222.660, 10.855], ["M9", 216.660, 10.855], ["M9", 306.660, 10.855], ["M9", 300.660, 10.855], ["M9", 294.660, 10.855], ["M9", 24.660, 50.855], ["M9", 18.660, 50.855], ["M9", 12.660, 50.855], ["M9", 102.660, 50.855], ["M9", 96.660, 50.855], ["M9", 186.660, 50.855], ["M9", 180.660, 50.855], ["M9", 174.660, 50.855], ["M9", 264.660, 50.855], ["M9", 258.660, 50.855], ["M9", 252.660, 50.855], ["M9", 342.660, 50.855], ["M9", 336.660, 50.855], ["M9", 66.660, 90.855], ["M9", 60.660, 90.855], ["M9", 54.660, 90.855], ["M9", 144.660, 90.855], ["M9", 138.660, 90.855], ["M9", 132.660, 90.855], ["M9", 222.660, 90.855], ["M9", 216.660, 90.855], ["M9", 306.660, 90.855], ["M9", 300.660, 90.855], ["M9", 294.660, 90.855], ["M9", 24.660, 130.855], ["M9", 18.660, 130.855], ["M9", 12.660, 130.855], ["M9", 102.660, 130.855], ["M9", 96.660, 130.855], ["M9", 186.660, 130.855], ["M9", 180.660, 130.855], ["M9", 174.660, 130.855], ["M9", 264.660, 130.855], ["M9", 258.660, 130.855], ["M9", 252.660, 130.855], ["M9", 342.660, 130.855], ["M9", 336.660, 130.855], ["M9", 66.660, 170.855], ["M9", 60.660, 170.855], ["M9", 54.660, 170.855], ["M9", 144.660, 170.855], ["M9", 138.660, 170.855], ["M9", 132.660, 170.855], ["M9", 222.660, 170.855], ["M9", 216.660, 170.855], ["M9", 306.660, 170.855], ["M9", 300.660, 170.855], ["M9", 294.660, 170.855]]
+# VSS: 23 bumps, 61 points
+sources.VSS = [["M9", 21.660, 10.855], ["M9", 15.660, 10.855], ["M9", 105.660, 10.855], ["M9", 99.660, 10.855], ["M9", 93.660, 10.855], ["M9", 183.660, 10.855], ["M9", 177.660, 10.855], ["M9", 171.660, 10.855], ["M9", 261.660, 10.855], ["M9", 255.660, 10.855], ["M9", 345.660, 10.855], ["M9", 339.660, 10.855], ["M9", 333.660, 10.855], ["M9", 63.660, 50.855], ["M9", 57.660, 50.855], ["M9", 51.660, 50.855], ["M9", 141.660, 50.855], ["M9", 135.660, 50.855], ["M9", 225.660, 50.855], ["M9", 219.660, 50.855], ["M9", 213.660, 50.855], ["M9", 303.660, 50.855], ["M9", 297.660, 50.855], ["M9", 291.660, 50.855], ["M9", 21.660, 90.855], ["M9", 15.660, 90.855], ["M9", 105.660, 90.855], ["M9", 99.660, 90.855], ["M9", 93.660, 90.855], ["M9", 183.660, 90.855], ["M9", 177.660, 90.855], ["M9", 171.660, 90.855], ["M9", 261.660, 90.855], ["M9", 255.660, 90.855], ["M9", 345.660, 90.855], ["M9", 339.660, 90.855], ["M9", 333.660, 90.855], ["M9", 63.660, 130.855], ["M9", 57.660, 130.855], ["M9", 51.660, 130.855], ["M9", 141.660, 130.855], ["M9", 135.660, 130.855], ["M9", 225.660, 130.855], ["M9", 219.660, 130.855], ["M9", 213.660, 130.855], ["M9", 303.660, 130.855], ["M9", 297.660, 130.855], ["M9", 291.660, 130.855], ["M9", 21.660, 170.855], ["M9", 15.660, 170.855], ["M9", 105.660, 170.855], ["M9", 99.660, 170.855], ["M9", 93.660, 170.855], ["M9", 183.660, 170.855], ["M9", 177.660, 170.855], ["M9", 171.660, 170.855], ["M9", 261.660, 170.855], ["M9", 255.660, 170.855], ["M9", 345.660, 170.855], ["M9", 339.660, 170.855], ["M9", 333.660, 170.855]]
 # end of generated power sources

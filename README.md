@@ -19,7 +19,9 @@ The RTL was frozen at commit `9d0a57a` and changed after freeze, each time with 
 sign-off report: at commits `0bf608f` (runs 008 and 009), `82cbf14` (runs 010 and 011), `decb40c` (run 012), and
 `9fe4a12` and `0c51285`, which take every input port off the clock-gate enables (run 015's sign-off, runs 016 to
 020). Run 021 placed the current RTL with the flow of commit `0c51285` and took it through the tree and global
-routing with the supply grid of run 015. Run 015 (RTL `c06fdc7`) is the latest routed run and the latest sign-off.
+routing with the supply grid of run 015. Run 022 placed it with the new supply grid, and run 023 (commit `a61ca80`,
+the same RTL and flow) routes it in detail: 626 router violations after 9 of its 21 passes, still running at this
+commit. Run 015 (RTL `c06fdc7`) is the latest finished route and the latest sign-off.
 Bench, coverage and mutant figures are for the current RTL.
 
 | Target | Specification | Measured | Run |
@@ -42,9 +44,9 @@ Bench, coverage and mutant figures are for the current RTL.
 | four-state reset | no control output unknown after reset | none on the RTL (34 controls, 621 cycles); none on run 015's final netlist | `9fe4a12`; 015 |
 | static IR drop | at most 3% per rail | estimate 2.38% on VDD and 2.56% on VSS with the new grid of run 022 (the flow's solver at the sign-off resistances on run 015's placed database, calibrated at 19.3% and 14.2% against sign-off's 19.7% and 14.4% on the old grid); run 015's sign-off read 19.7% and 14.4% | 022; 015 |
 | global route overflow | none | 0 after ten iterations (1,863,800 um of wire), in 8.2 minutes at 8 threads; setup -92.8 ps and hold -57.3 ps at SS on global-route parasitics | 021 |
-| routing, DRC, LVS | clean | run 015: 69,327 router violations after one pass of detailed routing (its report held 51,663), 43 of 47 rule groups in sign-off's routing check, 21 of 24 DRC rule groups beyond the stock blocks', 2,771 LVS shorts; a quarter of the violations sat at port pins off their tracks, now on them | 015; 015d |
+| routing, DRC, LVS | clean | run 023 (current design): 61,679 router violations after the first pass, 18,843 after the second, 2,055 after the fourth and 626 after the ninth (of 21, still running); run 015: 69,327 router violations after one pass of detailed routing (its report held 51,663), 43 of 47 rule groups in sign-off's routing check, 21 of 24 DRC rule groups beyond the stock blocks', 2,771 LVS shorts; a quarter of the violations sat at port pins off their tracks, now on them | 015; 015d |
 | sign-off | SIGNOFF PASS | SIGNOFF OPEN: 21 checks passed; routing, ir, drc, lvs, slack, clocks and electrical fail, each in signoff/pending; figures in runs/signoff.csv | 015 |
-| late change as an ECO | signed off at the same limits | patched RTL: bench 16 of 16, coverage 100% and 99.8%, mutants 28 of 30 and 19 of 20, rate 2 and latency 9; the ECO on a routed database is not built | `a68cc1d` |
+| late change as an ECO | signed off at the same limits | patched RTL: bench 16 of 16, coverage 100% and 99.8%, mutants 28 of 30 and 19 of 20, rate 2 and latency 9; a first trial of the ECO stage on run 022's one-pass database: 621 D pins and 114 new flops, 5,242 new cells, placed with every start cell locked; its incremental global route did not end and no ECO database exists | `a68cc1d`; 023 |
 
 Run records are in [runs/](runs/runs.rst).
 
@@ -67,7 +69,8 @@ with the ASAP7 platform in `$FLOW_HOME`, Yosys with `read_slang`, Verilator, KLa
 | `make signoff` | every stage to GDS, then `signoff run signoff/pfs.toml` in both modes at every corner, then the project's own checks on the final database (`scripts/own_checks.sh`: scan flush, four-state reset on the final netlist, SLVT share, floorplan and scan targets, clock arrival on extracted parasitics); `SIGNOFF_ARGS=--record` records the run's figures in `runs/signoff.csv` |
 | `make check-views` | the hand-off views against the final netlist and SPEF, one corner a session (`scripts/check_views`) |
 | `make eco-src`, `make eco-function` | the frozen RTL and bench with the patches of `eco/` in `build/pfs_eco/src`, and the sign-off command's lock, design, bench, coverage and mutants on that copy (`signoff/pfs_eco.toml`) |
-| `make power-sources` | rewrites the drop analysis's feed points in `signoff/pfs.toml`, one on each M9 strap under each micro-bump of the 40 um grid |
+| `make eco-synth`, `make eco-cones`, `make eco-route`, `make eco-final`, `make eco-signoff` | the physical ECO on the frozen final database (`ECO_START`, default `build/pfs/6_final.odb`) in `build/pfs_eco/`: the patched RTL through `flow/synth.tcl`, the flops whose next state changes and the cells that drive them, proved against the start database's nets (`eco/eco_cones.py`), the edits placed and routed incrementally (`eco/eco.tcl`), fill and GDS by `flow/final.tcl`, and `signoff run signoff/pfs_eco.toml` |
+| `make power-sources` | rewrites the drop analysis's feed points in `signoff/pfs.toml` and `signoff/pfs_eco.toml`, one on each M9 strap under each micro-bump of the 40 um grid |
 
 `build/` may be a link to a folder elsewhere; nothing in it is committed.
 
@@ -75,8 +78,10 @@ with the ASAP7 platform in `$FLOW_HOME`, Yosys with `read_slang`, Verilator, KLa
 
 The design is not signed off. Run 015 (RTL `c06fdc7`) is the latest routed run and sign-off: SIGNOFF OPEN with 21
 checks passed and every miss in [signoff/pending](signoff/pending). The current RTL and flow (commit `0c51285`)
-have been taken through the tree and global routing in run 021 and have not been routed in detail. The new supply
-grid (run 022) has been built into the floorplan and placed, and judged by the flow's own drop analysis only.
+with the new supply grid (commit `dca533d`) are being routed in detail in run 023: 626 router violations after 9
+of 21 passes, the first three passes taking 2.5 hours at 8 threads
+([runs/023_detailed_route_and_eco.rst](runs/023_detailed_route_and_eco.rst)). The new grid is judged by the flow's
+own drop analysis only.
 
 Closed:
 - specification, plan, review table with seven reviews, reference model, Murphi models, full RTL at `LOOKUP_LANES`
@@ -96,7 +101,11 @@ Closed:
 - integration notes for the chip team ([doc/integration.rst](doc/integration.rst)).
 
 Open:
-- detailed routing, DRC and LVS: run 015's one pass left 69,327 violations. The causes are in
+- detailed routing, DRC and LVS: run 023 converges on the current design (61,679, 18,843, 16,075, 2,055 and 626
+  after passes 0, 1, 2, 3 and 8) but had not ended at this commit, and its database has neither been extracted nor
+  signed off. The stage takes well over three hours, and a second `detailed_route` on a saved database did not
+  continue from its wires (it ran the whole first pass again, with DRT-1231), so routing stays one stage and
+  `make signoff` from a clean checkout does not fit one session. Run 015's one pass left 69,327 violations. The causes are in
   [runs/015d_routing_causes.rst](runs/015d_routing_causes.rst): pins off their tracks (fixed since), end-of-line
   rules on M2, and the supply stacks. A window of the design routes to 19 violations in four passes, not to zero.
   Run 022's first pass, with the pins on their tracks and the new grid, left 61,679 (11% fewer, no rect-only
@@ -109,6 +118,8 @@ Open:
   repair (run 021).
 - hand-off views: the timing models carry only the latest clock to output, so the views check fails by up to
   28.3 ps at FF on run 015's views (`write_timing_model` writes no earliest arc).
-- the late change on the layout: the ECO stage on a routed database, its sign-off at `pfs_eco` and the views are not
-  built, and the bench does not yet reach three cases of the late change (design review L-2 to L-4).
+- the late change on the layout: the ECO stage is written (`eco/eco.mk`) and its functional patch and placement ran
+  on run 022's one-pass database, but its incremental global route did not end within 55 minutes, 5,242 new cells
+  is more than the change needs, and no ECO database, `[frozen]` exception list, equiv check, sign-off at `pfs_eco`
+  or views exist, and the bench does not yet reach three cases of the late change (design review L-2 to L-4).
 - release 1.0: not made, since no level is signed off and no `make signoff` has run from a clean checkout.
