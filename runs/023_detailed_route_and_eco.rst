@@ -38,7 +38,18 @@ Pass   Violations  Minutes     Memory
 6      767         4.5         38.2 GB
 7      716         3.7         38.2 GB
 8      626         5.1         38.2 GB
+9      561
+10     407
+11     309
+12     192
+...
+18     49
+19     44
+20     37
 =====  ==========  ==========  ========
+
+The stage ended after its 21 passes with 37 violations, in 268.9 minutes of detailed routing (``route.txt``).
+Passes 9 to 20 ran beside CI and an ECO trial, so their minutes are left out.
 
 Pass 0 repeats run 022's count exactly (61,679), as a route at a fixed thread count should. The first three passes
 take 2.5 hours; after pass 3 each pass takes minutes and removes about a tenth of what is left. After pass 8 the
@@ -55,8 +66,31 @@ and M5 (131):
     Short                0     90      7    236      1     46      1    341      1    109      1     56
     eolKeepOut           0    201      0     50      0     89      0     38      0     81      0     24
 
-The later passes were still running when this record was written; the stage's end, its extracted timing, the final
-stage and sign-off are not in this record.
+Timing after routing
+--------------------
+
+The route stage's own report, on parasitics extracted with the platform's rules:
+
+::
+
+    detailed route 268.9 min, 21 passes
+    detailed route violations 37
+    hold cells in the design 4631
+    ss setup WNS -174.7 ps, TNS -46924.7 ps (scan_en low); hold WNS -71.3 ps, TNS -652.8 ps
+    ff setup WNS 80.8 ps, TNS 0.0 ps (scan_en low); hold WNS -57.6 ps, TNS -5285.4 ps
+
+A scratch timing session on the routed database and its SPEF at SS, with ``scan_en`` held low, found these paths
+(its setup TNS, -54.1 ns, also counts the ``aclk`` group):
+
+- setup, ``clk``: -174.7 ps from ``u_replay_buffer.skid_row_valid_reg`` through a chain of repair buffers and the
+  write-data selects to ``wd_in[12]`` of replay-buffer memory 8. The memory's 50 ps setup and 500 ps of clock
+  latency at the flop against 386 ps at the memory take most of it.
+- setup, ``aclk``: -49.4 ps into ``s_axi_rdata_reg[22]``.
+- hold, ``clk``: -10.2 ps at ``replay_out_data_reg[309]``, and a few more of the port registers. The route report's
+  -71.3 ps has ``scan_en`` free.
+
+No post-route repair stage exists yet (item 5 of the closure). The final stage was started on this database at the
+end of the session. Its figures, DRC, LVS and sign-off are not in this record.
 
 Physical ECO: first trial
 -------------------------
@@ -90,8 +124,9 @@ What the trial found:
 - Placement legalised the new cells with the start cells locked: largest displacement 11.6 um, wire length up
   0.5%.
 - The incremental global route did not end within 55 minutes (one core, beside run 023's route) and was stopped,
-  so no ECO database was written. The stage now logs the minute of each step, so that the next trial shows where
-  the time goes.
+  so no ECO database was written. A second trial that logged each step took 2.3 minutes from reading the database
+  through the edits, the sweep, the clock pins and legalisation. It then spent over 30 minutes in
+  ``global_route -end_incremental`` before it was stopped. The incremental global route is the step to replace.
 
 5,242 new cells is more than the change needs: many of them are copied because their net's signature was shared by
 many start nets (rare-event logic such as slot decodes) and only three candidates are tried for each. The ECO has

@@ -20,13 +20,13 @@ sign-off report: at commits `0bf608f` (runs 008 and 009), `82cbf14` (runs 010 an
 `9fe4a12` and `0c51285`, which take every input port off the clock-gate enables (run 015's sign-off, runs 016 to
 020). Run 021 placed the current RTL with the flow of commit `0c51285` and took it through the tree and global
 routing with the supply grid of run 015. Run 022 placed it with the new supply grid, and run 023 (commit `a61ca80`,
-the same RTL and flow) routes it in detail: 626 router violations after 9 of its 21 passes, still running at this
-commit. Run 015 (RTL `c06fdc7`) is the latest finished route and the latest sign-off.
+the same RTL and flow) routes it in detail: 37 router violations after 21 passes, with -174.7 ps of setup and -71.3 ps of hold at SS
+on the platform's extraction, and no post-route repair yet. Run 015 (RTL `c06fdc7`) is the latest finished route and the latest sign-off.
 Bench, coverage and mutant figures are for the current RTL.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core clock, setup at SS with OCV | 1.0 GHz | placed WNS +3.2 ps; after the tree -10.6 ps (TNS -0.012 ns) at SS, +148.5 ps at FF, on placement parasitics; run 015's sign-off after one routing pass read -317 ps (ports into clock-gate enables, now removed) | 021; 015 |
+| core clock, setup at SS with OCV | 1.0 GHz | after detailed routing -174.7 ps at SS (TNS -46.9 ns, replay-buffer write data) and +80.8 ps at FF on the platform's extraction (023); placed WNS +3.2 ps; after the tree -10.6 ps (TNS -0.012 ns) at SS, +148.5 ps at FF, on placement parasitics; run 015's sign-off after one routing pass read -317 ps (ports into clock-gate enables, now removed) | 023; 021; 015 |
 | check-point rate | cycles x lanes at most 32 | 32 x 1 = 32 | bench on `0c51285` |
 | replay rate | one operation in 2 cycles | 2 | bench on `0c51285` |
 | page response to first replay beat | at most 10 cycles | 9 | bench on `0c51285` |
@@ -44,7 +44,7 @@ Bench, coverage and mutant figures are for the current RTL.
 | four-state reset | no control output unknown after reset | none on the RTL (34 controls, 621 cycles); none on run 015's final netlist | `9fe4a12`; 015 |
 | static IR drop | at most 3% per rail | estimate 2.38% on VDD and 2.56% on VSS with the new grid of run 022 (the flow's solver at the sign-off resistances on run 015's placed database, calibrated at 19.3% and 14.2% against sign-off's 19.7% and 14.4% on the old grid); run 015's sign-off read 19.7% and 14.4% | 022; 015 |
 | global route overflow | none | 0 after ten iterations (1,863,800 um of wire), in 8.2 minutes at 8 threads; setup -92.8 ps and hold -57.3 ps at SS on global-route parasitics | 021 |
-| routing, DRC, LVS | clean | run 023 (current design): 61,679 router violations after the first pass, 18,843 after the second, 2,055 after the fourth and 626 after the ninth (of 21, still running); run 015: 69,327 router violations after one pass of detailed routing (its report held 51,663), 43 of 47 rule groups in sign-off's routing check, 21 of 24 DRC rule groups beyond the stock blocks', 2,771 LVS shorts; a quarter of the violations sat at port pins off their tracks, now on them | 015; 015d |
+| routing, DRC, LVS | clean | run 023 (current design): 61,679 router violations after the first pass, 2,055 after the fourth, 37 after the 21st (268.9 minutes at 8 threads); DRC and LVS not run on it; run 015: 69,327 router violations after one pass of detailed routing (its report held 51,663), 43 of 47 rule groups in sign-off's routing check, 21 of 24 DRC rule groups beyond the stock blocks', 2,771 LVS shorts; a quarter of the violations sat at port pins off their tracks, now on them | 015; 015d |
 | sign-off | SIGNOFF PASS | SIGNOFF OPEN: 21 checks passed; routing, ir, drc, lvs, slack, clocks and electrical fail, each in signoff/pending; figures in runs/signoff.csv | 015 |
 | late change as an ECO | signed off at the same limits | patched RTL: bench 16 of 16, coverage 100% and 99.8%, mutants 28 of 30 and 19 of 20, rate 2 and latency 9; a first trial of the ECO stage on run 022's one-pass database: 621 D pins and 114 new flops, 5,242 new cells, placed with every start cell locked; its incremental global route did not end and no ECO database exists | `a68cc1d`; 023 |
 
@@ -78,8 +78,8 @@ with the ASAP7 platform in `$FLOW_HOME`, Yosys with `read_slang`, Verilator, KLa
 
 The design is not signed off. Run 015 (RTL `c06fdc7`) is the latest routed run and sign-off: SIGNOFF OPEN with 21
 checks passed and every miss in [signoff/pending](signoff/pending). The current RTL and flow (commit `0c51285`)
-with the new supply grid (commit `dca533d`) are being routed in detail in run 023: 626 router violations after 9
-of 21 passes, the first three passes taking 2.5 hours at 8 threads
+with the new supply grid (commit `dca533d`) are routed in detail in run 023: 37 router violations after 21 passes
+in 268.9 minutes at 8 threads, -174.7 ps of setup and -71.3 ps of hold at SS after routing
 ([runs/023_detailed_route_and_eco.rst](runs/023_detailed_route_and_eco.rst)). The new grid is judged by the flow's
 own drop analysis only.
 
@@ -101,9 +101,10 @@ Closed:
 - integration notes for the chip team ([doc/integration.rst](doc/integration.rst)).
 
 Open:
-- detailed routing, DRC and LVS: run 023 converges on the current design (61,679, 18,843, 16,075, 2,055 and 626
-  after passes 0, 1, 2, 3 and 8) but had not ended at this commit, and its database has neither been extracted nor
-  signed off. The stage takes well over three hours, and a second `detailed_route` on a saved database did not
+- detailed routing, DRC and LVS: run 023 routes the current design to 37 router violations in 21 passes; its
+  final stage, DRC, LVS and sign-off have not run. Timing after routing needs the post-route repair stage that the
+  flow does not have yet: -174.7 ps of setup at SS into replay-buffer write data, -10.2 ps of hold with `scan_en`
+  low. The stage takes well over three hours, and a second `detailed_route` on a saved database did not
   continue from its wires (it ran the whole first pass again, with DRT-1231), so routing stays one stage and
   `make signoff` from a clean checkout does not fit one session. Run 015's one pass left 69,327 violations. The causes are in
   [runs/015d_routing_causes.rst](runs/015d_routing_causes.rst): pins off their tracks (fixed since), end-of-line
