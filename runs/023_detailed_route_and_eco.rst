@@ -89,8 +89,12 @@ A scratch timing session on the routed database and its SPEF at SS, with ``scan_
 - hold, ``clk``: -10.2 ps at ``replay_out_data_reg[309]``, and a few more of the port registers. The route report's
   -71.3 ps has ``scan_en`` free.
 
-No post-route repair stage exists yet (item 5 of the closure). The final stage was started on this database at the
-end of the session. Its figures, DRC, LVS and sign-off are not in this record.
+No post-route repair stage exists yet (item 5 of the closure).
+
+The final stage (``make final THREADS=8``) then took 9.6 minutes: 617,489 fill cells, the placement check clean,
+and a GDS of 249 MB, from which ``runs/final.png`` is drawn. Sign-off's routing, slack and clocks checks were started
+on it with a scratch configuration at the end of the session; their results, DRC, LVS and the drop check are not
+in this record.
 
 Physical ECO: first trial
 -------------------------
