@@ -93,8 +93,21 @@ No post-route repair stage exists yet (item 5 of the closure).
 
 The final stage (``make final THREADS=8``) then took 9.6 minutes: 617,489 fill cells, the placement check clean,
 and a GDS of 249 MB, from which ``runs/final.png`` is drawn. Sign-off's routing, slack and clocks checks were started
-on it with a scratch configuration at the end of the session; their results, DRC, LVS and the drop check are not
-in this record.
+on it, each with its own output folder, with a scratch configuration that names run 023's files. The slack check
+ended (19.3 minutes) and fails; its figures are estimates where a path touches a memory (typical-only views):
+
+::
+
+    FAIL  slack        28 of 36 items passed, 1158 s
+      fail setup/func/SS: -0.17468 ns, u_replay_buffer.skid_row_valid_reg/QN to
+           u_replay_buffer.g_macro[8].u_sram.u_macro/wd_in[12]; 1428 of 34791 endpoints miss, by 49.9 ns in all
+      fail output_setup/func/SS: -0.007237 ns, page_req_valid_reg/QN to page_req_valid; 1 of 1572 endpoints miss
+      fail hold/func/SS: -0.010824 ns, fault_in_data[14] to buffer_lanes_reg[14]/D; 35 of 34789 endpoints miss
+      fail hold/func/TT: -0.020367 ns, ...hold_q_reg[27]/QN to replay_out_data_reg[363]/D; 91 endpoints miss
+      fail hold/func/FF: -0.031647 ns, ...hold_q_reg[3]/QN to ...hold_q_reg[2]/SI; 288 endpoints miss
+      (shift mode: the same hold figures)
+
+The routing and clocks checks had not ended when the session stopped. DRC, LVS and the drop check have not run.
 
 Physical ECO: first trial
 -------------------------

@@ -26,7 +26,7 @@ Bench, coverage and mutant figures are for the current RTL.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core clock, setup at SS with OCV | 1.0 GHz | after detailed routing -174.7 ps at SS (TNS -46.9 ns, replay-buffer write data) and +80.8 ps at FF on the platform's extraction (023); placed WNS +3.2 ps; after the tree -10.6 ps (TNS -0.012 ns) at SS, +148.5 ps at FF, on placement parasitics; run 015's sign-off after one routing pass read -317 ps (ports into clock-gate enables, now removed) | 023; 021; 015 |
+| core clock, setup at SS with OCV | 1.0 GHz | sign-off's slack check on run 023's final database: -174.7 ps at SS, 1,428 endpoints (replay-buffer write data; estimate where a path touches a memory); +80.8 ps at FF in the route report (023); placed WNS +3.2 ps; after the tree -10.6 ps (TNS -0.012 ns) at SS, +148.5 ps at FF, on placement parasitics; run 015's sign-off after one routing pass read -317 ps (ports into clock-gate enables, now removed) | 023; 021; 015 |
 | check-point rate | cycles x lanes at most 32 | 32 x 1 = 32 | bench on `0c51285` |
 | replay rate | one operation in 2 cycles | 2 | bench on `0c51285` |
 | page response to first replay beat | at most 10 cycles | 9 | bench on `0c51285` |
@@ -37,7 +37,7 @@ Bench, coverage and mutant figures are for the current RTL.
 | outline | rectangle, 2:1, long edge north | die 358.83 x 181.71 um, core 354.51 x 177.39 um | 007 |
 | scan chains, flush | under 800 flip-flops each, no bit lost | 23 of 693 on `clk`, 88 on `aclk`; all 24 flush on run 015's final database | 015 |
 | clock arrival at port registers | within 50 ps of the mean | after the tree 44.7 ps at SS, 32.6 at TT, 26.7 at FF (placement parasitics); run 015 read 117.7 ps after one routing pass | 021; 015 |
-| hold, both corners | no violation | after the tree -51.3 ps at SS and -33.6 at FF on placement parasitics (scan-enable paths to read-register flops), 4,631 hold cells: 3 at memory inputs, 1,355 on scan inputs, 1,882 on ports, 1,391 others; run 015 read -139 ps after one routing pass | 021; 015 |
+| hold, both corners | no violation | sign-off's slack check on run 023: -10.8 ps at SS, -20.4 at TT, -31.6 at FF (35, 91 and 288 endpoints); after the tree -51.3 ps at SS and -33.6 at FF on placement parasitics (scan-enable paths to read-register flops), 4,631 hold cells: 3 at memory inputs, 1,355 on scan inputs, 1,882 on ports, 1,391 others; run 015 read -139 ps after one routing pass | 023; 021; 015 |
 | line and branch coverage | at least 90% | 100%, 99.8% | coverage on `0c51285` (CI) |
 | mutants, all and control | at least 26 of 30 and 14 of 20 | 26 of 30 (one more proved equivalent), 19 of 20; survivors listed in the verification plan | mutants on `0c51285` (CI) |
 | protocol models | pass | the message model (with and without the late change's re-request) and the pipeline model's three configurations pass | `make model` on `a68cc1d` |
@@ -111,7 +111,8 @@ Open:
   rules on M2, and the supply stacks. A window of the design routes to 19 violations in four passes, not to zero.
   Run 022's first pass, with the pins on their tracks and the new grid, left 61,679 (11% fewer, no rect-only
   violation); end-of-line rules on M2 and shorts on M2 and M3 are the largest groups now.
-- sign-off: not run on the current RTL, flow or grid. The figures of record are still run 015's, from a run of
+- sign-off: only the slack check has run on the current design (run 023's final database, a scratch configuration):
+  it fails with -174.7 ps of setup and -31.6 ps of hold, so the post-route repair stage comes next. The figures of record are still run 015's, from a run of
   stages by hand, not from one `make signoff` from a clean checkout.
 - static IR drop: the new grid's 2.38% and 2.56% are the flow's own estimate; sign-off's `ir` check has not run on
   it.
