@@ -35,7 +35,7 @@ LIBRARY := flow/common.tcl flow/$(DESIGN)/setup.tcl
 YOSYS_VERSION := $(shell yosys -V)
 OPENROAD_VERSION := $(shell openroad -version 2>/dev/null)
 
-.PHONY: all synth floorplan place cts grt route final signoff ci clean FORCE
+.PHONY: all synth floorplan place cts grt route repair final signoff ci clean FORCE
 all: place
 ci:
 	scripts/ci.sh
@@ -46,6 +46,7 @@ place: $(BUILD_DIR)/3_place.odb $(REPORTS)/place.png
 cts: $(BUILD_DIR)/4_cts.odb $(REPORTS)/clock_arrival.txt
 grt: $(BUILD_DIR)/5_1_grt.odb
 route: $(BUILD_DIR)/5_route.odb
+repair: $(BUILD_DIR)/5_2_repair.odb
 final: $(BUILD_DIR)/6_final.gds $(REPORTS)/final.png
 
 $(BUILD_DIR) $(LOGS) $(REPORTS):
@@ -63,7 +64,8 @@ CTS_INPUTS := $(BUILD_DIR)/3_place.odb $(SDC_FILE) flow/cts.tcl flow/$(DESIGN)/c
   $(LIBRARY)
 GRT_INPUTS := $(BUILD_DIR)/4_cts.odb $(SDC_FILE) flow/grt.tcl $(LIBRARY)
 ROUTE_INPUTS := $(BUILD_DIR)/5_1_grt.odb $(SDC_FILE) flow/route.tcl $(LIBRARY)
-FINAL_INPUTS := $(BUILD_DIR)/5_route.odb flow/final.tcl $(LIBRARY)
+REPAIR_INPUTS := $(BUILD_DIR)/5_route.odb $(BUILD_DIR)/5_route.spef $(SDC_FILE) flow/repair.tcl $(LIBRARY)
+FINAL_INPUTS := $(BUILD_DIR)/5_2_repair.odb flow/final.tcl $(LIBRARY)
 
 $(BUILD_DIR)/synth.inputs.sha: FORCE | $(BUILD_DIR)
 	@$(STAMP) $@ "LOOKUP_LANES=$(LOOKUP_LANES) $(YOSYS_VERSION)" $(SYNTH_INPUTS)
@@ -83,7 +85,10 @@ $(BUILD_DIR)/grt.inputs.sha: $(BUILD_DIR)/4_cts.odb FORCE
 $(BUILD_DIR)/route.inputs.sha: $(BUILD_DIR)/5_1_grt.odb FORCE
 	@$(STAMP) $@ "$(OPENROAD_VERSION) threads $(THREADS) passes $(ROUTE_PASSES)" $(ROUTE_INPUTS)
 
-$(BUILD_DIR)/final.inputs.sha: $(BUILD_DIR)/5_route.odb FORCE
+$(BUILD_DIR)/repair.inputs.sha: $(BUILD_DIR)/5_route.odb FORCE
+	@$(STAMP) $@ "$(OPENROAD_VERSION) threads $(THREADS) passes $(ROUTE_PASSES)" $(REPAIR_INPUTS)
+
+$(BUILD_DIR)/final.inputs.sha: $(BUILD_DIR)/5_2_repair.odb FORCE
 	@$(STAMP) $@ "$(OPENROAD_VERSION) threads $(THREADS)" $(FINAL_INPUTS)
 
 # stages
@@ -131,6 +136,13 @@ $(BUILD_DIR)/5_route.odb: $(BUILD_DIR)/route.inputs.sha | $(LOGS) $(REPORTS)
 	@echo "route"
 	@$(call RUN,route,$(OPENROAD_WIDE) flow/route.tcl)
 	@cat $(REPORTS)/route.txt
+
+# setup and hold repaired on the routed database, and its changed nets routed
+# again
+$(BUILD_DIR)/5_2_repair.odb: $(BUILD_DIR)/repair.inputs.sha | $(LOGS) $(REPORTS)
+	@echo "repair"
+	@$(call RUN,repair,$(OPENROAD_WIDE) flow/repair.tcl)
+	@cat $(REPORTS)/repair.txt
 
 $(BUILD_DIR)/6_final.gds: $(BUILD_DIR)/final.inputs.sha | $(LOGS) $(REPORTS)
 	@echo "final"

@@ -5,7 +5,7 @@ ECO_SRC := $(ECO_DIR)/src
 ECO_PATCHES := eco/rtl.patch eco/tb.patch
 ECO_OUT ?= build/signoff/pfs_eco
 
-.PHONY: eco-src eco-cases eco-function eco-synth eco-cones eco-route eco-final eco-signoff
+.PHONY: eco-src eco-cases eco-function eco-synth eco-cones eco-route eco-repair eco-final eco-signoff
 
 eco-src: $(ECO_SRC)/patched
 
@@ -35,7 +35,8 @@ eco-function: eco-src
 # 1. the patched RTL through flow/synth.tcl: the netlist that sign-off's equiv check compares (files.synth)
 # 2. the frozen and patched netlists of eco/eco_netlists.tcl, and the cones that change (eco/eco_cones.py)
 # 3. the cones copied into the frozen final database, placed and routed incrementally (eco/eco.tcl)
-# 4. fill, checks, GDS and parasitics by flow/final.tcl in the ECO's build folder
+# 4. the frozen flow's post-route repair (flow/repair.tcl) in the ECO's build folder
+# 5. fill, checks, GDS and parasitics by flow/final.tcl in the ECO's build folder
 ECO_START ?= $(BUILD_DIR)/6_final.odb
 ECO_START_NETLIST ?= $(ECO_START:.odb=.v)
 FROZEN_RTL := rtl/pfs_pkg.sv $(filter-out rtl/pfs_pkg.sv,$(sort $(wildcard rtl/*.sv)))
@@ -48,6 +49,7 @@ TIMED_IN = /usr/bin/time -f '$(1) %e s, %M kB' -o $(2)/$(1)_time.txt
 eco-synth: $(ECO_DIR)/1_synth.v
 eco-cones: $(ECO_DIR)/eco_cones.tcl
 eco-route: $(ECO_DIR)/5_route.odb
+eco-repair: $(ECO_DIR)/5_2_repair.odb
 eco-final: $(ECO_DIR)/6_final.gds
 
 $(ECO_DIR)/1_synth.v: $(ECO_SRC)/patched flow/synth.tcl $(LIBRARY)
@@ -72,7 +74,13 @@ $(ECO_DIR)/5_route.odb: $(ECO_DIR)/eco_cones.tcl $(ECO_DIR)/1_synth.v eco/eco.tc
 	@$(call ECO_RUN,eco,env BUILD_DIR=$(ECO_DIR) ECO_DIR=$(ECO_DIR) ECO_START=$(ECO_START) $(OPENROAD_WIDE) eco/eco.tcl)
 	@cat $(ECO_REPORTS)/eco.txt
 
-$(ECO_DIR)/6_final.gds: $(ECO_DIR)/5_route.odb flow/final.tcl $(LIBRARY)
+# the frozen flow's post-route timing repair, on the ECO's database
+$(ECO_DIR)/5_2_repair.odb: $(ECO_DIR)/5_route.odb flow/repair.tcl $(SDC_FILE) $(LIBRARY)
+	@echo "eco repair"
+	@$(call ECO_RUN,repair,env BUILD_DIR=$(ECO_DIR) $(OPENROAD_WIDE) flow/repair.tcl)
+	@cat $(ECO_REPORTS)/repair.txt
+
+$(ECO_DIR)/6_final.gds: $(ECO_DIR)/5_2_repair.odb flow/final.tcl $(LIBRARY)
 	@echo "eco final"
 	@$(call ECO_RUN,final,env BUILD_DIR=$(ECO_DIR) $(OPENROAD_WIDE) flow/final.tcl)
 	@cat $(ECO_REPORTS)/final.txt

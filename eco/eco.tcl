@@ -154,6 +154,12 @@ proc master_of {name} {
 eco_step fill_removed
 # remove fill; the final stage places it again
 remove_fillers
+# global routing of the saved guides, with the capacities of the global-route
+# stage (flow/grt.tcl)
+set_global_routing_layer_adjustment M2-M7 0.25
+set_global_routing_layer_adjustment M2 0.3
+set_global_routing_layer_adjustment M4 0.15
+set_global_routing_layer_adjustment M6 0.15
 global_route -start_incremental
 
 eco_step new_flops
@@ -459,7 +465,11 @@ foreach inst $new_insts {
   }
 }
 eco_step global_route
-global_route -end_incremental
+# The global-route stage ended with overflow left for the detailed router;
+# with the defaults (50 congestion iterations, no congestion allowed) the
+# incremental route went on working at that overflow and had not ended after
+# 55 minutes, so it takes the stage's own terms, with fewer iterations.
+global_route -end_incremental -congestion_iterations 3 -allow_congestion -verbose
 set place_minutes [expr {([clock seconds] - $start) / 60.0}]
 # ECO_DETAILED_ROUTE=0 stops after the global route, for a trial of the
 # edits beside another routing run
@@ -471,6 +481,10 @@ if {[info exists ::env(ECO_DETAILED_ROUTE)] && $::env(ECO_DETAILED_ROUTE) == 0} 
 }
 global_connect
 write_db $build_dir/5_route.odb
+# parasitics for the repair stage (flow/repair.tcl), as the route stage writes them
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/5_route.spef
 
 set file [open $report_dir/eco.txt w]
 puts $file "start $::env(ECO_START)"

@@ -4,7 +4,7 @@ set thread_count $::env(THREADS)
 set_thread_count $thread_count
 set start [clock seconds]
 
-read_db $build_dir/5_route.odb
+read_db $build_dir/5_2_repair.odb
 read_timing_views {SS} $place_vts
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

@@ -41,6 +41,17 @@ for damage in tests/cases/floorplan_*.tcl; do
 done
 step "SLVT share" scripts/slvt_share.tcl "$build/3_place.odb"
 
+# the ECO's [frozen] except list: one removed cell found, and a stop on an
+# instance line that cannot be read
+except_case() {
+  cp tests/cases/frozen_config.toml "$out/frozen_config.toml"
+  python3 scripts/frozen_except.py tests/cases/frozen_start.v "tests/cases/$1" "$out/frozen_config.toml" &&
+    grep -qx 'except = \["FILLER_\*", "_000002_"\]' "$out/frozen_config.toml"
+}
+step "ECO except list" except_case frozen_eco.v
+fails() { ! "$@"; }
+step "ECO except list stops on a damaged netlist" fails except_case frozen_bad.v
+
 step "early sign-off" bash -c "signoff run signoff/pfs.toml --early $build/3_place.odb -j 4 --out $out/ci-early \
   > $out/ci-early.log 2>&1; status=\$?; tail -n 30 $out/ci-early.log; exit \$status"
 

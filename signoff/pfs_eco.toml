@@ -14,8 +14,10 @@ gds = "build/pfs_eco/6_final.gds"
 [frozen]
 start = "build/pfs/6_final.odb"
 keep = ["outline", "pins", "pin_order", "placement"]
+# generated except list
 except = ["FILLER_*"]
-reason = "fill cells are removed where the change places its cells"
+# end of generated except list
+reason = "fill cells are removed where the change places its cells, and the cells that the change leaves without a load are removed; the list between the markers is written by make eco-frozen (scripts/frozen_except.py) from the start and ECO netlists"
 
 # modes
 
