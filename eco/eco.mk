@@ -5,7 +5,7 @@ ECO_SRC := $(ECO_DIR)/src
 ECO_PATCHES := eco/rtl.patch eco/tb.patch
 ECO_OUT ?= build/signoff/pfs_eco
 
-.PHONY: eco-src eco-cases eco-function eco-synth eco-cones eco-route eco-repair eco-final eco-signoff
+.PHONY: eco-src eco-cases eco-function eco-synth eco-cones eco-route eco-repair eco-final eco-frozen eco-signoff
 
 eco-src: $(ECO_SRC)/patched
 
@@ -85,7 +85,12 @@ $(ECO_DIR)/6_final.gds: $(ECO_DIR)/5_2_repair.odb flow/final.tcl $(LIBRARY)
 	@$(call ECO_RUN,final,env BUILD_DIR=$(ECO_DIR) $(OPENROAD_WIDE) flow/final.tcl)
 	@cat $(ECO_REPORTS)/final.txt
 
-eco-signoff: $(ECO_DIR)/6_final.gds
+# the cells that the ECO and its repair removed, into the [frozen] except list
+# of signoff/pfs_eco.toml (a generated list, committed with the ECO's run)
+eco-frozen: $(ECO_DIR)/6_final.gds
+	python3 scripts/frozen_except.py $(BUILD_DIR)/6_final.v $(ECO_DIR)/6_final.v signoff/pfs_eco.toml
+
+eco-signoff: eco-frozen
 	@mkdir -p $(dir $(ECO_OUT))
 	@status=0; signoff run signoff/pfs_eco.toml -j $(THREADS) --out $(ECO_OUT) $(SIGNOFF_ARGS) > $(ECO_OUT).log 2>&1 || status=$$?; \
 	  tail -n 40 $(ECO_OUT).log; exit $$status

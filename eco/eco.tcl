@@ -154,13 +154,6 @@ proc master_of {name} {
 eco_step fill_removed
 # remove fill; the final stage places it again
 remove_fillers
-# global routing of the saved guides, with the capacities of the global-route
-# stage (flow/grt.tcl)
-set_global_routing_layer_adjustment M2-M7 0.25
-set_global_routing_layer_adjustment M2 0.3
-set_global_routing_layer_adjustment M4 0.15
-set_global_routing_layer_adjustment M6 0.15
-global_route -start_incremental
 
 eco_step new_flops
 # new flops
@@ -465,11 +458,18 @@ foreach inst $new_insts {
   }
 }
 eco_step global_route
-# The global-route stage ended with overflow left for the detailed router;
-# with the defaults (50 congestion iterations, no congestion allowed) the
-# incremental route went on working at that overflow and had not ended after
-# 55 minutes, so it takes the stage's own terms, with fewer iterations.
-global_route -end_incremental -congestion_iterations 3 -allow_congestion -verbose
+# The guides come from a global route of the whole design, with the terms
+# and capacities of the global-route stage (flow/grt.tcl); the wires of the
+# unchanged nets stay. The incremental route is not used: the global-route
+# stage leaves overflow for the detailed router, and the incremental route
+# went on working at it. With its defaults it had not ended after 55 minutes
+# (run 022's database); with three congestion iterations and congestion
+# allowed, not after 35 (run 023's), where a whole route takes 14.
+set_global_routing_layer_adjustment M2-M7 0.25
+set_global_routing_layer_adjustment M2 0.3
+set_global_routing_layer_adjustment M4 0.15
+set_global_routing_layer_adjustment M6 0.15
+global_route -congestion_iterations 10 -allow_congestion -verbose
 set place_minutes [expr {([clock seconds] - $start) / 60.0}]
 # ECO_DETAILED_ROUTE=0 stops after the global route, for a trial of the
 # edits beside another routing run
