@@ -21,7 +21,9 @@ sign-off report: at commits `0bf608f` (runs 008 and 009), `82cbf14` (runs 010 an
 020). Run 021 placed the current RTL with the flow of commit `0c51285` and took it through the tree and global
 routing with the supply grid of run 015. Run 022 placed it with the new supply grid, and run 023 (commit `a61ca80`,
 the same RTL and flow) routes it in detail: 37 router violations after 21 passes, with -174.7 ps of setup and -71.3 ps of hold at SS
-on the platform's extraction, and no post-route repair yet. Run 015 (RTL `c06fdc7`) is the latest finished route and the latest sign-off.
+on the platform's extraction. Run 024 adds the repair stage on the routed database (`make repair`): its timing repair
+takes setup from -174.7 to +10.4 ps on the resizer's parasitics, and its detailed route of the changed nets is the
+step still to finish. Run 015 (RTL `c06fdc7`) is the latest finished route and the latest sign-off.
 Bench, coverage and mutant figures are for the current RTL.
 
 | Target | Specification | Measured | Run |
@@ -46,7 +48,7 @@ Bench, coverage and mutant figures are for the current RTL.
 | global route overflow | none | 0 after ten iterations (1,863,800 um of wire), in 8.2 minutes at 8 threads; setup -92.8 ps and hold -57.3 ps at SS on global-route parasitics | 021 |
 | routing, DRC, LVS | clean | run 023 (current design): 61,679 router violations after the first pass, 2,055 after the fourth, 37 after the 21st (268.9 minutes at 8 threads); DRC and LVS not run on it; run 015: 69,327 router violations after one pass of detailed routing (its report held 51,663), 43 of 47 rule groups in sign-off's routing check, 21 of 24 DRC rule groups beyond the stock blocks', 2,771 LVS shorts; a quarter of the violations sat at port pins off their tracks, now on them | 015; 015d |
 | sign-off | SIGNOFF PASS | SIGNOFF OPEN: 21 checks passed; routing, ir, drc, lvs, slack, clocks and electrical fail, each in signoff/pending; figures in runs/signoff.csv | 015 |
-| late change as an ECO | signed off at the same limits | patched RTL: bench 16 of 16, coverage 100% and 99.8%, mutants 28 of 30 and 19 of 20, rate 2 and latency 9; a first trial of the ECO stage on run 022's one-pass database: 621 D pins and 114 new flops, 5,242 new cells, placed with every start cell locked; its incremental global route did not end and no ECO database exists | `a68cc1d`; 023 |
+| late change as an ECO | signed off at the same limits | patched RTL: bench 16 of 16, coverage 100% and 99.8%, mutants 28 of 30 and 19 of 20, rate 2 and latency 9; the ECO on run 023's final database: 3,105 changed flops (114 new), 5,356 cells added and 3,126 removed, placed with every start cell locked and routed globally; sign-off's `equiv` at `pfs_eco` passes on that database (1,574 outputs, 16,126 registers, 2,999 memory inputs proved equal to the patched RTL's synthesis); its detailed route did not end in the session and nothing else of `pfs_eco` is signed off | `a68cc1d`; 024 |
 
 Run records are in [runs/](runs/runs.rst).
 
@@ -64,12 +66,12 @@ with the ASAP7 platform in `$FLOW_HOME`, Yosys with `read_slang`, Verilator, KLa
 | `make synth`, `make floorplan`, `make place` | flow stages into `build/pfs/`; a stage reruns when the content of its inputs changes; `PLACE_REPAIR=0` leaves out placement's last setup repair |
 | `make model` | the Murphi models: the message model with and without the late change's re-request, the pipeline model in three configurations (outside CI, about 12 minutes at 4 threads) |
 | `make reset-xcheck`, `make scan-flush` | the four-state reset check (RTL, or `NETLIST=`) and the shift through every chain of a placed database |
-| `make cts`, `make grt`, `make route`, `make final` | clock tree, global routing, detailed routing, and fill with the GDS, the final netlist and its SPEF; each stage saves its database, `THREADS` (default 4, the same for every stage of a build) sets their thread count, and `ROUTE_PASSES` (default 21) the detailed router's passes |
+| `make cts`, `make grt`, `make route`, `make repair`, `make final` | clock tree, global routing, detailed routing, timing repair on the routed database (setup in functional mode by sizing, threshold-voltage and pin swaps, hold in both modes, the changed nets and their neighbours' routed again), and fill with the GDS, the final netlist and its SPEF; each stage saves its database, `THREADS` (default 4, the same for every stage of a build) sets their thread count, and `ROUTE_PASSES` (default 21) the detailed router's passes |
 | `make views` | hand-off views of the final database: abstract LEF, a timing model for each of SS, TT and FF (each written in a session of its own), GDS, netlist, SPEF and the SDCs, in `build/pfs/views/` |
 | `make signoff` | every stage to GDS, then `signoff run signoff/pfs.toml` in both modes at every corner, then the project's own checks on the final database (`scripts/own_checks.sh`: scan flush, four-state reset on the final netlist, SLVT share, floorplan and scan targets, clock arrival on extracted parasitics); `SIGNOFF_ARGS=--record` records the run's figures in `runs/signoff.csv` |
 | `make check-views` | the hand-off views against the final netlist and SPEF, one corner a session (`scripts/check_views`) |
 | `make eco-src`, `make eco-function` | the frozen RTL and bench with the patches of `eco/` in `build/pfs_eco/src`, and the sign-off command's lock, design, bench, coverage and mutants on that copy (`signoff/pfs_eco.toml`) |
-| `make eco-synth`, `make eco-cones`, `make eco-route`, `make eco-final`, `make eco-signoff` | the physical ECO on the frozen final database (`ECO_START`, default `build/pfs/6_final.odb`) in `build/pfs_eco/`: the patched RTL through `flow/synth.tcl`, the flops whose next state changes and the cells that drive them, proved against the start database's nets (`eco/eco_cones.py`), the edits placed and routed incrementally (`eco/eco.tcl`), fill and GDS by `flow/final.tcl`, and `signoff run signoff/pfs_eco.toml` |
+| `make eco-synth`, `make eco-cones`, `make eco-route`, `make eco-repair`, `make eco-final`, `make eco-frozen`, `make eco-signoff` | the physical ECO on the frozen final database (`ECO_START`, default `build/pfs/6_final.odb`) in `build/pfs_eco/`: the patched RTL through `flow/synth.tcl`, the flops whose next state changes and the cells that drive them, proved against the start database's nets (`eco/eco_cones.py`), the edits placed with every start cell locked and their nets routed (`eco/eco.tcl`), the flow's repair stage, fill and GDS by `flow/final.tcl`, the `[frozen]` except list written from the start and ECO netlists (`scripts/frozen_except.py`), and `signoff run signoff/pfs_eco.toml` |
 | `make power-sources` | rewrites the drop analysis's feed points in `signoff/pfs.toml` and `signoff/pfs_eco.toml`, one on each M9 strap under each micro-bump of the 40 um grid |
 
 `build/` may be a link to a folder elsewhere; nothing in it is committed.
@@ -102,9 +104,12 @@ Closed:
 
 Open:
 - detailed routing, DRC and LVS: run 023 routes the current design to 37 router violations in 21 passes; its
-  final stage, DRC, LVS and sign-off have not run. Timing after routing needs the post-route repair stage that the
-  flow does not have yet: -174.7 ps of setup at SS into replay-buffer write data, -10.2 ps of hold with `scan_en`
-  low. The stage takes well over three hours, and a second `detailed_route` on a saved database did not
+  DRC and LVS have not run on it. Timing after routing (-174.7 ps of setup at SS into replay-buffer write data,
+  -10.2 ps of hold with `scan_en` low) goes to the new repair stage (run 024,
+  [runs/024_post_route_repair_and_eco.rst](runs/024_post_route_repair_and_eco.rst)): sizing and threshold-voltage
+  swaps take setup to +10.4 ps on the resizer's parasitics, hold repair leaves -29.3 ps at a few scan inputs, and
+  the detailed route of the changed nets, which goes through the whole die again at 34 to 47 GB, stopped once with
+  DRT-1231 and runs again with the neighbours' nets rerouted. Routing takes well over three hours, and a second `detailed_route` on a saved database did not
   continue from its wires (it ran the whole first pass again, with DRT-1231), so routing stays one stage and
   `make signoff` from a clean checkout does not fit one session. Run 015's one pass left 69,327 violations. The causes are in
   [runs/015d_routing_causes.rst](runs/015d_routing_causes.rst): pins off their tracks (fixed since), end-of-line
@@ -112,7 +117,7 @@ Open:
   Run 022's first pass, with the pins on their tracks and the new grid, left 61,679 (11% fewer, no rect-only
   violation); end-of-line rules on M2 and shorts on M2 and M3 are the largest groups now.
 - sign-off: only the slack check has run on the current design (run 023's final database, a scratch configuration):
-  it fails with -174.7 ps of setup and -31.6 ps of hold, so the post-route repair stage comes next. The figures of record are still run 015's, from a run of
+  it fails with -174.7 ps of setup and -31.6 ps of hold; the repair stage's database has not been signed off. The figures of record are still run 015's, from a run of
   stages by hand, not from one `make signoff` from a clean checkout.
 - static IR drop: the new grid's 2.38% and 2.56% are the flow's own estimate; sign-off's `ir` check has not run on
   it.
@@ -120,8 +125,11 @@ Open:
   repair (run 021).
 - hand-off views: the timing models carry only the latest clock to output, so the views check fails by up to
   28.3 ps at FF on run 015's views (`write_timing_model` writes no earliest arc).
-- the late change on the layout: the ECO stage is written (`eco/eco.mk`) and its functional patch and placement ran
-  on run 022's one-pass database, but its incremental global route did not end within 55 minutes, 5,242 new cells
-  is more than the change needs, and no ECO database, `[frozen]` exception list, equiv check, sign-off at `pfs_eco`
-  or views exist, and the bench does not yet reach three cases of the late change (design review L-2 to L-4).
+- the late change on the layout: the ECO stage (`eco/eco.mk`) has run on run 023's final database through
+  placement and global routing (run 024), and sign-off's `equiv` check at `pfs_eco` passes on that database. Its
+  incremental global route never ended and is replaced by a global route of the unwired nets (5.6 minutes). Its
+  detailed route is the open step: the first pass reached 30% after 29 minutes with 40,215 violations (38 GB at
+  4 threads) and was stopped. 5,242 new cells is more than the change needs. No routed ECO database, sign-off at
+  `pfs_eco` beyond `equiv`, or ECO views exist, and the bench does not yet reach three cases of the late change
+  (design review L-2 to L-4).
 - release 1.0: not made, since no level is signed off and no `make signoff` has run from a clean checkout.
