@@ -54,8 +54,10 @@ globally and then in detail, and extracts again. Each form below was run and rea
   violations (33.8 GB). Stopped, to leave memory to the ECO's router.
 - g: f with sizing, threshold-voltage and pin swaps only, and a setup margin of 20 ps. Setup from -174.7 to +10.4 ps
   on the resizer's parasitics in 6.2 minutes; detailed routing stopped after 25 minutes with DRT-1231 (below).
-- h: g, with the nets of cells beside changed cells routed again and a new round after DRT-1231. Running at the
-  time of writing.
+- h: g, with the nets of cells beside changed cells routed again and a new round after DRT-1231. The repair gave
+  the same figures as g; 3,544 cells beside changed ones had their nets routed again. The detailed router's
+  first pass ended with 56,364 violations after 46.7 minutes (peak 47.8 GB at 8 threads), against 61,679 for
+  run 023's route from the global route, and its second pass was running when this record was written.
 
 A probe between f and g took the wires off the 5,174 nets of the failing paths and routed them globally, so that
 the resizer could rebuild them: the design then read -24.2 ps on global-route estimates against -174.7 ps
@@ -77,8 +79,11 @@ Form g's repair (from the stage log):
   nets and starts the router again, at most twice.
 
 The detailed router on a routed database goes through the whole die again in its first pass, at about the memory
-of a route from scratch (33.8 to 46.7 GB at 8 threads); only the later passes are short. Nothing else large can
-run beside it.
+of a route from scratch (33.8 to 47.8 GB at 8 threads). In form h that pass also left nearly as many violations as
+a route from scratch (56,364 against 61,679), so the repair's route costs about as much as the route stage (268.9
+minutes in run 023), and the repair stage with it does not fit in one session beside anything else. A repair that
+keeps more of the wires (only the nets whose pins changed rerouted, with the neighbours' DRT-1231 met by a
+round) is the next form to judge, at the first pass's count.
 
 The ECO on run 023's final database
 -----------------------------------
@@ -111,7 +116,8 @@ clock pins to their nearest leaves, and legalised the new cells with every start
 What is open
 ------------
 
-- the repair stage's detailed route (form h) and the final stage and sign-off after it.
+- the repair stage's detailed route (form h, still running at the time of writing) and the final stage and
+  sign-off after it; the route's cost (a whole first pass with 56,364 violations) is the stage's open problem.
 - hold at ``skid_hit_reg[4]/SI`` and its neighbours (-29.3 ps), which the resizer leaves.
 - the ECO's detailed route: 5,242 new cells spread over the die make its first pass as heavy as a first route.
   Fewer new cells (more of the change's nets found among the start database's) is the first thing to try.

@@ -43,4 +43,5 @@ Run   Stage reached            WNS (ps)  TNS (ns)  Hold (ps)  Hold cells  Overfl
 022   detailed route, 1 pass   -10.6     -0.012    -51.3      4,631       0         61,679  96,493  39,498      022_supply_grid.rst
 023   route, 21 passes         -174.7    -46.9     -71.3      4,631       0         37      96,493  39,498      023_detailed_route_and_eco.rst
 024g  repair; route stopped    +10.4               -29.3                                                        024_post_route_repair_and_eco.rst
+024h  repair, 1 route pass                                                          56,364                      024_post_route_repair_and_eco.rst
 ====  =======================  ========  ========  =========  ==========  ========  ======  ======  ==========  ============================

@@ -108,8 +108,9 @@ Open:
   -10.2 ps of hold with `scan_en` low) goes to the new repair stage (run 024,
   [runs/024_post_route_repair_and_eco.rst](runs/024_post_route_repair_and_eco.rst)): sizing and threshold-voltage
   swaps take setup to +10.4 ps on the resizer's parasitics, hold repair leaves -29.3 ps at a few scan inputs, and
-  the detailed route of the changed nets, which goes through the whole die again at 34 to 47 GB, stopped once with
-  DRT-1231 and runs again with the neighbours' nets rerouted. Routing takes well over three hours, and a second `detailed_route` on a saved database did not
+  the detailed route of the changed nets goes through the whole die again: it stopped once with DRT-1231, and
+  with the neighbours' nets rerouted its first pass left 56,364 violations in 46.7 minutes (47.8 GB at 8
+  threads), nearly a route from scratch; that run had not ended at this commit. Routing takes well over three hours, and a second `detailed_route` on a saved database did not
   continue from its wires (it ran the whole first pass again, with DRT-1231), so routing stays one stage and
   `make signoff` from a clean checkout does not fit one session. Run 015's one pass left 69,327 violations. The causes are in
   [runs/015d_routing_causes.rst](runs/015d_routing_causes.rst): pins off their tracks (fixed since), end-of-line
