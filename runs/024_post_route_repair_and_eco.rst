@@ -57,7 +57,8 @@ globally and then in detail, and extracts again. Each form below was run and rea
 - h: g, with the nets of cells beside changed cells routed again and a new round after DRT-1231. The repair gave
   the same figures as g; 3,544 cells beside changed ones had their nets routed again. The detailed router's
   first pass ended with 56,364 violations after 46.7 minutes (peak 47.8 GB at 8 threads), against 61,679 for
-  run 023's route from the global route, and its second pass was running when this record was written.
+  run 023's route from the global route. It was stopped early in its second pass, since the passes after it would
+  not end in the session.
 
 A probe between f and g took the wires off the 5,174 nets of the failing paths and routed them globally, so that
 the resizer could rebuild them: the design then read -24.2 ps on global-route estimates against -174.7 ps
@@ -116,7 +117,7 @@ clock pins to their nearest leaves, and legalised the new cells with every start
 What is open
 ------------
 
-- the repair stage's detailed route (form h, still running at the time of writing) and the final stage and
+- the repair stage's detailed route (form h, stopped in its second pass) and the final stage and
   sign-off after it; the route's cost (a whole first pass with 56,364 violations) is the stage's open problem.
 - hold at ``skid_hit_reg[4]/SI`` and its neighbours (-29.3 ps), which the resizer leaves.
 - the ECO's detailed route: 5,242 new cells spread over the die make its first pass as heavy as a first route.

@@ -110,7 +110,7 @@ Open:
   swaps take setup to +10.4 ps on the resizer's parasitics, hold repair leaves -29.3 ps at a few scan inputs, and
   the detailed route of the changed nets goes through the whole die again: it stopped once with DRT-1231, and
   with the neighbours' nets rerouted its first pass left 56,364 violations in 46.7 minutes (47.8 GB at 8
-  threads), nearly a route from scratch; that run had not ended at this commit. Routing takes well over three hours, and a second `detailed_route` on a saved database did not
+  threads), nearly a route from scratch; that run was stopped early in its second pass. Routing takes well over three hours, and a second `detailed_route` on a saved database did not
   continue from its wires (it ran the whole first pass again, with DRT-1231), so routing stays one stage and
   `make signoff` from a clean checkout does not fit one session. Run 015's one pass left 69,327 violations. The causes are in
   [runs/015d_routing_causes.rst](runs/015d_routing_causes.rst): pins off their tracks (fixed since), end-of-line
