@@ -119,6 +119,10 @@ What is open
 
 - the repair stage's detailed route (form h, stopped in its second pass) and the final stage and
   sign-off after it; the route's cost (a whole first pass with 56,364 violations) is the stage's open problem.
-- hold at ``skid_hit_reg[4]/SI`` and its neighbours (-29.3 ps), which the resizer leaves.
+- hold at ``skid_hit_reg[4]/SI`` and its neighbours (-29.3 ps), which the resizer leaves. On run 023's database at
+  FF (this run's analysis script) that path starts at ``scan_in[5]``: through its port buffer and two wire
+  buffers to the chain's first flop, whose clock arrives 100 ps after the reference register of the port's input
+  delay, while the same path has 303.6 ps of setup slack at SS. A delay cell put in front of the pin by the stage
+  (``insert_buffer -load_pins``) is the repair to try next.
 - the ECO's detailed route: 5,242 new cells spread over the die make its first pass as heavy as a first route.
   Fewer new cells (more of the change's nets found among the start database's) is the first thing to try.
