@@ -62,9 +62,9 @@ PLACE_INPUTS := $(BUILD_DIR)/2_floorplan.odb $(SDC_FILE) flow/place.tcl flow/pfs
   $(wildcard flow/$(DESIGN)/scan_stitch.tcl)
 CTS_INPUTS := $(BUILD_DIR)/3_place.odb $(SDC_FILE) flow/cts.tcl flow/$(DESIGN)/clock.tcl flow/report.tcl \
   $(LIBRARY)
-GRT_INPUTS := $(BUILD_DIR)/4_cts.odb $(SDC_FILE) flow/grt.tcl $(LIBRARY)
+GRT_INPUTS := $(BUILD_DIR)/4_cts.odb $(SDC_FILE) flow/grt.tcl flow/grt_layers.tcl $(LIBRARY)
 ROUTE_INPUTS := $(BUILD_DIR)/5_1_grt.odb $(SDC_FILE) flow/route.tcl $(LIBRARY)
-REPAIR_INPUTS := $(BUILD_DIR)/5_route.odb $(BUILD_DIR)/5_route.spef $(SDC_FILE) flow/repair.tcl $(LIBRARY)
+REPAIR_INPUTS := $(BUILD_DIR)/5_route.odb $(BUILD_DIR)/5_route.spef $(SDC_FILE) flow/repair.tcl flow/grt_layers.tcl flow/legalise.tcl $(LIBRARY)
 FINAL_INPUTS := $(BUILD_DIR)/5_2_repair.odb flow/final.tcl $(LIBRARY)
 
 $(BUILD_DIR)/synth.inputs.sha: FORCE | $(BUILD_DIR)

@@ -69,7 +69,7 @@ $(ECO_DIR)/eco_cones.tcl: $(ECO_DIR)/patched_mapped.json eco/eco_cones.py $(ECO_
 	python3 eco/eco_cones.py $(ECO_DIR) $(ECO_START_NETLIST)
 	@head -n 3 $(ECO_DIR)/eco_cones.txt
 
-$(ECO_DIR)/5_route.odb: $(ECO_DIR)/eco_cones.tcl $(ECO_DIR)/1_synth.v eco/eco.tcl $(ECO_START) $(LIBRARY)
+$(ECO_DIR)/5_route.odb: $(ECO_DIR)/eco_cones.tcl $(ECO_DIR)/1_synth.v eco/eco.tcl flow/grt_layers.tcl flow/legalise.tcl $(ECO_START) $(LIBRARY)
 	@echo "eco place and route on $(ECO_START)"
 	@$(call ECO_RUN,eco,env BUILD_DIR=$(ECO_DIR) ECO_DIR=$(ECO_DIR) ECO_START=$(ECO_START) $(OPENROAD_WIDE) eco/eco.tcl)
 	@cat $(ECO_REPORTS)/eco.txt

@@ -414,18 +414,11 @@ global_connect
 
 eco_step legalise
 # legalise the new cells alone
-set locked {}
-foreach inst [$block getInsts] {
-  if {[dict exists $frozen_insts [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
+source flow/legalise.tcl
+proc is_frozen {inst} {
+  return [dict exists $::frozen_insts [$inst getName]]
 }
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-set violations [check_placement -verbose]
+set violations [legalise_holding is_frozen]
 if {$violations > 0} {
   eco_error "$violations placement violations after the ECO"
 }
@@ -465,10 +458,7 @@ eco_step global_route
 # went on working at it. With its defaults it had not ended after 55 minutes
 # (run 022's database); with three congestion iterations and congestion
 # allowed, not after 35 (run 023's), where a whole route takes 14.
-set_global_routing_layer_adjustment M2-M7 0.25
-set_global_routing_layer_adjustment M2 0.3
-set_global_routing_layer_adjustment M4 0.15
-set_global_routing_layer_adjustment M6 0.15
+source flow/grt_layers.tcl
 global_route -congestion_iterations 10 -allow_congestion -verbose
 set place_minutes [expr {([clock seconds] - $start) / 60.0}]
 # ECO_DETAILED_ROUTE=0 stops after the global route, for a trial of the

@@ -1,12 +1,15 @@
 # Timing repair on the routed database (openroad flow/repair.tcl)
 #
 # Reads 5_route.odb with the parasitics that the route stage extracted, at
-# SS, TT and FF, repairs setup (functional mode, scan_en low) and then hold in
-# both modes, legalises the new and resized cells with every other cell
-# locked, routes the changed nets again (incremental global route, then the
-# detailed router on the saved wires) and extracts once more. Writes
-# 5_2_repair.odb and .spef, and reports/repair.txt with the figures before
-# and after.
+# SS, TT and FF, and repairs setup (functional mode, scan_en low) first by
+# threshold-voltage swaps alone, which change no wire, then by sizing and pin
+# swaps if setup still fails. Hold is repaired in both modes by the resizer's
+# buffers, and the endpoints that it leaves get a delay cell at the pin.
+# New and resized cells are legalised with every other cell locked, the nets
+# whose pins changed or that touch a new or resized cell are routed again
+# (global route of the unwired nets, then the detailed router on the saved
+# wires), and the design is extracted once more. Writes 5_2_repair.odb and
+# .spef, and reports/repair.txt with the figures before and after.
 source flow/common.tcl
 source flow/pfs/setup.tcl
 set thread_count $::env(THREADS)
@@ -40,19 +43,15 @@ foreach corner {ss tt ff} {
 # resizer keeps the extracted parasitics of a net until it changes it, and
 # then takes the global router's route of the net.
 repair_step global_route
-set_global_routing_layer_adjustment M2-M7 0.25
-set_global_routing_layer_adjustment M2 0.3
-set_global_routing_layer_adjustment M4 0.15
-set_global_routing_layer_adjustment M6 0.15
+source flow/grt_layers.tcl
 global_route -congestion_iterations 10 -allow_congestion -verbose
 
 # The flow's extraction and sign-off's read the same -174.7 ps of setup at SS
-# on run 023. The setup margin covers the nets that the repair changes, which
-# it times on global routes until they are routed again: on run 023 the nets
-# of the failing paths read -24 ps on global routes against -174.7 ps
-# extracted.
-set setup_margin [expr {[info exists ::env(REPAIR_SETUP_MARGIN)] ? $::env(REPAIR_SETUP_MARGIN) : 20}]
-set hold_margin [expr {[info exists ::env(REPAIR_HOLD_MARGIN)] ? $::env(REPAIR_HOLD_MARGIN) : 5}]
+# on run 023, so the threshold-voltage rounds, judged on that extraction,
+# need only a small margin. Hold repair adds cells whose nets are timed on
+# global routes until they are routed again.
+set setup_margin 10
+set hold_margin 5
 
 # slack at the three corners in functional mode (scan_en low), and hold in
 # shift mode (scan_en high); setup in shift mode is timed by its own
@@ -63,14 +62,14 @@ proc mode_figures {} {
     set_case_analysis $value [get_ports scan_en]
     foreach corner {ss tt ff} {
       if {$mode eq "func"} {
-        set setup [list [format %.1f [expr {[sta::worst_slack -max -corner $corner] * 1e12}]] \
-          [format %.1f [expr {[sta::total_negative_slack -max -corner $corner] * 1e12}]]]
+        set setup [list [format %.1f [sta::worst_slack -max -corner $corner]] \
+          [format %.1f [sta::total_negative_slack -max -corner $corner]]]
       } else {
         set setup {- -}
       }
       dict set figures $mode $corner [concat $setup \
-        [expr {[sta::worst_slack -min -corner $corner] * 1e12}] \
-        [expr {[sta::total_negative_slack -min -corner $corner] * 1e12}]]
+        [sta::worst_slack -min -corner $corner] \
+        [sta::total_negative_slack -min -corner $corner]]
     }
     unset_case_analysis [get_ports scan_en]
   }
@@ -96,49 +95,58 @@ foreach net [$block getNets] {
   }
 }
 
-# setup in functional mode
-# A net that keeps its wires has no global route, and where the resizer
-# rebuffers one it stops with RSZ-0074 and names the net. That net then loses
-# its wires, is routed globally, and the repair starts again, at most
-# REPAIR_ROUNDS times; a stop for any other reason, or in the last round, is
-# recorded, not passed over.
-repair_step setup
-# Sizing, threshold-voltage swaps and pin swaps only: those keep each net's
-# pins, while buffering, cloning and buffer removal rebuild a net from its
-# global route (REPAIR_SETUP_MOVES=all allows them).
-if {[info exists ::env(REPAIR_SETUP_MOVES)] && $::env(REPAIR_SETUP_MOVES) eq "all"} {
-  set setup_moves {}
-} else {
-  set setup_moves {-skip_buffering -skip_gate_cloning -skip_buffer_removal}
+# setup in functional mode, by threshold-voltage swaps
+# The kit's LVT, RVT and SLVT cells share one layout apart from the implant
+# layers (every macro of the three LEFs compared), so a swap changes no pin,
+# no placement and no wire, and the route stage's extraction still holds
+# for every net. The resizer times a net that it has touched on its global
+# route (150 ps kinder on run 023's failing paths), so after each round the
+# extracted parasitics are read again and the round is judged on them.
+repair_step setup_vt
+proc func_setup_ss {} {
+  set_case_analysis 0 [get_ports scan_en]
+  set wns [sta::worst_slack -max -corner ss]
+  unset_case_analysis [get_ports scan_en]
+  return $wns
 }
-set rounds [expr {[info exists ::env(REPAIR_ROUNDS)] ? $::env(REPAIR_ROUNDS) : 30}]
+proc read_route_spef {} {
+  foreach corner {ss tt ff} {
+    read_spef -corner $corner $::build_dir/5_route.spef
+  }
+}
+set vt_rounds_done 0
+set vt_wns {}
 set setup_stop ""
-set setup_rounds 0
-set unrouted_for_repair {}
-set_case_analysis 0 [get_ports scan_en]
-while {1} {
-  incr setup_rounds
-  utl::teeStringBegin
-  set failed [catch {repair_timing -setup -setup_margin $setup_margin {*}$setup_moves -skip_last_gasp -verbose} message]
-  set log [utl::teeStringEnd]
-  if {!$failed} {
+for {set round 1} {$round <= 3} {incr round} {
+  set_case_analysis 0 [get_ports scan_en]
+  if {[catch {repair_timing -setup -sequence "vt_swap" -setup_margin $setup_margin -skip_last_gasp -verbose} message]} {
+    lappend setup_stop "threshold-voltage round $round: $message"
+  }
+  unset_case_analysis [get_ports scan_en]
+  read_route_spef
+  incr vt_rounds_done
+  lappend vt_wns [format %.1f [func_setup_ss]]
+  puts "threshold-voltage round $round: SS setup WNS [lindex $vt_wns end] ps on the route's parasitics"
+  if {[lindex $vt_wns end] >= 0} {
     break
   }
-  if {$setup_rounds < $rounds && [regexp {RSZ-0074\][^\n]*and net '([^']+)'} $log -> name]} {
-    set net [$block findNet $name]
-    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-      puts "setup repair round $setup_rounds: net $name loses its wires and is routed globally"
-      odb::dbWire_destroy [$net getWire]
-      lappend unrouted_for_repair $name
-      global_route -congestion_iterations 10 -allow_congestion
-      continue
-    }
-  }
-  set setup_stop "$message in round $setup_rounds"
-  puts "setup repair stopped: $setup_stop"
-  break
 }
-unset_case_analysis [get_ports scan_en]
+
+# setup by sizing and pin swaps, only where the swaps were not enough
+# Those moves keep each net's pins but change footprints, so their cells are
+# legalised and their nets routed again below. Buffering, cloning and buffer
+# removal rebuild a net from its global route and are left out.
+set sizing_rounds 0
+if {[func_setup_ss] < 0} {
+  repair_step setup_sizing
+  incr sizing_rounds
+  set_case_analysis 0 [get_ports scan_en]
+  if {[catch {repair_timing -setup -sequence "sizeup,swap" -setup_margin $setup_margin -skip_last_gasp -verbose} message]} {
+    lappend setup_stop "sizing: $message"
+  }
+  unset_case_analysis [get_ports scan_en]
+}
+set setup_stop [join $setup_stop "; "]
 
 # hold in each mode; a setup miss that hold repair would make is refused
 set hold_stop ""
@@ -152,18 +160,82 @@ foreach {mode value} {func 0 shift 1} {
   unset_case_analysis [get_ports scan_en]
 }
 
-# what changed
+# delay cells at the hold endpoints that the resizer leaves (RSZ-0064)
+# On run 023 these were scan inputs of first flops of chains, clocked 100 ps
+# after the port's reference register, with 300 ps of setup slack. Each gets
+# a delay cell in front of the pin, one at a time, up to three, while the
+# pin's setup slack in either mode stays above the cell's delay and a margin.
+repair_step hold_delay_cells
+set delay_master HB4xp67_ASAP7_75t_R
+set delay_cells 0
+set delay_left {}
+# slack of a pin in ps, the worse of the two modes
+proc pin_slack {pin min_max} {
+  set worst 1e6
+  foreach {value} {0 1} {
+    set_case_analysis $value [get_ports scan_en]
+    set slack [get_property $pin slack_$min_max]
+    unset_case_analysis [get_ports scan_en]
+    if {$slack ne "" && $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+foreach {mode value} {func 0 shift 1} {
+  set_case_analysis $value [get_ports scan_en]
+  set ends {}
+  foreach path [find_timing_paths -path_delay min -group_path_count 200 -endpoint_path_count 1 -slack_max 0] {
+    lappend ends [get_full_name [get_property $path endpoint]]
+  }
+  unset_case_analysis [get_ports scan_en]
+  foreach name [lsort -unique $ends] {
+    set pin [get_pins $name]
+    for {set step 0} {$step < 3} {incr step} {
+      set hold [pin_slack $pin min]
+      set setup [pin_slack $pin max]
+      if {$hold >= 0} {
+        break
+      }
+      if {$setup < 100} {
+        lappend delay_left "$name (hold [format %.1f $hold] ps, setup [format %.1f $setup] ps)"
+        break
+      }
+      set net_name "repair_delay_net_$delay_cells"
+      insert_buffer -buffer_cell $delay_master -load_pins $pin \
+        -buffer_name repair_delay_$delay_cells -net_name $net_name
+      incr delay_cells
+    }
+    if {[pin_slack $pin min] < 0 && [lsearch -glob $delay_left "$name *"] < 0} {
+      lappend delay_left "$name (hold [format %.1f [pin_slack $pin min]] ps)"
+    }
+  }
+}
+puts "delay cells inserted: $delay_cells; hold endpoints left: [llength $delay_left]"
+
+# what changed: new cells, and cells whose footprint changed; a cell whose
+# master changed only in threshold voltage keeps its layout
+proc vt_base {master} {
+  regsub {_ASAP7_75t_(L|R|SL)$} $master {} base
+  return $base
+}
 set changed_insts {}
 set new_count 0
 set resized_count 0
+set vt_count 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
+  set master [[$inst getMaster] getName]
   if {![dict exists $masters $name]} {
     lappend changed_insts $inst
     incr new_count
-  } elseif {[dict get $masters $name] ne [[$inst getMaster] getName]} {
-    lappend changed_insts $inst
-    incr resized_count
+  } elseif {[dict get $masters $name] ne $master} {
+    if {[vt_base [dict get $masters $name]] eq [vt_base $master]} {
+      incr vt_count
+    } else {
+      lappend changed_insts $inst
+      incr resized_count
+    }
   }
 }
 set removed_count 0
@@ -179,56 +251,22 @@ set changed [dict create]
 foreach inst $changed_insts {
   dict set changed [$inst getName] 1
 }
-set locked {}
-foreach inst [$block getInsts] {
-  if {![dict exists $changed [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
+source flow/legalise.tcl
+proc is_unchanged {inst} {
+  return [expr {![dict exists $::changed [$inst getName]]}]
 }
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-set violations [check_placement -verbose]
+set violations [legalise_holding is_unchanged]
 if {$violations > 0} {
   utl::error FLW 60 "$violations placement violations after repair"
 }
 
-# every net whose pins changed, or that touches a changed cell or a cell
-# beside one, loses its wires and is routed again
+# every net whose pins changed, or that touches a new or resized cell, loses
+# its wires and is routed again
+# Run 024 also routed again the nets of every cell within 1 um of a changed
+# one (3,544 cells), and the router's first pass then left 56,364
+# violations, nearly a route from scratch; the DRT-1231 rounds below serve
+# the neighbours instead.
 repair_step wires
-# The detailed router finds the pins' access points again for every cell
-# beside a changed one, and stopped with DRT-1231 on run 023 after 25 minutes,
-# at a scan-enable pin of an unchanged flop whose net kept its wires. So the
-# cells within 1 um of a changed cell in its row count as changed here.
-set neighbour [expr {round(1.0 * [$block getDbUnitsPerMicron])}]
-set rows [dict create]
-foreach inst [$block getInsts] {
-  if {[$inst isPlaced] && ![[$inst getMaster] isBlock]} {
-    set box [$inst getBBox]
-    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] [$inst getName]]
-  }
-}
-set neighbours 0
-foreach inst $changed_insts {
-  set box [$inst getBBox]
-  set x0 [expr {[$box xMin] - $neighbour}]
-  set x1 [expr {[$box xMax] + $neighbour}]
-  foreach y [list [$box yMin]] {
-    if {![dict exists $rows $y]} {
-      continue
-    }
-    foreach entry [dict get $rows $y] {
-      lassign $entry xmin xmax name
-      if {$xmax >= $x0 && $xmin <= $x1 && ![dict exists $changed $name]} {
-        dict set changed $name 1
-        incr neighbours
-      }
-    }
-  }
-}
-puts "cells beside changed cells: $neighbours"
 set rerouted 0
 foreach net [$block getNets] {
   if {[$net getSigType] ne "SIGNAL"} {
@@ -310,10 +348,12 @@ set after [mode_figures]
 set file [open $report_dir/repair.txt w]
 puts $file [format "repair and routing %.1f min" [expr {([clock seconds] - $start) / 60.0}]]
 puts $file "margins: setup $setup_margin ps, hold $hold_margin ps"
-puts $file "setup repair [expr {$setup_stop eq "" ? "ended" : "stopped: $setup_stop"}], $setup_rounds rounds, [llength $unrouted_for_repair] nets unrouted for it"
+puts $file "setup repair [expr {$setup_stop eq "" ? "ended" : "stopped: $setup_stop"}]"
+puts $file "threshold-voltage rounds $vt_rounds_done, SS setup WNS after each on the route's parasitics: [join $vt_wns {, }] ps"
+puts $file "sizing rounds $sizing_rounds"
 puts $file "hold repair [expr {$hold_stop eq "" ? "ended" : "stopped: [join $hold_stop {; }]"}]"
-puts $file "cells added $new_count, resized $resized_count, removed $removed_count"
-puts $file "cells beside changed cells counted as changed $neighbours"
+puts $file "cells added $new_count, resized $resized_count, threshold voltage swapped $vt_count, removed $removed_count"
+puts $file "delay cells at hold endpoints $delay_cells; hold endpoints left [llength $delay_left]: [join $delay_left {; }]"
 puts $file "nets routed again $rerouted"
 puts $file "detailed route rounds $route_rounds"
 puts $file "detailed route violations $drc_count"

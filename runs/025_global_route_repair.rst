@@ -1,0 +1,117 @@
+Run 025: the flow from synthesis on a new machine, repair at global route, and the repair stage's third form
+=============================================================================================================
+
+Run 025 is ``make route THREADS=8`` from an empty build folder at the RTL of commit ``0c51285`` and the flow of this
+run's commit: the build folder of runs 021 to 024 was lost with the machine, so every stage ran again. Figures come
+from the stages' reports and logs and from the scratch timing sessions named below; ps at SS unless named.
+
+Stages before global routing
+----------------------------
+
+Synthesis, floorplan, placement and the tree repeat run 021 exactly: placed WNS +3.2 ps with 88,864 cells, and
+-10.6 ps (TNS -11.8 ps) with 96,493 cells after the tree, on placement parasitics. Stage times at 4 threads (the
+tree at 8), from the stages' ``*_time.txt``:
+
+==========  =========
+Stage       Minutes
+==========  =========
+synthesis   2.2
+floorplan   5.6
+placement   17.4
+tree        16.8
+==========  =========
+
+Global route
+------------
+
+Two changes to ``flow/grt.tcl``, each with its reason from earlier runs:
+
+- M2 is derated by 0.45 and M3 by 0.5 (0.3 and 0.25 before), now in ``flow/grt_layers.tcl``, which the repair and
+  ECO stages share. End-of-line keep-outs and shorts on M2 are the largest group of the router's first pass
+  (14,901 of 61,679 in run 022), and with these settings the second and third passes of run 015d's window left
+  38% and 45% fewer violations.
+- Slew, capacitance, setup (margin 80 ps, sizing, threshold-voltage and pin swaps) and hold (margin 15 ps) are
+  repaired on global-route parasitics before detailed routing: the extraction after routing read the worst paths
+  70 to 80 ps slower than the global route (runs 021 to 023).
+
+The first form of the repair took the global router as the resizer's parasitics source. ``repair_design`` then
+sent the router into its maze search of the congested regions for each repeater it made (the stack, read with
+gdb: ``RepairDesign::makeRepeater`` → ``EstimateParasitics::ensureWireParasitic`` →
+``GlobalRouter::updateDirtyRoutes`` → ``FastRouteCore::mazeRouteMSMD``) and had repaired no net after 10 minutes
+(run 007 stalled the same way). It was stopped. The form that ran keeps the global-route parasitics of unchanged
+nets, times the nets that the repair changes on placement estimates (``est::set_parasitics_src placement``),
+legalises, and routes the whole design globally again. Run 025a is that form with hold repair as well (margin
+15 ps); from its ``grt.txt`` and stage log:
+
+================================  ============  ========================
+Global route (run 025a)           Before        After repair
+================================  ============  ========================
+overflow (router's total)         34            63 (M4 31, M6 30, M5 2)
+SS setup WNS, ``scan_en`` low     -138.9        -153.5
+SS setup TNS                      -26,931       -16,169
+FF setup WNS                      +130.5        +54.5
+SS hold WNS                       -112.6        -61.0
+FF hold WNS                       -86.0         -49.0
+wire                              1,934,169 um  1,952,696 um
+================================  ============  ========================
+
+The first global route took 14.5 minutes (12.4 in the router) and the stage 41.3 minutes, 23.2 of them in the
+repair and the second route. The repairs: ``repair_design`` inserted 313 buffers and resized 57 cells (274 slew
+violations) in 39 seconds; setup repair resized 1,216 cells (585 up, 631 threshold-voltage swaps) and swapped
+pins on 41, reporting +22.5 ps on its mixed parasitics; hold repair found 3,343 endpoints, resized 130 cells and
+stopped at -64.8 ps (RSZ-0064). Its summary line reads 9 hold buffers, but the database holds 2,989 new hold cells
+(2,982 ``HB4xp67`` and 7 ``BUFx2``, all RVT), counted by comparing the tree's and this stage's databases, so that
+the design now has 7,620 hold cells against the tree's 4,631. That is far above the plan's aim of about 3,000.
+
+So the repair took the total negative slack down by 40% and hold by half, but the worst setup path got worse by
+14.6 ps: the repair judged changed nets on placement estimates, which the second global route then lengthened.
+Before the repair the derating of M2 and M3 had already cost about 34 ps against run 022's -104.8 ps at global
+route (2.5% more wire in run 015d's trial, 1.93 against 1.86 m here).
+
+A scratch timing session on run 025a's database (global-route parasitics, ``scan_en`` low) groups the failing
+endpoints:
+
+====================================================  =====  =========
+Endpoints (run 025a, global route)                    Count  Worst ps
+====================================================  =====  =========
+replay-buffer memories, write data                    178    -153.5
+waiter register files, write data                     45     -153.3
+waiter register files, write mask                     79     -130.1
+replay-buffer memories, address                       25     -121.5
+replay-engine read-slice status registers             3      -100.3
+replay-engine beat-slice hold registers               15     -91.8
+others (9 groups)                                     24     -69.2
+====================================================  =====  =========
+
+The worst path, from ``u_replay_buffer.skid_row_valid_reg`` to memory 8's ``wd_in[10]``, spends 128.7 ps in one
+wire (386 ps of slew into ``wire37479``, driven by an ``INVx5`` into 37 fF) and 65.6 ps in the last wire to the
+memory pin, and the memory's clock arrives 123 ps ahead of the launching register's. The worst register-file path
+runs through a hold cell that this stage's hold repair had just inserted (``hold52444``, ``HB4xp67`` in RVT,
+159.6 ps; it is not in the tree's database) on a net that also feeds setup-critical loads, and an RVT ``AND3x2`` into 20 fF (134.9 ps). Detailed routing of run 025a was started and stopped
+during pin access, and hold repair was taken out of the stage (run 025b, below): it cost 2,989 cells and put a
+delay cell into a path that now fails setup, while hold is repaired after the tree and again on the routed
+database.
+
+The repair stage's third form
+-----------------------------
+
+``flow/repair.tcl`` is rewritten from run 024's findings; it has not yet run:
+
+- The kit's LVT, RVT and SLVT cells have one layout apart from the implant layers (all 212 macros of the three
+  LEFs compared with the implant layer names taken out), so a threshold-voltage swap changes no pin, placement
+  or wire, and the route's extraction still holds. Setup is repaired first by such swaps alone, in up to three
+  rounds; after each round the route's SPEF is read again, so that each round is judged on extracted parasitics,
+  not on the global routes that the resizer takes for the nets it touched (150 ps kinder in run 024).
+- Sizing and pin swaps run only if setup still fails after the swaps.
+- Hold is repaired by the resizer in both modes, and each endpoint that it leaves gets up to three delay cells
+  (``HB4xp67`` RVT) at the pin while the pin's setup slack in both modes stays above 100 ps (run 023's leftover
+  was a scan input with 303.6 ps of setup slack).
+- Only new and resized cells are legalised, and only nets whose pins changed or that touch a new or resized cell
+  lose their wires. The neighbours' nets of run 024 (3,544 cells) are no longer routed again; a DRT-1231 stop
+  starts a new round with the named cell's nets unwired.
+- The stage's own figures were multiplied by 1e12 where the timer already gives ps; fixed.
+
+Run 025b: the repair without hold
+---------------------------------
+
+``make route THREADS=8`` with hold repair taken out of the global-route stage.
