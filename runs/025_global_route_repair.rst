@@ -114,4 +114,72 @@ The repair stage's third form
 Run 025b: the repair without hold
 ---------------------------------
 
-``make route THREADS=8`` with hold repair taken out of the global-route stage.
+``make route THREADS=8`` with hold repair taken out of the global-route stage. The stage took 28.0 minutes, 13.7 of
+them in the repair and the second route; the first route gives run 025a's figures exactly. From ``grt.txt``:
+
+================================  ============  ============
+Global route (run 025b)           Before        After repair
+================================  ============  ============
+overflow places (report entries)  4             12
+SS setup WNS, ``scan_en`` low     -138.9        -216.9
+SS setup TNS                      -26,931       -1,172
+FF setup WNS                      +130.5        -55.0
+SS hold WNS                       -112.6        -52.3
+FF hold WNS                       -86.0         -57.6
+hold cells                        4,631         4,631
+================================  ============  ============
+
+Total negative slack fell by 96% and the memory write paths now meet (-0.6 ps at worst); 22 endpoints fail
+(a scratch timing session on the stage's database):
+
+====================================================  =====  =========
+Endpoints (run 025b, global route)                    Count  Worst ps
+====================================================  =====  =========
+replay-engine read-slice status registers             3      -216.9
+``in_flight_clear_mask`` registers                    2      -107.6
+waiter tracker ``open_pages`` registers               13     -80.1
+others (4 groups)                                     4      -14.9
+====================================================  =====  =========
+
+The worst path starts at memory 0's ``rd_out[50]`` and spends 502.9 ps in its first net. The memory's pins lie on
+its west edge at x = 18.9 um and the net's loads near x = 220 um; the second global route took it down to the
+core's south edge and along M2 for 193.8 um. The guides of 96 nets hold more than 50 um of M2, 24 more than
+100 um, and the longest are all replay-buffer read-data nets (memories 0, 1, 2, 3, 14 and 15, 120 to 194 um of
+M2 each). A long net on the lowest, most resistive signal layer is the cause; the repair itself met these paths
+on placement estimates.
+
+Global-route trials on run 025b's repaired netlist
+--------------------------------------------------
+
+Two scratch sessions (4 threads, beside run 025b's detailed route) routed run 025b's ``5_1_grt.odb`` globally
+again, with the flow's capacities and one change each, and timed it on global-route parasitics (``scan_en`` low):
+
+=========================================  ==========  ==========  ==========  ==============  ========
+Trial (run 025)                            SS WNS ps   SS TNS ps   FF WNS ps   Nets with over  Overflow
+                                                                               100 um of M2    (total)
+=========================================  ==========  ==========  ==========  ==============  ========
+025b, the stage's own second route         -216.9      -1,172      -55.0       24              49
+c: ``-resistance_aware``                   -175.9      -3,539      -20.1       24              7
+d: margin strips closed to M2 to M4        -173.0      -488        -18.8       10              68
+e: margin strips closed to M2              -84.9       -1,442      +124.2      13              70
+=========================================  ==========  ==========  ==========  ==============  ========
+
+The resistance-aware layer assignment leaves the long M2 runs in place. Closing the strips between the die edge
+and the core (``set_global_routing_region_adjustment`` of 1.0 on M2 and M3 on every side and on M4 on the north
+and south sides, whose pins are on M5) meets the read-slice paths and leaves 15 failing endpoints:
+``page_req_valid`` (-173.0 ps, one endpoint), replay-buffer write data (2, -51.5), ``open_pages`` (5, -42.8),
+register-file write mask and data (7, -32.9) and one clock-gate enable (-10.4). The ``page_req_valid`` path loses
+186.1 ps in one net, from a repeater at (262.8, 91.5) um to one at (195.2, 48.6) um in a channel between two
+replay-buffer memories: 110 um apart, routed in 286 um of guides that step through the channel on M2 and M3. The
+port is on the south edge below the memory row, and with M3 and M4 closed in the south strip its nets must cross
+the row through those channels.
+
+Trial e closes only M2 in the strips. It leaves 85 failing endpoints, the worst -84.9 ps at ``open_pages``
+registers (17 endpoints), then replay-buffer addresses (14, -41.9), register-file write masks (13, -41.6) and
+``in_flight`` registers (21, -22.4); ``page_req_valid`` and the read-slice paths meet or miss by under 15 ps.
+Trial e's form is taken into ``flow/grt_layers.tcl``: its worst slack is half of d's, and what it leaves is a
+spread of small misses for threshold-voltage swaps rather than single long wires, which swaps cannot mend. Each
+trial is one global route; routes of one netlist differ from run to run by tens of ps (025b's own second route
+and trial c differ by 41 ps with only the layer assignment changed), so these figures rank settings only roughly.
+Run 025b's detailed route went on with its own global route; trial e's setting takes effect from the next run of
+the global-route stage.

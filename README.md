@@ -24,6 +24,12 @@ the same RTL and flow) routes it in detail: 37 router violations after 21 passes
 on the platform's extraction. Run 024 adds the repair stage on the routed database (`make repair`): its timing repair
 takes setup from -174.7 to +10.4 ps on the resizer's parasitics, and its detailed route of the changed nets is the
 step still to finish. Run 015 (RTL `c06fdc7`) is the latest finished route and the latest sign-off.
+Run 025 rebuilt every stage on a new machine (the same figures as run 021 to the tree), added a repair on
+global-route parasitics and derated M2 and M3 more: the global route then fails 22 endpoints (TNS -1.2 ns against
+-26.9 ns before the repair) but its worst, -216.9 ps, is one memory read net that the router ran 194 um along M2
+below the memory row; with M2 closed in the die-edge strips a trial route reads -84.9 ps, and the flow now does
+that. Run 025b's detailed route (commit `0c67aab`'s flow) was still running when these figures were written:
+50,962 violations after its first pass in 49.2 minutes (61,679 in 54.8 for run 023).
 Bench, coverage and mutant figures are for the current RTL.
 
 | Target | Specification | Measured | Run |
@@ -45,8 +51,8 @@ Bench, coverage and mutant figures are for the current RTL.
 | protocol models | pass | the message model (with and without the late change's re-request) and the pipeline model's three configurations pass | `make model` on `a68cc1d` |
 | four-state reset | no control output unknown after reset | none on the RTL (34 controls, 621 cycles); none on run 015's final netlist | `9fe4a12`; 015 |
 | static IR drop | at most 3% per rail | estimate 2.38% on VDD and 2.56% on VSS with the new grid of run 022 (the flow's solver at the sign-off resistances on run 015's placed database, calibrated at 19.3% and 14.2% against sign-off's 19.7% and 14.4% on the old grid); run 015's sign-off read 19.7% and 14.4% | 022; 015 |
-| global route overflow | none | 0 after ten iterations (1,863,800 um of wire), in 8.2 minutes at 8 threads; setup -92.8 ps and hold -57.3 ps at SS on global-route parasitics | 021 |
-| routing, DRC, LVS | clean | run 023 (current design): 61,679 router violations after the first pass, 2,055 after the fourth, 37 after the 21st (268.9 minutes at 8 threads); DRC and LVS not run on it; run 015: 69,327 router violations after one pass of detailed routing (its report held 51,663), 43 of 47 rule groups in sign-off's routing check, 21 of 24 DRC rule groups beyond the stock blocks', 2,771 LVS shorts; a quarter of the violations sat at port pins off their tracks, now on them | 015; 015d |
+| global route overflow | none | run 025b: 49 after ten iterations of the route after the repair (1,937,392 um of wire; 34 in the route before the repair), with -216.9 ps of setup and -52.3 ps of hold at SS on global-route parasitics; run 021: 0 (1,863,800 um), -92.8 ps and -57.3 ps | 025; 021 |
+| routing, DRC, LVS | clean | run 025b: 50,962 router violations after the first pass (49.2 minutes at 8 threads, 44.3 GB peak), the route not finished when this was written; run 023 (current design): 61,679 router violations after the first pass, 2,055 after the fourth, 37 after the 21st (268.9 minutes at 8 threads); DRC and LVS not run on it; run 015: 69,327 router violations after one pass of detailed routing (its report held 51,663), 43 of 47 rule groups in sign-off's routing check, 21 of 24 DRC rule groups beyond the stock blocks', 2,771 LVS shorts; a quarter of the violations sat at port pins off their tracks, now on them | 025; 023; 015; 015d |
 | sign-off | SIGNOFF PASS | SIGNOFF OPEN: 21 checks passed; routing, ir, drc, lvs, slack, clocks and electrical fail, each in signoff/pending; figures in runs/signoff.csv | 015 |
 | late change as an ECO | signed off at the same limits | patched RTL: bench 16 of 16, coverage 100% and 99.8%, mutants 28 of 30 and 19 of 20, rate 2 and latency 9; the ECO on run 023's final database: 3,105 changed flops (114 new), 5,356 cells added and 3,126 removed, placed with every start cell locked and routed globally; sign-off's `equiv` at `pfs_eco` passes on that database (1,574 outputs, 16,126 registers, 2,999 memory inputs proved equal to the patched RTL's synthesis); its detailed route did not end in the session and nothing else of `pfs_eco` is signed off | `a68cc1d`; 024 |
 
@@ -78,7 +84,8 @@ with the ASAP7 platform in `$FLOW_HOME`, Yosys with `read_slang`, Verilator, KLa
 
 ## Status
 
-The design is not signed off. Run 015 (RTL `c06fdc7`) is the latest routed run and sign-off: SIGNOFF OPEN with 21
+The design is not signed off. Run 025 rebuilt the flow to detailed routing, which had not ended when this was
+written. Run 015 (RTL `c06fdc7`) is the latest sign-off: SIGNOFF OPEN with 21
 checks passed and every miss in [signoff/pending](signoff/pending). The current RTL and flow (commit `0c51285`)
 with the new supply grid (commit `dca533d`) are routed in detail in run 023: 37 router violations after 21 passes
 in 268.9 minutes at 8 threads, -174.7 ps of setup and -71.3 ps of hold at SS after routing
@@ -104,7 +111,12 @@ Closed:
 
 Open:
 - detailed routing, DRC and LVS: run 023 routes the current design to 37 router violations in 21 passes; its
-  DRC and LVS have not run on it. Timing after routing (-174.7 ps of setup at SS into replay-buffer write data,
+  DRC and LVS have not run on it. Its databases were lost with the machine, and run 025 rebuilt the flow with a
+  repair at global route and M2 and M3 derated more
+  ([runs/025_global_route_repair.rst](runs/025_global_route_repair.rst)); run 025b's detailed route left 50,962
+  violations after its first pass, 17% fewer than run 023's, and had not ended when this was written. The repair
+  stage's third form (threshold-voltage swaps judged on the route's extraction, no neighbours rerouted) has not
+  run yet. Timing after routing (-174.7 ps of setup at SS into replay-buffer write data,
   -10.2 ps of hold with `scan_en` low) goes to the new repair stage (run 024,
   [runs/024_post_route_repair_and_eco.rst](runs/024_post_route_repair_and_eco.rst)): sizing and threshold-voltage
   swaps take setup to +10.4 ps on the resizer's parasitics, hold repair leaves -29.3 ps at a few scan inputs, and
