@@ -183,3 +183,19 @@ trial is one global route; routes of one netlist differ from run to run by tens 
 and trial c differ by 41 ps with only the layer assignment changed), so these figures rank settings only roughly.
 Run 025b's detailed route went on with its own global route; trial e's setting takes effect from the next run of
 the global-route stage.
+
+Memory timing on trial e's route
+--------------------------------
+
+A scratch session on trial e's database (global-route parasitics, ``scan_en`` low) took, for each memory, the worst
+setup slack into its inputs and out of its read data at SS, and the worst hold slack into its inputs at FF:
+
+- replay-buffer memories: inputs -41.9 to +158.3 ps (10 of 17 below zero), read data -13.1 (memory 2) to
+  +670.9 ps (14 of 17 above +119 ps), input hold -23.0 to +57.2 ps (7 below zero);
+- waiter register files: inputs -41.6 to -10.4 ps (all six below zero), read data +97.1 to +204.8 ps, input hold
+  -8.2 to +30.3 ps (4 below zero).
+
+So most memories have 100 ps or more to spare on their read side while their write side misses by tens of ps, and
+their inputs hold by only a few ps at FF. Clocking such a memory later by the smaller of half its read-side margin
+and its write-side miss, with delay cells on the inputs that then miss hold, would trade the two sides; this is
+the tree stage's work and is not done yet.
