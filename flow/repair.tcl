@@ -168,7 +168,7 @@ foreach {mode value} {func 0 shift 1} {
 repair_step hold_delay_cells
 set delay_master HB4xp67_ASAP7_75t_R
 set delay_cells 0
-set delay_left {}
+set delay_left [dict create]
 # slack of a pin in ps, the worse of the two modes
 proc pin_slack {pin min_max} {
   set worst 1e6
@@ -190,7 +190,15 @@ foreach {mode value} {func 0 shift 1} {
   }
   unset_case_analysis [get_ports scan_en]
   foreach name [lsort -unique $ends] {
-    set pin [get_pins $name]
+    if {[dict exists $delay_left $name]} {
+      continue
+    }
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] != 1} {
+      # an output port: no cell pin to put a delay cell in front of
+      dict set delay_left $name "port"
+      continue
+    }
     for {set step 0} {$step < 3} {incr step} {
       set hold [pin_slack $pin min]
       set setup [pin_slack $pin max]
@@ -198,7 +206,7 @@ foreach {mode value} {func 0 shift 1} {
         break
       }
       if {$setup < 100} {
-        lappend delay_left "$name (hold [format %.1f $hold] ps, setup [format %.1f $setup] ps)"
+        dict set delay_left $name "hold [format %.1f $hold] ps, setup [format %.1f $setup] ps"
         break
       }
       set net_name "repair_delay_net_$delay_cells"
@@ -206,12 +214,12 @@ foreach {mode value} {func 0 shift 1} {
         -buffer_name repair_delay_$delay_cells -net_name $net_name
       incr delay_cells
     }
-    if {[pin_slack $pin min] < 0 && [lsearch -glob $delay_left "$name *"] < 0} {
-      lappend delay_left "$name (hold [format %.1f [pin_slack $pin min]] ps)"
+    if {![dict exists $delay_left $name] && [pin_slack $pin min] < 0} {
+      dict set delay_left $name "hold [format %.1f [pin_slack $pin min]] ps"
     }
   }
 }
-puts "delay cells inserted: $delay_cells; hold endpoints left: [llength $delay_left]"
+puts "delay cells inserted: $delay_cells; hold endpoints left: [dict size $delay_left]"
 
 # what changed: new cells, and cells whose footprint changed; a cell whose
 # master changed only in threshold voltage keeps its layout
@@ -353,7 +361,7 @@ puts $file "threshold-voltage rounds $vt_rounds_done, SS setup WNS after each on
 puts $file "sizing rounds $sizing_rounds"
 puts $file "hold repair [expr {$hold_stop eq "" ? "ended" : "stopped: [join $hold_stop {; }]"}]"
 puts $file "cells added $new_count, resized $resized_count, threshold voltage swapped $vt_count, removed $removed_count"
-puts $file "delay cells at hold endpoints $delay_cells; hold endpoints left [llength $delay_left]: [join $delay_left {; }]"
+puts $file "delay cells at hold endpoints $delay_cells; hold endpoints left [dict size $delay_left]: [join [lmap {name why} $delay_left {string cat $name " (" $why ")"}] {; }]"
 puts $file "nets routed again $rerouted"
 puts $file "detailed route rounds $route_rounds"
 puts $file "detailed route violations $drc_count"
