@@ -199,3 +199,28 @@ So most memories have 100 ps or more to spare on their read side while their wri
 their inputs hold by only a few ps at FF. Clocking such a memory later by the smaller of half its read-side margin
 and its write-side miss, with delay cells on the inputs that then miss hold, would trade the two sides; this is
 the tree stage's work and is not done yet.
+
+ECO: which flops the first step flags
+-------------------------------------
+
+The ECO's start database went with the machine, so the ECO has not run again. Its first step (changed flops, on the
+generic netlists of the frozen and patched RTL, ``eco/eco_cones.py``) needs no database and was run alone: it flags
+the same 3,105 flops (114 new) as in run 024. Grouped by register:
+
+===========================================  =====
+Register (run 025, ECO step 1)               Flops
+===========================================  =====
+``u_waiter_tracker.open_pages``              1,536
+``u_replay_engine.entry_state``              512
+``u_page_table.refs``                        252
+``u_page_request.hold_state``                185
+``u_page_request.load_state``                185
+``slot_status``                              96
+``u_page_table.state_held``                  64
+33 other registers                           275
+===========================================  =====
+
+2,271 of them (73%) lie outside the two units that the patch changes: their next-state cones read the page table's
+answer handling through combinational logic, so their structural keys change. Whether each of their next-state
+functions really changes, or only its structure, is not checked here; a flop flagged without a change of function
+only adds cells that the second step then has to prove or copy.
