@@ -148,6 +148,20 @@ core's south edge and along M2 for 193.8 um. The guides of 96 nets hold more tha
 M2 each). A long net on the lowest, most resistive signal layer is the cause; the repair itself met these paths
 on placement estimates.
 
+Run 025b's detailed route (8 threads, 21 passes) went on on this global route. The router's count after each pass,
+from the route log (pin access 5.2 minutes before pass 0), against run 023:
+
+=====  ==================  ==========  =========  ==================
+Pass   Violations (025b)   Minutes     Peak       Violations (023)
+=====  ==================  ==========  =========  ==================
+0      50,962              49.2        43.3 GB    61,679
+1      12,011              52.4        43.9 GB    18,843
+2      9,760               44.9        43.9 GB    16,075
+=====  ==================  ==========  =========  ==================
+
+The passes take about as long as run 023's, and leave 17%, 36% and 39% fewer violations. The route had not ended
+when this record was written; its later passes, its extraction and its timing are not known here.
+
 Global-route trials on run 025b's repaired netlist
 --------------------------------------------------
 
