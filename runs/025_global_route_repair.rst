@@ -151,16 +151,40 @@ on placement estimates.
 Run 025b's detailed route (8 threads, 21 passes) went on on this global route. The router's count after each pass,
 from the route log (pin access 5.2 minutes before pass 0), against run 023:
 
-=====  ==================  ==========  =========  ==================
-Pass   Violations (025b)   Minutes     Peak       Violations (023)
-=====  ==================  ==========  =========  ==================
-0      50,962              49.2        43.3 GB    61,679
-1      12,011              52.4        43.9 GB    18,843
-2      9,760               44.9        43.9 GB    16,075
-=====  ==================  ==========  =========  ==================
+=====  ==================  ==========  ==================
+Pass   Violations (025b)   Minutes     Violations (023)
+=====  ==================  ==========  ==================
+0      50,962              49.2        61,679
+1      12,011              52.4        18,843
+2      9,760               44.9        16,075
+3      615                 23.7        2,055
+4      174                 3.7         1,080
+5      92                  1.1         871
+8      21                  9.5         626
+11     5                   6.4         309
+13     1                   2.8         192
+20     1                   0.7         37
+=====  ==================  ==========  ==================
 
-The passes take about as long as run 023's, and leave 17%, 36% and 39% fewer violations. The route had not ended
-when this record was written; its later passes, its extraction and its timing are not known here.
+The stage took 237.8 minutes of detailed routing (268.9 for run 023), with a peak of 43.9 GB, and ended with one
+violation. The passes before the fourth take about as long as run 023's and leave far fewer violations; most of the
+time saved is in the passes after it. From ``route.txt``, on the platform's extraction:
+
+=====================  ==================  ==================
+Routed (``scan_en``    Run 025b            Run 023
+low for setup)
+=====================  ==================  ==================
+SS setup WNS, TNS      -144.3 ps, -2.9 ns  -174.7 ps, -46.9 ns
+FF setup WNS           +69.2 ps            +80.8 ps
+SS hold WNS, TNS       -61.0 ps, -1.8 ns   -71.3 ps, -0.7 ns
+FF hold WNS, TNS       -62.8 ps, -12.8 ns  -57.6 ps, -5.3 ns
+=====================  ==================  ==================
+
+Setup after routing is 72.6 ps better than at global route (-216.9 ps), and its total is a sixteenth of run 023's.
+Hold is worse in total (-12.8 ns at FF against -5.3), with both modes timed together here and no hold repair since
+the tree.
+The failing endpoints after routing have not been grouped yet, and the repair stage has not run on this database:
+the session ended first.
 
 Global-route trials on run 025b's repaired netlist
 --------------------------------------------------

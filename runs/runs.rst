@@ -47,7 +47,7 @@ Run   Stage reached            WNS (ps)  TNS (ns)  Hold (ps)  Hold cells  Overfl
 025   tree (rebuilt)           -10.6     -0.012    -51.3      4,631                         96,493              025_global_route_repair.rst
 025a  global route, repair     -153.5    -16.2     -61.0      7,620       63                                    025_global_route_repair.rst
 025b  global route, repair     -216.9    -1.2      -52.3      4,631       49                                    025_global_route_repair.rst
-025b  route, 3 of 21 passes                                                          9,760                       025_global_route_repair.rst
+025b  route, 21 passes         -144.3    -2.9      -61.0      4,631                 1                           025_global_route_repair.rst
 025c  global route trial       -175.9    -3.5                             7                                     025_global_route_repair.rst
 025d  global route trial       -173.0    -0.5                             68                                    025_global_route_repair.rst
 025e  global route trial       -84.9     -1.4                             70                                    025_global_route_repair.rst

@@ -28,14 +28,14 @@ Run 025 rebuilt every stage on a new machine (the same figures as run 021 to the
 global-route parasitics and derated M2 and M3 more: the global route then fails 22 endpoints (TNS -1.2 ns against
 -26.9 ns before the repair) but its worst, -216.9 ps, is one memory read net that the router ran 194 um along M2
 below the memory row; with M2 closed in the die-edge strips a trial route reads -84.9 ps, and the flow now does
-that. Run 025b's detailed route (commit `0c67aab`'s flow) was still running when these figures were written:
-50,962, 12,011 and 9,760 violations after its first three passes (49.2, 52.4 and 44.9 minutes), against 61,679,
-18,843 and 16,075 for run 023.
+that. Run 025b's detailed route (commit `0c67aab`'s flow) ends with 1 router violation after 21 passes in 237.8 minutes
+(run 023: 37 in 268.9), and -144.3 ps of setup (TNS -2.9 ns against -46.9) and -62.8 ps of hold at FF after
+extraction; the repair stage has not run on it.
 Bench, coverage and mutant figures are for the current RTL.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core clock, setup at SS with OCV | 1.0 GHz | sign-off's slack check on run 023's final database: -174.7 ps at SS, 1,428 endpoints (replay-buffer write data; estimate where a path touches a memory); +80.8 ps at FF in the route report (023); placed WNS +3.2 ps; after the tree -10.6 ps (TNS -0.012 ns) at SS, +148.5 ps at FF, on placement parasitics; run 015's sign-off after one routing pass read -317 ps (ports into clock-gate enables, now removed) | 023; 021; 015 |
+| core clock, setup at SS with OCV | 1.0 GHz | run 025b after routing, the flow's extraction: -144.3 ps at SS (TNS -2.9 ns), +69.2 ps at FF, not signed off; sign-off's slack check on run 023's final database: -174.7 ps at SS, 1,428 endpoints (replay-buffer write data; estimate where a path touches a memory); +80.8 ps at FF in the route report (023); placed WNS +3.2 ps; after the tree -10.6 ps (TNS -0.012 ns) at SS, +148.5 ps at FF, on placement parasitics; run 015's sign-off after one routing pass read -317 ps (ports into clock-gate enables, now removed) | 025; 023; 021; 015 |
 | check-point rate | cycles x lanes at most 32 | 32 x 1 = 32 | bench on `0c51285` |
 | replay rate | one operation in 2 cycles | 2 | bench on `0c51285` |
 | page response to first replay beat | at most 10 cycles | 9 | bench on `0c51285` |
@@ -53,7 +53,7 @@ Bench, coverage and mutant figures are for the current RTL.
 | four-state reset | no control output unknown after reset | none on the RTL (34 controls, 621 cycles); none on run 015's final netlist | `9fe4a12`; 015 |
 | static IR drop | at most 3% per rail | estimate 2.38% on VDD and 2.56% on VSS with the new grid of run 022 (the flow's solver at the sign-off resistances on run 015's placed database, calibrated at 19.3% and 14.2% against sign-off's 19.7% and 14.4% on the old grid); run 015's sign-off read 19.7% and 14.4% | 022; 015 |
 | global route overflow | none | run 025b: 49 after ten iterations of the route after the repair (1,937,392 um of wire; 34 in the route before the repair), with -216.9 ps of setup and -52.3 ps of hold at SS on global-route parasitics; run 021: 0 (1,863,800 um), -92.8 ps and -57.3 ps | 025; 021 |
-| routing, DRC, LVS | clean | run 025b: 50,962, 12,011 and 9,760 router violations after the first three passes (146.5 minutes at 8 threads, 43.9 GB peak), the route not finished when this was written; run 023 (current design): 61,679 router violations after the first pass, 2,055 after the fourth, 37 after the 21st (268.9 minutes at 8 threads); DRC and LVS not run on it; run 015: 69,327 router violations after one pass of detailed routing (its report held 51,663), 43 of 47 rule groups in sign-off's routing check, 21 of 24 DRC rule groups beyond the stock blocks', 2,771 LVS shorts; a quarter of the violations sat at port pins off their tracks, now on them | 025; 023; 015; 015d |
+| routing, DRC, LVS | clean | run 025b: 1 router violation after 21 passes (237.8 minutes at 8 threads, 43.9 GB peak; 9,760 after the third pass), DRC and LVS not run; run 023 (current design): 61,679 router violations after the first pass, 2,055 after the fourth, 37 after the 21st (268.9 minutes at 8 threads); DRC and LVS not run on it; run 015: 69,327 router violations after one pass of detailed routing (its report held 51,663), 43 of 47 rule groups in sign-off's routing check, 21 of 24 DRC rule groups beyond the stock blocks', 2,771 LVS shorts; a quarter of the violations sat at port pins off their tracks, now on them | 025; 023; 015; 015d |
 | sign-off | SIGNOFF PASS | SIGNOFF OPEN: 21 checks passed; routing, ir, drc, lvs, slack, clocks and electrical fail, each in signoff/pending; figures in runs/signoff.csv | 015 |
 | late change as an ECO | signed off at the same limits | patched RTL: bench 16 of 16, coverage 100% and 99.8%, mutants 28 of 30 and 19 of 20, rate 2 and latency 9; the ECO on run 023's final database: 3,105 changed flops (114 new), 5,356 cells added and 3,126 removed, placed with every start cell locked and routed globally; sign-off's `equiv` at `pfs_eco` passes on that database (1,574 outputs, 16,126 registers, 2,999 memory inputs proved equal to the patched RTL's synthesis); its detailed route did not end in the session and nothing else of `pfs_eco` is signed off | `a68cc1d`; 024 |
 
@@ -85,8 +85,8 @@ with the ASAP7 platform in `$FLOW_HOME`, Yosys with `read_slang`, Verilator, KLa
 
 ## Status
 
-The design is not signed off. Run 025 rebuilt the flow to detailed routing, which had not ended when this was
-written. Run 015 (RTL `c06fdc7`) is the latest sign-off: SIGNOFF OPEN with 21
+The design is not signed off. Run 025 rebuilt the flow through detailed routing (1 router violation, -144.3 ps of
+setup at SS); its repair, final and sign-off stages have not run. Run 015 (RTL `c06fdc7`) is the latest sign-off: SIGNOFF OPEN with 21
 checks passed and every miss in [signoff/pending](signoff/pending). The current RTL and flow (commit `0c51285`)
 with the new supply grid (commit `dca533d`) are routed in detail in run 023: 37 router violations after 21 passes
 in 268.9 minutes at 8 threads, -174.7 ps of setup and -71.3 ps of hold at SS after routing
@@ -114,8 +114,8 @@ Open:
 - detailed routing, DRC and LVS: run 023 routes the current design to 37 router violations in 21 passes; its
   DRC and LVS have not run on it. Its databases were lost with the machine, and run 025 rebuilt the flow with a
   repair at global route and M2 and M3 derated more
-  ([runs/025_global_route_repair.rst](runs/025_global_route_repair.rst)); run 025b's detailed route left 9,760
-  violations after its third pass, 39% fewer than run 023's, and had not ended when this was written. The repair
+  ([runs/025_global_route_repair.rst](runs/025_global_route_repair.rst)); run 025b's detailed route ends with 1
+  violation after 21 passes in 237.8 minutes, and -144.3 ps of setup at SS after extraction. The repair
   stage's third form (threshold-voltage swaps judged on the route's extraction, no neighbours rerouted) has not
   run yet. Timing after routing (-174.7 ps of setup at SS into replay-buffer write data,
   -10.2 ps of hold with `scan_en` low) goes to the new repair stage (run 024,
