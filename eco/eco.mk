@@ -69,7 +69,7 @@ $(ECO_DIR)/eco_cones.tcl: $(ECO_DIR)/patched_mapped.json eco/eco_cones.py $(ECO_
 	python3 eco/eco_cones.py $(ECO_DIR) $(ECO_START_NETLIST)
 	@head -n 3 $(ECO_DIR)/eco_cones.txt
 
-$(ECO_DIR)/5_route.odb: $(ECO_DIR)/eco_cones.tcl $(ECO_DIR)/1_synth.v eco/eco.tcl flow/grt_layers.tcl flow/legalise.tcl $(ECO_START) $(LIBRARY)
+$(ECO_DIR)/5_route.odb: $(ECO_DIR)/eco_cones.tcl $(ECO_DIR)/1_synth.v eco/eco.tcl flow/grt_layers.tcl flow/legalise.tcl flow/reroute.tcl $(ECO_START) $(LIBRARY)
 	@echo "eco place and route on $(ECO_START)"
 	@$(call ECO_RUN,eco,env BUILD_DIR=$(ECO_DIR) ECO_DIR=$(ECO_DIR) ECO_START=$(ECO_START) $(OPENROAD_WIDE) eco/eco.tcl)
 	@cat $(ECO_REPORTS)/eco.txt
@@ -94,3 +94,32 @@ eco-signoff: eco-frozen
 	@mkdir -p $(dir $(ECO_OUT))
 	@status=0; signoff run signoff/pfs_eco.toml -j $(THREADS) --out $(ECO_OUT) $(SIGNOFF_ARGS) > $(ECO_OUT).log 2>&1 || status=$$?; \
 	  tail -n 40 $(ECO_OUT).log; exit $$status
+
+# hand-off views of the ECO's final database, as `make views` writes them for
+# the frozen design: abstract LEF, a timing model for each of SS, TT and FF,
+# each in a session of its own, GDS, netlist, SPEF and the SDCs
+ECO_VIEW_DIR := $(ECO_DIR)/views
+ECO_VIEWS := $(ECO_VIEW_DIR)/$(DESIGN).lef $(foreach corner,$(VIEW_CORNERS),$(ECO_VIEW_DIR)/$(DESIGN)_$(corner).lib) \
+  $(ECO_VIEW_DIR)/$(DESIGN).gds $(ECO_VIEW_DIR)/$(DESIGN).v $(ECO_VIEW_DIR)/$(DESIGN).spef \
+  $(ECO_VIEW_DIR)/$(DESIGN)_func.sdc $(ECO_VIEW_DIR)/$(DESIGN)_shift.sdc
+.PHONY: eco-views eco-check-views
+eco-views: $(ECO_VIEWS)
+
+$(ECO_VIEW_DIR)/$(DESIGN).lef: $(ECO_DIR)/6_final.gds flow/views.tcl
+	@mkdir -p $(ECO_VIEW_DIR) $(ECO_LOGS)
+	@$(call ECO_RUN,views_lef,env BUILD_DIR=$(ECO_DIR) VIEW=lef $(OPENROAD) flow/views.tcl)
+
+$(ECO_VIEW_DIR)/$(DESIGN)_%.lib: $(ECO_DIR)/6_final.gds flow/views.tcl $(SDC_FILE)
+	@mkdir -p $(ECO_VIEW_DIR) $(ECO_LOGS)
+	@$(call ECO_RUN,views_$*,env BUILD_DIR=$(ECO_DIR) VIEW=$(shell echo $* | tr a-z A-Z) $(OPENROAD) flow/views.tcl)
+
+$(ECO_VIEW_DIR)/$(DESIGN).gds $(ECO_VIEW_DIR)/$(DESIGN).v $(ECO_VIEW_DIR)/$(DESIGN).spef: $(ECO_VIEW_DIR)/$(DESIGN).%: $(ECO_DIR)/6_final.gds
+	@mkdir -p $(ECO_VIEW_DIR)
+	cp $(ECO_DIR)/6_final.$* $@
+
+$(ECO_VIEW_DIR)/$(DESIGN)_%.sdc: constraints/$(DESIGN)_%.sdc
+	@mkdir -p $(ECO_VIEW_DIR)
+	cp $< $@
+
+eco-check-views: $(ECO_VIEWS)
+	scripts/check_views $(ECO_VIEW_DIR)

@@ -466,8 +466,8 @@ set place_minutes [expr {([clock seconds] - $start) / 60.0}]
 if {[info exists ::env(ECO_DETAILED_ROUTE)] && $::env(ECO_DETAILED_ROUTE) == 0} {
   set drc_count "not routed (ECO_DETAILED_ROUTE=0)"
 } else {
-  detailed_route -output_drc $report_dir/eco_route_drc.rpt -save_guide_updates -verbose 1
-  set drc_count [detailed_route_num_drvs]
+  source flow/reroute.tcl
+  lassign [route_changed_nets $report_dir/eco_route_drc.rpt $::env(ROUTE_PASSES)] route_rounds drc_count
 }
 global_connect
 write_db $build_dir/5_route.odb
@@ -487,6 +487,9 @@ puts $file "nets routed again $rerouted"
 puts $file [format "edits and placement %.1f min, total %.1f min" $place_minutes \
   [expr {([clock seconds] - $start) / 60.0}]]
 puts $file "detailed route violations $drc_count"
+if {[info exists route_rounds]} {
+  puts $file "detailed route rounds $route_rounds"
+}
 close $file
 set file [open $report_dir/eco_removed.txt w]
 puts $file [join $removed \n]

@@ -657,6 +657,82 @@ def prove(pairs, patched, start, library, work, round_index):
     return proved
 
 
+def generic_same_on_patterns(frozen, patched, names, rng, width=1024):
+    """How many of the named flops have the same next-state inputs in both
+    generic netlists on `width` random patterns of the flops, memories,
+    clock gates and ports that they share by name. A diagnostic of the
+    structural keys, which flag a flop whose cone changed in form only; it
+    proves nothing, and the cones below are matched by proof."""
+    mask = (1 << width) - 1
+    patterns = {}
+
+    def leaf_value(key):
+        if key not in patterns:
+            patterns[key] = rng.getrandbits(width)
+        return patterns[key]
+
+    def evaluator(netlist):
+        memo = {}
+
+        def value(bit):
+            if isinstance(bit, str):
+                return mask if bit == "1" else 0 if bit == "0" else leaf_value(("x", bit))
+            stack = [bit]
+            while stack:
+                top = stack[-1]
+                if top in memo:
+                    stack.pop()
+                    continue
+                if top in netlist.port_bit:
+                    memo[top] = leaf_value(("port", netlist.port_bit[top]))
+                    stack.pop()
+                    continue
+                if top not in netlist.driver:
+                    memo[top] = leaf_value(("undriven", top))
+                    stack.pop()
+                    continue
+                name, pin, index = netlist.driver[top]
+                if netlist.kind(name) != "logic":
+                    memo[top] = leaf_value((netlist.kind(name), name, pin, index))
+                    stack.pop()
+                    continue
+                cell = netlist.cells[name]
+                inputs = {p: bits[0] for p, bits in netlist.inputs(name)}
+                missing = [b for b in inputs.values() if isinstance(b, int) and b not in memo]
+                if missing:
+                    stack.extend(missing)
+                    continue
+                v = {p: memo[b] if isinstance(b, int) else (mask if b == "1" else 0) for p, b in inputs.items()}
+                kind = cell["type"]
+                if kind == "$_AND_":
+                    result = v["A"] & v["B"]
+                elif kind == "$_OR_":
+                    result = v["A"] | v["B"]
+                elif kind == "$_XOR_":
+                    result = v["A"] ^ v["B"]
+                elif kind == "$_NOT_":
+                    result = mask ^ v["A"]
+                elif kind == "$_MUX_":
+                    result = (v["S"] & v["B"]) | ((mask ^ v["S"]) & v["A"])
+                else:
+                    cannot(f"generic cell {name} of type {kind} cannot be simulated")
+                memo[top] = result
+                stack.pop()
+            return memo[bit]
+        return value
+
+    old_value, new_value = evaluator(frozen), evaluator(patched)
+    same = 0
+    for name in names:
+        if name not in frozen.cells:
+            continue
+        old_pins = dict(frozen.inputs(name))
+        if all(old_value(old_pins[p][0]) == new_value(bits[0])
+               for p, bits in patched.inputs(name) if p in old_pins):
+            same += 1
+    return same
+
+
 # ----------------------------------------------------------------------------
 
 def main():
@@ -686,6 +762,7 @@ def main():
         cannot(f"memory pins or output ports change ({other[0]} ...); the ECO drives flops only")
     changed_flops = [k[1] for k in changed]
     new_flops = sorted(k[1] for k in changed if k not in frozen_keys)
+    same_on_patterns = generic_same_on_patterns(frozen, patched_generic, changed_flops, random.Random(20261224))
 
     # 2. netlists, signatures
     library = Library(lib_dir)
@@ -851,7 +928,9 @@ def main():
         file.write("}\n")
     reused = sum(1 for t in resolved.values() if t.startswith("net:"))
     with open(os.path.join(eco_dir, "eco_cones.txt"), "w") as file:
-        file.write(f"flops whose next state changed {len(changed_flops)} (new {len(new_flops)})\n")
+        file.write(f"flops whose structural key changed {len(changed_flops)} (new {len(new_flops)})\n")
+        file.write(f"of the flops whose key changed, the same next state on 1,024 random patterns of the generic netlists "
+                   f"(a diagnostic, not a proof): {same_on_patterns} of {len(changed_flops) - len(new_flops)}\n")
         file.write(f"pins edited {len(edits)}, new cells {len(order)}, start nets reused {reused}, "
                    f"candidates tried {tried} in {round_index} rounds\n")
         file.write(f"flops named after another wire in the patched netlist {len(renamed)}\n")

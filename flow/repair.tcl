@@ -130,6 +130,11 @@ for {set round 1} {$round <= 3} {incr round} {
   if {[lindex $vt_wns end] >= 0} {
     break
   }
+  # a round that gains less than 1 ps ends the swaps (run 026: round 2 gained
+  # nothing in 8 minutes)
+  if {$round > 1 && [lindex $vt_wns end] - [lindex $vt_wns end-1] < 1.0} {
+    break
+  }
 }
 
 # setup by sizing and pin swaps, only where the swaps were not enough
@@ -148,6 +153,100 @@ if {[func_setup_ss] < 0} {
 }
 set setup_stop [join $setup_stop "; "]
 
+# slew and capacitance
+# Run 025b's route left 175 load pins above Liberty's 320 ps at SS (up to
+# 716 ps at replay-buffer lane flops): nets that the global-route stage's
+# repair had judged on placement estimates and that the router then ran
+# longer. The resizer buffers them on placement estimates, which it also
+# takes for the nets it makes (with the router's routes it stalled at the
+# global-route stage); nets it leaves unchanged keep the route's extraction.
+# It runs after the setup rounds, since those read the route's SPEF again,
+# which no longer fits a net once it is split. A net whose load still sees
+# more than the limit then gets a buffer halfway between its driver and
+# those loads, which it drives.
+repair_step slew
+est::set_parasitics_src placement
+repair_design -slew_margin 10 -cap_margin 10 -verbose
+set slew_buffer_master BUFx4f_ASAP7_75t_L
+set slew_buffers 0
+# load pins above the slew limit at any corner, from the timer's report
+proc slew_violators {} {
+  set path $::report_dir/repair_slew.txt
+  report_check_types -max_slew -violators -digits 1 > $path
+  set file [open $path]
+  set pins {}
+  foreach line [split [read $file] \n] {
+    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin]} {
+      lappend pins $pin
+    } elseif {[string match *VIOLATED* $line]} {
+      utl::error FLW 63 "slew report line not read: $line"
+    }
+  }
+  close $file
+  return [lsort -unique $pins]
+}
+proc iterm_centre {iterm} {
+  set box [[$iterm getInst] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+set slew_loads [dict create]
+foreach name [slew_violators] {
+  set pin [get_pins -quiet $name]
+  if {[llength $pin] != 1} {
+    continue
+  }
+  set iterm [sta::sta_to_db_pin $pin]
+  if {$iterm eq "NULL" || [$iterm isOutputSignal]} {
+    continue
+  }
+  set net [$iterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  dict lappend slew_loads [$net getName] $name
+}
+dict for {net_name pins} $slew_loads {
+  set net [$block findNet $net_name]
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  if {$driver eq ""} {
+    continue
+  }
+  lassign [iterm_centre $driver] dx dy
+  set lx 0
+  set ly 0
+  foreach name $pins {
+    lassign [iterm_centre [sta::sta_to_db_pin [get_pins $name]]] x y
+    incr lx $x
+    incr ly $y
+  }
+  set count [llength $pins]
+  set x [expr {($dx + $lx / $count) / 2}]
+  set y [expr {($dy + $ly / $count) / 2}]
+  insert_buffer -buffer_cell $slew_buffer_master -load_pins [get_pins $pins] \
+    -buffer_name repair_slew_$slew_buffers -net_name repair_slew_net_$slew_buffers
+  # the new buffer drives the loads' net; the command may append a number
+  # to the names given, so the cell is found from a load
+  set load_net [[sta::sta_to_db_pin [get_pins [lindex $pins 0]]] getNet]
+  set buffer ""
+  foreach iterm [$load_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set buffer [$iterm getInst]
+    }
+  }
+  if {$buffer eq "" || [[$buffer getMaster] getName] ne $slew_buffer_master} {
+    utl::error FLW 64 "the slew buffer on $net_name was not found"
+  }
+  $buffer setLocation $x $y
+  incr slew_buffers
+}
+set slew_left [llength [slew_violators]]
+puts "slew: $slew_buffers buffers halfway along nets, $slew_left load pins still above the limit on the resizer's estimates"
+
 # hold in each mode; a setup miss that hold repair would make is refused
 set hold_stop ""
 foreach {mode value} {func 0 shift 1} {
@@ -162,61 +261,83 @@ foreach {mode value} {func 0 shift 1} {
 
 # delay cells at the hold endpoints that the resizer leaves (RSZ-0064)
 # On run 023 these were scan inputs of first flops of chains, clocked 100 ps
-# after the port's reference register, with 300 ps of setup slack. Each gets
-# a delay cell in front of the pin, one at a time, up to three, while the
-# pin's setup slack in either mode stays above the cell's delay and a margin.
+# after the port's reference register, with 300 ps of setup slack. In each
+# of up to three rounds, every such pin gets one delay cell in front of it
+# while its setup slack, the worse of the two modes, stays above 100 ps (the
+# cell's delay and a margin). Each change of case analysis times the whole
+# design again (about 20 s here), so each round changes the mode four times,
+# not four times a pin.
 repair_step hold_delay_cells
 set delay_master HB4xp67_ASAP7_75t_R
 set delay_cells 0
 set delay_left [dict create]
-# slack of a pin in ps, the worse of the two modes
-proc pin_slack {pin min_max} {
-  set worst 1e6
-  foreach {value} {0 1} {
+# pin -> {hold setup} in ps, the worse of the two modes, for every endpoint
+# that misses hold in either mode
+proc hold_endpoints {} {
+  set names {}
+  foreach value {0 1} {
     set_case_analysis $value [get_ports scan_en]
-    set slack [get_property $pin slack_$min_max]
+    foreach path [find_timing_paths -path_delay min -group_path_count 500 -endpoint_path_count 1 -slack_max 0] {
+      lappend names [get_full_name [get_property $path endpoint]]
+    }
     unset_case_analysis [get_ports scan_en]
-    if {$slack ne "" && $slack < $worst} {
-      set worst $slack
-    }
   }
-  return $worst
+  set figures [dict create]
+  foreach name [lsort -unique $names] {
+    dict set figures $name {1e6 1e6}
+  }
+  foreach value {0 1} {
+    set_case_analysis $value [get_ports scan_en]
+    foreach name [dict keys $figures] {
+      set pin [get_pins -quiet $name]
+      if {[llength $pin] != 1} {
+        continue
+      }
+      lassign [dict get $figures $name] hold setup
+      foreach {kind slack} [list hold [get_property $pin slack_min] setup [get_property $pin slack_max]] {
+        if {$slack ne "" && $slack < [set $kind]} {
+          set $kind $slack
+        }
+      }
+      dict set figures $name [list $hold $setup]
+    }
+    unset_case_analysis [get_ports scan_en]
+  }
+  return $figures
 }
-foreach {mode value} {func 0 shift 1} {
-  set_case_analysis $value [get_ports scan_en]
-  set ends {}
-  foreach path [find_timing_paths -path_delay min -group_path_count 200 -endpoint_path_count 1 -slack_max 0] {
-    lappend ends [get_full_name [get_property $path endpoint]]
-  }
-  unset_case_analysis [get_ports scan_en]
-  foreach name [lsort -unique $ends] {
-    if {[dict exists $delay_left $name]} {
-      continue
-    }
+for {set round 1} {$round <= 3} {incr round} {
+  set figures [hold_endpoints]
+  set inserted 0
+  dict for {name figure} $figures {
+    lassign $figure hold setup
     set pin [get_pins -quiet $name]
     if {[llength $pin] != 1} {
       # an output port: no cell pin to put a delay cell in front of
       dict set delay_left $name "port"
       continue
     }
-    for {set step 0} {$step < 3} {incr step} {
-      set hold [pin_slack $pin min]
-      set setup [pin_slack $pin max]
-      if {$hold >= 0} {
-        break
-      }
-      if {$setup < 100} {
-        dict set delay_left $name "hold [format %.1f $hold] ps, setup [format %.1f $setup] ps"
-        break
-      }
-      set net_name "repair_delay_net_$delay_cells"
-      insert_buffer -buffer_cell $delay_master -load_pins $pin \
-        -buffer_name repair_delay_$delay_cells -net_name $net_name
-      incr delay_cells
+    if {$hold >= 0} {
+      continue
     }
-    if {![dict exists $delay_left $name] && [pin_slack $pin min] < 0} {
-      dict set delay_left $name "hold [format %.1f [pin_slack $pin min]] ps"
+    if {$setup < 100} {
+      dict set delay_left $name "hold [format %.1f $hold] ps, setup [format %.1f $setup] ps"
+      continue
     }
+    insert_buffer -buffer_cell $delay_master -load_pins $pin \
+      -buffer_name repair_delay_$delay_cells -net_name repair_delay_net_$delay_cells
+    incr delay_cells
+    incr inserted
+  }
+  puts "delay-cell round $round: [dict size $figures] hold endpoints, $inserted delay cells"
+  if {$inserted == 0} {
+    break
+  }
+}
+# what is left after the last round
+dict for {name figure} [hold_endpoints] {
+  lassign $figure hold setup
+  if {$hold < 0 && ![dict exists $delay_left $name]} {
+    dict set delay_left $name "hold [format %.1f $hold] ps"
   }
 }
 puts "delay cells inserted: $delay_cells; hold endpoints left: [dict size $delay_left]"
@@ -359,6 +480,7 @@ puts $file "margins: setup $setup_margin ps, hold $hold_margin ps"
 puts $file "setup repair [expr {$setup_stop eq "" ? "ended" : "stopped: $setup_stop"}]"
 puts $file "threshold-voltage rounds $vt_rounds_done, SS setup WNS after each on the route's parasitics: [join $vt_wns {, }] ps"
 puts $file "sizing rounds $sizing_rounds"
+puts $file "slew: buffers halfway along nets $slew_buffers; load pins above the limit after them, on the resizer's estimates, $slew_left"
 puts $file "hold repair [expr {$hold_stop eq "" ? "ended" : "stopped: [join $hold_stop {; }]"}]"
 puts $file "cells added $new_count, resized $resized_count, threshold voltage swapped $vt_count, removed $removed_count"
 puts $file "delay cells at hold endpoints $delay_cells; hold endpoints left [dict size $delay_left]: [join [lmap {name why} $delay_left {string cat $name " (" $why ")"}] {; }]"
