@@ -35,7 +35,7 @@ LIBRARY := flow/common.tcl flow/$(DESIGN)/setup.tcl
 YOSYS_VERSION := $(shell yosys -V)
 OPENROAD_VERSION := $(shell openroad -version 2>/dev/null)
 
-.PHONY: all synth floorplan place cts grt route repair final signoff ci clean FORCE
+.PHONY: all synth floorplan place cts grt route repair final signoff signoff-pfs ci clean FORCE
 all: place
 ci:
 	scripts/ci.sh
@@ -64,7 +64,7 @@ CTS_INPUTS := $(BUILD_DIR)/3_place.odb $(SDC_FILE) flow/cts.tcl flow/$(DESIGN)/c
   $(LIBRARY)
 GRT_INPUTS := $(BUILD_DIR)/4_cts.odb $(SDC_FILE) flow/grt.tcl flow/grt_layers.tcl $(LIBRARY)
 ROUTE_INPUTS := $(BUILD_DIR)/5_1_grt.odb $(SDC_FILE) flow/route.tcl $(LIBRARY)
-REPAIR_INPUTS := $(BUILD_DIR)/5_route.odb $(BUILD_DIR)/5_route.spef $(SDC_FILE) flow/repair.tcl flow/grt_layers.tcl flow/legalise.tcl $(LIBRARY)
+REPAIR_INPUTS := $(BUILD_DIR)/5_route.odb $(BUILD_DIR)/5_route.spef $(SDC_FILE) flow/repair.tcl flow/grt_layers.tcl flow/legalise.tcl flow/reroute.tcl $(LIBRARY)
 FINAL_INPUTS := $(BUILD_DIR)/5_2_repair.odb flow/final.tcl $(LIBRARY)
 
 $(BUILD_DIR)/synth.inputs.sha: FORCE | $(BUILD_DIR)
@@ -149,12 +149,16 @@ $(BUILD_DIR)/6_final.gds: $(BUILD_DIR)/final.inputs.sha | $(LOGS) $(REPORTS)
 	@$(call RUN,final,$(OPENROAD_WIDE) flow/final.tcl)
 	@cat $(REPORTS)/final.txt
 
-# full sign-off: every stage to GDS, the sign-off command in both modes at every
-# corner, then the project's own checks on the final database
+# full sign-off of both levels: every stage to GDS, the sign-off command in both
+# modes at every corner, the project's own checks on the final database, then
+# the late change as an ECO on that database and its sign-off at pfs_eco
 SIGNOFF_OUT := build/signoff/pfs
 # --record writes the run's figures to runs/signoff.csv
 SIGNOFF_ARGS ?=
-signoff: $(BUILD_DIR)/6_final.gds $(REPORTS)/clock_arrival.txt
+signoff: signoff-pfs
+	@$(MAKE) --no-print-directory eco-signoff
+
+signoff-pfs: $(BUILD_DIR)/6_final.gds $(REPORTS)/clock_arrival.txt
 	@echo "signoff run, log in build/signoff/pfs.log"
 	@mkdir -p build/signoff
 	@status=0; signoff run signoff/pfs.toml -j $(THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) > build/signoff/pfs.log 2>&1 || status=$$?; \

@@ -75,7 +75,7 @@ $(ECO_DIR)/5_route.odb: $(ECO_DIR)/eco_cones.tcl $(ECO_DIR)/1_synth.v eco/eco.tc
 	@cat $(ECO_REPORTS)/eco.txt
 
 # the frozen flow's post-route timing repair, on the ECO's database
-$(ECO_DIR)/5_2_repair.odb: $(ECO_DIR)/5_route.odb flow/repair.tcl $(SDC_FILE) $(LIBRARY)
+$(ECO_DIR)/5_2_repair.odb: $(ECO_DIR)/5_route.odb flow/repair.tcl flow/reroute.tcl flow/legalise.tcl flow/grt_layers.tcl $(SDC_FILE) $(LIBRARY)
 	@echo "eco repair"
 	@$(call ECO_RUN,repair,env BUILD_DIR=$(ECO_DIR) $(OPENROAD_WIDE) flow/repair.tcl)
 	@cat $(ECO_REPORTS)/repair.txt

@@ -427,40 +427,10 @@ foreach net [$block getNets] {
 # iterations, had not ended after 35 minutes, where a whole route takes 14.
 repair_step global_route_again
 global_route -congestion_iterations 10 -allow_congestion -verbose
-# The router stops with DRT-1231 at a pin that has no access point; the nets
-# of that pin's cell then lose their wires and the router starts again, at
-# most twice. Any other stop ends the stage.
-set route_rounds 0
-while {1} {
-  incr route_rounds
-  repair_step detailed_route_$route_rounds
-  utl::teeStringBegin
-  set failed [catch {detailed_route -output_drc $report_dir/repair_drc.rpt \
-    -droute_end_iter [expr {$::env(ROUTE_PASSES) - 1}] -save_guide_updates -verbose 1} message]
-  set log [utl::teeStringEnd]
-  if {!$failed} {
-    break
-  }
-  if {$route_rounds < 3 && [regexp {DRT-1231\] Pin (\S+)/[^/\s]+ does not have access point} $log -> name]} {
-    set inst [$block findInst $name]
-    if {$inst eq "NULL"} {
-      set inst [$block findInst [string map {\\ ""} $name]]
-    }
-    if {$inst ne "NULL"} {
-      puts "detailed route round $route_rounds: the nets of $name lose their wires"
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
-          odb::dbWire_destroy [$net getWire]
-        }
-      }
-      global_route -congestion_iterations 10 -allow_congestion
-      continue
-    }
-  }
-  utl::error FLW 61 "detailed route stopped in round $route_rounds: $message"
-}
-set drc_count [detailed_route_num_drvs]
+# the detailed router on the saved wires, with rounds after DRT-1231
+source flow/reroute.tcl
+repair_step detailed_route
+lassign [route_changed_nets $report_dir/repair_drc.rpt $::env(ROUTE_PASSES)] route_rounds drc_count
 global_connect
 repair_step write
 write_db $build_dir/5_2_repair.odb

@@ -1,5 +1,5 @@
 # Detailed routing of the nets that lost their wires, on a routed database
-# (sourced by eco/eco.tcl; flow/repair.tcl holds the same loop inline).
+# (sourced by flow/repair.tcl and eco/eco.tcl).
 #
 # The router stops with DRT-1231 at a pin that has no access point, also on
 # nets that the edits did not touch (a cell beside a new or moved one). The
