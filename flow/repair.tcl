@@ -248,11 +248,18 @@ set slew_left [llength [slew_violators]]
 puts "slew: $slew_buffers buffers halfway along nets, $slew_left load pins still above the limit on the resizer's estimates"
 
 # hold in each mode; a setup miss that hold repair would make is refused
+# Run 026 repaired hold on placement estimates (left by the slew step): a delay
+# cell then judged its setup cost on an estimate of its new net far shorter
+# than the routed net, and input-port paths into lane and return-bus flops
+# failed setup by up to 198 ps after routing. Hold repair therefore times the
+# nets that it makes on their global routes, and keeps a setup margin.
+set hold_setup_margin 40
+est::set_parasitics_src global_routing
 set hold_stop ""
 foreach {mode value} {func 0 shift 1} {
   repair_step hold_$mode
   set_case_analysis $value [get_ports scan_en]
-  if {[catch {repair_timing -hold -hold_margin $hold_margin -verbose} message]} {
+  if {[catch {repair_timing -hold -hold_margin $hold_margin -setup_margin $hold_setup_margin -verbose} message]} {
     lappend hold_stop "$mode: $message"
     puts "hold repair stopped in $mode mode: $message"
   }
@@ -446,7 +453,7 @@ set after [mode_figures]
 
 set file [open $report_dir/repair.txt w]
 puts $file [format "repair and routing %.1f min" [expr {([clock seconds] - $start) / 60.0}]]
-puts $file "margins: setup $setup_margin ps, hold $hold_margin ps"
+puts $file "margins: setup $setup_margin ps, hold $hold_margin ps, setup kept by hold repair $hold_setup_margin ps"
 puts $file "setup repair [expr {$setup_stop eq "" ? "ended" : "stopped: $setup_stop"}]"
 puts $file "threshold-voltage rounds $vt_rounds_done, SS setup WNS after each on the route's parasitics: [join $vt_wns {, }] ps"
 puts $file "sizing rounds $sizing_rounds"
