@@ -122,3 +122,53 @@ Final
 
 ``make final`` (fill, checks, netlist, extraction, GDS and picture) took 8.0 minutes: 610,623 fillers, no net
 renamed, a GDS of 253 MB. The picture of the routed design is ``runs/final.png``.
+
+Sign-off of run 026's final database
+------------------------------------
+
+``make signoff-pfs`` (the sign-off command at ``-j 8``, then the project's own checks), started with ``-o`` on the
+stages above, so it is no figure of record from a clean checkout. This is the first sign-off run on the current
+RTL and flow; the last one before it was run 015's. From ``build/signoff/pfs.log``:
+
+=================  =======  ==============================================================================
+Check              Result   Figure or first miss
+=================  =======  ==============================================================================
+lock, size         PASS
+design, structure  PASS
+bench, coverage    PASS     16 of 16
+mutants, rtl       PASS
+placement, equiv   PASS
+crossings, grid    PASS
+gatesim            PASS     24 of 24
+macros, corners    PASS
+parasitics, power  PASS
+exceptions         PASS
+constrained, sdc   PASS     19 of 19, 23 of 23
+lvs                FAIL     every item passes; the stale pending row for shorts fails (removed since)
+drc                FAIL     every item passes; the stale pending row for rule groups fails (removed since)
+ir                 FAIL     every item passes; the stale pending row for drop fails (removed since)
+slack              FAIL     setup -214.7 ps at SS, ``fault_in_data[269]`` to ``buffer_lanes_reg[1037]``, 423
+                            of 34,791 endpoints (12.27 ns in all); hold and output setup pass, their stale
+                            pending rows fail (removed since)
+electrical         OPEN     slew over 320 ps at 114 pins at SS (worst 614.7 ps at the input of a delay cell
+                            of the repair stage), 28 at TT, 20 at FF; one output at 24.4 fF (limit 23.04)
+clocks             OPEN     clk port registers up to 78.2 ps from the mean at SS (limit 50), 184 of 7,467;
+                            clock slew 252.5 ps at TT (limit 60) at 844 of 16,012 clock pins
+=================  =======  ==============================================================================
+
+The routing check (6,238 s into the run) also passes every item, and fails only on its stale pending row (removed
+since). The verdict: ``SIGNOFF FAIL pfs (not signed off): 21 passed; failed: routing, ir, drc, lvs, slack,
+record; open: clocks, electrical``. The ``record`` check compares with run 015's recorded figures, since this run
+was not started with ``--record``: cell area 15,106 against 14,116 um2, hold +4.0 ps against -139.3 ps, power
+224.55 against 220.01 mW, and two more. So LVS, DRC, routing and static drop are clean on the current design, and
+hold passes at every corner in both modes; setup, electrical and the two clock items are the open classes.
+
+The project's own checks on the final database: scan flush PASS (16,010 flops in 24 chains), four-state reset on
+the final netlist PASS (34 control outputs known in all 621 cycles), SLVT share 1.9% PASS, floorplan PASS, clock
+arrival FAIL (listed in signoff/pending; the sign-off clocks check reads 78.2 ps at SS).
+
+The electrical misses come from the repair stage's order: its delay cells, put in front of a pin, take the
+pin's long net as their input, and the slew step ran before them. Port skew grew from 44.7 ps after the tree to
+78.2 ps: the worst register, ``g_beat_slice[4].g_lane.hold_q_reg[0]``, is the scan input that needed delay cells.
+Clock slew of 252.5 ps at TT at 844 pins stands on a route finished to 0 violations, so it is the tree's own
+wires and drives, to be fixed in the tree stage (gated branches and drive strengths).

@@ -6,7 +6,7 @@ buffer, asks the IOMMU once for each distinct missing page, and then resends the
 abort. The block is flat in ASAP7 at 1.0 GHz, with 17 single-port 256x128 memories, six 32x46 register files and
 about 80,000 standard cells.
 
-![Routed design of run 023 from its GDS: memories, unit regions and the signal-wire density of M2 to M7, supply wiring left out](runs/final.png)
+![Routed design of run 026 from its GDS: memories, unit regions and the signal-wire density of M2 to M7, supply wiring left out](runs/final.png)
 
 The ports and registers are specified in [doc/interface.rst](doc/interface.rst), the units, pipeline, floorplan and
 derived sizes in [doc/plan.rst](doc/plan.rst), the testbench in [doc/verification.rst](doc/verification.rst), the
@@ -31,11 +31,16 @@ below the memory row; with M2 closed in the die-edge strips a trial route reads 
 that. Run 025b's detailed route (commit `0c67aab`'s flow) ends with 1 router violation after 21 passes in 237.8 minutes
 (run 023: 37 in 268.9), and -144.3 ps of setup (TNS -2.9 ns against -46.9) and -62.8 ps of hold at FF after
 extraction; the repair stage has not run on it.
+Run 026 (commits `ec252ff` to `5dba834`) runs the repair stage on run 025b's route, then the final stage and the
+sign-off command on its final database ([runs/026_route_repair_and_final.rst](runs/026_route_repair_and_final.rst)):
+LVS, DRC, routing, static drop and hold pass; setup (-214.7 ps at SS, 423 endpoints), electrical (114 slew pins)
+and clocks (port skew 78.2 ps, clock slew 252.5 ps at TT) stay open. The stages before the repair were taken from
+run 025b by hand (`make -o`), so these are not figures of record from a clean checkout.
 Bench, coverage and mutant figures are for the current RTL.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core clock, setup at SS with OCV | 1.0 GHz | run 025b after routing, the flow's extraction: -144.3 ps at SS (TNS -2.9 ns), +69.2 ps at FF, not signed off; sign-off's slack check on run 023's final database: -174.7 ps at SS, 1,428 endpoints (replay-buffer write data; estimate where a path touches a memory); +80.8 ps at FF in the route report (023); placed WNS +3.2 ps; after the tree -10.6 ps (TNS -0.012 ns) at SS, +148.5 ps at FF, on placement parasitics; run 015's sign-off after one routing pass read -317 ps (ports into clock-gate enables, now removed) | 025; 023; 021; 015 |
+| core clock, setup at SS with OCV | 1.0 GHz | sign-off's slack check on run 026's final database: -214.7 ps at SS, 423 of 34,791 endpoints (12.27 ns), input paths through hold cells of the repair stage; estimate where a path touches a memory; run 025b's route before repair -144.3 ps (the flow's extraction) | 026; 025 |
 | check-point rate | cycles x lanes at most 32 | 32 x 1 = 32 | bench on `0c51285` |
 | replay rate | one operation in 2 cycles | 2 | bench on `0c51285` |
 | page response to first replay beat | at most 10 cycles | 9 | bench on `0c51285` |
@@ -46,15 +51,15 @@ Bench, coverage and mutant figures are for the current RTL.
 | outline | rectangle, 2:1, long edge north | die 358.83 x 181.71 um, core 354.51 x 177.39 um | 007 |
 | scan chains, flush | under 800 flip-flops each, no bit lost | 23 of 693 on `clk`, 88 on `aclk`; all 24 flush on run 015's final database | 015 |
 | clock arrival at port registers | within 50 ps of the mean | after the tree 44.7 ps at SS, 32.6 at TT, 26.7 at FF (placement parasitics); run 015 read 117.7 ps after one routing pass | 021; 015 |
-| hold, both corners | no violation | sign-off's slack check on run 023: -10.8 ps at SS, -20.4 at TT, -31.6 at FF (35, 91 and 288 endpoints); after the tree -51.3 ps at SS and -33.6 at FF on placement parasitics (scan-enable paths to read-register flops), 4,631 hold cells: 3 at memory inputs, 1,355 on scan inputs, 1,882 on ports, 1,391 others; run 015 read -139 ps after one routing pass | 023; 021; 015 |
+| hold, both corners | no violation | sign-off's slack check on run 026: hold passes at every corner in both modes (+4.0 ps); 5,949 hold cells (4,631 from the tree, 1,269 and 49 delay cells from the repair stage) | 026 |
 | line and branch coverage | at least 90% | 100%, 99.8% | coverage on `0c51285` (CI) |
 | mutants, all and control | at least 26 of 30 and 14 of 20 | 26 of 30 (one more proved equivalent), 19 of 20; survivors listed in the verification plan | mutants on `0c51285` (CI) |
 | protocol models | pass | the message model (with and without the late change's re-request) and the pipeline model's three configurations pass | `make model` on `a68cc1d` |
 | four-state reset | no control output unknown after reset | none on the RTL (34 controls, 621 cycles); none on run 015's final netlist | `9fe4a12`; 015 |
-| static IR drop | at most 3% per rail | estimate 2.38% on VDD and 2.56% on VSS with the new grid of run 022 (the flow's solver at the sign-off resistances on run 015's placed database, calibrated at 19.3% and 14.2% against sign-off's 19.7% and 14.4% on the old grid); run 015's sign-off read 19.7% and 14.4% | 022; 015 |
+| static IR drop | at most 3% per rail | sign-off's ir check on run 026's final database passes every item | 026 |
 | global route overflow | none | run 025b: 49 after ten iterations of the route after the repair (1,937,392 um of wire; 34 in the route before the repair), with -216.9 ps of setup and -52.3 ps of hold at SS on global-route parasitics; run 021: 0 (1,863,800 um), -92.8 ps and -57.3 ps | 025; 021 |
-| routing, DRC, LVS | clean | run 025b: 1 router violation after 21 passes (237.8 minutes at 8 threads, 43.9 GB peak; 9,760 after the third pass), DRC and LVS not run; run 023 (current design): 61,679 router violations after the first pass, 2,055 after the fourth, 37 after the 21st (268.9 minutes at 8 threads); DRC and LVS not run on it; run 015: 69,327 router violations after one pass of detailed routing (its report held 51,663), 43 of 47 rule groups in sign-off's routing check, 21 of 24 DRC rule groups beyond the stock blocks', 2,771 LVS shorts; a quarter of the violations sat at port pins off their tracks, now on them | 025; 023; 015; 015d |
-| sign-off | SIGNOFF PASS | SIGNOFF OPEN: 21 checks passed; routing, ir, drc, lvs, slack, clocks and electrical fail, each in signoff/pending; figures in runs/signoff.csv | 015 |
+| routing, DRC, LVS | clean | sign-off on run 026: routing, DRC and LVS pass every item; the repair stage's route of 2,843 changed nets ended with 0 router violations in 8 passes, run 025b's route with 1 after 21 passes (237.8 minutes at 8 threads) | 026; 025 |
+| sign-off | SIGNOFF PASS | SIGNOFF FAIL on run 026's final database (started by hand, not from a clean checkout): 21 checks passed; slack, clocks and electrical open; routing, ir, drc and lvs failed only on stale pending rows (removed), record on run 015's recorded figures | 026 |
 | late change as an ECO | signed off at the same limits | patched RTL: bench 16 of 16, coverage 100% and 99.8%, mutants 28 of 30 and 19 of 20, rate 2 and latency 9; the ECO on run 023's final database: 3,105 changed flops (114 new), 5,356 cells added and 3,126 removed, placed with every start cell locked and routed globally; sign-off's `equiv` at `pfs_eco` passes on that database (1,574 outputs, 16,126 registers, 2,999 memory inputs proved equal to the patched RTL's synthesis); its detailed route did not end in the session and nothing else of `pfs_eco` is signed off | `a68cc1d`; 024 |
 
 Run records are in [runs/](runs/runs.rst).
@@ -85,13 +90,12 @@ with the ASAP7 platform in `$FLOW_HOME`, Yosys with `read_slang`, Verilator, KLa
 
 ## Status
 
-The design is not signed off. Run 025 rebuilt the flow through detailed routing (1 router violation, -144.3 ps of
-setup at SS); its repair, final and sign-off stages have not run. Run 015 (RTL `c06fdc7`) is the latest sign-off: SIGNOFF OPEN with 21
-checks passed and every miss in [signoff/pending](signoff/pending). The current RTL and flow (commit `0c51285`)
-with the new supply grid (commit `dca533d`) are routed in detail in run 023: 37 router violations after 21 passes
-in 268.9 minutes at 8 threads, -174.7 ps of setup and -71.3 ps of hold at SS after routing
-([runs/023_detailed_route_and_eco.rst](runs/023_detailed_route_and_eco.rst)). The new grid is judged by the flow's
-own drop analysis only.
+The design is not signed off. Run 026 (the repair stage on run 025b's route, final stage and sign-off, stages
+before the repair taken by hand) is the latest sign-off: SIGNOFF FAIL with 21 checks passed; LVS, DRC, routing,
+static drop and hold pass; setup at SS (-214.7 ps), electrical (slew at 114 pins) and clocks (port skew and clock
+slew) are open, each in [signoff/pending](signoff/pending). The repair stage's hold repair, which caused the
+setup and slew misses, is changed (global-route parasitics and a 40 ps setup margin) and has not run. The late
+change as an ECO is not yet placed and routed on run 026's final database, and release 1.0 is not made.
 
 Closed:
 - specification, plan, review table with seven reviews, reference model, Murphi models, full RTL at `LOOKUP_LANES`
@@ -111,6 +115,8 @@ Closed:
 - integration notes for the chip team ([doc/integration.rst](doc/integration.rst)).
 
 Open:
+- run 026 (latest, above): setup at SS, electrical slew and the two clock items; the items below that name
+  routing, DRC, LVS, static drop or hold describe runs before it and are kept as history.
 - detailed routing, DRC and LVS: run 023 routes the current design to 37 router violations in 21 passes; its
   DRC and LVS have not run on it. Its databases were lost with the machine, and run 025 rebuilt the flow with a
   repair at global route and M2 and M3 derated more
