@@ -170,7 +170,8 @@ signoff-pfs: $(BUILD_DIR)/6_final.gds $(REPORTS)/clock_arrival.txt
 # session of its own
 VIEW_DIR := $(BUILD_DIR)/views
 VIEW_CORNERS := ss tt ff
-VIEWS := $(VIEW_DIR)/$(DESIGN).lef $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(DESIGN)_$(corner).lib) \
+VIEWS := $(VIEW_DIR)/$(DESIGN).lef \
+  $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(DESIGN)_$(corner).lib $(VIEW_DIR)/$(DESIGN)_$(corner)_early.lib) \
   $(VIEW_DIR)/$(DESIGN).gds $(VIEW_DIR)/$(DESIGN).v $(VIEW_DIR)/$(DESIGN).spef \
   $(VIEW_DIR)/$(DESIGN)_func.sdc $(VIEW_DIR)/$(DESIGN)_shift.sdc
 views: $(VIEWS)
@@ -182,6 +183,10 @@ $(VIEW_DIR)/$(DESIGN).lef: $(BUILD_DIR)/6_final.gds flow/views.tcl | $(LOGS)
 $(VIEW_DIR)/$(DESIGN)_%.lib: $(BUILD_DIR)/6_final.gds flow/views.tcl $(SDC_FILE) | $(LOGS)
 	@mkdir -p $(VIEW_DIR)
 	@$(call RUN,views_$*,env VIEW=$(shell echo $* | tr a-z A-Z) $(OPENROAD) flow/views.tcl)
+
+# the early model (earliest clock to output) is written in the same session
+$(VIEW_DIR)/$(DESIGN)_%_early.lib: $(VIEW_DIR)/$(DESIGN)_%.lib
+	@test -s $@ || { echo "views: $@ was not written with $<"; exit 1; }
 
 $(VIEW_DIR)/$(DESIGN).gds $(VIEW_DIR)/$(DESIGN).v $(VIEW_DIR)/$(DESIGN).spef: $(VIEW_DIR)/$(DESIGN).%: $(BUILD_DIR)/6_final.gds
 	@mkdir -p $(VIEW_DIR)
@@ -195,7 +200,23 @@ $(VIEW_DIR)/$(DESIGN)_%.sdc: constraints/$(DESIGN)_%.sdc
 check-views: $(VIEWS)
 	scripts/check_views $(VIEW_DIR)
 
-.PHONY: views check-views
+# the same check on a copy of the views whose FF early model is cut short
+# and whose SS model has one clock-to-output table 30 ps late: it must fail
+# (status 1), not pass and not stop unable to run (status 2)
+DAMAGED_VIEW_DIR := $(BUILD_DIR)/views_damaged
+check-views-damaged: $(VIEWS)
+	rm -rf $(DAMAGED_VIEW_DIR)
+	mkdir -p $(DAMAGED_VIEW_DIR)
+	for file in $(notdir $(VIEWS)); do ln -s $(abspath $(VIEW_DIR))/$$file $(DAMAGED_VIEW_DIR)/$$file; done
+	rm $(DAMAGED_VIEW_DIR)/$(DESIGN)_ff_early.lib $(DAMAGED_VIEW_DIR)/$(DESIGN)_ss.lib
+	head -c 200000 $(VIEW_DIR)/$(DESIGN)_ff_early.lib > $(DAMAGED_VIEW_DIR)/$(DESIGN)_ff_early.lib
+	python3 scripts/damage_model.py $(VIEW_DIR)/$(DESIGN)_ss.lib fault_in_ready 30 > $(DAMAGED_VIEW_DIR)/$(DESIGN)_ss.lib
+	@status=0; scripts/check_views $(DAMAGED_VIEW_DIR) > $(DAMAGED_VIEW_DIR).log 2>&1 || status=$$?; \
+	  grep -E "^FAIL|check_views" $(DAMAGED_VIEW_DIR).log | head -n 20; \
+	  if [ $$status -eq 1 ]; then echo "check-views-damaged: the check fails on the damaged views, as it must"; \
+	  else echo "check-views-damaged: the check ended with status $$status on damaged views"; exit 1; fi
+
+.PHONY: views check-views check-views-damaged
 
 clean:
 	rm -rf $(BUILD_DIR)
