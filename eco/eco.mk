@@ -74,11 +74,23 @@ $(ECO_DIR)/5_route.odb: $(ECO_DIR)/eco_cones.tcl $(ECO_DIR)/1_synth.v eco/eco.tc
 	@$(call ECO_RUN,eco,env BUILD_DIR=$(ECO_DIR) ECO_DIR=$(ECO_DIR) ECO_START=$(ECO_START) $(OPENROAD_WIDE) eco/eco.tcl)
 	@cat $(ECO_REPORTS)/eco.txt
 
-# the frozen flow's post-route timing repair, on the ECO's database
+# the frozen flow's post-route timing repair, on the ECO's database.
+# ECO_REPAIR=0 leaves it out: the final stage then takes the ECO's routed
+# database as it is (the repair stage takes about 2.7 hours on this design,
+# and the start database has already been through it).
+ECO_REPAIR ?= 1
+ifeq ($(ECO_REPAIR),0)
+$(ECO_DIR)/5_2_repair.odb: $(ECO_DIR)/5_route.odb
+	@echo "eco repair left out (ECO_REPAIR=0): the routed database goes to the final stage as it is"
+	cp $(ECO_DIR)/5_route.odb $@
+	cp $(ECO_DIR)/5_route.spef $(ECO_DIR)/5_2_repair.spef
+	echo "left out (ECO_REPAIR=0)" > $(ECO_REPORTS)/repair.txt
+else
 $(ECO_DIR)/5_2_repair.odb: $(ECO_DIR)/5_route.odb flow/repair.tcl flow/reroute.tcl flow/legalise.tcl flow/grt_layers.tcl $(SDC_FILE) $(LIBRARY)
 	@echo "eco repair"
 	@$(call ECO_RUN,repair,env BUILD_DIR=$(ECO_DIR) $(OPENROAD_WIDE) flow/repair.tcl)
 	@cat $(ECO_REPORTS)/repair.txt
+endif
 
 $(ECO_DIR)/6_final.gds: $(ECO_DIR)/5_2_repair.odb flow/final.tcl $(LIBRARY)
 	@echo "eco final"
@@ -97,9 +109,10 @@ eco-signoff: eco-frozen
 
 # hand-off views of the ECO's final database, as `make views` writes them for
 # the frozen design: abstract LEF, a timing model for each of SS, TT and FF,
-# each in a session of its own, GDS, netlist, SPEF and the SDCs
+# each in a session of its own with its early model, GDS, netlist, SPEF and the SDCs
 ECO_VIEW_DIR := $(ECO_DIR)/views
-ECO_VIEWS := $(ECO_VIEW_DIR)/$(DESIGN).lef $(foreach corner,$(VIEW_CORNERS),$(ECO_VIEW_DIR)/$(DESIGN)_$(corner).lib) \
+ECO_VIEWS := $(ECO_VIEW_DIR)/$(DESIGN).lef \
+  $(foreach corner,$(VIEW_CORNERS),$(ECO_VIEW_DIR)/$(DESIGN)_$(corner).lib $(ECO_VIEW_DIR)/$(DESIGN)_$(corner)_early.lib) \
   $(ECO_VIEW_DIR)/$(DESIGN).gds $(ECO_VIEW_DIR)/$(DESIGN).v $(ECO_VIEW_DIR)/$(DESIGN).spef \
   $(ECO_VIEW_DIR)/$(DESIGN)_func.sdc $(ECO_VIEW_DIR)/$(DESIGN)_shift.sdc
 .PHONY: eco-views eco-check-views
@@ -112,6 +125,9 @@ $(ECO_VIEW_DIR)/$(DESIGN).lef: $(ECO_DIR)/6_final.gds flow/views.tcl
 $(ECO_VIEW_DIR)/$(DESIGN)_%.lib: $(ECO_DIR)/6_final.gds flow/views.tcl $(SDC_FILE)
 	@mkdir -p $(ECO_VIEW_DIR) $(ECO_LOGS)
 	@$(call ECO_RUN,views_$*,env BUILD_DIR=$(ECO_DIR) VIEW=$(shell echo $* | tr a-z A-Z) $(OPENROAD) flow/views.tcl)
+
+$(ECO_VIEW_DIR)/$(DESIGN)_%_early.lib: $(ECO_VIEW_DIR)/$(DESIGN)_%.lib
+	@test -s $@ || { echo "eco views: $@ was not written with $<"; exit 1; }
 
 $(ECO_VIEW_DIR)/$(DESIGN).gds $(ECO_VIEW_DIR)/$(DESIGN).v $(ECO_VIEW_DIR)/$(DESIGN).spef: $(ECO_VIEW_DIR)/$(DESIGN).%: $(ECO_DIR)/6_final.gds
 	@mkdir -p $(ECO_VIEW_DIR)
