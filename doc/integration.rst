@@ -6,9 +6,11 @@ engine. Each is a flat hard block in ASAP7, clocked at 1.0 GHz, with its own pin
 scan chains. What is seen at the ports and registers is specified in the Pavlodar-PFS interface document, and only
 the rules of it that the chip or its software must keep are repeated here.
 
-The figures below come from run 015, the latest routed run, unless another run is named. Run 015 stopped after one
-pass of detailed routing, with 51,663 router violations, so its views serve a first integration only. The block is
-not signed off, and the README lists its open items.
+The figures below come from run 015 unless another run is named; the views section names run 026, whose final
+database is routed to zero violations and passes sign-off's LVS, DRC, routing, drop and hold checks, and whose
+views are the ones to take (run 027). Pins, outline and bump map are the same in both runs. The block is not
+signed off (setup at SS, slew at 114 pins, port skew and clock slew are open), and the README lists its open
+items.
 
 Outline and layers
 ------------------
@@ -358,6 +360,9 @@ File                   Contents
 ``pfs_ss.lib``         timing model at SS (0.63 V, 100 C), for setup
 ``pfs_tt.lib``         timing model at TT (0.70 V, 25 C)
 ``pfs_ff.lib``         timing model at FF (0.77 V, 0 C), for hold
+``pfs_*_early.lib``    early model at each corner (``pfs_ss_early``, ``pfs_tt_early``, ``pfs_ff_early``): the
+                       same model with the earliest clock-to-output arrival in its clock-to-output tables, for
+                       ``read_liberty -min``
 ``pfs.gds``            layout, with the memories and register files as empty cells
 ``pfs.v``              final netlist, without fillers and taps
 ``pfs.spef``           parasitics of the final layout, one extraction used at every corner
@@ -365,23 +370,26 @@ File                   Contents
 ``pfs_shift.sdc``      scan-shift constraints
 =====================  ==================================================================================
 
-For placement and routing the chip takes the abstract, and for timing the models at SS and FF. Flat timing with
+For placement and routing the chip takes the abstract, and for timing the models at SS and FF, each read with
+``read_liberty -max`` and its early model with ``read_liberty -min``. Flat timing with
 ``pfs.v``, ``pfs.spef`` and the SDCs gives what the models leave out and is the reference for sign-off at the top.
 ``scripts/check_views build/pfs/views`` checks that every view is present and well formed, and compares a sample of
 the models' input setup and hold arcs and clock-to-output arcs with the timer on the final netlist and SPEF, each
-corner in its own session, within 2 ps. On run 015's views every view is present and well formed, and the 132
-sampled arcs of each model equal the block's own latest timing to within 0.01 ps. The check fails on the earliest
-clock-to-output, as the next list explains.
+corner in its own session, within 2 ps: the models' clock-to-output arcs with the block's latest arrival, and the
+early models' with its earliest. On run 026's views (run 027) the 132 sampled arcs of each model equal the block's
+latest timing to within 0.01 ps, and the latest clock-to-output exceeds the earliest by up to 55.1 ps at SS, 35.9
+at TT and 26.8 at FF (``s_axi_awready`` and ``s_axi_wready`` the furthest), which the early models carry.
 
 These limits of the views matter at the chip:
 
 - The models describe functional mode only (``scan_en`` held low). Scan shift is timed flat with ``pfs_shift.sdc``.
 - The setup and hold arcs are single values, taken with an ideal transition at the pin, and do not follow the
   slew that the chip drives.
-- The clock-to-output arcs hold the latest arrival only, and a top reads hold against them as well. The block's
-  earliest clock-to-output on the sampled outputs is up to 60.6 ps (SS), 38.6 ps (TT) and 28.3 ps (FF) before the
-  models' arcs (run 015, ``s_axi_awready`` and ``s_axi_wready`` the furthest, and 8 to 13 ps on the ``clk``
-  outputs at FF), so output hold at the top is optimistic on the models by that much and is checked by flat timing.
+- Each model's clock-to-output arcs hold the latest arrival only (``write_timing_model``), so a top that reads
+  hold from them alone is optimistic by up to 55.1 ps at SS and 26.8 ps at FF (run 026's views). The early models
+  move each output's clock-to-output tables by the difference between the earliest and the latest arrival at the
+  port, taken with no load beyond the block's own net; where the earliest and latest paths end in different
+  drivers, that difference changes with the load, and flat timing is the reference.
 - The models carry no derate. The chip applies its own.
 - The Liberty lists VDD and VSS as input pins without arcs, while the abstract gives them as supply pins.
 - The memories and register files have no layout in the kit, so they stay empty cells in ``pfs.gds`` and black boxes

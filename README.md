@@ -36,6 +36,10 @@ sign-off command on its final database ([runs/026_route_repair_and_final.rst](ru
 LVS, DRC, routing, static drop and hold pass; setup (-214.7 ps at SS, 423 endpoints), electrical (114 slew pins)
 and clocks (port skew 78.2 ps, clock slew 252.5 ps at TT) stay open. The stages before the repair were taken from
 run 025b by hand (`make -o`), so these are not figures of record from a clean checkout.
+Run 027 places the late change on run 026's final database and stops its detailed route after three passes
+(92,811 violations), writes run 026's hand-off views with an early timing model at each corner, and runs the
+sign-off command with `--release` on both levels
+([runs/027_eco_route_views_release.rst](runs/027_eco_route_views_release.rst)).
 Bench, coverage and mutant figures are for the current RTL.
 
 | Target | Specification | Measured | Run |
@@ -60,7 +64,7 @@ Bench, coverage and mutant figures are for the current RTL.
 | global route overflow | none | run 025b: 49 after ten iterations of the route after the repair (1,937,392 um of wire; 34 in the route before the repair), with -216.9 ps of setup and -52.3 ps of hold at SS on global-route parasitics; run 021: 0 (1,863,800 um), -92.8 ps and -57.3 ps | 025; 021 |
 | routing, DRC, LVS | clean | sign-off on run 026: routing, DRC and LVS pass every item; the repair stage's route of 2,843 changed nets ended with 0 router violations in 8 passes, run 025b's route with 1 after 21 passes (237.8 minutes at 8 threads) | 026; 025 |
 | sign-off | SIGNOFF PASS | SIGNOFF FAIL on run 026's final database (started by hand, not from a clean checkout): 21 checks passed; slack, clocks and electrical open; routing, ir, drc and lvs failed only on stale pending rows (removed), record on run 015's recorded figures | 026 |
-| late change as an ECO | signed off at the same limits | patched RTL: bench 16 of 16, coverage 100% and 99.8%, mutants 28 of 30 and 19 of 20, rate 2 and latency 9; the ECO on run 023's final database: 3,105 changed flops (114 new), 5,356 cells added and 3,126 removed, placed with every start cell locked and routed globally; sign-off's `equiv` at `pfs_eco` passes on that database (1,574 outputs, 16,126 registers, 2,999 memory inputs proved equal to the patched RTL's synthesis); its detailed route did not end in the session and nothing else of `pfs_eco` is signed off | `a68cc1d`; 024 |
+| late change as an ECO | signed off at the same limits | patched RTL: bench 16 of 16, coverage 100% and 99.8%, mutants 28 of 30 and 19 of 20, rate 2 and latency 9; on run 026's final database the edit (3,105 changed flops, 114 new; 735 pins, 5,242 new cells) places in 2.9 minutes, and its detailed route was stopped after three passes at 92,811 violations; no `pfs_eco` layout is signed off | `a68cc1d`; 027 |
 
 Run records are in [runs/](runs/runs.rst).
 
@@ -79,77 +83,63 @@ with the ASAP7 platform in `$FLOW_HOME`, Yosys with `read_slang`, Verilator, KLa
 | `make model` | the Murphi models: the message model with and without the late change's re-request, the pipeline model in three configurations (outside CI, about 12 minutes at 4 threads) |
 | `make reset-xcheck`, `make scan-flush` | the four-state reset check (RTL, or `NETLIST=`) and the shift through every chain of a placed database |
 | `make cts`, `make grt`, `make route`, `make repair`, `make final` | clock tree, global routing (with slew, capacitance and setup repaired on its parasitics, then routed again), detailed routing, timing repair on the routed database (setup in functional mode by threshold-voltage swaps judged on the route's extraction, then sizing and pin swaps if still needed; hold in both modes, with delay cells where the resizer leaves a miss; only the changed nets routed again), and fill with the GDS, the final netlist and its SPEF; each stage saves its database, `THREADS` (default 4, the same for every stage of a build) sets their thread count, and `ROUTE_PASSES` (default 21) the detailed router's passes |
-| `make views` | hand-off views of the final database: abstract LEF, a timing model for each of SS, TT and FF (each written in a session of its own), GDS, netlist, SPEF and the SDCs, in `build/pfs/views/` |
+| `make views` | hand-off views of the final database: abstract LEF, a timing model for each of SS, TT and FF with its early model (earliest clock to output, for `read_liberty -min`), each corner written in a session of its own, GDS, netlist, SPEF and the SDCs, in `build/pfs/views/` |
 | `make signoff` | every stage to GDS, then `signoff run signoff/pfs.toml` in both modes at every corner, then the project's own checks on the final database (`scripts/own_checks.sh`: scan flush, four-state reset on the final netlist, SLVT share, floorplan and scan targets, clock arrival on extracted parasitics); `SIGNOFF_ARGS=--record` records the run's figures in `runs/signoff.csv` |
-| `make check-views` | the hand-off views against the final netlist and SPEF, one corner a session (`scripts/check_views`) |
+| `make check-views` | the hand-off views against the final netlist and SPEF, one corner a session (`scripts/check_views`); `make check-views-damaged` runs the check on a damaged copy of the views and passes only if the check fails |
 | `make eco-src`, `make eco-function` | the frozen RTL and bench with the patches of `eco/` in `build/pfs_eco/src`, and the sign-off command's lock, design, bench, coverage and mutants on that copy (`signoff/pfs_eco.toml`) |
-| `make eco-synth`, `make eco-cones`, `make eco-route`, `make eco-repair`, `make eco-final`, `make eco-frozen`, `make eco-signoff` | the physical ECO on the frozen final database (`ECO_START`, default `build/pfs/6_final.odb`) in `build/pfs_eco/`: the patched RTL through `flow/synth.tcl`, the flops whose next state changes and the cells that drive them, proved against the start database's nets (`eco/eco_cones.py`), the edits placed with every start cell locked and their nets routed (`eco/eco.tcl`), the flow's repair stage, fill and GDS by `flow/final.tcl`, the `[frozen]` except list written from the start and ECO netlists (`scripts/frozen_except.py`), and `signoff run signoff/pfs_eco.toml` |
+| `make eco-synth`, `make eco-cones`, `make eco-route`, `make eco-repair`, `make eco-final`, `make eco-frozen`, `make eco-signoff` | the physical ECO on the frozen final database (`ECO_START`, default `build/pfs/6_final.odb`) in `build/pfs_eco/`: the patched RTL through `flow/synth.tcl`, the flops whose next state changes and the cells that drive them, proved against the start database's nets (`eco/eco_cones.py`), the edits placed with every start cell locked and their nets routed (`eco/eco.tcl`), the flow's repair stage (left out with `ECO_REPAIR=0`), fill and GDS by `flow/final.tcl`, the `[frozen]` except list written from the start and ECO netlists (`scripts/frozen_except.py`), and `signoff run signoff/pfs_eco.toml` |
 | `make power-sources` | rewrites the drop analysis's feed points in `signoff/pfs.toml` and `signoff/pfs_eco.toml`, one on each M9 strap under each micro-bump of the 40 um grid |
 
 `build/` may be a link to a folder elsewhere; nothing in it is committed.
 
 ## Status
 
-The design is not signed off. Run 026 (the repair stage on run 025b's route, final stage and sign-off, stages
-before the repair taken by hand) is the latest sign-off: SIGNOFF FAIL with 21 checks passed; LVS, DRC, routing,
-static drop and hold pass; setup at SS (-214.7 ps), electrical (slew at 114 pins) and clocks (port skew and clock
-slew) are open, each in [signoff/pending](signoff/pending). The repair stage's hold repair, which caused the
-setup and slew misses, is changed (global-route parasitics and a 40 ps setup margin) and has not run. The late
-change as an ECO is not yet placed and routed on run 026's final database, and release 1.0 is not made.
+The design is not signed off. The figures below name their runs. Runs 026 and 027 used the flow of commit
+`494202b` plus this commit's view and ECO-stage changes. No figure comes from one `make signoff` from a clean
+checkout: a route takes about 5.2 hours and the repair stage 2.7 hours, so the stages were run one by one, and run
+026's stages before the repair were taken from run 025b by hand (`make -o`).
 
 Closed:
-- specification, plan, review table with seven reviews, reference model, Murphi models, full RTL at `LOOKUP_LANES`
-  = 1, testbench with twelve runs that carry fourteen cases, constraints for `func` and `shift`, the flow to GDS
-  with scan chains, CI with coverage and mutants.
-- no input port reaches a clock-gate enable: the read and beat registers run on the free clock with selects, and
-  the staging gates open on registered terms (the plan's replay engine and fault intake, commits `9fe4a12` and
-  `0c51285`). Placed WNS +3.2 ps and -10.6 ps after the tree at SS, and port registers within 44.7 ps of the mean
-  arrival at every corner after the tree (run 021).
-- port buffers stand at their pins and the scan pins have port buffers (runs 016 to 021).
+- specification, plan, review table, reference model, Murphi models, full RTL at `LOOKUP_LANES` = 1, testbench
+  with twelve runs that carry fourteen cases, constraints for `func` and `shift`, the flow to GDS with scan chains,
+  CI with coverage and mutants.
+- no input port reaches a clock-gate enable (commits `9fe4a12` and `0c51285`); port buffers stand at their pins,
+  and the scan pins have port buffers (runs 016 to 021).
 - the two port-visible changes that no run told apart are caught by the `replay_holds` and `full_joins` cases.
-- the project's own checks: floorplan and scan targets (outline fixed at freeze, a start above 54% reported with its
-  reason), SLVT share, four-state reset, scan flush, clock arrival at SS, TT and FF; `make signoff` and its
-  own-check script; a check of the hand-off views (`make check-views`).
-- the late change specified, modelled, patched in `eco/` and passing bench, coverage and mutants on the patched RTL,
-  with its review.
-- integration notes for the chip team ([doc/integration.rst](doc/integration.rst)).
+- on run 026's final database (sign-off, normal and `--release`): LVS, DRC, routing, static drop, hold and output
+  setup at every corner in both modes, function (bench, coverage, mutants, gate-level simulation, equivalence) and
+  every structural check pass ([runs/026_route_repair_and_final.rst](runs/026_route_repair_and_final.rst)).
+- the project's own checks on run 026's final database: floorplan and scan targets, SLVT share (1.9%), four-state
+  reset on the final netlist and scan flush of all 24 chains pass; clock arrival is open (below).
+- hand-off views of run 026's final database (`make views`), with an early timing model at each corner for hold at
+  the top, and their check (`make check-views`, and `make check-views-damaged`, on which it must fail):
+  every view present, 172 sampled arcs at each corner within 0.00 ps of the block's own timing, latest and
+  earliest ([runs/027_eco_route_views_release.rst](runs/027_eco_route_views_release.rst)).
+- the late change specified, modelled, patched in `eco/` and passing bench, coverage and mutants on the patched
+  RTL, with its review; integration notes ([doc/integration.rst](doc/integration.rst)).
 
-Open:
-- run 026 (latest, above): setup at SS, electrical slew and the two clock items; the items below that name
-  routing, DRC, LVS, static drop or hold describe runs before it and are kept as history.
-- detailed routing, DRC and LVS: run 023 routes the current design to 37 router violations in 21 passes; its
-  DRC and LVS have not run on it. Its databases were lost with the machine, and run 025 rebuilt the flow with a
-  repair at global route and M2 and M3 derated more
-  ([runs/025_global_route_repair.rst](runs/025_global_route_repair.rst)); run 025b's detailed route ends with 1
-  violation after 21 passes in 237.8 minutes, and -144.3 ps of setup at SS after extraction. The repair
-  stage's third form (threshold-voltage swaps judged on the route's extraction, no neighbours rerouted) has not
-  run yet. Timing after routing (-174.7 ps of setup at SS into replay-buffer write data,
-  -10.2 ps of hold with `scan_en` low) goes to the new repair stage (run 024,
-  [runs/024_post_route_repair_and_eco.rst](runs/024_post_route_repair_and_eco.rst)): sizing and threshold-voltage
-  swaps take setup to +10.4 ps on the resizer's parasitics, hold repair leaves -29.3 ps at a few scan inputs, and
-  the detailed route of the changed nets goes through the whole die again: it stopped once with DRT-1231, and
-  with the neighbours' nets rerouted its first pass left 56,364 violations in 46.7 minutes (47.8 GB at 8
-  threads), nearly a route from scratch; that run was stopped early in its second pass. Routing takes well over three hours, and a second `detailed_route` on a saved database did not
-  continue from its wires (it ran the whole first pass again, with DRT-1231), so routing stays one stage and
-  `make signoff` from a clean checkout does not fit one session. Run 015's one pass left 69,327 violations. The causes are in
-  [runs/015d_routing_causes.rst](runs/015d_routing_causes.rst): pins off their tracks (fixed since), end-of-line
-  rules on M2, and the supply stacks. A window of the design routes to 19 violations in four passes, not to zero.
-  Run 022's first pass, with the pins on their tracks and the new grid, left 61,679 (11% fewer, no rect-only
-  violation); end-of-line rules on M2 and shorts on M2 and M3 are the largest groups now.
-- sign-off: only the slack check has run on the current design (run 023's final database, a scratch configuration):
-  it fails with -174.7 ps of setup and -31.6 ps of hold; the repair stage's database has not been signed off. The figures of record are still run 015's, from a run of
-  stages by hand, not from one `make signoff` from a clean checkout.
-- static IR drop: the new grid's 2.38% and 2.56% are the flow's own estimate; sign-off's `ir` check has not run on
-  it.
-- hold after the tree: -51.3 ps at SS on scan-enable paths into read-register flops, left by the tree stage's hold
-  repair (run 021).
-- hand-off views: the timing models carry only the latest clock to output, so the views check fails by up to
-  28.3 ps at FF on run 015's views (`write_timing_model` writes no earliest arc).
-- the late change on the layout: the ECO stage (`eco/eco.mk`) has run on run 023's final database through
-  placement and global routing (run 024), and sign-off's `equiv` check at `pfs_eco` passes on that database. Its
-  incremental global route never ended and is replaced by a global route of the unwired nets (5.6 minutes). Its
-  detailed route is the open step: the first pass reached 30% after 29 minutes with 40,215 violations (38 GB at
-  4 threads) and was stopped. 5,242 new cells is more than the change needs. No routed ECO database, sign-off at
-  `pfs_eco` beyond `equiv`, or ECO views exist, and the bench does not yet reach three cases of the late change
-  (design review L-2 to L-4).
-- release 1.0: not made, since no level is signed off and no `make signoff` has run from a clean checkout.
+Open, each in [signoff/pending](signoff/pending) with its figure and cause:
+- setup at SS: -214.7 ps, 423 of 34,791 endpoints (run 026), from hold cells that the repair stage put on long
+  input nets while it timed them on placement estimates. The repair stage now times hold repair's nets on global
+  routes with a 40 ps setup margin; that form has not run.
+- electrical: slew over 320 ps at 114 pins at SS, at the inputs of the repair stage's delay cells, and one output
+  at 24.4 fF (limit 23.04) (run 026).
+- clocks: port skew 78.2 ps at SS (limit 50), at a scan input that took delay cells; clock slew 252.5 ps at TT
+  (limit 60) at 844 of 16,012 clock pins, from the tree's wires and drives (run 026). The own clock-arrival check
+  reads the same 78.2 ps.
+- the late change on the layout: run 027's ECO route on run 026's final database was stopped after three
+  detailed-route passes (132,159, then 98,249, then 92,811 violations; 3.8 hours). The edit (735 pins, 5,242 new
+  cells) is far larger than the change needs: 2,531 of its 2,991 structurally flagged flops give the same next
+  state on random patterns. So `pfs_eco` has no layout, no layout sign-off and no views; its `--release` run is
+  recorded in run 027.
+- the figures of record from one `make signoff` with `SIGNOFF_ARGS=--record` (both levels) from a clean checkout.
+- release 1.0 (below).
+
+## Releases
+
+| Version | Commit | `pfs` (`signoff run --release`) | `pfs_eco` (`signoff run --release`) | Open |
+|---|---|---|---|---|
+| 1.0 | not made | SIGNOFF FAIL, 25 passed; failed: slack, clocks, electrical, record (run 026's final database, run 027) | SIGNOFF FAIL, 6 passed (lock, design, size, bench, coverage, mutants); every layout check stops on the missing ECO database (run 027) | setup, electrical and clocks at `pfs`; the ECO's layout; the figures of record |
+
+Release 1.0 is to be the commit of one `make signoff` from a clean checkout. No such run exists, so no version is
+released or tagged.
