@@ -34,10 +34,14 @@ on a layout, views).
 
 Causes read from the log, not yet tested:
 
-- The edit is three times the size of run 026's repair, and most of it is likely unneeded: 2,531 of the 2,991
-  flops flagged by their structural key give the same next state on random patterns, all ``open_pages`` and
-  ``entry_state`` flops among them. Proving those equal and leaving them out would keep about 460 changed flops
-  and the 114 new ones.
+- The edit is three times the size of run 026's repair in nets (8,539 against 2,843), and its 5,242 new cells
+  are 8.4 for each edited pin. The 735 edited pins are 621 D pins and 114 clock pins of 18 register groups, most
+  of them in the page table and the page request, five in the page extractor and the waiter tracker: 185
+  ``load_state`` and 185 ``hold_state`` flops of ``u_page_request``, 96 ``slot_status``, 96 ``again_offer_key``,
+  64 ``again_slot``, 64 ``again_offer_slot``, 32 ``state_held``, two ``again_valid``, two ``again_offer`` and
+  nine single flops; the other flagged flops keep their D net, which the cone
+  search proved equal to a start net. Whether the cones are copied deeper than the change needs (intermediate
+  nets of the patched synthesis that match no start net) has not been measured.
 - The global route of the changed nets ends with 40,454 overflow while the layers' usage reads 9%: the wires of
   the 96,000 unchanged nets fill the gcells that the guides cross, so the guides give the detailed router no
   room, and its first pass covers the whole die.

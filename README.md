@@ -128,9 +128,9 @@ Open, each in [signoff/pending](signoff/pending) with its figure and cause:
   (limit 60) at 844 of 16,012 clock pins, from the tree's wires and drives (run 026). The own clock-arrival check
   reads the same 78.2 ps.
 - the late change on the layout: run 027's ECO route on run 026's final database was stopped after three
-  detailed-route passes (132,159, then 98,249, then 92,811 violations; 3.8 hours). The edit (735 pins, 5,242 new
-  cells) is far larger than the change needs: 2,531 of its 2,991 structurally flagged flops give the same next
-  state on random patterns. So `pfs_eco` has no layout, no layout sign-off and no views; its `--release` run is
+  detailed-route passes (132,159, then 98,249, then 92,811 violations; 3.8 hours). The edit touches 8,539 nets (735
+  pins of 18 register groups, 5,242 new cells), three times run 026's repair route, and its global route leaves
+  40,454 overflow where the unchanged wires fill the gcells. So `pfs_eco` has no layout, no layout sign-off and no views; its `--release` run is
   recorded in run 027.
 - the figures of record from one `make signoff` with `SIGNOFF_ARGS=--record` (both levels) from a clean checkout.
 - release 1.0 (below).
