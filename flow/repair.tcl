@@ -349,6 +349,18 @@ dict for {name figure} [hold_endpoints] {
 }
 puts "delay cells inserted: $delay_cells; hold endpoints left: [dict size $delay_left]"
 
+# slew and capacitance again, for the nets that hold repair and the delay
+# cells made
+# Run 026's sign-off found 114 load pins above the slew limit at SS, the worst
+# (614.7 ps) at the input of a delay cell put at the end of a long net: those
+# nets were made after the slew step above. The same repair, on the same
+# estimates, now runs once more; it buffers only nets above the limit.
+repair_step slew_after_hold
+est::set_parasitics_src placement
+repair_design -slew_margin 10 -cap_margin 10 -verbose
+set slew_left_after_hold [llength [slew_violators]]
+puts "slew after hold repair: $slew_left_after_hold load pins above the limit on the resizer's estimates"
+
 # what changed: new cells, and cells whose footprint changed; a cell whose
 # master changed only in threshold voltage keeps its layout
 proc vt_base {master} {
@@ -458,6 +470,7 @@ puts $file "setup repair [expr {$setup_stop eq "" ? "ended" : "stopped: $setup_s
 puts $file "threshold-voltage rounds $vt_rounds_done, SS setup WNS after each on the route's parasitics: [join $vt_wns {, }] ps"
 puts $file "sizing rounds $sizing_rounds"
 puts $file "slew: buffers halfway along nets $slew_buffers; load pins above the limit after them, on the resizer's estimates, $slew_left"
+puts $file "slew after hold repair and delay cells: load pins above the limit, on the resizer's estimates, $slew_left_after_hold"
 puts $file "hold repair [expr {$hold_stop eq "" ? "ended" : "stopped: [join $hold_stop {; }]"}]"
 puts $file "cells added $new_count, resized $resized_count, threshold voltage swapped $vt_count, removed $removed_count"
 puts $file "delay cells at hold endpoints $delay_cells; hold endpoints left [dict size $delay_left]: [join [lmap {name why} $delay_left {string cat $name " (" $why ")"}] {; }]"
