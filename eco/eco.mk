@@ -65,7 +65,7 @@ $(ECO_DIR)/patched_mapped.json: $(ECO_DIR)/1_synth.v eco/eco_netlists.tcl $(LIBR
 	  PATCHED_RTL_FILES="$(PATCHED_RTL)" yosys -c eco/eco_netlists.tcl)
 	@test -s $@ || { echo "eco netlists: $@ not written"; exit 1; }
 
-$(ECO_DIR)/eco_cones.tcl: $(ECO_DIR)/patched_mapped.json eco/eco_cones.py $(ECO_START_NETLIST)
+$(ECO_DIR)/eco_cones.tcl: $(ECO_DIR)/patched_mapped.json eco/eco_cones.py eco/cuts eco/eco_cut_map.tcl $(ECO_START_NETLIST)
 	python3 eco/eco_cones.py $(ECO_DIR) $(ECO_START_NETLIST)
 	@head -n 3 $(ECO_DIR)/eco_cones.txt
 
