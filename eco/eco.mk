@@ -69,6 +69,22 @@ $(ECO_DIR)/eco_cones.tcl: $(ECO_DIR)/patched_mapped.json eco/eco_cones.py eco/cu
 	python3 eco/eco_cones.py $(ECO_DIR) $(ECO_START_NETLIST)
 	@head -n 3 $(ECO_DIR)/eco_cones.txt
 
+# the cut's proof seen to fail: a copy of the cones' inputs, with two moved
+# pins given each other's new value (ECO_CUT_DAMAGE=1); eco/eco_cones.py must
+# stop on the explained flops that are no longer proved
+.PHONY: eco-cones-damaged
+eco-cones-damaged: $(ECO_DIR)/patched_mapped.json $(ECO_START_NETLIST)
+	rm -rf $(ECO_DIR)_damaged
+	mkdir -p $(ECO_DIR)_damaged
+	for file in frozen_generic.json patched_generic.json frozen_names.json patched_names.json patched_mapped.json; do \
+	  ln -s $(abspath $(ECO_DIR))/$$file $(ECO_DIR)_damaged/$$file; done
+	@if ECO_CUT_DAMAGE=1 python3 eco/eco_cones.py $(ECO_DIR)_damaged $(ECO_START_NETLIST) > $(ECO_DIR)_damaged.log 2>&1; then \
+	  echo "eco cones: the damaged cut was not refused"; exit 1; fi
+	@grep -q "not proved equal with the cut" $(ECO_DIR)_damaged.log || \
+	  { tail -n 5 $(ECO_DIR)_damaged.log; echo "eco cones: the damaged cut stopped for another reason"; exit 1; }
+	@grep "damaged cut\|not proved" $(ECO_DIR)_damaged.log
+	@echo "eco cones: the damaged cut is refused"
+
 $(ECO_DIR)/5_route.odb: $(ECO_DIR)/eco_cones.tcl $(ECO_DIR)/1_synth.v eco/eco.tcl flow/grt_layers.tcl flow/legalise.tcl flow/reroute.tcl $(ECO_START) $(LIBRARY)
 	@echo "eco place and route on $(ECO_START)"
 	@$(call ECO_RUN,eco,env BUILD_DIR=$(ECO_DIR) ECO_DIR=$(ECO_DIR) ECO_START=$(ECO_START) $(OPENROAD_WIDE) eco/eco.tcl)
