@@ -53,4 +53,5 @@ Run   Stage reached            WNS (ps)  TNS (ns)  Hold (ps)  Hold cells  Overfl
 025e  global route trial       -84.9     -1.4                             70                                    025_global_route_repair.rst
 026   route repair, final      -198.0    -9.7      -2.8       5,949                 0                           026_route_repair_and_final.rst
 027   ECO route, stopped                                                  40,454    92,811                      027_eco_route_views_release.rst
+028   ECO route, stopped                                                  21,667                                028_eco_cut.rst
 ====  =======================  ========  ========  =========  ==========  ========  ======  ======  ==========  ============================

@@ -40,6 +40,10 @@ Run 027 places the late change on run 026's final database and stops its detaile
 (92,811 violations), writes run 026's hand-off views with an early timing model at each corner, and runs the
 sign-off command with `--release` on both levels
 ([runs/027_eco_route_views_release.rst](runs/027_eco_route_views_release.rst)).
+Run 028 cuts the late change's edit at the page table's fresh-slot outputs (366 edited pins and 2,574 new cells
+against 735 and 5,242, the cut proved for the 369 registers that keep their logic) and starts its route again; the
+machine was shut down in the first detailed-route pass, and the build results of runs 025b to 028 were lost with it
+([runs/028_eco_cut.rst](runs/028_eco_cut.rst)).
 Bench, coverage and mutant figures are for the current RTL.
 
 | Target | Specification | Measured | Run |
@@ -64,7 +68,7 @@ Bench, coverage and mutant figures are for the current RTL.
 | global route overflow | none | run 025b: 49 after ten iterations of the route after the repair (1,937,392 um of wire; 34 in the route before the repair), with -216.9 ps of setup and -52.3 ps of hold at SS on global-route parasitics; run 021: 0 (1,863,800 um), -92.8 ps and -57.3 ps | 025; 021 |
 | routing, DRC, LVS | clean | sign-off on run 026: routing, DRC and LVS pass every item; the repair stage's route of 2,843 changed nets ended with 0 router violations in 8 passes, run 025b's route with 1 after 21 passes (237.8 minutes at 8 threads) | 026; 025 |
 | sign-off | SIGNOFF PASS | SIGNOFF FAIL on run 026's final database (started by hand, not from a clean checkout): 21 checks passed; slack, clocks and electrical open; routing, ir, drc and lvs failed only on stale pending rows (removed), record on run 015's recorded figures | 026 |
-| late change as an ECO | signed off at the same limits | patched RTL: bench 16 of 16, coverage 100% and 99.8%, mutants 28 of 30 and 19 of 20, rate 2 and latency 9; on run 026's final database the edit (3,105 changed flops, 114 new; 735 pins, 5,242 new cells) places in 2.9 minutes, and its detailed route was stopped after three passes at 92,811 violations; no `pfs_eco` layout is signed off | `a68cc1d`; 027 |
+| late change as an ECO | signed off at the same limits | patched RTL: bench 16 of 16, coverage 100% and 99.8%, mutants 28 of 30 and 19 of 20, rate 2 and latency 9; on run 026's final database the edit cut at the page table's fresh-slot outputs (2,736 changed flops, 114 new; 366 pins, 2,574 new cells; 369 registers keep their logic, proved) leaves 21,667 global-route overflow (run 027 without the cut: 40,454, and its detailed route stopped after three passes at 92,811 violations); no `pfs_eco` layout is signed off | `a68cc1d`; 027; 028 |
 
 Run records are in [runs/](runs/runs.rst).
 
@@ -87,7 +91,7 @@ with the ASAP7 platform in `$FLOW_HOME`, Yosys with `read_slang`, Verilator, KLa
 | `make signoff` | every stage to GDS, then `signoff run signoff/pfs.toml` in both modes at every corner, then the project's own checks on the final database (`scripts/own_checks.sh`: scan flush, four-state reset on the final netlist, SLVT share, floorplan and scan targets, clock arrival on extracted parasitics); `SIGNOFF_ARGS=--record` records the run's figures in `runs/signoff.csv` |
 | `make check-views` | the hand-off views against the final netlist and SPEF, one corner a session (`scripts/check_views`); `make check-views-damaged` runs the check on a damaged copy of the views and passes only if the check fails |
 | `make eco-src`, `make eco-function` | the frozen RTL and bench with the patches of `eco/` in `build/pfs_eco/src`, and the sign-off command's lock, design, bench, coverage and mutants on that copy (`signoff/pfs_eco.toml`) |
-| `make eco-synth`, `make eco-cones`, `make eco-route`, `make eco-repair`, `make eco-final`, `make eco-frozen`, `make eco-signoff` | the physical ECO on the frozen final database (`ECO_START`, default `build/pfs/6_final.odb`) in `build/pfs_eco/`: the patched RTL through `flow/synth.tcl`, the flops whose next state changes and the cells that drive them, proved against the start database's nets (`eco/eco_cones.py`), the edits placed with every start cell locked and their nets routed (`eco/eco.tcl`), the flow's repair stage (left out with `ECO_REPAIR=0`), fill and GDS by `flow/final.tcl`, the `[frozen]` except list written from the start and ECO netlists (`scripts/frozen_except.py`), and `signoff run signoff/pfs_eco.toml` |
+| `make eco-synth`, `make eco-cones`, `make eco-route`, `make eco-repair`, `make eco-final`, `make eco-frozen`, `make eco-signoff` | the physical ECO on the frozen final database (`ECO_START`, default `build/pfs/6_final.odb`) in `build/pfs_eco/`: the patched RTL through `flow/synth.tcl`, the flops whose next state changes and the cells that drive them, proved against the start database's nets, with the patched netlist cut at the wires of `eco/cuts` where a register's change comes through them alone, the cut proved for each such register (`eco/eco_cones.py`; `make eco-cones-damaged` passes only if the proof refuses a damaged cut), the edits placed with every start cell locked and their nets routed (`eco/eco.tcl`), the flow's repair stage (left out with `ECO_REPAIR=0`), fill and GDS by `flow/final.tcl`, the `[frozen]` except list written from the start and ECO netlists (`scripts/frozen_except.py`), and `signoff run signoff/pfs_eco.toml` |
 | `make power-sources` | rewrites the drop analysis's feed points in `signoff/pfs.toml` and `signoff/pfs_eco.toml`, one on each M9 strap under each micro-bump of the 40 um grid |
 
 `build/` may be a link to a folder elsewhere; nothing in it is committed.
@@ -95,7 +99,8 @@ with the ASAP7 platform in `$FLOW_HOME`, Yosys with `read_slang`, Verilator, KLa
 ## Status
 
 The design is not signed off. The figures below name their runs. Runs 026 and 027 used the flow of commit
-`494202b` plus this commit's view and ECO-stage changes. No figure comes from one `make signoff` from a clean
+`494202b` with the view and ECO-stage changes of commit `1e088ef`, and run 028 the ECO scripts of commit `c7bb6b8`;
+their build results were lost with the machine after run 028, so the figures stand in their run records only. No figure comes from one `make signoff` from a clean
 checkout: a route takes about 5.2 hours and the repair stage 2.7 hours, so the stages were run one by one, and run
 026's stages before the repair were taken from run 025b by hand (`make -o`).
 
@@ -128,10 +133,13 @@ Open, each in [signoff/pending](signoff/pending) with its figure and cause:
   (limit 60) at 844 of 16,012 clock pins, from the tree's wires and drives (run 026). The own clock-arrival check
   reads the same 78.2 ps.
 - the late change on the layout: run 027's ECO route on run 026's final database was stopped after three
-  detailed-route passes (132,159, then 98,249, then 92,811 violations; 3.8 hours). The edit touches 8,539 nets (735
-  pins of 18 register groups, 5,242 new cells), three times run 026's repair route, and its global route leaves
-  40,454 overflow where the unchanged wires fill the gcells. So `pfs_eco` has no layout, no layout sign-off and no views; its `--release` run is
-  recorded in run 027.
+  detailed-route passes (132,159, then 98,249, then 92,811 violations; 3.8 hours). The edit touched 8,539 nets (735
+  pins of 18 register groups, 5,242 new cells), and its global route left 40,454 overflow where the unchanged wires
+  fill the gcells. Run 028 cuts the edit to 5,321 nets (366 pins, 2,574 new cells) and 21,667 overflow; its route
+  was lost in the first pass with the machine. So `pfs_eco` has no layout, no layout sign-off and no views; its
+  `--release` run is recorded in run 027.
+- the repair stage's second slew and capacitance repair after its delay cells (for the electrical misses) has not
+  run to its end.
 - the figures of record from one `make signoff` with `SIGNOFF_ARGS=--record` (both levels) from a clean checkout.
 - release 1.0 (below).
 
