@@ -100,6 +100,7 @@ foreach corner {ss ff} setup $setup_figures {
   puts $file [format "%s setup WNS %.1f ps, TNS %.1f ps (scan_en low); hold WNS %.1f ps, TNS %.1f ps" \
     $corner {*}$setup [sta::worst_slack -min -corner $corner] [sta::total_negative_slack -min -corner $corner]]
 }
+puts $file "clock leaves split $split_leaves ($split_buffers buffers added), leaf buffers moved $moved_leaves"
 puts $file "hold cells $hold_cells, margin $hold_margin ps"
 puts $file [format "hold cells by class: memory inputs %d, scan inputs %d, ports %d, other %d" \
   {*}[dict values $hold_classes]]

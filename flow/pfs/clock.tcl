@@ -49,6 +49,141 @@ foreach entry $memory_clock_pins {
 clock_tree_synthesis -buf_list $clock_buffer -root_buf $clock_buffer \
   -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load
 
+# leaf split
+# A clock gate's registers can lie far apart (a beat slice's hold registers
+# span 132 x 117 um), and the tree builder stops its H-tree of such a net at
+# 15 sinks a leaf, so leaves of 60 to 160 um gave up to 206 ps of clock slew
+# at TT after the tree (sign-off limit 60 ps; run 026 read 252.5 ps after
+# routing), while leaves under 50 um read at most 39 ps there (run 029).
+# Each leaf wider than that is cut, by halving across its longer side, into
+# groups of at most $leaf_span um, and each group but the first gets a copy
+# of the leaf's buffer, fed from the same net, so that every register stays
+# the same number of buffers from the root. The leaf's own buffer moves to the
+# centre of the first group; a copy stands halfway between the leaf buffer's
+# first place and its group's centre. With the copies at their groups'
+# centres, the wire that the leaf carried moved onto the net above it, and
+# port registers on the copies arrived up to 20 ps later (57.9 ps from the
+# mean at SS, against 51.3 halfway); with the leaf's own buffer halfway too,
+# six register pins kept over 60 ps and setup at global route fell to -95.5 ps.
+# A leaf whose registers lie close together but whose buffer the builder left
+# far from them (up to 143 um) only has its buffer moved. Buffers that the
+# builder chained behind a leaf (its long-wire repair) count as its sinks. A
+# net that clocks a clock gate is left as it is: the builder balanced the
+# gate's branch on that net's delay, and splitting one such net moved the
+# gate's 48 registers 56 ps early.
+set leaf_trigger 50.0
+set leaf_span 40.0
+
+proc pin_points {iterms} {
+  lmap iterm $iterms { list $iterm {*}[location_of $iterm] }
+}
+
+proc span_of {points} {
+  set xs [lmap p $points {lindex $p 1}]
+  set ys [lmap p $points {lindex $p 2}]
+  list [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}] \
+    [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+}
+
+proc leaf_groups {points limit} {
+  lassign [span_of $points] width height
+  if {[llength $points] < 2 || $width + $height <= $limit} {
+    return [list $points]
+  }
+  set axis [expr {$width >= $height ? 1 : 2}]
+  set sorted [lsort -integer -index $axis $points]
+  set half [expr {[llength $sorted] / 2}]
+  concat [leaf_groups [lrange $sorted 0 [expr {$half - 1}]] $limit] \
+    [leaf_groups [lrange $sorted $half end] $limit]
+}
+
+proc centre_of {points inst} {
+  set box [[$inst getMaster] getWidth]
+  set height [[$inst getMaster] getHeight]
+  set n [llength $points]
+  set x [expr {round([tcl::mathop::+ {*}[lmap p $points {lindex $p 1}]] / double($n) - $box / 2.0)}]
+  set y [expr {round([tcl::mathop::+ {*}[lmap p $points {lindex $p 2}]] / double($n) - $height / 2.0)}]
+  list $x $y
+}
+
+set split_leaves 0
+set moved_leaves 0
+set split_buffers 0
+set split_index 0
+set leaf_nets {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![regexp {^BUF} [$master getName]]} {
+    continue
+  }
+  set net [[$inst getFirstOutput] getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set sinks {}
+  set registers 0
+  set other 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set load_master [[[$iterm getInst] getMaster] getName]
+    set load_pin [[$iterm getMTerm] getName]
+    if {($load_pin eq "CLK" && [regexp {^(DFF|SDF)} $load_master]) || ($load_pin eq "A" && [regexp {^BUF} $load_master])} {
+      lappend sinks $iterm
+      if {$load_pin eq "CLK"} {
+        incr registers
+      }
+    } else {
+      incr other
+    }
+  }
+  if {$other || [llength [$net getBTerms]] || $registers == 0} {
+    continue
+  }
+  lappend leaf_nets [list $inst $net $sinks]
+}
+foreach entry $leaf_nets {
+  lassign $entry inst net sinks
+  set points [lsort -index 0 -dictionary [lmap p [pin_points $sinks] {
+    list [[lindex $p 0] getName] {*}[lrange $p 1 2] [lindex $p 0]
+  }]]
+  set points [lmap p $points { list [lindex $p 3] {*}[lrange $p 1 2] }]
+  lassign [span_of [concat $points [list [list $inst {*}[location_of [$inst getFirstOutput]]]]]] width height
+  if {$width + $height <= $leaf_trigger * $dbu} {
+    continue
+  }
+  set groups [leaf_groups $points [expr {$leaf_span * $dbu}]]
+  if {[llength $groups] > 1} {
+    incr split_leaves
+  } else {
+    incr moved_leaves
+  }
+  set input_net [[$inst getFirstInput] getNet]
+  set original_location [$inst getLocation]
+  $inst setLocation {*}[centre_of [lindex $groups 0] $inst]
+  foreach group [lrange $groups 1 end] {
+    set copy [odb::dbInst_create $block [$inst getMaster] clkbuf_split_$split_index]
+    lassign [centre_of $group $copy] gx gy
+    lassign $original_location ox oy
+    $copy setLocation [expr {($gx + $ox) / 2}] [expr {($gy + $oy) / 2}]
+    $copy setPlacementStatus PLACED
+    set copy_net [odb::dbNet_create $block clknet_split_$split_index]
+    $copy_net setSigType CLOCK
+    [$copy getFirstInput] connect $input_net
+    [$copy getFirstOutput] connect $copy_net
+    foreach point $group {
+      set iterm [lindex $point 0]
+      $iterm disconnect
+      $iterm connect $copy_net
+    }
+    incr split_index
+    incr split_buffers
+  }
+}
+global_connect
+utl::info FLW 35 "leaf split: $split_leaves leaves split ($split_buffers buffers added), $moved_leaves leaf buffers moved to their registers"
+
 # trunk entry
 # The tree builder leaves the run from each clock pin up the central channel
 # to its root buffer on the port's driver. A buffer at the foot of the channel,

@@ -44,6 +44,12 @@ Run 028 cuts the late change's edit at the page table's fresh-slot outputs (366 
 against 735 and 5,242, the cut proved for the 369 registers that keep their logic) and starts its route again; the
 machine was shut down in the first detailed-route pass, and the build results of runs 025b to 028 were lost with it
 ([runs/028_eco_cut.rst](runs/028_eco_cut.rst)).
+Run 029 rebuilds every stage to global routing on a new machine (the same figures as runs 021 and 025 to the tree;
+-77.5 ps of setup at SS after the global-route stage's repair) and finds the cause of the clock-slew miss after the
+tree: clock gates whose registers lie far apart get leaves of 60 to 160 um, and 370 register clock pins read over
+60 ps at TT. The tree stage now splits those leaves: none over 43.6 ps after the tree, setup -26.2 ps at global
+route, but port skew 51.3 ps after the tree and more hold misses at global route
+([runs/029_clock_leaves.rst](runs/029_clock_leaves.rst)).
 Bench, coverage and mutant figures are for the current RTL.
 
 | Target | Specification | Measured | Run |
@@ -58,7 +64,8 @@ Bench, coverage and mutant figures are for the current RTL.
 | starting utilization | 54%, outline fixed at RTL freeze | 54.0% at freeze; 56.6% for the current RTL in the fixed outline, with the selects at the read and beat registers as its reason | 007; 021 |
 | outline | rectangle, 2:1, long edge north | die 358.83 x 181.71 um, core 354.51 x 177.39 um | 007 |
 | scan chains, flush | under 800 flip-flops each, no bit lost | 23 of 693 on `clk`, 88 on `aclk`; all 24 flush on run 015's final database | 015 |
-| clock arrival at port registers | within 50 ps of the mean | after the tree 44.7 ps at SS, 32.6 at TT, 26.7 at FF (placement parasitics); run 015 read 117.7 ps after one routing pass | 021; 015 |
+| clock arrival at port registers | within 50 ps of the mean | after the tree 44.7 ps at SS, 32.6 at TT, 26.7 at FF (placement parasitics); with the tree stage's leaf split 51.3 ps at SS and 37.8 at TT after the tree; sign-off on run 026's final database 78.2 ps at SS | 021; 029; 026 |
+| clock slew at register clock pins | at most 60 ps at TT | sign-off on run 026's final database 252.5 ps at 844 of 16,012 pins; after the tree with the leaf split, on placement parasitics, 43.6 ps (370 pins over 60 ps without it) | 026; 029 |
 | hold, both corners | no violation | sign-off's slack check on run 026: hold passes at every corner in both modes (+4.0 ps); 5,949 hold cells (4,631 from the tree, 1,269 and 49 delay cells from the repair stage) | 026 |
 | line and branch coverage | at least 90% | 100%, 99.8% | coverage on `0c51285` (CI) |
 | mutants, all and control | at least 26 of 30 and 14 of 20 | 26 of 30 (one more proved equivalent), 19 of 20; survivors listed in the verification plan | mutants on `0c51285` (CI) |
@@ -86,7 +93,7 @@ with the ASAP7 platform in `$FLOW_HOME`, Yosys with `read_slang`, Verilator, KLa
 | `make synth`, `make floorplan`, `make place` | flow stages into `build/pfs/`; a stage reruns when the content of its inputs changes; `PLACE_REPAIR=0` leaves out placement's last setup repair |
 | `make model` | the Murphi models: the message model with and without the late change's re-request, the pipeline model in three configurations (outside CI, about 12 minutes at 4 threads) |
 | `make reset-xcheck`, `make scan-flush` | the four-state reset check (RTL, or `NETLIST=`) and the shift through every chain of a placed database |
-| `make cts`, `make grt`, `make route`, `make repair`, `make final` | clock tree, global routing (with slew, capacitance and setup repaired on its parasitics, then routed again), detailed routing, timing repair on the routed database (setup in functional mode by threshold-voltage swaps judged on the route's extraction, then sizing and pin swaps if still needed; hold in both modes, with delay cells where the resizer leaves a miss; only the changed nets routed again), and fill with the GDS, the final netlist and its SPEF; each stage saves its database, `THREADS` (default 4, the same for every stage of a build) sets their thread count, and `ROUTE_PASSES` (default 21) the detailed router's passes |
+| `make cts`, `make grt`, `make route`, `make repair`, `make final` | clock tree (with the leaves of clock gates wider than 50 um split into groups of at most 40 um), global routing (with slew, capacitance and setup repaired on its parasitics, then routed again), detailed routing, timing repair on the routed database (setup in functional mode by threshold-voltage swaps judged on the route's extraction, then sizing and pin swaps if still needed; hold in both modes, with delay cells where the resizer leaves a miss; only the changed nets routed again), and fill with the GDS, the final netlist and its SPEF; each stage saves its database, `THREADS` (default 4, the same for every stage of a build) sets their thread count, and `ROUTE_PASSES` (default 21) the detailed router's passes |
 | `make views` | hand-off views of the final database: abstract LEF, a timing model for each of SS, TT and FF with its early model (earliest clock to output, for `read_liberty -min`), each corner written in a session of its own, GDS, netlist, SPEF and the SDCs, in `build/pfs/views/` |
 | `make signoff` | every stage to GDS, then `signoff run signoff/pfs.toml` in both modes at every corner, then the project's own checks on the final database (`scripts/own_checks.sh`: scan flush, four-state reset on the final netlist, SLVT share, floorplan and scan targets, clock arrival on extracted parasitics); `SIGNOFF_ARGS=--record` records the run's figures in `runs/signoff.csv` |
 | `make check-views` | the hand-off views against the final netlist and SPEF, one corner a session (`scripts/check_views`); `make check-views-damaged` runs the check on a damaged copy of the views and passes only if the check fails |
@@ -100,7 +107,8 @@ with the ASAP7 platform in `$FLOW_HOME`, Yosys with `read_slang`, Verilator, KLa
 
 The design is not signed off. The figures below name their runs. Runs 026 and 027 used the flow of commit
 `494202b` with the view and ECO-stage changes of commit `1e088ef`, and run 028 the ECO scripts of commit `c7bb6b8`;
-their build results were lost with the machine after run 028, so the figures stand in their run records only. No figure comes from one `make signoff` from a clean
+their build results were lost with the machine after run 028, so the figures stand in their run records only.
+Run 029 used commit `9b92824` and, for its trials, this commit's tree stage. No figure comes from one `make signoff` from a clean
 checkout: a route takes about 5.2 hours and the repair stage 2.7 hours, so the stages were run one by one, and run
 026's stages before the repair were taken from run 025b by hand (`make -o`).
 
@@ -131,7 +139,9 @@ Open, each in [signoff/pending](signoff/pending) with its figure and cause:
   at 24.4 fF (limit 23.04) (run 026).
 - clocks: port skew 78.2 ps at SS (limit 50), at a scan input that took delay cells; clock slew 252.5 ps at TT
   (limit 60) at 844 of 16,012 clock pins, from the tree's wires and drives (run 026). The own clock-arrival check
-  reads the same 78.2 ps.
+  reads the same 78.2 ps. The tree stage now splits clock gates' wide leaves (run 029): no register clock pin
+  over 43.6 ps after the tree, port skew 51.3 ps at SS after the tree, more hold misses at global route; no route
+  has run on it.
 - the late change on the layout: run 027's ECO route on run 026's final database was stopped after three
   detailed-route passes (132,159, then 98,249, then 92,811 violations; 3.8 hours). The edit touched 8,539 nets (735
   pins of 18 register groups, 5,242 new cells), and its global route left 40,454 overflow where the unchanged wires
