@@ -53,7 +53,7 @@ $(BUILD_DIR) $(LOGS) $(REPORTS):
 	mkdir -p $@
 
 # input stamps
-SYNTH_INPUTS := $(RTL_FILES) flow/synth.tcl $(LIBRARY)
+SYNTH_INPUTS := $(RTL_FILES) flow/synth.tcl flow/map_logic.tcl $(LIBRARY)
 FLOORPLAN_INPUTS := $(BUILD_DIR)/1_synth.v $(SDC_FILE) flow/floorplan.tcl \
   flow/$(DESIGN)/floorplan.tcl flow/$(DESIGN)/pdn.tcl $(LIBRARY) \
   $(wildcard flow/$(DESIGN)/scan_swap.tcl scripts/check_floorplan.*)

@@ -52,7 +52,7 @@ eco-route: $(ECO_DIR)/5_route.odb
 eco-repair: $(ECO_DIR)/5_2_repair.odb
 eco-final: $(ECO_DIR)/6_final.gds
 
-$(ECO_DIR)/1_synth.v: $(ECO_SRC)/patched flow/synth.tcl $(LIBRARY)
+$(ECO_DIR)/1_synth.v: $(ECO_SRC)/patched flow/synth.tcl flow/map_logic.tcl $(LIBRARY)
 	@mkdir -p $(ECO_REPORTS) $(ECO_LOGS)
 	@echo "eco synth"
 	@$(call ECO_RUN,synth,env BUILD_DIR=$(ECO_DIR) RTL_FILES="$(PATCHED_RTL)" yosys -c flow/synth.tcl)
@@ -65,7 +65,7 @@ $(ECO_DIR)/patched_mapped.json: $(ECO_DIR)/1_synth.v eco/eco_netlists.tcl $(LIBR
 	  PATCHED_RTL_FILES="$(PATCHED_RTL)" yosys -c eco/eco_netlists.tcl)
 	@test -s $@ || { echo "eco netlists: $@ not written"; exit 1; }
 
-$(ECO_DIR)/eco_cones.tcl: $(ECO_DIR)/patched_mapped.json eco/eco_cones.py eco/cuts eco/eco_cut_map.tcl $(ECO_START_NETLIST)
+$(ECO_DIR)/eco_cones.tcl: $(ECO_DIR)/patched_mapped.json eco/eco_cones.py eco/cuts eco/eco_cut_map.tcl flow/map_logic.tcl $(ECO_START_NETLIST)
 	python3 eco/eco_cones.py $(ECO_DIR) $(ECO_START_NETLIST)
 	@head -n 3 $(ECO_DIR)/eco_cones.txt
 

@@ -5,6 +5,7 @@
 # views and barred cells of flow/synth.tcl, and writes CUT_DIR/cut_mapped.json.
 source flow/common.tcl
 source flow/pfs/setup.tcl
+source flow/map_logic.tcl
 yosys -import
 
 set cut_dir $::env(CUT_DIR)
@@ -15,21 +16,7 @@ foreach file $logic_liberty {
 read_verilog $cut_dir/cut.v
 hierarchy -check -top eco_cut
 synth -top eco_cut -flatten -noabc
-set constraint_file $cut_dir/abc.constr
-set file [open $constraint_file w]
-puts $file "set_driving_cell $abc_driver"
-puts $file "set_load $abc_load"
-close $file
-set liberty_args {}
-foreach file $logic_liberty {
-  lappend liberty_args -liberty $file
-}
-set dont_use_args {}
-foreach pattern $dont_use_cells {
-  lappend dont_use_args -dont_use $pattern
-}
-abc -D $clock_period -constr $constraint_file {*}$liberty_args {*}$dont_use_args
-opt_clean -purge
+map_logic $cut_dir/abc.constr
 insbuf -buf {*}$pass_buffer
 check -assert -mapped
 write_json $cut_dir/cut_mapped.json

@@ -1,5 +1,6 @@
 source flow/common.tcl
 source flow/pfs/setup.tcl
+source flow/map_logic.tcl
 yosys -import
 
 # views
@@ -55,21 +56,7 @@ opt
 
 # logic
 setundef -zero
-set constraint_file $build_dir/abc.constr
-set file [open $constraint_file w]
-puts $file "set_driving_cell $abc_driver"
-puts $file "set_load $abc_load"
-close $file
-set liberty_args {}
-foreach file $logic_liberty {
-  lappend liberty_args -liberty $file
-}
-set dont_use_args {}
-foreach pattern $dont_use_cells {
-  lappend dont_use_args -dont_use $pattern
-}
-abc -D $clock_period -constr $constraint_file {*}$liberty_args {*}$dont_use_args
-opt_clean -purge
+map_logic $build_dir/abc.constr
 
 # ties and pass-through wires
 hilomap -singleton -hicell {*}$tie_high -locell {*}$tie_low

@@ -21,6 +21,19 @@ proc driver_of {net} {
   return NULL
 }
 
+# a clock buffer placed at a lower-left corner, fed from input_net, driving a
+# new clock net of its own
+proc clock_buffer {master name x y input_net net_name} {
+  set buffer [odb::dbInst_create $::block $master $name]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set net [odb::dbNet_create $::block $net_name]
+  $net setSigType CLOCK
+  [$buffer getFirstInput] connect $input_net
+  [$buffer getFirstOutput] connect $net
+  return $net
+}
+
 # memory clock pins
 # The tree builder would put the memories on a macro tree of their own, clocked
 # well before the registers. They come off the clock now and are hung on the
@@ -163,15 +176,10 @@ foreach entry $leaf_nets {
   set original_location [$inst getLocation]
   $inst setLocation {*}[centre_of [lindex $groups 0] $inst]
   foreach group [lrange $groups 1 end] {
-    set copy [odb::dbInst_create $block [$inst getMaster] clkbuf_split_$split_index]
-    lassign [centre_of $group $copy] gx gy
+    lassign [centre_of $group $inst] gx gy
     lassign $original_location ox oy
-    $copy setLocation [expr {($gx + $ox) / 2}] [expr {($gy + $oy) / 2}]
-    $copy setPlacementStatus PLACED
-    set copy_net [odb::dbNet_create $block clknet_split_$split_index]
-    $copy_net setSigType CLOCK
-    [$copy getFirstInput] connect $input_net
-    [$copy getFirstOutput] connect $copy_net
+    set copy_net [clock_buffer [$inst getMaster] clkbuf_split_$split_index \
+      [expr {($gx + $ox) / 2}] [expr {($gy + $oy) / 2}] $input_net clknet_split_$split_index]
     foreach point $group {
       set iterm [lindex $point 0]
       $iterm disconnect
@@ -312,13 +320,7 @@ dict for {memory iterms} $pins_by_memory {
     set net [[[$driver getInst] getFirstInput] getNet]
   }
 
-  set buffer [odb::dbInst_create $block $buffer_master memory_clock_buffer_$index]
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  set memory_net [odb::dbNet_create $block memory_clock_$index]
-  $memory_net setSigType CLOCK
-  [$buffer getFirstInput] connect $net
-  [$buffer getFirstOutput] connect $memory_net
+  set memory_net [clock_buffer $buffer_master memory_clock_buffer_$index $x $y $net memory_clock_$index]
   foreach iterm $iterms {
     $iterm connect $memory_net
   }
