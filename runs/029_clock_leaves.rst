@@ -96,6 +96,11 @@ Trial E is taken into ``flow/pfs/clock.tcl`` (the leaf split after the tree buil
 the memory clocks; ``reports/cts.txt`` counts its leaves): 320 leaves split with 774 buffers, 12 leaf buffers moved
 to their registers, no register clock pin above 43.6 ps at TT after the tree, three port registers over 50 ps
 from the mean at SS (the furthest 51.3 ps, ``buffer_lanes_reg[1656]``; limit 50), 37.8 ps at TT.
+The committed stage, run again in a scratch folder at 4 threads after its buffer step was shared with the memory
+clocks, wrote the same tree report as trial E, and ``make grt THREADS=8`` in the build folder (commit ``7b86855``'s
+flow: the synthesis netlist byte for byte the rebuild's, so only the tree and global route ran again) wrote the
+same tree and global-route reports as trial E's (setup -26.2 ps, hold -106.6 ps at SS after the repair). That
+database is the start for the next route.
 
 Trials E and G at global route
 ------------------------------
