@@ -108,7 +108,9 @@ with the ASAP7 platform in `$FLOW_HOME`, Yosys with `read_slang`, Verilator, KLa
 The design is not signed off. The figures below name their runs. Runs 026 and 027 used the flow of commit
 `494202b` with the view and ECO-stage changes of commit `1e088ef`, and run 028 the ECO scripts of commit `c7bb6b8`;
 their build results were lost with the machine after run 028, so the figures stand in their run records only.
-Run 029 used commit `9b92824` for its rebuild and the tree stage of commit `7b86855` for its trials and the build that the next route starts from. No figure comes from one `make signoff` from a clean
+Run 029 used commit `9b92824` for its rebuild, the tree stage of commit `0dd4d4e` for its trials, and commit
+`7b86855` for the tree and global route that the next route starts from. No figure comes from one `make signoff`
+from a clean
 checkout: a route takes about 5.2 hours and the repair stage 2.7 hours, so the stages were run one by one, and run
 026's stages before the repair were taken from run 025b by hand (`make -o`).
 
