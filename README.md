@@ -110,8 +110,7 @@ The design is not signed off. The figures below name their runs. Runs 026 and 02
 their build results were lost with the machine after run 028, so the figures stand in their run records only.
 Run 029 used commit `9b92824` for its rebuild, the tree stage of commit `0dd4d4e` for its trials, and commit
 `7b86855` for the tree and global route that the next route starts from. No figure comes from one `make signoff`
-from a clean
-checkout: a route takes about 5.2 hours and the repair stage 2.7 hours, so the stages were run one by one, and run
+from a clean checkout: a route takes about 5.2 hours and the repair stage 2.7 hours, so the stages were run one by one, and run
 026's stages before the repair were taken from run 025b by hand (`make -o`).
 
 Closed:
