@@ -102,7 +102,9 @@ descriptor (127:92). A memory with no faulted lane is not written.
 Page table
 ~~~~~~~~~~
 
-A slot is free, queued, requested or answered, and holds a key, a 3-bit status and a reference count. The lookup is
+A slot is free, queued, requested or answered, and holds a key and two banks, each with a 3-bit status and a
+reference count. The slot's present use keeps its status and references in the bank named by the slot's bank bit, and
+the other bank can still hold an earlier answered use whose operations wait for replay. The lookup is
 combinational on the lookup stage, apart from the key compare at L = 1. Its outcome is registered in every cycle
 together with ``lookup_fire``, and is committed in the next cycle only if the fire was high. It is held as the
 free-slot ranks, the count of lanes that take a new slot, the slots joined and ``lookup_first``, and the slots taken
@@ -120,8 +122,15 @@ slot taken by this one. The reference counts take the gain at the same edge as t
   of a free slot and no lookup has been committed since, so it cannot match a usable slot. At L = 2 and 4 the compare
   reads ``lookup_key`` in the lookup cycle.
 - A lane whose key equals that of an earlier valid lane of the same cycle takes that lane's slot and adds nothing.
-- Any other unmatched lane takes the lowest free slot whose in-flight bit is clear, the next such lane the next one,
-  and so on. If there are too few, ``lookup_stall`` is high and nothing is committed.
+- Any other unmatched lane takes the lowest slot that is free with its in-flight bit clear, or that retires in this
+  cycle, the next such lane the next one, and so on. If there are too few, ``lookup_stall`` is high and nothing is
+  committed.
+- An answered slot retires when its present use has references, its other bank has none, the use is not in the seen
+  vector (with ``lookup_first`` high the vector counts as empty) and takes no gain in this cycle. The bank bit then
+  flips and the slot is free from the next cycle, or taken in this one. The use keeps its status and references in
+  the bank it leaves.
+- Each lane's slot goes to the operation buffer with the slot's bank (``lookup_bank``), which is the bank after the
+  flip for a slot taken in the cycle it retires.
 - Each slot used by the cycle that is not yet in the seen vector gains one reference and is added to the seen vector.
   If it is queued, requested or newly taken, one waiter write is offered on ``waiter_push_valid``, marked whole for a
   newly taken slot, and is pushed when ``lookup_fire`` is high. Pushes are in lane order.
@@ -135,7 +144,9 @@ response that is not accepted is registered as ``response_dropped`` beside the c
 that register. ``in_flight_clear_valid`` is high in stage 1 for a
 response whose slot's in-flight bit is set and whose VMID equals the slot's, which covers an accepted response and
 the answer to a request orphaned by a core reset alone. Slot keys have no reset, so an orphan keeps its VMID. ``release_slots`` takes one
-reference from each slot named. An answered slot with no reference becomes free in the next cycle.
+reference from each slot named, in the bank that ``release_bank`` names. An answered slot with no reference in its
+present bank becomes free in the next cycle. ``STATUS`` counts slot uses: the slots that are not free, and the other
+banks that hold references.
 
 Request unit
 ~~~~~~~~~~~~
@@ -217,7 +228,9 @@ an empty abort mask loads beat 0 into the beat register and beat 1 into the hold
 beat register when beat 0 is taken. The beat register loads whenever it is empty or its beat is taken, and the hold
 register whenever the read register is full and beat 0 is not showing. An aborted operation loads the notify stage
 instead, and the notify word is registered one cycle later. In the cycle after the read register is emptied,
-``release_slots`` names every slot of the operation's faulted lanes, and the entry is free from the cycle after that.
+``release_slots`` names every slot of the operation's faulted lanes, with the bank from their rows in
+``release_bank``, and the entry is free from the cycle after that. Every lane of one operation on a slot names the
+same bank, because a slot in the seen vector never retires.
 The hold register is loaded through a clock gate for each memory slice, which the registered term
 ``read_full & ~beat_from_hold`` enables. The read and beat registers run on the free clock, and each of their
 flip-flops selects between its new value and its own output by an and-or, so that no clock gate is inferred from
@@ -321,7 +334,17 @@ Rates
 -----
 
 The extractor takes the lanes of L/2 memories a cycle, so an operation with all 32 lanes faulted takes 32/L cycles,
-which is the check-point rate. A cycle pushes at most L waiter writes and one leaves the queue a cycle. An operation
+which is the check-point rate.
+
+The rate also needs a free slot for each new page. An operation with 32/L new pages takes 32/L slots, and at L = 1
+that is every slot. With the IOMMU answering in the cycle after each request, a slot is answered about four cycles
+after the lookup that took it, and the operation is replayed and releases its references about 14 cycles after its
+last lookup. If slots were free only after that release, the next operation's first new page would wait for it, and
+at L = 1 an operation of 32 new pages would take about 46 cycles. The second bank frees the slot earlier. Once the
+operation in lookup is the next one, an answered slot of the one before leaves its references in the other bank and
+is taken at once. The other bank is empty by then, since its use belongs to the operation two before, replayed about
+14 cycles into the lookup of the one before. So at L = 1 each new page of an operation takes an answered slot of the
+operation before in the cycle of its lookup, and every L keeps 32/L cycles an operation up to 32/L new pages. A cycle pushes at most L waiter writes and one leaves the queue a cycle. An operation
 can have at most 32/L new or pending pages within the rate, and two operations back to back can bunch up to
 2 x 32/L pushes into 32/L cycles, which leaves a backlog of up to 32(2L-1)/L^2 - 32/L = 32(L-1)/L^2 for each
 operation, or 64(L-1)/L^2 places for the pair. ``waiter_ready`` is registered and counts the lookup under way as L

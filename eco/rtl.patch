@@ -1,6 +1,6 @@
 --- a/rtl/pfs_page_table.sv
 +++ b/rtl/pfs_page_table.sv
-@@ -187,9 +187,10 @@
+@@ -207,9 +207,10 @@
  
    // at L = 1 the compare with every slot is registered a cycle ahead from the
    // key stage and kept in step with the slot keys that the lookup writes. a
@@ -14,7 +14,7 @@
    logic [SLOTS-1:0] key_write;
  
    always_comb begin
-@@ -304,7 +305,11 @@
+@@ -327,7 +328,11 @@
      gained = used & ~seen_now;
    end
  
@@ -27,7 +27,7 @@
  
    // slot per lane and waiter pushes
    always_comb begin
-@@ -329,17 +334,23 @@
+@@ -354,17 +359,23 @@
    logic [SLOTS-1:0] rsp_slot;
    logic [SLOTS-1:0] rsp_clear;
    logic [SLOTS-1:0] rsp_answer;
@@ -42,7 +42,7 @@
        rsp_slot[s] = response_valid & (response_slot == 5'(s));
        rsp_clear[s] = rsp_slot[s] & in_flight[s] & (key[s][KEY_VMID_LSB +: 8] == response_vmid);
        rsp_answer[s] = rsp_clear[s] & (state[s] == SLOT_REQUESTED);
-+      rsp_again[s] = rsp_answer[s] & (response_status == STATUS_INVALID) & (status[s] != STATUS_INVALID);
++      rsp_again[s] = rsp_answer[s] & (response_status == STATUS_INVALID) & (status[s][bank[s]] != STATUS_INVALID);
      end
    end
  
@@ -51,7 +51,7 @@
  
    // an orphan left by a core reset is cleared only by the answer that carries its vmid, so a stray answer cannot
    // free the slot while the real one is still on its way
-@@ -352,7 +363,7 @@
+@@ -377,7 +388,7 @@
        waiter_read_valid <= 1'b0;
        response_dropped <= 1'b0;
      end else begin
@@ -60,32 +60,34 @@
        response_dropped <= response_valid & ~rsp_accept;
      end
    end
-@@ -371,7 +382,7 @@
+@@ -396,7 +407,7 @@
          state_next[s] = SLOT_REQUESTED;
        end
        if (rsp_answer[s]) begin
 -        state_next[s] = SLOT_ANSWERED;
 +        state_next[s] = rsp_again[s] ? SLOT_QUEUED : SLOT_ANSWERED;
        end
-       if (state[s] == SLOT_ANSWERED && refs[s] == '0) begin
+       if ((state[s] == SLOT_ANSWERED && !held[s]) || retire[s]) begin
          state_next[s] = SLOT_FREE;
-@@ -426,8 +437,8 @@
+@@ -463,9 +474,9 @@
    end
  
    // keys and status
--  // a free slot's key is never compared, so the key is loaded whether or not
--  // the lookup fires, which keeps the late fire off these flops
-+  // a free slot's key and status are never read, so both are loaded whether or
-+  // not the lookup fires, which keeps the late fire off these flops
+-  // the key of a free or retiring slot is never compared again, so the key is
+-  // loaded whether or not the lookup fires, which keeps the late fire off these
+-  // flops
++  // the key of a free or retiring slot and the status of its next bank are never
++  // read again, so both are loaded whether or not the lookup fires, which keeps
++  // the late fire off these flops
    always_ff @(posedge clk) begin
      for (int s = 0; s < SLOTS; s++) begin
        for (int k = 0; k < L; k++) begin
-@@ -437,23 +448,58 @@
+@@ -475,23 +486,58 @@
        end
        if (rsp_answer[s]) begin
-         status[s] <= response_status;
+         status[s][bank[s]] <= response_status;
 +      end else if (key_write[s]) begin
-+        status[s] <= STATUS_SUCCESS;
++        status[s][bank_next[s]] <= STATUS_SUCCESS;
        end
      end
    end
@@ -144,7 +146,7 @@
  
    assign slot_keys = key;
    assign slot_status = status;
-@@ -498,9 +544,11 @@
+@@ -537,9 +583,11 @@
  
    for (genvar s = 0; s < SLOTS; s++) begin : g_pick_check
      a_pick_queued: assert property (@(posedge clk) disable iff (reset) !(request_pick[s]) || (state[s] == SLOT_QUEUED));

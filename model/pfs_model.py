@@ -131,8 +131,8 @@ class Entry:
         self.state = Entry.FREE
         self.op = None
         self.open_pages = 0
-        self.lane_slot = {}
-        self.slots = set()
+        self.lane_use = {}
+        self.uses = set()
 
 
 class Iommu:
@@ -193,6 +193,7 @@ class Pfs:
         self.replayed = 0
         self.aborted = 0
         self.slots = [Slot() for _ in range(SLOTS)]
+        self.earlier = [None] * SLOTS
         self.entries = [Entry() for _ in range(ENTRIES)]
         self.extraction = []
         self.cursor = 0
@@ -266,11 +267,11 @@ class Pfs:
             taken[key] = slot
         for lane, key, match in plan:
             slot = match if match is not None else taken[key]
-            entry.lane_slot[lane] = slot
+            state = self.slots[slot]
+            entry.lane_use[lane] = state
             if slot not in self.seen:
                 self.seen.add(slot)
-                entry.slots.add(slot)
-                state = self.slots[slot]
+                entry.uses.add(state)
                 state.references += 1
                 if state.state != Slot.ANSWERED:
                     state.waiters.add(number)
@@ -401,15 +402,15 @@ class Pfs:
             number = (start + step) % ENTRIES
             entry = self.entries[number]
             if entry.state == Entry.WAITING and entry.open_pages == 0:
-                statuses = {lane: self.slots[slot].status for lane, slot in entry.lane_slot.items()}
+                statuses = {lane: use.status for lane, use in entry.lane_use.items()}
                 outcome = Outcome(entry.op, statuses)
                 self.outcomes.append(outcome)
                 if outcome.replayed:
                     self.replayed = self.replayed + 1 & MASK32
                 else:
                     self.aborted = self.aborted + 1 & MASK32
-                for slot in entry.slots:
-                    self.slots[slot].references -= 1
+                for use in entry.uses:
+                    use.references -= 1
                 self.entries[number] = Entry()
                 self.pointer = (number + 1) % ENTRIES
                 if self.next_entry is None:
@@ -418,11 +419,23 @@ class Pfs:
         return progress
 
     def free_slots(self):
+        """Frees answered slots; an answered use that operations still hold moves to the slot's second bank.
+
+        The move needs an empty second bank and a use that the operation in lookup has not taken or joined.
+        """
         for slot in range(SLOTS):
+            earlier = self.earlier[slot]
+            if earlier is not None and earlier.references == 0:
+                self.earlier[slot] = None
             state = self.slots[slot]
-            if state.state == Slot.ANSWERED and state.references == 0 and not self.in_flight >> slot & 1:
+            if state.state != Slot.ANSWERED or self.in_flight >> slot & 1:
+                continue
+            if state.references == 0:
                 state.state = Slot.FREE
                 state.key = None
+            elif self.earlier[slot] is None and slot not in self.seen:
+                self.earlier[slot] = state
+                self.slots[slot] = Slot()
 
     def run(self):
         while True:
@@ -441,7 +454,9 @@ class Pfs:
         return sum(1 for e in self.entries if e.state != Entry.FREE)
 
     def slots_in_use(self):
-        return sum(1 for s in self.slots if s.state != Slot.FREE)
+        """Slot uses held: queued, requested or answered, in either bank."""
+        return (sum(1 for s in self.slots if s.state != Slot.FREE)
+                + sum(1 for s in self.earlier if s is not None))
 
     # registers
 

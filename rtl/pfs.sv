@@ -79,7 +79,7 @@ module pfs
   logic [31:0] in_flight;
   logic [31:0] in_flight_clear_mask;
   logic [8:0]  entries_used;
-  logic [5:0]  slots_used;
+  logic [6:0]  slots_used;
   logic        response_dropped;
   logic        op_replayed;
   logic        op_aborted;
@@ -116,6 +116,7 @@ module pfs
   logic [7:0]                 lookup_entry;
   logic                       lookup_fire;
   logic [L-1:0][4:0]          lookup_slot;
+  logic [L-1:0]               lookup_bank;
   logic                       lookup_stall;
 
   // waiter writes
@@ -160,9 +161,10 @@ module pfs
   logic [7:0]                      response_vmid;
   logic                            in_flight_clear_valid;
   logic [4:0]                      in_flight_clear_slot;
-  logic [SLOTS-1:0][2:0]           slot_status;
+  logic [SLOTS-1:0][1:0][2:0]      slot_status;
   logic                            release_valid;
   logic [SLOTS-1:0]                release_slots;
+  logic [SLOTS-1:0]                release_bank;
 
   pfs_fault_intake u_fault_intake (
     .clk            (clk),
@@ -220,6 +222,7 @@ module pfs
     .lookup_entry       (lookup_entry),
     .lookup_fire        (lookup_fire),
     .lookup_slot        (lookup_slot),
+    .lookup_bank        (lookup_bank),
     .lookup_stall       (lookup_stall),
     .waiter_ready       (waiter_ready),
     .write_valid        (write_valid),
@@ -250,6 +253,7 @@ module pfs
     .lookup_entry          (lookup_entry),
     .lookup_fire           (lookup_fire),
     .lookup_slot           (lookup_slot),
+    .lookup_bank           (lookup_bank),
     .lookup_stall          (lookup_stall),
     .waiter_push_valid     (waiter_push_valid),
     .waiter_push_slot      (waiter_push_slot),
@@ -274,6 +278,7 @@ module pfs
     .slot_status           (slot_status),
     .release_valid         (release_valid),
     .release_slots         (release_slots),
+    .release_bank          (release_bank),
     .slots_used            (slots_used)
   );
 
@@ -364,6 +369,7 @@ module pfs
     .slot_status      (slot_status),
     .release_valid    (release_valid),
     .release_slots    (release_slots),
+    .release_bank     (release_bank),
     .replay_out_valid (replay_out_valid),
     .replay_out_ready (replay_out_ready),
     .replay_out_last  (replay_out_last),

@@ -30,7 +30,7 @@ module pfs_control_regs #(
   input  logic [31:0] in_flight,
   output logic [31:0] in_flight_clear_mask,
   input  logic [8:0]  entries_used,
-  input  logic [5:0]  slots_used,
+  input  logic [6:0]  slots_used,
   input  logic        response_dropped,
   input  logic        op_replayed,
   input  logic        op_aborted
@@ -137,7 +137,7 @@ module pfs_control_regs #(
   always_comb begin
     case (request_address)
       ADDR_CTRL: read_word = {25'd0, engine, 3'd0, enable};
-      ADDR_STATUS: read_word = {10'd0, slots_used, 7'd0, entries_used};
+      ADDR_STATUS: read_word = {9'd0, slots_used, 7'd0, entries_used};
       ADDR_IN_FLIGHT: read_word = in_flight;
       ADDR_DROPPED: read_word = dropped;
       ADDR_REPLAYED: read_word = replayed;

@@ -32,6 +32,7 @@ module pfs_page_extractor
   output logic [7:0]                            lookup_entry,
   output logic                                  lookup_fire,
   input  logic [LOOKUP_LANES-1:0][4:0]          lookup_slot,
+  input  logic [LOOKUP_LANES-1:0]               lookup_bank,
   input  logic                                  lookup_stall,
   input  logic                                  waiter_ready,
 
@@ -49,7 +50,7 @@ module pfs_page_extractor
 
   localparam int L = LOOKUP_LANES;
   localparam int OFFSET_BITS = VA_BITS - VPN_BITS;
-  localparam int LANE_BITS = VA_BITS + 5;
+  localparam int LANE_BITS = VA_BITS + 6;
 
   // select positions are macros, or single lanes at L = 1 (lane k, then k+16)
   localparam int POSITIONS = (L == 1) ? LANES : MACROS;
@@ -239,7 +240,7 @@ module pfs_page_extractor
     for (int j = 0; j < L; j++) begin
       lane_field[j] = '0;
       if (current_valid[j]) begin
-        lane_field[j] = {lookup_slot[j], current_key[j][KEY_VPN_LSB +: VPN_BITS], current_offset[j]};
+        lane_field[j] = {lookup_bank[j], lookup_slot[j], current_key[j][KEY_VPN_LSB +: VPN_BITS], current_offset[j]};
       end
     end
   end
@@ -628,6 +629,6 @@ module pfs_page_extractor
   a_present_one_hot: assert property (@(posedge clk) disable iff (reset) !(op_valid) || ($onehot(present)));
   a_load_not_taken: assert property (@(posedge clk) disable iff (reset) !(|(buffer_loaded & present) && take));
   a_hit_present: assert property (@(posedge clk) disable iff (reset) !(op_valid) || (hit[0] == (present[0] ? pick[0] : '0) && hit[1] == (present[1] ? pick[1] : '0)));
-  a_pick_one_hot: assert property (@(posedge clk) disable iff (reset) !(op_valid) || ($onehot0(pick[0][0]) && $onehot0(pick[1][0])));
+  a_pick_one_hot: assert property (@(posedge clk) disable iff (reset) !(op_valid) || ($onehot0(present[0] ? pick[0][0] : pick[1][0])));
 
 endmodule

@@ -17,6 +17,7 @@ module pfs_page_table
   input  logic [7:0]                            lookup_entry,
   input  logic                                  lookup_fire,
   output logic [LOOKUP_LANES-1:0][4:0]          lookup_slot,
+  output logic [LOOKUP_LANES-1:0]               lookup_bank,
   output logic                                  lookup_stall,
 
   output logic [LOOKUP_LANES-1:0]               waiter_push_valid,
@@ -42,10 +43,11 @@ module pfs_page_table
   output logic                                  waiter_read_valid,
   output logic [4:0]                            waiter_read_slot,
 
-  output logic [SLOTS-1:0][2:0]                 slot_status,
+  output logic [SLOTS-1:0][1:0][2:0]            slot_status,
   input  logic                                  release_valid,
   input  logic [SLOTS-1:0]                      release_slots,
-  output logic [5:0]                            slots_used
+  input  logic [SLOTS-1:0]                      release_bank,
+  output logic [6:0]                            slots_used
 );
 
   localparam int L = LOOKUP_LANES;
@@ -62,8 +64,11 @@ module pfs_page_table
   slot_state_t [SLOTS-1:0]         state;
   slot_state_t [SLOTS-1:0]         state_held;
   logic [SLOTS-1:0][KEY_BITS-1:0] key;
-  logic [SLOTS-1:0][2:0]          status;
-  logic [SLOTS-1:0][REF_BITS-1:0] refs;
+  logic [SLOTS-1:0]               bank;
+  logic [SLOTS-1:0][1:0][2:0]     status;
+  logic [SLOTS-1:0][1:0][REF_BITS-1:0] refs;
+  logic [SLOTS-1:0]               held;
+  logic [SLOTS-1:0]               other_held;
   logic [SLOTS-1:0]               seen;
   logic [SLOTS-1:0]               seen_held;
 
@@ -111,19 +116,34 @@ module pfs_page_table
     return sum;
   endfunction
 
+  // references of the slot's present use and of the use before it
+  always_comb begin
+    for (int s = 0; s < SLOTS; s++) begin
+      held[s] = refs[s][bank[s]] != '0;
+      other_held[s] = refs[s][~bank[s]] != '0;
+    end
+  end
+
   // slot classes
+  // an answered use that operations still hold moves to the slot's other bank once that bank is empty and the
+  // lookup can no longer join it or add to it, and the slot can be taken in that cycle. the use keeps its
+  // references and status there until its operations are replayed, and they release it by the bank in their rows.
   logic [SLOTS-1:0] seen_now;
   logic [SLOTS-1:0] usable;
   logic [SLOTS-1:0] waitable;
+  logic [SLOTS-1:0] retire;
   logic [SLOTS-1:0] allocatable;
+  logic [SLOTS-1:0] bank_next;
 
   always_comb begin
     for (int s = 0; s < SLOTS; s++) begin
       seen_now[s] = seen[s] & ~lookup_first;
       usable[s] = (state[s] == SLOT_QUEUED) | (state[s] == SLOT_REQUESTED) | ((state[s] == SLOT_ANSWERED) & seen_now[s]);
       waitable[s] = ((state[s] == SLOT_QUEUED) | (state[s] == SLOT_REQUESTED)) & ~seen_now[s];
-      allocatable[s] = (state[s] == SLOT_FREE) & ~in_flight[s];
+      retire[s] = (state[s] == SLOT_ANSWERED) & held[s] & ~other_held[s] & ~seen_now[s] & ~gain[s];
+      allocatable[s] = ((state[s] == SLOT_FREE) & ~in_flight[s]) | retire[s];
     end
+    bank_next = bank ^ retire;
   end
 
   // free slot ranks
@@ -253,6 +273,7 @@ module pfs_page_table
   logic [L-1:0][2:0]           fresh_rank;
   logic [L-1:0]                fresh_count;
   logic [L-1:0][4:0]           own_slot;
+  logic [L-1:0]                own_bank;
   logic [L-1:0][KEY_BITS-1:0]  rank_key;
   logic [SLOTS-1:0]            taken;
   logic [SLOTS-1:0]            joined;
@@ -273,10 +294,12 @@ module pfs_page_table
 
     for (int j = 0; j < L; j++) begin
       own_slot[j] = hit_slot[j];
+      own_bank[j] = |(hit[j] & bank);
       if (!hit_any[j]) begin
         for (int k = 0; k < L; k++) begin
           if (fresh_rank[j] == 3'(k)) begin
             own_slot[j] = rank_free_slot[k];
+            own_bank[j] = |(rank_free[k] & bank_next);
           end
         end
       end
@@ -310,9 +333,11 @@ module pfs_page_table
   always_comb begin
     for (int j = 0; j < L; j++) begin
       lookup_slot[j] = own_slot[j];
+      lookup_bank[j] = own_bank[j];
       for (int i = 0; i < j; i++) begin
         if (copy_from[j][i]) begin
           lookup_slot[j] = own_slot[i];
+          lookup_bank[j] = own_bank[i];
         end
       end
       waiter_push_valid[j] = fresh[j] | (own[j] & hit_waits[j]);
@@ -373,7 +398,7 @@ module pfs_page_table
       if (rsp_answer[s]) begin
         state_next[s] = SLOT_ANSWERED;
       end
-      if (state[s] == SLOT_ANSWERED && refs[s] == '0) begin
+      if ((state[s] == SLOT_ANSWERED && !held[s]) || retire[s]) begin
         state_next[s] = SLOT_FREE;
       end
     end
@@ -384,11 +409,13 @@ module pfs_page_table
   always_ff @(posedge clk) begin
     if (reset) begin
       state_held <= {SLOTS{SLOT_FREE}};
+      bank <= '0;
       seen_held <= '0;
       fired <= 1'b0;
       fired_queued <= 1'b0;
     end else begin
       state_held <= state_next;
+      bank <= bank_next;
       seen_held <= seen;
       fired <= lookup_fire;
       fired_queued <= lookup_fire & fresh_count[0];
@@ -404,30 +431,41 @@ module pfs_page_table
   end
 
   // references
-  // a gain is added in the cycle after its lookup is committed, which is safe
-  // because a gain never lands on an answered slot and only answered slots
-  // are freed
-  logic [SLOTS-1:0] refs_release;
+  // a gain is added to the present bank in the cycle after its lookup is
+  // committed, which is safe because a gain never lands on an answered slot,
+  // only answered slots are freed, and no use changes bank with a gain pending
+  logic [SLOTS-1:0][1:0] refs_add;
+  logic [SLOTS-1:0][1:0] refs_release;
 
-  assign refs_release = release_valid ? release_slots : '0;
+  always_comb begin
+    for (int s = 0; s < SLOTS; s++) begin
+      for (int b = 0; b < 2; b++) begin
+        refs_add[s][b] = gain[s] & (bank[s] == 1'(b));
+        refs_release[s][b] = release_valid & release_slots[s] & (release_bank[s] == 1'(b));
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (reset) begin
       refs <= '0;
     end else begin
       for (int s = 0; s < SLOTS; s++) begin
-        if (gain[s] && !refs_release[s]) begin
-          refs[s] <= refs[s] + 1'b1;
-        end else if (!gain[s] && refs_release[s]) begin
-          refs[s] <= refs[s] - 1'b1;
+        for (int b = 0; b < 2; b++) begin
+          if (refs_add[s][b] && !refs_release[s][b]) begin
+            refs[s][b] <= refs[s][b] + 1'b1;
+          end else if (!refs_add[s][b] && refs_release[s][b]) begin
+            refs[s][b] <= refs[s][b] - 1'b1;
+          end
         end
       end
     end
   end
 
   // keys and status
-  // a free slot's key is never compared, so the key is loaded whether or not
-  // the lookup fires, which keeps the late fire off these flops
+  // the key of a free or retiring slot is never compared again, so the key is
+  // loaded whether or not the lookup fires, which keeps the late fire off these
+  // flops
   always_ff @(posedge clk) begin
     for (int s = 0; s < SLOTS; s++) begin
       for (int k = 0; k < L; k++) begin
@@ -436,7 +474,7 @@ module pfs_page_table
         end
       end
       if (rsp_answer[s]) begin
-        status[s] <= response_status;
+        status[s][bank[s]] <= response_status;
       end
     end
   end
@@ -470,7 +508,7 @@ module pfs_page_table
     if (reset) begin
       slots_used <= '0;
     end else begin
-      slots_used <= 6'($countones(busy));
+      slots_used <= 7'($countones(busy)) + 7'($countones(other_held));
     end
   end
 
@@ -480,10 +518,11 @@ module pfs_page_table
   end
 
   for (genvar s = 0; s < SLOTS; s++) begin : g_slot_check
-    a_free_unreferenced: assert property (@(posedge clk) disable iff (reset) !(state[s] == SLOT_FREE) || (refs[s] == '0 && !gain[s]));
-    a_release_referenced: assert property (@(posedge clk) disable iff (reset) !(release_valid && release_slots[s]) || (refs[s] != '0));
-    a_answered_gain_settled: assert property (@(posedge clk) disable iff (reset) !(state[s] == SLOT_ANSWERED && refs[s] == '0) || (!gain[s]));
-    a_answered_no_gain: assert property (@(posedge clk) disable iff (reset) !(lookup_fire && state[s] == SLOT_ANSWERED) || (!gained[s]));
+    a_free_unreferenced: assert property (@(posedge clk) disable iff (reset) !(state[s] == SLOT_FREE) || (!held[s] && !gain[s]));
+    a_release_referenced: assert property (@(posedge clk) disable iff (reset) !(release_valid && release_slots[s]) || (refs[s][release_bank[s]] != '0));
+    a_answered_gain_settled: assert property (@(posedge clk) disable iff (reset) !(state[s] == SLOT_ANSWERED && !held[s]) || (!gain[s]));
+    a_retire_unjoined: assert property (@(posedge clk) disable iff (reset) !(retire[s] && lookup_fire) || (!joined[s]));
+    a_answered_no_gain: assert property (@(posedge clk) disable iff (reset) !(lookup_fire && state[s] == SLOT_ANSWERED && !retire[s]) || (!gained[s]));
   end
 
   for (genvar s = 0; s < SLOTS; s++) begin : g_retry_check

@@ -22,11 +22,13 @@ package pfs_pkg;
   localparam int BEAT_PRIV_BIT = 795;
   localparam int BEAT_DESC_LSB = 796;
 
-  // lane row: lane k in bits 52:0, lane k+16 in bits 105:53
+  // lane row: lane k in bits 53:0, lane k+16 in bits 107:54
   localparam int ROW_LOW_VA_LSB = 0;
   localparam int ROW_LOW_SLOT_LSB = 48;
-  localparam int ROW_HIGH_VA_LSB = 53;
-  localparam int ROW_HIGH_SLOT_LSB = 101;
+  localparam int ROW_LOW_BANK_BIT = 53;
+  localparam int ROW_HIGH_VA_LSB = 54;
+  localparam int ROW_HIGH_SLOT_LSB = 102;
+  localparam int ROW_HIGH_BANK_BIT = 107;
 
   // header row
   localparam int HDR_ACTIVE_LSB = 0;

@@ -18,9 +18,10 @@ module pfs_replay_engine
   output logic [7:0]                    read_entry,
   input  logic [MACROS:0][ROW_BITS-1:0] read_data,
 
-  input  logic [SLOTS-1:0][2:0]         slot_status,
+  input  logic [SLOTS-1:0][1:0][2:0]   slot_status,
   output logic                          release_valid,
   output logic [SLOTS-1:0]              release_slots,
+  output logic [SLOTS-1:0]              release_bank,
 
   output logic                          replay_out_valid,
   input  logic                          replay_out_ready,
@@ -36,7 +37,7 @@ module pfs_replay_engine
 
   localparam int HEADER_LSB = MACROS * VA_BITS;
   localparam int HEADER_BITS = BEAT_BITS - HEADER_LSB;
-  localparam int LANE_ROW_BITS = ROW_HIGH_SLOT_LSB + 5;
+  localparam int LANE_ROW_BITS = ROW_HIGH_BANK_BIT + 1;
 
   typedef enum logic [1:0] {
     ENTRY_FREE,
@@ -315,8 +316,8 @@ module pfs_replay_engine
   end
 
   // read register
-  // the lane statuses are selected from the memory output as the row is loaded. a ready operation's slots are
-  // answered and keep their status until it is released, so the select needs no second look.
+  // the lane statuses are selected from the memory output as the row is loaded. a ready operation's slot uses are
+  // answered and keep their status in their bank until it is released, so the select needs no second look.
   logic [MACROS-1:0][LANE_ROW_BITS-1:0] read_rows;
   logic [MACROS-1:0][1:0][2:0]          read_status;
   logic [ROW_BITS-1:0]                  read_header;
@@ -331,8 +332,8 @@ module pfs_replay_engine
       logic [1:0][2:0]          status_q;
       (* keep *) logic [1:0][2:0] status_next;
 
-      assign status_next[0] = slot_status[read_data[k][ROW_LOW_SLOT_LSB +: 5]];
-      assign status_next[1] = slot_status[read_data[k][ROW_HIGH_SLOT_LSB +: 5]];
+      assign status_next[0] = slot_status[read_data[k][ROW_LOW_SLOT_LSB +: 5]][read_data[k][ROW_LOW_BANK_BIT]];
+      assign status_next[1] = slot_status[read_data[k][ROW_HIGH_SLOT_LSB +: 5]][read_data[k][ROW_HIGH_BANK_BIT]];
 
       always_ff @(posedge clk) begin
         row_q <= (read_data[k][LANE_ROW_BITS-1:0] & {LANE_ROW_BITS{read_land}}) | (row_q & {LANE_ROW_BITS{~read_land}});
@@ -356,6 +357,7 @@ module pfs_replay_engine
   // lane fields
   logic [LANES-1:0][VA_BITS-1:0] lane_address;
   logic [LANES-1:0][4:0]         lane_slot;
+  logic [LANES-1:0]              lane_bank;
   logic [LANES-1:0][2:0]         lane_status;
   logic [LANES-1:0]              active;
   logic [LANES-1:0]              faulted;
@@ -364,9 +366,11 @@ module pfs_replay_engine
     for (int k = 0; k < MACROS; k++) begin
       lane_address[k] = read_rows[k][ROW_LOW_VA_LSB +: VA_BITS];
       lane_slot[k] = read_rows[k][ROW_LOW_SLOT_LSB +: 5];
+      lane_bank[k] = read_rows[k][ROW_LOW_BANK_BIT];
       lane_status[k] = read_status[k][0];
       lane_address[k + MACROS] = read_rows[k][ROW_HIGH_VA_LSB +: VA_BITS];
       lane_slot[k + MACROS] = read_rows[k][ROW_HIGH_SLOT_LSB +: 5];
+      lane_bank[k + MACROS] = read_rows[k][ROW_HIGH_BANK_BIT];
       lane_status[k + MACROS] = read_status[k][1];
     end
   end
@@ -375,13 +379,17 @@ module pfs_replay_engine
   assign faulted = read_header[HDR_FAULTED_LSB +: LANES] & active;
 
   // slots to release
+  // every lane of one operation on a slot names the same bank
   logic [SLOTS-1:0] used_slots;
+  logic [SLOTS-1:0] used_bank;
 
   always_comb begin
     used_slots = '0;
+    used_bank = '0;
     for (int i = 0; i < LANES; i++) begin
       for (int s = 0; s < SLOTS; s++) begin
         used_slots[s] = used_slots[s] | (faulted[i] & lane_slot[i] == 5'(s));
+        used_bank[s] = used_bank[s] | (faulted[i] & lane_slot[i] == 5'(s) & lane_bank[i]);
       end
     end
   end
@@ -566,6 +574,7 @@ module pfs_replay_engine
   always_ff @(posedge clk) begin
     if (read_full) begin
       release_used <= used_slots;
+      release_bank <= used_bank;
     end
   end
 

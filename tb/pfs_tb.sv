@@ -1295,7 +1295,7 @@ module pfs_tb;
           case (int'(d[15:8]))
             5: begin
               want = data;
-              if (data[8:0] > 256 || data[21:16] > 32 || data[31:22] != 0 || data[15:9] != 0)
+              if (data[8:0] > 256 || data[22:16] > 64 || data[31:23] != 0 || data[15:9] != 0)
                 fail($sformatf("STATUS %08h out of range", data));
             end
             1: want = in_flight_shadow;
