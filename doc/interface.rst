@@ -83,7 +83,7 @@ is the virtual page number ``VA[47:12]`` (36 bits).
 Bits           Beat 0                                       Beat 1
 =============  ===========================================  ===========================================
 48k+47:48k     address of lane k (k = 0 to 15)              address of lane k+16 (k = 0 to 15)
-799:768        active lane mask                             799:784 VMID (8) and 783:768 tag (16)
+799:768        active lane mask                             see the next table
 831:800        faulted lane mask (replay mask on replay)    see the next table
 =============  ===========================================  ===========================================
 
