@@ -204,7 +204,9 @@ falls and ends two cycles after it rises. The clocks must run while a reset is a
 
 The power-on sequence for each block:
 
-1. Start ``clk`` and ``aclk`` with their edges aligned, and assert ``rst_n`` and ``aresetn`` together.
+1. Start ``clk`` and ``aclk`` with their edges aligned, and assert ``rst_n`` and ``aresetn`` together. Each reset
+   pin must be held low for at least four cycles of its own clock, and both resets together means both pins low at
+   once for at least four ``aclk`` cycles.
 2. Make sure that the IOMMU holds no request and owes no answer from this engine, because the reset of both domains
    clears the in-flight vector and an old answer would then be taken for a new page in the same slot.
 3. Release both resets. The block is idle with ``CTRL.ENABLE`` clear, and ``fault_in_ready``, ``page_req_valid``,

@@ -251,7 +251,9 @@ Resets and enable
 -----------------
 
 Both resets are asserted asynchronously at the pins and are synchronised inside, so a reset acts two cycles of its
-clock after the pin falls and ends two cycles after it rises. The clocks run during reset.
+clock after the pin falls and ends two cycles after it rises. The clocks run during reset. Each reset pin must be
+held low for at least four cycles of its own clock, and both resets together means both pins low at once for at least
+four ``aclk`` cycles.
 
 ``CTRL.ENABLE`` gates ``fault_in_ready``, ``page_req_valid``, ``replay_out_valid`` and ``notify_valid``. With it
 clear, no operation, page request, replay or notify starts, operations that are held stay held, and page responses
