@@ -141,7 +141,7 @@ reset clears that bit when its VMID matches the lost request's. A dropped respon
 else. The IOMMU must answer each request exactly once, because a repeated answer that arrives after the slot has
 been reused and requested again cannot be told from the new answer. The response register and the
 in-flight vector are outside the core reset, so a response that arrives during a core reset alone still clears its
-slot's in-flight bit, without being counted.
+slot's in-flight bit when its VMID matches, without being counted.
 
 Notify word
 -----------
@@ -189,6 +189,7 @@ Quantity                               Value
 check-point rate                       one operation every 32/L cycles, for operations of at most 32/L distinct new or pending pages
 replay rate                            one operation every 2 cycles while ``replay_out_ready`` is high
 response to first replay beat          9 cycles without contention, from the cycle of ``page_rsp_valid`` to the cycle in which beat 0 is valid
+response to notify word                10 cycles without contention, from the cycle of ``page_rsp_valid`` to the cycle of ``notify_valid``
 page requests                          one a cycle
 =====================================  ==============================================================
 
@@ -257,8 +258,9 @@ four ``aclk`` cycles.
 
 ``CTRL.ENABLE`` gates ``fault_in_ready``, ``page_req_valid``, ``replay_out_valid`` and ``notify_valid``. With it
 clear, no operation, page request, replay or notify starts, operations that are held stay held, and page responses
-are still taken. A page request or replay already offered stays offered until it is taken, and an operation whose
-first beat was accepted always has its second beat accepted.
+are still taken. A page request or replay already offered stays offered until it is taken, and beat 1 of a replay
+follows its beat 0 while ``ENABLE`` is clear. An operation whose first beat was accepted always has its second beat
+accepted.
 
 =========================  =========================================================================================
 Event                      Outcome
@@ -289,15 +291,19 @@ Registers
 
 The AXI4-Lite slave takes one access at a time. A write is accepted when both ``s_axi_awvalid`` and ``s_axi_wvalid``
 are high, with ``s_axi_awready`` and ``s_axi_wready`` high together for one cycle. When a write and a read are
-offered together the write goes first. Addresses are byte addresses of 32-bit words, and bits 1:0 are ignored. A
-write honours ``s_axi_wstrb``. An address not in the table answers SLVERR, reads as zero and writes nothing. The
+offered together the write goes first. A write takes effect in the first ``clk`` cycle after its handshake, before
+``s_axi_bvalid`` rises. Addresses are byte addresses of 32-bit words, and bits 1:0 are ignored. A write honours
+``s_axi_wstrb``, except that any write to ``DROPPED`` clears it. A write to any other read-only register answers
+OKAY and changes nothing. An address not in the table answers SLVERR, reads as zero and writes nothing. The
 registers are held in the core domain.
 
 =======  ============  ======  =============================================================================
 Offset   Name          Access  Fields
 =======  ============  ======  =============================================================================
 0x000    CTRL          RW      bit 0 ``ENABLE`` (reset 0), bits 6:4 ``ENGINE`` (reset 0), other bits read 0
-0x004    STATUS        RO      bits 8:0 entries in use (0 to 256), bits 21:16 slots in use (0 to 32)
+0x004    STATUS        RO      bits 8:0 entries in use (0 to 256), bits 21:16 slots in use (0 to 32), which are the
+                               queued, requested or answered slots. A slot held only by the in-flight bit of a lost
+                               request is not counted.
 0x008    IN_FLIGHT     W1C     bit s is set while slot s has a request that the IOMMU took and has not answered
 0x00C    DROPPED       RO      dropped responses, 32 bits, wraps; any write clears it
 0x010    REPLAYED      RO      operations replayed since reset, 32 bits, wraps
@@ -374,7 +380,8 @@ With ``ENABLE`` set and ``page_req_ready`` high, the second request is valid on 
 fifth cycle after the cycle in which the first answer has ``page_rsp_valid`` high. It joins the round-robin over the
 queued slots like a newly taken slot, and its order against the other queued requests is free. In the second cycle
 after the first answer's ``page_rsp_valid``, a lookup whose lane needs a new slot waits one cycle. This is seen only
-as timing, and the check-point rate of operations whose pages are not answered invalid is unchanged.
+as timing. A stream without invalid answers keeps the check-point rate, and each first invalid answer can delay one
+lookup by a cycle.
 
 Second answer
 ~~~~~~~~~~~~~
