@@ -204,14 +204,15 @@ from the second cycle after that one. Once every entry is in use, ``fault_in_rea
 set and a staging buffer free, in the second cycle after an entry becomes free. An entry is free again from the cycle
 after its first replay beat is first valid, or from the cycle of its notify word.
 
-An operation is ready once its lanes are stored in the operation buffer, which is a few cycles after its lookup
-ends, and every one of its pages has been answered. Operations that are stored and wait only on one page become
-ready in the same cycle when it is answered. Ready operations are picked one at a time, round-robin by entry. The
-next one picked is the ready operation with the lowest entry above the entry picked last, or, if there is none, the
-ready operation with the lowest entry, and after a core reset the search starts at entry 0. Operations complete, by
-a first replay beat or a notify word, in the order in which they are picked, and never two in one cycle. A replay
-completes in the first cycle in which its beat 0 is valid. ``notify_valid`` is never high in the first valid cycle
-of another operation's beat 0, and two notify words are at least two cycles apart. After an abort, the operation
+An operation is ready once its lanes are stored in the operation buffer and every one of its pages has been answered.
+It counts as stored from the third cycle after its last lookup cycle. Replay reads of the operation buffer in the
+cycles between can hold its writes back, to the sixth cycle at most. Operations that are stored and wait only on one
+page become ready in the same cycle when it is answered. Ready operations are picked one at a time, round-robin by
+entry. The next one picked is the ready operation with the lowest entry above the entry picked last, or, if there is
+none, the ready operation with the lowest entry, and after a core reset the search starts at entry 0. Operations
+complete, by a first replay beat or a notify word, in the order in which they are picked, and never two in one cycle.
+A replay completes in the first cycle in which its beat 0 is valid. ``notify_valid`` is never high in the first valid
+cycle of another operation's beat 0, and two notify words are at least two cycles apart. After an abort, the operation
 picked next therefore completes at the earliest by a first beat in the cycle after the notify word, or by its own
 notify word in the second cycle after it.
 
