@@ -6,11 +6,10 @@ engine. Each is a flat hard block in ASAP7, clocked at 1.0 GHz, with its own pin
 scan chains. What is seen at the ports and registers is specified in the Pavlodar-PFS interface document, and only
 the rules of it that the chip or its software must keep are repeated here.
 
-The figures below come from run 015 unless another run is named; the views section names run 026, whose final
-database is routed to zero violations and passes sign-off's LVS, DRC, routing, drop and hold checks, and whose
-views are the ones to take (run 027). Pins, outline and bump map are the same in both runs. The block is not
-signed off (setup at SS, slew at 114 pins, port skew and clock slew are open), and the README lists its open
-items.
+The views to take are those of run 026's final database, written in run 027. That database is routed to zero
+violations and passes sign-off's LVS, DRC, routing, drop and hold checks. The block is not signed off (setup at SS,
+slew at 114 pins, port skew and clock slew are open), and the README lists its open items. Each figure below names
+its run.
 
 Outline and layers
 ------------------
@@ -85,12 +84,12 @@ Power
 Supply pins
 ~~~~~~~~~~~
 
-VDD and VSS are the M9 straps of the block's grid, 1.6 um wide on a 6.4 um pitch, the two nets alternating every
-3.2 um and running north to south from y = 2.15 um to y = 179.59 um. The abstract lists 55 VDD straps and 56 VSS
-straps as pin shapes. Horizontal M8 straps (0.08 um) lie under them. Rails on M1 and M2 reach the M9 straps by via
-stacks, and the memories' M4 supply pins are reached from the straps that cross them. The abstract obstructs every
-layer up to M9 over the whole die, so the chip routes nothing across the block and feeds the M9 straps from the
-bumps above them.
+VDD and VSS are the M9 straps of the block's grid, 2.0 um wide on a 6.0 um pitch, the two nets alternating every
+3.0 um and running north to south across the core. The grid of run 026 (``flow/pfs/pdn.tcl``) has 59 VDD straps and
+59 VSS straps, which the abstract gives as pin shapes. Horizontal M8 straps (0.14 um) lie under them. Rails on M1
+and M2 reach the M9 straps by via stacks, and the memories' M4 supply pins are reached from the straps that cross
+them. The abstract obstructs every layer up to M9 over the whole die, so the chip routes nothing across the block
+and feeds the M9 straps from the bumps above them.
 
 Bump map
 ~~~~~~~~
@@ -113,8 +112,7 @@ Row     y (um)      VSS at x (um)                                    VDD at x (u
 ======  ==========  ===============================================  ================================
 
 That gives 23 VSS and 22 VDD bumps a block. Sign-off feeds each bump into every M9 strap of its net within 8 um of
-its centre, 56 points on each net on run 015's floorplan. Run 015's own drop analysis was fed from the earlier map,
-in which whole rows alternated (27 VDD and 18 VSS bumps, 69 and 44 points).
+its centre, 59 points on VDD and 61 on VSS with the grid of run 026.
 
 Supply current
 ~~~~~~~~~~~~~~
@@ -140,10 +138,9 @@ from a simulation without cell delays, so glitch power is not included.
 Static drop
 ~~~~~~~~~~~
 
-With the earlier bump map, run 015's static drop analysis reads 19.7% (138 mV) on VDD and 14.4% (101 mV) on VSS, both at the waiter register
-files, against the specification's 3% a rail. These are estimates on the same memory power, and the miss is open.
-The chip's own grid drop adds to the block's, so the chip must allot the block its share of the limit once the block
-grid is fixed.
+Sign-off's static drop check passes every item on run 026's final database, against the specification's 3% a rail.
+The run did not record the drop of each rail, and the check rests on the same memory power estimate. The chip's own
+grid drop adds to the block's, so the chip must allot the block its share of the limit.
 
 Clocks
 ------
@@ -173,9 +170,10 @@ Clock     Figure                                 SS      TT      FF
           (ps, rise)                             538     396     319
 ========  =====================================  ======  ======  ======
 
-The mean arrivals are the sign-off command's (run 015), and the clock-tree paths are the ``min_clock_tree_path``
-and ``max_clock_tree_path`` arcs of run 015's timing models. Port registers arrive up to 118 ps from the mean at
-every corner (run 015), against the specification's 50 ps, which is open.
+The table is run 015's, and the clock tree has been rebuilt since. Run 026 did not record these figures. The mean
+arrivals are the sign-off command's, and the clock-tree paths are the ``min_clock_tree_path`` and
+``max_clock_tree_path`` arcs of the timing models. In run 026's sign-off, ``clk`` port registers arrive up to 78.2 ps
+from the mean at SS, against the specification's 50 ps, which is open.
 
 Every port on ``aclk`` is launched and captured on rising edges of ``aclk``:
 
@@ -281,10 +279,11 @@ drive and load the pins no worse. Clock uncertainty is 30 ps for setup and 8 ps 
 early and late on cells and wires, with 10% on the memories. In scan shift every port has 2,000 ps in and out of a
 10 ns cycle on its own clock.
 
-Run 015's timing models give these arcs at the block's pins, the worst of each group. A setup value is the time
-by which data must reach the pin before the ``clk`` or ``aclk`` edge at the pin (negative: after it), a hold value
-the time for which it must stay after that edge, and the clock-to-output time is at 10 fF. They include the block's
-clock insertion, which is why the hold values are large.
+Run 015's timing models give these arcs at the block's pins, the worst of each group. The clock tree and the port
+paths have been rebuilt since, and run 026's arcs were not recorded, so the chip takes them from run 026's models. A
+setup value is the time by which data must reach the pin before the ``clk`` or ``aclk`` edge at the pin (negative:
+after it), a hold value the time for which it must stay after that edge, and the clock-to-output time is at 10 fF.
+They include the block's clock insertion, which is why the hold values are large.
 
 ==================================  =========  =========  =========  =========  =============  =============
 Ports                               Setup SS   Setup FF   Hold SS    Hold FF    Clock to out   Clock to out
@@ -306,10 +305,9 @@ Ports                               Setup SS   Setup FF   Hold SS    Hold FF    
 ``s_axi_*`` outputs                                                             917.0          508.6
 ==================================  =========  =========  =========  =========  =============  =============
 
-``replay_out_ready`` is the one input whose budget the block does not meet: it reaches the enables of the
-replay-engine read-slice clock gates, which are clocked a gated subtree ahead of their registers, and the path
-misses by 317 ps at SS in run 015's sign-off. ``page_req_data`` misses its output budget by 71 ps at SS (run 015).
-Both are open.
+In run 026's sign-off, paths from ``fault_in_data`` miss setup at SS by up to 214.7 ps, and paths from
+``return_bus_in`` miss by up to 160.1 ps in a timing session on the same database, both through hold cells that the
+repair stage put on the input nets. Output setup passes. Both misses are open.
 
 Return bus
 ----------
@@ -343,8 +341,8 @@ held high, and every other input can be held at zero, as in the project's scan f
 reset synchroniser's first stage.
 
 The constraints cover functional mode and scan shift only. Capture is not constrained, at speed or at the shift
-rate, and no ATPG patterns have been generated. The scan inputs reach the first flop of each chain without a buffer,
-which leaves a hold miss of 139 ps at SS in run 015, open. In functional mode ``scan_en`` must be held low, and the
+rate, and no ATPG patterns have been generated. Each scan input reaches the first flop of its chain through a port
+buffer, and hold in shift mode passes in run 026's sign-off. In functional mode ``scan_en`` must be held low, and the
 sign-off of the block assumes it.
 
 Views
@@ -404,5 +402,4 @@ Estimates
 The kit gives the memories and register files a typical view only. The block times them at SS and FF with that
 view and a 10% derate, so every figure that rests on the memories' timing or power is an estimate: internal slack at
 every corner, the supply current and the static drop above. No port arc passes through a memory, so the models' port
-arcs rest on the standard cells alone, but they come from a database with routing violations (run 015) and will
-change with a clean route.
+arcs rest on the standard cells alone.
