@@ -83,7 +83,7 @@ is the virtual page number ``VA[47:12]`` (36 bits).
 Bits           Beat 0                                       Beat 1
 =============  ===========================================  ===========================================
 48k+47:48k     address of lane k (k = 0 to 15)              address of lane k+16 (k = 0 to 15)
-799:768        active lane mask                             799:784 VMID (8) and 783:768 tag (16)
+799:768        active lane mask                             see the next table
 831:800        faulted lane mask (replay mask on replay)    see the next table
 =============  ===========================================  ===========================================
 
@@ -141,7 +141,7 @@ reset clears that bit when its VMID matches the lost request's. A dropped respon
 else. The IOMMU must answer each request exactly once, because a repeated answer that arrives after the slot has
 been reused and requested again cannot be told from the new answer. The response register and the
 in-flight vector are outside the core reset, so a response that arrives during a core reset alone still clears its
-slot's in-flight bit, without being counted.
+slot's in-flight bit when its VMID matches, without being counted.
 
 Notify word
 -----------
@@ -189,6 +189,7 @@ Quantity                               Value
 check-point rate                       one operation every 32/L cycles, for operations of at most 32/L distinct new or pending pages
 replay rate                            one operation every 2 cycles while ``replay_out_ready`` is high
 response to first replay beat          9 cycles without contention, from the cycle of ``page_rsp_valid`` to the cycle in which beat 0 is valid
+response to notify word                10 cycles without contention, from the cycle of ``page_rsp_valid`` to the cycle of ``notify_valid``
 page requests                          one a cycle
 =====================================  ==============================================================
 
@@ -203,14 +204,15 @@ from the second cycle after that one. Once every entry is in use, ``fault_in_rea
 set and a staging buffer free, in the second cycle after an entry becomes free. An entry is free again from the cycle
 after its first replay beat is first valid, or from the cycle of its notify word.
 
-An operation is ready once its lanes are stored in the operation buffer, which is a few cycles after its lookup
-ends, and every one of its pages has been answered. Operations that are stored and wait only on one page become
-ready in the same cycle when it is answered. Ready operations are picked one at a time, round-robin by entry. The
-next one picked is the ready operation with the lowest entry above the entry picked last, or, if there is none, the
-ready operation with the lowest entry, and after a core reset the search starts at entry 0. Operations complete, by
-a first replay beat or a notify word, in the order in which they are picked, and never two in one cycle. A replay
-completes in the first cycle in which its beat 0 is valid. ``notify_valid`` is never high in the first valid cycle
-of another operation's beat 0, and two notify words are at least two cycles apart. After an abort, the operation
+An operation is ready once its lanes are stored in the operation buffer and every one of its pages has been answered.
+It counts as stored from the third cycle after its last lookup cycle. Replay reads of the operation buffer in the
+cycles between can hold its writes back, to the sixth cycle at most. Operations that are stored and wait only on one
+page become ready in the same cycle when it is answered. Ready operations are picked one at a time, round-robin by
+entry. The next one picked is the ready operation with the lowest entry above the entry picked last, or, if there is
+none, the ready operation with the lowest entry, and after a core reset the search starts at entry 0. Operations
+complete, by a first replay beat or a notify word, in the order in which they are picked, and never two in one cycle.
+A replay completes in the first cycle in which its beat 0 is valid. ``notify_valid`` is never high in the first valid
+cycle of another operation's beat 0, and two notify words are at least two cycles apart. After an abort, the operation
 picked next therefore completes at the earliest by a first beat in the cycle after the notify word, or by its own
 notify word in the second cycle after it.
 
@@ -251,12 +253,15 @@ Resets and enable
 -----------------
 
 Both resets are asserted asynchronously at the pins and are synchronised inside, so a reset acts two cycles of its
-clock after the pin falls and ends two cycles after it rises. The clocks run during reset.
+clock after the pin falls and ends two cycles after it rises. The clocks run during reset. Each reset pin must be
+held low for at least four cycles of its own clock, and both resets together means both pins low at once for at least
+four ``aclk`` cycles.
 
 ``CTRL.ENABLE`` gates ``fault_in_ready``, ``page_req_valid``, ``replay_out_valid`` and ``notify_valid``. With it
 clear, no operation, page request, replay or notify starts, operations that are held stay held, and page responses
-are still taken. A page request or replay already offered stays offered until it is taken, and an operation whose
-first beat was accepted always has its second beat accepted.
+are still taken. A page request or replay already offered stays offered until it is taken, and beat 1 of a replay
+follows its beat 0 while ``ENABLE`` is clear. An operation whose first beat was accepted always has its second beat
+accepted.
 
 =========================  =========================================================================================
 Event                      Outcome
@@ -287,15 +292,19 @@ Registers
 
 The AXI4-Lite slave takes one access at a time. A write is accepted when both ``s_axi_awvalid`` and ``s_axi_wvalid``
 are high, with ``s_axi_awready`` and ``s_axi_wready`` high together for one cycle. When a write and a read are
-offered together the write goes first. Addresses are byte addresses of 32-bit words, and bits 1:0 are ignored. A
-write honours ``s_axi_wstrb``. An address not in the table answers SLVERR, reads as zero and writes nothing. The
+offered together the write goes first. A write takes effect in the first ``clk`` cycle after its handshake, before
+``s_axi_bvalid`` rises. Addresses are byte addresses of 32-bit words, and bits 1:0 are ignored. A write honours
+``s_axi_wstrb``, except that any write to ``DROPPED`` clears it. A write to any other read-only register answers
+OKAY and changes nothing. An address not in the table answers SLVERR, reads as zero and writes nothing. The
 registers are held in the core domain.
 
 =======  ============  ======  =============================================================================
 Offset   Name          Access  Fields
 =======  ============  ======  =============================================================================
 0x000    CTRL          RW      bit 0 ``ENABLE`` (reset 0), bits 6:4 ``ENGINE`` (reset 0), other bits read 0
-0x004    STATUS        RO      bits 8:0 entries in use (0 to 256), bits 21:16 slots in use (0 to 32)
+0x004    STATUS        RO      bits 8:0 entries in use (0 to 256), bits 21:16 slots in use (0 to 32), which are the
+                               queued, requested or answered slots. A slot held only by the in-flight bit of a lost
+                               request is not counted.
 0x008    IN_FLIGHT     W1C     bit s is set while slot s has a request that the IOMMU took and has not answered
 0x00C    DROPPED       RO      dropped responses, 32 bits, wraps; any write clears it
 0x010    REPLAYED      RO      operations replayed since reset, 32 bits, wraps
@@ -372,7 +381,8 @@ With ``ENABLE`` set and ``page_req_ready`` high, the second request is valid on 
 fifth cycle after the cycle in which the first answer has ``page_rsp_valid`` high. It joins the round-robin over the
 queued slots like a newly taken slot, and its order against the other queued requests is free. In the second cycle
 after the first answer's ``page_rsp_valid``, a lookup whose lane needs a new slot waits one cycle. This is seen only
-as timing, and the check-point rate of operations whose pages are not answered invalid is unchanged.
+as timing. A stream without invalid answers keeps the check-point rate, and each first invalid answer can delay one
+lookup by a cycle.
 
 Second answer
 ~~~~~~~~~~~~~
