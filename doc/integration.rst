@@ -7,7 +7,9 @@ scan chains. What is seen at the ports and registers is specified in the Pavloda
 the rules of it that the chip or its software must keep are repeated here.
 
 The views to take are those of run 026's final database, written in run 027. That database is routed to zero
-violations and passes sign-off's LVS, DRC, routing, drop and hold checks. The block is not signed off (setup at SS,
+violations and passes sign-off's LVS, DRC, routing, drop and hold checks. Its RTL predates the page table's second
+reference bank (commit ``ce0f08c``), which changes the check-point rate at 32 new pages and the ``STATUS`` slot
+count but no port, and no layout of the current RTL has been routed yet. The block is not signed off (setup at SS,
 slew at 114 pins, port skew and clock slew are open), and the README lists its open items. Each figure below names
 its run.
 
@@ -87,8 +89,8 @@ Supply pins
 VDD and VSS are the M9 straps of the block's grid, 2.0 um wide on a 6.0 um pitch, the two nets alternating every
 3.0 um and running north to south across the core. The grid of run 026 (``flow/pfs/pdn.tcl``) has 59 VDD straps and
 59 VSS straps, which the abstract gives as pin shapes. Horizontal M8 straps (0.14 um) lie under them. Rails on M1
-and M2 reach the M9 straps by via stacks, and the memories' M4 supply pins are reached from the straps that cross
-them. The abstract obstructs every layer up to M9 over the whole die, so the chip routes nothing across the block
+and M2 reach the M9 straps by via stacks, and each memory's M4 supply pins are joined by via stacks to M8 stripes
+that lie over them and meet the M9 straps. The abstract obstructs every layer up to M9 over the whole die, so the chip routes nothing across the block
 and feeds the M9 straps from the bumps above them.
 
 Bump map
@@ -376,8 +378,8 @@ For placement and routing the chip takes the abstract, and for timing the models
 ``scripts/check_views build/pfs/views`` checks that every view is present and well formed, and compares a sample of
 the models' input setup and hold arcs and clock-to-output arcs with the timer on the final netlist and SPEF, each
 corner in its own session, within 2 ps: the models' clock-to-output arcs with the block's latest arrival, and the
-early models' with its earliest. On run 026's views (run 027) the 132 sampled arcs of each model equal the block's
-latest timing to within 0.01 ps, and the latest clock-to-output exceeds the earliest by up to 55.1 ps at SS, 35.9
+early models' with its earliest. On run 026's views (run 027) the 172 sampled arcs at each corner equal the block's
+timing to within 0.00 ps, and the latest clock-to-output exceeds the earliest by up to 55.1 ps at SS, 35.9
 at TT and 26.8 at FF (``s_axi_awready`` and ``s_axi_wready`` the furthest), which the early models carry.
 
 These limits of the views matter at the chip:

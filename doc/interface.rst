@@ -177,8 +177,12 @@ When every page of an operation has been answered, the operation is replayed or 
 - If every faulted lane's page was answered with success, both replay beats are sent with the replay mask.
 - Otherwise no beat is sent, and one notify word reports the abort. ``replay_out`` carries nothing for it.
 
-The entry is then free, and each slot that the operation used loses one reference. A slot is free once it is
-answered, no operation refers to it, and its request is not in flight.
+The entry is then free, and each slot use that the operation referred to loses one reference. A slot holds its
+present use and, beside it, at most one earlier use that is answered and still referred to. Once the present use is
+answered and its request is not in flight, the slot is free when no operation refers to that use. It is also free,
+with the use kept as the slot's earlier one, when operations still refer to the use, the slot holds no earlier use,
+and the operation now being looked up has not used the slot. A lookup can take a slot in the cycle in which it
+becomes free this way. The operations of a kept use read its answer at replay.
 
 Throughput and latency
 ----------------------
@@ -302,9 +306,9 @@ registers are held in the core domain.
 Offset   Name          Access  Fields
 =======  ============  ======  =============================================================================
 0x000    CTRL          RW      bit 0 ``ENABLE`` (reset 0), bits 6:4 ``ENGINE`` (reset 0), other bits read 0
-0x004    STATUS        RO      bits 8:0 entries in use (0 to 256), bits 21:16 slots in use (0 to 32), which are the
-                               queued, requested or answered slots. A slot held only by the in-flight bit of a lost
-                               request is not counted.
+0x004    STATUS        RO      bits 8:0 entries in use (0 to 256), bits 22:16 slot uses (0 to 64), which are the
+                               queued, requested or answered present uses and the kept earlier uses. A slot held
+                               only by the in-flight bit of a lost request is not counted.
 0x008    IN_FLIGHT     W1C     bit s is set while slot s has a request that the IOMMU took and has not answered
 0x00C    DROPPED       RO      dropped responses, 32 bits, wraps; any write clears it
 0x010    REPLAYED      RO      operations replayed since reset, 32 bits, wraps
@@ -364,7 +368,7 @@ requested  1 (invalid)   second request loaded or taken, not yet answered
 answered   as answered   final answer, used by the slot's lanes
 =========  ============  ==================================================================
 
-A slot use runs from the lookup that takes a free slot until the slot is free again. It sends at most two
+A slot use runs from the lookup that takes a free slot until its last reference is released. It sends at most two
 requests, and the second only after an accepted invalid answer to the first. A slot whose second answer is invalid
 is answered, never queued a third time.
 
@@ -375,7 +379,7 @@ A first answer is accepted under the rules of `Page response`_. When it is inval
 straight back to queued at the edge at which any other accepted answer would make it answered (stage 1 of the
 pipeline in the implementation plan). The slot is never answered with the first status, so no lookup sees it
 answered and no operation completes on it. Its waiters are kept, and the in-flight bit is cleared. The answer is not
-counted in ``DROPPED``, and ``STATUS`` still counts the slot in use.
+counted in ``DROPPED``, and ``STATUS`` still counts the slot use.
 
 With ``ENABLE`` set and ``page_req_ready`` high, the second request is valid on ``page_req`` at the earliest in the
 fifth cycle after the cycle in which the first answer has ``page_rsp_valid`` high. It joins the round-robin over the
