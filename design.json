@@ -56,7 +56,7 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload +seed=1",
+      "+test=workload,sustained +seed=1,15",
       "+test=burst +seed=2",
       "+test=latency +seed=3",
       "+test=backpressure,replay_holds +seed=4,13",
@@ -64,8 +64,8 @@
       "+test=stale +seed=6",
       "+test=full,full_joins +seed=7,14",
       "+test=joins +seed=8",
-      "+test=core_reset +seed=9",
-      "+test=axi_reset +seed=10",
+      "+test=power_up,core_reset +seed=16,9 +verilator+rand+reset+1",
+      "+test=power_up,axi_reset +seed=16,10 +verilator+rand+reset+2 +verilator+seed+11",
       "+test=registers +seed=11",
       "+test=entries +seed=12"
     ]

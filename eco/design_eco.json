@@ -56,7 +56,7 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload +seed=1",
+      "+test=workload,sustained +seed=1,15",
       "+test=burst +seed=2",
       "+test=latency +seed=3",
       "+test=backpressure,replay_holds +seed=4,13",
@@ -64,8 +64,8 @@
       "+test=stale,eco_stale +seed=6,25",
       "+test=full,full_joins +seed=7,14",
       "+test=joins,eco_join +seed=8,24",
-      "+test=core_reset,eco_core_reset +seed=9,26",
-      "+test=axi_reset,eco_twice +seed=10,22",
+      "+test=power_up,core_reset,eco_core_reset +seed=16,9,26 +verilator+rand+reset+1",
+      "+test=power_up,axi_reset,eco_twice +seed=16,10,22 +verilator+rand+reset+2 +verilator+seed+11",
       "+test=registers,eco_success +seed=11,21",
       "+test=entries +seed=12"
     ]

@@ -1,6 +1,6 @@
 --- a/tb/pfs_tb.sv
 +++ b/tb/pfs_tb.sv
-@@ -703,6 +703,8 @@
+@@ -710,6 +710,8 @@
    logic [31:0] in_flight_shadow = '0;
    bit         slot_live [SLOTS];
    bit         slot_held [SLOTS];
@@ -9,7 +9,7 @@
    int         slot_key [SLOTS];
    int         slot_number [SLOTS];
    logic [7:0] slot_vmid [SLOTS];
-@@ -748,6 +750,8 @@
+@@ -755,6 +757,8 @@
        key_outstanding[slot_key[slot]]--;
        // a lookup may still join a slot answered a few cycles after its operation was taken
        key_answered[slot_key[slot]] = cycle + 4;
@@ -18,7 +18,7 @@
      end else begin
        dropped_count++;
        if (in_flight_shadow[slot] && !slot_live[slot] && slot_vmid[slot] == vmid) in_flight_shadow[slot] = 1'b0;
-@@ -799,15 +803,18 @@
+@@ -806,15 +810,18 @@
            slot_number[slot] = key_requests[index];
            key_requests[index]++;
            key_outstanding[index]++;
@@ -40,7 +40,7 @@
              answers.push_back(answer);
            end
          end
-@@ -1129,6 +1136,7 @@
+@@ -1136,6 +1143,7 @@
        end
        slot_live[slot] = 1'b0;
        slot_held[slot] = 1'b0;
@@ -48,7 +48,7 @@
      end
      answers.delete();
      if (both) in_flight_shadow = '0;
-@@ -1636,6 +1644,8 @@
+@@ -1654,6 +1662,8 @@
      for (int slot = 0; slot < SLOTS; slot++) begin
        slot_live[slot] = 1'b0;
        slot_held[slot] = 1'b0;

@@ -4,7 +4,7 @@ module pfs_tb;
   import pfs_pkg::*;
 
   localparam int MAX_OPS = 4096;
-  localparam int MAX_KEYS = 4096;
+  localparam int MAX_KEYS = 16384;
   localparam int MAX_COMMANDS = 8192;
   localparam int HOLD = 16'hFFFF;
 
@@ -127,6 +127,7 @@ module pfs_tb;
   int seed = 1;
   longint cycle = 0;
   longint max_cycles = 100000;
+  int reset_cycles = 0;
   int errors = 0;
   int case_errors = 0;
   bit case_open = 1'b0;
@@ -391,12 +392,18 @@ module pfs_tb;
   bit    split_release = 1'b0;
   bit    source_mid_op = 1'b0;
   bit    checkpoint_on = 1'b0;
-  bit    checkpoint_checked = 1'b0;
+  int    checkpoint_mode = 0;
+  int    checkpoint_pages = 0;
+  int    checkpoint_skip = 4;
   int    checkpoint_ops = 0;
   longint checkpoint_first = 0;
   longint checkpoint_last = 0;
-  real   checkpoint_figure = 0.0;
+
+  // the figure is the worst checked measurement of the whole run, and a rate above the limit does not stop the
+  // run, so that every measurement of the run is made and printed
+  real   checkpoint_worst = 0.0;
   bit    checkpoint_done = 1'b0;
+  int    checkpoint_misses = 0;
 
   localparam int SOURCE_IDLE = 0;
   localparam int SOURCE_GAP = 1;
@@ -431,8 +438,8 @@ module pfs_tb;
         op_epoch[source_index] = epoch;
         if (checkpoint_on) begin
           checkpoint_ops++;
-          if (checkpoint_ops == 5) checkpoint_first = cycle;
-          if (checkpoint_ops >= 5) checkpoint_last = cycle;
+          if (checkpoint_ops == checkpoint_skip + 1) checkpoint_first = cycle;
+          if (checkpoint_ops > checkpoint_skip) checkpoint_last = cycle;
         end
       end
       source_mid_op = 1'b1;
@@ -1203,7 +1210,6 @@ module pfs_tb;
                        op_state[index]));
     end
     if (lookup_lanes != 0) $display("FIGURE lookup_lanes %0d", lookup_lanes);
-    if (checkpoint_done) $display("FIGURE checkpoint_cycles %0d", $rtoi(checkpoint_figure + 0.5));
     if (replay_measure_done) $display("FIGURE replay_cycles %0d", $rtoi(replay_figure + 0.5));
     if (latency_samples > 0) $display("FIGURE response_latency_cycles %0d", latency_worst);
     if (errors == case_errors)
@@ -1215,6 +1221,7 @@ module pfs_tb;
   task automatic finish_run();
     close_case();
     finished = 1'b1;
+    if (checkpoint_done) $display("FIGURE checkpoint_cycles %0d", $rtoi(checkpoint_worst + 0.5));
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL");
     $finish;
@@ -1337,24 +1344,35 @@ module pfs_tb;
         MEASURE_CHECKPOINT: begin
           if (a != 0) begin
             checkpoint_on = 1'b1;
-            checkpoint_checked = a == 1;
+            checkpoint_mode = int'(a);
+            checkpoint_pages = int'(b);
+            checkpoint_skip = c != 0 ? int'(c) : 4;
             checkpoint_ops = 0;
           end else begin
             real average;
+            bit checked;
+            string label;
             checkpoint_on = 1'b0;
-            if (checkpoint_ops < 6) begin
+            if (checkpoint_ops < checkpoint_skip + 2) begin
               fail("too few operations to measure the check-point rate");
+            end else if (lookup_lanes == 0) begin
+              fail("CONFIG was not read before the check-point measurement");
             end else begin
-              average = real'(checkpoint_last - checkpoint_first) / real'(checkpoint_ops - 5);
-              $display("check-point rate: %0d operations in %0d cycles, %0.2f cycles each, %0s", checkpoint_ops - 5,
-                       checkpoint_last - checkpoint_first, average, checkpoint_checked ? "checked" : "reported only");
-              if (checkpoint_checked) begin
-                checkpoint_figure = average;
+              // mode 1 is checked, and mode 3 only when its operations have at most 32/L pages
+              checked = checkpoint_mode == 1 || (checkpoint_mode == 3 && checkpoint_pages <= 32 / lookup_lanes);
+              label = checkpoint_mode == 3 ? $sformatf(" at %0d pages", checkpoint_pages) : "";
+              average = real'(checkpoint_last - checkpoint_first) / real'(checkpoint_ops - checkpoint_skip - 1);
+              $display("check-point rate%0s: %0d operations in %0d cycles, %0.2f cycles each, %0s", label,
+                       checkpoint_ops - checkpoint_skip - 1, checkpoint_last - checkpoint_first, average,
+                       checked ? "checked" : "reported only");
+              if (checked) begin
+                if (!checkpoint_done || average > checkpoint_worst) checkpoint_worst = average;
                 checkpoint_done = 1'b1;
-                if (lookup_lanes == 0) fail("CONFIG was not read before the check-point measurement");
-                else if (average > 32.0 / real'(lookup_lanes))
-                  fail($sformatf("check-point rate %0.2f cycles an operation, limit %0d", average,
+                if (average > 32.0 / real'(lookup_lanes)) begin
+                  checkpoint_misses++;
+                  fail($sformatf("check-point rate%0s %0.2f cycles an operation, limit %0d", label, average,
                                  32 / lookup_lanes));
+                end
               end
             end
           end
@@ -1580,12 +1598,12 @@ module pfs_tb;
     split_release = 1'b0;
     source_mid_op = 1'b0;
     checkpoint_on = 1'b0;
-    checkpoint_checked = 1'b0;
+    checkpoint_mode = 0;
+    checkpoint_pages = 0;
+    checkpoint_skip = 4;
     checkpoint_ops = 0;
     checkpoint_first = 0;
     checkpoint_last = 0;
-    checkpoint_figure = 0.0;
-    checkpoint_done = 1'b0;
 
     replay_mode = 0;
     replay_measure_on = 1'b0;
@@ -1654,6 +1672,7 @@ module pfs_tb;
     op_count = int'(script[0][119:96]);
     key_count = int'(script[0][95:64]);
     max_cycles = longint'(script[0][63:32]);
+    reset_cycles = int'(script[0][31:0]);
     if (op_count > MAX_OPS || key_count > MAX_KEYS) begin
       $display("ERROR: vectors larger than the bench's tables");
       $display("BENCH FAIL");
@@ -1674,9 +1693,13 @@ module pfs_tb;
       load_op_keys(index);
     end
 
-    // both resets from time zero
-    repeat (20) @(posedge clk);
-    @(posedge aclk);
+    // both resets from time zero, for the case's own length or else up to the first aclk edge after 20 cycles
+    if (reset_cycles > 0) begin
+      repeat (reset_cycles) @(posedge clk);
+    end else begin
+      repeat (20) @(posedge clk);
+      @(posedge aclk);
+    end
     #(drive_delay);
     rst_n = 1'b1;
     aresetn = 1'b1;
@@ -1691,7 +1714,7 @@ module pfs_tb;
   endtask
 
   // +test=NAME,NAME... runs the cases in turn, each from a reset of both domains, with the seeds of +seed in the
-  // same order (the last one repeated), and ends at the first case that fails
+  // same order (the last one repeated), and ends at the first case that fails on anything but a check-point rate
   initial begin
     words_t tests;
     words_t seeds;
@@ -1707,7 +1730,7 @@ module pfs_tb;
     foreach (tests[number]) begin
       if (number > 0) begin
         close_case();
-        if (errors > 0) finish_run();
+        if (errors > checkpoint_misses) finish_run();
         restart_case();
       end
       test = tests[number];
