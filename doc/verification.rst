@@ -10,9 +10,10 @@ Testbench
 ---------
 
 The testbench drives ``clk`` with the period given by ``+period_ns`` (1.0 ns by default) and ``aclk`` at twice that
-period, with every rising edge of ``aclk`` on a rising edge of ``clk``. Both resets are asserted from time zero for
-twenty cycles, and every input is driven from time zero. Inputs are driven at the clock edge, and the script's own
-signals (resets and AXI4-Lite) a quarter period after it.
+period, with every rising edge of ``aclk`` on a rising edge of ``clk``. Both resets are asserted from time zero up
+to the first rising edge of ``aclk`` after twenty cycles, or for the number of cycles that the case's script gives
+(eight in ``power_up``), and every input is driven from time zero. Inputs are driven at the clock edge, and the
+script's own signals (resets and AXI4-Lite) a quarter period after it.
 
 Each case reads four files from ``tests/cases/``, named after the case:
 
@@ -104,25 +105,41 @@ A run can hold several cases, which are given in order in ``+test`` with their s
 the cycle count at zero and the testbench's vectors, shadows, queues and modes set back to their start values. Every
 case makes its own end checks and prints its own figures and summary line. A run ends with ``BENCH PASS`` only when
 every case passed every check and completed every expected operation. Otherwise it prints the first twelve errors
-and ``BENCH FAIL``, and the cases after a failing one are not started. Every case has a cycle limit, and every wait
-in the script a time limit, so a hang also ends in ``BENCH FAIL``.
+and ``BENCH FAIL``, and the cases after a failing one are not started. A check-point rate above its limit is the
+exception: it fails the run, but the next case is still started, so that every measurement of the run is made and
+printed. Every case has a cycle limit, and every wait in the script a time limit, so a hang also ends in
+``BENCH FAIL``.
 
 Runs
 ----
 
 Every case can be run alone with ``+test=NAME +seed=N``, and ``+trace`` adds a line for each request, answer and
 completion. The sign-off command takes at most twelve runs, so ``design.json`` lists twelve runs that carry the
-fourteen cases below. Ten runs carry one case each, and these two carry two:
+sixteen cases below. Seven runs carry one case each, and these five carry two:
 
-===============================================  ==================================================================
-Run                                              Cases, in order
-===============================================  ==================================================================
-``+test=backpressure,replay_holds +seed=4,13``   ``backpressure``, then ``replay_holds``
-``+test=full,full_joins +seed=7,14``             ``full``, then ``full_joins``
-===============================================  ==================================================================
+=======================================================================================  ==========================================
+Run                                                                                      Cases, in order
+=======================================================================================  ==========================================
+``+test=workload,sustained +seed=1,15``                                                  ``workload``, then ``sustained``
+``+test=backpressure,replay_holds +seed=4,13``                                           ``backpressure``, then ``replay_holds``
+``+test=full,full_joins +seed=7,14``                                                     ``full``, then ``full_joins``
+``+test=power_up,core_reset +seed=16,9 +verilator+rand+reset+1``                         ``power_up`` from all ones, then
+                                                                                         ``core_reset``
+``+test=power_up,axi_reset +seed=16,10 +verilator+rand+reset+2 +verilator+seed+11``      ``power_up`` from a random state, then
+                                                                                         ``axi_reset``
+=======================================================================================  ==========================================
 
-In both pairs each case gives the same cycle counts and results as when it is run alone, and every case run alone
-gives the same output as with the testbench from before cases could share a run.
+In every pair the second case gives the same cycle counts and results as when it is run alone. Both check-point
+cases share one run, because the sign-off command reads ``checkpoint_cycles`` from the workload's run.
+
+The options ``+verilator+rand+reset+1`` (every variable all ones) and ``+verilator+rand+reset+2`` with
+``+verilator+seed+N`` (random values from seed N) set the initial state of the design and the testbench at time
+zero, so they act on the first case of a run only, and ``power_up`` is placed first. The memory models draw random
+numbers from the same generator as the testbench, and how many they draw before the reset acts depends on the
+design's initial state. The first case of a run can therefore change its timing with that state (312 cycles for
+``power_up`` from all ones, 320 from zeros, and 324 from the random state of seed 11 in a build without the design's
+assertions). Seed 11 is one of the random starts that reach the page extractor's ``a_pick_one_hot`` (see
+`Misses`_).
 
 ===============================  ==========================================================  ==============================  ===========================
 Case                             Checks                                                      Covers                          Figures
@@ -132,8 +149,8 @@ Case                             Checks                                         
                                  0 to 7 and the pending pages of the B before it in          pages a cycle into one
                                  memories 8 to 15), 80 operations with every lane faulted    register file), DR-2
                                  at one operation per 32/L cycles; the same order with 16
-                                 new pages in B, reported only; 360 random operations of at
-                                 most 16 pages
+                                 new pages in B, 24 operations, also checked; 360 random
+                                 operations of at most 16 pages
 ``+test=burst +seed=2``          128 operations waiting on one page, replayed back to back   replay rate, DR-3, two          ``replay_cycles``
                                  at one every two cycles; sparse operations on memory 0,     operations that finish their
                                  memory 1, memories 0 and 1, and memories 15 and 0, sent     writes in consecutive cycles
@@ -237,6 +254,20 @@ Case                             Checks                                         
                                  for 46 entries t, one at each bit of a waiter register      counted against another entry
                                  file and spread over the six files; a waiting operation
                                  that completes early or a join left open fails the run
+``+test=sustained +seed=15``     160 operations offered back to back, beat 0 in the cycle    sustained check-point rate at   ``checkpoint_cycles``
+                                 after beat 1 of the one before, every lane active and       32/L new pages an operation
+                                 faulted, lane i on page i mod p of its own operation, no    (32, 16 and 8 pages at L = 1,
+                                 page shared between operations, each request answered       2 and 4)
+                                 with success in the cycle after it is taken, with
+                                 ``page_req_ready`` and ``replay_out_ready`` high; p = 32,
+                                 then 28, 24 and 20 (48 operations each), then 16 and 8
+                                 (160 each); the rate of each set over its operations
+                                 after the first 16, checked where p is at most 32/L
+``+test=power_up +seed=16``      both resets asserted for 8 cycles from time zero, ``CTRL``  power-up from an unset state
+                                 written with 0x1, one operation with every lane active      with the design's assertions,
+                                 and faulted on one page, answered and replayed, a core      a core reset after one
+                                 reset alone, and one more operation; started from all       operation
+                                 ones in one run and from a random state in another
 ===============================  ==========================================================  ==============================  ===========================
 
 DR-2, the exactly-once rule, is checked in every run.
@@ -291,27 +322,61 @@ Figures
 =============================  ==============================================================================================
 Figure                         Measurement
 =============================  ==============================================================================================
-``checkpoint_cycles``          cycles between first beats taken, over the alternating operations after the first four,
-                               rounded; the run fails above 32/L
+``checkpoint_cycles``          the largest of the run's checked check-point rates, rounded, printed once when the run
+                               ends; a rate is the number of cycles between first beats taken, over the operations of
+                               its set after the first four (alternating order) or the first 16 (``sustained``), and
+                               the run fails when any checked rate is above 32/L
 ``lookup_lanes``               ``CONFIG.LOOKUP_LANES`` as read in the run
 ``replay_cycles``              cycles between first replay beats over the burst of 128, rounded; the run fails above 2
 ``response_latency_cycles``    the largest count from the cycle with ``page_rsp_valid`` high to the cycle with beat 0
                                first valid, 9 in every sample; the run fails above the specification's limit of 10
 =============================  ==============================================================================================
 
-Every case prints ``lookup_lanes``, and each of the other figures comes from one case only. In both sign-off runs
-of the fourteen cases, ``workload`` gave ``bench_checkpoint_cycles`` 32, ``burst`` gave ``bench_replay_cycles`` 2 and
-``latency`` gave ``bench_response_latency_cycles`` 9.
+Every case prints ``lookup_lanes``. ``replay_cycles`` and ``response_latency_cycles`` each come from one case, and
+``checkpoint_cycles`` from the two cases of the workload's run, which print each rate on a line of its own. In the
+sign-off run of commit ``d41a071``, ``burst`` gave ``bench_replay_cycles`` 2 and ``latency`` gave
+``bench_response_latency_cycles`` 9. The workload's run printed ``checkpoint_cycles`` 46 and failed (see `Misses`_).
+The sign-off command takes figures only from runs that pass, so its report has no ``bench_checkpoint_cycles`` while
+that run fails.
 
 Run time
 --------
 
-The twelve runs took 11.4 and 8.8 s together in two sign-off runs of the fourteen cases on a shared machine (the
-sum of the wall times in their run logs, Verilator 5.046 on one thread), between 1,156 and 91,256 cycles each. The
-longest are ``full,full_joins`` with 4.8 and 3.2 s (2,552 and 88,704 cycles), ``entries`` with 2.1 s and
-``backpressure,replay_holds`` with 1.2 and 1.0 s (16,996 and 2,648 cycles). The bench check took 143 and 111 s with
-its build. In direct runs of a Verilator build of the same sources, all twelve runs also pass from zero, all-ones
-and random initial states at 1.0 ns, and from all-ones at clock periods of 0.8 and 2.0 ns.
+In the sign-off run of lock, design and bench on commit ``d41a071``, the twelve runs took 5.2 s together (the sum
+of the wall times in their run logs, Verilator 5.046 on one thread), between 1,156 and 91,258 cycles each. The
+longest are ``full,full_joins`` with 2.0 s, ``workload,sustained`` with 0.9 s (34,980 cycles) and ``entries`` with
+0.9 s. The bench check took 18 s with its build. The sign-off command starts each run with ``+verilator+seed+1``
+ahead of the run's own options, so a run without ``+verilator+rand+reset`` starts from zeros and the seed in the
+run's options takes effect.
+
+Misses
+------
+
+The sign-off run of lock, design and bench on commit ``d41a071`` (RTL of ``0c51285``) fails two of the twelve runs,
+and the other ten pass. The sign-off run of the ECO's configuration on the same commit, with the ECO's patches, fails
+the same two runs in the same way.
+
+=======================================================================================  ==========================================================
+Run                                                                                      Result
+=======================================================================================  ==========================================================
+``+test=workload,sustained +seed=1,15``                                                  ``BENCH FAIL``, ``checkpoint_cycles`` 46. Alternating
+                                                                                         order with 15 new pages in B 32.00 cycles an operation,
+                                                                                         with 16 new pages 43.84. ``sustained`` at 32 pages 46.00,
+                                                                                         at 28 pages 41.00, at 24 pages 37.00, and 32.00 at 20, 16
+                                                                                         and 8 pages. Every operation is replayed as expected
+``+test=power_up,axi_reset +seed=16,10 +verilator+rand+reset+2 +verilator+seed+11``      the page extractor's assertion ``a_pick_one_hot`` fails at
+                                                                                         49 ns, in the cycle after the first operation's beat 1
+                                                                                         is taken, and the run stops there
+=======================================================================================  ==========================================================
+
+From all ones, ``power_up`` passes. Its random starts were tried with ``+verilator+seed+1`` to ``60`` in direct runs
+of the sign-off build. Eight reach ``a_pick_one_hot`` in the cycle after the first beat 1 (at 45, 47 or 49 ns), eight
+pass, and 44 stop at the first rising edge of ``clk`` (reported at 1 ns), where the reset synchronisers, which take
+two edges, have not yet asserted their outputs. These stop on the replay engine's ``a_pointer_thermometer`` (31) or
+on the control registers' ``a_dropped_carry``, ``a_replayed_carry`` and ``a_aborted_carry`` (13). The ``latency``
+case gives the same kinds of stop from random starts, and 2 of 20 starts pass. With the design's assertions left out
+of the build, all 60 random starts of ``power_up`` and 20 of ``latency`` pass, so the ports show nothing wrong in
+them. From all ones, every run of ``design.json`` gives the same result as in the sign-off run.
 
 Known limits
 ------------
@@ -329,7 +394,7 @@ before a core reset acts must end with SLVERR only when it is answered more than
 ``DROPPED`` is read at most once between two writes to it. The scan ports are held at zero. The random stall
 counters of the replay sink and the IOMMU are not set back between cases, because a write to them from the script's
 process changes the order in which Verilator runs the monitors, and with it the random draws of every run. A case run
-second can therefore start with a stall left over from the case before. That does not happen in the two pairs of
+second can therefore start with a stall left over from the case before. That does not happen in the five pairs of
 ``design.json``, whose second cases give the cycle counts of their runs alone.
 
 The following changes to the design cannot be seen at the ports, so no run catches them. In the sign-off run of
@@ -453,16 +518,16 @@ copies of the frozen RTL and testbench to which ``make eco-src`` applies the ECO
 sign-off configuration holds the twelve runs above with their vectors unchanged, and six of them take one case of
 the late change after their own:
 
-=================================================  ==================================================================
-Run                                                Cases, in order
-=================================================  ==================================================================
-``+test=errors,eco_failure +seed=5,23``            ``errors``, then ``eco_failure``
-``+test=stale,eco_stale +seed=6,25``               ``stale``, then ``eco_stale``
-``+test=joins,eco_join +seed=8,24``                ``joins``, then ``eco_join``
-``+test=core_reset,eco_core_reset +seed=9,26``     ``core_reset``, then ``eco_core_reset``
-``+test=axi_reset,eco_twice +seed=10,22``          ``axi_reset``, then ``eco_twice``
-``+test=registers,eco_success +seed=11,21``        ``registers``, then ``eco_success``
-=================================================  ==================================================================
+================================================================================================  =====================================================
+Run                                                                                               Cases, in order
+================================================================================================  =====================================================
+``+test=errors,eco_failure +seed=5,23``                                                           ``errors``, then ``eco_failure``
+``+test=stale,eco_stale +seed=6,25``                                                              ``stale``, then ``eco_stale``
+``+test=joins,eco_join +seed=8,24``                                                               ``joins``, then ``eco_join``
+``+test=power_up,core_reset,eco_core_reset +seed=16,9,26 +verilator+rand+reset+1``                ``power_up``, ``core_reset``, then ``eco_core_reset``
+``+test=power_up,axi_reset,eco_twice +seed=16,10,22 +verilator+rand+reset+2 +verilator+seed+11``  ``power_up``, ``axi_reset``, then ``eco_twice``
+``+test=registers,eco_success +seed=11,21``                                                       ``registers``, then ``eco_success``
+================================================================================================  =====================================================
 
 The cases' vectors come from ``python3 model/gen_cases.py --eco``, which builds them through the reference model
 with the second request.
