@@ -59,18 +59,21 @@ module pfs
 
   // resets
   logic core_reset;
+  logic core_reset_pending;
   logic axi_reset;
 
   pfs_reset_sync u_core_reset_sync (
-    .clk        (clk),
-    .reset_n_in (rst_n),
-    .reset      (core_reset)
+    .clk           (clk),
+    .reset_n_in    (rst_n),
+    .reset         (core_reset),
+    .reset_pending (core_reset_pending)
   );
 
   pfs_reset_sync u_axi_reset_sync (
-    .clk        (aclk),
-    .reset_n_in (aresetn),
-    .reset      (axi_reset)
+    .clk           (aclk),
+    .reset_n_in    (aresetn),
+    .reset         (axi_reset),
+    .reset_pending ()
   );
 
   // control
@@ -169,6 +172,7 @@ module pfs
   pfs_fault_intake u_fault_intake (
     .clk            (clk),
     .reset          (core_reset),
+    .reset_pending  (core_reset_pending),
     .test_enable    (scan_en),
     .enable         (enable),
     .fault_in_valid (fault_in_valid),
@@ -198,6 +202,7 @@ module pfs
   ) u_page_extractor (
     .clk                (clk),
     .reset              (core_reset),
+    .reset_pending      (core_reset_pending),
     .op_valid           (op_valid),
     .op_done            (op_done),
     .buffer_lanes       (buffer_lanes),
@@ -242,6 +247,7 @@ module pfs
   ) u_page_table (
     .clk                   (clk),
     .reset                 (core_reset),
+    .reset_pending         (core_reset_pending),
     .lookup_valid          (lookup_valid),
     .lookup_key            (lookup_key),
     .lookup_stage_key      (lookup_stage_key),
@@ -287,6 +293,7 @@ module pfs
   ) u_page_request (
     .clk                   (clk),
     .reset                 (core_reset),
+    .reset_pending         (core_reset_pending),
     .axi_reset             (axi_reset),
     .enable                (enable),
     .engine                (engine),
@@ -316,6 +323,7 @@ module pfs
   ) u_waiter_tracker (
     .clk               (clk),
     .reset             (core_reset),
+    .reset_pending     (core_reset_pending),
     .waiter_push_valid (waiter_push_valid),
     .waiter_push_slot  (waiter_push_slot),
     .waiter_push_whole (waiter_push_whole),
@@ -334,6 +342,7 @@ module pfs
   ) u_replay_buffer (
     .clk                (clk),
     .reset              (core_reset),
+    .reset_pending      (core_reset_pending),
     .write_valid        (write_valid),
     .write_row_valid    (write_row_valid),
     .write_row_macro    (write_row_macro),
@@ -354,6 +363,7 @@ module pfs
   pfs_replay_engine u_replay_engine (
     .clk              (clk),
     .reset            (core_reset),
+    .reset_pending    (core_reset_pending),
     .test_enable      (scan_en),
     .enable           (enable),
     .alloc_valid      (alloc_valid),
@@ -385,6 +395,7 @@ module pfs
   ) u_control_regs (
     .clk                  (clk),
     .reset                (core_reset),
+    .reset_pending        (core_reset_pending),
     .aclk                 (aclk),
     .axi_reset            (axi_reset),
     .test_enable          (scan_en),

@@ -3,6 +3,7 @@ module pfs_control_regs #(
 ) (
   input  logic        clk,
   input  logic        reset,
+  input  logic        reset_pending,
   input  logic        aclk,
   input  logic        axi_reset,
   input  logic        test_enable,
@@ -307,8 +308,8 @@ module pfs_control_regs #(
   end
 
   // checks
-  a_dropped_carry: assert property (@(posedge clk) disable iff (counter_reset) dropped_carry == (dropped[15:0] == 16'hffff));
-  a_replayed_carry: assert property (@(posedge clk) disable iff (counter_reset) replayed_carry == (replayed[15:0] == 16'hffff));
-  a_aborted_carry: assert property (@(posedge clk) disable iff (counter_reset) aborted_carry == (aborted[15:0] == 16'hffff));
+  a_dropped_carry: assert property (@(posedge clk) disable iff (counter_reset || reset_pending) dropped_carry == (dropped[15:0] == 16'hffff));
+  a_replayed_carry: assert property (@(posedge clk) disable iff (counter_reset || reset_pending) replayed_carry == (replayed[15:0] == 16'hffff));
+  a_aborted_carry: assert property (@(posedge clk) disable iff (counter_reset || reset_pending) aborted_carry == (aborted[15:0] == 16'hffff));
 
 endmodule

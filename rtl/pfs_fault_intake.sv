@@ -3,6 +3,7 @@ module pfs_fault_intake
 (
   input  logic                     clk,
   input  logic                     reset,
+  input  logic                     reset_pending,
   input  logic                     test_enable,
   input  logic                     enable,
 
@@ -272,28 +273,28 @@ module pfs_fault_intake
   assign op_entry = stage_entry[present_buffer];
 
   // invariants
-  a_done_needs_op: assert property (@(posedge clk) disable iff (reset)
+  a_done_needs_op: assert property (@(posedge clk) disable iff (reset_pending)
     !op_done || op_valid);
 
-  a_alloc_free: assert property (@(posedge clk) disable iff (reset)
+  a_alloc_free: assert property (@(posedge clk) disable iff (reset_pending)
     !take_first || (next_entry_valid && free_entries[next_entry]));
 
-  a_alloc_still_free: assert property (@(posedge clk) disable iff (reset)
+  a_alloc_still_free: assert property (@(posedge clk) disable iff (reset_pending)
     !alloc_valid || free_entries[alloc_entry]);
 
-  a_fill_free: assert property (@(posedge clk) disable iff (reset)
+  a_fill_free: assert property (@(posedge clk) disable iff (reset_pending)
     !take_first || !busy[fill_buffer]);
 
-  a_release_done: assert property (@(posedge clk) disable iff (reset)
+  a_release_done: assert property (@(posedge clk) disable iff (reset_pending)
     !release_valid || (busy[release_buffer] && full[release_buffer] && release_buffer != present_buffer));
 
-  a_first_armed: assert property (@(posedge clk) disable iff (reset)
+  a_first_armed: assert property (@(posedge clk) disable iff (reset_pending)
     !first_armed || (ready_q && !second_beat));
 
-  a_second_ready: assert property (@(posedge clk) disable iff (reset)
+  a_second_ready: assert property (@(posedge clk) disable iff (reset_pending)
     !second_beat || ready_q);
 
-  a_offer_mask: assert property (@(posedge clk) disable iff (reset)
+  a_offer_mask: assert property (@(posedge clk) disable iff (reset_pending)
     !next_entry_valid || (offer_group == 16'(1) << next_entry[7:4] && offer_bit == 16'(1) << next_entry[3:0]));
 
 endmodule

@@ -6,6 +6,7 @@ module pfs_page_extractor
 ) (
   input  logic                                  clk,
   input  logic                                  reset,
+  input  logic                                  reset_pending,
 
   input  logic                                  op_valid,
   output logic                                  op_done,
@@ -619,16 +620,16 @@ module pfs_page_extractor
   assign write_overlap = write_valid & (row_overlap | (next_header_valid & write_header_valid) | (next_last & write_last));
 
   // checks
-  a_fire_with_room: assert property (@(posedge clk) disable iff (reset) !(lookup_fire) || (!skid_valid));
-  a_skid_behind_write: assert property (@(posedge clk) disable iff (reset) !(skid_valid) || (write_valid));
-  a_move_form: assert property (@(posedge clk) disable iff (reset) !(move) || (early_loaded && !retry && (!stage_loaded || (waiter_ready && !skid_valid))));
-  a_retry_copy: assert property (@(posedge clk) disable iff (reset) retry_control == retry);
-  a_retry_behind_stage: assert property (@(posedge clk) disable iff (reset) !(retry) || (stage_loaded));
-  a_retry_after_stall: assert property (@(posedge clk) disable iff (reset) !(hand_over && !lookup_fire) || (lookup_stall));
-  a_done_with_op: assert property (@(posedge clk) disable iff (reset) !(op_done) || (op_valid));
-  a_present_one_hot: assert property (@(posedge clk) disable iff (reset) !(op_valid) || ($onehot(present)));
-  a_load_not_taken: assert property (@(posedge clk) disable iff (reset) !(|(buffer_loaded & present) && take));
-  a_hit_present: assert property (@(posedge clk) disable iff (reset) !(op_valid) || (hit[0] == (present[0] ? pick[0] : '0) && hit[1] == (present[1] ? pick[1] : '0)));
-  a_pick_one_hot: assert property (@(posedge clk) disable iff (reset) !(op_valid) || ($onehot0(present[0] ? pick[0][0] : pick[1][0])));
+  a_fire_with_room: assert property (@(posedge clk) disable iff (reset_pending) !(lookup_fire) || (!skid_valid));
+  a_skid_behind_write: assert property (@(posedge clk) disable iff (reset_pending) !(skid_valid) || (write_valid));
+  a_move_form: assert property (@(posedge clk) disable iff (reset_pending) !(move) || (early_loaded && !retry && (!stage_loaded || (waiter_ready && !skid_valid))));
+  a_retry_copy: assert property (@(posedge clk) disable iff (reset_pending) retry_control == retry);
+  a_retry_behind_stage: assert property (@(posedge clk) disable iff (reset_pending) !(retry) || (stage_loaded));
+  a_retry_after_stall: assert property (@(posedge clk) disable iff (reset_pending) !(hand_over && !lookup_fire) || (lookup_stall));
+  a_done_with_op: assert property (@(posedge clk) disable iff (reset_pending) !(op_done) || (op_valid));
+  a_present_one_hot: assert property (@(posedge clk) disable iff (reset_pending) !(op_valid) || ($onehot(present)));
+  a_load_not_taken: assert property (@(posedge clk) disable iff (reset_pending) !(|(buffer_loaded & present) && take));
+  a_hit_present: assert property (@(posedge clk) disable iff (reset_pending) !(op_valid) || (hit[0] == (present[0] ? pick[0] : '0) && hit[1] == (present[1] ? pick[1] : '0)));
+  a_pick_one_hot: assert property (@(posedge clk) disable iff (reset_pending) !(op_valid) || ($onehot0(present[0] ? pick[0][0] : pick[1][0])));
 
 endmodule

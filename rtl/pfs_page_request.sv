@@ -6,6 +6,7 @@ module pfs_page_request
 (
   input  logic                           clk,
   input  logic                           reset,
+  input  logic                           reset_pending,
   input  logic                           axi_reset,
   input  logic                           enable,
   input  logic [2:0]                     engine,
@@ -373,18 +374,18 @@ module pfs_page_request
   end
 
   // checks
-  a_pick_output_free: assert property (@(posedge clk) disable iff (reset) !(pick_load) || (!page_req_valid || page_req_ready));
-  a_pick_one_hot: assert property (@(posedge clk) disable iff (reset) pick_valid ? $onehot(pick) : (pick == '0));
-  a_pick_queued: assert property (@(posedge clk) disable iff (reset) (pick & ~(queued_held | fresh)) == '0);
-  a_pick_not_requested: assert property (@(posedge clk) disable iff (reset) (pick & request_pick) == '0);
-  a_fresh_not_held: assert property (@(posedge clk) disable iff (reset) !queued_fresh_valid || ((queued_fresh & queued_held) == '0));
-  a_queued_in_step: assert property (@(posedge clk) disable iff (reset) (queued | fresh) == ((queued_held & ~request_pick) | fresh));
-  a_pick_first: assert property (@(posedge clk) disable iff (reset) round_robin(queued, current.pointer) == {current.pick_upper, current.from_pick, pick});
-  a_pick_valid: assert property (@(posedge clk) disable iff (reset) pick_valid == |queued);
-  a_second_next: assert property (@(posedge clk) disable iff (reset) round_robin(queued & ~pick, current.from_pick << 1) == {current.second_upper, current.from_second, current.second});
-  a_second_valid: assert property (@(posedge clk) disable iff (reset) current.second_valid == |(queued & ~pick));
-  a_pick_word: assert property (@(posedge clk) disable iff (reset) !pick_valid || (current.word == word_of(key_of(pick, slot_keys), slot_index(pick))));
-  a_fresh_key: assert property (@(posedge clk) disable iff (reset) !(L == 1 && queued_fresh_valid) || (queued_fresh_key == key_of(queued_fresh, slot_keys)));
-  a_single_flight: assert property (@(posedge clk) disable iff (reset) !(page_req_valid && page_req_ready) || (!in_flight[page_req_data[48:44]]));
+  a_pick_output_free: assert property (@(posedge clk) disable iff (reset_pending) !(pick_load) || (!page_req_valid || page_req_ready));
+  a_pick_one_hot: assert property (@(posedge clk) disable iff (reset_pending) pick_valid ? $onehot(pick) : (pick == '0));
+  a_pick_queued: assert property (@(posedge clk) disable iff (reset_pending) (pick & ~(queued_held | fresh)) == '0);
+  a_pick_not_requested: assert property (@(posedge clk) disable iff (reset_pending) (pick & request_pick) == '0);
+  a_fresh_not_held: assert property (@(posedge clk) disable iff (reset_pending) !queued_fresh_valid || ((queued_fresh & queued_held) == '0));
+  a_queued_in_step: assert property (@(posedge clk) disable iff (reset_pending) (queued | fresh) == ((queued_held & ~request_pick) | fresh));
+  a_pick_first: assert property (@(posedge clk) disable iff (reset_pending) round_robin(queued, current.pointer) == {current.pick_upper, current.from_pick, pick});
+  a_pick_valid: assert property (@(posedge clk) disable iff (reset_pending) pick_valid == |queued);
+  a_second_next: assert property (@(posedge clk) disable iff (reset_pending) round_robin(queued & ~pick, current.from_pick << 1) == {current.second_upper, current.from_second, current.second});
+  a_second_valid: assert property (@(posedge clk) disable iff (reset_pending) current.second_valid == |(queued & ~pick));
+  a_pick_word: assert property (@(posedge clk) disable iff (reset_pending) !pick_valid || (current.word == word_of(key_of(pick, slot_keys), slot_index(pick))));
+  a_fresh_key: assert property (@(posedge clk) disable iff (reset_pending) !(L == 1 && queued_fresh_valid) || (queued_fresh_key == key_of(queued_fresh, slot_keys)));
+  a_single_flight: assert property (@(posedge clk) disable iff (reset_pending) !(page_req_valid && page_req_ready) || (!in_flight[page_req_data[48:44]]));
 
 endmodule

@@ -5,6 +5,7 @@ module pfs_page_table
 ) (
   input  logic                                  clk,
   input  logic                                  reset,
+  input  logic                                  reset_pending,
 
   input  logic [LOOKUP_LANES-1:0]               lookup_valid,
   input  logic [LOOKUP_LANES-1:0][KEY_BITS-1:0] lookup_key,
@@ -514,32 +515,32 @@ module pfs_page_table
 
   // checks
   for (genvar j = 0; j < L; j++) begin : g_lane_check
-    a_one_hit: assert property (@(posedge clk) disable iff (reset) !(lookup_valid[j]) || ($countones(hit[j]) <= 1));
+    a_one_hit: assert property (@(posedge clk) disable iff (reset_pending) !(lookup_valid[j]) || ($countones(hit[j]) <= 1));
   end
 
   for (genvar s = 0; s < SLOTS; s++) begin : g_slot_check
-    a_free_unreferenced: assert property (@(posedge clk) disable iff (reset) !(state[s] == SLOT_FREE) || (!held[s] && !gain[s]));
-    a_release_referenced: assert property (@(posedge clk) disable iff (reset) !(release_valid && release_slots[s]) || (refs[s][release_bank[s]] != '0));
-    a_answered_gain_settled: assert property (@(posedge clk) disable iff (reset) !(state[s] == SLOT_ANSWERED && !held[s]) || (!gain[s]));
-    a_retire_unjoined: assert property (@(posedge clk) disable iff (reset) !(retire[s] && lookup_fire) || (!joined[s]));
-    a_answered_no_gain: assert property (@(posedge clk) disable iff (reset) !(lookup_fire && state[s] == SLOT_ANSWERED && !retire[s]) || (!gained[s]));
+    a_free_unreferenced: assert property (@(posedge clk) disable iff (reset_pending) !(state[s] == SLOT_FREE) || (!held[s] && !gain[s]));
+    a_release_referenced: assert property (@(posedge clk) disable iff (reset_pending) !(release_valid && release_slots[s]) || (refs[s][release_bank[s]] != '0));
+    a_answered_gain_settled: assert property (@(posedge clk) disable iff (reset_pending) !(state[s] == SLOT_ANSWERED && !held[s]) || (!gain[s]));
+    a_retire_unjoined: assert property (@(posedge clk) disable iff (reset_pending) !(retire[s] && lookup_fire) || (!joined[s]));
+    a_answered_no_gain: assert property (@(posedge clk) disable iff (reset_pending) !(lookup_fire && state[s] == SLOT_ANSWERED && !retire[s]) || (!gained[s]));
   end
 
   for (genvar s = 0; s < SLOTS; s++) begin : g_retry_check
-    a_retry_fresh: assert property (@(posedge clk) disable iff (reset) !(L == 1 && lookup_retry && lookup_valid[0] && usable[s]) || (lookup_key[0] != key[s]));
-    a_match_in_step: assert property (@(posedge clk) disable iff (reset) !(L == 1 && lookup_valid[0] && !lookup_retry) || (key_match[0][s] == (lookup_key[0] == key[s])));
+    a_retry_fresh: assert property (@(posedge clk) disable iff (reset_pending) !(L == 1 && lookup_retry && lookup_valid[0] && usable[s]) || (lookup_key[0] != key[s]));
+    a_match_in_step: assert property (@(posedge clk) disable iff (reset_pending) !(L == 1 && lookup_valid[0] && !lookup_retry) || (key_match[0][s] == (lookup_key[0] == key[s])));
   end
 
-  a_move_unretried: assert property (@(posedge clk) disable iff (reset) !(lookup_move) || (!lookup_retry));
-  a_fire_unstalled: assert property (@(posedge clk) disable iff (reset) !(lookup_fire) || (!lookup_stall));
-  a_fired_queued: assert property (@(posedge clk) disable iff (reset) fired_queued == (fired && fired_taken != '0));
-  a_taken_free: assert property (@(posedge clk) disable iff (reset) (taken & ~allocatable) == '0);
+  a_move_unretried: assert property (@(posedge clk) disable iff (reset_pending) !(lookup_move) || (!lookup_retry));
+  a_fire_unstalled: assert property (@(posedge clk) disable iff (reset_pending) !(lookup_fire) || (!lookup_stall));
+  a_fired_queued: assert property (@(posedge clk) disable iff (reset_pending) fired_queued == (fired && fired_taken != '0));
+  a_taken_free: assert property (@(posedge clk) disable iff (reset_pending) (taken & ~allocatable) == '0);
 
   for (genvar s = 0; s < SLOTS; s++) begin : g_pick_check
-    a_pick_queued: assert property (@(posedge clk) disable iff (reset) !(request_pick[s]) || (state[s] == SLOT_QUEUED));
-    a_queued_split: assert property (@(posedge clk) disable iff (reset) (state[s] == SLOT_QUEUED) == (queued_held[s] || (queued_fresh_valid && queued_fresh[s])));
+    a_pick_queued: assert property (@(posedge clk) disable iff (reset_pending) !(request_pick[s]) || (state[s] == SLOT_QUEUED));
+    a_queued_split: assert property (@(posedge clk) disable iff (reset_pending) (state[s] == SLOT_QUEUED) == (queued_held[s] || (queued_fresh_valid && queued_fresh[s])));
   end
 
-  a_pick_one: assert property (@(posedge clk) disable iff (reset) $countones(request_pick) <= 1);
+  a_pick_one: assert property (@(posedge clk) disable iff (reset_pending) $countones(request_pick) <= 1);
 
 endmodule

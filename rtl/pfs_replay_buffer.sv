@@ -6,6 +6,7 @@ module pfs_replay_buffer
 ) (
   input  logic                          clk,
   input  logic                          reset,
+  input  logic                          reset_pending,
 
   input  logic                          write_valid,
   input  logic [ROWS-1:0]               write_row_valid,
@@ -155,16 +156,16 @@ module pfs_replay_buffer
   end
 
   // invariants
-  a_skid_empty_at_read: assert property (@(posedge clk) disable iff (reset)
+  a_skid_empty_at_read: assert property (@(posedge clk) disable iff (reset_pending)
     !read_valid || (skid_hit == '0 && !skid_last));
 
-  a_one_written: assert property (@(posedge clk) disable iff (reset)
+  a_one_written: assert property (@(posedge clk) disable iff (reset_pending)
     !(direct_last && skid_last));
 
-  a_conflict_exact: assert property (@(posedge clk) disable iff (reset)
+  a_conflict_exact: assert property (@(posedge clk) disable iff (reset_pending)
     !write_valid || (conflict == (|(stage_hit & skid_hit) || (skid_last && write_last))));
 
-  a_conflict_after_read: assert property (@(posedge clk) disable iff (reset)
+  a_conflict_after_read: assert property (@(posedge clk) disable iff (reset_pending)
     !conflict || !read_valid);
 
 endmodule

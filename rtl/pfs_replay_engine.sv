@@ -3,6 +3,7 @@ module pfs_replay_engine
 (
   input  logic                          clk,
   input  logic                          reset,
+  input  logic                          reset_pending,
   input  logic                          test_enable,
   input  logic                          enable,
 
@@ -593,52 +594,52 @@ module pfs_replay_engine
   assign release_slots = release_used & {SLOTS{release_valid}};
 
   // invariants
-  a_beat_from_hold: assert property (@(posedge clk) disable iff (reset)
+  a_beat_from_hold: assert property (@(posedge clk) disable iff (reset_pending)
     beat_from_hold == (beat_full && !beat_second));
 
-  a_read_spacing: assert property (@(posedge clk) disable iff (reset)
+  a_read_spacing: assert property (@(posedge clk) disable iff (reset_pending)
     !read_valid || !read_in_flight);
 
-  a_retry_after_flight: assert property (@(posedge clk) disable iff (reset)
+  a_retry_after_flight: assert property (@(posedge clk) disable iff (reset_pending)
     !read_retry || !read_in_flight);
 
-  a_pick_spacing: assert property (@(posedge clk) disable iff (reset)
+  a_pick_spacing: assert property (@(posedge clk) disable iff (reset_pending)
     !pick_load || !pick_fresh);
 
-  a_picked_ready: assert property (@(posedge clk) disable iff (reset)
+  a_picked_ready: assert property (@(posedge clk) disable iff (reset_pending)
     !pick_fresh || count_zero[pick_entry]);
 
-  a_read_issue: assert property (@(posedge clk) disable iff (reset)
+  a_read_issue: assert property (@(posedge clk) disable iff (reset_pending)
     read_valid == ((pick_valid || read_retry) && !read_in_flight && (!read_full || (enable && !beat_from_hold))));
 
-  a_empty_after_abort: assert property (@(posedge clk) disable iff (reset)
+  a_empty_after_abort: assert property (@(posedge clk) disable iff (reset_pending)
     !notify_stage_valid || !beat_full);
 
-  a_notify_before_beat: assert property (@(posedge clk) disable iff (reset)
+  a_notify_before_beat: assert property (@(posedge clk) disable iff (reset_pending)
     !notify_valid || !$past(replay_load));
 
-  a_read_land: assert property (@(posedge clk) disable iff (reset)
+  a_read_land: assert property (@(posedge clk) disable iff (reset_pending)
     read_land == (read_in_flight && (!read_full || transfer)));
 
-  a_pointer_thermometer: assert property (@(posedge clk) disable iff (reset)
+  a_pointer_thermometer: assert property (@(posedge clk) disable iff (reset_pending)
     (pointer_mask[ENTRIES-2:0] & ~pointer_mask[ENTRIES-1:1]) == '0);
 
-  a_alloc_from_free: assert property (@(posedge clk) disable iff (reset)
+  a_alloc_from_free: assert property (@(posedge clk) disable iff (reset_pending)
     !alloc_valid || entry_state[alloc_entry] == ENTRY_FREE);
 
-  a_written_from_extracting: assert property (@(posedge clk) disable iff (reset)
+  a_written_from_extracting: assert property (@(posedge clk) disable iff (reset_pending)
     !written_valid || entry_state[written_entry] == ENTRY_EXTRACTING);
 
-  a_pick_from_waiting: assert property (@(posedge clk) disable iff (reset)
+  a_pick_from_waiting: assert property (@(posedge clk) disable iff (reset_pending)
     !pick_load || entry_state[pick_next] == ENTRY_WAITING);
 
-  a_picked_still_waiting: assert property (@(posedge clk) disable iff (reset)
+  a_picked_still_waiting: assert property (@(posedge clk) disable iff (reset_pending)
     !pick_fresh || entry_state[pick_entry] == ENTRY_WAITING);
 
-  a_transfer_from_replaying: assert property (@(posedge clk) disable iff (reset)
+  a_transfer_from_replaying: assert property (@(posedge clk) disable iff (reset_pending)
     !transfer || entry_state[row_entry] == ENTRY_REPLAYING);
 
-  a_release_once: assert property (@(posedge clk) disable iff (reset)
+  a_release_once: assert property (@(posedge clk) disable iff (reset_pending)
     !release_valid || entry_state[release_entry] == ENTRY_REPLAYING);
 
 endmodule

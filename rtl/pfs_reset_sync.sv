@@ -1,7 +1,8 @@
 module pfs_reset_sync (
   input  logic clk,
   input  logic reset_n_in,
-  output logic reset
+  output logic reset,
+  output logic reset_pending
 );
 
   // assertion is synchronous as well, because no ASAP7 scan flop has an asynchronous reset
@@ -14,5 +15,9 @@ module pfs_reset_sync (
   end
 
   assign reset = second_stage;
+
+  // assertions only: the flops are undefined until a reset has passed the synchroniser, so checks are held off
+  // from the pin's assertion, which is the one defined term at power-up
+  assign reset_pending = !reset_n_in | first_stage | second_stage;
 
 endmodule

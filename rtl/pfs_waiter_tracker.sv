@@ -5,6 +5,7 @@ module pfs_waiter_tracker
 ) (
   input  logic                         clk,
   input  logic                         reset,
+  input  logic                         reset_pending,
 
   input  logic [LOOKUP_LANES-1:0]      waiter_push_valid,
   input  logic [LOOKUP_LANES-1:0][4:0] waiter_push_slot,
@@ -293,14 +294,14 @@ module pfs_waiter_tracker
   end
 
   // checks
-  a_no_overflow: assert property (@(posedge clk) disable iff (reset) 32'(fill) - 32'(leave) + 32'(push_count) <= DEPTH);
-  a_push_ready: assert property (@(posedge clk) disable iff (reset) !(waiter_push_fire && |waiter_push_valid) || (waiter_ready));
-  a_row_read_or_write: assert property (@(posedge clk) disable iff (reset) !(waiter_read_valid && head_write && place_slot[head] == waiter_read_slot));
-  a_alloc_idle_entry: assert property (@(posedge clk) disable iff (reset) !(alloc_valid && incoming_count != '0) || (!incoming_entry[alloc_entry]));
+  a_no_overflow: assert property (@(posedge clk) disable iff (reset_pending) 32'(fill) - 32'(leave) + 32'(push_count) <= DEPTH);
+  a_push_ready: assert property (@(posedge clk) disable iff (reset_pending) !(waiter_push_fire && |waiter_push_valid) || (waiter_ready));
+  a_row_read_or_write: assert property (@(posedge clk) disable iff (reset_pending) !(waiter_read_valid && head_write && place_slot[head] == waiter_read_slot));
+  a_alloc_idle_entry: assert property (@(posedge clk) disable iff (reset_pending) !(alloc_valid && incoming_count != '0) || (!incoming_entry[alloc_entry]));
 
   for (genvar e = 0; e < ENTRIES; e++) begin : g_entry_check
-    a_no_underflow: assert property (@(posedge clk) disable iff (reset) !(decrement[e]) || (open_pages[e] != '0 || (incoming_entry[e] && incoming_count != '0)));
-    a_no_wrap: assert property (@(posedge clk) disable iff (reset) open_pages[e] <= COUNT_BITS'(SLOTS));
+    a_no_underflow: assert property (@(posedge clk) disable iff (reset_pending) !(decrement[e]) || (open_pages[e] != '0 || (incoming_entry[e] && incoming_count != '0)));
+    a_no_wrap: assert property (@(posedge clk) disable iff (reset_pending) open_pages[e] <= COUNT_BITS'(SLOTS));
   end
 
 endmodule
