@@ -1,38 +1,74 @@
 #!/usr/bin/env bash
-# sign-off function checks beside the flow to placement, then the early
-# constraint run and the floorplan check on the placed database
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
 build=${BUILD_DIR:-build/pfs}
+eco=build/pfs_eco
 out=build/signoff
 mkdir -p "$out"
-passed=0
-failed=0
+results=$out/ci-results.txt
+: > "$results"
+rm -f "$out"/ci-*.step
 
+# steps that run in the background record their verdict in the results file
 step() {
   local name=$1
   shift
   echo "== $name"
   if "$@"; then
     echo "ci: $name passed"
-    passed=$((passed + 1))
+    echo "passed $name" >> "$results"
   else
     echo "ci: $name FAILED"
-    failed=$((failed + 1))
+    echo "FAILED $name" >> "$results"
+    return 1
   fi
 }
 
-verdict() {
-  local log=$1
-  tail -n 40 "$log"
-  grep -qE '^SIGNOFF (PARTIAL|OPEN|PASS)' "$log"
+not_run() {
+  echo "not run: $*"
+  return 1
 }
 
-# function checks run beside the flow
-signoff run signoff/pfs.toml --only lock,design,bench,coverage,mutants -j 6 --out "$out/ci-function" \
-  > "$out/ci-function.log" 2>&1 &
-function_job=$!
+# a sign-off run passes when it exits 0 with a verdict of PARTIAL, OPEN or PASS
+signoff_step() {
+  local log=$1
+  shift
+  local status=0
+  signoff run "$@" > "$log" 2>&1 || status=$?
+  if [ "$status" -eq 0 ] && grep -qE '^SIGNOFF (PARTIAL|OPEN|PASS)' "$log"; then
+    tail -n 40 "$log"
+  else
+    tail -n 60 "$log"
+    return 1
+  fi
+}
+
+# function checks beside the flow
+step "lock, design, bench, coverage and mutants" signoff_step "$out/ci-function.log" signoff/pfs.toml \
+  --only lock,design,bench,coverage,mutants -j 6 --out "$out/ci-function" > "$out/ci-function.step" 2>&1 &
+
+# late change on a patched copy of rtl/ and tb/
+# a patch that does not apply leaves a partly patched copy, so nothing else of
+# the ECO runs on it
+if step "ECO sources" make eco-src ECO_DIR="$eco"; then
+  step "ECO lock, design, bench, coverage and mutants" signoff_step "$out/ci-eco-function.log" signoff/pfs_eco.toml \
+    --only lock,design,bench,coverage,mutants -j 3 --out "$out/ci-eco-function" > "$out/ci-eco-function.step" 2>&1 &
+
+  # CI does not place the ECO, so its early run takes the synthesised netlist
+  {
+    if step "ECO synthesis" make eco-synth ECO_DIR="$eco"; then
+      step "ECO early sign-off" signoff_step "$out/ci-eco-early.log" signoff/pfs_eco.toml \
+        --early "$eco/1_synth.v" -j 2 --out "$out/ci-eco-early"
+    else
+      step "ECO early sign-off" not_run "no ECO netlist"
+    fi
+  } > "$out/ci-eco-netlist.step" 2>&1 &
+else
+  step "ECO lock, design, bench, coverage and mutants" not_run "the patches of eco/ do not apply"
+  step "ECO synthesis" not_run "the patches of eco/ do not apply"
+  step "ECO early sign-off" not_run "the patches of eco/ do not apply"
+fi
 
 step "flow to placement" make place PLACE_REPAIR=0
 step "floorplan check" scripts/check_floorplan.tcl "$build/3_place.odb"
@@ -52,12 +88,16 @@ step "ECO except list" except_case frozen_eco.v
 fails() { ! "$@"; }
 step "ECO except list stops on a damaged netlist" fails except_case frozen_bad.v
 
-step "early sign-off" bash -c "signoff run signoff/pfs.toml --early $build/3_place.odb -j 4 --out $out/ci-early \
-  > $out/ci-early.log 2>&1; status=\$?; tail -n 30 $out/ci-early.log; exit \$status"
+step "early sign-off" signoff_step "$out/ci-early.log" signoff/pfs.toml --early "$build/3_place.odb" -j 4 \
+  --out "$out/ci-early"
 
-wait "$function_job"
-function_status=$?
-step "lock, design, bench, coverage and mutants" bash -c "[ $function_status -eq 0 ] && { tail -n 40 $out/ci-function.log; grep -qE '^SIGNOFF (PARTIAL|OPEN|PASS)' $out/ci-function.log; } || { tail -n 60 $out/ci-function.log; exit 1; }"
+wait
+for log in "$out"/ci-*.step; do
+  cat "$log"
+done
 
+grep -E '^(passed|FAILED) ' "$results"
+passed=$(grep -c '^passed ' "$results")
+failed=$(grep -c '^FAILED ' "$results")
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
