@@ -729,7 +729,7 @@ def run_full():
     # the extractor may hold the last lanes of the stalled operation outside the staging buffers
     run.command(CHECK_ACCEPTED, run.model.accepted, 1)
     run.command(CHECK_READY_LOW, 0, 64)
-    run.read(REG_STATUS, mask=0x003F0000)
+    run.read(REG_STATUS, mask=0x007F0000)
     run.read(REG_IN_FLIGHT, source=FROM_IN_FLIGHT)
     for key in keys:
         run.release(key)
@@ -1279,6 +1279,25 @@ def run_sustained():
         run.wait_sent()
         run.command(MEASURE_CHECKPOINT, 0)
         run.wait_done()
+
+    # an operation that still waits keeps its answered uses, and the next one takes their slots: A has 31 pages
+    # answered at once and one held page, B 31 new held pages and A's held one, so B's 31 requests go out only if
+    # every answered slot of A is taken again. the held page is on the first lane looked up, then on the last.
+    for held_lane in (0, 31):
+        held = run.key(run.vpn(), attributes, (0,), HOLD)[0]
+        quick = [run.key(run.vpn(), attributes, (0,))[0] for _ in range(31)]
+        slow = [run.key(run.vpn(), attributes, (0,), HOLD)[0] for _ in range(31)]
+        others = [lane for lane in range(LANES) if lane != held_lane]
+        first = {held_lane: held}
+        first.update({lane: quick[n] for n, lane in enumerate(others)})
+        second = {held_lane: held}
+        second.update({lane: slow[n] for n, lane in enumerate(others)})
+        run.send([run.operation(attributes, first, 0, 0), run.operation(attributes, second, 0, 0)])
+        run.wait_sent()
+        run.wait_requests(32)
+        for vpn in [held] + slow:
+            run.release((vpn,) + attributes)
+        run.wait_done()
     run.final_checks()
     return run
 
@@ -1568,7 +1587,7 @@ def run_eco_core_reset():
     run.release(page)
     run.wait(40)
     run.read(REG_IN_FLIGHT, source=FROM_IN_FLIGHT)
-    run.read(REG_STATUS, mask=0x003F0000)
+    run.read(REG_STATUS, mask=0x007F0000)
     run.core_reset(RESET_WRITE_CTRL, 12)
     run.read(REG_IN_FLIGHT, source=FROM_IN_FLIGHT)
     run.send([run.operation(attributes, {13: page[0], 29: page[0]})])
