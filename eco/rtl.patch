@@ -1,6 +1,6 @@
 --- a/rtl/pfs_page_table.sv
 +++ b/rtl/pfs_page_table.sv
-@@ -207,9 +207,10 @@
+@@ -208,9 +208,10 @@
  
    // at L = 1 the compare with every slot is registered a cycle ahead from the
    // key stage and kept in step with the slot keys that the lookup writes. a
@@ -14,7 +14,7 @@
    logic [SLOTS-1:0] key_write;
  
    always_comb begin
-@@ -327,7 +328,11 @@
+@@ -328,7 +329,11 @@
      gained = used & ~seen_now;
    end
  
@@ -27,7 +27,7 @@
  
    // slot per lane and waiter pushes
    always_comb begin
-@@ -354,17 +359,23 @@
+@@ -355,17 +360,23 @@
    logic [SLOTS-1:0] rsp_slot;
    logic [SLOTS-1:0] rsp_clear;
    logic [SLOTS-1:0] rsp_answer;
@@ -51,7 +51,7 @@
  
    // an orphan left by a core reset is cleared only by the answer that carries its vmid, so a stray answer cannot
    // free the slot while the real one is still on its way
-@@ -377,7 +388,7 @@
+@@ -378,7 +389,7 @@
        waiter_read_valid <= 1'b0;
        response_dropped <= 1'b0;
      end else begin
@@ -60,7 +60,7 @@
        response_dropped <= response_valid & ~rsp_accept;
      end
    end
-@@ -396,7 +407,7 @@
+@@ -397,7 +408,7 @@
          state_next[s] = SLOT_REQUESTED;
        end
        if (rsp_answer[s]) begin
@@ -69,7 +69,7 @@
        end
        if ((state[s] == SLOT_ANSWERED && !held[s]) || retire[s]) begin
          state_next[s] = SLOT_FREE;
-@@ -463,9 +474,9 @@
+@@ -464,9 +475,9 @@
    end
  
    // keys and status
@@ -82,7 +82,7 @@
    always_ff @(posedge clk) begin
      for (int s = 0; s < SLOTS; s++) begin
        for (int k = 0; k < L; k++) begin
-@@ -475,23 +486,58 @@
+@@ -476,23 +487,58 @@
        end
        if (rsp_answer[s]) begin
          status[s][bank[s]] <= response_status;
@@ -146,16 +146,16 @@
  
    assign slot_keys = key;
    assign slot_status = status;
-@@ -537,9 +583,11 @@
+@@ -538,9 +584,11 @@
  
    for (genvar s = 0; s < SLOTS; s++) begin : g_pick_check
-     a_pick_queued: assert property (@(posedge clk) disable iff (reset) !(request_pick[s]) || (state[s] == SLOT_QUEUED));
--    a_queued_split: assert property (@(posedge clk) disable iff (reset) (state[s] == SLOT_QUEUED) == (queued_held[s] || (queued_fresh_valid && queued_fresh[s])));
-+    a_queued_split: assert property (@(posedge clk) disable iff (reset) (state[s] == SLOT_QUEUED) == (queued_held[s] || (queued_fresh_valid && queued_fresh[s]) || (again_valid && again_slot[s])));
+     a_pick_queued: assert property (@(posedge clk) disable iff (reset_pending) !(request_pick[s]) || (state[s] == SLOT_QUEUED));
+-    a_queued_split: assert property (@(posedge clk) disable iff (reset_pending) (state[s] == SLOT_QUEUED) == (queued_held[s] || (queued_fresh_valid && queued_fresh[s])));
++    a_queued_split: assert property (@(posedge clk) disable iff (reset_pending) (state[s] == SLOT_QUEUED) == (queued_held[s] || (queued_fresh_valid && queued_fresh[s]) || (again_valid && again_slot[s])));
    end
  
-+  a_again_alone: assert property (@(posedge clk) disable iff (reset) !(again_offer) || (!fired_queued && $onehot(again_offer_slot)));
++  a_again_alone: assert property (@(posedge clk) disable iff (reset_pending) !(again_offer) || (!fired_queued && $onehot(again_offer_slot)));
 +
-   a_pick_one: assert property (@(posedge clk) disable iff (reset) $countones(request_pick) <= 1);
+   a_pick_one: assert property (@(posedge clk) disable iff (reset_pending) $countones(request_pick) <= 1);
  
  endmodule
