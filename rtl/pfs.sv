@@ -165,6 +165,7 @@ module pfs
   logic                            in_flight_clear_valid;
   logic [4:0]                      in_flight_clear_slot;
   logic [SLOTS-1:0][1:0][2:0]      slot_status;
+  logic [SLOTS-1:0][1:0]           slot_success;
   logic                            release_valid;
   logic [SLOTS-1:0]                release_slots;
   logic [SLOTS-1:0]                release_bank;
@@ -282,6 +283,7 @@ module pfs
     .waiter_read_valid     (waiter_read_valid),
     .waiter_read_slot      (waiter_read_slot),
     .slot_status           (slot_status),
+    .slot_success          (slot_success),
     .release_valid         (release_valid),
     .release_slots         (release_slots),
     .release_bank          (release_bank),
@@ -377,6 +379,7 @@ module pfs
     .read_entry       (read_entry),
     .read_data        (read_data),
     .slot_status      (slot_status),
+    .slot_success     (slot_success),
     .release_valid    (release_valid),
     .release_slots    (release_slots),
     .release_bank     (release_bank),

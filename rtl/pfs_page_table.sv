@@ -45,6 +45,7 @@ module pfs_page_table
   output logic [4:0]                            waiter_read_slot,
 
   output logic [SLOTS-1:0][1:0][2:0]            slot_status,
+  output logic [SLOTS-1:0][1:0]                 slot_success,
   input  logic                                  release_valid,
   input  logic [SLOTS-1:0]                      release_slots,
   input  logic [SLOTS-1:0]                      release_bank,
@@ -497,6 +498,14 @@ module pfs_page_table
   assign slot_keys = key;
   assign slot_status = status;
 
+  always_comb begin
+    for (int s = 0; s < SLOTS; s++) begin
+      for (int b = 0; b < 2; b++) begin
+        slot_success[s][b] = status[s][b] == STATUS_SUCCESS;
+      end
+    end
+  end
+
   logic [SLOTS-1:0] busy;
 
   always_comb begin
@@ -505,11 +514,19 @@ module pfs_page_table
     end
   end
 
+  // counted a cycle after the slot states, which keeps the count off the late fire
+  logic [SLOTS-1:0] busy_held;
+  logic [SLOTS-1:0] earlier_held;
+
   always_ff @(posedge clk) begin
     if (reset) begin
+      busy_held <= '0;
+      earlier_held <= '0;
       slots_used <= '0;
     end else begin
-      slots_used <= 7'($countones(busy)) + 7'($countones(other_held));
+      busy_held <= busy;
+      earlier_held <= other_held;
+      slots_used <= 7'($countones(busy_held)) + 7'($countones(earlier_held));
     end
   end
 

@@ -20,6 +20,7 @@ module pfs_replay_engine
   input  logic [MACROS:0][ROW_BITS-1:0] read_data,
 
   input  logic [SLOTS-1:0][1:0][2:0]   slot_status,
+  input  logic [SLOTS-1:0][1:0]        slot_success,
   output logic                          release_valid,
   output logic [SLOTS-1:0]              release_slots,
   output logic [SLOTS-1:0]              release_bank,
@@ -317,10 +318,10 @@ module pfs_replay_engine
   end
 
   // read register
-  // the lane statuses are selected from the memory output as the row is loaded. a ready operation's slot uses are
+  // each lane's success is selected from the memory output as the row is loaded. a ready operation's slot uses are
   // answered and keep their status in their bank until it is released, so the select needs no second look.
   logic [MACROS-1:0][LANE_ROW_BITS-1:0] read_rows;
-  logic [MACROS-1:0][1:0][2:0]          read_status;
+  logic [MACROS-1:0][1:0]               read_success;
   logic [ROW_BITS-1:0]                  read_header;
 
   // the read register runs on the free clock, and replay_out_ready selects between the memory output and the held
@@ -330,20 +331,19 @@ module pfs_replay_engine
   for (genvar k = 0; k <= MACROS; k++) begin : g_read_slice
     if (k < MACROS) begin : g_lane
       logic [LANE_ROW_BITS-1:0] row_q;
-      logic [1:0][2:0]          status_q;
-      (* keep *) logic [1:0][2:0] status_next;
+      logic [1:0]               success_q;
+      (* keep *) logic [1:0]    success_next;
 
-      assign status_next[0] = slot_status[read_data[k][ROW_LOW_SLOT_LSB +: 5]][read_data[k][ROW_LOW_BANK_BIT]];
-      assign status_next[1] = slot_status[read_data[k][ROW_HIGH_SLOT_LSB +: 5]][read_data[k][ROW_HIGH_BANK_BIT]];
+      assign success_next[0] = slot_success[read_data[k][ROW_LOW_SLOT_LSB +: 5]][read_data[k][ROW_LOW_BANK_BIT]];
+      assign success_next[1] = slot_success[read_data[k][ROW_HIGH_SLOT_LSB +: 5]][read_data[k][ROW_HIGH_BANK_BIT]];
 
       always_ff @(posedge clk) begin
         row_q <= (read_data[k][LANE_ROW_BITS-1:0] & {LANE_ROW_BITS{read_land}}) | (row_q & {LANE_ROW_BITS{~read_land}});
-        status_q[0] <= (status_next[0] & {3{read_land}}) | (status_q[0] & {3{~read_land}});
-        status_q[1] <= (status_next[1] & {3{read_land}}) | (status_q[1] & {3{~read_land}});
+        success_q <= (success_next & {2{read_land}}) | (success_q & {2{~read_land}});
       end
 
       assign read_rows[k] = row_q;
-      assign read_status[k] = status_q;
+      assign read_success[k] = success_q;
     end else begin : g_header
       logic [ROW_BITS-1:0] header_q;
 
@@ -359,7 +359,7 @@ module pfs_replay_engine
   logic [LANES-1:0][VA_BITS-1:0] lane_address;
   logic [LANES-1:0][4:0]         lane_slot;
   logic [LANES-1:0]              lane_bank;
-  logic [LANES-1:0][2:0]         lane_status;
+  logic [LANES-1:0]              lane_success;
   logic [LANES-1:0]              active;
   logic [LANES-1:0]              faulted;
 
@@ -368,11 +368,11 @@ module pfs_replay_engine
       lane_address[k] = read_rows[k][ROW_LOW_VA_LSB +: VA_BITS];
       lane_slot[k] = read_rows[k][ROW_LOW_SLOT_LSB +: 5];
       lane_bank[k] = read_rows[k][ROW_LOW_BANK_BIT];
-      lane_status[k] = read_status[k][0];
+      lane_success[k] = read_success[k][0];
       lane_address[k + MACROS] = read_rows[k][ROW_HIGH_VA_LSB +: VA_BITS];
       lane_slot[k + MACROS] = read_rows[k][ROW_HIGH_SLOT_LSB +: 5];
       lane_bank[k + MACROS] = read_rows[k][ROW_HIGH_BANK_BIT];
-      lane_status[k + MACROS] = read_status[k][1];
+      lane_success[k + MACROS] = read_success[k][1];
     end
   end
 
@@ -396,18 +396,11 @@ module pfs_replay_engine
   end
 
   // replay and abort masks
-  logic [LANES-1:0] success;
   logic [LANES-1:0] replay_mask;
   logic [LANES-1:0] abort_mask;
 
-  always_comb begin
-    for (int i = 0; i < LANES; i++) begin
-      success[i] = lane_status[i] == STATUS_SUCCESS;
-    end
-  end
-
-  assign replay_mask = faulted & success;
-  assign abort_mask = faulted & ~success;
+  assign replay_mask = faulted & lane_success;
+  assign abort_mask = faulted & ~lane_success;
   assign abort = |abort_mask;
 
   // beats from the read register
@@ -515,41 +508,53 @@ module pfs_replay_engine
   assign replay_out_last = beat_second;
   assign replay_out_data = {beat_header, beat_lanes};
 
-  // notify stage
-  logic [LANES-1:0]      notify_stage_mask;
-  logic [LANES-1:0][2:0] notify_stage_status;
-  logic [15:0]           notify_stage_tag;
-  logic [7:0]            notify_stage_vmid;
-  logic [LANES-1:0]      notify_below;
-  logic [LANES-1:0]      notify_first;
-  logic [4:0]            notify_lane;
-  logic [2:0]            notify_status;
+  // lowest aborting lane and its slot use
+  logic [LANES-1:0] abort_below;
+  logic [LANES-1:0] abort_first;
+  logic [4:0]       abort_lane;
+  logic [4:0]       abort_slot;
+  logic             abort_bank;
 
+  always_comb begin
+    abort_below = abort_mask << 1;
+    for (int span = 1; span < LANES; span = span * 2) begin
+      abort_below = abort_below | (abort_below << span);
+    end
+    abort_first = abort_mask & ~abort_below;
+    abort_lane = '0;
+    abort_slot = '0;
+    abort_bank = 1'b0;
+    for (int i = 0; i < LANES; i++) begin
+      abort_lane = abort_lane | ({5{abort_first[i]}} & 5'(i));
+      abort_slot = abort_slot | ({5{abort_first[i]}} & lane_slot[i]);
+      abort_bank = abort_bank | (abort_first[i] & lane_bank[i]);
+    end
+  end
+
+  // notify stage
   // the stage data loads whenever the read register is full and is used only after an abort, which keeps the
-  // transfer term off these enables
+  // transfer term off these enables. the aborting lane's status is read from its slot use in the stage, which its
+  // operation holds until the release a cycle later.
+  logic [LANES-1:0] notify_stage_mask;
+  logic [4:0]       notify_stage_lane;
+  logic [4:0]       notify_stage_slot;
+  logic             notify_stage_bank;
+  logic [15:0]      notify_stage_tag;
+  logic [7:0]       notify_stage_vmid;
+  logic [2:0]       notify_status;
+
   always_ff @(posedge clk) begin
     if (read_full) begin
       notify_stage_mask <= abort_mask;
-      notify_stage_status <= lane_status;
+      notify_stage_lane <= abort_lane;
+      notify_stage_slot <= abort_slot;
+      notify_stage_bank <= abort_bank;
       notify_stage_tag <= read_header[HDR_TAG_LSB +: 16];
       notify_stage_vmid <= read_header[HDR_VMID_LSB +: 8];
     end
   end
 
-  // lowest aborting lane, one-hot
-  always_comb begin
-    notify_below[0] = 1'b0;
-    for (int i = 1; i < LANES; i++) begin
-      notify_below[i] = notify_below[i - 1] | notify_stage_mask[i - 1];
-    end
-    notify_first = notify_stage_mask & ~notify_below;
-    notify_lane = '0;
-    notify_status = '0;
-    for (int i = 0; i < LANES; i++) begin
-      notify_lane = notify_lane | ({5{notify_first[i]}} & 5'(i));
-      notify_status = notify_status | ({3{notify_first[i]}} & notify_stage_status[i]);
-    end
-  end
+  assign notify_status = slot_status[notify_stage_slot][notify_stage_bank];
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -563,7 +568,7 @@ module pfs_replay_engine
 
   always_ff @(posedge clk) begin
     if (notify_stage_valid) begin
-      notify_data <= {notify_stage_vmid, notify_lane, notify_status, notify_stage_mask, notify_stage_tag};
+      notify_data <= {notify_stage_vmid, notify_stage_lane, notify_status, notify_stage_mask, notify_stage_tag};
     end
   end
 
