@@ -1282,7 +1282,8 @@ def run_sustained():
 
     # an operation that still waits keeps its answered uses, and the next one takes their slots: A has 31 pages
     # answered at once and one held page, B 31 new held pages and A's held one, so B's 31 requests go out only if
-    # every answered slot of A is taken again. the held page is on the first lane looked up, then on the last.
+    # every answered slot of A is taken again, and STATUS then counts 63 slot uses. the held page is on the first
+    # lane looked up, then on the last.
     for held_lane in (0, 31):
         held = run.key(run.vpn(), attributes, (0,), HOLD)[0]
         quick = [run.key(run.vpn(), attributes, (0,))[0] for _ in range(31)]
@@ -1295,6 +1296,7 @@ def run_sustained():
         run.send([run.operation(attributes, first, 0, 0), run.operation(attributes, second, 0, 0)])
         run.wait_sent()
         run.wait_requests(32)
+        run.read(REG_STATUS)
         for vpn in [held] + slow:
             run.release((vpn,) + attributes)
         run.wait_done()

@@ -548,6 +548,7 @@ module pfs_page_table
     a_match_in_step: assert property (@(posedge clk) disable iff (reset_pending) !(L == 1 && lookup_valid[0] && !lookup_retry) || (key_match[0][s] == (lookup_key[0] == key[s])));
   end
 
+  a_unfired_unused: assert property (@(posedge clk) disable iff (reset_pending) !(L == 1 && !fired) || (fired_used == '0));
   a_move_unretried: assert property (@(posedge clk) disable iff (reset_pending) !(lookup_move) || (!lookup_retry));
   a_fire_unstalled: assert property (@(posedge clk) disable iff (reset_pending) !(lookup_fire) || (!lookup_stall));
   a_fired_queued: assert property (@(posedge clk) disable iff (reset_pending) fired_queued == (fired && fired_taken != '0));
