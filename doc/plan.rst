@@ -125,10 +125,11 @@ slot taken by this one. The reference counts take the gain at the same edge as t
 - Any other unmatched lane takes the lowest slot that is free with its in-flight bit clear, or that retires in this
   cycle, the next such lane the next one, and so on. If there are too few, ``lookup_stall`` is high and nothing is
   committed.
-- An answered slot retires when its present use has references, its other bank has none, the use is not in the seen
-  vector (with ``lookup_first`` high the vector counts as empty) and takes no gain in this cycle. The bank bit then
-  flips and the slot is free from the next cycle, or taken in this one. The use keeps its status and references in
-  the bank it leaves.
+- An answered slot retires when its present use has references, its other bank has none, the slot is not in the
+  held seen vector (with ``lookup_first`` high that vector counts as empty) and the last lookup did not use it. The
+  terms are all registers, so that the late fire stays off the free-slot ranks, and they cover the seen vector and
+  the gain of a lookup being committed. The bank bit then flips and the slot is free from the next cycle, or taken
+  in this one. The use keeps its status and references in the bank it leaves.
 - Each lane's slot goes to the operation buffer with the slot's bank (``lookup_bank``), which is the bank after the
   flip for a slot taken in the cycle it retires.
 - Each slot used by the cycle that is not yet in the seen vector gains one reference and is added to the seen vector.

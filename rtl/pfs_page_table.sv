@@ -130,6 +130,9 @@ module pfs_page_table
   // an answered use that operations still hold moves to the slot's other bank once that bank is empty and the
   // lookup can no longer join it or add to it, and the slot can be taken in that cycle. the use keeps its
   // references and status there until its operations are replayed, and they release it by the bank in their rows.
+  // the move is decided from registers, so that the late fire stays off the free-slot ranks: the held state, the
+  // seen vector before the last commit, and the slots of the last lookup, which cover its gain and what it added to
+  // the seen vector.
   logic [SLOTS-1:0] seen_now;
   logic [SLOTS-1:0] usable;
   logic [SLOTS-1:0] waitable;
@@ -142,7 +145,7 @@ module pfs_page_table
       seen_now[s] = seen[s] & ~lookup_first;
       usable[s] = (state[s] == SLOT_QUEUED) | (state[s] == SLOT_REQUESTED) | ((state[s] == SLOT_ANSWERED) & seen_now[s]);
       waitable[s] = ((state[s] == SLOT_QUEUED) | (state[s] == SLOT_REQUESTED)) & ~seen_now[s];
-      retire[s] = (state[s] == SLOT_ANSWERED) & held[s] & ~other_held[s] & ~seen_now[s] & ~gain[s];
+      retire[s] = (state_held[s] == SLOT_ANSWERED) & held[s] & ~other_held[s] & ~(seen_held[s] & ~lookup_first) & ~fired_used[s];
       allocatable[s] = ((state[s] == SLOT_FREE) & ~in_flight[s]) | retire[s];
     end
     bank_next = bank ^ retire;
