@@ -126,9 +126,10 @@ slot taken by this one. The reference counts take the gain at the same edge as t
   cycle, the next such lane the next one, and so on. If there are too few, ``lookup_stall`` is high and nothing is
   committed.
 - An answered slot retires when its present use has references, its other bank has none, the slot is not in the
-  held seen vector (with ``lookup_first`` high that vector counts as empty) and the last lookup did not use it. The
-  terms are all registers, so that the late fire stays off the free-slot ranks, and they cover the seen vector and
-  the gain of a lookup being committed. The bank bit then flips and the slot is free from the next cycle, or taken
+  held seen vector and the last lookup did not use it. The terms are all registers, so that the late fire stays off
+  the free-slot ranks, and they cover the seen vector and the gain of a lookup being committed. The seen vector is
+  cleared as the operation's last lookup is committed (``lookup_last``), and in that cycle the held vector counts as
+  empty, so the next operation's first lookup can take the slots of the one before. The bank bit then flips and the slot is free from the next cycle, or taken
   in this one. The use keeps its status and references in the bank it leaves.
 - Each lane's slot goes to the operation buffer with the slot's bank (``lookup_bank``), which is the bank after the
   flip for a slot taken in the cycle it retires.

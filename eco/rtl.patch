@@ -1,6 +1,6 @@
 --- a/rtl/pfs_page_table.sv
 +++ b/rtl/pfs_page_table.sv
-@@ -212,9 +212,10 @@
+@@ -214,9 +214,10 @@
  
    // at L = 1 the compare with every slot is registered a cycle ahead from the
    // key stage and kept in step with the slot keys that the lookup writes. a
@@ -14,7 +14,7 @@
    logic [SLOTS-1:0] key_write;
  
    always_comb begin
-@@ -332,7 +333,11 @@
+@@ -334,7 +335,11 @@
      gained = used & ~seen_now;
    end
  
@@ -27,7 +27,7 @@
  
    // slot per lane and waiter pushes
    always_comb begin
-@@ -359,17 +364,23 @@
+@@ -361,17 +366,23 @@
    logic [SLOTS-1:0] rsp_slot;
    logic [SLOTS-1:0] rsp_clear;
    logic [SLOTS-1:0] rsp_answer;
@@ -51,7 +51,7 @@
  
    // an orphan left by a core reset is cleared only by the answer that carries its vmid, so a stray answer cannot
    // free the slot while the real one is still on its way
-@@ -382,7 +393,7 @@
+@@ -384,7 +395,7 @@
        waiter_read_valid <= 1'b0;
        response_dropped <= 1'b0;
      end else begin
@@ -60,7 +60,7 @@
        response_dropped <= response_valid & ~rsp_accept;
      end
    end
-@@ -401,7 +412,7 @@
+@@ -403,7 +414,7 @@
          state_next[s] = SLOT_REQUESTED;
        end
        if (rsp_answer[s]) begin
@@ -69,7 +69,7 @@
        end
        if ((state[s] == SLOT_ANSWERED && !held[s]) || retire[s]) begin
          state_next[s] = SLOT_FREE;
-@@ -468,9 +479,9 @@
+@@ -471,9 +482,9 @@
    end
  
    // keys and status
@@ -82,7 +82,7 @@
    always_ff @(posedge clk) begin
      for (int s = 0; s < SLOTS; s++) begin
        for (int k = 0; k < L; k++) begin
-@@ -480,23 +491,58 @@
+@@ -483,23 +494,58 @@
        end
        if (rsp_answer[s]) begin
          status[s][bank[s]] <= response_status;
@@ -146,7 +146,7 @@
  
    assign slot_keys = key;
    assign slot_status = status;
-@@ -559,9 +605,11 @@
+@@ -562,9 +608,11 @@
  
    for (genvar s = 0; s < SLOTS; s++) begin : g_pick_check
      a_pick_queued: assert property (@(posedge clk) disable iff (reset_pending) !(request_pick[s]) || (state[s] == SLOT_QUEUED));

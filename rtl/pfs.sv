@@ -116,6 +116,7 @@ module pfs
   logic                       lookup_move;
   logic                       lookup_retry;
   logic                       lookup_first;
+  logic                       lookup_last;
   logic [7:0]                 lookup_entry;
   logic                       lookup_fire;
   logic [L-1:0][4:0]          lookup_slot;
@@ -225,6 +226,7 @@ module pfs
     .lookup_move        (lookup_move),
     .lookup_retry       (lookup_retry),
     .lookup_first       (lookup_first),
+    .lookup_last        (lookup_last),
     .lookup_entry       (lookup_entry),
     .lookup_fire        (lookup_fire),
     .lookup_slot        (lookup_slot),
@@ -257,6 +259,7 @@ module pfs
     .lookup_move           (lookup_move),
     .lookup_retry          (lookup_retry),
     .lookup_first          (lookup_first),
+    .lookup_last           (lookup_last),
     .lookup_entry          (lookup_entry),
     .lookup_fire           (lookup_fire),
     .lookup_slot           (lookup_slot),

@@ -30,6 +30,7 @@ module pfs_page_extractor
   output logic                                  lookup_move,
   output logic                                  lookup_retry,
   output logic                                  lookup_first,
+  output logic                                  lookup_last,
   output logic [7:0]                            lookup_entry,
   output logic                                  lookup_fire,
   input  logic [LOOKUP_LANES-1:0][4:0]          lookup_slot,
@@ -524,6 +525,7 @@ module pfs_page_extractor
   assign lookup_move = move;
   assign lookup_retry = retry;
   assign lookup_first = current_first;
+  assign lookup_last = current_last;
   assign lookup_entry = current_entry;
 
   // the skid below holds a fired lookup while the write stage waits, so the fire sees only registers here and

@@ -15,6 +15,7 @@ module pfs_page_table
   input  logic                                  lookup_move,
   input  logic                                  lookup_retry,
   input  logic                                  lookup_first,
+  input  logic                                  lookup_last,
   input  logic [7:0]                            lookup_entry,
   input  logic                                  lookup_fire,
   output logic [LOOKUP_LANES-1:0][4:0]          lookup_slot,
@@ -83,6 +84,7 @@ module pfs_page_table
   logic                           fired;
   logic                           fired_queued;
   logic                           fired_first;
+  logic                           fired_last;
   logic [L-1:0][SLOTS-1:0]        fired_rank;
   logic [KEY_BITS-1:0]            fired_key;
   logic [L-1:0]                   fired_fresh;
@@ -102,7 +104,7 @@ module pfs_page_table
       state[s] = (fired && fired_taken[s]) ? SLOT_QUEUED : state_held[s];
     end
     fired_seen = seen_held & ~{SLOTS{fired_first}};
-    seen = fired ? (fired_seen | fired_used) : seen_held;
+    seen = fired ? ((fired_seen | fired_used) & ~{SLOTS{fired_last}}) : seen_held;
     gain = fired ? (fired_used & ~fired_seen) : '0;
   end
 
@@ -131,8 +133,8 @@ module pfs_page_table
   // lookup can no longer join it or add to it, and the slot can be taken in that cycle. the use keeps its
   // references and status there until its operations are replayed, and they release it by the bank in their rows.
   // the move is decided from registers, so that the late fire stays off the free-slot ranks: the held state, the
-  // seen vector before the last commit, and the slots of the last lookup, which cover its gain and what it added to
-  // the seen vector.
+  // seen vector before the last commit (cleared when the operation's last lookup is committed), and the slots of
+  // the last lookup, which cover its gain and what it added to the seen vector.
   logic [SLOTS-1:0] seen_now;
   logic [SLOTS-1:0] usable;
   logic [SLOTS-1:0] waitable;
@@ -145,7 +147,7 @@ module pfs_page_table
       seen_now[s] = seen[s] & ~lookup_first;
       usable[s] = (state[s] == SLOT_QUEUED) | (state[s] == SLOT_REQUESTED) | ((state[s] == SLOT_ANSWERED) & seen_now[s]);
       waitable[s] = ((state[s] == SLOT_QUEUED) | (state[s] == SLOT_REQUESTED)) & ~seen_now[s];
-      retire[s] = (state_held[s] == SLOT_ANSWERED) & held[s] & ~other_held[s] & ~(seen_held[s] & ~lookup_first) & ~fired_used[s];
+      retire[s] = (state_held[s] == SLOT_ANSWERED) & held[s] & ~other_held[s] & ~(seen_held[s] & ~(fired & fired_last)) & ~fired_used[s];
       allocatable[s] = ((state[s] == SLOT_FREE) & ~in_flight[s]) | retire[s];
     end
     bank_next = bank ^ retire;
@@ -429,6 +431,7 @@ module pfs_page_table
 
   always_ff @(posedge clk) begin
     fired_first <= lookup_first;
+    fired_last <= lookup_last;
     fired_rank <= rank_free;
     fired_key <= rank_key[0];
     fired_fresh <= fresh_count;
