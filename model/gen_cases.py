@@ -105,6 +105,7 @@ class Run:
         self.tags = set()
         self.vpns = set()
         self.ordered = False
+        self.either = {}
         self.reset_cycles = 0
         self.command(INFO)
 
@@ -122,12 +123,13 @@ class Run:
                 self.vpns.add(value)
                 return value
 
-    def key(self, vpn, attributes, statuses=(0,), latency=0):
+    def key(self, vpn, attributes, statuses=(0,), latency=0, either=False):
+        """With either set, a timed key may have several statuses, and its operations carry two outcomes."""
         key = (vpn,) + tuple(attributes)
         if key in self.key_index:
             return key
         assert len(statuses) <= 4
-        if latency != HOLD and len(set(statuses)) > 1:
+        if latency != HOLD and len(set(statuses)) > 1 and not either:
             raise ValueError("a key answered at any time needs one status")
         self.key_index[key] = len(self.keys)
         self.keys.append((key, latency, list(statuses)))
@@ -317,6 +319,11 @@ class Run:
                     notify = outcome.notify
                 if id(op) in self.may_be_lost:
                     flags |= EXPECT_MAY_BE_LOST
+                if id(op) in self.either:
+                    # the replay with the given mask, or the model's abort
+                    assert not outcome.replayed
+                    flags |= EXPECT_REPLAY
+                    mask = self.either[id(op)]
             line = "%01x%08x%016x" % (flags, mask, notify)
             if self.ordered:
                 # completion order, checked by the testbench when not zero
@@ -839,7 +846,27 @@ def run_joins():
             run.wait(60)
     run.release(holder_page)
     run.wait_done()
-    run.final_checks()
+
+    # joins around the answer of slot 18, with a second lane of the operation on the page two lookups later. the
+    # page's first answer is a success and a second one a failure, so the operation is replayed whole if it joined
+    # and aborted on both lanes if it asked again, and never aborted on one lane alone. eighteen held pages keep
+    # slots 0 to 17, and which outcome a gap gives depends on timing that the ports do not show, so the counts at
+    # the end are the testbench's own
+    holders = [run.key(run.vpn(), attributes, (0,), HOLD) for _ in range(18)]
+    run.send([run.operation(attributes, {lane: holders[lane][0] for lane in range(18)}, 0, 0)])
+    run.wait_requests(18)
+    for gap in range(30):
+        page = run.key(run.vpn(), attributes, (0, 2), 12, either=True)
+        quick = run.key(run.vpn(), attributes, (0,), 0)
+        run.send([run.operation(attributes, {3: page[0]}, 0, 0)])
+        second = run.operation(attributes, {0: page[0], 16: quick[0], 1: page[0]}, 0, 0)
+        run.either[id(second)] = 1 << 0 | 1 << 16 | 1 << 1
+        run.send([second], gap=gap)
+        run.wait(60)
+    for key in holders:
+        run.release(key)
+    run.wait_done()
+    run.final_checks(exact_counts=False)
     return run
 
 
