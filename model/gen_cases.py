@@ -320,10 +320,9 @@ class Run:
                 if id(op) in self.may_be_lost:
                     flags |= EXPECT_MAY_BE_LOST
                 if id(op) in self.either:
-                    # the replay with the given mask, or the model's abort
-                    assert not outcome.replayed
-                    flags |= EXPECT_REPLAY
-                    mask = self.either[id(op)]
+                    # a replay with the given mask, or the given abort
+                    flags = EXPECT_REPLAY | EXPECT_ABORT
+                    mask, notify = self.either[id(op)]
             line = "%01x%08x%016x" % (flags, mask, notify)
             if self.ordered:
                 # completion order, checked by the testbench when not zero
@@ -757,7 +756,7 @@ def run_full():
 
 
 def run_joins():
-    run = Run("joins", 8, 5, 40000)
+    run = Run("joins", 8, 5, 60000)
     common_start(run, latency=(4, 30))
     attributes = (0x5E, 0, 0)
 
@@ -847,25 +846,28 @@ def run_joins():
     run.release(holder_page)
     run.wait_done()
 
-    # joins around the answer of slot 18, with a second lane of the operation on the page two lookups later. the
-    # page's first answer is a success and a second one a failure, so the operation is replayed whole if it joined
-    # and aborted on both lanes if it asked again, and never aborted on one lane alone. eighteen held pages keep
-    # slots 0 to 17, and which outcome a gap gives depends on timing that the ports do not show, so the counts at
+    # joins around the answer of each slot in turn (gaps 12 to 18 put the join at the answer), with a second lane
+    # of the operation on the page two lookups later. the page's first answer is a success and a second one a failure, so the operation is replayed whole if
+    # it joined and aborted on both lanes if it asked again, and never aborted on one lane alone. held pages keep
+    # the slots below, and which outcome a gap gives depends on timing that the ports do not show, so the counts at
     # the end are the testbench's own
-    holders = [run.key(run.vpn(), attributes, (0,), HOLD) for _ in range(18)]
-    run.send([run.operation(attributes, {lane: holders[lane][0] for lane in range(18)}, 0, 0)])
-    run.wait_requests(18)
-    for gap in range(30):
-        page = run.key(run.vpn(), attributes, (0, 2), 12, either=True)
-        quick = run.key(run.vpn(), attributes, (0,), 0)
-        run.send([run.operation(attributes, {3: page[0]}, 0, 0)])
-        second = run.operation(attributes, {0: page[0], 16: quick[0], 1: page[0]}, 0, 0)
-        run.either[id(second)] = 1 << 0 | 1 << 16 | 1 << 1
-        run.send([second], gap=gap)
-        run.wait(60)
-    for key in holders:
-        run.release(key)
-    run.wait_done()
+    for slot in range(32):
+        holders = [run.key(run.vpn(), attributes, (0,), HOLD) for _ in range(slot)]
+        if holders:
+            run.send([run.operation(attributes, {lane: holders[lane][0] for lane in range(slot)}, 0, 0)])
+            run.wait_requests(slot)
+        for gap in range(12, 19):
+            page = run.key(run.vpn(), attributes, (0, 2), 12, either=True)
+            quick = run.key(run.vpn(), attributes, (0,), 0)
+            run.send([run.operation(attributes, {3: page[0]}, 0, 0)])
+            second = run.operation(attributes, {0: page[0], 16: quick[0], 1: page[0]}, 0, 0)
+            aborted = 1 << 0 | 1 << 1
+            run.either[id(second)] = (aborted | 1 << 16, second.tag | aborted << 16 | 2 << 48 | second.vmid << 56)
+            run.send([second], gap=gap)
+            run.wait(60)
+        for key in holders:
+            run.release(key)
+        run.wait_done()
     run.final_checks(exact_counts=False)
     return run
 
