@@ -1,6 +1,6 @@
 --- a/rtl/pfs_page_table.sv
 +++ b/rtl/pfs_page_table.sv
-@@ -214,9 +214,10 @@
+@@ -206,9 +206,10 @@
  
    // at L = 1 the compare with every slot is registered a cycle ahead from the
    // key stage and kept in step with the slot keys that the lookup writes. a
@@ -14,7 +14,7 @@
    logic [SLOTS-1:0] key_write;
  
    always_comb begin
-@@ -334,7 +335,11 @@
+@@ -326,7 +327,11 @@
      gained = used & ~seen_now;
    end
  
@@ -27,7 +27,7 @@
  
    // slot per lane and waiter pushes
    always_comb begin
-@@ -361,17 +366,23 @@
+@@ -353,17 +358,23 @@
    logic [SLOTS-1:0] rsp_slot;
    logic [SLOTS-1:0] rsp_clear;
    logic [SLOTS-1:0] rsp_answer;
@@ -51,7 +51,7 @@
  
    // an orphan left by a core reset is cleared only by the answer that carries its vmid, so a stray answer cannot
    // free the slot while the real one is still on its way
-@@ -384,7 +395,7 @@
+@@ -376,7 +387,7 @@
        waiter_read_valid <= 1'b0;
        response_dropped <= 1'b0;
      end else begin
@@ -60,7 +60,7 @@
        response_dropped <= response_valid & ~rsp_accept;
      end
    end
-@@ -403,7 +414,7 @@
+@@ -395,7 +406,7 @@
          state_next[s] = SLOT_REQUESTED;
        end
        if (rsp_answer[s]) begin
@@ -69,7 +69,7 @@
        end
        if ((state[s] == SLOT_ANSWERED && !held[s]) || retire[s]) begin
          state_next[s] = SLOT_FREE;
-@@ -471,9 +482,9 @@
+@@ -478,9 +489,9 @@
    end
  
    // keys and status
@@ -82,7 +82,7 @@
    always_ff @(posedge clk) begin
      for (int s = 0; s < SLOTS; s++) begin
        for (int k = 0; k < L; k++) begin
-@@ -483,23 +494,58 @@
+@@ -490,23 +501,58 @@
        end
        if (rsp_answer[s]) begin
          status[s][bank[s]] <= response_status;
@@ -146,7 +146,7 @@
  
    assign slot_keys = key;
    assign slot_status = status;
-@@ -562,9 +608,11 @@
+@@ -573,9 +619,11 @@
  
    for (genvar s = 0; s < SLOTS; s++) begin : g_pick_check
      a_pick_queued: assert property (@(posedge clk) disable iff (reset_pending) !(request_pick[s]) || (state[s] == SLOT_QUEUED));

@@ -120,14 +120,6 @@ module pfs_page_table
     return sum;
   endfunction
 
-  // references of the slot's present use and of the use before it
-  always_comb begin
-    for (int s = 0; s < SLOTS; s++) begin
-      held[s] = refs[s][bank[s]] != '0;
-      other_held[s] = refs[s][~bank[s]] != '0;
-    end
-  end
-
   // slot classes
   // an answered use that operations still hold moves to the slot's other bank once that bank is empty and the
   // lookup can no longer join it or add to it, and the slot can be taken in that cycle. the use keeps its
@@ -454,18 +446,33 @@ module pfs_page_table
     end
   end
 
+  logic [SLOTS-1:0][1:0][REF_BITS-1:0] refs_next;
+
+  always_comb begin
+    for (int s = 0; s < SLOTS; s++) begin
+      for (int b = 0; b < 2; b++) begin
+        refs_next[s][b] = refs[s][b];
+        if (refs_add[s][b] && !refs_release[s][b]) begin
+          refs_next[s][b] = refs[s][b] + 1'b1;
+        end else if (!refs_add[s][b] && refs_release[s][b]) begin
+          refs_next[s][b] = refs[s][b] - 1'b1;
+        end
+      end
+    end
+  end
+
+  // whether the present and the other bank hold references, registered beside the counts so that the retire term
+  // starts from flip-flops
   always_ff @(posedge clk) begin
     if (reset) begin
       refs <= '0;
+      held <= '0;
+      other_held <= '0;
     end else begin
+      refs <= refs_next;
       for (int s = 0; s < SLOTS; s++) begin
-        for (int b = 0; b < 2; b++) begin
-          if (refs_add[s][b] && !refs_release[s][b]) begin
-            refs[s][b] <= refs[s][b] + 1'b1;
-          end else if (!refs_add[s][b] && refs_release[s][b]) begin
-            refs[s][b] <= refs[s][b] - 1'b1;
-          end
-        end
+        held[s] <= refs_next[s][bank_next[s]] != '0;
+        other_held[s] <= refs_next[s][~bank_next[s]] != '0;
       end
     end
   end
@@ -552,6 +559,10 @@ module pfs_page_table
   for (genvar s = 0; s < SLOTS; s++) begin : g_retry_check
     a_retry_fresh: assert property (@(posedge clk) disable iff (reset_pending) !(L == 1 && lookup_retry && lookup_valid[0] && usable[s]) || (lookup_key[0] != key[s]));
     a_match_in_step: assert property (@(posedge clk) disable iff (reset_pending) !(L == 1 && lookup_valid[0] && !lookup_retry) || (key_match[0][s] == (lookup_key[0] == key[s])));
+  end
+
+  for (genvar s = 0; s < SLOTS; s++) begin : g_held_check
+    a_held_count: assert property (@(posedge clk) disable iff (reset_pending) held[s] == (refs[s][bank[s]] != '0) && other_held[s] == (refs[s][~bank[s]] != '0));
   end
 
   a_unfired_unused: assert property (@(posedge clk) disable iff (reset_pending) !(L == 1 && !fired) || (fired_used == '0));
