@@ -146,7 +146,17 @@
  
    assign slot_keys = key;
    assign slot_status = status;
-@@ -573,9 +619,11 @@
+@@ -565,7 +611,8 @@
+     a_held_count: assert property (@(posedge clk) disable iff (reset_pending) held[s] == (refs[s][bank[s]] != '0) && other_held[s] == (refs[s][~bank[s]] != '0));
+   end
+ 
+-  a_unfired_unused: assert property (@(posedge clk) disable iff (reset_pending) !(L == 1 && !fired) || (fired_used == '0));
++  // a lookup held for a cycle after a first invalid answer is registered with the slot it would have taken
++  a_unfired_unused: assert property (@(posedge clk) disable iff (reset_pending) !(L == 1 && !fired && !again_offer) || (fired_used == '0));
+   a_move_unretried: assert property (@(posedge clk) disable iff (reset_pending) !(lookup_move) || (!lookup_retry));
+   a_fire_unstalled: assert property (@(posedge clk) disable iff (reset_pending) !(lookup_fire) || (!lookup_stall));
+   a_fired_queued: assert property (@(posedge clk) disable iff (reset_pending) fired_queued == (fired && fired_taken != '0));
+@@ -573,9 +620,11 @@
  
    for (genvar s = 0; s < SLOTS; s++) begin : g_pick_check
      a_pick_queued: assert property (@(posedge clk) disable iff (reset_pending) !(request_pick[s]) || (state[s] == SLOT_QUEUED));
