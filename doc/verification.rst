@@ -138,8 +138,8 @@ zero, so they act on the first case of a run only, and ``power_up`` is placed fi
 numbers from the same generator as the testbench, and how many they draw before the reset acts depends on the
 design's initial state. The first case of a run can therefore change its timing with that state (312 cycles for
 ``power_up`` from all ones, 320 from zeros, and 324 from the random state of seed 11 in a build without the design's
-assertions). Seed 11 is one of the random starts that reach the page extractor's ``a_pick_one_hot`` (see
-`Misses`_).
+assertions). On the RTL of commit ``0c51285``, seed 11 was one of the random starts that reached the page
+extractor's ``a_pick_one_hot``, which read the pick of a staging buffer that had never been loaded.
 
 ===============================  ==========================================================  ==============================  ===========================
 Case                             Checks                                                      Covers                          Figures
@@ -257,12 +257,17 @@ Case                             Checks                                         
 ``+test=sustained +seed=15``     160 operations offered back to back, beat 0 in the cycle    sustained check-point rate at   ``checkpoint_cycles``
                                  after beat 1 of the one before, every lane active and       32/L new pages an operation
                                  faulted, lane i on page i mod p of its own operation, no    (32, 16 and 8 pages at L = 1,
-                                 page shared between operations, each request answered       2 and 4)
-                                 with success in the cycle after it is taken, with
-                                 ``page_req_ready`` and ``replay_out_ready`` high; p = 32,
+                                 page shared between operations, each request answered       2 and 4); an answered slot
+                                 with success in the cycle after it is taken, with           taken again while its
+                                 ``page_req_ready`` and ``replay_out_ready`` high; p = 32,   operation waits
                                  then 28, 24 and 20 (48 operations each), then 16 and 8
                                  (160 each); the rate of each set over its operations
-                                 after the first 16, checked where p is at most 32/L
+                                 after the first 16, checked where p is at most 32/L;
+                                 then twice an operation A of 31 pages answered at once
+                                 and one held page, and an operation B of 31 new held
+                                 pages and A's held one: B's 31 requests must all go out
+                                 while A waits (``WAIT_REQUESTS``), the held page on the
+                                 first lane looked up, then on the last
 ``+test=power_up +seed=16``      both resets asserted for 8 cycles from time zero, ``CTRL``  power-up from an unset state
                                  written with 0x1, one operation with every lane active      with the design's assertions,
                                  and faulted on one page, answered and replayed, a core      a core reset after one
@@ -334,10 +339,10 @@ Figure                         Measurement
 
 Every case prints ``lookup_lanes``. ``replay_cycles`` and ``response_latency_cycles`` each come from one case, and
 ``checkpoint_cycles`` from the two cases of the workload's run, which print each rate on a line of its own. In the
-sign-off run of commit ``d41a071``, ``burst`` gave ``bench_replay_cycles`` 2 and ``latency`` gave
-``bench_response_latency_cycles`` 9. The workload's run printed ``checkpoint_cycles`` 46 and failed (see `Misses`_).
-The sign-off command takes figures only from runs that pass, so its report has no ``bench_checkpoint_cycles`` while
-that run fails.
+sign-off run of commit ``a97f1e6``, ``burst`` gave ``bench_replay_cycles`` 2, ``latency`` gave
+``bench_response_latency_cycles`` 9 and the workload's run ``bench_checkpoint_cycles`` 32, with every checked set at
+32.00 cycles an operation (the alternating order with 15 and 16 new pages in B, and ``sustained`` at 32, 28, 24, 20,
+16 and 8 pages). The sign-off command takes figures only from runs that pass.
 
 Run time
 --------
@@ -349,34 +354,14 @@ longest are ``full,full_joins`` with 2.0 s, ``workload,sustained`` with 0.9 s (3
 ahead of the run's own options, so a run without ``+verilator+rand+reset`` starts from zeros and the seed in the
 run's options takes effect.
 
-Misses
-------
+Random starts
+-------------
 
-The sign-off run of lock, design and bench on commit ``d41a071`` (RTL of ``0c51285``) fails two of the twelve runs,
-and the other ten pass. The sign-off run of the ECO's configuration on the same commit, with the ECO's patches, fails
-the same two runs in the same way.
-
-=======================================================================================  ==========================================================
-Run                                                                                      Result
-=======================================================================================  ==========================================================
-``+test=workload,sustained +seed=1,15``                                                  ``BENCH FAIL``, ``checkpoint_cycles`` 46. Alternating
-                                                                                         order with 15 new pages in B 32.00 cycles an operation,
-                                                                                         with 16 new pages 43.84. ``sustained`` at 32 pages 46.00,
-                                                                                         at 28 pages 41.00, at 24 pages 37.00, and 32.00 at 20, 16
-                                                                                         and 8 pages. Every operation is replayed as expected
-``+test=power_up,axi_reset +seed=16,10 +verilator+rand+reset+2 +verilator+seed+11``      the page extractor's assertion ``a_pick_one_hot`` fails at
-                                                                                         49 ns, in the cycle after the first operation's beat 1
-                                                                                         is taken, and the run stops there
-=======================================================================================  ==========================================================
-
-From all ones, ``power_up`` passes. Its random starts were tried with ``+verilator+seed+1`` to ``60`` in direct runs
-of the sign-off build. Eight reach ``a_pick_one_hot`` in the cycle after the first beat 1 (at 45, 47 or 49 ns), eight
-pass, and 44 stop at the first rising edge of ``clk`` (reported at 1 ns), where the reset synchronisers, which take
-two edges, have not yet asserted their outputs. These stop on the replay engine's ``a_pointer_thermometer`` (31) or
-on the control registers' ``a_dropped_carry``, ``a_replayed_carry`` and ``a_aborted_carry`` (13). The ``latency``
-case gives the same kinds of stop from random starts, and 2 of 20 starts pass. With the design's assertions left out
-of the build, all 60 random starts of ``power_up`` and 20 of ``latency`` pass, so the ports show nothing wrong in
-them. From all ones, every run of ``design.json`` gives the same result as in the sign-off run.
+The two ``power_up`` runs start from all ones and from the random state of seed 11. In direct runs of the sign-off
+build of commit ``a97f1e6``, ``power_up`` also passed from the random states of ``+verilator+seed+1`` to ``60``, and
+every other run of ``design.json`` from three random starts each. The design's assertions are held off until the
+reset has passed its synchroniser (``reset_pending``), because until then every flip-flop, the synchroniser's
+included, is undefined.
 
 Known limits
 ------------
@@ -398,39 +383,55 @@ second can therefore start with a stall left over from the case before. That doe
 ``design.json``, whose second cases give the cycle counts of their runs alone.
 
 The following changes to the design cannot be seen at the ports, so no run catches them. In the sign-off run of
-lock, design, bench, coverage and mutants on the RTL of commit ``0c51285`` (a CI run), the runs caught 26 of 30
-mutants over all modules, with one more proved equivalent, and 19 of 20 in control logic. The earlier runs with the
-fourteen cases on the RTL of ``83e7347`` caught 27 of 30 from another draw. The survivors of the last run are these:
+lock, design, bench, coverage and mutants on the RTL of commit ``77e750c``, the runs caught 25 of 30 mutants over
+all modules, with one more proved equivalent, and 17 of 20 in control logic. The bar over all modules is 26, so the
+mutant check fails and is listed as open. The survivors are these:
 
 ==============  ===================================================================================  =============
 Mutant          Change                                                                               Change below
 ==============  ===================================================================================  =============
 3, all          ``state[s] == SLOT_ANSWERED`` stuck at 1 in the page table's ``usable``              first
-26, all         bit 41 of ``FILE_BITS'(1) << bit_index`` stuck at 0 in the waiter tracker's          second
+22, all         ``fired`` stuck at 1 in the page table's reference ``gain``                          second
+27, all         bit 41 of ``FILE_BITS'(1) << bit_index`` stuck at 0 in the waiter tracker's          third
                 ``search_mark``
-95, control     ``buffer_faulted[7]`` stuck at 1 in the extractor's ``select_partner`` of lane 7     third
 29, all         the waiter tracker's ``row_ignore`` stuck at 0                                       last
 30, all         ``state[s] == SLOT_QUEUED`` stuck at 1 in ``state[s] == SLOT_QUEUED &&``             see below
                 ``request_pick[s]`` of the page table's next state
+93, control     ``!refs_add[s][b]`` stuck at 1 in the page table's ``refs_next``                     fifth
+95, control     ``buffer_faulted[7]`` stuck at 1 in the extractor's ``select_partner`` of lane 7     fourth
+96, control     the extractor's skid data load condition inverted                                    sixth
 ==============  ===================================================================================  =============
 
 Mutant 30 is redundant logic by reading: the request unit picks only a queued slot, which the page table's
 assertion ``a_pick_queued`` states, so the state term adds nothing to ``request_pick`` there. No run was written for
 it, and it is listed as a survivor.
 
-Mutant 26 (27 in the earlier draw) must be in the mark of a place in the waiter queue. A copy of the RTL in which that mark never sets bit 41
+Mutant 27 must be in the mark of a place in the waiter queue. A copy of the RTL in which that mark never sets bit 41
 passes all twelve runs, and the copies in which the mark for the head or for the register ahead of the queue never
 sets bit 41 fail ``full_joins`` (see the tables below).
+
+Two mutants of the run of commit ``ef1c038``, the retire term's use of the last lookup's slots stuck for slot 18
+and for slot 20, are caught since commit ``62d2ea1`` by the join sweep of the ``joins`` run.
 
 - Taking every slot in the seen vector as usable, whatever its state (the page table's ``usable`` term), changes
   nothing. A seen slot holds a reference of the operation under lookup, so a slot that is seen and free never
   occurs.
+- Adding a reference in a cycle without a fire (the page table's ``gain`` with its fire term stuck) changes
+  nothing at L = 1. Such a cycle never has a registered lookup that used a slot, because a lookup at L = 1 that does
+  not fire is stalled for want of a free slot and takes none. The assertion ``a_unfired_unused`` states it, and it
+  held in every run.
 - At L = 1 the waiter queue holds at most one write, and that write is always at the head. A search therefore
   never hits a place other than the head, and a wrong entry bit in the decrement marked for place 0 is never used.
 - At L = 1, taking lane 7 as faulted whenever lane 23 completes the row of memory 7 (the extractor's
   ``select_partner``) leaves a stale lane instead of zeros in the low half of that row when lane 7 is not
   faulted. That half is masked by the replay and fault masks, so it gets no slot release, no status and no address
   in the replay beat, and the row is written whole before it is used again.
+- Taking a reference away when a gain and a release meet in one bank of one slot (the page table's
+  ``refs_next``) changes nothing, because they never meet. A gain lands on a use that is queued or requested, or in
+  the cycle of its answer, and a release comes from an operation replayed at least nine cycles after that use's
+  answer.
+- At L = 1 the extractor's write register is always free when a lookup fires, so its skid is never loaded and the
+  condition of its data load is never used.
 - Leaving an entry's open-page count as it is at allocation changes nothing, because an entry is freed only after
   its count has reached zero, and nothing adds to or takes from the count of a free entry.
 - At L = 1, never ignoring the row of a slot whose whole waiter write is removed by the search changes nothing. The
