@@ -546,12 +546,17 @@ module pfs_replay_engine
   always_ff @(posedge clk) begin
     if (read_full) begin
       notify_stage_mask <= abort_mask;
-      notify_stage_lane <= abort_lane;
-      notify_stage_slot <= abort_slot;
-      notify_stage_bank <= abort_bank;
       notify_stage_tag <= read_header[HDR_TAG_LSB +: 16];
       notify_stage_vmid <= read_header[HDR_VMID_LSB +: 8];
     end
+  end
+
+  // the aborting lane's fields load in every cycle, so that they stay off a gated clock, whose earlier edge left
+  // the priority search too little of the cycle
+  always_ff @(posedge clk) begin
+    notify_stage_lane <= abort_lane;
+    notify_stage_slot <= abort_slot;
+    notify_stage_bank <= abort_bank;
   end
 
   assign notify_status = slot_status[notify_stage_slot][notify_stage_bank];
