@@ -13,6 +13,9 @@ const
   -- late change: an invalid-request answer requests its page once more
   REREQUEST: false;
 
+  PRESENT: 0;
+  EARLIER: 1;
+
 type
   entry_t: scalarset(ENTRIES);
   lane_t: 0..LANES-1;
@@ -21,6 +24,7 @@ type
   generation_t: 0..GENERATIONS-1;
   open_t: 0..SLOTS;
   refs_t: 0..ENTRIES;
+  bank_t: 0..1;
 
   status_t: enum { SUCCESS, INVALID, FAILURE };
   slot_state_t: enum { SLOT_FREE, QUEUED, REQUESTED, ANSWERED };
@@ -31,6 +35,7 @@ type
     key: key_t;
     looked_up: boolean;
     slot: slot_t;
+    bank: bank_t;
     generation: generation_t;
   end;
 
@@ -39,16 +44,22 @@ type
     lane: array[lane_t] of lane_rec;
     open: open_t;
     uses: array[slot_t] of boolean;
+    use_bank: array[slot_t] of bank_t;
   end;
 
-  slot_rec: record
-    state: slot_state_t;
-    key: key_t;
+  use_rec: record
     status: status_t;
     refs: refs_t;
     generation: generation_t;
-    waiter: array[entry_t] of boolean;
     requests: 0..2;
+  end;
+
+  -- banks are named by their use, the present one and an earlier answered one
+  slot_rec: record
+    state: slot_state_t;
+    key: key_t;
+    use: array[bank_t] of use_rec;
+    waiter: array[entry_t] of boolean;
   end;
 
   held_rec: record
@@ -83,7 +94,7 @@ var
   -- iommu side
   held: array[slot_t] of held_rec;
   repeat: repeat_rec;
-  truth: array[slot_t] of truth_rec;
+  truth: array[slot_t] of array[bank_t] of truth_rec;
 
   quiesce: boolean;
 
@@ -95,26 +106,43 @@ begin
   for s: slot_t do
     entry[e].uses[s] := false;
   end;
+  undefine entry[e].use_bank;
 end;
 
-procedure clear_slot(s: slot_t);
+procedure clear_use(s: slot_t; b: bank_t);
+begin
+  undefine slot[s].use[b].status;
+  slot[s].use[b].refs := 0;
+  undefine slot[s].use[b].generation;
+  slot[s].use[b].requests := 0;
+end;
+
+procedure clear_truth(s: slot_t; b: bank_t);
+begin
+  truth[s][b].valid := false;
+  undefine truth[s][b].generation;
+  undefine truth[s][b].status;
+end;
+
+-- the present use is dropped, an earlier use in the other bank stays
+procedure free_slot(s: slot_t);
 begin
   slot[s].state := SLOT_FREE;
   undefine slot[s].key;
-  undefine slot[s].status;
-  slot[s].refs := 0;
-  undefine slot[s].generation;
   for e: entry_t do
     slot[s].waiter[e] := false;
   end;
-  slot[s].requests := 0;
+  clear_use(s, PRESENT);
+  clear_truth(s, PRESENT);
 end;
 
-procedure clear_truth(s: slot_t);
+procedure reset_slot(s: slot_t);
 begin
-  truth[s].valid := false;
-  undefine truth[s].generation;
-  undefine truth[s].status;
+  for b: bank_t do
+    clear_use(s, b);
+    clear_truth(s, b);
+  end;
+  free_slot(s);
 end;
 
 -- smallest generation that no message or ghost for the slot still carries
@@ -155,17 +183,29 @@ begin
   return exists s: slot_t do slot_matches(e, s, key) end;
 end;
 
-function users(s: slot_t): refs_t;
+function users(s: slot_t; b: bank_t): refs_t;
 var
   n: refs_t;
 begin
   n := 0;
   for e: entry_t do
-    if entry[e].uses[s] then
+    if entry[e].uses[s] & entry[e].use_bank[s] = b then
       n := n + 1;
     end;
   end;
   return n;
+end;
+
+-- a use in the other bank has been answered and retired
+function use_answered(s: slot_t; b: bank_t): boolean;
+begin
+  return b = EARLIER | slot[s].state = ANSWERED;
+end;
+
+-- the seen vector is the set of slots that the operation in lookup has used
+function seen(s: slot_t): boolean;
+begin
+  return exists e: entry_t do entry[e].state = EXTRACTING & entry[e].uses[s] end;
 end;
 
 function waits(e: entry_t): open_t;
@@ -187,22 +227,25 @@ begin
   if !REREQUEST | status != INVALID then
     return false;
   end;
-  return slot[s].status != INVALID;
+  return slot[s].use[PRESENT].status != INVALID;
 end;
 
 -- stage 1 of the block, one answer at a time
 procedure take_answer(s: slot_t; status: status_t; vmid_match: boolean; generation: generation_t);
+var
+  b: bank_t;
 begin
+  b := PRESENT;
   if in_flight[s] & slot[s].state = REQUESTED & vmid_match then
-    assert generation = slot[s].generation "answer applied to another request";
+    assert generation = slot[s].use[b].generation "answer applied to another request";
     in_flight[s] := false;
     if again_on(s, status) then
       -- the first invalid answer queues the slot again at once and keeps its waiters
       slot[s].state := QUEUED;
-      slot[s].status := INVALID;
+      slot[s].use[b].status := INVALID;
     else
       slot[s].state := ANSWERED;
-      slot[s].status := status;
+      slot[s].use[b].status := status;
       for e: entry_t do
         if slot[s].waiter[e] then
           assert entry[e].state = EXTRACTING | entry[e].state = WAITING "waiter bit of an idle entry";
@@ -223,11 +266,10 @@ begin
     clear_entry(e);
   end;
   for s: slot_t do
-    clear_slot(s);
+    reset_slot(s);
     in_flight[s] := false;
     held[s].valid := false;
     undefine held[s].generation;
-    clear_truth(s);
   end;
   enable := true;
   request_valid := false;
@@ -283,7 +325,8 @@ begin
   undefine entry[e].lane[j].key;
   entry[e].lane[j].looked_up := true;
   entry[e].lane[j].slot := s;
-  entry[e].lane[j].generation := slot[s].generation;
+  entry[e].lane[j].bank := PRESENT;
+  entry[e].lane[j].generation := slot[s].use[PRESENT].generation;
 end;
 
 ruleset e: entry_t; j: lane_t; s: slot_t do
@@ -294,9 +337,10 @@ ruleset e: entry_t; j: lane_t; s: slot_t do
     assert forall t: slot_t do t = s | !slot_matches(e, t, entry[e].lane[j].key) end "two slots match one lane";
     if !entry[e].uses[s] then
       assert slot[s].state = QUEUED | slot[s].state = REQUESTED "join on an answered slot";
-      cover "join while the page is requested again" !REREQUEST | slot[s].status = INVALID;
+      cover "join while the page is requested again" !REREQUEST | slot[s].use[PRESENT].status = INVALID;
       entry[e].uses[s] := true;
-      slot[s].refs := slot[s].refs + 1;
+      entry[e].use_bank[s] := PRESENT;
+      slot[s].use[PRESENT].refs := slot[s].use[PRESENT].refs + 1;
       slot[s].waiter[e] := true;
       entry[e].open := entry[e].open + 1;
     end;
@@ -308,22 +352,29 @@ ruleset e: entry_t; j: lane_t; s: slot_t do
     next_lane(e, j) & slot[s].state = SLOT_FREE & !in_flight[s]
     & !matching_slot(e, entry[e].lane[j].key)
   ==>
+  var
+    b: bank_t;
   begin
-    assert slot[s].refs = 0 "free slot with references";
+    b := PRESENT;
+    assert slot[s].use[b].refs = 0 "free slot with references";
     assert !held[s].valid "slot reused while its request is at the iommu";
+    assert !entry[e].uses[s] "lanes of one operation on two uses of a slot";
+    cover "slot taken while its earlier use waits for replay" slot[s].use[EARLIER].refs > 0;
     slot[s].state := QUEUED;
     slot[s].key := entry[e].lane[j].key;
-    slot[s].refs := 1;
-    slot[s].generation := fresh_generation(s);
+    slot[s].use[b].refs := 1;
+    slot[s].use[b].generation := fresh_generation(s);
+    slot[s].use[b].requests := 0;
     if REREQUEST then
-      slot[s].status := SUCCESS;
+      slot[s].use[b].status := SUCCESS;
     end;
     for i: entry_t do
       slot[s].waiter[i] := false;
     end;
     slot[s].waiter[e] := true;
-    clear_truth(s);
+    clear_truth(s, b);
     entry[e].uses[s] := true;
+    entry[e].use_bank[s] := b;
     entry[e].open := entry[e].open + 1;
     lane_done(e, j, s);
   end;
@@ -347,10 +398,10 @@ ruleset s: slot_t do
     slot[s].state := REQUESTED;
     request_valid := true;
     request_slot := s;
-    request_generation := slot[s].generation;
+    request_generation := slot[s].use[PRESENT].generation;
     if REREQUEST then
-      assert slot[s].requests < 2 "slot use requested a third time";
-      slot[s].requests := slot[s].requests + 1;
+      assert slot[s].use[PRESENT].requests < 2 "slot use requested a third time";
+      slot[s].use[PRESENT].requests := slot[s].use[PRESENT].requests + 1;
     end;
   end;
 end;
@@ -388,9 +439,9 @@ ruleset s: slot_t; status: status_t; keep_copy: boolean do
     generation := held[s].generation;
     held[s].valid := false;
     undefine held[s].generation;
-    truth[s].valid := true;
-    truth[s].generation := generation;
-    truth[s].status := status;
+    truth[s][PRESENT].valid := true;
+    truth[s][PRESENT].generation := generation;
+    truth[s][PRESENT].status := status;
     if keep_copy then
       repeat.valid := true;
       repeat.slot := s;
@@ -398,7 +449,7 @@ ruleset s: slot_t; status: status_t; keep_copy: boolean do
     end;
     take_answer(s, status, true, generation);
     if slot[s].state = SLOT_FREE then
-      clear_truth(s);
+      clear_truth(s, PRESENT);
     end;
   end;
 end;
@@ -430,6 +481,7 @@ ruleset e: entry_t do
   ==>
   var
     s: slot_t;
+    b: bank_t;
     abort: boolean;
     expected_abort: boolean;
     first_abort_found: boolean;
@@ -442,26 +494,31 @@ ruleset e: entry_t do
     for j: lane_t do
       if entry[e].lane[j].faulted then
         s := entry[e].lane[j].slot;
+        b := entry[e].lane[j].bank;
         assert entry[e].lane[j].looked_up "replay before extraction";
-        assert slot[s].state = ANSWERED "replay before the page is answered";
-        assert entry[e].uses[s] "lane slot not referenced";
-        assert slot[s].generation = entry[e].lane[j].generation "slot reused while referenced";
-        assert truth[s].valid & truth[s].generation = entry[e].lane[j].generation "lane status from another request";
+        assert use_answered(s, b) "replay before the page is answered";
+        assert entry[e].uses[s] & entry[e].use_bank[s] = b "lane slot not referenced";
+        assert slot[s].use[b].generation = entry[e].lane[j].generation "slot reused while referenced";
+        assert truth[s][b].valid & truth[s][b].generation = entry[e].lane[j].generation
+          "lane status from another request";
+        cover "replay from the other bank" b = EARLIER;
 
         -- mask bit against the iommu's answer to this operation's request
-        assert (slot[s].status = SUCCESS) = (truth[s].status = SUCCESS) "wrong replay mask bit";
-        assert !REREQUEST | slot[s].requests = 2 | slot[s].status != INVALID "first invalid answer used";
-        cover "replay after a second request" !REREQUEST | slot[s].requests = 2 & slot[s].status = SUCCESS;
-        cover "abort after two invalid answers" !REREQUEST | slot[s].requests = 2 & slot[s].status = INVALID;
-        if slot[s].status != SUCCESS then
+        assert (slot[s].use[b].status = SUCCESS) = (truth[s][b].status = SUCCESS) "wrong replay mask bit";
+        assert !REREQUEST | slot[s].use[b].requests = 2 | slot[s].use[b].status != INVALID "first invalid answer used";
+        cover "replay after a second request"
+          !REREQUEST | slot[s].use[b].requests = 2 & slot[s].use[b].status = SUCCESS;
+        cover "abort after two invalid answers"
+          !REREQUEST | slot[s].use[b].requests = 2 & slot[s].use[b].status = INVALID;
+        if slot[s].use[b].status != SUCCESS then
           abort := true;
           if !first_abort_found then
             first_abort_found := true;
-            first_status := slot[s].status;
-            expected_first_status := truth[s].status;
+            first_status := slot[s].use[b].status;
+            expected_first_status := truth[s][b].status;
           end;
         end;
-        if truth[s].status != SUCCESS then
+        if truth[s][b].status != SUCCESS then
           expected_abort := true;
         end;
       end;
@@ -474,10 +531,16 @@ ruleset e: entry_t do
       replay_pending := true;
     end;
 
+    -- a use in the other bank is dropped with its last reference
     for i: slot_t do
       if entry[e].uses[i] then
-        assert slot[i].refs > 0 "release of an unreferenced slot";
-        slot[i].refs := slot[i].refs - 1;
+        b := entry[e].use_bank[i];
+        assert slot[i].use[b].refs > 0 "bank references go negative";
+        slot[i].use[b].refs := slot[i].use[b].refs - 1;
+        if b = EARLIER & slot[i].use[b].refs = 0 then
+          clear_use(i, b);
+          clear_truth(i, b);
+        end;
       end;
     end;
     clear_entry(e);
@@ -493,12 +556,48 @@ end;
 
 ruleset s: slot_t do
   rule "slot released"
-    slot[s].state = ANSWERED & slot[s].refs = 0
+    slot[s].state = ANSWERED & slot[s].use[PRESENT].refs = 0
   ==>
   begin
     assert !in_flight[s] "answered slot still in flight";
-    clear_slot(s);
-    clear_truth(s);
+    free_slot(s);
+  end;
+
+  -- the answered use moves to the other bank and the slot is free. the rtl flips the slot's bank bit instead, which
+  -- is the same up to the names of the banks, so every record of the slot's bank is renamed here
+  rule "slot retires"
+    slot[s].state = ANSWERED & slot[s].use[PRESENT].refs > 0 & slot[s].use[EARLIER].refs = 0
+    & !seen(s)
+  ==>
+  var
+    earlier: use_rec;
+    earlier_truth: truth_rec;
+  begin
+    assert !in_flight[s] "answered slot still in flight";
+    assert users(s, EARLIER) = 0 "slot retires with its other bank in use";
+    earlier := slot[s].use[EARLIER];
+    earlier_truth := truth[s][EARLIER];
+    slot[s].use[EARLIER] := slot[s].use[PRESENT];
+    truth[s][EARLIER] := truth[s][PRESENT];
+    slot[s].use[PRESENT] := earlier;
+    truth[s][PRESENT] := earlier_truth;
+    for e: entry_t do
+      if entry[e].uses[s] then
+        entry[e].use_bank[s] := 1 - entry[e].use_bank[s];
+      end;
+      if entry[e].state != ENTRY_FREE then
+        for j: lane_t do
+          if entry[e].lane[j].faulted then
+            if entry[e].lane[j].looked_up then
+              if entry[e].lane[j].slot = s then
+                entry[e].lane[j].bank := 1 - entry[e].lane[j].bank;
+              end;
+            end;
+          end;
+        end;
+      end;
+    end;
+    free_slot(s);
   end;
 end;
 
@@ -508,15 +607,14 @@ rule "core reset alone"
 ==>
 begin
   cover "core reset with a second request in flight"
-    !REREQUEST | exists s: slot_t do in_flight[s] & slot[s].state = REQUESTED & slot[s].requests = 2 end;
+    !REREQUEST | exists s: slot_t do in_flight[s] & slot[s].state = REQUESTED & slot[s].use[PRESENT].requests = 2 end;
   cover "core reset with a second request queued"
-    !REREQUEST | exists s: slot_t do slot[s].state = QUEUED & slot[s].requests = 1 end;
+    !REREQUEST | exists s: slot_t do slot[s].state = QUEUED & slot[s].use[PRESENT].requests = 1 end;
   for e: entry_t do
     clear_entry(e);
   end;
   for s: slot_t do
-    clear_slot(s);
-    clear_truth(s);
+    reset_slot(s);
   end;
   request_valid := false;
   undefine request_slot;
@@ -541,14 +639,34 @@ end;
 
 -- ownership
 invariant "references match operations"
-  forall s: slot_t do
-    slot[s].refs = users(s)
-  end;
+  forall s: slot_t do forall b: bank_t do
+    slot[s].use[b].refs = users(s, b)
+  end end;
 
 invariant "free slot unused"
   forall s: slot_t do
-    slot[s].state != SLOT_FREE | (slot[s].refs = 0 & forall e: entry_t do !slot[s].waiter[e] end)
+    slot[s].state != SLOT_FREE
+    | (slot[s].use[PRESENT].refs = 0 & forall e: entry_t do !slot[s].waiter[e] end)
   end;
+
+invariant "slot retired while the operation in lookup uses it"
+  forall e: entry_t do forall s: slot_t do
+    entry[e].state != EXTRACTING | !entry[e].uses[s]
+    | (entry[e].use_bank[s] = PRESENT & slot[s].state != SLOT_FREE)
+  end end;
+
+-- a lane's use is answered once and keeps that answer until its operation is released
+invariant "lane use keeps its status"
+  forall e: entry_t do forall j: lane_t do
+    entry[e].state = ENTRY_FREE | entry[e].state = STAGED
+    | !entry[e].lane[j].faulted | !entry[e].lane[j].looked_up
+    | !use_answered(entry[e].lane[j].slot, entry[e].lane[j].bank)
+    | (truth[entry[e].lane[j].slot][entry[e].lane[j].bank].valid
+       & truth[entry[e].lane[j].slot][entry[e].lane[j].bank].generation = entry[e].lane[j].generation
+       & slot[entry[e].lane[j].slot].use[entry[e].lane[j].bank].generation = entry[e].lane[j].generation
+       & slot[entry[e].lane[j].slot].use[entry[e].lane[j].bank].status
+         = truth[entry[e].lane[j].slot][entry[e].lane[j].bank].status)
+  end end;
 
 invariant "iommu holds only in-flight requests"
   forall s: slot_t do !held[s].valid | in_flight[s] end;
@@ -562,7 +680,9 @@ invariant "one pending slot per key"
 -- waiters and counts
 invariant "waiter implies reference"
   forall s: slot_t do forall e: entry_t do
-    !slot[s].waiter[e] | (entry[e].uses[s] & slot[s].state != ANSWERED & slot[s].state != SLOT_FREE)
+    !slot[s].waiter[e]
+    | (entry[e].uses[s] & entry[e].use_bank[s] = PRESENT
+       & slot[s].state != ANSWERED & slot[s].state != SLOT_FREE)
   end end;
 
 invariant "open count equals waiters"
@@ -575,14 +695,16 @@ invariant "open count equals waiters"
 invariant "ready only when answered"
   forall e: entry_t do
     entry[e].state != WAITING | entry[e].open != 0
-    | forall s: slot_t do !entry[e].uses[s] | slot[s].state = ANSWERED end
+    | forall s: slot_t do !entry[e].uses[s] | use_answered(s, entry[e].use_bank[s]) end
   end;
 
 -- a pending slot's status is invalid exactly while its second request is queued or outstanding
 invariant "status marks the second request"
   !REREQUEST | forall s: slot_t do
-    (slot[s].state != QUEUED | (slot[s].status = INVALID) = (slot[s].requests = 1))
-    & (slot[s].state != REQUESTED | (slot[s].status = INVALID) = (slot[s].requests = 2))
+    (slot[s].state != QUEUED
+     | (slot[s].use[PRESENT].status = INVALID) = (slot[s].use[PRESENT].requests = 1))
+    & (slot[s].state != REQUESTED
+       | (slot[s].use[PRESENT].status = INVALID) = (slot[s].use[PRESENT].requests = 2))
   end;
 
 -- the checker must reach these cases
@@ -605,10 +727,12 @@ cover "repeated answer outstanding while the slot is requested again"
 
 cover "abort"
   exists e: entry_t do entry[e].state = WAITING & entry[e].open = 0
-    & exists s: slot_t do entry[e].uses[s] & slot[s].state = ANSWERED & slot[s].status != SUCCESS end end;
+    & exists s: slot_t do entry[e].uses[s] & use_answered(s, entry[e].use_bank[s])
+      & slot[s].use[entry[e].use_bank[s]].status != SUCCESS end end;
 
 cover "copy of the first answer while the slot is queued again"
-  !REREQUEST | (repeat.valid & slot[repeat.slot].state = QUEUED & slot[repeat.slot].status = INVALID);
+  !REREQUEST
+  | (repeat.valid & slot[repeat.slot].state = QUEUED & slot[repeat.slot].use[PRESENT].status = INVALID);
 
 -- deadlock freedom, given answers and replay acceptance
 liveness "drains without a reset"

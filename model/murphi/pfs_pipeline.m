@@ -27,6 +27,7 @@ type
   answer_t: 0..SLOTS;
   places_t: 0..4;
   key_t: scalarset(2);
+  bank_t: 0..1;
 
   slot_state_t: enum { SLOT_FREE, QUEUED, REQUESTED, ANSWERED };
   entry_state_t: enum { ENTRY_FREE, EXTRACTING, WAITING, REPLAYING };
@@ -36,16 +37,20 @@ type
     faulted: array[lane_t] of boolean;
     key: array[lane_t] of key_t;
     lane_slot: array[lane_t] of slot_t;
+    lane_bank: array[lane_t] of bank_t;
     uses: array[slot_t] of boolean;
+    use_bank: array[slot_t] of bank_t;
     pending: array[slot_t] of boolean;
+    answer: array[slot_t] of boolean;
     count: count_t;
   end;
 
   slot_rec: record
     state: slot_state_t;
     key: key_t;
-    success: boolean;
-    refs: refs_t;
+    bank: bank_t;
+    success: array[bank_t] of boolean;
+    refs: array[bank_t] of refs_t;
   end;
 
   lookup_lane_rec: record
@@ -69,6 +74,7 @@ type
     row_valid: boolean;
     memory: memory_t;
     slot: array[half_t] of slot_t;
+    bank: array[half_t] of bank_t;
     header: boolean;
     last: boolean;
   end;
@@ -98,6 +104,7 @@ type
   memory_row_rec: record
     present: boolean;
     slot: array[half_t] of slot_t;
+    bank: array[half_t] of bank_t;
   end;
 
 var
@@ -112,12 +119,14 @@ var
   lookup: lookup_rec;
   ahead: lookup_rec;
   partial: slot_t;
+  partial_bank: bank_t;
   write_skid: write_rec;
   write_stage: write_rec;
 
   -- page table and requests
   slot: array[slot_t] of slot_rec;
   seen: array[slot_t] of boolean;
+  seen_left: array[slot_t] of boolean;
   key_match: array[slot_t] of boolean;
   commit: commit_rec;
   in_flight: array[slot_t] of boolean;
@@ -130,6 +139,7 @@ var
   response_valid: boolean;
   response_slot: slot_t;
   response_success: boolean;
+  waiter_read_success: boolean;
 
   -- waiter tracker
   waiter_row: array[slot_t] of array[entry_t] of boolean;
@@ -171,6 +181,7 @@ var
   release_valid: boolean;
   release_entry: entry_t;
   release: array[slot_t] of boolean;
+  release_bank: array[slot_t] of bank_t;
 
 procedure clear_lookup(var stage: lookup_rec);
 begin
@@ -193,6 +204,7 @@ begin
   stage.row_valid := false;
   undefine stage.memory;
   undefine stage.slot;
+  undefine stage.bank;
   stage.header := false;
   stage.last := false;
 end;
@@ -224,12 +236,12 @@ begin
   undefine place.whole;
 end;
 
-procedure clear_slot(s: slot_t);
+-- the present use is dropped, an earlier use in the other bank stays
+procedure free_slot(s: slot_t);
 begin
   slot[s].state := SLOT_FREE;
   undefine slot[s].key;
-  undefine slot[s].success;
-  slot[s].refs := 0;
+  undefine slot[s].success[slot[s].bank];
 end;
 
 procedure clear_entry(e: entry_t);
@@ -238,6 +250,9 @@ begin
   undefine entry[e].faulted;
   undefine entry[e].key;
   undefine entry[e].lane_slot;
+  undefine entry[e].lane_bank;
+  undefine entry[e].use_bank;
+  undefine entry[e].answer;
   for s: slot_t do
     entry[e].uses[s] := false;
     entry[e].pending[s] := false;
@@ -246,6 +261,7 @@ begin
   for r: row_t do
     buffer[r][e].present := false;
     undefine buffer[r][e].slot;
+    undefine buffer[r][e].bank;
   end;
 end;
 
@@ -256,6 +272,7 @@ begin
     assert !buffer[stage.memory][stage.entry].present "lane row written twice";
     buffer[stage.memory][stage.entry].present := true;
     buffer[stage.memory][stage.entry].slot := stage.slot;
+    buffer[stage.memory][stage.entry].bank := stage.bank;
   end;
   if stage.header then
     assert !buffer[MEMORIES][stage.entry].present "header row written twice";
@@ -343,17 +360,30 @@ begin
   return n;
 end;
 
-function users(s: slot_t): refs_t;
+function users(s: slot_t; b: bank_t): refs_t;
 var
   n: refs_t;
 begin
   n := 0;
   for e: entry_t do
-    if entry[e].state != ENTRY_FREE & entry[e].uses[s] then
+    if entry[e].state != ENTRY_FREE & entry[e].uses[s] & entry[e].use_bank[s] = b then
       n := n + 1;
     end;
   end;
   return n;
+end;
+
+-- a use in the other bank has been answered and retired
+function use_answered(s: slot_t; b: bank_t): boolean;
+begin
+  return b != slot[s].bank | state_now(s) = ANSWERED;
+end;
+
+-- an operation with lanes still to look up
+function in_lookup(e: entry_t): boolean;
+begin
+  return (op_valid & op_entry = e) | (early.valid & early.entry = e)
+    | (lookup.valid & lookup.entry = e) | (ahead.valid & ahead.entry = e);
 end;
 
 function row_bit(s: slot_t; e: entry_t): boolean;
@@ -398,13 +428,88 @@ begin
   for m: memory_t do
     for h: half_t do
       if entry[e].faulted[m + MEMORIES * h] then
-        if !slot[buffer[m][e].slot[h]].success then
+        if !slot[buffer[m][e].slot[h]].success[buffer[m][e].bank[h]] then
           abort := true;
         end;
       end;
     end;
   end;
   return abort;
+end;
+
+-- renames a slot's banks, with every record of them
+procedure flip_bank_half(var stage: write_rec; t: slot_t);
+begin
+  if stage.valid & stage.row_valid then
+    for h: half_t do
+      if !isundefined(stage.slot[h]) then
+        if stage.slot[h] = t then
+          stage.bank[h] := 1 - stage.bank[h];
+        end;
+      end;
+    end;
+  end;
+end;
+
+procedure rename_banks(t: slot_t);
+var
+  swap_success: boolean;
+  swap_refs: refs_t;
+begin
+  slot[t].bank := 1 - slot[t].bank;
+  undefine swap_success;
+  if !isundefined(slot[t].success[0]) then
+    swap_success := slot[t].success[0];
+  end;
+  if isundefined(slot[t].success[1]) then
+    undefine slot[t].success[0];
+  else
+    slot[t].success[0] := slot[t].success[1];
+  end;
+  if isundefined(swap_success) then
+    undefine slot[t].success[1];
+  else
+    slot[t].success[1] := swap_success;
+  end;
+  swap_refs := slot[t].refs[0];
+  slot[t].refs[0] := slot[t].refs[1];
+  slot[t].refs[1] := swap_refs;
+  for e: entry_t do
+    if entry[e].state != ENTRY_FREE then
+      if entry[e].uses[t] then
+        entry[e].use_bank[t] := 1 - entry[e].use_bank[t];
+      end;
+      for l: lane_t do
+        if !isundefined(entry[e].lane_slot[l]) then
+          if entry[e].lane_slot[l] = t then
+            entry[e].lane_bank[l] := 1 - entry[e].lane_bank[l];
+          end;
+        end;
+      end;
+      for m: memory_t do
+        if buffer[m][e].present then
+          for h: half_t do
+            if !isundefined(buffer[m][e].slot[h]) then
+              if buffer[m][e].slot[h] = t then
+                buffer[m][e].bank[h] := 1 - buffer[m][e].bank[h];
+              end;
+            end;
+          end;
+        end;
+      end;
+    end;
+  end;
+  flip_bank_half(write_skid, t);
+  flip_bank_half(write_stage, t);
+  flip_bank_half(buffer_skid, t);
+  if !isundefined(partial) then
+    if partial = t then
+      partial_bank := 1 - partial_bank;
+    end;
+  end;
+  if release_valid & release[t] then
+    release_bank[t] := 1 - release_bank[t];
+  end;
 end;
 
 -- stale waiter bits are undefined, so any read that depends on one fails
@@ -425,17 +530,24 @@ startstate "reset"
     clear_lookup(lookup);
     clear_lookup(ahead);
     undefine partial;
+    undefine partial_bank;
     clear_write(write_skid);
     clear_write(write_stage);
 
     undefine key_match;
     for s: slot_t do
-      clear_slot(s);
+      slot[s].bank := 0;
+      for b: bank_t do
+        slot[s].refs[b] := 0;
+      end;
+      free_slot(s);
       seen[s] := false;
+      seen_left[s] := false;
       in_flight[s] := false;
       held[s] := false;
       release[s] := false;
     end;
+    undefine release_bank;
     clear_commit();
     request_pick_valid := false;
     undefine request_pick_slot;
@@ -445,6 +557,7 @@ startstate "reset"
     response_valid := false;
     undefine response_slot;
     undefine response_success;
+    undefine waiter_read_success;
 
     for h: half_t do
       clear_push(incoming[h]);
@@ -522,6 +635,7 @@ procedure clock(answer: answer_t; answer_success: boolean; replay_ready: boolean
 var
   accept: boolean;
   accepted_slot: slot_t;
+  accepted_success: boolean;
   mark: array[entry_t] of boolean;
   removed: array[place_t] of boolean;
   incoming_removed: array[half_t] of boolean;
@@ -555,7 +669,13 @@ var
   push_total: fill_t;
 
   seen_now: array[slot_t] of boolean;
+  retire_seen: array[slot_t] of boolean;
+  held_now: array[slot_t] of boolean;
+  other_held: array[slot_t] of boolean;
+  retire: array[slot_t] of boolean;
+  allocatable: array[slot_t] of boolean;
   lane_slot: array[half_t] of slot_t;
+  lane_bank: array[half_t] of bank_t;
   lane_found: boolean;
   taken: array[slot_t] of boolean;
   used: array[slot_t] of boolean;
@@ -607,14 +727,17 @@ var
   k: key_t;
   n: fill_t;
   lane: lane_t;
+  b: bank_t;
 begin
   -- stage 1, response accepted
   accept := response_valid & in_flight[response_slot] & state_now(response_slot) = REQUESTED;
   assert !(response_valid & in_flight[response_slot] & state_now(response_slot) != REQUESTED)
     "in-flight bit on a slot that is not requested";
   undefine accepted_slot;
+  undefine accepted_success;
   if accept then
     accepted_slot := response_slot;
+    accepted_success := response_success;
   end;
 
   -- stage 2, waiter row read, queue and incoming search
@@ -700,10 +823,12 @@ begin
         lane := m + MEMORIES * h;
         if entry[e].faulted[lane] then
           s := buffer[m][e].slot[h];
-          assert s = entry[e].lane_slot[lane] "lane row holds another lane's slot";
-          assert entry[e].uses[s] "lane slot not referenced by the operation";
-          assert state_now(s) = ANSWERED "status registered before the page is answered";
-          if !slot[s].success then
+          b := buffer[m][e].bank[h];
+          assert s = entry[e].lane_slot[lane] & b = entry[e].lane_bank[lane] "lane row holds another lane's slot";
+          assert entry[e].uses[s] & entry[e].use_bank[s] = b "lane slot not referenced by the operation";
+          assert use_answered(s, b) "status registered before the page is answered";
+          cover "lane status read from the other bank" b != slot[s].bank;
+          if !slot[s].success[b] then
             row_abort_next := true;
           end;
         end;
@@ -717,7 +842,7 @@ begin
     assert entry[e].state = REPLAYING "transfer of an entry that is not replaying";
     assert rows_written(e) "transfer of an entry with a row missing";
     assert forall m: memory_t do forall h: half_t do
-        !entry[e].faulted[m + MEMORIES * h] | state_now(buffer[m][e].slot[h]) = ANSWERED
+        !entry[e].faulted[m + MEMORIES * h] | use_answered(buffer[m][e].slot[h], buffer[m][e].bank[h])
       end end
       & lanes_abort(e) = row_abort "lane status changed after it was registered";
   end;
@@ -776,6 +901,36 @@ begin
   fill_next := fill - (leave ? 1 : 0) + push_total;
   fill_bound := fill_next - (fill_next != 0 ? 1 : 0) + LOOKUP_LANES;
 
+  -- retire
+  -- with the lookup stage empty the rtl masks the seen vector with the first bit of the last lookup, so the bits of
+  -- an operation whose last lookup was not its first still hold off a retire until the next operation's first lookup
+  assert lookup.valid | ((!early.valid | early.first) & (!op_valid | op_first | early.valid))
+    "lookup stage empty between lookups of one operation";
+  for t: slot_t do
+    seen_now[t] := lookup.valid & !lookup.first & seen_through(t);
+    if lookup.valid then
+      retire_seen[t] := seen_now[t];
+    else
+      retire_seen[t] := seen_left[t] | (commit.valid & !commit.first & seen_through(t));
+    end;
+    held_now[t] := slot[t].refs[slot[t].bank] != 0;
+    other_held[t] := slot[t].refs[1 - slot[t].bank] != 0;
+    retire[t] := state_now(t) = ANSWERED & held_now[t] & !other_held[t] & !retire_seen[t] & !gain(t);
+    allocatable[t] := (state_now(t) = SLOT_FREE & !in_flight[t]) | retire[t];
+    if retire[t] then
+      assert users(t, 1 - slot[t].bank) = 0 "slot retires with its other bank in use";
+      assert forall i: entry_t do !in_lookup(i) | !entry[i].uses[t] | entry[i].use_bank[t] != slot[t].bank end
+        "slot retires while the operation in lookup uses it";
+    end;
+    if state_now(t) = ANSWERED & held_now[t] & !retire_seen[t] then
+      cover "retire waits for a reference gain" !other_held[t] & gain(t);
+      cover "retire waits for the other bank" other_held[t] & !gain(t);
+    end;
+    if state_now(t) = ANSWERED & held_now[t] & !other_held[t] & !gain(t) then
+      cover "retire waits for the seen bits of the last operation" !lookup.valid & retire_seen[t];
+    end;
+  end;
+
   -- lookup and allocation
   stall := false;
   masked := false;
@@ -783,8 +938,8 @@ begin
   undefine push_slot;
   undefine push_whole;
   undefine lane_slot;
+  undefine lane_bank;
   for t: slot_t do
-    seen_now[t] := lookup.valid & !lookup.first & seen_through(t);
     taken[t] := false;
     used[t] := false;
     counted[t] := false;
@@ -797,6 +952,7 @@ begin
         if h = 1 & lookup.lane[0].valid then
           if lookup.lane[0].key = k then
             lane_slot[1] := lane_slot[0];
+            lane_bank[1] := lane_bank[0];
             lane_found := true;
           end;
         end;
@@ -822,6 +978,7 @@ begin
                 assert slot[t].key = k "lane matched the slot of another page";
                 lane_found := true;
                 lane_slot[h] := t;
+                lane_bank[h] := slot[t].bank;
               else
                 assert slot[t].key != k "lane missed the slot of its page";
               end;
@@ -836,11 +993,13 @@ begin
             end;
           end;
         end;
+        -- a slot taken in the cycle in which it retires is in its next bank
         if !lane_found then
           for t: slot_t do
-            if !lane_found & state_now(t) = SLOT_FREE & !in_flight[t] & !taken[t] then
+            if !lane_found & allocatable[t] & !taken[t] then
               lane_found := true;
               lane_slot[h] := t;
+              lane_bank[h] := retire[t] ? 1 - slot[t].bank : slot[t].bank;
               taken[t] := true;
             end;
           end;
@@ -859,7 +1018,7 @@ begin
           s := lane_slot[h];
           if !seen_now[s] & !counted[s] then
             counted[s] := true;
-            assert !taken[s] | state_now(s) = SLOT_FREE "allocated a used slot";
+            assert !taken[s] | state_now(s) = SLOT_FREE | retire[s] "allocated a used slot";
             if taken[s] | state_now(s) = QUEUED | state_now(s) = REQUESTED then
               push_slot[push_count] := s;
               push_whole[push_count] := taken[s];
@@ -878,6 +1037,8 @@ begin
     accept & exists t: slot_t do used[t] & t = accepted_slot & !seen_now[t] end;
 
   fire := lookup.valid & !stall & waiter_ready & !write_skid.valid;
+  cover "slot retires and is taken in that cycle" fire & exists t: slot_t do retire[t] & taken[t] end;
+  cover "slot retires untaken" exists t: slot_t do retire[t] & !(fire & taken[t]) end;
   cover "lookup waits for queue space" COLLIDE | LOOKUP_LANES = 1 | (lookup.valid & !stall & !waiter_ready);
   assert LOOKUP_LANES > 1 | waiter_ready "waiter_ready low at L = 1";
   cover "lookup fires while the write stage waits" !COLLIDE | (fire & !write_free);
@@ -903,11 +1064,13 @@ begin
       for h: half_t do
         if lookup.lane[h].valid then
           new_write.slot[h] := lane_slot[h];
+          new_write.bank[h] := lane_bank[h];
         end;
       end;
       if LOOKUP_LANES = 1 & lookup.lane[1].valid then
         if lookup.partner then
           new_write.slot[0] := partial;
+          new_write.bank[0] := partial_bank;
         end;
       end;
     end;
@@ -933,7 +1096,7 @@ begin
     write_found := false;
     undefine write_slot;
     for t: slot_t do
-      if !write_found & current_valid & state_now(t) = SLOT_FREE & !in_flight[t] then
+      if !write_found & current_valid & allocatable[t] then
         write_found := true;
         write_slot := t;
       end;
@@ -997,8 +1160,12 @@ begin
   for t: slot_t do
     gain_now[t] := gain(t);
     -- the seen vector is cleared after an operation's last commit, which the RTL leaves to the next first
-    -- lookup, so that stale bits do not multiply the states
+    -- lookup, so that stale bits do not multiply the states. only the retire still reads them, and only while the
+    -- lookup stage is empty after a last lookup that was not the first, so they are kept apart for that time
     seen_next[t] := seen_through(t) & !(commit.valid & commit.last);
+    if commit.valid & commit.last & !commit.first then
+      seen_left[t] := seen_through(t);
+    end;
     state_next[t] := state_now(t);
     if state_now(t) = QUEUED & request_valid & request_slot = t then
       state_next[t] := REQUESTED;
@@ -1006,7 +1173,7 @@ begin
     if accept & accepted_slot = t then
       state_next[t] := ANSWERED;
     end;
-    free_next[t] := state_now(t) = ANSWERED & slot[t].refs = 0;
+    free_next[t] := (state_now(t) = ANSWERED & !held_now[t]) | retire[t];
     if free_next[t] then
       assert !gain_now[t] "slot falls free with a reference gain pending";
       state_next[t] := SLOT_FREE;
@@ -1017,17 +1184,25 @@ begin
   end;
 
   -- state update: page table
+  -- a use in the other bank is dropped with its last reference
   for t: slot_t do
     slot[t].state := state_next[t];
     seen[t] := seen_next[t];
-    if release_valid & release[t] then
-      assert slot[t].refs > 0 "release of an unreferenced slot";
+    if gain_now[t] then
+      slot[t].refs[slot[t].bank] := slot[t].refs[slot[t].bank] + 1;
     end;
-    slot[t].refs := slot[t].refs + (gain_now[t] ? 1 : 0) - (release_valid & release[t] ? 1 : 0);
+    if release_valid & release[t] then
+      b := release_bank[t];
+      assert slot[t].refs[b] > 0 "bank references go negative";
+      slot[t].refs[b] := slot[t].refs[b] - 1;
+      if b != slot[t].bank & slot[t].refs[b] = 0 then
+        undefine slot[t].success[b];
+      end;
+    end;
   end;
   if accept then
     assert !held[accepted_slot] "answer before the iommu let go";
-    slot[accepted_slot].success := response_success;
+    slot[accepted_slot].success[slot[accepted_slot].bank] := accepted_success;
     in_flight[accepted_slot] := false;
   end;
   if request_valid then
@@ -1052,8 +1227,12 @@ begin
   for t: slot_t do
     if free_next[t] then
       assert !in_flight[t] & !held[t] "slot freed while in flight";
-      assert forall i: entry_t do !entry[i].pending[t] end "slot freed with waiters";
-      clear_slot(t);
+      assert forall i: entry_t do !entry[i].pending[t] | (waiter_read_valid & waiter_read_slot = t & mark[i]) end
+        "slot freed with waiters";
+      if retire[t] then
+        slot[t].bank := 1 - slot[t].bank;
+      end;
+      free_slot(t);
       undefine waiter_row[t];
     end;
   end;
@@ -1091,14 +1270,17 @@ begin
     decrement[i] := mark[i];
     if mark[i] then
       entry[i].pending[waiter_read_slot] := false;
+      entry[i].answer[waiter_read_slot] := waiter_read_success;
     end;
   end;
   if accept then
     waiter_read_valid := true;
     waiter_read_slot := accepted_slot;
+    waiter_read_success := accepted_success;
   else
     waiter_read_valid := false;
     undefine waiter_read_slot;
+    undefine waiter_read_success;
   end;
 
   -- state update: waiter queue drains its oldest place
@@ -1175,19 +1357,26 @@ begin
           end;
         end;
       end;
-      if used[t] & !seen_now[t] then
-        entry[e].uses[t] := true;
-      end;
     end;
     for h: half_t do
       if lookup.lane[h].valid then
-        entry[e].lane_slot[lookup.memory + MEMORIES * h] := lane_slot[h];
+        s := lane_slot[h];
+        if entry[e].uses[s] then
+          assert entry[e].use_bank[s] = lane_bank[h] "lanes of one operation on two uses of a slot";
+        else
+          entry[e].uses[s] := true;
+          entry[e].use_bank[s] := lane_bank[h];
+        end;
+        entry[e].lane_slot[lookup.memory + MEMORIES * h] := s;
+        entry[e].lane_bank[lookup.memory + MEMORIES * h] := lane_bank[h];
       end;
     end;
     if low_waits then
       partial := lane_slot[0];
+      partial_bank := lane_bank[0];
     elsif row_valid then
       undefine partial;
+      undefine partial_bank;
     end;
   end;
 
@@ -1332,6 +1521,13 @@ begin
   if !stage_valid then
     undefine key_match;
   end;
+  -- the bits left are dropped once a lookup is in the stage, and those of a free slot at once, since such a slot is
+  -- taken only by a lookup
+  for t: slot_t do
+    if lookup.valid | state_now(t) = SLOT_FREE then
+      seen_left[t] := false;
+    end;
+  end;
 
   -- state update: replay engine entry states
   if pick_fresh then
@@ -1365,6 +1561,7 @@ begin
   for t: slot_t do
     release[t] := false;
   end;
+  undefine release_bank;
   undefine release_entry;
   release_valid := transfer;
   if transfer then
@@ -1372,7 +1569,12 @@ begin
     for m: memory_t do
       for h: half_t do
         if entry[row_entry].faulted[m + MEMORIES * h] then
-          release[buffer[m][row_entry].slot[h]] := true;
+          s := buffer[m][row_entry].slot[h];
+          if release[s] then
+            assert release_bank[s] = buffer[m][row_entry].bank[h] "one operation releases two banks of a slot";
+          end;
+          release[s] := true;
+          release_bank[s] := buffer[m][row_entry].bank[h];
         end;
       end;
     end;
@@ -1412,6 +1614,13 @@ begin
   for i: entry_t do
     ready_vector[i] := ready_next[i];
   end;
+
+  -- the banks of a slot are alike until named by a lane, so the present bank is renamed bank 0
+  for t: slot_t do
+    if slot[t].bank = 1 then
+      rename_banks(t);
+    end;
+  end;
 end;
 
 -- the ready pick may take any ready entry, and replay_out_ready matters only while a beat shows
@@ -1447,7 +1656,7 @@ invariant "ready only when answered and written"
   forall e: entry_t do
     !(ready_vector[e] | (pick_valid & pick_entry = e))
     | (rows_written(e) & !queued_for(e) & !(decrement_valid & decrement[e]) & entry[e].count = 0
-       & forall s: slot_t do !entry[e].uses[s] | state_now(s) = ANSWERED end)
+       & forall s: slot_t do !entry[e].uses[s] | use_answered(s, entry[e].use_bank[s]) end)
   end;
 
 invariant "ready bit only on a waiting entry"
@@ -1480,18 +1689,28 @@ invariant "pending waiter has a queued write or a row bit"
 invariant "pending waiter only on an unanswered slot or its read"
   forall e: entry_t do forall s: slot_t do
     !entry[e].pending[s]
-    | state_now(s) = QUEUED | state_now(s) = REQUESTED
-    | (state_now(s) = ANSWERED & waiter_read_valid & waiter_read_slot = s)
+    | (entry[e].use_bank[s] = slot[s].bank
+       & (state_now(s) = QUEUED | state_now(s) = REQUESTED
+          | (state_now(s) = ANSWERED & waiter_read_valid & waiter_read_slot = s)))
   end end;
 
 -- ownership
 invariant "references match operations"
-  forall s: slot_t do
-    slot[s].refs + (gain(s) ? 1 : 0) = users(s)
-  end;
+  forall s: slot_t do forall b: bank_t do
+    slot[s].refs[b] + (gain(s) & b = slot[s].bank ? 1 : 0) = users(s, b)
+  end end;
 
 invariant "free slot has no users"
-  forall s: slot_t do state_now(s) != SLOT_FREE | (slot[s].refs = 0 & !gain(s) & !in_flight[s]) end;
+  forall s: slot_t do
+    state_now(s) != SLOT_FREE | (slot[s].refs[slot[s].bank] = 0 & !gain(s) & !in_flight[s])
+  end;
+
+-- an operation's uses keep the answer that its waiter read gave until the operation is released
+invariant "lane use keeps its status"
+  forall e: entry_t do forall s: slot_t do
+    entry[e].state = ENTRY_FREE | !entry[e].uses[s] | entry[e].pending[s]
+    | (use_answered(s, entry[e].use_bank[s]) & slot[s].success[entry[e].use_bank[s]] = entry[e].answer[s])
+  end end;
 
 invariant "request pick only on a queued slot"
   !request_pick_valid | state_now(request_pick_slot) = QUEUED;
