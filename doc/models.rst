@@ -11,11 +11,13 @@ smallest size at which requests collide.
 Running the models
 ------------------
 
-``make model`` runs ``model/murphi/run.sh``, which is not part of CI. For each model the script generates the
-checker with ``rumur --threads 4 --deadlock-detection off``, compiles it with ``cc -O2 -mcx16`` and runs it for at
-most 300 s. Output goes to ``build/model/``, with one log for each model. A model fails when rumur or the compiler
-fails, when the checker reports an error or a cover that was not hit, when its log has no state count, or when it
-runs out of time. A run with ``MODEL_TIME_LIMIT=5`` fails with ``no result within 5 s``.
+``make model`` runs ``model/murphi/run.sh``, which is not part of CI. For each model the script generates the checker
+with ``rumur --threads 4 --deadlock-detection off``, compiles it with ``cc -O2 -mcx16`` and runs it for at most
+3600 s (``MODEL_TIME_LIMIT``). The limit was 300 s until the bank rule of the page table, which made the state spaces
+5 to 16 times larger, so that two of the five configurations need more (see Results). Output goes to
+``build/model/``, with one log for each model. A model fails when rumur or the compiler fails, when the checker
+reports an error or a cover that was not hit, when its log has no state count, or when it runs out of time. A run
+with ``MODEL_TIME_LIMIT=5`` fails with ``no result within 5 s``.
 
 The pipeline model is checked three times. ``pfs_pipeline`` is the file as committed. ``pfs_pipeline_collide`` is
 the same file with ``ENTRIES`` set to 3 and ``COLLIDE`` set, and ``pfs_pipeline_single`` is the same file with
@@ -28,9 +30,20 @@ Message model
 
 ``model/murphi/pfs_messages.m`` has two entries, two lanes an operation, two slots, two page keys and the three
 response statuses. An operation arrives in a free entry, a single extractor looks its faulted lanes up one at a
-time, and the entry replays or aborts once it has no open page. Keys and entries are scalarsets. Each slot carries
-a generation, a ghost number that names the request it holds, and the IOMMU keeps the generation of every request
-that it has taken and of every answer that it has given.
+time, and the entry replays or aborts once it has no open page. Keys and entries are scalarsets. Each slot use
+carries a generation, a ghost number that names the request it holds, and the IOMMU keeps the generation of every
+request that it has taken and of every answer that it has given.
+
+Each slot has two banks, each with a reference count, a status, a generation and, with the late change, a request
+count. The slot's present use is in one bank, and the other bank can hold an earlier answered use whose operations
+still wait for replay. A lane records its slot, the bank and the generation at lookup. An answered slot whose
+present bank has references retires when its other bank has none and the operation being extracted has not used
+it. The use then stays in the bank it leaves, and the slot is free. An answered slot with no reference in its
+present bank becomes free, and a replay or abort takes one reference from each slot the operation uses, in the bank
+that its lanes recorded. The retire is a step of its own, which can be taken at any time it is allowed, so the
+model covers the RTL, where it happens in the first cycle it is allowed. The model names the two banks by their
+use, present and earlier, and renames the lanes' records when a slot retires, where the RTL flips the slot's bank
+bit. The two are the same up to the names of the banks.
 
 The environment can do the following at any time:
 
@@ -46,12 +59,17 @@ The model checks these properties:
 =====================  ===================================================================================
 Property               Check
 =====================  ===================================================================================
-ownership              a slot is never taken while referenced or while its request is in flight or held by
-                       the IOMMU, an accepted answer always carries the generation of the slot's request, a
-                       slot's reference count equals the number of entries that use it
-data                   at replay, every faulted lane's slot still holds the lane's generation, the IOMMU's
-                       answer for that generation exists, and the replay and abort decision and the notify
-                       status equal those that the IOMMU's answers give
+ownership              a slot is never taken while its present bank is referenced or while its request is in
+                       flight or held by the IOMMU, an accepted answer always carries the generation of the
+                       slot's request, each bank's reference count equals the number of entries that use
+                       it, and no release takes a count below zero
+data                   at replay, every faulted lane's slot and bank still hold the lane's generation, the
+                       IOMMU's answer for that generation exists, and the replay and abort decision and the
+                       notify status equal those that the IOMMU's answers give
+retire                 a slot never retires while the operation being extracted uses it, and no entry uses
+                       its other bank when it retires
+status                 from its answer until its operation is released, the use that a lane recorded keeps
+                       the generation and the status of the IOMMU's answer
 seen rule              a lane takes a new reference only on a queued or requested slot, and at most one slot
                        matches a lane
 order                  an entry replays only when every slot it uses is answered, and its open-page count
@@ -62,7 +80,8 @@ deadlock               from every reachable state, once new traffic stops and no
 
 Covers check that the model reaches a lane that uses its own operation's earlier answer, an answered slot beside a
 pending slot on the same key, an orphaned in-flight bit after a reset, a repeated answer outstanding while its slot
-is requested again, and an abort.
+is requested again, an abort, a slot taken while its earlier use waits for replay, and a replay that reads the
+earlier bank.
 
 The model leaves out:
 
@@ -70,20 +89,22 @@ The model leaves out:
 - a reset of both domains together, and ``IN_FLIGHT`` writes by software
 - ``ENABLE`` cleared in mid-traffic, intake framing and the AXI4-Lite slave
 - the order of requests and the choice of slot, where any usable slot may be taken (a superset of lowest first)
+- the pending gain and the stale seen bits that can hold a retire off in the RTL, which the free timing of the retire
+  covers
 
 Late change
 ~~~~~~~~~~~
 
 ``REREQUEST`` adds the second request after an invalid answer, as the Pavlodar-PFS interface specifies it (Late
-change: second request after an invalid answer). It is false in the committed file, which then reaches the same
-states and fires the same rules as before. The sizes stay those of the message model. Two entries, two slots and two
-keys are the smallest at which one operation can join a slot whose second request is outstanding while the other
-slot holds another page, and at which a copy of the first answer can meet the second request.
+change: second request after an invalid answer). It is false in the committed file. The sizes stay those of the
+message model. Two entries, two slots and two keys are the smallest at which one operation can join a slot whose
+second request is outstanding while the other slot holds another page, and at which a copy of the first answer can
+meet the second request.
 
-With the option, a slot's status is set to success when the slot is taken. An accepted invalid answer to a slot whose
-status is not invalid moves the slot back to queued with status invalid, clears its in-flight bit and keeps its
-waiters, and any other accepted answer makes the slot answered. A ghost count of the requests of each slot use adds
-these checks to those above:
+With the option, the status of the present bank is set to success when the slot is taken. An accepted invalid answer
+to a slot whose status is not invalid moves the slot back to queued with status invalid, clears its in-flight bit and
+keeps its waiters, and any other accepted answer makes the slot answered. A ghost count of the requests of each slot
+use, kept in its bank, adds these checks to those above:
 
 ==========================  ================================================================================
 Property                    Check
@@ -108,7 +129,7 @@ neither model. The pipeline model was not extended, so they are checked by the R
 
 A first version that gave each request a generation of its own, and kept ghost flags for the covers, had 4.89
 million states and did not finish its liveness proof within 300 s. The request generation was dropped and the covers
-were written as statements in the rules, which gives the figures under Results.
+were written as statements in the rules, which gave the figures before the bank rule under Results.
 
 Modelling the change decided three rules of the interface: the first invalid answer moves the slot straight back to
 queued (the rule of design review finding DR-9), the slot's own status tells the second request from the first, and
@@ -124,10 +145,10 @@ without a pick is not explored once for every entry. ``replay_out_ready`` is var
 it has no effect otherwise. An operation is presented to the select stage between clocks. The model holds every
 table and register of the unit contract that the protocol passes through:
 
-- the slot table with state, key, status and reference count, the seen vector, the registered lookup outcome that
-  is committed in the next cycle (``fired``, taken and used slots, ``lookup_first``), the registered key compare of
-  L = 1, the in-flight vector, and the request unit's pick register, round-robin pointer and request register, whose
-  slot ``request_pick`` names in the next cycle
+- the slot table with state, key, bank bit and two banks of status and reference count, the seen vector, the
+  registered lookup outcome that is committed in the next cycle (``fired``, taken and used slots, ``lookup_first``),
+  the registered key compare of L = 1, the in-flight vector, and the request unit's pick register, round-robin
+  pointer and request register, whose slot ``request_pick`` names in the next cycle
 - the response register (stage 0), the waiter read register (stage 2) and the decrement register (stage 3)
 - the waiter rows, the incoming register of a lookup's waiter writes, the waiter write queue with whole and masked
   writes and holes left by the search, the registered ``waiter_ready`` and the open-page counters
@@ -136,7 +157,7 @@ table and register of the unit contract that the protocol passes through:
   header memories
 - the entry states, the registered ready vector, the pick register with ``pick_fresh``, the read issue and load
   terms registered a cycle ahead, the read in flight and the re-read, the read register with its registered lane
-  statuses, the beat and hold registers and the release register
+  statuses, the beat and hold registers and the release register with its banks
 
 Slot states and the seen vector are read through the registered commit exactly as in the RTL, and a reference gain
 is added one cycle after the commit. The search in stage 2 covers the queue and the incoming register. A hit in the
@@ -158,6 +179,25 @@ keys are compared in the lookup cycle, as in the RTL.
 The request register is loaded from the request unit's pick, and ``request_pick`` names its slot in the next cycle,
 which moves the slot to requested at the end of that cycle. In that cycle the slot is still queued in the page
 table, where a lane can join it, and the next pick leaves it out together with the slot being loaded.
+
+The retire is formed in every cycle from the terms of the RTL: the slot state and the seen vector read through the
+registered commit, the first bit of the lookup, the counts of the present and the other bank, and the pending gain.
+A retiring slot counts as free in the allocation of that cycle, so a lane can take it, and such a lane records the
+bank after the flip. At L = 1 it is also the slot whose key the lookup writes when it is the lowest allocatable
+slot. The bank bit flips and the slot falls free at the end of the cycle, whether or not the lookup fires. Each
+lane's slot and bank travel through the write stages into the lane row, the read register selects each lane's
+status by slot and bank, and the release register names the bank in which each slot is released.
+
+With the lookup stage empty, the RTL masks the seen vector with the first bit that the stage held last. The slots of
+an operation whose last lookup was not its first are therefore still seen, and do not retire, until the next
+operation's first lookup is in the stage. The model clears its seen vector after an operation's last commit and
+keeps those slots apart (``seen_left``) for the retire alone, until a lookup is in the stage or the slot is free. An
+assertion checks that the stage is never empty between two lookups of one operation, which this rests on.
+
+After every clock edge each slot's present bank is renamed bank 0, together with every record of the slot's banks in
+the entries, rows, stages and registers. The two banks are alike until a lane names one, so this merges states that
+differ only in the names of the banks. A version without it had passed 26 million states in ``pfs_pipeline`` when it
+was stopped after 900 s.
 
 The sizes are as follows:
 
@@ -195,8 +235,9 @@ rows                         each lane row and header row is written exactly onc
 write skid                   a lookup never fires into a full skid, and the skid holds a write only behind
                              the write stage
 commit                       no lane matches two slots and no slot is taken twice when states are read
-                             through the registered commit, and no slot falls free while a reference gain is
-                             pending
+                             through the registered commit, no slot falls free while a reference gain is
+                             pending, and the lookup stage is never empty between two lookups of one
+                             operation
 key compare                  a lane joins only a slot that holds its page and passes over no usable slot
                              that holds it, and at L = 1 no lane uses a compare bit that was registered before
                              its slot's key was written
@@ -212,7 +253,8 @@ order                        a ready bit or a pick is held only for a waiting en
                              slot it uses answered
 reads                        the registered read and load terms equal the read rule, a read lands only in an
                              empty read register or one emptied in that cycle, the lane statuses registered
-                             at the load are those of answered slots and are unchanged at the transfer
+                             at the load are those of answered uses, read by slot and bank, and are unchanged
+                             at the transfer
 exactly once                 an entry between its pick and its release is in exactly one of the pick
                              register, the read in flight or the re-read, the read register and the release
                              register, and it is released once
@@ -220,8 +262,14 @@ beats                        the beat and hold registers are never loaded while 
                              skid is empty at every read
 memory ports                 no memory is written twice in a cycle, and at most one operation finishes its
                              writes in a cycle
-ownership                    reference counts plus a pending gain equal the entries that use the slot, and a
-                             slot is freed only with no waiter and nothing in flight
+ownership                    each bank's reference count plus a pending gain equals the entries that use that
+                             bank, no release takes a count below zero, and a slot is freed only with nothing
+                             in flight and no waiter other than those read in that cycle
+retire                       a slot never retires while an operation with lanes still to look up uses its
+                             present bank, no entry uses its other bank when it retires, and all lanes of one
+                             operation on one slot record the same bank and are released in it
+status                       from the waiter read that ends its wait until its release, each use of an
+                             operation is answered and holds the status that the read delivered
 deadlock                     from every reachable state, a state with all entries and slots free and the
                              pipeline empty can be reached (not in ``pfs_pipeline_collide``)
 ===========================  ===============================================================================
@@ -240,7 +288,9 @@ as the register empties, an abort and an operation without faulted lanes. At L =
 in one cycle and a lookup waiting for queue space, and in ``pfs_pipeline_collide`` the write stage waiting for the
 replay buffer's skid and a lookup firing in that cycle. At L = 1 they check a key write forwarded on a move to a
 lane of the same page, a retried lane that takes a slot for the page of the lane behind it, and a retried lane
-whose stage holds the page of a usable slot, which is where the mask matters.
+whose stage holds the page of a usable slot, which is where the mask matters. For the bank rule they check a slot
+that retires and is taken in the same cycle, a slot that retires untaken, a retire held off by a pending gain, by the
+other bank and by the seen bits of the last operation, and a lane status read from the other bank.
 
 The model leaves out:
 
@@ -258,8 +308,8 @@ The model leaves out:
 - the replay buffer's write acceptance registered a cycle ahead (``write_overlap``): the model forms it in the cycle
   of the write, which gives the same acceptance, and the RTL's assertion ``a_conflict_exact`` checks that equality
   in every bench run
-- seen bits left after an operation's last lookup, which are cleared at once because the next lookup is a first
-  lookup and masks them
+- seen bits left after an operation's last lookup, which no lookup reads because the next lookup is a first lookup,
+  except where the retire reads them as described above
 - the six register files as separate memories, because every write reaches them through one queue place a cycle
 - the pointer mask of the ready pick, where any ready entry may be taken, a superset of the round-robin order
 - a whole waiter write removed by the search, with the row ignored, which no run reaches (see below)
@@ -306,16 +356,16 @@ must follow them.
     flight (finding 2).
 12. The response register and the in-flight clear keep working while the core reset alone is asserted, so an answer
     that arrives during the reset still clears its bit. The message model assumes this, since its reset is one step.
-13. A reference gain is added in the cycle after its commit. This is safe because a gain lands only on a queued or
-    requested slot and only answered slots fall free, and the pipeline model checks that no slot falls free with a
-    gain pending.
+13. A reference gain is added in the cycle after its commit, to the present bank. This is safe because a gain lands
+    only on a queued or requested slot, only answered slots fall free, and a slot with a gain pending does not
+    retire. The pipeline model checks that no slot falls free with a gain pending.
 14. ``waiter_ready`` assumes that the lookup of the current cycle fires with L writes, because those writes reach
     the queue one cycle later through the incoming register.
 15. A lookup fires only while the write skid is empty, so the skid holds at most one write and never needs
     ``write_accept`` in the fire.
-16. The lane statuses are registered with the read register, not at the transfer. A ready operation's slots are
-    answered and keep their status until its release, and the pipeline model checks that they are unchanged at the
-    transfer.
+16. The lane statuses are registered with the read register, not at the transfer. A ready operation's slot uses are
+    answered and keep their status in their bank until its release, and the pipeline model checks that they are
+    unchanged at the transfer.
 
 Findings
 --------
@@ -403,11 +453,10 @@ Case  Stimulus and expected result                                              
 Seeded faults
 -------------
 
-Each model was run with a known fault, in a copy outside the repository, to show that it is caught. The message
-model faults were run when that model was written, and the model has not changed since apart from ``REREQUEST``,
-which leaves the committed configuration's states and rules as they were. The late change's faults were run in
-``pfs_messages_rerequest``. The pipeline faults were run
-in the configuration named, the last four on the present pipeline model and the others on the model before the
+Each model was run with a known fault, in a copy outside the repository, to show that it is caught. The faults in
+the first table were run before the bank rule. The message model faults were run when that model was written, and
+the late change's faults in ``pfs_messages_rerequest``. The pipeline faults were run in the configuration named, the
+last four on the pipeline model as it was just before the bank rule and the others on the model before the
 registered compare and the late ``request_pick`` were added, whose L = 2 configurations reach the same number of
 states:
 
@@ -481,14 +530,69 @@ because the pipeline model follows each lane's slot but not the page to which th
 the check for a passed-over slot, the fault without forwarding, with the stale compare read as another page, fails
 with "two slots match one lane".
 
+The faults of the bank rule were run on the models of commit f7c0caa, in copies outside the repository. The message
+model faults were run in ``pfs_messages``:
+
+==========================================================  =========  ============================================
+Fault                                                       Model      Reported
+==========================================================  =========  ============================================
+retire without the other-bank check                         message    assertion "slot retires with its other
+                                                                       bank in use"
+retire without the seen check                               message    invariant "slot retired while the
+                                                                       operation in lookup uses it"
+release from the present bank, not the recorded one         message    assertion "bank references go negative"
+a slot taken resets the status of its earlier bank          message    invariant "lane use keeps its status"
+retire without the other-bank check                         pipeline   assertion "slot retires with its other
+                                                                       bank in use"
+retire without the seen check                               single     assertion "slot retires while the
+                                                                       operation in lookup uses it"
+release in the slot's present bank, not the rows' bank      pipeline   assertion "bank references go negative"
+a slot taken in its retire cycle writes the status of the   pipeline   invariant "lane use keeps its status"
+bank it leaves
+==========================================================  =========  ============================================
+
+The message model faults fail within 8 to 16 steps, and the pipeline faults within 11 to 17 steps, which count the
+clock edges and the operations presented. Without the seen check, ``pfs_pipeline`` fails only on the cover "lanes
+moved behind a stalled lookup". At L = 2 an operation has at most two lookups in consecutive cycles unless one
+stalls, and a slot is answered no earlier than the sixth cycle after the lookup that took it (its answer is accepted
+at the earliest in the fifth), so at these sizes no slot that the operation in lookup uses is answered and free to
+retire while its lookups last. At L = 1 an operation has up to three lookups, and the fault fails in 11 steps.
+
+Since the bank rule, ``pfs_pipeline_single`` no longer reaches a retried lane whose stage holds the page of a usable
+slot, so the cover for the mask of the registered compare is not hit and the fault "registered compare not masked in
+a retried lookup" is no longer caught. A lane stalls only when no slot is free or retiring. With two slots and two
+entries, the slot that the lane cannot take must be pending for another page or answered and held off from retiring.
+Its other bank could hold off the retire only with the earlier use of a third operation, since the other entry holds
+the present use and the operation in lookup has not used the slot, so the hold-off is a pending gain alone, which
+needs the previous operation's last lookup to join the slot in the cycle in which its answer is accepted, at least
+five cycles after the lookup that took it. A run of the faulty copy without the liveness property reached 7,041,563
+states and reported only the cover.
+
 Results
 -------
 
-The figures are from one run of ``make model`` with four threads, which took 12 min 11 s in all with generation and
-compilation, on a shared machine. Every model passed with no error and every cover hit. In ``pfs_pipeline``,
-``pfs_pipeline_single`` and ``pfs_messages_rerequest`` the liveness proof takes most of the checker's time. The
-four configurations that were checked before the late change reach the same states and fire the same rules as in
-the run before it, which took 8 min 24 s.
+The figures are from one run of ``model/murphi/run.sh`` with four threads and ``MODEL_TIME_LIMIT=3600`` on the models
+of commit f7c0caa, which took 57 min 23 s in all with generation and compilation, on a shared machine. Only the
+default limit has changed after that commit, so ``make model`` now makes the same run. Four configurations passed
+with no error and every cover hit. ``pfs_pipeline_single`` failed on the cover "retried lane with its stage's page in
+a usable slot" (see Seeded faults), and since the checker stops at a cover that is not hit, its liveness proof did
+not run. A copy of the committed file in which that one cover is true, outside the repository, passed in the same
+configuration with the liveness proof in 1,244 s, so the configuration's other properties hold.
+
+==============================  ==========  ============  ==========  ===============================
+Model                           States      Rules fired   Time (s)    Result
+==============================  ==========  ============  ==========  ===============================
+``pfs_messages``                4,085,844   25,949,108    257         pass
+``pfs_messages_rerequest``      23,906,908  151,310,276   1,643       pass
+``pfs_pipeline``                6,319,766   16,726,376    1,058       pass
+``pfs_pipeline_collide``        5,134,292   14,203,060    212         pass
+``pfs_pipeline_single``         7,041,563   18,548,162    205         fail, cover not hit
+==============================  ==========  ============  ==========  ===============================
+
+The liveness proof takes most of the time of ``pfs_messages``, ``pfs_messages_rerequest`` and ``pfs_pipeline``,
+whose exploration before it took 89 s, 558 s and 181 s, and it runs on one thread. With the former limit of 300 s,
+``pfs_messages_rerequest`` and ``pfs_pipeline`` would not finish, and ``pfs_messages`` would finish with 43 s to
+spare. Before the bank rule, one run of ``make model`` took 12 min 11 s, and every configuration passed:
 
 ==============================  ==========  ============  ==========
 Model                           States      Rules fired   Time (s)
@@ -500,10 +604,14 @@ Model                           States      Rules fired   Time (s)
 ``pfs_pipeline_single``         745,635     1,857,056     190
 ==============================  ==========  ============  ==========
 
-``pfs_pipeline`` and ``pfs_pipeline_collide`` reach the same states and fire the same rules as before the late
-``request_pick`` was modelled. In the cycle in which ``request_pick`` names a slot, the slot is queued where it was
-requested before, and no other part of the model tells the two apart then, because a lane joins either and no
-answer can arrive before the request is taken. The registered compare exists only at L = 1.
+The growth comes from the retire itself. A slot is free again while the operations that used it wait for replay,
+so the next operation's lookups, requests and waiter writes now overlap the replay of the one before, where they used
+to wait for a free slot. A copy of ``pfs_pipeline`` whose slots never retire reaches 857,418 states.
+
+Before the bank rule, ``pfs_pipeline`` and ``pfs_pipeline_collide`` reached the same states and fired the same rules
+as before the late ``request_pick`` was modelled. In the cycle in which ``request_pick`` names a slot, the slot is
+queued where it was requested before, and no other part of the model tells the two apart then, because a lane joins
+either and no answer can arrive before the request is taken. The registered compare exists only at L = 1.
 
 When the pipeline model was rewritten for the restructured RTL, it had fewer states than its earlier version
 (527,021 against 917,386 in ``pfs_pipeline``) although it held more registers, because a waiter row is undefined

@@ -5,7 +5,7 @@ root=$(cd "$(dirname "$0")/../.." && pwd)
 source_dir=${MODEL_DIR:-$root/model/murphi}
 out=${MODEL_OUT:-$root/build/model}
 threads=${MODEL_THREADS:-4}
-limit=${MODEL_TIME_LIMIT:-300}
+limit=${MODEL_TIME_LIMIT:-3600}
 models=${*:-pfs_messages pfs_messages_rerequest pfs_pipeline pfs_pipeline_collide pfs_pipeline_single}
 
 for tool in rumur cc timeout; do
