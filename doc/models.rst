@@ -194,6 +194,12 @@ operation's first lookup is in the stage. The model clears its seen vector after
 keeps those slots apart (``seen_left``) for the retire alone, until a lookup is in the stage or the slot is free. An
 assertion checks that the stage is never empty between two lookups of one operation, which this rests on.
 
+These are the terms of the page table at commit ``ce0f08c``. Since commit ``77e750c`` the RTL forms the retire from
+registers alone: the held slot state, the held seen vector (counted as empty in the cycle after an operation's last
+lookup is committed, when the seen vector is also cleared), the slots of the last registered lookup, and registered
+flags for the two banks' counts. The pipeline model has not been brought to that form, and its figures below are
+those of the earlier terms.
+
 After every clock edge each slot's present bank is renamed bank 0, together with every record of the slot's banks in
 the entries, rows, stages and registers. The two banks are alike until a lane names one, so this merges states that
 differ only in the names of the banks. A version without it had passed 26 million states in ``pfs_pipeline`` when it
