@@ -36,6 +36,15 @@ signoff_step() {
   shift
   local status=0
   signoff run "$@" > "$log" 2>&1 || status=$?
+  # under load the command can fail to start one of its simulations while the
+  # script it wrote is still open (Text file busy); such a run is repeated once,
+  # and every other failure stands
+  if [ "$status" -ne 0 ] && grep -q 'did not start: .*Text file busy' "$log"; then
+    echo "ci: repeated after: $(grep -m1 'Text file busy' "$log")"
+    mv "$log" "$log.first"
+    status=0
+    signoff run "$@" > "$log" 2>&1 || status=$?
+  fi
   if [ "$status" -eq 0 ] && grep -qE '^SIGNOFF (PARTIAL|OPEN|PASS)' "$log"; then
     tail -n 40 "$log"
   else
