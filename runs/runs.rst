@@ -56,4 +56,10 @@ Run   Stage reached            WNS (ps)  TNS (ns)  Hold (ps)  Hold cells  Overfl
 028   ECO route, stopped                                                  21,667                                 028_eco_cut.rst
 029   global route (rebuild)   -77.5     -2.3      -48.4      4,631       53                100,534              029_clock_leaves.rst
 029e  global route, split      -26.2     -0.14     -106.6     4,662       114               101,358              029_clock_leaves.rst
+030a  placement                -224.1    -2.08                                              100,193  39,608      030_second_bank.rst
+030b  placement                -86.7     -1.60                                              92,711   38,901      030_second_bank.rst
+030c  tree                     -339.1    -22.0                5,028                         101,441              030_second_bank.rst
+030d  global route             -157.7    -34.5     -76.8      4,943       147 pl.           105,738              030_second_bank.rst
+030e  global route             -164.4    -15.1     -94.8      4,714       194 pl.           101,137              030_second_bank.rst
+030f  global route             -185.4    -24.9     -87.6      5,209       141 pl.           101,668              030_second_bank.rst
 ====  =======================  ========  ========  =========  ==========  ========  ======  =======  ==========  ============================
