@@ -49,7 +49,7 @@ Bench, coverage and mutant figures are for the current RTL.
 | global route overflow | none | current RTL: 141 places after the global-route stage's second route (78 in its first); run 029 (RTL `0c51285`, leaf split): 114 overflow in 9 places | 030; 029 |
 | routing, DRC, LVS | clean | run 026's final database, sign-off: routing, DRC and LVS pass every item; no detailed route of the current RTL | 026 |
 | sign-off | SIGNOFF PASS | SIGNOFF FAIL on run 026's final database (RTL `0c51285`, started by hand, not from a clean checkout): 21 checks passed; slack, clocks and electrical open; the current RTL has no layout to sign off | 026 |
-| late change as an ECO | signed off at the same limits | patch on the current RTL: bench 12 runs pass, coverage 100% and 98.3%, mutants 27 of 30 and 17 of 20, rate 32, replay 2, latency 9 (patch of `7cea85e` on the RTL of `77e750c`); on run 026's final database the edit cut at the page table's fresh-slot outputs left 21,667 global-route overflow (run 028); no `pfs_eco` layout is signed off | ECO function run on `7cea85e`; 028 |
+| late change as an ECO | signed off at the same limits | patch on the current RTL: bench 12 runs pass, coverage 100% and 98.3%, mutants 27 of 30 and 17 of 20, rate 32, replay 2, latency 9 (the CI run of commit `88730d5`: the patch of `7cea85e` on the RTL of `c3fe501`); on run 026's final database the edit cut at the page table's fresh-slot outputs left 21,667 global-route overflow (run 028); no `pfs_eco` layout is signed off | CI on `88730d5`; 028 |
 
 Run records are in [runs/](runs/runs.rst).
 
