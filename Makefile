@@ -139,10 +139,21 @@ $(BUILD_DIR)/5_route.odb: $(BUILD_DIR)/route.inputs.sha | $(LOGS) $(REPORTS)
 
 # setup and hold repaired on the routed database, and its changed nets routed
 # again
+# REPAIR=0 leaves the stage out: the routed database goes to the final stage as
+# it is, for a sign-off of the route when the stage's 2.7 hours do not fit
+REPAIR ?= 1
+ifeq ($(REPAIR),0)
+$(BUILD_DIR)/5_2_repair.odb: $(BUILD_DIR)/5_route.odb | $(REPORTS)
+	@echo "repair left out (REPAIR=0): the routed database goes to the final stage as it is"
+	cp $(BUILD_DIR)/5_route.odb $@
+	cp $(BUILD_DIR)/5_route.spef $(BUILD_DIR)/5_2_repair.spef
+	echo "left out (REPAIR=0)" > $(REPORTS)/repair.txt
+else
 $(BUILD_DIR)/5_2_repair.odb: $(BUILD_DIR)/repair.inputs.sha | $(LOGS) $(REPORTS)
 	@echo "repair"
 	@$(call RUN,repair,$(OPENROAD_WIDE) flow/repair.tcl)
 	@cat $(REPORTS)/repair.txt
+endif
 
 $(BUILD_DIR)/6_final.gds: $(BUILD_DIR)/final.inputs.sha | $(LOGS) $(REPORTS)
 	@echo "final"
