@@ -62,4 +62,6 @@ Run   Stage reached            WNS (ps)  TNS (ns)  Hold (ps)  Hold cells  Overfl
 030d  global route             -157.7    -34.5     -76.8      4,943       147 pl.           105,738              030_second_bank.rst
 030e  global route             -164.4    -15.1     -94.8      4,714       194 pl.           101,137              030_second_bank.rst
 030f  global route             -185.4    -24.9     -87.6      5,209       141 pl.           101,668              030_second_bank.rst
+031   route, 21 passes         -182.6    -27.7     -118.8     5,209                 90      101,668              031_second_bank_route_signoff.rst
+031a  sign-off, no repair      -182.6    -26.9     -118.8     5,209                 9                            031_second_bank_route_signoff.rst
 ====  =======================  ========  ========  =========  ==========  ========  ======  =======  ==========  ============================
