@@ -5,28 +5,26 @@
 # and hold value of either edge, and the later clock-to-output edge at 10 fF.
 # Exits 2 when a model is missing or a group finds no arc.
 import re,sys,fnmatch
+def block(text, start):
+    """the body of the group whose opening brace ends just before start"""
+    i = start
+    depth = 1
+    while depth:
+        if text[i] == '{':
+            depth += 1
+        elif text[i] == '}':
+            depth -= 1
+        i += 1
+    return text[start:i]
 def parse(path):
     t=open(path).read()
     res={}  # pin -> list of (type, related, {kind: values})
     for m in re.finditer(r'\bpin\("([^"]+)"\)\s*\{',t):
         name=m.group(1)
-        # find block end by brace matching
-        i=m.end(); depth=1
-        while depth:
-            c=t[i]
-            if c=='{': depth+=1
-            elif c=='}': depth-=1
-            i+=1
-        body=t[m.end():i]
+        body=block(t, m.end())
         arcs=[]
         for tm in re.finditer(r'timing\(\)\s*\{',body):
-            j=tm.end(); d=1
-            while d:
-                c=body[j]
-                if c=='{': d+=1
-                elif c=='}': d-=1
-                j+=1
-            b=body[tm.end():j]
+            b=block(body, tm.end())
             tt=re.search(r'timing_type\s*:\s*(\w+)',b).group(1)
             rm=re.search(r"related_pin\s*:\s*\"?([^\";]+)",b); rel=rm.group(1) if rm else ""
             tabs={}
