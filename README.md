@@ -99,9 +99,9 @@ Closed:
 - the late change's patch on the current RTL, its bench, coverage and mutants (`pfs_eco`), checked in CI.
 - no input port reaches a clock-gate enable; port buffers stand at their pins, and the scan pins have port buffers.
 - a layout of the current RTL (run 031, [runs/031_second_bank_route_signoff.rst](runs/031_second_bank_route_signoff.rst)):
-  routed, finished, its hand-off views written and checked (`make views`, `make check-views`), and signed off at
-  `pfs`: function, structure, equivalence, gate-level simulation, crossings, power, static drop, the grid,
-  exceptions and constraints pass; the project's own scan-flush (24 chains), four-state reset on the
+  routed, finished, its hand-off views written and checked (`make views`, `make check-views`), and run through
+  sign-off at `pfs`, where function, structure, equivalence, gate-level simulation, crossings, power, static drop,
+  the grid, exceptions and constraints pass (its misses are open, below); the project's own scan-flush (24 chains), four-state reset on the
   final netlist, SLVT (2.2%) and floorplan checks pass. The integration notes ([doc/integration.rst](doc/integration.rst))
   give run 031's views, arcs and clock figures.
 
