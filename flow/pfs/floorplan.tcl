@@ -341,3 +341,17 @@ set keep_out_depth [expr {4 * $row_height}]
 create_blockage -max_density 50 -region [list $core_left [expr {$core_top - $keep_out_depth}] $core_right $core_top]
 create_blockage -max_density 50 -region [list $core_left $bus_from [expr {$core_left + $keep_out_depth}] $bus_to]
 create_blockage -max_density 50 -region [list [expr {$core_right - $keep_out_depth}] $bus_from $core_right $bus_to]
+
+# central channel density
+# The channel between the header memory and memory 8 carries the header
+# memory's pins, the south ports' nets and their buffers. Global placement
+# filled it with registers of the replay engine's lane slices that belong to
+# memories up to 285 um away; the global route overflowed there and the
+# detailed router left 67 of its 90 violations in it (run 031). A fifth of
+# the density keeps it for the cells that the ports and the header memory
+# need.
+set central_left [microns [$header_box xMax]]
+set central_right [microns [[[dict get $lane_memories 8] getBBox] xMin]]
+create_blockage -max_density 20 -region [list $central_left $core_bottom $central_right \
+  [expr {$memory_top + $macro_row_halo}]]
+puts [format "central channel keep-out: x %.1f to %.1f um, 20%% density" $central_left $central_right]
