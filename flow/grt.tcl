@@ -71,10 +71,24 @@ set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin $grt_setup_margin -sequence "sizeup,vt_swap,swap" \
   -max_passes 3 -skip_last_gasp
 unset_case_analysis [get_ports scan_en]
-# Hold is not repaired here. With a margin of 15 ps, hold repair on these
-# parasitics added 2,989 delay cells, one of them (160 ps) on a register-file
-# write path that then missed setup by 153 ps (run 025); hold is repaired
-# after the tree and on the routed database.
+# Hold is repaired here too, with the shift paths, since a design finished
+# without the repair stage on routed parasitics keeps what this stage leaves:
+# after the tree's repair, the global route's clock wires put hold at -87.6 ps
+# at SS and -114.5 ps at FF (run 030f), and the route kept it there (run 031).
+# A hold cell may not take setup below the margin: with a margin of 15 ps and
+# no setup margin, hold repair here once put a 160 ps cell on a register-file
+# write path that then missed setup by 153 ps (run 025).
+set grt_hold_margin 10
+set grt_hold_setup_margin 20
+puts "hold repair from [clock format [clock seconds] -format %T]"
+repair_timing -hold -hold_margin $grt_hold_margin -setup_margin $grt_hold_setup_margin \
+  -max_buffer_percent 5
+# Legalization moves hold cells up to 52 um, and an HB4xp67 on an input port
+# then drove 24 fF with 579 ps of slew and 384 ps of delay, so that its flop
+# missed setup by 195 ps. Slew is repaired once more on the legal places.
+detailed_placement
+estimate_parasitics -placement
+repair_design -slew_margin 20 -cap_margin 20
 detailed_placement
 set violations [check_placement -verbose]
 if {$violations > 0} {
@@ -109,8 +123,8 @@ if {[file exists $report_dir/route_congestion_repair.rpt]} {
   set repair_overflow [regexp -all -line {^violation type} [read [open $report_dir/route_congestion_repair.rpt]]]
 }
 puts $file "overflow places after the second global route $repair_overflow"
-puts $file [format "repair on global-route parasitics %.1f min, setup margin %d ps" \
-  $grt_repair_minutes $grt_setup_margin]
+puts $file [format "repair on global-route parasitics %.1f min, setup margin %d ps, hold margin %d ps (setup margin %d ps)" \
+  $grt_repair_minutes $grt_setup_margin $grt_hold_margin $grt_hold_setup_margin]
 set hold_cells [llength [lsearch -all -glob [lmap inst [$block getInsts] {$inst getName}] hold*]]
 puts $file "cells [llength [$block getInsts]], hold cells $hold_cells"
 foreach {label figures} [list "before repair" $figures_before "after repair" $figures_after] {
