@@ -14,16 +14,17 @@ Running the models
 ``make model`` runs ``model/murphi/run.sh``, which is not part of CI. For each model the script generates the checker
 with ``rumur --threads 4 --deadlock-detection off``, compiles it with ``cc -O2 -mcx16`` and runs it for at most
 3600 s (``MODEL_TIME_LIMIT``). The limit was 300 s until the bank rule of the page table, which made the state spaces
-5 to 16 times larger, so that two of the five configurations need more (see Results). Output goes to
-``build/model/``, with one log for each model. A model fails when rumur or the compiler fails, when the checker
+5 to 16 times larger, and three of the five configurations now need more (see Results). Output goes to
+``build/model/``, with one log for each model. ``MODEL_THREADS`` and ``MODEL_OUT`` set the number of threads and the
+output folder. A model fails when rumur or the compiler fails, when the checker
 reports an error or a cover that was not hit, when its log has no state count, or when it runs out of time. A run
 with ``MODEL_TIME_LIMIT=5`` fails with ``no result within 5 s``.
 
 The pipeline model is checked three times. ``pfs_pipeline`` is the file as committed. ``pfs_pipeline_collide`` is
-the same file with ``ENTRIES`` set to 3 and ``COLLIDE`` set, and ``pfs_pipeline_single`` is the same file with
-``LOOKUP_LANES`` set to 1 and ``PLACES`` set to 2, the width at which the design is built. The script writes both
-into the build folder. The message model is checked twice, as committed and as ``pfs_messages_rerequest``, the same
-file with ``REREQUEST`` set, which adds the late change.
+the same file with ``ENTRIES`` set to 3, ``COLLIDE`` set and ``KEYS`` set to 2, and ``pfs_pipeline_single`` is the
+same file with ``LOOKUP_LANES`` set to 1 and ``PLACES`` set to 2, the width at which the design is built. The script
+writes both into the build folder. The message model is checked twice, as committed and as
+``pfs_messages_rerequest``, the same file with ``REREQUEST`` set, which adds the late change.
 
 Message model
 -------------
@@ -145,10 +146,11 @@ without a pick is not explored once for every entry. ``replay_out_ready`` is var
 it has no effect otherwise. An operation is presented to the select stage between clocks. The model holds every
 table and register of the unit contract that the protocol passes through:
 
-- the slot table with state, key, bank bit and two banks of status and reference count, the seen vector, the
-  registered lookup outcome that is committed in the next cycle (``fired``, taken and used slots, ``lookup_first``),
-  the registered key compare of L = 1, the in-flight vector, and the request unit's pick register, round-robin
-  pointer and request register, whose slot ``request_pick`` names in the next cycle
+- the slot table with state, key, bank bit, two banks of status and reference count and the registered flags
+  ``held`` and ``other_held``, the seen vector, the registered lookup outcome that is committed in the next cycle
+  (``fired``, taken slots, ``lookup_first``, ``lookup_last``), the slots of the last lookup whether or not it fired
+  (``fired_used``), the registered key compare of L = 1, the in-flight vector, and the request unit's pick register,
+  round-robin pointer and request register, whose slot ``request_pick`` names in the next cycle
 - the response register (stage 0), the waiter read register (stage 2) and the decrement register (stage 3)
 - the waiter rows, the incoming register of a lookup's waiter writes, the waiter write queue with whole and masked
   writes and holes left by the search, the registered ``waiter_ready`` and the open-page counters
@@ -180,25 +182,26 @@ The request register is loaded from the request unit's pick, and ``request_pick`
 which moves the slot to requested at the end of that cycle. In that cycle the slot is still queued in the page
 table, where a lane can join it, and the next pick leaves it out together with the slot being loaded.
 
-The retire is formed in every cycle from the terms of the RTL: the slot state and the seen vector read through the
-registered commit, the first bit of the lookup, the counts of the present and the other bank, and the pending gain.
+The retire is formed in every cycle from registers alone, as in the page table since commit ``77e750c``. A slot
+retires when its held state is answered, ``held`` is set and ``other_held`` is clear, its bit in the held seen vector
+is clear, and the last lookup neither took nor joined it. The held seen vector counts as empty in the cycle after an
+operation's last lookup is committed, and that commit also clears the seen vector. The flags are registered from the
+next reference counts and the next bank bits. The slots of the last lookup are registered whether or not it fired,
+which covers a pending gain and what the lookup added to the seen vector, so a slot that a stalled or waiting lookup
+joined does not retire in the next cycle. At L = 2 the second lane of a lookup whose first lane stalls is therefore
+still compared with the slots. The RTL asserts that at L = 1 a lookup that does not fire uses no slot
+(``a_unfired_unused``), and the model checks the same.
+
 A retiring slot counts as free in the allocation of that cycle, so a lane can take it, and such a lane records the
 bank after the flip. At L = 1 it is also the slot whose key the lookup writes when it is the lowest allocatable
 slot. The bank bit flips and the slot falls free at the end of the cycle, whether or not the lookup fires. Each
 lane's slot and bank travel through the write stages into the lane row, the read register selects each lane's
 status by slot and bank, and the release register names the bank in which each slot is released.
 
-With the lookup stage empty, the RTL masks the seen vector with the first bit that the stage held last. The slots of
-an operation whose last lookup was not its first are therefore still seen, and do not retire, until the next
-operation's first lookup is in the stage. The model clears its seen vector after an operation's last commit and
-keeps those slots apart (``seen_left``) for the retire alone, until a lookup is in the stage or the slot is free. An
-assertion checks that the stage is never empty between two lookups of one operation, which this rests on.
-
-These are the terms of the page table at commit ``ce0f08c``. Since commit ``77e750c`` the RTL forms the retire from
-registers alone: the held slot state, the held seen vector (counted as empty in the cycle after an operation's last
-lookup is committed, when the seen vector is also cleared), the slots of the last registered lookup, and registered
-flags for the two banks' counts. The pipeline model has not been brought to that form, and its figures below are
-those of the earlier terms.
+Before it was brought to this form, the model followed the terms of commit ``ce0f08c``, which read the slot state
+and the seen vector through the commit, masked the seen vector with ``lookup_first`` and held a retire off by the
+pending gain alone. The first two tables under Results are from the register form, and the figures of the earlier
+terms follow them for comparison.
 
 After every clock edge each slot's present bank is renamed bank 0, together with every record of the slot's banks in
 the entries, rows, stages and registers. The two banks are alike until a lane names one, so this merges states that
@@ -216,7 +219,8 @@ lane memories and header          2 and 1             2 and 1                   
 lanes looked up a cycle (L)       2, one memory       2, one memory             1, one lane
 faulted lanes                     0, 1 and 2          0 and 1                   0, 1 and 2
 waiter queue places               3                   3                         2
-page keys                         2                   2                         2
+page keys                         3                   2                         3
+pages of one operation            at most 2           at most 2                 at most 2
 answer status                     success, failure    success                   success, failure
 ``replay_out_ready``              any                 any                       any
 ``page_req_ready``                high                high                      high
@@ -230,6 +234,19 @@ incoming writes, which gives three places. With the registered ``waiter_ready``,
 at most one place is in use, and a write can still wait behind another. At L = 1 the rule gives two places, and the
 model checks that ``waiter_ready`` stays high.
 
+The model has three page keys. A lane stalls only when no slot is free or retiring and no usable slot holds its page.
+In the RTL this happens whenever every slot holds another page, and its smallest case is two slots pending for an
+earlier operation's two pages and a lane on a third page with a lookup behind it. With the two keys that the model
+had before, the register form let no lookup stall with lanes moved behind it in ``pfs_pipeline`` or
+``pfs_pipeline_single``, and the covers of the retried lookup were not hit (see Results). The collide configuration
+reaches all of its covers with two keys and keeps them.
+
+An operation has at most two pages, one for each slot, as in the RTL, where the 32 lanes of an operation name at most
+32 pages. With more pages than slots an operation would stall for good, because the slots that it has seen do not
+retire while it is in lookup. A run of ``pfs_pipeline_single`` with three keys and no such limit explored about 4.35
+million states, and its liveness proof still had 2,104,116 of them unproved, and was proving fewer than ten a second,
+when it was stopped after 31 min.
+
 The model checks these properties:
 
 ===========================  ===============================================================================
@@ -242,8 +259,8 @@ write skid                   a lookup never fires into a full skid, and the skid
                              the write stage
 commit                       no lane matches two slots and no slot is taken twice when states are read
                              through the registered commit, no slot falls free while a reference gain is
-                             pending, and the lookup stage is never empty between two lookups of one
-                             operation
+                             pending, the lookup stage is never empty between two lookups of one operation,
+                             and at L = 1 a lookup that does not fire uses no slot
 key compare                  a lane joins only a slot that holds its page and passes over no usable slot
                              that holds it, and at L = 1 no lane uses a compare bit that was registered before
                              its slot's key was written
@@ -295,8 +312,11 @@ in one cycle and a lookup waiting for queue space, and in ``pfs_pipeline_collide
 replay buffer's skid and a lookup firing in that cycle. At L = 1 they check a key write forwarded on a move to a
 lane of the same page, a retried lane that takes a slot for the page of the lane behind it, and a retried lane
 whose stage holds the page of a usable slot, which is where the mask matters. For the bank rule they check a slot
-that retires and is taken in the same cycle, a slot that retires untaken, a retire held off by a pending gain, by the
-other bank and by the seen bits of the last operation, and a lane status read from the other bank.
+that retires and is taken in the same cycle, a slot that retires untaken, a slot that retires in the cycle after the
+last commit of an operation that saw it, a retire held off by a pending gain, by the other bank and by the seen
+vector, and a lane status read from the other bank. In ``pfs_pipeline`` they also check a retire held off by the
+slots of a lookup that did not fire. At L = 1 the RTL's assertion ``a_unfired_unused`` rules that case out, and in
+the collide configuration, where each lookup has one lane, it was not reached.
 
 The model leaves out:
 
@@ -314,8 +334,6 @@ The model leaves out:
 - the replay buffer's write acceptance registered a cycle ahead (``write_overlap``): the model forms it in the cycle
   of the write, which gives the same acceptance, and the RTL's assertion ``a_conflict_exact`` checks that equality
   in every bench run
-- seen bits left after an operation's last lookup, which no lookup reads because the next lookup is a first lookup,
-  except where the retire reads them as described above
 - the six register files as separate memories, because every write reaches them through one queue place a cycle
 - the pointer mask of the ready pick, where any ready entry may be taken, a superset of the round-robin order
 - a whole waiter write removed by the search, with the row ignored, which no run reaches (see below)
@@ -557,33 +575,96 @@ a slot taken in its retire cycle writes the status of the   pipeline   invariant
 bank it leaves
 ==========================================================  =========  ============================================
 
-The message model faults fail within 8 to 16 steps, and the pipeline faults within 11 to 17 steps, which count the
-clock edges and the operations presented. Without the seen check, ``pfs_pipeline`` fails only on the cover "lanes
-moved behind a stalled lookup". At L = 2 an operation has at most two lookups in consecutive cycles unless one
-stalls, and a slot is answered no earlier than the sixth cycle after the lookup that took it (its answer is accepted
-at the earliest in the fifth), so at these sizes no slot that the operation in lookup uses is answered and free to
-retire while its lookups last. At L = 1 an operation has up to three lookups, and the fault fails in 11 steps.
+The message model faults failed within 8 to 16 steps, and the pipeline faults within 11 to 17 steps, which count
+the clock edges and the operations presented. With two page keys, ``pfs_pipeline`` without the seen check failed
+only on the cover "lanes moved behind a stalled lookup". At L = 2 an operation has at most two lookups in
+consecutive cycles unless one stalls, and a slot is answered no earlier than the sixth cycle after the lookup that
+took it (its answer is accepted at the earliest in the fifth), so at that size no slot that the operation in lookup
+used was answered and free to retire while its lookups lasted. At L = 1 an operation has up to three lookups, and
+the fault failed in 11 steps.
 
-Since the bank rule, ``pfs_pipeline_single`` no longer reaches a retried lane whose stage holds the page of a usable
-slot, so the cover for the mask of the registered compare is not hit and the fault "registered compare not masked in
-a retried lookup" is no longer caught. A lane stalls only when no slot is free or retiring. With two slots and two
-entries, the slot that the lane cannot take must be pending for another page or answered and held off from retiring.
-Its other bank could hold off the retire only with the earlier use of a third operation, since the other entry holds
-the present use and the operation in lookup has not used the slot, so the hold-off is a pending gain alone, which
-needs the previous operation's last lookup to join the slot in the cycle in which its answer is accepted, at least
-five cycles after the lookup that took it. A run of the faulty copy without the liveness property reached 7,041,563
-states and reported only the cover.
+The faults of the retire and of the compare mask were run again on the register form, with three page keys and the
+limit of two pages an operation, in copies outside the repository:
+
+==========================================================  =========  ===========================  =====  =======
+Fault                                                       Model      Reported                     Steps  States
+==========================================================  =========  ===========================  =====  =======
+retire without the slots of the last lookup                 pipeline   assertion "slot falls free   11     21,355
+                                                                       with a reference gain
+                                                                       pending"
+retire without the seen check                               pipeline   assertion "slot retires      11     22,629
+                                                                       while the operation in
+                                                                       lookup uses it"
+retire without the seen check                               single     the same                     11     20,742
+retire without the other-bank check                         pipeline   assertion "slot retires      17     194,059
+                                                                       with its other bank in use"
+registered compare not masked in a retried lookup           single     assertion "lane matched the  8      3,533
+                                                                       slot of another page"
+==========================================================  =========  ===========================  =====  =======
+
+With the third key, ``pfs_pipeline`` also catches the fault without the seen check. Operation A takes both slots for
+pages P and Q in one lookup. Operation B's first lookup joins slot 0 for page P, and its second lookup, on page R,
+stalls. When slot 0 is answered, the faulty copy retires it while B still uses it.
+
+Without the slots of the last lookup, operation A takes slot 0 for page P, and operation B's second lookup joins
+slot 0 in the cycle in which its answer is accepted. In the next cycle the slot retires and falls free with B's
+reference gain still pending.
+
+With two page keys, ``pfs_pipeline_single`` had not reached a retried lane whose stage holds the page of a usable slot
+since the bank rule, so the cover for the mask of the registered compare was missed and the fault "registered
+compare not masked in a retried lookup" was not caught. With the third key, operation A takes slot 0 for page P, and
+operation B's lane 0 takes slot 1 for page Q. B's lane 2, on page R, then stalls while lane 1, also on page Q, moves
+behind it, and the retried lane 2 reads the compare bit registered for lane 1, which matches slot 1.
 
 Results
 -------
 
-The figures are from one run of ``model/murphi/run.sh`` with four threads and ``MODEL_TIME_LIMIT=3600`` on the models
-of commit f7c0caa, which took 57 min 23 s in all with generation and compilation, on a shared machine. Only the
-default limit has changed after that commit, so ``make model`` now makes the same run. Four configurations passed
-with no error and every cover hit. ``pfs_pipeline_single`` failed on the cover "retried lane with its stage's page in
-a usable slot" (see Seeded faults), and since the checker stops at a cover that is not hit, its liveness proof did
-not run. A copy of the committed file in which that one cover is true, outside the repository, passed in the same
-configuration with the liveness proof in 1,244 s, so the configuration's other properties hold.
+The pipeline figures of the register form are from one run of ``model/murphi/run.sh pfs_pipeline
+pfs_pipeline_single pfs_pipeline_collide`` with ``MODEL_THREADS=2`` and ``MODEL_TIME_LIMIT=3600``, which took
+36 min 2 s in all with generation and compilation, on a shared machine. All three configurations
+passed with no error and every cover hit. The largest checker held 375 MB (maximum resident set size, measured
+with ``/usr/bin/time -v`` around the run). The liveness proof runs on one thread and takes most of the time of
+``pfs_pipeline`` and ``pfs_pipeline_single``:
+
+==============================  ==========  ============  ===============  ==========  ======
+Model                           States      Rules fired   Exploration (s)  Total (s)   Result
+==============================  ==========  ============  ===============  ==========  ======
+``pfs_pipeline``                3,427,715   10,458,913    290              991         pass
+``pfs_pipeline_collide``        1,699,924   4,542,383     119              119         pass
+``pfs_pipeline_single``         3,416,463   10,260,662    291              1,012       pass
+==============================  ==========  ============  ===============  ==========  ======
+
+The message model has not changed since commit f7c0caa and was not run again. Its figures are those of that commit's
+run below.
+
+Before the third page key, the register form was run with two keys, ``pfs_pipeline`` with one thread and
+``pfs_pipeline_single`` with two. Both stopped after the exploration on covers that were not hit, so their liveness
+proofs did not run:
+
+==============================  ==========  ============  ==========  ==============================================
+Model                           States      Rules fired   Time (s)    Covers not hit
+==============================  ==========  ============  ==========  ==============================================
+``pfs_pipeline``                2,885,313   7,950,713     317         "retire waits for a lookup that did not fire",
+                                                                      "retire waits for the seen vector", "lanes
+                                                                      moved behind a stalled lookup"
+``pfs_pipeline_single``         2,807,633   7,653,082     161         "retried lane with its stage's page in a
+                                                                      usable slot", "lanes moved behind a stalled
+                                                                      lookup", "retried lane takes a slot for the
+                                                                      stage's page"
+==============================  ==========  ============  ==========  ==============================================
+
+With two keys the register form has fewer states than the earlier terms (2,885,313 against 6,319,766 in
+``pfs_pipeline``). It no longer keeps an operation's seen bits after its last commit, and an answered slot that the
+operation saw can retire in the cycle after that commit instead of waiting for the next operation's first lookup. No
+run separated the two effects. ``pfs_pipeline_collide``, which keeps two keys, went from 5,134,292 to 1,699,924 states.
+
+The figures of the earlier terms are from one run of ``model/murphi/run.sh`` with four threads and
+``MODEL_TIME_LIMIT=3600`` on the models of commit f7c0caa, which took 57 min 23 s in all with generation and
+compilation, on a shared machine. Four configurations passed with no error and every cover hit.
+``pfs_pipeline_single`` failed on the cover "retried lane with its stage's page in a usable slot" (see Seeded
+faults), and since the checker stops at a cover that is not hit, its liveness proof did not run. A copy of the file
+in which that one cover is true, outside the repository, passed in the same configuration with the liveness proof in
+1,244 s, so the configuration's other properties held.
 
 ==============================  ==========  ============  ==========  ===============================
 Model                           States      Rules fired   Time (s)    Result
@@ -595,8 +676,8 @@ Model                           States      Rules fired   Time (s)    Result
 ``pfs_pipeline_single``         7,041,563   18,548,162    205         fail, cover not hit
 ==============================  ==========  ============  ==========  ===============================
 
-The liveness proof takes most of the time of ``pfs_messages``, ``pfs_messages_rerequest`` and ``pfs_pipeline``,
-whose exploration before it took 89 s, 558 s and 181 s, and it runs on one thread. With the former limit of 300 s,
+In that run the liveness proof took most of the time of ``pfs_messages``, ``pfs_messages_rerequest`` and
+``pfs_pipeline``, whose exploration before it took 89 s, 558 s and 181 s. With the former limit of 300 s,
 ``pfs_messages_rerequest`` and ``pfs_pipeline`` would not finish, and ``pfs_messages`` would finish with 43 s to
 spare. Before the bank rule, one run of ``make model`` took 12 min 11 s, and every configuration passed:
 

@@ -4,13 +4,14 @@ const
   MEMORIES: 2;
   PLACES: 3;
   LOOKUP_LANES: 2;
+  KEYS: 3;
 
   -- the write stage waits while the replay buffer's skid holds another operation's last write
   ONE_WRITTEN_PER_CYCLE: true;
 
-  -- run.sh also checks a collide configuration: three entries, one lane per memory
-  -- and every answer a success. its single configuration looks up one lane a cycle
-  -- with two queue places
+  -- run.sh also checks a collide configuration: three entries, one lane per memory,
+  -- two page keys and every answer a success. its single configuration looks up one
+  -- lane a cycle with two queue places
   COLLIDE: false;
 
 type
@@ -26,7 +27,7 @@ type
   refs_t: 0..ENTRIES;
   answer_t: 0..SLOTS;
   places_t: 0..4;
-  key_t: scalarset(2);
+  key_t: scalarset(KEYS);
   bank_t: 0..1;
 
   slot_state_t: enum { SLOT_FREE, QUEUED, REQUESTED, ANSWERED };
@@ -51,6 +52,8 @@ type
     bank: bank_t;
     success: array[bank_t] of boolean;
     refs: array[bank_t] of refs_t;
+    held: boolean;
+    other_held: boolean;
   end;
 
   lookup_lane_rec: record
@@ -126,7 +129,6 @@ var
   -- page table and requests
   slot: array[slot_t] of slot_rec;
   seen: array[slot_t] of boolean;
-  seen_left: array[slot_t] of boolean;
   key_match: array[slot_t] of boolean;
   commit: commit_rec;
   in_flight: array[slot_t] of boolean;
@@ -541,8 +543,9 @@ startstate "reset"
         slot[s].refs[b] := 0;
       end;
       free_slot(s);
+      slot[s].held := false;
+      slot[s].other_held := false;
       seen[s] := false;
-      seen_left[s] := false;
       in_flight[s] := false;
       held[s] := false;
       release[s] := false;
@@ -597,12 +600,15 @@ startstate "reset"
     undefine release_entry;
   end;
 
--- intake presents an operation in a free entry; lane 3 is never faulted, and lane 2 only beside lane 0
+-- intake presents an operation in a free entry; lane 3 is never faulted, and lane 2 only beside lane 0.
+-- an operation has no more pages than there are slots, as in the rtl, where 32 lanes name at most 32 pages. with
+-- more, its own seen slots could never retire and its last lane would stall for good
 ruleset e: entry_t; faulted0: boolean; faulted1: boolean; faulted2: boolean; key0: key_t; key1: key_t; key2: key_t do
   rule "operation presented"
     !op_valid & entry[e].state = ENTRY_FREE
     & (faulted0 | key0 = key2) & (faulted1 | key1 = key2) & (faulted2 | key2 = key0)
     & (faulted0 | !faulted2) & !(COLLIDE & faulted2)
+    & !(faulted0 & faulted1 & faulted2 & key0 != key1 & key0 != key2 & key1 != key2)
   ==>
   begin
     assert !queued_for(e) & !(decrement_valid & decrement[e]) "new entry with queued waiter work";
@@ -669,14 +675,13 @@ var
   push_total: fill_t;
 
   seen_now: array[slot_t] of boolean;
-  retire_seen: array[slot_t] of boolean;
-  held_now: array[slot_t] of boolean;
-  other_held: array[slot_t] of boolean;
+  seen_counted: array[slot_t] of boolean;
   retire: array[slot_t] of boolean;
   allocatable: array[slot_t] of boolean;
   lane_slot: array[half_t] of slot_t;
   lane_bank: array[half_t] of bank_t;
   lane_found: boolean;
+  copied: boolean;
   taken: array[slot_t] of boolean;
   used: array[slot_t] of boolean;
   counted: array[slot_t] of boolean;
@@ -902,32 +907,31 @@ begin
   fill_bound := fill_next - (fill_next != 0 ? 1 : 0) + LOOKUP_LANES;
 
   -- retire
-  -- with the lookup stage empty the rtl masks the seen vector with the first bit of the last lookup, so the bits of
-  -- an operation whose last lookup was not its first still hold off a retire until the next operation's first lookup
+  -- the rtl decides the retire from registers alone. the seen vector before the last commit counts as empty in the
+  -- cycle after an operation's last commit, and the slots of the last lookup hold a retire off whether or not that
+  -- lookup fired, which covers its gain and what it added to the seen vector
   assert lookup.valid | ((!early.valid | early.first) & (!op_valid | op_first | early.valid))
     "lookup stage empty between lookups of one operation";
   for t: slot_t do
     seen_now[t] := lookup.valid & !lookup.first & seen_through(t);
-    if lookup.valid then
-      retire_seen[t] := seen_now[t];
-    else
-      retire_seen[t] := seen_left[t] | (commit.valid & !commit.first & seen_through(t));
-    end;
-    held_now[t] := slot[t].refs[slot[t].bank] != 0;
-    other_held[t] := slot[t].refs[1 - slot[t].bank] != 0;
-    retire[t] := state_now(t) = ANSWERED & held_now[t] & !other_held[t] & !retire_seen[t] & !gain(t);
+    seen_counted[t] := seen[t] & !(commit.valid & commit.last);
+    retire[t] := slot[t].state = ANSWERED & slot[t].held & !slot[t].other_held & !seen_counted[t] & !commit.used[t];
     allocatable[t] := (state_now(t) = SLOT_FREE & !in_flight[t]) | retire[t];
     if retire[t] then
       assert users(t, 1 - slot[t].bank) = 0 "slot retires with its other bank in use";
       assert forall i: entry_t do !in_lookup(i) | !entry[i].uses[t] | entry[i].use_bank[t] != slot[t].bank end
         "slot retires while the operation in lookup uses it";
+      cover "slot retires in the cycle after the last commit of an operation that saw it"
+        seen[t] & commit.valid & commit.last;
     end;
-    if state_now(t) = ANSWERED & held_now[t] & !retire_seen[t] then
-      cover "retire waits for a reference gain" !other_held[t] & gain(t);
-      cover "retire waits for the other bank" other_held[t] & !gain(t);
+    if slot[t].state = ANSWERED & slot[t].held & !seen_counted[t] then
+      cover "retire waits for a reference gain" !slot[t].other_held & gain(t);
+      cover "retire waits for a lookup that did not fire"
+        COLLIDE | LOOKUP_LANES = 1 | (!slot[t].other_held & !commit.valid & commit.used[t]);
+      cover "retire waits for the other bank" slot[t].other_held & !commit.used[t];
     end;
-    if state_now(t) = ANSWERED & held_now[t] & !other_held[t] & !gain(t) then
-      cover "retire waits for the seen bits of the last operation" !lookup.valid & retire_seen[t];
+    if slot[t].state = ANSWERED & slot[t].held & !slot[t].other_held & !commit.used[t] then
+      cover "retire waits for the seen vector" seen_counted[t];
     end;
   end;
 
@@ -944,19 +948,24 @@ begin
     used[t] := false;
     counted[t] := false;
   end;
+  -- a lane behind a stalled lane is still compared, since its hit holds off a retire in the next cycle
   if lookup.valid then
     for h: half_t do
-      if lookup.lane[h].valid & !stall then
+      if lookup.lane[h].valid then
         k := lookup.lane[h].key;
         lane_found := false;
+        copied := false;
         if h = 1 & lookup.lane[0].valid then
           if lookup.lane[0].key = k then
-            lane_slot[1] := lane_slot[0];
-            lane_bank[1] := lane_bank[0];
-            lane_found := true;
+            copied := true;
+            if !stall then
+              lane_slot[1] := lane_slot[0];
+              lane_bank[1] := lane_bank[0];
+              lane_found := true;
+            end;
           end;
         end;
-        if !lane_found then
+        if !lane_found & !copied then
           for t: slot_t do
             if state_now(t) != SLOT_FREE & (state_now(t) != ANSWERED | seen_now[t]) then
               -- at L = 1 the compare comes registered from the key stage, and a retried lane compares with nothing
@@ -994,7 +1003,7 @@ begin
           end;
         end;
         -- a slot taken in the cycle in which it retires is in its next bank
-        if !lane_found then
+        if !lane_found & !copied then
           for t: slot_t do
             if !lane_found & allocatable[t] & !taken[t] then
               lane_found := true;
@@ -1037,6 +1046,7 @@ begin
     accept & exists t: slot_t do used[t] & t = accepted_slot & !seen_now[t] end;
 
   fire := lookup.valid & !stall & waiter_ready & !write_skid.valid;
+  assert LOOKUP_LANES > 1 | fire | forall t: slot_t do !used[t] end "lookup uses a slot without firing at L = 1";
   cover "slot retires and is taken in that cycle" fire & exists t: slot_t do retire[t] & taken[t] end;
   cover "slot retires untaken" exists t: slot_t do retire[t] & !(fire & taken[t]) end;
   cover "lookup waits for queue space" COLLIDE | LOOKUP_LANES = 1 | (lookup.valid & !stall & !waiter_ready);
@@ -1159,13 +1169,7 @@ begin
   -- page table next state
   for t: slot_t do
     gain_now[t] := gain(t);
-    -- the seen vector is cleared after an operation's last commit, which the RTL leaves to the next first
-    -- lookup, so that stale bits do not multiply the states. only the retire still reads them, and only while the
-    -- lookup stage is empty after a last lookup that was not the first, so they are kept apart for that time
     seen_next[t] := seen_through(t) & !(commit.valid & commit.last);
-    if commit.valid & commit.last & !commit.first then
-      seen_left[t] := seen_through(t);
-    end;
     state_next[t] := state_now(t);
     if state_now(t) = QUEUED & request_valid & request_slot = t then
       state_next[t] := REQUESTED;
@@ -1173,7 +1177,7 @@ begin
     if accept & accepted_slot = t then
       state_next[t] := ANSWERED;
     end;
-    free_next[t] := (state_now(t) = ANSWERED & !held_now[t]) | retire[t];
+    free_next[t] := (state_now(t) = ANSWERED & !slot[t].held) | retire[t];
     if free_next[t] then
       assert !gain_now[t] "slot falls free with a reference gain pending";
       state_next[t] := SLOT_FREE;
@@ -1235,6 +1239,12 @@ begin
       free_slot(t);
       undefine waiter_row[t];
     end;
+  end;
+
+  -- bank flags, registered from the next counts and bank bits
+  for t: slot_t do
+    slot[t].held := slot[t].refs[slot[t].bank] != 0;
+    slot[t].other_held := slot[t].refs[1 - slot[t].bank] != 0;
   end;
 
   -- state update: iommu answer, registered at stage 0
@@ -1333,6 +1343,9 @@ begin
   end;
   undefine incoming_entry;
   clear_commit();
+  for t: slot_t do
+    commit.used[t] := used[t];
+  end;
   if fire then
     e := lookup.entry;
     commit.valid := true;
@@ -1349,7 +1362,6 @@ begin
     end;
     for t: slot_t do
       commit.taken[t] := taken[t];
-      commit.used[t] := used[t];
       if taken[t] then
         for h: half_t do
           if lookup.lane[h].valid & lane_slot[h] = t then
@@ -1520,13 +1532,6 @@ begin
   end;
   if !stage_valid then
     undefine key_match;
-  end;
-  -- the bits left are dropped once a lookup is in the stage, and those of a free slot at once, since such a slot is
-  -- taken only by a lookup
-  for t: slot_t do
-    if lookup.valid | state_now(t) = SLOT_FREE then
-      seen_left[t] := false;
-    end;
   end;
 
   -- state update: replay engine entry states

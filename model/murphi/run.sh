@@ -33,12 +33,12 @@ for name in $models; do
     fi
   fi
 
-  # the collide configuration is the pipeline model with three entries
+  # the collide configuration is the pipeline model with three entries and two page keys
   if [ "$name" = pfs_pipeline_collide ]; then
     model=$out/$name.m
     sed -e 's/^  ENTRIES: 2;$/  ENTRIES: 3;/' -e 's/^  COLLIDE: false;$/  COLLIDE: true;/' \
-      "$source_dir/pfs_pipeline.m" > "$model"
-    if [ "$(grep -c -e '^  ENTRIES: 3;$' -e '^  COLLIDE: true;$' "$model")" -ne 2 ]; then
+      -e 's/^  KEYS: 3;$/  KEYS: 2;/' "$source_dir/pfs_pipeline.m" > "$model"
+    if [ "$(grep -c -e '^  ENTRIES: 3;$' -e '^  COLLIDE: true;$' -e '^  KEYS: 2;$' "$model")" -ne 3 ]; then
       echo "model: $name FAIL (configuration not applied)"
       failed=1
       continue
