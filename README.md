@@ -63,7 +63,7 @@ with the ASAP7 platform in `$FLOW_HOME`, Yosys with `read_slang`, Verilator, KLa
 |---|---|
 | `make ci` | the test command that CI runs: lock, design, bench, coverage and mutants of the sign-off command at both levels (`pfs`, and `pfs_eco` on the copy that `make eco-src` patches), the late change's synthesis and `signoff run --early` on its netlist, beside the flow to placement without its last setup repair (`PLACE_REPAIR=0`), then the floorplan check (and its failure on five damaged copies), the SLVT share, the ECO except-list cases and `signoff run --early` on the placed database; a sign-off run that could not start one of its simulations (Text file busy) is repeated once |
 | `make synth`, `make floorplan`, `make place` | flow stages into `build/pfs/`; a stage reruns when the content of its inputs changes; `PLACE_REPAIR=0` leaves out placement's last setup repair |
-| `make model` | the Murphi models: the message model with and without the late change's re-request, the pipeline model in three configurations (outside CI, about 12 minutes at 4 threads) |
+| `make model` | the Murphi models: the message model with and without the late change's re-request, the pipeline model in three configurations (outside CI; the three pipeline configurations took 36 minutes with `MODEL_THREADS=2`) |
 | `make reset-xcheck`, `make scan-flush` | the four-state reset check (RTL, or `NETLIST=`) and the shift through every chain of a placed database |
 | `make cts`, `make grt`, `make route`, `make repair`, `make final` | clock tree (with clock leaves wider than 50 um split into groups of at most 40 um, except nets that clock a clock gate), global routing (with slew, capacitance and setup repaired on its parasitics, then routed again), detailed routing, timing repair on the routed database (setup in functional mode by threshold-voltage swaps judged on the route's extraction, then sizing and pin swaps if still needed; hold in both modes, with delay cells where the resizer leaves a miss; only the changed nets routed again), and fill with the GDS, the final netlist and its SPEF; each stage saves its database, `THREADS` (default 4, the same for every stage of a build) sets their thread count, `ROUTE_PASSES` (default 21) the detailed router's passes, and `REPAIR=0` leaves the repair stage out, so that the final stage takes the routed database as it is |
 | `make views` | hand-off views of the final database: abstract LEF, a timing model for each of SS, TT and FF with its early model (earliest clock to output, for `read_liberty -min`), each corner written in a session of its own, GDS, netlist, SPEF and the SDCs, in `build/pfs/views/` |
@@ -97,6 +97,9 @@ Closed:
   assertion is held off until the reset has passed its synchroniser; the `power_up` runs start from all ones and
   from a random state, and 60 random starts pass (commit `a97f1e6`).
 - the late change's patch on the current RTL, its bench, coverage and mutants (`pfs_eco`), checked in CI.
+- the Murphi models: the pipeline model follows the page table's register form of the retire, and its three
+  configurations pass with every cover hit, the single-lane one included, and the liveness proofs run
+  ([doc/models.rst](doc/models.rst), run of commit `5291f4b`).
 - no input port reaches a clock-gate enable; port buffers stand at their pins, and the scan pins have port buffers.
 - a layout of the current RTL (run 031, [runs/031_second_bank_route_signoff.rst](runs/031_second_bank_route_signoff.rst)):
   routed, finished, its hand-off views written and checked (`make views`, `make check-views`), and run through
@@ -115,9 +118,6 @@ Open, each in [signoff/pending](signoff/pending) with its figure and cause where
   and ports, and the core reset's long tree into the page-request load select.
 - mutants over all modules: 25 of 30 (bar 26); the five survivors cannot change an output at L = 1, as the
   verification plan explains.
-- the Murphi models: the pipeline model's single-lane configuration misses the cover of a retried lane with its
-  stage's page in a usable slot (so its liveness proof did not run), and the pipeline model follows the page table's
-  retire terms of commit `ce0f08c` rather than the register form of the current RTL (doc/models.rst).
 - the late change on the layout: runs 027 and 028 on run 026's final database (the RTL before the second bank) did
   not finish (21,667 global-route overflow with the cut edit), and no ECO has started from run 031's database, so
   `pfs_eco` has no layout, no layout sign-off and no views; its sign-off was not run in this state. The physical
