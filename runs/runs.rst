@@ -64,4 +64,9 @@ Run   Stage reached            WNS (ps)  TNS (ns)  Hold (ps)  Hold cells  Overfl
 030f  global route             -185.4    -24.9     -87.6      5,209       141 pl.           101,668              030_second_bank.rst
 031   route, 21 passes         -182.6    -27.7     -118.8     5,209                 90      101,668              031_second_bank_route_signoff.rst
 031a  sign-off, no repair      -182.6    -26.9     -118.8     5,209                 9                            031_second_bank_route_signoff.rst
+032   placement                -14.5     -0.044                                             87,496   38,340      032_channel_keepout_route_signoff.rst
+032a  global route             -194.7    -2.46     -63.1      6,263       91 pl.            101,882              032_channel_keepout_route_signoff.rst
+032b  global route             -192.9    -5.01     -37.0      6,263       93 pl.            101,942              032_channel_keepout_route_signoff.rst
+032c  route, 21 passes         -278.4    -10.1     -52.6      6,263                 60      101,942              032_channel_keepout_route_signoff.rst
+032d  sign-off, no repair      -291.6    -12.4     -52.6      6,263                 76                           032_channel_keepout_route_signoff.rst
 ====  =======================  ========  ========  =========  ==========  ========  ======  =======  ==========  ============================

@@ -6,7 +6,7 @@ buffer, asks the IOMMU once for each distinct missing page, and then resends the
 abort. The block is flat in ASAP7 at 1.0 GHz, with 17 single-port 256x128 memories, six 32x46 register files and
 about 80,000 standard cells.
 
-![Routed design of run 031 from its GDS: memories, unit regions and the signal-wire density of M2 to M7, supply wiring left out](runs/final.png)
+![Routed design of run 032 from its GDS: memories, unit regions and the signal-wire density of M2 to M7, supply wiring left out](runs/final.png)
 
 The ports and registers are specified in [doc/interface.rst](doc/interface.rst), the units, pipeline, floorplan and
 derived sizes in [doc/plan.rst](doc/plan.rst), the testbench in [doc/verification.rst](doc/verification.rst), the
@@ -19,35 +19,37 @@ The RTL was frozen at commit `9d0a57a` and has changed since, each time for a re
 run, as the run records say ([runs/](runs/runs.rst)). The last changes (commits `ce0f08c` to `c3fe501`) give each
 page-table slot a second reference bank, so that operations of 32 new pages keep the check-point rate of 32 cycles
 at L = 1 (46 before), and hold the design's assertions off until the reset has passed its synchroniser. Run 030
-takes this RTL through synthesis, placement, the tree and global routing
-([runs/030_second_bank.rst](runs/030_second_bank.rst)), and run 031 routes that database, finishes it without the
-repair stage and signs it off ([runs/031_second_bank_route_signoff.rst](runs/031_second_bank_route_signoff.rst)).
-Layout figures below are run 031's unless a row names another run.
+took this RTL through global routing ([runs/030_second_bank.rst](runs/030_second_bank.rst)) and run 031 routed and
+signed it off ([runs/031_second_bank_route_signoff.rst](runs/031_second_bank_route_signoff.rst)). Run 032 lays it
+out again from the floorplan with a keep-out over the central channel and hold repair at global routing, routes and
+finishes it without the repair stage, and signs it off
+([runs/032_channel_keepout_route_signoff.rst](runs/032_channel_keepout_route_signoff.rst)). Layout figures below
+are run 032's unless a row names another run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core clock, setup at SS with OCV | 1.0 GHz | sign-off: -182.6 ps at SS, 593 of 35,756 endpoints (26.91 ns in all), worst `u_page_extractor.write_valid_reg` to memory 0's write data; -1.4 ps at TT (5 endpoints); output setup -12.5 ps at SS (`page_req_valid`); the repair stage did not run; estimate where a path touches a memory | 031 |
+| core clock, setup at SS with OCV | 1.0 GHz | sign-off: -291.6 ps at SS, 556 of 35,755 endpoints (12.38 ns in all), worst `fault_in_data[602]` to `buffer_lanes_reg[602]`; -79.8 ps at TT (1 endpoint, the same path); output setup met; the repair stage did not run; estimate where a path touches a memory | 032 |
 | check-point rate | cycles x lanes at most 32 | 32 x 1 = 32: every checked set at 32.00 cycles an operation, the sustained stream at 32, 28, 24, 20, 16 and 8 new pages and the alternating order with 15 and 16 new pages (46 at 32 pages on `0c51285`) | bench on `c3fe501` |
 | replay rate | one operation in 2 cycles | 2 | bench on `c3fe501` |
 | page response to first replay beat | at most 10 cycles | 9 | bench on `c3fe501` |
-| size | about 50,000 cells, at most 100,000 | 83,903 synthesised, 88,247 placed, 97,243 after the tree, 101,668 at global routing; 97,917 standard cells in the final database without fillers and taps counted by the SLVT check | 030; 031 |
+| size | about 50,000 cells, at most 100,000 | 83,903 synthesised, 87,496 placed, 95,829 after the tree, 101,942 at global routing; 98,191 standard cells in the final database without fillers and taps counted by the SLVT check | 032 |
 | lookup lanes | 1, 2 or 4, nearest to 50,000 cells | 1 | 001 |
-| SLVT share | at most 28% of cells | 2.2% (2,141 of 97,917) in the final database | 031 |
-| starting utilization | 54%, outline fixed at RTL freeze | 54.0% at freeze; the outline has stayed fixed since, and the current RTL's placement fills 61% of it (38,475 um2 with the memories) | 007; 030 |
+| SLVT share | at most 28% of cells | 2.1% (2,079 of 98,191) in the final database | 032 |
+| starting utilization | 54%, outline fixed at RTL freeze | 54.0% at freeze; the outline has stayed fixed since, and the current RTL's placement fills 61% of it (38,340 um2 with the memories) | 007; 032 |
 | outline | rectangle, 2:1, long edge north | die 358.83 x 181.71 um, core 354.51 x 177.39 um | 007 |
-| scan chains, flush | under 800 flip-flops each, no bit lost | 23 of 712 or 713 on `clk`, 88 on `aclk` (16,478 flops); all 24 flush on the final database | 031 |
-| clock arrival at port registers | within 50 ps of the mean | sign-off: `clk` port registers up to 96.3 ps from the mean at SS (355 of 7,436 over), 96.8 at TT, 96.2 at FF; the own check on the final database reads the same | 031 |
-| clock slew at register clock pins | at most 60 ps at TT | sign-off: 95.7 ps at 4 of 16,480 pins (lane-slice hold registers); run 026 before the leaf split: 252.5 ps at 844 pins | 031; 026 |
-| hold, both corners | no violation | sign-off, both modes: -90.0 ps at SS (100 endpoints), -102.2 ps at TT (215), -118.8 ps at FF (552, 7.65 ns in all); the repair stage, which repairs hold on routed parasitics, did not run | 031 |
+| scan chains, flush | under 800 flip-flops each, no bit lost | 23 of 712 or 713 on `clk`, 88 on `aclk` (16,478 flops); all 24 flush on the final database | 032 |
+| clock arrival at port registers | within 50 ps of the mean | sign-off: `clk` port registers up to 138.3 ps from the mean at SS (748 of 7,434 over), 123.7 at TT, 113.9 at FF, worst the fault intake's buffer flops; the own check on the final database reads the same | 032 |
+| clock slew at register clock pins | at most 60 ps at TT | sign-off: 132.8 ps at 5 of 16,480 pins (worst `u_page_extractor.write_entry_reg[0]`); run 031: 95.7 ps at 4 pins | 032; 031 |
+| hold, both corners | no violation | sign-off, both modes: -16.1 ps at SS (2 endpoints), -23.9 ps at TT (6), -52.6 ps at FF (86, 0.86 ns in all), after the global-route stage's hold repair (run 031 without it: -118.8 ps at FF, 552 endpoints); the repair stage did not run | 032; 031 |
 | line and branch coverage | at least 90% | 100%, 98.3% | coverage on `c3fe501` |
 | mutants, all and control | at least 26 of 30 and 14 of 20 | 25 of 30 (one more proved equivalent), open: the five survivors cannot change an output at L = 1 (verification plan); 17 of 20 | mutants on `c3fe501` |
-| protocol models | pass | the message model with and without the late change's re-request, and the pipeline model in two of its three configurations, pass with the second bank; the single-lane configuration misses one cover, and the pipeline model follows the retire terms of commit `ce0f08c`, not the current register form | `make model` on `f7c0caa` |
-| four-state reset | no control output unknown after reset | none on the RTL and none on the final netlist (34 controls, 621 cycles) | `c3fe501`; 031 |
-| static IR drop | at most 3% per rail | sign-off's ir check passes every item; estimate, since the memories' power is the specification's figure | 031 |
-| global route overflow | none | 141 places after the global-route stage's second route (78 in its first); run 029 (RTL `0c51285`, leaf split): 114 overflow in 9 places | 030; 029 |
-| routing, DRC, LVS | clean | sign-off: routing fails on 8 shorts and 81 rule markers, LVS on 6 shorts, DRC on 9 markers in three rules (137 of 684 windows), all from the 90 violations that the detailed router left after 21 passes, at x 129 to 209 um, y 56 to 100 um; run 026 (RTL `0c51285`) passed all three | 031; 026 |
-| sign-off | SIGNOFF PASS | SIGNOFF FAIL pfs (not signed off): 21 passed; failed: routing, drc, lvs, slack; open: mutants, clocks, electrical (run 031, the route without the repair stage, started stage by stage, not from a clean checkout) | 031 |
-| late change as an ECO | signed off at the same limits | patch on the current RTL: bench 12 runs pass, coverage 100% and 98.3%, mutants 27 of 30 and 17 of 20, rate 32, replay 2, latency 9 (the CI run of commit `88730d5`: the patch of `7cea85e` on the RTL of `c3fe501`); no ECO has started from run 031's database, and the runs on run 026's (028: 21,667 global-route overflow with the cut edit) did not finish; no `pfs_eco` layout is signed off | CI on `88730d5`; 028 |
+| protocol models | pass | the message model with and without the late change's re-request (`make model` on `f7c0caa`, unchanged since), and the pipeline model in its three configurations in the page table's register form, every cover hit and the liveness proofs run | `f7c0caa`; `5291f4b` |
+| four-state reset | no control output unknown after reset | none on the RTL and none on the final netlist (34 controls, 621 cycles) | `c3fe501`; 032 |
+| static IR drop | at most 3% per rail | sign-off's ir check passes every item; estimate, since the memories' power is the specification's figure | 032 |
+| global route overflow | none | 93 places after the global-route stage's second route (43 in its first), 60 of them over register files 0 and 1; run 030: 141, most in the central channel | 032; 030 |
+| routing, DRC, LVS | clean | sign-off: routing open on 29 shorts and 60 rule markers, LVS on 1 short, DRC on 76 `M5.AUX.3` markers (137 of 684 windows), all at x 127 to 148 um, y 92 to 104 um over register files 0 and 1, from the 60 violations that the detailed router left after 21 passes (90 in run 031, most in the central channel); run 026 (RTL `0c51285`) passed all three | 032; 031; 026 |
+| sign-off | SIGNOFF PASS | SIGNOFF FAIL pfs (not signed off): 21 passed; failed: slack; open: mutants, routing, drc, lvs, clocks, electrical (run 032, the route without the repair stage); slack fails only on the pending row of output setup, which nothing failed any more and which was then removed | 032 |
+| late change as an ECO | signed off at the same limits | patch on the current RTL: bench 12 runs pass, coverage 100% and 98.3%, mutants 27 of 30 and 17 of 20, rate 32, replay 2, latency 9 (the CI run of commit `88730d5`); `signoff run signoff/pfs_eco.toml` on commit `5842833`: SIGNOFF FAIL pfs_eco, 6 passed (lock, design, size, bench, coverage, mutants), every layout check stopping on the missing ECO database; no ECO has started from run 032's database | CI on `88730d5`; `5842833` |
 
 Run records are in [runs/](runs/runs.rst).
 
@@ -78,13 +80,12 @@ with the ASAP7 platform in `$FLOW_HOME`, Yosys with `read_slang`, Verilator, KLa
 ## Status
 
 The design is not signed off. The figures name their runs: the RTL and bench figures come from commit `c3fe501`,
-the late change's from its patch at commit `7cea85e`, run 030's from commit `c3fe501`'s RTL with the flow of commit
-`7b86855`, and run 031's from run 030's global-route database, routed, finished and signed off with the flow of
-this commit, which adds only the make option `REPAIR=0` to that flow. Run 031 left the repair stage out, so its
-sign-off judges the route as it came out; it was started stage by stage with `-o` on the databases before it, at 12
-threads from the route on, so it is no figure of record from a clean checkout. `runs/signoff.csv` holds its
-recorded figures. In one session here a route takes 3.3 hours at 12 threads, the repair stage about 2.7 more and
-sign-off about 67 minutes at `-j 12`.
+the late change's from its patch at commit `7cea85e`, and run 032's from commit `c3fe501`'s RTL with the flow of
+commit `5842833`, every stage from the floorplan rebuilt in one build (synthesis taken from it, its stamp matching)
+and finished without the repair stage (`make signoff-pfs REPAIR=0 THREADS=12 SIGNOFF_ARGS=--record`).
+`runs/signoff.csv` holds its recorded figures. It is no figure of record from a clean checkout. In one session here
+the stages to global routing take about 40 minutes, the route 1.8 hours at 12 threads (3.3 in run 031), the repair
+stage about 2.7 hours, and sign-off with the own checks about 70 minutes at `-j 12`.
 
 Closed:
 - specification, plan, review table, reference model, full RTL at `LOOKUP_LANES` = 1, testbench with twelve runs
@@ -101,28 +102,30 @@ Closed:
   configurations pass with every cover hit, the single-lane one included, and the liveness proofs run
   ([doc/models.rst](doc/models.rst), run of commit `5291f4b`).
 - no input port reaches a clock-gate enable; port buffers stand at their pins, and the scan pins have port buffers.
-- a layout of the current RTL (run 031, [runs/031_second_bank_route_signoff.rst](runs/031_second_bank_route_signoff.rst)):
+- a layout of the current RTL (run 032, [runs/032_channel_keepout_route_signoff.rst](runs/032_channel_keepout_route_signoff.rst)):
   routed, finished, its hand-off views written and checked (`make views`, `make check-views`), and run through
   sign-off at `pfs`, where function, structure, equivalence, gate-level simulation, crossings, power, static drop,
-  the grid, exceptions and constraints pass (its misses are open, below); the project's own scan-flush (24 chains), four-state reset on the
-  final netlist, SLVT (2.2%) and floorplan checks pass. The integration notes ([doc/integration.rst](doc/integration.rst))
-  give run 031's views, arcs and clock figures.
+  the grid, exceptions and constraints pass (its misses are open, below); the project's own scan-flush (24 chains),
+  four-state reset on the final netlist, SLVT (2.1%) and floorplan checks pass. The integration notes
+  ([doc/integration.rst](doc/integration.rst)) give run 032's views, arcs and clock figures.
 
 Open, each in [signoff/pending](signoff/pending) with its figure and cause where sign-off judges it:
-- run 031's sign-off: SIGNOFF FAIL pfs (not signed off): 21 passed; failed: routing, drc, lvs, slack; open: mutants, clocks, electrical. Setup at SS -182.6 ps (593 endpoints) and output setup -12.5 ps at
-  `page_req_valid`; hold at every corner (-118.8 ps at FF, 552 endpoints) and slew over 320 ps at 306 pins at SS,
-  both left to the repair stage, which did not run; port skew 96.3 ps at SS (limit 50) and clock slew 95.7 ps at
-  4 pins at TT (limit 60); LVS finds 6 shorts, the routing check 8 shorts and 81 rule markers and DRC 9 markers in three rules,
-  from the 90 violations that the detailed router left, most of them above the south row between the header memory and memory 8. The run record
-  names the placement's causes: lane-slice registers of the replay engine in that channel, far from their memories
-  and ports, and the core reset's long tree into the page-request load select.
+- run 032's sign-off: SIGNOFF FAIL pfs (not signed off): 21 passed; failed: slack; open: mutants, routing, drc, lvs,
+  clocks, electrical. Setup at SS -291.6 ps (556 endpoints), led by the fault intake's input ports, whose `BUFx2`
+  port buffers drive four flops each with a hold cell before each, and by the core reset's tree; hold -52.6 ps at FF
+  (86 endpoints) and slew over 320 ps at 286 pins at SS, left to the repair stage, which did not run; port skew
+  138.3 ps at SS (limit 50) and clock slew 132.8 ps at 5 pins at TT (limit 60); LVS finds 1 short, the routing check
+  29 shorts and 60 rule markers and DRC 76 markers, all from the 60 violations that the detailed router left over
+  register files 0 and 1, where register file 1 stands over the pin channel of memories 6 and 7. The run record
+  names these causes for the next layout.
 - mutants over all modules: 25 of 30 (bar 26); the five survivors cannot change an output at L = 1, as the
   verification plan explains.
 - the late change on the layout: runs 027 and 028 on run 026's final database (the RTL before the second bank) did
-  not finish (21,667 global-route overflow with the cut edit), and no ECO has started from run 031's database, so
-  `pfs_eco` has no layout, no layout sign-off and no views; its sign-off was not run in this state. The physical
-  ECO scripts (`eco/eco.tcl`, `eco/eco_cones.py`, `eco/cuts`) last ran at commit `c7bb6b8` (run 028); they are not
-  part of the build of `pfs` or of CI.
+  not finish (21,667 global-route overflow with the cut edit), and no ECO has started from run 031's or run 032's
+  database, so `pfs_eco` has no layout, no layout sign-off and no views; its sign-off on commit `5842833` gives
+  SIGNOFF FAIL pfs_eco with lock, design, size, bench, coverage and mutants passed and every layout check stopped on
+  the missing database. The physical ECO scripts (`eco/eco.tcl`, `eco/eco_cones.py`, `eco/cuts`) last ran at commit
+  `c7bb6b8` (run 028); they are not part of the build of `pfs` or of CI.
 - the figures of record from one `make signoff` with `SIGNOFF_ARGS=--record` (both levels) from a clean checkout.
 - release 1.0 (below).
 
