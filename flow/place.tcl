@@ -16,7 +16,11 @@ set_dont_use [concat $dont_use_cells *_ASAP7_75t_SL *_ASAP7_75t_R]
 # the staging-buffer select into 1,664 multiplexers, which no later step
 # undoes, so they are removed and repair_design builds trees on placed loads.
 remove_buffers
-buffer_ports -inputs -outputs
+# An input's port buffer drives every flop of its bit, four in the fault
+# intake: a BUFx2 there gave 490 ps of slew at a hold cell whose flop then
+# missed setup by 292 ps (run 032), so inputs get a BUFx4.
+buffer_ports -inputs -buffer_cell BUFx4_ASAP7_75t_L
+buffer_ports -outputs
 
 # port buffers at their pins
 # The placer pulled input buffers up to 190 um from their pins toward their

@@ -69,4 +69,6 @@ Run   Stage reached            WNS (ps)  TNS (ns)  Hold (ps)  Hold cells  Overfl
 032b  global route             -192.9    -5.01     -37.0      6,263       93 pl.            101,942              032_channel_keepout_route_signoff.rst
 032c  route, 21 passes         -278.4    -10.1     -52.6      6,263                 60      101,942              032_channel_keepout_route_signoff.rst
 032d  sign-off, no repair      -291.6    -12.4     -52.6      6,263                 76                           032_channel_keepout_route_signoff.rst
+033   placement                -12.9     -0.175                                             87,335   38,360      033_register_file_row_port_buffers.rst
+033a  global route             -94.4     -2.22     -85.0      6,536       28 pl.            102,007              033_register_file_row_port_buffers.rst
 ====  =======================  ========  ========  =========  ==========  ========  ======  =======  ==========  ============================

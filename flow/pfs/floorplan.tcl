@@ -140,17 +140,36 @@ set regfile_width [microns [$regfile_master getWidth]]
 set regfile_height [microns [$regfile_master getHeight]]
 set band_bottom [expr {$core_bottom + $memory_height + $macro_row_halo}]
 set regfile_bottom [expr {ceil($band_bottom / $row_height) * $row_height}]
-set regfile_row_width [expr {6 * $regfile_width + 3 * $pair_channel}]
 set regfile_east [microns [[$header_memory getBBox] xMax]]
-set x [expr {floor(($regfile_east - $regfile_row_width) / $site_width) * $site_width}]
-set regfile_channels {}
-foreach inst $regfiles orientation {MY R0 MY R0 MY R0} gap [list $pair_channel 0 $pair_channel 0 $pair_channel 0] {
-  place_macro -macro_name [$inst getName] -location [list $x $regfile_bottom] -orientation $orientation
-  set east [microns [[$inst getBBox] xMax]]
-  if {$gap > 0} {
-    lappend regfile_channels [list $east [expr {$east + $gap}]]
+
+# The files block M1 to M4, so a file over the pin channel of two memories
+# sends their pins north on M5 and M6 through the supply straps: register
+# file 1 over the channel of memories 6 and 7 left all 60 of run 032's
+# detailed-route violations there. The row is placed from the east, and a
+# file that would cover such a channel stands west of it instead.
+set memory_pin_channels {}
+foreach west [lrange $row 0 end-1] east [lrange $row 1 end] {
+  if {[$west getOrient] eq "MY" && [$east getOrient] eq "R0"} {
+    lappend memory_pin_channels [list [microns [[$west getBBox] xMax]] [microns [[$east getBBox] xMin]]]
   }
-  set x [expr {ceil(($east + $gap) / $site_width - 1e-6) * $site_width}]
+}
+set regfile_channels {}
+set x_east $regfile_east
+foreach inst [lreverse $regfiles] orientation {R0 MY R0 MY R0 MY} gap [list $pair_channel 0 $pair_channel 0 $pair_channel 0] {
+  set x [expr {floor(($x_east - $regfile_width) / $site_width) * $site_width}]
+  foreach channel $memory_pin_channels {
+    lassign $channel left right
+    if {$x < $right && $x + $regfile_width > $left} {
+      lappend regfile_channels [list $left [expr {$x + $regfile_width}]]
+      set x [expr {floor(($left - $regfile_width) / $site_width) * $site_width}]
+    }
+  }
+  place_macro -macro_name [$inst getName] -location [list $x $regfile_bottom] -orientation $orientation
+  set west [microns [[$inst getBBox] xMin]]
+  if {$gap > 0} {
+    lappend regfile_channels [list [expr {$west - $gap}] $west]
+  }
+  set x_east [expr {$west - $gap}]
 }
 
 # macro legality

@@ -118,6 +118,11 @@ Open, each in [signoff/pending](signoff/pending) with its figure and cause where
   29 shorts and 60 rule markers and DRC 76 markers, all from the 60 violations that the detailed router left over
   register files 0 and 1, where register file 1 stands over the pin channel of memories 6 and 7. The run record
   names these causes for the next layout.
+- the next layout: run 033 ([runs/033_register_file_row_port_buffers.rst](runs/033_register_file_row_port_buffers.rst))
+  takes the flow of this commit, with the register files clear of that channel and `BUFx4` input port buffers, to
+  global routing only: 28 overflow places (93 in run 032) and setup -94.4 ps at SS (-192.9), but functional hold
+  -73.1 ps at FF (-37.0), since the stage's hold repair, with `scan_en` free, spends itself on scan-enable pins that
+  sign-off never times. Run 032, on the flow of commit `5842833`, stays the layout of record.
 - mutants over all modules: 25 of 30 (bar 26); the five survivors cannot change an output at L = 1, as the
   verification plan explains.
 - the late change on the layout: runs 027 and 028 on run 026's final database (the RTL before the second bank) did
