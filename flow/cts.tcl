@@ -7,7 +7,7 @@ set start [clock seconds]
 
 read_db $build_dir/3_place.odb
 read_timing_views {SS FF} $place_vts
-# scan_en stays free here so that hold repair also sees the shift paths
+# scan_en stays free in the constraints; each repair holds it as its mode does
 set ::flow_scan_free 1
 read_constraints $sdc_file
 set_parasitic_rc
@@ -32,13 +32,23 @@ set hold_margin 10
 set_max_transition 320 [current_design]
 repair_design -slew_margin 10
 # Setup is repaired in functional mode, since scan_en toggles only at the
-# shift rate, and hold with the shift paths included.
+# shift rate, and hold in both modes.
 set_case_analysis 0 [get_ports scan_en]
 # Sizing and pin swaps only, two passes, as at placement: with buffering
 # moves and ten passes the first tree run made no progress in 25 minutes.
 repair_timing -setup -sequence "sizeup,swap" -max_passes 2 -skip_last_gasp
 unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10
+# Hold is repaired in each mode in turn, with scan_en held as sign-off holds
+# it. With scan_en free the repair also timed the scan-enable pins from their
+# port, paths that neither mode has, and stopped on them (run 033: after the
+# tree -94.2 ps at SS, at global routing 8 cells added and functional hold left
+# at -73.1 ps at FF). A hold cell of one mode sits on a pin that the other
+# mode's multiplexer does not select, so the two repairs do not meet.
+foreach value {0 1} {
+  set_case_analysis $value [get_ports scan_en]
+  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10
+  unset_case_analysis [get_ports scan_en]
+}
 set hold_cells [llength [lsearch -all -glob [lmap inst [$block getInsts] {$inst getName}] hold*]]
 
 # hold cells by class
@@ -95,10 +105,18 @@ puts $file "\nby corner, parasitics from placement"
 set setup_figures [lmap corner {ss ff} {
   list [sta::worst_slack -max -corner $corner] [sta::total_negative_slack -max -corner $corner]
 }]
+set hold_figures [dict create]
+foreach value {0 1} {
+  set_case_analysis $value [get_ports scan_en]
+  foreach corner {ss ff} {
+    dict set hold_figures $corner $value [list [sta::worst_slack -min -corner $corner] \
+      [sta::total_negative_slack -min -corner $corner]]
+  }
+}
 unset_case_analysis [get_ports scan_en]
 foreach corner {ss ff} setup $setup_figures {
-  puts $file [format "%s setup WNS %.1f ps, TNS %.1f ps (scan_en low); hold WNS %.1f ps, TNS %.1f ps" \
-    $corner {*}$setup [sta::worst_slack -min -corner $corner] [sta::total_negative_slack -min -corner $corner]]
+  puts $file [format "%s setup WNS %.1f ps, TNS %.1f ps (scan_en low); hold WNS %.1f ps, TNS %.1f ps (scan_en low), WNS %.1f ps, TNS %.1f ps (scan_en high)" \
+    $corner {*}$setup {*}[dict get $hold_figures $corner 0] {*}[dict get $hold_figures $corner 1]]
 }
 puts $file "clock leaves split $split_leaves ($split_buffers buffers added), leaf buffers moved $moved_leaves"
 puts $file "hold cells $hold_cells, margin $hold_margin ps"

@@ -39,9 +39,11 @@ proc grt_figures {} {
   set_case_analysis 0 [get_ports scan_en]
   set setup [lmap corner {ss ff} {sta::worst_slack -max -corner $corner}]
   set tns [sta::total_negative_slack -max -corner ss]
-  unset_case_analysis [get_ports scan_en]
   set hold [lmap corner {ss ff} {sta::worst_slack -min -corner $corner}]
-  return [list $setup $tns $hold]
+  set_case_analysis 1 [get_ports scan_en]
+  set shift_hold [lmap corner {ss ff} {sta::worst_slack -min -corner $corner}]
+  unset_case_analysis [get_ports scan_en]
+  return [list $setup $tns $hold $shift_hold]
 }
 set figures_before [grt_figures]
 
@@ -81,8 +83,15 @@ unset_case_analysis [get_ports scan_en]
 set grt_hold_margin 10
 set grt_hold_setup_margin 20
 puts "hold repair from [clock format [clock seconds] -format %T]"
-repair_timing -hold -hold_margin $grt_hold_margin -setup_margin $grt_hold_setup_margin \
-  -max_buffer_percent 5
+# Each mode in turn, with scan_en held as sign-off holds it: with scan_en
+# free the repair stopped on scan-enable pins, which neither mode times, after
+# 8 cells (run 033, functional hold -73.1 ps at FF).
+foreach value {0 1} {
+  set_case_analysis $value [get_ports scan_en]
+  repair_timing -hold -hold_margin $grt_hold_margin -setup_margin $grt_hold_setup_margin \
+    -max_buffer_percent 5
+  unset_case_analysis [get_ports scan_en]
+}
 # Legalization moves hold cells up to 52 um, and an HB4xp67 on an input port
 # then drove 24 fF with 579 ps of slew and 384 ps of delay, so that its flop
 # missed setup by 195 ps. Slew is repaired once more on the legal places.
@@ -128,10 +137,10 @@ puts $file [format "repair on global-route parasitics %.1f min, setup margin %d 
 set hold_cells [llength [lsearch -all -glob [lmap inst [$block getInsts] {$inst getName}] hold*]]
 puts $file "cells [llength [$block getInsts]], hold cells $hold_cells"
 foreach {label figures} [list "before repair" $figures_before "after repair" $figures_after] {
-  lassign $figures setup tns hold
+  lassign $figures setup tns hold shift_hold
   puts $file "\nworst slack at global route $label, ps"
-  foreach corner {ss ff} s $setup h $hold {
-    puts $file [format "%s setup %.1f (scan_en low), hold %.1f" $corner $s $h]
+  foreach corner {ss ff} s $setup h $hold sh $shift_hold {
+    puts $file [format "%s setup %.1f (scan_en low), hold %.1f (scan_en low), %.1f (scan_en high)" $corner $s $h $sh]
   }
   puts $file [format "ss setup TNS %.1f ps" $tns]
 }

@@ -71,4 +71,6 @@ Run   Stage reached            WNS (ps)  TNS (ns)  Hold (ps)  Hold cells  Overfl
 032d  sign-off, no repair      -291.6    -12.4     -52.6      6,263                 76                           032_channel_keepout_route_signoff.rst
 033   placement                -12.9     -0.175                                             87,335   38,360      033_register_file_row_port_buffers.rst
 033a  global route             -94.4     -2.22     -85.0      6,536       28 pl.            102,007              033_register_file_row_port_buffers.rst
+034   tree                     -25.7     -0.076    +8.5       4,547                         95,604               034_mode_hold_repair.rst
+034a  global route             -133.4    -23.4     -51.0      6,498       32 pl.            101,965              034_mode_hold_repair.rst
 ====  =======================  ========  ========  =========  ==========  ========  ======  =======  ==========  ============================

@@ -119,10 +119,12 @@ Open, each in [signoff/pending](signoff/pending) with its figure and cause where
   register files 0 and 1, where register file 1 stands over the pin channel of memories 6 and 7. The run record
   names these causes for the next layout.
 - the next layout: run 033 ([runs/033_register_file_row_port_buffers.rst](runs/033_register_file_row_port_buffers.rst))
-  takes the flow of this commit, with the register files clear of that channel and `BUFx4` input port buffers, to
-  global routing only: 28 overflow places (93 in run 032) and setup -94.4 ps at SS (-192.9), but functional hold
-  -73.1 ps at FF (-37.0), since the stage's hold repair, with `scan_en` free, spends itself on scan-enable pins that
-  sign-off never times. Run 032, on the flow of commit `5842833`, stays the layout of record.
+  took the register files clear of the memories' pin channels and `BUFx4` input port buffers to global routing
+  (28 overflow places against 93), where its hold repair, with `scan_en` free, stopped on scan-enable pins that
+  sign-off never times. Run 034 ([runs/034_mode_hold_repair.rst](runs/034_mode_hold_repair.rst)) repairs hold
+  with `scan_en` held in each mode in turn (the flow of this commit): hold met at the tree, -51.0 ps at FF after
+  global routing (-73.1 in run 033), but setup -133.4 ps at SS (-94.4); its route has not ended. Run 032, on the
+  flow of commit `5842833`, stays the layout of record.
 - mutants over all modules: 25 of 30 (bar 26); the five survivors cannot change an output at L = 1, as the
   verification plan explains.
 - the late change on the layout: runs 027 and 028 on run 026's final database (the RTL before the second bank) did
