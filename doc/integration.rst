@@ -6,9 +6,9 @@ engine. Each is a flat hard block in ASAP7, clocked at 1.0 GHz, with its own pin
 scan chains. What is seen at the ports and registers is specified in the Pavlodar-PFS interface document, and only
 the rules of it that the chip or its software must keep are repeated here.
 
-The views to take are those of run 032's final database (``make views``), a layout of the current RTL with the
-page table's second reference bank. No port changed with that RTL. The database is routed with 60 detailed-route
-violations left, the repair stage did not run on it, and it is not signed off: LVS finds one short from those
+The views to take are those of run 034's final database (``make views``), a layout of the current RTL with the
+page table's second reference bank. No port changed with that RTL. The database is routed with 28 detailed-route
+violations left, the repair stage did not complete on it, and it is not signed off: LVS finds two shorts from those
 violations, setup at SS and hold at every corner miss, slew, port skew and clock slew are open, and the README lists
 every open item. Each figure below names its run.
 
@@ -133,7 +133,7 @@ combinational logic           18.2
 total                         220.0       of which 3.1 leakage
 ============================  ==========  ========================
 
-At 0.70 V the block draws 314 mA, and eight blocks draw 1.76 W and 2.5 A (run 015, estimate). Run 032's
+At 0.70 V the block draws 314 mA, and eight blocks draw 1.76 W and 2.5 A (run 015, estimate). Run 034's
 sign-off records 226.4 mW in total for the current RTL (``runs/signoff.csv``, the same estimate), which it does not
 break down by part. The activity comes
 from a simulation without cell delays, so glitch power is not included.
@@ -141,7 +141,7 @@ from a simulation without cell delays, so glitch power is not included.
 Static drop
 ~~~~~~~~~~~
 
-Sign-off's static drop check passes every item on run 032's final database, against the specification's 3% a rail.
+Sign-off's static drop check passes every item on run 034's final database, against the specification's 3% a rail.
 The run did not record the drop of each rail, and the check rests on the same memory power estimate. The chip's own
 grid drop adds to the block's, so the chip must allot the block its share of the limit.
 
@@ -165,18 +165,18 @@ divider must keep that ratio whenever the block is out of reset. The chip balanc
 ========  =====================================  ======  ======  ======
 Clock     Figure                                 SS      TT      FF
 ========  =====================================  ======  ======  ======
-``clk``   mean arrival at the registers (ps)     475     365     302
-``clk``   model's clock-tree path, min to max    364 to  276 to  226 to
-          (ps, rise)                             634     510     439
-``aclk``  mean arrival at the registers (ps)     419     309     248
-``aclk``  model's clock-tree path, min to max    385 to  285 to  229 to
-          (ps, rise)                             439     329     267
+``clk``   mean arrival at the registers (ps)     507     386     317
+``clk``   model's clock-tree path, min to max    399 to  300 to  244 to
+          (ps, rise)                             692     548     465
+``aclk``  mean arrival at the registers (ps)     477     349     277
+``aclk``  model's clock-tree path, min to max    436 to  319 to  253 to
+          (ps, rise)                             523     388     313
 ========  =====================================  ======  ======  ======
 
-The table is run 032's. The mean arrivals are the project's clock-arrival check on the final database with its
+The table is run 034's. The mean arrivals are the project's clock-arrival check on the final database with its
 extracted parasitics, and the clock-tree paths are the ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs
-(rise) of the timing models. In that check, ``clk`` port registers arrive up to 138.3 ps from the mean at SS (123.7 at
-TT, 113.9 at FF), against the specification's 50 ps, which is open.
+(rise) of the timing models. In that check, ``clk`` port registers arrive up to 184.1 ps from the mean at SS (159.8 at
+TT, 145.3 at FF), against the specification's 50 ps, which is open.
 
 Every port on ``aclk`` is launched and captured on rising edges of ``aclk``:
 
@@ -282,7 +282,7 @@ drive and load the pins no worse. Clock uncertainty is 30 ps for setup and 8 ps 
 early and late on cells and wires, with 10% on the memories. In scan shift every port has 2,000 ps in and out of a
 10 ns cycle on its own clock.
 
-Run 032's timing models give these arcs at the block's pins, the worst of each group (the largest setup and hold
+Run 034's timing models give these arcs at the block's pins, the worst of each group (the largest setup and hold
 value of either edge, and the later clock-to-output edge at 10 fF), as ``scripts/port_arcs.py build/pfs/views``
 prints them. A setup value is the time by which data must reach the pin before the ``clk`` or ``aclk`` edge at the pin (negative:
 after it), a hold value the time for which it must stay after that edge, and the clock-to-output time is at 10 fF.
@@ -292,25 +292,25 @@ They include the block's clock insertion, which is why the hold values are large
 Ports                               Setup SS   Setup FF   Hold SS    Hold FF    Clock to out   Clock to out
                                     (ps)       (ps)       (ps)       (ps)       SS (ps)        FF (ps)
 ==================================  =========  =========  =========  =========  =============  =============
-``fault_in_valid``                  -99.4      -113.9     349.3      254.8
-``fault_in_last``                   -156.4     -151.6     338.5      250.8
-``fault_in_data``                   241.9      106.4      385.3      275.3
-``fault_in_ready``                                                              658.5          410.8
-``replay_out_ready``                14.7       30.7       324.3      225.0
-``replay_out_*``                                                                800.5          455.6
-``notify_*``                                                                    701.7          397.4
-``page_req_ready``                  -84.2      -32.2      310.8      194.7
-``page_req_valid``, ``_data``                                                   856.0          532.2
-``page_rsp_*``                      -224.0     -162.5     340.6      221.6
-``return_bus_in``                   -145.7     -158.4     348.2      252.9
-``return_bus_out``                                                              607.4          363.8
-``s_axi_*`` inputs                  -73.2      -84.1      339.1      195.4
-``s_axi_*`` outputs                                                             837.3          472.4
+``fault_in_valid``                  -66.0      -98.4      336.1      229.2
+``fault_in_last``                   -110.0     -117.8     350.5      239.9
+``fault_in_data``                   116.5      43.4       424.8      313.2
+``fault_in_ready``                                                              661.9          395.7
+``replay_out_ready``                -18.0      34.6       322.9      199.0
+``replay_out_*``                                                                795.4          444.3
+``notify_*``                                                                    763.2          450.1
+``page_req_ready``                  -135.3     -51.5      352.6      205.1
+``page_req_valid``, ``_data``                                                   858.1          509.4
+``page_rsp_*``                      -187.9     -159.0     410.1      249.7
+``return_bus_in``                   -123.8     -145.8     343.0      244.0
+``return_bus_out``                                                              631.1          371.4
+``s_axi_*`` inputs                  -89.4      -103.7     400.6      226.1
+``s_axi_*`` outputs                                                             961.9          569.8
 ==================================  =========  =========  =========  =========  =============  =============
 
-In run 032's sign-off, setup at SS misses by up to 291.6 ps at 556 endpoints, the worst from ``fault_in_data``
-into the fault intake's buffer flops, and by 79.8 ps at TT on the same path; hold misses at every corner (up to
-52.6 ps at FF), since the repair stage did not run on that database. All are open. The input setup values of
+In run 034's sign-off, setup at SS misses by up to 196.8 ps at 1,693 endpoints, the worst from ``fault_in_data``
+into the fault intake's buffer flops, and by 0.6 ps at TT at one endpoint; hold misses at every corner (up to
+55.6 ps at FF), since the repair stage did not complete on that database. All are open. The input setup values of
 ``fault_in_data`` above exceed the interface's budget for the same reason.
 
 Return bus
@@ -329,7 +329,7 @@ Scan and test
 -------------
 
 Every flip-flop is an ``SDFHx1`` in one of 24 chains, stitched by location after placement. The chains below are
-those of run 032's final database, whose scan flush passed on all 24.
+those of run 034's final database, whose scan flush passed on all 24.
 
 =========  =====  =====================  ===============================================================
 Chains     Clock  Flip-flops each        Output
@@ -347,7 +347,7 @@ reset synchroniser's first stage.
 
 The constraints cover functional mode and scan shift only. Capture is not constrained, at speed or at the shift
 rate, and no ATPG patterns have been generated. Each scan input reaches the first flop of its chain through a port
-buffer. Hold in shift mode misses in run 032's sign-off, as in functional mode, with no repair stage run. In functional mode ``scan_en`` must be held low, and the
+buffer. Hold in shift mode misses in run 034's sign-off, as in functional mode, with no repair stage completed. In functional mode ``scan_en`` must be held low, and the
 sign-off of the block assumes it.
 
 Views
@@ -381,8 +381,8 @@ For placement and routing the chip takes the abstract, and for timing the models
 ``scripts/check_views build/pfs/views`` checks that every view is present and well formed, and compares a sample of
 the models' input setup and hold arcs and clock-to-output arcs with the timer on the final netlist and SPEF, each
 corner in its own session, within 2 ps: the models' clock-to-output arcs with the block's latest arrival, and the
-early models' with its earliest. On run 032's views the 172 sampled arcs at each corner equal the block's timing to
-within 0.00 ps, and the latest clock-to-output exceeds the earliest by up to 31.6 ps at SS, 22.4 at TT and 17.6 at
+early models' with its earliest. On run 034's views the 172 sampled arcs at each corner equal the block's timing to
+within 0.00 ps, and the latest clock-to-output exceeds the earliest by up to 36.5 ps at SS, 24.8 at TT and 19.1 at
 FF, which the early models carry.
 
 These limits of the views matter at the chip:
@@ -391,7 +391,7 @@ These limits of the views matter at the chip:
 - The setup and hold arcs are single values, taken with an ideal transition at the pin, and do not follow the
   slew that the chip drives.
 - Each model's clock-to-output arcs hold the latest arrival only (``write_timing_model``), so a top that reads
-  hold from them alone is optimistic by up to 31.6 ps at SS and 17.6 ps at FF (run 032's views). The early models
+  hold from them alone is optimistic by up to 36.5 ps at SS and 19.1 ps at FF (run 034's views). The early models
   move each output's clock-to-output tables by the difference between the earliest and the latest arrival at the
   port, taken with no load beyond the block's own net; where the earliest and latest paths end in different
   drivers, that difference changes with the load, and flat timing is the reference.

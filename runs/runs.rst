@@ -73,4 +73,6 @@ Run   Stage reached            WNS (ps)  TNS (ns)  Hold (ps)  Hold cells  Overfl
 033a  global route             -94.4     -2.22     -85.0      6,536       28 pl.            102,007              033_register_file_row_port_buffers.rst
 034   tree                     -25.7     -0.076    +8.5       4,547                         95,604               034_mode_hold_repair.rst
 034a  global route             -133.4    -23.4     -51.0      6,498       32 pl.            101,965              034_mode_hold_repair.rst
+034b  route, 21 passes         -189.0    -59.0     -75.6      6,498                 28      101,965              034_mode_hold_repair.rst
+034c  sign-off, no repair      -196.8    -73.3     -55.6      6,498                 29                           034_mode_hold_repair.rst
 ====  =======================  ========  ========  =========  ==========  ========  ======  =======  ==========  ============================

@@ -6,7 +6,7 @@ buffer, asks the IOMMU once for each distinct missing page, and then resends the
 abort. The block is flat in ASAP7 at 1.0 GHz, with 17 single-port 256x128 memories, six 32x46 register files and
 about 80,000 standard cells.
 
-![Routed design of run 032 from its GDS: memories, unit regions and the signal-wire density of M2 to M7, supply wiring left out](runs/final.png)
+![Routed design of run 034 from its GDS: memories, unit regions and the signal-wire density of M2 to M7, supply wiring left out](runs/final.png)
 
 The ports and registers are specified in [doc/interface.rst](doc/interface.rst), the units, pipeline, floorplan and
 derived sizes in [doc/plan.rst](doc/plan.rst), the testbench in [doc/verification.rst](doc/verification.rst), the
@@ -23,33 +23,36 @@ took this RTL through global routing ([runs/030_second_bank.rst](runs/030_second
 signed it off ([runs/031_second_bank_route_signoff.rst](runs/031_second_bank_route_signoff.rst)). Run 032 lays it
 out again from the floorplan with a keep-out over the central channel and hold repair at global routing, routes and
 finishes it without the repair stage, and signs it off
-([runs/032_channel_keepout_route_signoff.rst](runs/032_channel_keepout_route_signoff.rst)). Layout figures below
-are run 032's unless a row names another run.
+([runs/032_channel_keepout_route_signoff.rst](runs/032_channel_keepout_route_signoff.rst)). Run 034 lays it out
+from placement with the register files clear of the memories' pin channels, `BUFx4` input port buffers and hold
+repair with `scan_en` held in each mode, routes it, finishes it on the routed database after the repair stage
+crashed, and signs it off ([runs/034_mode_hold_repair.rst](runs/034_mode_hold_repair.rst)). Layout figures below
+are run 034's unless a row names another run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core clock, setup at SS with OCV | 1.0 GHz | sign-off: -291.6 ps at SS, 556 of 35,755 endpoints (12.38 ns in all), worst `fault_in_data[602]` to `buffer_lanes_reg[602]`; -79.8 ps at TT (1 endpoint, the same path); output setup met; the repair stage did not run; estimate where a path touches a memory | 032 |
+| core clock, setup at SS with OCV | 1.0 GHz | sign-off: -196.8 ps at SS, 1,693 of 35,754 endpoints (73.31 ns in all), worst `fault_in_data[590]` to `buffer_lanes_reg[1358]`; 51.44 ns of the total at 801 memory write-data pins behind the replay buffer's skid row decode; -0.6 ps at TT (1 endpoint); the repair stage crashed and did not change the route; estimate where a path touches a memory | 034 |
 | check-point rate | cycles x lanes at most 32 | 32 x 1 = 32: every checked set at 32.00 cycles an operation, the sustained stream at 32, 28, 24, 20, 16 and 8 new pages and the alternating order with 15 and 16 new pages (46 at 32 pages on `0c51285`) | bench on `c3fe501` |
 | replay rate | one operation in 2 cycles | 2 | bench on `c3fe501` |
 | page response to first replay beat | at most 10 cycles | 9 | bench on `c3fe501` |
-| size | about 50,000 cells, at most 100,000 | 83,903 synthesised, 87,496 placed, 95,829 after the tree, 101,942 at global routing; 98,191 standard cells in the final database without fillers and taps counted by the SLVT check | 032 |
+| size | about 50,000 cells, at most 100,000 | 83,903 synthesised, 87,335 placed, 95,604 after the tree, 101,965 at global routing; 98,214 standard cells in the final database without fillers and taps counted by the SLVT check | 034 |
 | lookup lanes | 1, 2 or 4, nearest to 50,000 cells | 1 | 001 |
-| SLVT share | at most 28% of cells | 2.1% (2,079 of 98,191) in the final database | 032 |
-| starting utilization | 54%, outline fixed at RTL freeze | 54.0% at freeze; the outline has stayed fixed since, and the current RTL's placement fills 61% of it (38,340 um2 with the memories) | 007; 032 |
+| SLVT share | at most 28% of cells | 1.7% (1,671 of 98,214) in the final database | 034 |
+| starting utilization | 54%, outline fixed at RTL freeze | 54.0% at freeze; the outline has stayed fixed since, and the current RTL's placement fills 61% of it (38,360 um2 with the memories) | 007; 034 |
 | outline | rectangle, 2:1, long edge north | die 358.83 x 181.71 um, core 354.51 x 177.39 um | 007 |
-| scan chains, flush | under 800 flip-flops each, no bit lost | 23 of 712 or 713 on `clk`, 88 on `aclk` (16,478 flops); all 24 flush on the final database | 032 |
-| clock arrival at port registers | within 50 ps of the mean | sign-off: `clk` port registers up to 138.3 ps from the mean at SS (748 of 7,434 over), 123.7 at TT, 113.9 at FF, worst the fault intake's buffer flops; the own check on the final database reads the same | 032 |
-| clock slew at register clock pins | at most 60 ps at TT | sign-off: 132.8 ps at 5 of 16,480 pins (worst `u_page_extractor.write_entry_reg[0]`); run 031: 95.7 ps at 4 pins | 032; 031 |
-| hold, both corners | no violation | sign-off, both modes: -16.1 ps at SS (2 endpoints), -23.9 ps at TT (6), -52.6 ps at FF (86, 0.86 ns in all), after the global-route stage's hold repair (run 031 without it: -118.8 ps at FF, 552 endpoints); the repair stage did not run | 032; 031 |
+| scan chains, flush | under 800 flip-flops each, no bit lost | 23 of 712 or 713 on `clk`, 88 on `aclk` (16,478 flops); all 24 flush on the final database | 034 |
+| clock arrival at port registers | within 50 ps of the mean | sign-off: `clk` port registers up to 184.2 ps from the mean at SS (1,333 of 7,434 over), 159.8 at TT, 145.3 at FF, worst the fault intake's buffer flops behind their slice clock gates; 72.4 ps at SS on the tree stage's placement estimates; the own check on the final database reads the same | 034 |
+| clock slew at register clock pins | at most 60 ps at TT | sign-off: 81.3 ps at 4 of 16,480 pins (worst `buffer_lanes_reg[1471]`); run 032: 132.8 ps at 5 pins | 034; 032 |
+| hold, both corners | no violation | sign-off, both modes: -7.4 ps at SS (6 endpoints), -31.3 ps at TT (42), -55.6 ps at FF (99, 1.51 ns in all), after the tree's and the global-route stage's hold repairs with `scan_en` held in each mode; the repair stage crashed in its hold repair (signal 11 in the resizer) | 034 |
 | line and branch coverage | at least 90% | 100%, 98.3% | coverage on `c3fe501` |
 | mutants, all and control | at least 26 of 30 and 14 of 20 | 25 of 30 (one more proved equivalent), open: the five survivors cannot change an output at L = 1 (verification plan); 17 of 20 | mutants on `c3fe501` |
 | protocol models | pass | the message model with and without the late change's re-request (`make model` on `f7c0caa`, unchanged since), and the pipeline model in its three configurations in the page table's register form, every cover hit and the liveness proofs run | `f7c0caa`; `5291f4b` |
-| four-state reset | no control output unknown after reset | none on the RTL and none on the final netlist (34 controls, 621 cycles) | `c3fe501`; 032 |
-| static IR drop | at most 3% per rail | sign-off's ir check passes every item; estimate, since the memories' power is the specification's figure | 032 |
-| global route overflow | none | 93 places after the global-route stage's second route (43 in its first), 60 of them over register files 0 and 1; run 030: 141, most in the central channel | 032; 030 |
-| routing, DRC, LVS | clean | sign-off: routing open on 29 shorts and 60 rule markers, LVS on 1 short, DRC on 76 `M5.AUX.3` markers (137 of 684 windows), all at x 127 to 148 um, y 92 to 104 um over register files 0 and 1, from the 60 violations that the detailed router left after 21 passes (90 in run 031, most in the central channel); run 026 (RTL `0c51285`) passed all three | 032; 031; 026 |
-| sign-off | SIGNOFF PASS | SIGNOFF FAIL pfs (not signed off): 21 passed; failed: slack; open: mutants, routing, drc, lvs, clocks, electrical (run 032, the route without the repair stage); slack fails only on the pending row of output setup, which nothing failed any more and which was then removed | 032 |
-| late change as an ECO | signed off at the same limits | patch on the current RTL: bench 12 runs pass, coverage 100% and 98.3%, mutants 27 of 30 and 17 of 20, rate 32, replay 2, latency 9 (the CI run of commit `88730d5`); `signoff run signoff/pfs_eco.toml` on commit `5842833`: SIGNOFF FAIL pfs_eco, 6 passed (lock, design, size, bench, coverage, mutants), every layout check stopping on the missing ECO database; no ECO has started from run 032's database | CI on `88730d5`; `5842833` |
+| four-state reset | no control output unknown after reset | none on the RTL and none on the final netlist (34 controls, 621 cycles) | `c3fe501`; 034 |
+| static IR drop | at most 3% per rail | sign-off's ir check passes every item; estimate, since the memories' power is the specification's figure | 034 |
+| global route overflow | none | 32 places after the global-route stage's second route (26 in its first); run 032: 93, 60 of them over register files 0 and 1 | 034; 032 |
+| routing, DRC, LVS | clean | sign-off: routing open on 16 shorts and 28 rule markers, LVS on 2 shorts, DRC on 29 markers (24 `M5.AUX.3`, on 137 of 684 windows), all at x 122 to 128 um, y 90 to 102 um over register file 0, from the 28 violations that the detailed router left after 21 passes (60 in run 032, over register files 0 and 1); run 026 (RTL `0c51285`) passed all three | 034; 032; 026 |
+| sign-off | SIGNOFF PASS | SIGNOFF OPEN pfs (not signed off): 21 passed; open: mutants, routing, drc, lvs, slack, clocks, electrical (run 034, the route finished without the repair stage) | 034 |
+| late change as an ECO | signed off at the same limits | patch on the current RTL: bench 12 runs pass, coverage 100% and 98.3%, mutants 27 of 30 and 17 of 20, rate 32, replay 2, latency 9 (the CI run of commit `88730d5`); `signoff run signoff/pfs_eco.toml` on commit `5842833`: SIGNOFF FAIL pfs_eco, 6 passed (lock, design, size, bench, coverage, mutants), every layout check stopping on the missing ECO database; no ECO has started from run 032's or run 034's database | CI on `88730d5`; `5842833` |
 
 Run records are in [runs/](runs/runs.rst).
 
@@ -80,12 +83,13 @@ with the ASAP7 platform in `$FLOW_HOME`, Yosys with `read_slang`, Verilator, KLa
 ## Status
 
 The design is not signed off. The figures name their runs: the RTL and bench figures come from commit `c3fe501`,
-the late change's from its patch at commit `7cea85e`, and run 032's from commit `c3fe501`'s RTL with the flow of
-commit `5842833`, every stage from the floorplan rebuilt in one build (synthesis taken from it, its stamp matching)
-and finished without the repair stage (`make signoff-pfs REPAIR=0 THREADS=12 SIGNOFF_ARGS=--record`).
-`runs/signoff.csv` holds its recorded figures. It is no figure of record from a clean checkout. In one session here
-the stages to global routing take about 40 minutes, the route 1.8 hours at 12 threads (3.3 in run 031), the repair
-stage about 2.7 hours, and sign-off with the own checks about 70 minutes at `-j 12`.
+the late change's from its patch at commit `7cea85e`, and run 034's from commit `c3fe501`'s RTL with the flow of
+commit `cdd730d`, every stage from placement rebuilt in one build (synthesis and floorplan taken from run 033's
+build of the same inputs, their stamps matching), the repair stage crashed, and the final stage run on the routed
+database (`make signoff-pfs REPAIR=0 THREADS=12 SIGNOFF_ARGS=--record`). `runs/signoff.csv` holds its recorded
+figures. It is no figure of record from a clean checkout. In one session here the stages to global routing take
+about 40 minutes, the route 1.5 hours at 12 threads, the repair stage about 2.7 hours (run 026, 8 threads), and
+sign-off with the own checks about 70 minutes at `-j 12`.
 
 Closed:
 - specification, plan, review table, reference model, full RTL at `LOOKUP_LANES` = 1, testbench with twelve runs
@@ -102,34 +106,31 @@ Closed:
   configurations pass with every cover hit, the single-lane one included, and the liveness proofs run
   ([doc/models.rst](doc/models.rst), run of commit `5291f4b`).
 - no input port reaches a clock-gate enable; port buffers stand at their pins, and the scan pins have port buffers.
-- a layout of the current RTL (run 032, [runs/032_channel_keepout_route_signoff.rst](runs/032_channel_keepout_route_signoff.rst)):
+- a layout of the current RTL (run 034, [runs/034_mode_hold_repair.rst](runs/034_mode_hold_repair.rst)):
   routed, finished, its hand-off views written and checked (`make views`, `make check-views`), and run through
   sign-off at `pfs`, where function, structure, equivalence, gate-level simulation, crossings, power, static drop,
   the grid, exceptions and constraints pass (its misses are open, below); the project's own scan-flush (24 chains),
-  four-state reset on the final netlist, SLVT (2.1%) and floorplan checks pass. The integration notes
-  ([doc/integration.rst](doc/integration.rst)) give run 032's views, arcs and clock figures.
+  four-state reset on the final netlist, SLVT (1.7%) and floorplan checks pass. The integration notes
+  ([doc/integration.rst](doc/integration.rst)) give run 034's views, arcs and clock figures.
 
 Open, each in [signoff/pending](signoff/pending) with its figure and cause where sign-off judges it:
-- run 032's sign-off: SIGNOFF FAIL pfs (not signed off): 21 passed; failed: slack; open: mutants, routing, drc, lvs,
-  clocks, electrical. Setup at SS -291.6 ps (556 endpoints), led by the fault intake's input ports, whose `BUFx2`
-  port buffers drive four flops each with a hold cell before each, and by the core reset's tree; hold -52.6 ps at FF
-  (86 endpoints) and slew over 320 ps at 286 pins at SS, left to the repair stage, which did not run; port skew
-  138.3 ps at SS (limit 50) and clock slew 132.8 ps at 5 pins at TT (limit 60); LVS finds 1 short, the routing check
-  29 shorts and 60 rule markers and DRC 76 markers, all from the 60 violations that the detailed router left over
-  register files 0 and 1, where register file 1 stands over the pin channel of memories 6 and 7. The run record
-  names these causes for the next layout.
-- the next layout: run 033 ([runs/033_register_file_row_port_buffers.rst](runs/033_register_file_row_port_buffers.rst))
-  took the register files clear of the memories' pin channels and `BUFx4` input port buffers to global routing
-  (28 overflow places against 93), where its hold repair, with `scan_en` free, stopped on scan-enable pins that
-  sign-off never times. Run 034 ([runs/034_mode_hold_repair.rst](runs/034_mode_hold_repair.rst)) repairs hold
-  with `scan_en` held in each mode in turn (the flow of this commit): hold met at the tree, -51.0 ps at FF after
-  global routing (-73.1 in run 033), but setup -133.4 ps at SS (-94.4); its route has not ended. Run 032, on the
-  flow of commit `5842833`, stays the layout of record.
+- run 034's sign-off: SIGNOFF OPEN pfs (not signed off): 21 passed; open: mutants, routing, drc, lvs, slack,
+  clocks, electrical. Setup at SS -196.8 ps at 1,693 endpoints (73.31 ns), 51.44 ns of it at the memories' write
+  data, whose skid row decode in the replay buffer reaches 128 cells through a chain of six `BUFx2` fan-out buffers
+  from a clock 140 ps later than the memories'; hold -55.6 ps at FF (99 endpoints) and slew over 320 ps at 355 pins
+  at SS, on the fault intake's port paths; port skew 184.2 ps at SS (limit 50; 72.4 ps on the tree stage's
+  estimates) and clock slew 81.3 ps at 4 pins at TT (limit 60); LVS finds 2 shorts, the routing check 16 shorts and
+  28 rule markers and DRC 29 markers, all from the 28 violations that the detailed router left over register file
+  0, where read-data nets of memories 5 and 6 cross the file's supply shapes. The run record names these causes
+  for the next layout.
+- the repair stage: on run 034's route it crashed in the resizer's hold repair (signal 11 in its buffer
+  insertion), also without its halfway slew buffers; the endpoints it was repairing have 185 to 231 ps of setup
+  slack, so its setup margin is not the cause. The stage has not completed on the current RTL.
 - mutants over all modules: 25 of 30 (bar 26); the five survivors cannot change an output at L = 1, as the
   verification plan explains.
 - the late change on the layout: runs 027 and 028 on run 026's final database (the RTL before the second bank) did
-  not finish (21,667 global-route overflow with the cut edit), and no ECO has started from run 031's or run 032's
-  database, so `pfs_eco` has no layout, no layout sign-off and no views; its sign-off on commit `5842833` gives
+  not finish (21,667 global-route overflow with the cut edit), and no ECO has started from run 031's, 032's or
+  034's database, so `pfs_eco` has no layout, no layout sign-off and no views; its sign-off on commit `5842833` gives
   SIGNOFF FAIL pfs_eco with lock, design, size, bench, coverage and mutants passed and every layout check stopped on
   the missing database. The physical ECO scripts (`eco/eco.tcl`, `eco/eco_cones.py`, `eco/cuts`) last ran at commit
   `c7bb6b8` (run 028); they are not part of the build of `pfs` or of CI.
