@@ -254,6 +254,13 @@ puts "slew: $slew_buffers buffers halfway along nets, $slew_left load pins still
 # failed setup by up to 198 ps after routing. Hold repair therefore times the
 # nets that it makes on their global routes, and keeps a setup margin.
 set hold_setup_margin 40
+# The slew step's nets were made on placement estimates and have neither wires
+# nor global routes. Inserting a hold cell on them with the global router as
+# the parasitics source crashed in the router's record of changed nets (signal
+# 11 in addDirtyNet, run 034, after 190 hold iterations), so they are routed
+# globally first; the other nets keep their wires and are left alone.
+repair_step global_route_slew_nets
+global_route -congestion_iterations 10 -allow_congestion -verbose
 est::set_parasitics_src global_routing
 set hold_stop ""
 foreach {mode value} {func 0 shift 1} {

@@ -96,13 +96,40 @@ The hold repair's worst endpoint stayed at ``buffer_lanes_reg[2415]/D`` (-78.6 p
 its total fell from 2.98 to 1.14 ns. One cause was read and ruled out: that the endpoints missing hold at FF have no
 setup room, so that each hold cell is taken out again. A timing session on the routed database with its extraction
 finds 212 hold endpoints at FF, and the worst of them have 185 to 231 ps of setup slack at their worst corner
-(``buffer_lanes_reg[2415]/D`` 192.2 ps), so the setup margin does not hold them back. The crash is a fault of the
-resizer; the stage is unchanged, and it is listed as open with this run's figures. No database was written, and the
-final stage took the routed database as it is (``REPAIR=0``).
+(``buffer_lanes_reg[2415]/D`` 192.2 ps), so the setup margin does not hold them back. No database was written, and
+the final stage took the routed database as it is (``REPAIR=0``).
 
-A scratch copy of the stage without its halfway slew buffers (the buffers that the stage itself inserts and moves
-before the hold repair) crashed in the same place, on signal 11, at the start of its functional hold repair; those
-buffers are not the cause.
+Scratch copies of the stage, each run on the same routed database to the end of its hold step, read the crash
+further:
+
+==================================================  ===========================================================
+Copy                                                Result
+==================================================  ===========================================================
+without the halfway slew buffers                    the same crash at the same iteration
+hold repair in calls of at most 50 iterations       the bound does not apply to hold repair; the same crash
+hold repair without its setup check                 no crash; functional hold met (+5.0 ps at FF, +8.9 at SS),
+(``-allow_setup_violations``)                       shift hold met, but SS setup on the resizer's parasitics
+                                                    from -9.3 ps and 0.07 ns to -223.0 ps and 6.38 ns: hold
+                                                    cells before a port bit's fan-out to lane registers whose
+                                                    slice clocks arrive far apart (``buffer_lanes_reg[898]``)
+the delay-cell step first, then hold repair         crashed (signal 11) at the first delay cell, in the global
+                                                    router's ``addDirtyNet`` under ``insert_buffer``
+a global route of the nets without wires before     no crash: 2,810 nets routed (4.9 minutes); hold repair
+the hold step (the stage's form from this run on)   from 2,450 endpoints (-53.8 ps) to -41.4 ps with 85 cells
+                                                    resized, shift mode from 6 endpoints to +1.2 ps, then 187
+                                                    delay cells in one round and no hold endpoint left; hold
+                                                    +6.4, +4.0 and +0.2 ps (SS, TT, FF) in functional mode and
+                                                    +6.4, +5.3 and +1.2 ps in shift mode; SS setup -44.2 ps
+                                                    and 0.59 ns, on the route's extraction with global routes
+                                                    for the changed nets
+==================================================  ===========================================================
+
+The crash is in the global router's record of changed nets, which every buffer insertion calls; the stack of
+the first crash is the same (``addDirtyNet`` under ``insertBufferBeforeLoads``). The stage's slew step makes its
+nets on placement estimates, and they have no wires and no global route; the hold step then takes global-route
+parasitics and inserts cells on them. With those nets routed globally first, the hold step ran through. The copy
+stopped after its delay-cell step, so the legalisation, the route of the changed nets and the extraction of the
+stage's new form have not run.
 
 Final stage and sign-off
 ------------------------
@@ -171,3 +198,26 @@ Views
 netlist, SPEF and SDCs, and ``make check-views`` passed: 172 sampled arcs at each corner within 0.00 ps of the
 timer on the final netlist and SPEF, and the latest clock-to-output above the earliest by up to 36.5 ps at SS,
 24.8 at TT and 19.1 at FF.
+
+Late change: the cones on run 034's netlist
+-------------------------------------------
+
+``make eco-cones REPAIR=0 THREADS=12`` wrote the patched copy, its synthesis (85,640 cells, 16,594 flops) and the
+two generic netlists, and ran ``eco/eco_cones.py`` against run 034's final netlist
+(``build/pfs_eco/eco_cones.txt``):
+
+==============================================  =========================  ==========================
+Figure                                          Run 028 (run 026's         Run 034
+                                                netlist)
+==============================================  =========================  ==========================
+flops whose structural key changed              2,736 (114 new)            2,504 (114 new)
+same next state on 1,024 random patterns        2,525 of 2,622             2,244 of 2,390
+explained flops, cut bits                       369, 81                    369, 81
+load pins moved onto the cut, cut cells         178, 179                   184, 179
+pins edited                                     366                        463
+new cells                                       2,574                      2,767
+start nets reused                               3,286                      3,024
+==============================================  =========================  ==========================
+
+The script ended without refusing the cut, so its proofs held for every explained flop. The ECO's placement,
+route, repair, final stage and sign-off did not run: its route took more than a session in runs 027 and 028.

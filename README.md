@@ -123,9 +123,11 @@ Open, each in [signoff/pending](signoff/pending) with its figure and cause where
   28 rule markers and DRC 29 markers, all from the 28 violations that the detailed router left over register file
   0, where read-data nets of memories 5 and 6 cross the file's supply shapes. The run record names these causes
   for the next layout.
-- the repair stage: on run 034's route it crashed in the resizer's hold repair (signal 11 in its buffer
-  insertion), also without its halfway slew buffers; the endpoints it was repairing have 185 to 231 ps of setup
-  slack, so its setup margin is not the cause. The stage has not completed on the current RTL.
+- the repair stage: on run 034's route it crashed in the resizer's hold repair (signal 11 in the global router's
+  record of changed nets, under a buffer insertion), on nets that its slew step had made on placement estimates.
+  The stage now routes those nets globally before its hold step; a scratch copy with that change ran its hold
+  repair on run 034's route past the point of the crash (run record). The stage has not completed on the current
+  RTL.
 - mutants over all modules: 25 of 30 (bar 26); the five survivors cannot change an output at L = 1, as the
   verification plan explains.
 - the late change on the layout: runs 027 and 028 on run 026's final database (the RTL before the second bank) did
